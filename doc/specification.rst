@@ -1,0 +1,1120 @@
+==============================
+ozieri-tl Design Specification
+==============================
+
+ozieri-tl is the receive transaction layer of four PCIe 6.0 x8 root ports in
+flit mode at 64 GT/s. It takes 64-byte beats of flits that the flit layer has
+already checked for CRC and FEC, extracts the TLPs, stores headers and payload,
+returns flow-control credits, orders the TLPs by the PCIe ordering rules and
+sends them on two 64-byte fabric channels toward the ring stop. Completions are
+routed through a shared 1,024-entry tag table. The design is built in ASAP7 at
+1.0 GHz and signed off at two levels: the partition ``rx_port``, hardened once
+and placed four times, and the top ``ozieri_tl``.
+
+
+1 Design
+========
+
+1.1 Levels and names
+--------------------
+
+The names in the following table are used by the constraints and the sign-off
+limits, so RTL, SDC and flow keep them exactly.
+
+=====================  ===================================================================
+Item                   Name
+=====================  ===================================================================
+Top level              ``ozieri_tl``
+Partition              ``rx_port``, instances ``u_port0`` to ``u_port3`` from west to east
+Core clock             ``clk``, 1.0 GHz, port ``clk`` at both levels
+APB clock              ``pclk``, 100 MHz, asynchronous to ``clk``, top only
+Shift clocks           ``sclk_p0`` to ``sclk_p3`` and ``sclk_top`` at the top, 125 MHz
+Partition shift clock  ``sclk``, defined on port ``clk`` of ``rx_port``
+Modes                  ``func``, ``shift``, ``capture`` (launch-off-capture at 1.0 GHz)
+Resets                 ``rst_n`` (core) and ``presetn`` (APB), active low
+Sizing parameter       ``WINDOW_DEPTH`` of ``rx_port``, 32, allowed 16 to 40
+=====================  ===================================================================
+
+1.2 Data flow
+-------------
+
+A port's beats enter its partition on the south edge and leave as TLPs on the
+north edge. ``flit_rx`` registers each beat and passes on the TLP bytes of the
+flit. ``tlp_extract`` finds the TLP boundaries in that byte stream, checks each
+header and cuts the payload into 16-byte cells. Header records go to
+``hdr_store`` and ``credit_pool``, and cells go to ``data_store``.
+``data_store`` writes the cells into four lanes of two-port banks and tells
+``hdr_store`` where each TLP's cells went. ``hdr_store`` writes the header into
+one of 128 slots and hands the TLP to ``order_window``, which applies the
+ordering table and picks one TLP a cycle. ``dispatch`` reads the header and the
+cells and sends the TLP to the top as 64-byte beats. ``credit_pool`` counts
+credits as TLPs arrive, returns them as TLPs leave and raises the limits that
+the flit layer sees.
+
+At the top, ``fab_arb`` registers the beats of the four ports and places whole
+TLPs on the two fabric channels, and ``cpl_route`` adds the tag table entry to
+every completion on its way out. ``apb_csr`` holds the configuration and status
+registers in the ``pclk`` domain. ``tcc`` derives the five group clocks for
+shift and the launch and capture pulses.
+
+
+2 Units
+=======
+
+2.1 Partition
+-------------
+
+The partition contains the units below, listed in the order of the data flow.
+Each is one module in a file of its own name, with submodules where needed
+(``ds_lane`` under ``data_store``, for example).
+
+================  ============================================================================
+Unit              Function
+================  ============================================================================
+``flit_rx``       Registers each beat and counts the beat number within the flit.
+``tlp_extract``   Finds up to six TLP starts a beat, checks headers, realigns payload to
+                  cells, emits up to six header records and five cells a cycle.
+``data_store``    Eight ``fakeregfile_128x64`` banks as four 16-byte lanes of 128 rows,
+                  per-class lane rotation, per-lane carry registers, free rows and row chains.
+``hdr_store``     Two ``fakeram7_64x256`` macros holding 128 header slots of 32 bytes,
+                  the slot free list and a 20-entry staging queue in flops.
+``credit_pool``   Header and data credit accounting, grant policy and advertised limits.
+``order_window``  Per-class arrival queues, ``WINDOW_DEPTH`` entries with pass and age
+                  relations, fabric credits lent by the top, one pick a cycle.
+``dispatch``      Header and cell reads, lane rotation into 64-byte beats, credit release.
+``port_csr``      Configuration from the top and status back to it.
+================  ============================================================================
+
+2.2 Top
+-------
+
+The top level contains the four partitions and the units below.
+
+=============  =====================================================================
+Unit           Function
+=============  =====================================================================
+``fab_arb``    Four ports onto two fabric channels, packet-atomic and round-robin,
+               fabric credits per channel and class, credits lent to the ports,
+               sequence numbers for the ring stop.
+``cpl_route``  Tag table of 1,024 entries in four ``fakeram_256x64`` banks, written
+               through ``tagw_`` and read for every completion.
+``apb_csr``    APB registers in the ``pclk`` domain with synchronizers to the core.
+``tcc``        Test clock controller: five group clock gates, shift stagger, capture
+               pulses, ``scan_en`` distribution and ``scan_phase``.
+reset logic    One ``reset_sync`` for each reset in its own domain.
+=============  =====================================================================
+
+
+3 Flit and TLP Formats
+======================
+
+3.1 Flits and beats
+-------------------
+
+Byte k of a beat is ``data[8k+7:8k]``, and DW i of a beat is bytes 4i to 4i+3.
+A flit of 256 bytes arrives as four beats, beat n carrying flit bytes 64n to
+64n+63. The flit bytes are used as follows.
+
+====  ==================  ====================================
+Beat  TLP bytes           Dropped
+====  ==================  ====================================
+0     beat bytes 0 to 63  none
+1     beat bytes 0 to 63  none
+2     beat bytes 0 to 63  none
+3     beat bytes 0 to 43  bytes 44 to 63 (DLP 6, CRC 8, ECC 6)
+====  ==================  ====================================
+
+A flit therefore carries 236 TLP bytes (59 DW). The TLP bytes of consecutive
+flits form one continuous stream, and a TLP may begin in one flit and end in a
+later one. Beats carry no flit marker, so the beat number is counted from the
+first beat taken after the port becomes ready (ozieri-tl Interface
+Specification, section 3.1).
+
+3.2 TLP header
+--------------
+
+Header fields are in PCIe byte order, so byte 0 of a DW is its most significant
+byte as drawn. The first DW of a flit-mode TLP is laid out as follows.
+
+====  ===============================
+Byte  Contents
+====  ===============================
+0     Type[7:0]
+1     TC[2:0], OHC[4:0]
+2     TS[2:0], Attr[2:0], Length[9:8]
+3     Length[7:0]
+====  ===============================
+
+Attr[2] is IDO, Attr[1] is RO and Attr[0] is NS. OHC[0], OHC[1] and OHC[2]
+(OHC-A, OHC-B, OHC-C) each add 1 DW when set. OHC[4:3] (OHC-E) adds no DW for
+00, 1 DW for 01, 2 DW for 10 and 4 DW for 11. TS 000 means no trailer and TS
+001 a 1-DW trailer (ECRC). The trailer is skipped and not checked, because the
+flit CRC already covers it.
+
+The block recognizes the types in the following table. Classes are encoded as
+0 for posted (P), 1 for non-posted (NP) and 2 for completion (CPL).
+
+========  ==============  =====  =======  =======
+Type      TLP             Class  Base DW  Payload
+========  ==============  =====  =======  =======
+00        NOP             none   1        no
+03        MRd32           NP     3        no
+20        MRd64           NP     4        no
+02        IORd            NP     3        no
+42        IOWr            NP     3        yes
+04, 05    CfgRd0, CfgRd1  NP     3        no
+44, 45    CfgWr0, CfgWr1  NP     3        yes
+40        MWr32           P      3        yes
+60        MWr64           P      4        yes
+30 to 37  Msg             P      4        no
+70 to 77  MsgD            P      4        yes
+0A, 0B    Cpl, CplLk      CPL    3        no
+4A, 4B    CplD, CplDLk    CPL    3        yes
+========  ==============  =====  =======  =======
+
+A NOP is one DW in all, is skipped, stores nothing and consumes no credit.
+
+The length of a TLP in DW is the base, plus the OHC DWs, plus the trailer DWs,
+plus the payload, which is Length (0 meaning 1,024) for a type with payload and
+zero otherwise. The header DW count is the base plus the OHC DWs. A TLP takes
+one header credit and one data credit for each 16 bytes of payload, rounded up.
+
+The window uses three fields beyond DW0. For requests the Requester ID is bytes
+4 and 5 and the tag is byte 6 bits 5:0 followed by byte 7 (14 bits). For
+completions the Requester ID and tag are in the same place, and the Completer ID
+is bytes 8 and 9. The window's ``id`` is the Requester ID of a posted or
+non-posted TLP and the Completer ID of a completion, as the ID-based ordering
+rule requires.
+
+3.3 Malformed TLPs
+------------------
+
+A TLP is malformed when its type is not in the table of section 3.2, its header
+is longer than 8 DW, its payload is longer than 64 DW (the 256-byte maximum
+payload size), or its TS is neither 000 nor 001. Its length is computed by the
+rule of section 3.2 even so. A reserved type counts as having payload when type
+bit 6 is set and has a base of 3 DW when type bit 5 is clear and 4 DW
+otherwise. A TS other than 000 or 001 counts as no trailer. The stream position
+follows from that length, so a malformed TLP is skipped exactly as far as a
+good one of the same fields.
+
+A malformed TLP is dropped. It takes no header slot and no data row, never
+reaches the window, and its credits are returned at once (section 5.4). Each one
+is counted in ``sts_malformed``, which saturates at 65,535. A TLP of a reserved
+type is charged as posted, because the class of a type that the partner should
+never send cannot be known.
+
+A TLP whose payload exceeds 64 DW forms no cells. It returns its header credit
+only, and the data credits that its sender counted for it stay outstanding in
+the pool, so the sender's count and the pool's differ from then on. Like a
+credit overflow, this is a protocol error after which the port must be reset.
+
+
+4 Ordering and Dispatch
+=======================
+
+4.1 Ordering table
+------------------
+
+The window applies the table below. A row is the later TLP, a column the earlier
+one, and an entry says when the later TLP may pass the earlier one. "ID differs"
+compares the two TLPs' ``id`` fields.
+
+=====  =========================  ===  =====
+Later  Earlier P                  NP   CPL
+=====  =========================  ===  =====
+P      RO, or IDO and ID differs  yes  yes
+NP     IDO and ID differs         yes  yes
+CPL    RO, or IDO and ID differs  yes  never
+=====  =========================  ===  =====
+
+A completion never passes an earlier completion. PCIe allows completions of
+different transactions to pass each other, but keeping them in order keeps the
+completions of one request in order without a tag compare in the pick loop, and
+it lets the ring stop deliver completions in sequence (section 7.3).
+
+4.2 Window entry
+----------------
+
+``hdr_store`` hands over at most two TLPs a cycle, in stream order, and the
+window queues them by class in three arrival queues. One TLP a cycle leaves the
+head of its queue and takes a window entry, and an arrival whose queue is empty
+can enter in the cycle it arrives. A TLP enters only when an entry is free and
+the class caps still hold afterwards:
+
+* Non-posted entries are at most 12.
+* Non-posted and completion entries together are at most ``WINDOW_DEPTH`` - 1.
+
+Posted entries have no cap of their own. Among the heads that may enter, the
+oldest goes first, and a TLP enters ahead of an older TLP still waiting in
+another queue only where the ordering table lets it pass that TLP whatever its
+attributes:
+
+* A posted TLP enters whenever an entry is free, ahead of any waiting
+  non-posted TLP or completion.
+* A completion enters ahead of waiting non-posted TLPs, but never ahead of an
+  older waiting posted TLP.
+* A non-posted TLP enters only when no older TLP of another class is waiting.
+
+Passing by RO or IDO is applied only between entries, never at entry. It
+follows that every TLP that a window entry may not pass, and that arrived
+before it, is itself in the window or has left. Eligibility can therefore be
+decided from the window alone.
+
+Age is arrival order in the stream, not entry order. When a TLP enters, its pass
+relation to every entry is set from the ordering table and from which of the two
+arrived first.
+
+4.3 Eligibility and pick
+------------------------
+
+An entry is eligible when every entry that arrived before it and that it may not
+pass has left the window, and the port holds a fabric credit of its class lent
+by the top (section 7.2). Each cycle in which ``dispatch`` can take a TLP, the
+window picks the oldest eligible entry. The pick frees the entry and consumes
+one lent credit of its class. At most one TLP is picked a cycle.
+
+4.4 Dispatch
+------------
+
+``dispatch`` keeps up to four picked TLPs in pick order and reads their header
+slots ahead, at most two headers waiting, each read at least a cycle before the
+TLP's first beat. ``disp_busy`` stops the window while the four places could
+fill. For each beat, one row is read in every lane that still holds a cell of
+the TLP. Because a TLP's cells rotate over the four lanes in order (section
+6.1), any four consecutive cells lie in four different lanes, so a beat is one
+row from each lane, rotated by the lane of the TLP's first cell. Lanes not read
+give zero, so bytes past the payload are zero.
+
+The first beat carries the header on ``disp_hdr`` together with the first 64
+bytes of payload. A TLP without payload is one beat, and a TLP of n payload DW
+takes ceil(n/16) beats. A beat is issued only when the output register and a
+skid register behind it can take it, which uses ``disp_ready`` of the same
+cycle. ``dispatch`` sends one beat every cycle, with no idle cycle between TLPs,
+while it holds picks and the top takes the beats.
+
+Reading a header slot frees the slot, and reading a row frees the row and
+returns the next row of the TLP in that lane in the same cycle. In the cycle
+after the top takes the last beat of a TLP, ``dispatch`` returns the TLP's
+header credit and data credits to ``credit_pool``.
+
+
+5 Credits
+=========
+
+5.1 Limits advertised
+---------------------
+
+``credit_pool`` advertises six cumulative limits per port, one header and one
+data limit for each class, in the style of the PCIe credit-limit counters.
+Header limits are 8 bits and data limits 12 bits, both modulo. They are zero in
+reset and rise to the initial grants after reset. The pool raises them as
+credits are granted. The link partner may send a TLP of class c when the limit
+less the credits it has consumed, modulo the counter size, covers the TLP's
+header credit and data credits.
+
+The limits are per class rather than shared. The pool is still shared in that
+every class's grants come from one set of slots and rows with reserves per
+class (sections 5.2 and 5.3). The pool decides the class of every credit when it
+grants it, so each data credit can be tied to the lane that its cell will land
+in. A credit advertised as shared would leave the lane open until the TLP
+arrived.
+
+No credit is granted while ``cfg_enable`` is clear. Header credits are granted
+one a cycle, in turn among the classes that may take one. Data credits are
+granted up to four a cycle for each class.
+
+5.2 Header credits
+------------------
+
+The pool has 128 header credits, one for each header slot. The usage of class c
+is U_c, the headers of that class stored plus its outstanding credits (granted
+and not yet consumed by an arriving TLP). A header credit of class c is granted
+when all of the following hold:
+
+* The outstanding credits of the class are below its cap.
+* The outstanding credits of all classes together are below ``cfg_hdr_cap``.
+* U_c is below the class maximum M_c.
+* U_c is below the class reserve R_c, or the shared part is not used up, that
+  is, the sum over all classes of max(0, U_c - R_c) is below 128 - 20 = 108.
+
+The class values are given in the following table.
+
+=====  ===========  ===============  ===========
+Class  Reserve R_c  Outstanding cap  Maximum M_c
+=====  ===========  ===============  ===========
+P      8            12               56
+NP     4            6                24
+CPL    8            12               48
+Total  20           30               128
+=====  ===========  ===============  ===========
+
+``cfg_hdr_cap`` resets to 30. The class caps add up to 30, so a larger value acts
+as 30 and a smaller one limits the classes together.
+
+Because the maxima add up to the 128 slots, every class can always reach its
+maximum, and the shared test cannot fail while the maxima hold. The header pool
+therefore behaves as a fixed split of 56, 24 and 48 slots, and posted headers
+never wait for slots held by other classes.
+
+5.3 Data credits and lanes
+--------------------------
+
+The pool has 512 data credits, one for each 16-byte cell of the data store,
+which is four lanes of 128 rows. Each class c has its own lane rotation pointer
+q_c. The next data credit granted to class c belongs to lane q_c, and q_c then
+advances by one lane. The data store uses the same rotation for the class on
+arrival (section 6.1), so both sides agree on the lane of every cell.
+
+The usage U_c[L] of class c in lane L is the rows it holds there plus the
+credits granted for that lane and not yet arrived. A data credit of class c in
+lane L is granted when the class is below its data outstanding cap, and U_c[L]
+is below the class reserve r_c, or the shared rows of the lane are not used up,
+that is, the sum over all classes of max(0, U_c[L] - r_c) is below
+128 - 18 = 110.
+
+=====  =====================  ===============  ====================
+Class  Reserve rows per lane  Reserve credits  Data outstanding cap
+=====  =====================  ===============  ====================
+P      8                      32               192
+NP     2                      8                32
+CPL    8                      32               192
+=====  =====================  ===============  ====================
+
+Up to four data credits of each class are granted a cycle, in four consecutive
+lanes of its rotation. A grant waits when lane q_c has no room for the class,
+even if another lane has, because the credit must land in lane q_c.
+
+The rule keeps the usage of every lane within its 128 rows, since the reserves
+add up to 18 rows and the shared part to at most 110. Every credit granted is
+therefore backed by a row in the exact lane where its cell will arrive, and a
+cell that arrives within the limits always finds a row.
+
+5.4 Consumption, release and overflow
+-------------------------------------
+
+The pool sees every header record from ``tlp_extract``, up to six a cycle,
+malformed ones included. A record consumes one header credit and ceil(n/4) data
+credits of its class, where n is the payload DW count, and the pool advances its
+own copy of the class's arrival lane rotation by the same number of cells. An
+arriving TLP turns outstanding credits into stored ones, so U_c and U_c[L] do not
+change.
+
+Credits return to the pool in two ways. When the last beat of a TLP is taken by
+the top, ``dispatch`` returns its header credit and its data credits, cell i of
+the TLP to lane (L0 + i) mod 4, where L0 is the lane of its first cell. A malformed TLP returns its
+header and data credits in the cycle its record arrives, in the lanes that its
+cells would have taken. Returned credits are granted again by raising the
+limits.
+
+A record that needs more credits than its class has outstanding sets the sticky
+``sts_overflow``. This is a protocol error of the link partner. The port must be
+reset afterwards, and its behaviour until then is not specified.
+
+5.5 Readiness
+-------------
+
+``fc_ready`` is low while the core is in reset and for two cycles after (section
+9). The flit layer sends nothing while it is low.
+
+
+6 Storage
+=========
+
+6.1 Data cells and lanes
+------------------------
+
+Eight ``fakeregfile_128x64`` banks form four lanes, each a pair of banks that is
+16 bytes wide and 128 rows deep. Every bank takes one write and one read a cycle
+on the port clock. A cell is 16 bytes of payload, realigned so that byte 0 of a
+TLP's first cell is its first payload byte. Bytes past the end of the payload
+are zero.
+
+The cells of class c go to the lanes in rotation, continuing from the lane after
+the last cell of the previous TLP of that class. A row is taken from the lane's
+free rows when the cell arrives, and the rows of one TLP in one lane form a
+chain through a next-row pointer per row. The descriptor of a TLP is the lane of
+its first cell and its first row in each of the four lanes.
+
+Rows are written through a carry register of two cells in every lane. Up to five
+cells arrive a cycle, and since each class rotates separately, up to three of
+them can fall in one lane (section 15.5 shows that two carried cells a lane are
+enough). Cells are written oldest first, so a row can be read three cycles
+after its cell arrived. Dropped cells of a malformed TLP are not written, but
+they advance the rotation of their class.
+
+Lanes rotate separately for each class because a shared rotation lets one
+class's cells pile into one lane while another class's TLPs take the other
+lanes. The lane then fills while the class still holds legal credits, and a
+cell can arrive with no row. Section 15.3 gives the case.
+
+6.2 Header store and staging
+----------------------------
+
+Two single-port ``fakeram7_64x256`` macros hold 128 slots of 32 bytes, one TLP
+header a slot, with the header DW0 in bits 31:0. Slot s is row s/2 of macro
+s mod 2. Each macro takes one access a cycle, and a write always takes priority
+over a dispatch read, which is then retried.
+
+Every header record enters a staging queue of 20 entries in flops, in stream
+order, and waits there one cycle for the descriptor of its cells. Up to two
+records leave the queue a cycle. Two are written only when both macros have a
+free slot, one in each, and a single record goes to the macro with more free
+slots. A record is handed to the window in the cycle after its header is
+written, so a slot is never read before it holds its header.
+
+
+7 Top Level
+===========
+
+7.1 Fabric arbitration
+----------------------
+
+``fab_arb`` takes the beats of each port into a buffer of two beats, whose
+ready flag is a register, and places whole TLPs from the four ports on two
+fabric channels. Each channel carries one beat a cycle and stays with one TLP
+from its first beat to its last, with no idle cycle between TLPs. A free channel
+starts a TLP from a port whose buffer holds a first beat and whose class has a
+credit on that channel.
+
+The two channels are arbitrated together with one round-robin pointer. The
+first port in round-robin order that can start takes a channel, and the second
+start is searched among the other ports, so one port is never granted both
+channels. The first port takes the channel that leaves room for a second start.
+A completion waits while its tag bank is about to be written, and a second
+completion of the same bank waits for the next cycle.
+
+7.2 Fabric credits
+------------------
+
+The ring stop returns fabric credits per channel and class as pulses on
+``fab_c<j>_crd_p``, ``_crd_np`` and ``_crd_cpl``, one credit for one TLP. The top
+counts them per channel and class and keeps, per class, the part of both
+channels' credits that is not lent. From that part it lends one credit a cycle
+per class, in round-robin order over the enabled ports, until each port holds
+two of the class. A lent credit reaches the port as a pulse on ``disp_crd_p``,
+``disp_crd_np`` or ``disp_crd_cpl``.
+
+A port picks a TLP only while it holds a lent credit of its class, and the pick
+consumes it. The credits held on the channels always cover the lent credits and
+the TLPs picked and not yet started, so a TLP that reaches ``fab_arb`` waits at
+most for a free channel, never for a credit, and a class without credits never
+holds up another.
+
+Fabric credits start at zero when ``fab_ready`` rises, and the ring stop sends
+its credits from then on (section 9).
+
+7.3 Ring-stop ordering contract
+-------------------------------
+
+The two channels are independent, so a later TLP of one port can reach the ring
+stop before an earlier one sent on the other channel. Every TLP therefore
+carries its source port and three 8-bit numbers, counted per source port:
+
+* ``pseq`` numbers the posted TLPs.
+* ``cseq`` numbers the completions.
+* ``plast`` is, on every non-posted TLP and completion, the ``pseq`` of the last
+  posted TLP of its port sent before it.
+
+The ring stop must deliver each port's posted TLPs in ``pseq`` order and its
+completions in ``cseq`` order, and it may hold a non-posted TLP or a completion
+only until the posted TLP that ``plast`` names has been delivered. Where RO or
+IDO lets the TLP pass that posted TLP, it may be delivered sooner.
+
+The ordering table is then kept end to end. The rows that say "never" or that
+depend on RO and IDO against an earlier posted TLP are kept by ``pseq`` order
+(posted after posted) and by ``plast`` (non-posted and completion after posted).
+Completion after completion is kept by ``cseq`` order. Every other entry of the
+table allows passing, and the contract never makes a posted TLP wait for a
+non-posted TLP or a completion, so posted traffic always makes progress at the
+ring stop. Numbers are compared modulo 256, so at most 127 TLPs of one port may
+be on their way between the block and delivery.
+
+7.4 Completion routing
+----------------------
+
+The tag table has 1,024 entries of 64 bits in four ``fakeram_256x64`` banks.
+Bank b holds the tags whose bits 1:0 equal b, at row tag[9:2]. The transmit side
+writes entries through ``tagw_``, which has no back-pressure. A write is
+registered twice and then takes its bank. The first register tells the arbiter
+which bank will be written in the next cycle, so no lookup meets a write. Every
+completion is looked up with bits 9:0 of its tag, and the entry leaves on
+``fab_c<j>_route`` with the completion's first beat. Every beat of every class
+passes the lookup stage, so the channels keep their order, and TLPs other than
+completions carry a zero route. At most two lookups are made a cycle, one per
+channel, in different banks.
+
+7.5 Registers and clock domains
+-------------------------------
+
+The APB registers live in the ``pclk`` domain. The whole configuration is sent
+to the core again and again by a toggle handshake through two-flop
+synchronizers, and the core returns a snapshot of all status the same way. No
+multi-bit value crosses except while the handshake holds it still. The APB
+registers stay usable while the core is in reset (section 9.2). The register
+map is in the ozieri-tl Interface Specification, section 4.
+
+
+8 Clocks and Test Modes
+=======================
+
+8.1 Group clocks
+----------------
+
+The core clock enters at ``clk`` and passes through ``tcc``, which holds one
+clock gate for each of five groups: the four partitions and the top. These five
+gates are the only ones not opened by ``test_mode``. Each partition's ``clk``
+port carries its group clock. The partition is timed against ``clk`` at 1.0 GHz
+in ``func`` and ``capture`` and against ``sclk`` at 8 ns in ``shift``.
+
+Every functional clock gate is an ``ICGx1_ASAP7_75t_R`` behind the
+``clock_gate`` wrapper, with its test enable driven by ``test_mode``, so every
+functional gate is open in ``shift`` and ``capture``. SRAM chip enables are held
+inactive while ``scan_en`` is asserted, so that shifting never accesses a
+macro.
+
+The modes are selected as follows.
+
+=======  =============  ===========  =========================================
+Mode     ``test_mode``  ``scan_en``  Group gates
+=======  =============  ===========  =========================================
+func     0              0            all open
+shift    1              1            group k open in core cycle k of eight
+capture  1              0            closed, except one launch and one capture
+                                     pulse to every group
+=======  =============  ===========  =========================================
+
+8.2 Shift
+---------
+
+In shift each group is opened for one core cycle in eight, so every group clock
+is a 125 MHz pulse train and no two groups switch on the same core edge. This
+spreads the shift current over five edges, which keeps tester supply droop down.
+The groups fire in the following cycles of the eight.
+
+======  =======  ============
+Cycle   Group    Shift clock
+======  =======  ============
+0       u_port0  ``sclk_p0``
+1       u_port1  ``sclk_p1``
+2       u_port2  ``sclk_p2``
+3       u_port3  ``sclk_p3``
+4       top      ``sclk_top``
+5 to 7  none
+======  =======  ============
+
+Top-level chain i runs from ``scan_in[i]`` through the top's own segment, then
+through chain i of ``u_port3``, ``u_port2``, ``u_port1`` and ``u_port0``, to
+``scan_out[i]``. At every crossing the downstream flop must sample before its
+upstream neighbour changes, so the groups fire in the reverse of chain order.
+A crossing is then a 7 ns setup path with 1 ns of hold margin less skew. In
+chain order every crossing would time clean as a 1 ns setup path while each
+chain lost a bit at every crossing, so the shift simulation through every
+chain, not timing, proves the order. No lockup latch is needed, and shift hold
+at the fast corner must show the margin.
+
+``scan_phase`` is a register that is high during cycle 0 of every frame in
+which the groups shift, and low otherwise. The shift ports are timed against it
+(ozieri-tl Interface Specification, section 3.9).
+
+8.3 Capture
+-----------
+
+``scan_en`` reaches the flops from a ``tcc`` register (``scan_en_q``). The
+capture sequence is as follows.
+
+#. ``scan_en_q`` falls, and no group fires on the next 7 edges.
+#. On the 8th edge after the fall every group receives a launch pulse, and on
+   the 9th a capture pulse.
+#. No group fires until ``scan_en_q`` rises.
+#. After ``scan_en_q`` rises, no group fires on the next 7 edges, and the first
+   shift pulse goes to ``u_port0`` on the 8th, which is cycle 0 of the first
+   frame.
+
+The settling interval after either edge of ``scan_en_q`` lets the enable reach
+every flop before a pulse uses it. Without it after the rising edge, a flop that
+still saw the enable low would take functional data on the first shift pulse and
+corrupt the captured response. ``scan_en_q`` to every flop is timed as a
+multicycle path of 8 cycles in ``capture``, and a testbench assertion checks that
+no group pulse of either kind follows an edge of ``scan_en_q`` sooner.
+
+The two pulses follow a quiet interval, which is the case in which
+launch-off-capture draws its sharpest current step ("Capture Power Reduction
+Using Clock Gating Aware Test Generation", ITC 2010 paper 4.3, section 1). The
+first vector must also settle before the launch pulse ("Synergies Between Delay
+Test and Post-silicon Speed Path Validation", section III). Both pulses go to
+all five groups on the same edges, so that paths between groups are tested at
+1.0 GHz as they run in function.
+
+8.4 APB clock in test mode
+--------------------------
+
+The APB-domain registers, and the synchronizer of the APB reset, are clocked
+through a ``clock_mux``. It selects ``pclk`` when ``test_mode`` is low and the
+top group clock when it is high. In ``shift`` and ``capture`` these registers
+are therefore part of the top group, and ``pclk`` is blocked at the mux. A
+running ``pclk`` can then never overwrite loaded or captured state. The mux is
+an AND-OR cell rather than a glitch-free switch, so ``test_mode`` changes only
+while both clocks are stopped, and it never changes during a test session.
+
+
+9 Resets
+========
+
+9.1 Structure
+-------------
+
+Each reset pin has its own ``reset_sync`` in its domain, asserted
+asynchronously and released through two flops. In ``test_mode`` both are
+bypassed to the pin. The synchronized core reset drives the top's own core logic
+and, registered once more per partition, each partition's ``rst_n``. Partition
+logic uses ``rst_n`` synchronously, so every flop can be a scan flop. Only the
+reset synchronizer flops use an asynchronous reset.
+
+The ready outputs follow the internal core reset. ``fc_p<k>_ready``,
+``fab_ready`` and ``tagw_ready`` are low while the core is in reset and go high
+2 cycles after the reset of the logic behind them is released. No port accepts
+a transfer while the logic behind it is in reset. The cycle of each event is
+given in the ozieri-tl Interface Specification, section 3.7.
+
+9.2 Core reset alone
+--------------------
+
+When ``rst_n`` is asserted with ``presetn`` high, all core-domain state returns
+to its reset value. Stored TLPs, TLPs in flight inside the block, outstanding
+credits, lent fabric credits and sequence numbers are discarded. The advertised
+limits return to zero, and the ready outputs fall. The tag table macros are not
+written by a reset.
+
+After release the ready outputs rise and the neighbours restart. The core holds
+``cfg_enable`` low from the reset until the configuration arrives again from
+the APB registers, a few ``pclk`` cycles later, and the limits then rise to the
+initial grants. The flit layer restarts its consumed-credit counters and
+its flit alignment at ``fc_p<k>_ready``, and the first beat it sends is beat 0
+of a flit. The ring stop restarts its credits and expected sequence numbers at
+``fab_ready``. The transmit side resumes tag writes at ``tagw_ready``.
+
+The APB registers keep working through a core reset. Core status reads its reset
+value, and configuration written meanwhile is held in the APB domain and reaches
+the core through the synchronizers after release.
+
+9.3 APB reset alone
+-------------------
+
+When ``presetn`` is asserted with ``rst_n`` high, the APB-domain registers
+return to their reset values, and the core takes up the reset configuration
+(every port enabled, header cap 30) a few ``pclk`` cycles later. Core state,
+stored TLPs and credits are kept. No APB transfer completes while the APB
+domain is in reset.
+
+
+10 Floorplan
+============
+
+10.1 Top
+--------
+
+The four partitions sit in a row along the south edge, ``u_port0`` at the west,
+each under its link port, with channels of at most 12 um between them. A thin
+row between the south die edge and the partitions holds the top-level buffers
+of the ``flit_`` and ``fc_`` pins. The north strip holds ``fab_arb`` in the
+middle under the fabric pins, ``cpl_route`` with the four tag banks and
+``apb_csr`` at the west end next to the ``tagw_`` and ``apb_`` pins, and ``tcc``
+at the centre, so that the five group clocks reach the partitions' north-edge
+clock pins with equal length.
+
+The top-level pins are placed by edge as follows.
+
+==========================================  ========================
+Pins                                        Edge
+==========================================  ========================
+``flit_p<k>_``, ``fc_p<k>_``                south, under partition k
+``fab_c<j>_``, ``fab_ready``                north
+``tagw_``, ``apb_``, ``pclk``, ``presetn``  west
+``scan_in``, ``scan_out``, ``scan_phase``   west
+``test_mode``, ``scan_en``, ``rst_n``       west
+``clk``                                     north, centre
+==========================================  ========================
+
+10.2 Partition
+--------------
+
+Inside ``rx_port`` the ``flit_`` and ``fc_`` pins are on the south edge and the
+``disp_``, ``cfg_``, ``sts_``, scan, reset and clock pins on the north edge. The
+eight data banks stand in two columns of four along the west and east sides,
+with their pins facing the centre. The two header macros are at the north
+corners, each beside the top of its bank column with a routing channel between
+them, since a column of four banks (134.4 um) and a header macro (46.8 um) do
+not fit one above the other. ``flit_rx`` and ``tlp_extract`` sit in the south
+centre, and ``order_window`` and ``dispatch`` in the north centre next to their
+pins.
+
+All kit memories have their pins on one edge on M4, the west edge in the
+library orientation. Macros on the west side are therefore mirrored about the
+vertical axis and macros on the east side keep the library orientation.
+
+The partition is a rectangle 1.2 times as tall as wide at 54% utilization,
+where utilization is standard cells, taps and macros over the core area. Section
+15.6 derives the outline. The outline is set at RTL freeze from the measured
+cell area.
+
+
+11 Power Grid and IR Drop
+=========================
+
+Partitions route signals on M1 to M6 and keep their supply on M6 and below,
+with supply pins on M6. The top routes signals up to M7. Its M7 straps drop onto
+the partitions' M6 pins, and an M8 and M9 mesh is fed from bumps on a 50 um
+pitch, VDD and VSS alternating. The IR-drop analysis feeds each rail at its bump
+positions only.
+
+The limit is 3% static drop per rail at 1.25 times the power of each workload.
+Static drop scales with current, so the limit is 3% / 1.25 = 2.4% at the
+workload power. The drops of the two levels add, and the 2.4% is shared out as
+follows.
+
+=========  =====  =========
+Level      Share  At 0.63 V
+=========  =====  =========
+rx_port    0.5%   3.2 mV
+ozieri_tl  1.9%   12.0 mV
+Sum        2.4%   15.1 mV
+=========  =====  =========
+
+The top takes the larger share because its mesh carries the current of all four
+partitions from the bumps, while a partition grid carries only its own current
+from M6 pins directly above its cells.
+
+Both workloads are analysed at every level, each in its own run with its own
+report. The first is fabric traffic with both channels saturated from all four
+ports in mixed classes (section 14), with every SRAM at its power when accessed
+every cycle: 1.5 mW for a ``fakeregfile_128x64``, 2.5 mW for a
+``fakeram7_64x256`` and 1.8 mW for a ``fakeram_256x64``. That is 17.0 mW of
+SRAM power in each partition and 7.2 mW at the top. The second is scan shift
+with half the flops toggling and every SRAM at 0.3 mW, 13.2 mW for all 44.
+
+
+12 Timing Budgets
+=================
+
+12.1 Path budgets
+-----------------
+
+Every level is timed at SS (0.63 V, 100 C) and at FF, with 5% OCV, 30 ps setup
+and 8 ps hold uncertainty, in all three modes. The logic budgets of one-cycle
+paths are derived in the following table. SRAM figures rest on the kit's
+typical-only views and are estimates.
+
+============================  ===========  ==========================================
+Path                          Logic, wire  Derivation at SS
+============================  ===========  ==========================================
+Flop to flop                  800 ps       1000 - 155 (clock-to-output, setup and
+                                           30 ps uncertainty) - 40 (5% OCV) = 805
+SRAM read to flop (estimate)  590 ps       1000 - 315 (read: 218 ps typical x 1.45)
+                                           - 60 (setup, uncertainty) - 35 (OCV) = 590
+============================  ===========  ==========================================
+
+Three loops must close in one cycle within these budgets. The first is the
+window's pick and update, with the pass relation fanning out to every entry.
+The second is the pool check, where grants, arrivals and releases of three
+classes meet. The third is the 512-bit read of the four lanes through the lane
+rotation into the dispatch output register.
+
+12.2 Boundary budgets
+---------------------
+
+Port budgets count from the mean clock arrival at the registers. On a path that
+crosses the partition boundary, skew across the hierarchy (up to 100 ps) and OCV
+on the unshared clock paths (about 50 ps) come on top of the uncertainty, so the
+partition and top budgets on one path add to at most
+1000 - 30 - 100 - 50 = 820 ps.
+
+Behind the 400 ps budget of the flit layer, which abuts and is balanced to the
+partition clock, 1000 - 400 - 30 - 80 (skew) = 490 ps remain for the top's port
+buffers and the partition's input path. Flit inputs are therefore registered at
+once in the partition, and the partition's credit outputs come straight from
+registers.
+
+The partition's port budgets follow. Each share is a path time counted from the
+mean clock arrival, including the launching register's clock-to-output or the
+capturing register's setup. The delay at the partition port is the figure for
+the partition's own constraints, 970 ps less the partition share.
+
+=============================  ===  =========  =========  ==========
+Partition ports                Dir  Top share  Partition  Port delay
+=============================  ===  =========  =========  ==========
+``flit_valid``, ``flit_data``  in   90 + 400   400        input 570
+``fc_``                        out  90 + 400   400        output 570
+``disp_`` outputs              out  570        250        output 720
+``disp_ready``, ``disp_crd_``  in   300        520        input 450
+``cfg_``                       in   300        520        input 450
+``sts_``                       out  570        250        output 720
+``rst_n``                      in   300        520        input 450
+=============================  ===  =========  =========  ==========
+
+For ``flit_`` and ``fc_`` the top share is the port buffer row (90 ps) plus the
+flit layer's 400 ps, and the sum stays within the 890 ps left after uncertainty
+and skew. For the north ports the sum is 820 ps. The top share of 300 ps on the
+partition inputs covers a register in the north strip and up to about 300 um of
+buffered wire to the farthest partition pin. ``sts_`` crosses into the ``pclk``
+domain through synchronizers at the top, so its top share is a maximum delay,
+not a single-cycle path. ``test_mode`` is constant in every mode. ``scan_en`` is
+constant in ``func`` and ``shift`` and is timed as the 8-cycle path of section
+8.3 in ``capture``. In ``shift`` the scan ports of the partition have 2 ns each
+way against ``sclk``, as the top's scan ports do.
+
+12.3 Clock insertion and skew
+-----------------------------
+
+Insertion delay is at most 350 ps inside a partition and 595 ps from the top
+clock port, so the top's share up to a partition clock pin is at most
+595 - 350 = 245 ps, including the group gate in ``tcc``. Skew is at most 80 ps
+inside a partition and 100 ps across the hierarchy, so the top balances the
+five group clocks at the partition pins within 100 - 80 = 20 ps of each other
+and of the mean arrival at its own registers.
+
+
+13 Latency
+==========
+
+The empty-queue latency, from the cycle in which a flit's last beat is at the top
+input to the cycle in which its TLP's header is at the fabric output, is at most
+16 cycles. The stages are budgeted as follows.
+
+====  ==================================  ================  ======  ==========
+Step  Stage                               Unit              Cycles  Cumulative
+====  ==================================  ================  ======  ==========
+1     Input register                      ``flit_rx``       1       1
+2     Boundaries, header check, cells     ``tlp_extract``   2       3
+3     Staging queue entry, rows assigned  ``hdr_store``     1       4
+4     Descriptor merged into the record   ``hdr_store``     1       5
+5     Header write                        ``hdr_store``     1       6
+6     Window entry                        ``order_window``  1       7
+7     Pick                                ``order_window``  1       8
+8     Header read                         ``dispatch``      1       9
+9     Row read                            ``dispatch``      1       10
+10    Lane rotation and output register   ``dispatch``      1       11
+11    Top input buffer                    ``fab_arb``       1       12
+12    Arbitration and channel register    ``fab_arb``       1       13
+13    Tag lookup, taken by every class    ``cpl_route``     1       14
+14    Fabric output register              ``cpl_route``     1       15
+====  ==================================  ================  ======  ==========
+
+The budget leaves 1 cycle of margin. A row can be read three cycles after its
+cell arrived (section 6.1), and the row read in step 9 comes six cycles after
+the cells leave ``tlp_extract``, so payload never delays the first beat.
+
+
+14 Throughput and Workload
+==========================
+
+Each port takes one beat a cycle, which is 236 TLP bytes in four cycles, or 59
+TLP bytes a cycle. The fabric has two channels of one 64-byte beat a cycle.
+
+The workload of the testbench's link partner is, by TLP count, 40% posted writes
+of 256 bytes (MWr64, 4-DW header), 20% non-posted reads without payload (MRd64),
+and 40% completions with 128 bytes of payload (CplD, 3-DW header). The partner
+sends only within the limits granted. The figures of this mix are derived
+below.
+
+===========================  =======================================  ===========
+Figure                       Derivation                               Value
+===========================  =======================================  ===========
+Mean TLP size                0.4 x 272 + 0.2 x 16 + 0.4 x 140         168 bytes
+TLP rate per port            59 / 168                                 0.351/cycle
+Beats per TLP on the fabric  0.4 x 4 + 0.2 x 1 + 0.4 x 2              2.6
+Fabric beats per port        0.351 x 2.6                              0.91/cycle
+Two ports at full rate       2 x 0.91, of the 2 beats the fabric has  1.83/cycle
+Fabric capacity at this mix  2 beats x 168 / 2.6 bytes a beat         129 bytes
+===========================  =======================================  ===========
+
+The fabric therefore carries 129 TLP bytes a cycle at this mix, 109% of the 118
+bytes a cycle of two ports at full rate. TLP bytes are the header, with its
+OHC, and the payload. The testbench reports the following figures.
+
+=======================  ===========================================  ============
+Figure                   Run                                          Target
+=======================  ===========================================  ============
+``port_rate_pct``        two ports at full rate, the workload mix     at least 99
+``drain_pct``            four ports, mixed classes, fabric saturated  at least 100
+``idle_latency_cycles``  single TLPs into empty queues                at most 16
+=======================  ===========================================  ============
+
+``port_rate_pct`` is the TLP bytes accepted per port as a percentage of 59
+bytes a cycle. ``drain_pct`` is the TLP bytes on the fabric as a percentage of
+118 bytes a cycle.
+
+A stream of 256-byte posted writes alone needs 0.217 TLP and 3.47 data credits
+a cycle, which over the credit loop of section 15.1 is just above the posted
+caps of 12 header and 192 data credits. Such a stream runs at about 97% of the link
+rate (12 / (0.217 x 57)), under the 99% port-rate target, so the port-rate run
+uses the workload mix, which runs at the full rate.
+
+
+15 Main Sizes and Area
+======================
+
+15.1 Flow-control loop and header credit cap
+--------------------------------------------
+
+The link partner is assumed to use a limit 48 cycles after it changes at
+``fc_``, counted to the first flit beat that uses it at ``flit_``. An
+outstanding credit then returns for its next grant after about 57 cycles: 48
+cycles of loop, 1 cycle from the grant to the ``fc_`` register, 3 cycles through
+the input register and ``tlp_extract``, 1 cycle in the pool's intake register,
+and up to 4 further beats until the record of a 272-byte TLP is complete.
+
+The credits a class needs outstanding are its TLP rate times that loop. At the
+workload rates of section 14 the caps hold as follows.
+
+=====  ==============  ==============  ===  ======================
+Class  Rate per cycle  Needed over 57  Cap  Longest loop sustained
+=====  ==============  ==============  ===  ======================
+P      0.140           8.0             12   85 cycles
+NP     0.070           4.0             6    85 cycles
+CPL    0.140           8.0             12   85 cycles
+=====  ==============  ==============  ===  ======================
+
+The caps therefore sustain 0.35 TLP a cycle with the 48-cycle loop and allow a
+partner loop up to about 76 cycles before the port rate drops. The data caps
+need 0.140 x 16 x 57 = 128 posted and 0.140 x 8 x 57 = 64 completion data
+credits, well within 192. Header credits are granted one a cycle, which is
+well above the 0.35 a cycle needed.
+
+15.2 Staging depth
+------------------
+
+The cap bounds a burst. The partner can hold at most 30 header credits, and a
+burst of minimum TLPs (3 DW, no payload) arrives at 59 / 3 / 4 = 4.92 headers a
+cycle, while the macros take two a cycle. A record can leave the queue one cycle
+after it enters at the earliest. The 30 headers arrive in 6.1 cycles, and the
+queue peaks at 30 - 2 x (6.1 - 1) = 19.8 entries. Counted in whole beats, six
+beats carry at most 91 TLP DW (one of them is a beat 3), so 30 records arrive in
+6 cycles while 10 leave, and 20 entries are exactly enough. A new burst cannot
+follow sooner than the 48-cycle loop, and the queue drains in 10 cycles.
+
+The two writes a cycle need a free slot in both macros. When all free slots lie
+in one macro, the drain falls to one a cycle and a full-cap burst needs
+30 - (6 - 1) = 25 entries. Release order can bring this about, because the
+first of two records written together always goes to macro 0, so records of a
+blocked class that alternate with records of a flowing class can fill one macro
+while the other empties. The 20 entries built do not cover this case.
+
+15.3 Data reserves per lane
+---------------------------
+
+A reserve must let a class make progress whatever the other classes hold. With
+the rotation of section 6.1, a TLP of class c spreads its cells evenly over the
+four lanes in its own rotation, so a 256-byte TLP (16 cells) takes exactly four
+rows in every lane wherever it starts. The reserves are sized in maximum TLPs.
+
+=====  ================  ===========================================
+Class  Reserve per lane  Holds
+=====  ================  ===========================================
+P      8 rows            two 256-byte writes, one arriving while the
+                         previous one is read out
+NP     2 rows            eight 1-DW writes (IOWr, CfgWr)
+CPL    8 rows            two 256-byte completions
+=====  ================  ===========================================
+
+Two cases show why the reserve is kept per lane and per class. In the first,
+80-byte completions (five cells) alternate with 48-byte posted writes (three
+cells) while completion fabric credits are withheld. With one rotation shared by
+all classes, every completion starts and ends in lane 0, which fills after 64
+completions while 192 cells are free, and no posted credit could be granted. In
+the second, one-cell completions alternate with three-cell posted writes under a
+shared rotation and a reserve held as a quarter of the class reserve in every
+lane. Every completion lands in lane 0, the writes drain through lanes 1 to 3,
+and lane 0 fills while the completions still hold legal reserve credits. The
+next legal completion has no row, and since the flit input cannot stall, its
+data would be lost.
+
+With a rotation per class, the completions of both cases spread over all four
+lanes in turn, and a credit is granted only into the lane where it will land,
+within that class's reserve or the lane's shared rows. Neither case can then
+block posted credits or leave a granted credit without a row.
+
+15.4 Window class caps
+----------------------
+
+With non-posted and completion entries together at most ``WINDOW_DEPTH`` - 1,
+one entry is always free for a posted TLP or held by one. A posted TLP may pass
+every non-posted TLP and completion, both at entry and at the pick, so posted
+traffic depends only on posted fabric credits. A cap on each class alone is not
+enough. With caps of 24 each at a depth of 32, 20 blocked reads and 12 blocked
+completions fill the window within both caps, and a posted write that the
+fabric needs before it frees those credits can never enter.
+
+The non-posted cap of 12 is lower than the joint cap, so completions keep at
+least ``WINDOW_DEPTH`` - 13 entries (19 at the planned depth, 3 at the smallest)
+when reads are blocked, and a completion can enter past waiting reads. Twelve
+entries are twice the non-posted header cap of 6, so a full round of
+non-posted credits finds entries while the previous round waits for fabric
+credits.
+
+15.5 Carry registers
+--------------------
+
+Any k beats complete at most 4k + 1 cells, because a cell holds up to 16 bytes,
+a TLP with payload has at least 12 bytes of header, and at most one cell can
+begin before the first of the beats. With a rotation per class, n_c cells of
+class c put at most ceil(n_c / 4) cells in any lane, so in k cycles one lane
+receives at most the sum of ceil(n_c / 4) over three classes, which is at most
+(4k + 1 + 9) / 4, or k + 2. A lane writes one row a cycle, so at most two cells
+wait, and two carry registers a lane are enough. With one shared rotation the
+same argument gives k + 1 and one carry register.
+
+15.6 Storage and area
+---------------------
+
+The chain pointers take one 7-bit next-row pointer for each of the 512 rows,
+3,584 bits. Free rows cost 128 bits a lane as a bit map. The window needs, for
+each entry, the fields handed over by ``hdr_store`` (slot 7, class 2, RO, IDO,
+ID 16, lane 2, rows 28, payload DW 7, cells 5, 69 bits in all) and a row of each
+of the pass and age relations, plus the counts of older waiting TLPs that the
+entry passed at entry. Stored TLPs that have not entered the window wait in the
+arrival queues with the same fields, and each queue is as deep as the usage
+maximum of its class (56, 24 and 48 places).
+
+The flops of the partition, estimated from these sizes, are as follows.
+
+=============================================  ======
+Storage                                        Bits
+=============================================  ======
+Input register (``flit_rx``)                   520
+Extract pipeline, records and cells            3,400
+Staging queue (20 x 318) and arrival register  6,700
+Carry registers (4 lanes x 2 x 143)            1,150
+Chain pointers and free rows                   4,100
+Window entries and relations (32 x 80 + 992)   3,550
+Arrival queues (128 places, 62 to 73 bits)     8,800
+Dispatch output and state                      850
+Credit pool and status                         400
+Total                                          29,470
+=============================================  ======
+
+At 0.3645 um2 for a scan flop (``SDFHx1_ASAP7_75t_R``) the storage alone is
+about 10,700 um2, or 12,400 um2 with 15% for the clock tree and repair, before
+any logic. The estimate of 26,000 cells a partition at about 0.17 um2 a cell is
+5,100 um2 with the same 15%, so these sizes put the partition well above it.
+The cell count of the first synthesis replaces this estimate.
+
+The macro area per partition is 8 x 281 + 2 x 1,556 = 5,360 um2
+(``fakeregfile_128x64`` 8.36 x 33.6 um, ``fakeram7_64x256`` 33.25 x 46.8 um).
+The core area at 54% utilization is (cells + 5,360) / 0.54, and the outline is
+that area in a rectangle 1.2 times as tall as wide.
+
+====================================  ================  ===================
+Cell area                             Core area at 54%  Outline (w x 1.2 w)
+====================================  ================  ===================
+5,100 um2 (26,000 cells)              19,400 um2        127 x 153 um
+12,400 um2 (storage alone, plus 15%)  32,900 um2        166 x 199 um
+====================================  ================  ===================
+
+The floorplan starts from 131 x 157 um, which is 51% at the 26,000-cell
+estimate, and the outline is set again at RTL freeze from the measured cell
+area. The top's macro area is 4 x 702 = 2,808 um2 (``fakeram_256x64`` 16.72 x
+42.0 um), and its own cells are estimated at 15,000, about 2,900 um2. With four
+partitions of 131 um and three channels of 12 um the row is 560 um wide, and
+the die about 570 x 220 um with the north strip and the port buffer row. With
+partitions of 166 um the row grows to 700 um.
