@@ -1,0 +1,301 @@
+// ---------------------------------------------------------------------------
+// hdr_store.sv
+// Header slots in two macros behind a staging queue
+// ---------------------------------------------------------------------------
+module hdr_store
+  import ozieri_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         test_mode,
+  input  logic                         sram_hold,
+
+  // Header records from tlp_extract
+  input  logic [5:0]                   rec_valid,
+  input  logic [5:0][255:0]            rec_hdr,
+  input  logic [5:0][1:0]              rec_class,
+  input  logic [5:0]                   rec_ro,
+  input  logic [5:0]                   rec_ido,
+  input  logic [5:0][15:0]             rec_id,
+  input  logic [5:0][6:0]              rec_dw_len,
+  input  logic [5:0][4:0]              rec_cells,
+  input  logic [5:0]                   rec_malformed,
+  input  logic [5:0][2:0]              rec_last_cell,
+
+  // Descriptors from data_store, two cycles after the cells
+  input  logic [4:0]                   desc_valid,
+  input  logic [4:0][1:0]              desc_lane,
+  input  logic [4:0][LANES-1:0][6:0]   desc_row,
+
+  // Arrivals to order_window
+  output logic [1:0]                   arr_valid,
+  output logic [1:0][6:0]              arr_slot,
+  output logic [1:0][1:0]              arr_class,
+  output logic [1:0]                   arr_ro,
+  output logic [1:0]                   arr_ido,
+  output logic [1:0][15:0]             arr_id,
+  output logic [1:0][1:0]              arr_lane,
+  output logic [1:0][LANES-1:0][6:0]   arr_row,
+  output logic [1:0][6:0]              arr_dw_len,
+  output logic [1:0][4:0]              arr_cells,
+
+  // Header reads from dispatch
+  input  logic                         hdr_rd_req,
+  input  logic [6:0]                   hdr_rd_slot,
+  output logic                         hdr_rd_grant,
+  output logic                         hdr_rd_valid,
+  output logic [255:0]                 hdr_rd_data,
+
+  output logic [7:0]                   sts_hdr_used
+);
+
+  typedef struct packed {
+    logic [1:0]   class_id;
+    logic         ro;
+    logic         ido;
+    logic [15:0]  id;
+    logic [6:0]   dw_len;
+    logic [4:0]   cells;
+  } info_t;
+
+  typedef struct packed {
+    info_t        info;
+    logic [255:0] hdr;
+  } record_t;
+
+  typedef struct packed {
+    logic [1:0]            lane;
+    logic [LANES-1:0][6:0] row;
+  } place_t;
+
+  logic [5:0]           push_valid;
+  record_t [5:0]        push_record;
+  logic [1:0][5:0][2:0] last_cell_delay;
+  logic [1:0][5:0]      has_cells_delay;
+  place_t [5:0]         late_place;
+
+  logic [1:0]          ready_count;
+  record_t [1:0]       head_record;
+  place_t [1:0]        popped_place;
+
+  logic [1:0]          slot_avail;
+  logic [1:0][5:0]     slot_row;
+  logic [1:0][6:0]     slot_free;
+  logic                prefer_second;
+
+  logic                pop_two;
+  logic                pop_one;
+  logic [1:0]          pop_count;
+  logic                first_macro;
+  logic [1:0]          macro_write;
+  logic [1:0]          macro_read;
+  logic [1:0]          macro_ce;
+  logic [1:0][5:0]     macro_addr;
+  logic [1:0][255:0]   macro_wr_data;
+  logic [1:0][255:0]   macro_rd_data;
+  logic                read_macro;
+
+  logic [1:0]          popped_valid;
+  logic [1:0][6:0]     popped_slot;
+  info_t [1:0]         popped_record;
+
+  // ===========================================================================
+  // Records into the staging queue
+  // ===========================================================================
+  // Malformed records take no slot and never reach the window
+  assign push_valid = rec_valid & ~rec_malformed;
+
+  always_comb begin
+    for (int k = 0; k < 6; k++) begin
+      push_record[k].info.class_id = rec_class[k];
+      push_record[k].info.ro       = rec_ro[k];
+      push_record[k].info.ido      = rec_ido[k];
+      push_record[k].info.id       = rec_id[k];
+      push_record[k].info.dw_len   = rec_dw_len[k];
+      push_record[k].info.cells    = rec_cells[k];
+      push_record[k].hdr           = rec_hdr[k];
+    end
+  end
+
+  // Lane and rows come from the descriptor of the record's last cell, two
+  // cycles after the record
+  always_ff @(posedge clk) begin
+    last_cell_delay[0] <= rec_last_cell;
+    last_cell_delay[1] <= last_cell_delay[0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      has_cells_delay <= '0;
+    end else begin
+      for (int k = 0; k < 6; k++)
+        has_cells_delay[0][k] <= push_valid[k] && rec_cells[k] != 5'd0;
+      has_cells_delay[1] <= has_cells_delay[0];
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 6; k++) begin
+      late_place[k] = '0;
+      for (int j = 0; j < 5; j++) begin
+        if (last_cell_delay[1][k] == 3'(j))
+          late_place[k] = {desc_lane[j], desc_row[j]};
+      end
+    end
+  end
+
+  hs_stage_queue #(
+    .DEPTH     (STAGING_DEPTH),
+    .DATA_BITS ($bits(record_t)),
+    .LATE_BITS ($bits(place_t))
+  ) u_queue (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .push_valid  (push_valid),
+    .push_data   (push_record),
+    .late_data   (late_place),
+    .pop_count   (pop_count),
+    .ready_count (ready_count),
+    .head_data   (head_record),
+    .popped_late (popped_place)
+  );
+
+  // ===========================================================================
+  // Slot lists, one per macro
+  // ===========================================================================
+  for (genvar m = 0; m < 2; m++) begin : g_slots
+    hs_slot_list u_slots (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .alloc      (macro_write[m]),
+      .free_en    (macro_read[m]),
+      .free_row   (hdr_rd_slot[6:1]),
+      .avail      (slot_avail[m]),
+      .row        (slot_row[m]),
+      .free_slots (slot_free[m])
+    );
+  end
+
+  // The balance choice may lag a cycle, so it is registered to keep the
+  // count compare off the grant path
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      prefer_second <= 1'b0;
+    else
+      prefer_second <= slot_free[1] > slot_free[0];
+  end
+
+  // ===========================================================================
+  // Macro writes
+  // ===========================================================================
+  // Two records pop only when both macros have a free row. A single record
+  // goes to the macro with more free rows, to keep both macros writable.
+  assign pop_two     = ready_count == 2'd2 && slot_avail[0] && slot_avail[1];
+  assign pop_one     = ready_count != 2'd0 && (slot_avail[0] || slot_avail[1]);
+  assign pop_count   = pop_two ? 2'd2 : {1'b0, pop_one};
+  assign first_macro = pop_two ? 1'b0 : (&slot_avail ? prefer_second : slot_avail[1]);
+
+  assign macro_write[0] = pop_one && !first_macro;
+  assign macro_write[1] = pop_two || (pop_one && first_macro);
+
+  assign macro_wr_data[0] = head_record[0].hdr;
+  assign macro_wr_data[1] = pop_two ? head_record[1].hdr : head_record[0].hdr;
+
+  // ===========================================================================
+  // Dispatch reads, after writes
+  // ===========================================================================
+  assign hdr_rd_grant  = hdr_rd_req && !macro_write[hdr_rd_slot[0]];
+  assign macro_read[0] = hdr_rd_grant && !hdr_rd_slot[0];
+  assign macro_read[1] = hdr_rd_grant && hdr_rd_slot[0];
+
+  for (genvar m = 0; m < 2; m++) begin : g_macro
+    assign macro_ce[m]   = macro_write[m] | macro_read[m];
+    assign macro_addr[m] = macro_write[m] ? slot_row[m] : hdr_rd_slot[6:1];
+
+    sram_hdr_64x256 u_macro (
+      .clk     (clk),
+      .hold    (sram_hold),
+      .ce      (macro_ce[m]),
+      .we      (macro_write[m]),
+      .addr    (macro_addr[m]),
+      .wr_data (macro_wr_data[m]),
+      .rd_data (macro_rd_data[m])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      hdr_rd_valid <= 1'b0;
+    else
+      hdr_rd_valid <= hdr_rd_grant;
+  end
+
+  always_ff @(posedge clk) begin
+    if (hdr_rd_grant)
+      read_macro <= hdr_rd_slot[0];
+  end
+
+  assign hdr_rd_data = read_macro ? macro_rd_data[1] : macro_rd_data[0];
+
+  // ===========================================================================
+  // Arrivals to the window
+  // ===========================================================================
+  // Arrivals leave two cycles after the macro write, three after the last
+  // cell, so no data read can reach a cell still held in a lane carry.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      popped_valid <= 2'b00;
+    else
+      popped_valid <= {pop_two, pop_one};
+  end
+
+  always_ff @(posedge clk) begin
+    popped_slot[0]   <= {slot_row[first_macro], first_macro};
+    popped_slot[1]   <= {slot_row[1], 1'b1};
+    popped_record[0] <= head_record[0].info;
+    popped_record[1] <= head_record[1].info;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      arr_valid <= 2'b00;
+    else
+      arr_valid <= popped_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int a = 0; a < 2; a++) begin
+      arr_slot[a]   <= popped_slot[a];
+      arr_class[a]  <= popped_record[a].class_id;
+      arr_ro[a]     <= popped_record[a].ro;
+      arr_ido[a]    <= popped_record[a].ido;
+      arr_id[a]     <= popped_record[a].id;
+      arr_dw_len[a] <= popped_record[a].dw_len;
+      arr_cells[a]  <= popped_record[a].cells;
+      arr_lane[a]   <= popped_place[a].lane;
+      arr_row[a]    <= popped_place[a].row;
+    end
+  end
+
+  // ===========================================================================
+  // Slots in use
+  // ===========================================================================
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      sts_hdr_used <= '0;
+    else
+      sts_hdr_used <= sts_hdr_used + {6'd0, pop_count} - {7'd0, hdr_rd_grant};
+  end
+
+  // Every record with cells has a descriptor two cycles later
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int k = 0; k < 6; k++) begin
+        if (has_cells_delay[1][k])
+          assert (desc_valid[last_cell_delay[1][k]]);
+      end
+    end
+  end
+
+endmodule

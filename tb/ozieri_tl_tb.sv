@@ -1,0 +1,1521 @@
+// ---------------------------------------------------------------------------
+// ozieri_tl_tb.sv
+// Self-checking top-level testbench of ozieri_tl
+// ---------------------------------------------------------------------------
+module ozieri_tl_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import ref_model_pkg::*;
+  import tlp_factory_pkg::*;
+  import link_partner_pkg::*;
+  import ring_stop_pkg::*;
+  import tag_writer_pkg::*;
+
+  // =========================================================================
+  // Bench constants
+  // =========================================================================
+  localparam real    PCLK_PERIOD_NS   = 10.0;
+  localparam int     SETTLE_CYCLES    = 8;
+  localparam int     RESET_CYCLES     = 16;
+  localparam int     RESET_GRACE      = 4;
+  localparam int     FABRIC_CREDITS   = 8;
+  localparam int     READY_TIMEOUT    = 64;
+
+  // APB register map
+  localparam bit [11:0] REG_ID          = 12'h000;
+  localparam bit [11:0] REG_SCRATCH     = 12'h004;
+  localparam bit [11:0] REG_CORE        = 12'h008;
+  localparam bit [11:0] REG_PORT_CFG    = 12'h010;
+  localparam bit [11:0] REG_PORT_STS    = 12'h020;
+  localparam bit [11:0] REG_MALFORMED   = 12'h030;
+  localparam bit [11:0] REG_FAB_CREDITS = 12'h040;
+  localparam bit [11:0] REG_UNMAPPED    = 12'h0FC;
+  localparam bit [31:0] ID_VALUE        = 32'h4F5A_0100;
+  localparam int        CFG_ENABLE      = 0;
+  localparam int        CFG_CAP_LSB     = 8;
+  localparam int        STS_IDLE        = 0;
+  localparam int        STS_OVERFLOW    = 1;
+  localparam int        STS_HDR_LSB     = 8;
+  localparam int        STS_DATA_LSB    = 16;
+  localparam int        HDR_CAP_RESET   = 30;
+
+  // ring-stop holds
+  typedef enum int {
+    HOLD_NONE,
+    HOLD_RANDOM,
+    HOLD_CHANNEL0
+  } hold_mode_e;
+
+  // edges from rst_n rising to each ready output
+  localparam int        FAB_READY_EDGE  = 4;
+  localparam int        PORT_READY_EDGE = 6;
+
+  // =========================================================================
+  // DUT connections
+  // =========================================================================
+  logic         clk;
+  logic         rst_n;
+  logic         pclk;
+  logic         presetn;
+  logic         test_mode;
+  logic         scan_en;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+  logic         scan_phase;
+
+  logic         flit_valid [NUM_PORTS];
+  logic [511:0] flit_data  [NUM_PORTS];
+  logic         fc_ready   [NUM_PORTS];
+  logic [7:0]   fc_ph      [NUM_PORTS];
+  logic [7:0]   fc_nph     [NUM_PORTS];
+  logic [7:0]   fc_cplh    [NUM_PORTS];
+  logic [11:0]  fc_pd      [NUM_PORTS];
+  logic [11:0]  fc_npd     [NUM_PORTS];
+  logic [11:0]  fc_cpld    [NUM_PORTS];
+
+  logic         fab_valid  [NUM_CHANNELS];
+  logic         fab_sop    [NUM_CHANNELS];
+  logic         fab_eop    [NUM_CHANNELS];
+  logic [1:0]   fab_class  [NUM_CHANNELS];
+  logic [1:0]   fab_port   [NUM_CHANNELS];
+  logic [255:0] fab_hdr    [NUM_CHANNELS];
+  logic [511:0] fab_data   [NUM_CHANNELS];
+  logic [6:0]   fab_dw_len [NUM_CHANNELS];
+  logic [7:0]   fab_pseq   [NUM_CHANNELS];
+  logic [7:0]   fab_cseq   [NUM_CHANNELS];
+  logic [7:0]   fab_plast  [NUM_CHANNELS];
+  logic [63:0]  fab_route  [NUM_CHANNELS];
+  logic         fab_crd_p  [NUM_CHANNELS];
+  logic         fab_crd_np [NUM_CHANNELS];
+  logic         fab_crd_cpl[NUM_CHANNELS];
+  logic         fab_ready;
+
+  logic         tagw_valid;
+  logic [9:0]   tagw_tag;
+  logic [63:0]  tagw_data;
+  logic         tagw_ready;
+
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+
+  ozieri_tl dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .pclk           (pclk),
+    .presetn        (presetn),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .scan_phase     (scan_phase),
+    .flit_p0_valid  (flit_valid[0]),
+    .flit_p0_data   (flit_data[0]),
+    .flit_p1_valid  (flit_valid[1]),
+    .flit_p1_data   (flit_data[1]),
+    .flit_p2_valid  (flit_valid[2]),
+    .flit_p2_data   (flit_data[2]),
+    .flit_p3_valid  (flit_valid[3]),
+    .flit_p3_data   (flit_data[3]),
+    .fc_p0_ready    (fc_ready[0]),
+    .fc_p0_ph       (fc_ph[0]),
+    .fc_p0_nph      (fc_nph[0]),
+    .fc_p0_cplh     (fc_cplh[0]),
+    .fc_p0_pd       (fc_pd[0]),
+    .fc_p0_npd      (fc_npd[0]),
+    .fc_p0_cpld     (fc_cpld[0]),
+    .fc_p1_ready    (fc_ready[1]),
+    .fc_p1_ph       (fc_ph[1]),
+    .fc_p1_nph      (fc_nph[1]),
+    .fc_p1_cplh     (fc_cplh[1]),
+    .fc_p1_pd       (fc_pd[1]),
+    .fc_p1_npd      (fc_npd[1]),
+    .fc_p1_cpld     (fc_cpld[1]),
+    .fc_p2_ready    (fc_ready[2]),
+    .fc_p2_ph       (fc_ph[2]),
+    .fc_p2_nph      (fc_nph[2]),
+    .fc_p2_cplh     (fc_cplh[2]),
+    .fc_p2_pd       (fc_pd[2]),
+    .fc_p2_npd      (fc_npd[2]),
+    .fc_p2_cpld     (fc_cpld[2]),
+    .fc_p3_ready    (fc_ready[3]),
+    .fc_p3_ph       (fc_ph[3]),
+    .fc_p3_nph      (fc_nph[3]),
+    .fc_p3_cplh     (fc_cplh[3]),
+    .fc_p3_pd       (fc_pd[3]),
+    .fc_p3_npd      (fc_npd[3]),
+    .fc_p3_cpld     (fc_cpld[3]),
+    .fab_c0_valid   (fab_valid[0]),
+    .fab_c0_sop     (fab_sop[0]),
+    .fab_c0_eop     (fab_eop[0]),
+    .fab_c0_class   (fab_class[0]),
+    .fab_c0_port    (fab_port[0]),
+    .fab_c0_hdr     (fab_hdr[0]),
+    .fab_c0_data    (fab_data[0]),
+    .fab_c0_dw_len  (fab_dw_len[0]),
+    .fab_c0_pseq    (fab_pseq[0]),
+    .fab_c0_cseq    (fab_cseq[0]),
+    .fab_c0_plast   (fab_plast[0]),
+    .fab_c0_route   (fab_route[0]),
+    .fab_c0_crd_p   (fab_crd_p[0]),
+    .fab_c0_crd_np  (fab_crd_np[0]),
+    .fab_c0_crd_cpl (fab_crd_cpl[0]),
+    .fab_c1_valid   (fab_valid[1]),
+    .fab_c1_sop     (fab_sop[1]),
+    .fab_c1_eop     (fab_eop[1]),
+    .fab_c1_class   (fab_class[1]),
+    .fab_c1_port    (fab_port[1]),
+    .fab_c1_hdr     (fab_hdr[1]),
+    .fab_c1_data    (fab_data[1]),
+    .fab_c1_dw_len  (fab_dw_len[1]),
+    .fab_c1_pseq    (fab_pseq[1]),
+    .fab_c1_cseq    (fab_cseq[1]),
+    .fab_c1_plast   (fab_plast[1]),
+    .fab_c1_route   (fab_route[1]),
+    .fab_c1_crd_p   (fab_crd_p[1]),
+    .fab_c1_crd_np  (fab_crd_np[1]),
+    .fab_c1_crd_cpl (fab_crd_cpl[1]),
+    .fab_ready      (fab_ready),
+    .tagw_valid     (tagw_valid),
+    .tagw_tag       (tagw_tag),
+    .tagw_data      (tagw_data),
+    .tagw_ready     (tagw_ready),
+    .apb_psel       (apb_psel),
+    .apb_penable    (apb_penable),
+    .apb_pwrite     (apb_pwrite),
+    .apb_paddr      (apb_paddr),
+    .apb_pwdata     (apb_pwdata),
+    .apb_prdata     (apb_prdata),
+    .apb_pready     (apb_pready),
+    .apb_pslverr    (apb_pslverr)
+  );
+
+  apb_driver u_apb (
+    .pclk    (pclk),
+    .psel    (apb_psel),
+    .penable (apb_penable),
+    .pwrite  (apb_pwrite),
+    .paddr   (apb_paddr),
+    .pwdata  (apb_pwdata),
+    .prdata  (apb_prdata),
+    .pready  (apb_pready),
+    .pslverr (apb_pslverr)
+  );
+
+  // =========================================================================
+  // Bench state
+  // =========================================================================
+  string       test_name;
+  int          seed;
+  real         period_ns;
+  real         drive_delay;
+
+  ref_model    model;
+  rng          random;
+  tlp_factory  factory;
+  link_partner partner [NUM_PORTS];
+  ring_stop    ring;
+  tag_writer   tags;
+
+  bit          stepping;
+  bit          finished;
+  longint      clock_count;
+  longint      watchdog_cycles;
+  bit          core_reset_pin;
+  bit          reset_fault_seen;
+  int          generate_left   [NUM_PORTS];
+  profile_e    generate_profile[NUM_PORTS];
+  bit          port_enabled    [NUM_PORTS];
+  hold_mode_e  hold_mode;
+  bit          fc_ready_before [NUM_PORTS];
+  bit          fab_ready_before;
+  bit          tagw_ready_before;
+  longint      release_cycle;
+  bit [63:0]   last_port_bits  [NUM_PORTS];
+  bit [2047:0] last_top_bits;
+
+  // =========================================================================
+  // Clocks
+  // =========================================================================
+  initial begin
+    clk = 0;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    drive_delay = period_ns / 10.0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    pclk = 0;
+    #(PCLK_PERIOD_NS / 4.0);
+    forever #(PCLK_PERIOD_NS / 2.0) pclk = ~pclk;
+  end
+
+  // =========================================================================
+  // Cycle step
+  // =========================================================================
+  // Everything is driven a tenth of a period after the rising edge from the
+  // outputs of that cycle, so a valid and its ready are judged in the same
+  // cycle, as the DUT sees them.
+  always @(posedge clk) begin
+    #(drive_delay);
+    if (stepping)
+      step();
+  end
+
+  // watchdog on raw clock edges, so it also covers the scan run
+  always @(posedge clk) begin
+    clock_count++;
+    if (clock_count > watchdog_cycles && !finished) begin
+      model.fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
+      finish_run();
+    end
+  end
+
+  task automatic step();
+    fab_beat_t beats  [NUM_CHANNELS];
+    bit        credit [NUM_CHANNELS][3];
+    bit [7:0]  limit_hdr  [3];
+    bit [11:0] limit_data [3];
+    bit        valid;
+    bit [511:0] data;
+    bit [9:0]  tag;
+    bit [63:0] value;
+
+    model.cycle++;
+    if (model.cycle < SETTLE_CYCLES)
+      return;
+
+    // ready outputs rise on their edges after the release
+    for (int k = 0; k < NUM_PORTS; k++) begin
+      if (fc_ready[k] && !fc_ready_before[k])
+        check_rise($sformatf("fc_p%0d_ready", k), PORT_READY_EDGE);
+      fc_ready_before[k] = fc_ready[k];
+    end
+    if (fab_ready && !fab_ready_before)
+      check_rise("fab_ready", FAB_READY_EDGE);
+    if (tagw_ready && !tagw_ready_before)
+      check_rise("tagw_ready", FAB_READY_EDGE);
+    fab_ready_before  = fab_ready;
+    tagw_ready_before = tagw_ready;
+
+    // nothing accepted while the core is in reset
+    if (core_reset_pin && model.cycle >= model.quiet_from)
+      check_quiet_in_reset();
+
+    // fabric
+    for (int j = 0; j < NUM_CHANNELS; j++) begin
+      beats[j].valid  = fab_valid[j];
+      beats[j].sop    = fab_sop[j];
+      beats[j].eop    = fab_eop[j];
+      beats[j].cls    = fab_class[j];
+      beats[j].port   = fab_port[j];
+      beats[j].dw_len = fab_dw_len[j];
+      beats[j].pseq   = fab_pseq[j];
+      beats[j].cseq   = fab_cseq[j];
+      beats[j].plast  = fab_plast[j];
+      beats[j].hdr    = fab_hdr[j];
+      beats[j].data   = fab_data[j];
+      beats[j].route  = fab_route[j];
+    end
+    schedule_holds();
+    ring.step(fab_ready && !model.link_down, beats, credit);
+    for (int j = 0; j < NUM_CHANNELS; j++) begin
+      fab_crd_p[j]   = credit[j][CLASS_P];
+      fab_crd_np[j]  = credit[j][CLASS_NP];
+      fab_crd_cpl[j] = credit[j][CLASS_CPL];
+    end
+
+    // traffic sources and link partners
+    for (int k = 0; k < NUM_PORTS; k++) begin
+      while (generate_left[k] > 0 && model.pending[k].size() < 24) begin
+        model.enqueue(k, factory.random_tlp(generate_profile[k]));
+        generate_left[k]--;
+      end
+      limit_hdr[CLASS_P]    = fc_ph[k];
+      limit_hdr[CLASS_NP]   = fc_nph[k];
+      limit_hdr[CLASS_CPL]  = fc_cplh[k];
+      limit_data[CLASS_P]   = fc_pd[k];
+      limit_data[CLASS_NP]  = fc_npd[k];
+      limit_data[CLASS_CPL] = fc_cpld[k];
+      partner[k].step(fc_ready[k], limit_hdr, limit_data, valid, data);
+      flit_valid[k] = valid;
+      flit_data[k]  = data;
+    end
+
+    // tag table writes
+    tags.step(tagw_ready, valid, tag, value);
+    tagw_valid = valid;
+    tagw_tag   = tag;
+    tagw_data  = value;
+  endtask
+
+  function automatic void check_rise(string name, int edge_number);
+    if (release_cycle >= 0 && model.cycle != release_cycle + edge_number)
+      model.fail($sformatf("%s rose %0d edges after rst_n, expected %0d", name, model.cycle - release_cycle,
+                           edge_number));
+  endfunction
+
+  task automatic check_quiet_in_reset();
+    if (reset_fault_seen)
+      return;
+    for (int k = 0; k < NUM_PORTS; k++) begin
+      if (fc_ready[k])
+        fail_once($sformatf("fc_p%0d_ready high while the core is in reset", k));
+      if (fc_ph[k] != 0 || fc_nph[k] != 0 || fc_cplh[k] != 0 || fc_pd[k] != 0 || fc_npd[k] != 0 || fc_cpld[k] != 0)
+        fail_once($sformatf("fc_p%0d limits not zero while the core is in reset", k));
+    end
+    if (fab_ready)
+      fail_once("fab_ready high while the core is in reset");
+    if (tagw_ready)
+      fail_once("tagw_ready high while the core is in reset");
+    for (int j = 0; j < NUM_CHANNELS; j++)
+      if (fab_valid[j])
+        fail_once($sformatf("fab_c%0d_valid high while the core is in reset", j));
+  endtask
+
+  function automatic void fail_once(string message);
+    model.fail(message);
+    reset_fault_seen = 1;
+  endfunction
+
+  // Random holds, or channel 0 stalled: delivery held, then credits withheld
+  function automatic void schedule_holds();
+    int j;
+    int c;
+    int phase;
+
+    case (hold_mode)
+      HOLD_RANDOM: begin
+        if (model.cycle % 48 == 0) begin
+          j = random.below(NUM_CHANNELS);
+          c = random.below(3);
+          ring.hold[j][c] = !ring.hold[j][c];
+          if (random.chance(25))
+            for (int i = 0; i < NUM_CHANNELS; i++)
+              for (int n = 0; n < 3; n++)
+                ring.hold[i][n] = 0;
+        end
+      end
+      HOLD_CHANNEL0: begin
+        phase = int'((model.cycle / 300) % 4);
+        for (int n = 0; n < 3; n++) begin
+          ring.hold[0][n]         = (phase == 0);
+          ring.grant_enable[0][n] = (phase != 2);
+        end
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // =========================================================================
+  // Helpers
+  // =========================================================================
+  task automatic wait_cycles(int count);
+    repeat (count)
+      @(posedge clk);
+  endtask
+
+  function automatic bit quiet();
+    if (model.inside_count() != 0 || ring.held_count() != 0)
+      return 0;
+    for (int k = 0; k < NUM_PORTS; k++)
+      if (!partner[k].idle())
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic drain(int timeout, string what);
+    int waited;
+    for (int k = 0; k < NUM_PORTS; k++)
+      generate_left[k] = 0;
+    waited = 0;
+    while (!quiet()) begin
+      @(posedge clk);
+      waited++;
+      if (waited > timeout) begin
+        model.fail($sformatf("%s: traffic still inside after %0d cycles", what, timeout));
+        model.report_stuck(6);
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_emitted(tlp_item x, int timeout, string what);
+    int waited;
+    waited = 0;
+    while (x.state == TLP_PENDING || x.state == TLP_SENT) begin
+      @(posedge clk);
+      waited++;
+      if (waited > timeout) begin
+        model.fail($sformatf("%s: not on the fabric after %0d cycles: %s", what, timeout, x.describe()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_ready(int timeout);
+    int  waited;
+    bit  all_up;
+    waited = 0;
+    forever begin
+      all_up = fab_ready && tagw_ready;
+      for (int k = 0; k < NUM_PORTS; k++)
+        all_up &= fc_ready[k];
+      if (all_up)
+        return;
+      @(posedge clk);
+      waited++;
+      if (waited > timeout) begin
+        model.fail($sformatf("ready outputs not high %0d cycles after reset", timeout));
+        return;
+      end
+    end
+  endtask
+
+  function automatic tlp_item send(int port, tlp_item x);
+    model.enqueue(port, x);
+    return x;
+  endfunction
+
+  function automatic bit generating();
+    for (int k = 0; k < NUM_PORTS; k++)
+      if (generate_left[k] > 0)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic void start_traffic(int port, profile_e profile, int count);
+    generate_profile[port] = profile;
+    generate_left[port]    = count;
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // APB
+  // ---------------------------------------------------------------------
+  function automatic bit [11:0] port_reg(bit [11:0] base, int index);
+    return base + 12'(4 * index);
+  endfunction
+
+  function automatic bit [31:0] port_cfg(bit enable, int cap);
+    return (32'(cap) << CFG_CAP_LSB) | (32'(enable) << CFG_ENABLE);
+  endfunction
+
+  // The APB port has no wait states outside its reset.
+  task automatic apb_access(bit write, bit [11:0] address, bit [31:0] value, output bit [31:0] read_value,
+                            input bit expect_error = 0, input bit may_wait = 0);
+    bit error;
+    bit timeout;
+    if (write)
+      u_apb.write(address, value, error, timeout);
+    else
+      u_apb.read(address, read_value, error, timeout);
+    if (timeout)
+      model.fail($sformatf("APB %s %03h: no pready", write ? "write" : "read", address));
+    else if (error != expect_error)
+      model.fail($sformatf("APB %s %03h: pslverr %0d, expected %0d", write ? "write" : "read", address,
+                           error, expect_error));
+    if (!may_wait && u_apb.last_wait != 0)
+      model.fail($sformatf("APB %s %03h: %0d wait states", write ? "write" : "read", address, u_apb.last_wait));
+  endtask
+
+  task automatic apb_write(bit [11:0] address, bit [31:0] value);
+    bit [31:0] unused;
+    apb_access(1, address, value, unused);
+  endtask
+
+  task automatic apb_read(bit [11:0] address, output bit [31:0] value);
+    apb_access(0, address, 0, value);
+  endtask
+
+  task automatic enable_port(int port, bit enable);
+    apb_write(port_reg(REG_PORT_CFG, port), port_cfg(enable, HDR_CAP_RESET));
+    port_enabled[port] = enable;
+  endtask
+
+  // Status is a snapshot up to 8 pclk cycles old, so let it settle first.
+  task automatic check_port_status(int port, int malformed_expected, string what);
+    bit [31:0] value;
+    repeat (10)
+      @(posedge pclk);
+    apb_read(port_reg(REG_MALFORMED, port), value);
+    if (value != malformed_expected)
+      model.fail($sformatf("%s: port %0d MALFORMED %0d, expected %0d", what, port, value, malformed_expected));
+    apb_read(port_reg(REG_PORT_STS, port), value);
+    if (value[STS_OVERFLOW])
+      model.fail($sformatf("%s: port %0d sts_overflow set", what, port));
+    if (!value[STS_IDLE])
+      model.fail($sformatf("%s: port %0d sts_idle low with nothing inside", what, port));
+    if (value[STS_HDR_LSB +: 8] != 0 || value[STS_DATA_LSB +: 10] != 0)
+      model.fail($sformatf("%s: port %0d sts_hdr_used %0d sts_data_used %0d with nothing inside",
+                           what, port, value[STS_HDR_LSB +: 8], value[STS_DATA_LSB +: 10]));
+  endtask
+
+  // While a class is blocked and nothing moves, the slots and cells in use
+  // are those of the TLPs still inside.
+  task automatic check_port_usage(string what);
+    bit [31:0] value;
+    int        headers;
+    int        cells;
+    wait_cycles(200);
+    repeat (10)
+      @(posedge pclk);
+    for (int k = 0; k < NUM_PORTS; k++) begin
+      headers = model.in_flight[k].size();
+      cells   = 0;
+      foreach (model.in_flight[k][i])
+        cells += model.in_flight[k][i].data_cells;
+      apb_read(port_reg(REG_PORT_STS, k), value);
+      if (value[STS_HDR_LSB +: 8] != headers || value[STS_DATA_LSB +: 10] != cells || value[STS_IDLE] != (headers == 0))
+        model.fail($sformatf("%s: port %0d sts_hdr_used %0d sts_data_used %0d sts_idle %0d, expected %0d %0d %0d",
+                             what, k, value[STS_HDR_LSB +: 8], value[STS_DATA_LSB +: 10], value[STS_IDLE],
+                             headers, cells, headers == 0));
+    end
+  endtask
+
+  // FAB_CREDITS never shows more credits than the ring stop has out.
+  task automatic check_fabric_credits(string what);
+    bit [31:0] value;
+    for (int j = 0; j < NUM_CHANNELS; j++) begin
+      apb_read(port_reg(REG_FAB_CREDITS, j), value);
+      for (int c = 0; c < 3; c++)
+        if (value[8*c +: 8] > ring.given[j][c] - ring.received[j][c])
+          model.fail($sformatf("%s: FAB_CREDITS of channel %0d shows %0d %s credits, the ring stop lent %0d",
+                               what, j, value[8*c +: 8], class_name(c), ring.given[j][c] - ring.received[j][c]));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Credits back home: every class of every enabled port at its cap
+  // ---------------------------------------------------------------------
+  task automatic check_credits_home(string what);
+    int room;
+    wait_cycles(FC_LOOP_CYCLES + 64);
+    for (int k = 0; k < NUM_PORTS; k++) begin
+      if (!port_enabled[k])
+        continue;
+      for (int c = 0; c < 3; c++) begin
+        room = partner[k].room_hdr(c, (c == 0) ? fc_ph[k] : (c == 1) ? fc_nph[k] : fc_cplh[k]);
+        if (room < HDR_CAP[c] || room > HDR_CAP[c] + partner[k].uncharged_hdr)
+          model.fail($sformatf("%s: port %0d holds %0d %s header credits when idle, expected %0d",
+                               what, k, room, class_name(c), HDR_CAP[c]));
+        room = partner[k].room_data(c, (c == 0) ? fc_pd[k] : (c == 1) ? fc_npd[k] : fc_cpld[k]);
+        if (room < DATA_CAP[c] || room > DATA_CAP[c] + partner[k].uncharged_data)
+          model.fail($sformatf("%s: port %0d holds %0d %s data credits when idle, expected %0d",
+                               what, k, room, class_name(c), DATA_CAP[c]));
+      end
+    end
+  endtask
+
+  task automatic check_idle(string what);
+    drain(6000, what);
+    check_credits_home(what);
+    for (int k = 0; k < NUM_PORTS; k++)
+      if (port_enabled[k])
+        check_port_status(k, model.malformed[k], what);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Tags
+  // ---------------------------------------------------------------------
+  // Tags in a fixed order that covers all ten index bits early; the first
+  // ones are the pool that completions use, the rest are spares.
+  function automatic int tag_order(int n);
+    return (n * 389 + 17) % TAG_ENTRIES;
+  endfunction
+
+  function automatic int spare_tag(int n);
+    return tag_order(model.tag_pool.size() + n);
+  endfunction
+
+  function automatic int pool_tag(int n);
+    return model.tag_pool[n % model.tag_pool.size()];
+  endfunction
+
+  task automatic load_tags(int count);
+    int waited;
+    for (int n = 0; n < count; n++) begin
+      tags.write_random(tag_order(n));
+      model.tag_pool.push_back(tag_order(n));
+    end
+    waited = 0;
+    while (tags.busy()) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 4 * count + 100) begin
+        model.fail("tag writes not taken");
+        return;
+      end
+    end
+  endtask
+
+  // =========================================================================
+  // Reset
+  // =========================================================================
+  task automatic reset_all();
+    rst_n     = 0;
+    presetn   = 0;
+    test_mode = 0;
+    scan_en   = 0;
+    scan_in   = 0;
+    repeat (4)
+      @(posedge pclk);
+    #1;
+    presetn = 1;
+    wait_cycles(RESET_CYCLES);
+    #(period_ns * 0.3);
+    rst_n          = 1;
+    core_reset_pin = 0;
+    release_cycle  = model.cycle;
+    wait_ready(READY_TIMEOUT);
+  endtask
+
+  // Core reset alone, asserted and released between clock edges
+  task automatic pulse_core_reset(int cycles);
+    #(period_ns * 0.3);
+    rst_n            = 0;
+    core_reset_pin   = 1;
+    reset_fault_seen = 0;
+    model.core_reset_begin(RESET_GRACE);
+    wait_cycles(cycles);
+    #(period_ns * 0.3);
+    rst_n           = 1;
+    core_reset_pin  = 0;
+    model.link_down = 0;
+    release_cycle   = model.cycle;
+    wait_ready(READY_TIMEOUT);
+  endtask
+
+  task automatic configure();
+    for (int k = 0; k < NUM_PORTS; k++)
+      enable_port(k, 1);
+  endtask
+
+  // =========================================================================
+  // Finish
+  // =========================================================================
+  function automatic void finish_run();
+    finished = 1;
+    for (int k = 0; k < NUM_PORTS; k++)
+      $display("port %0d: %0d TLPs sent, %0d delivered, %0d malformed", k, model.sent[k], model.delivered[k],
+               model.malformed[k]);
+    if (model.lost > 0)
+      $display("%0d TLPs inside at the core reset", model.lost);
+    $display("FIGURE cycles %0d", model.cycle);
+    if (model.errors == 0) begin
+      $display("BENCH PASS");
+    end
+    else begin
+      $display("BENCH FAIL %s: %0d checks failed", test_name, model.errors);
+    end
+    $finish;
+  endfunction
+
+  // =========================================================================
+  // Test: directed TLPs of every type, one at a time into empty queues
+  // =========================================================================
+  task automatic run_directed();
+    tlp_item x;
+    tlp_item group[$];
+    int      port;
+    int      cases;
+    bit [63:0] fresh;
+
+    watchdog_cycles = 9000;
+    load_tags(64);
+
+    // one of every type, with OHC and trailer variants
+    group.push_back(factory.build(T_MRD32,  1));
+    group.push_back(factory.build(T_MRD64, 16, OHC_A));
+    group.push_back(factory.build(T_MRD64,  4, OHC_E4));
+    group.push_back(factory.build(T_MWR32,  1));
+    group.push_back(factory.build(T_MWR32, 16));
+    group.push_back(factory.build(T_MWR32, 17, OHC_E1));
+    group.push_back(factory.build(T_MWR64, 64));
+    group.push_back(factory.build(T_MWR64, 33, 0, 1));
+    group.push_back(factory.build(T_MWR64,  2, 0, 0, ATTR_RO | ATTR_IDO | ATTR_NS, 7));
+    group.push_back(factory.build(T_IORD,   1));
+    group.push_back(factory.build(T_IOWR,   1));
+    group.push_back(factory.build(T_CFGRD0, 1));
+    group.push_back(factory.build(T_CFGRD1, 1, OHC_B));
+    group.push_back(factory.build(T_CFGWR0, 1));
+    group.push_back(factory.build(T_CFGWR1, 1, 0, 1));
+    group.push_back(factory.build(T_CPL,    0, 0, 0, 0, 0, 16'h0100, pool_tag(3)));
+    group.push_back(factory.build(T_CPLD,   1, 0, 0, 0, 0, 16'h0100, pool_tag(4)));
+    group.push_back(factory.build(T_CPLD,  32, OHC_C, 0, 0, 0, 16'h0100, pool_tag(5)));
+    group.push_back(factory.build(T_CPLD,  64, OHC_E4, 0, 0, 0, 16'h0100, pool_tag(6)));
+    group.push_back(factory.build(T_CPLLK,  0, 0, 0, 0, 0, 16'h0100, pool_tag(7)));
+    group.push_back(factory.build(T_CPLDLK, 8, 0, 1, 0, 0, 16'h0100, pool_tag(8)));
+    group.push_back(factory.build(T_MSG,    0));
+    group.push_back(factory.build(T_MSG + 8'd5, 0, OHC_E2));
+    group.push_back(factory.build(T_MSGD,   4));
+    group.push_back(factory.build(T_MSGD + 8'd7, 64, OHC_A | OHC_B | OHC_C | OHC_E1));
+    group.push_back(factory.build(T_MWR32, 64, OHC_E4 | OHC_A));
+    cases = group.size();
+    for (int i = 0; i < cases; i++) begin
+      port    = i % NUM_PORTS;
+      x       = send(port, group[i]);
+      x.timed = 1;
+      wait_emitted(x, 400, "single TLP");
+      drain(400, "single TLP");
+      wait_cycles(8);
+    end
+
+    // one beat completes five cells, two of them in one lane
+    for (port = 0; port < NUM_PORTS; port++) begin
+      partner[port].strict_order = 1;
+      void'(send(port, factory.nop(10)));
+      x      = send(port, factory.build(T_MWR32, 5));
+      x.note = "20-byte payload across a beat";
+      for (int i = 0; i < 3; i++)
+        void'(send(port, factory.build(T_MWR32, 1)));
+      drain(400, "five cells in one beat");
+      partner[port].strict_order = 0;
+    end
+
+    // a tag rewritten while idle takes effect, and the index is the low ten bits
+    fresh = {random.next()};
+    tags.write(pool_tag(2), fresh);
+    wait_cycles(4);
+    x = send(1, factory.build(T_CPLD, 2, 0, 0, 0, 0, 16'h0100, pool_tag(2)));
+    x = send(2, factory.build(T_CPLD, 3, 0, 0, 0, 0, 16'h0100, 14'h2C00 | pool_tag(2)));
+    x.note = "tag bits above the table index";
+    drain(400, "tag rewrite");
+
+    // the same types back to back across flit boundaries
+    for (int i = 0; i < 3 * cases; i++)
+      void'(send(i % 2, factory.random_tlp(PROFILE_MIXED)));
+    drain(2000, "back to back");
+
+    // A lower header cap limits the classes together once credits return.
+    // Exactly the credits held are used, because a class that keeps unused
+    // credits would hold the others below the cap.
+    apb_write(port_reg(REG_PORT_CFG, 3), port_cfg(1, 10));
+    repeat (6)
+      @(posedge pclk);
+    wait_cycles(8);
+    begin
+      int held [3];
+      int total;
+      held[CLASS_P]   = partner[3].room_hdr(CLASS_P, fc_ph[3]);
+      held[CLASS_NP]  = partner[3].room_hdr(CLASS_NP, fc_nph[3]);
+      held[CLASS_CPL] = partner[3].room_hdr(CLASS_CPL, fc_cplh[3]);
+      for (int i = 0; i < held[CLASS_P]; i++)
+        void'(send(3, factory.build(T_MWR32, 1)));
+      for (int i = 0; i < held[CLASS_NP]; i++)
+        void'(send(3, factory.build(T_MRD32, 1)));
+      for (int i = 0; i < held[CLASS_CPL]; i++)
+        void'(send(3, factory.completion(T_CPL, 0)));
+      drain(2000, "header cap 10");
+      wait_cycles(FC_LOOP_CYCLES + 64);
+      total = partner[3].room_hdr(CLASS_P, fc_ph[3]) + partner[3].room_hdr(CLASS_NP, fc_nph[3])
+            + partner[3].room_hdr(CLASS_CPL, fc_cplh[3]);
+      if (total != 10)
+        model.fail($sformatf("port 3 holds %0d header credits with cfg_hdr_cap 10", total));
+    end
+    apb_write(port_reg(REG_PORT_CFG, 3), port_cfg(1, HDR_CAP_RESET));
+    check_idle("directed");
+    check_fabric_credits("directed");
+
+    if (model.latency_samples != cases)
+      model.fail($sformatf("latency measured on %0d of %0d TLPs", model.latency_samples, cases));
+    $display("FIGURE idle_latency_cycles %0d", model.latency_worst);
+  endtask
+
+  // =========================================================================
+  // Test: malformed TLPs dropped, counted and credited back
+  // =========================================================================
+  task automatic malformed_sequence(int port);
+    tlp_item bad[$];
+    tlp_item x;
+
+    // header over eight DW
+    bad.push_back(factory.build(T_MRD64, 1, OHC_A | OHC_B | OHC_C | OHC_E4));
+    bad.push_back(factory.build(T_MWR32, 4, OHC_E4 | OHC_A | OHC_B));
+    bad.push_back(factory.build(T_CPLD,  2, OHC_E4 | OHC_A | OHC_B | OHC_C, 0, 0, 0, 16'h0100, pool_tag(1)));
+
+    // payload over 64 DW
+    bad.push_back(factory.build(T_MWR32, 65));
+    bad.push_back(factory.build(T_MWR64, 100));
+    bad.push_back(factory.build(T_CPLD,  80, 0, 0, 0, 0, 16'h0100, pool_tag(2)));
+    bad.push_back(factory.build(T_MSGD + 8'd2, 66));
+
+    // trailer size other than none or one DW
+    bad.push_back(factory.build(T_MWR32, 3, 0, 2));
+    bad.push_back(factory.build(T_MRD32, 1, 0, 7));
+    bad.push_back(factory.build(T_CPLD,  5, 0, 4, 0, 0, 16'h0100, pool_tag(3)));
+    bad.push_back(factory.build(T_MSGD,  2, 0, 3));
+
+    // reserved types, with and without data, last
+    bad.push_back(factory.build(8'h01, 0));
+    bad.push_back(factory.build(8'h21, 0));
+    bad.push_back(factory.build(8'h0C, 0));
+    bad.push_back(factory.build(8'h41, 3));
+    bad.push_back(factory.build(8'h61, 2));
+
+    partner[port].strict_order = 1;
+    foreach (bad[i]) begin
+      if (!bad[i].malformed)
+        model.fail($sformatf("bench: case %0d is not malformed: %s", i, bad[i].describe()));
+      void'(send(port, factory.build(T_MWR32, 2)));
+      x = send(port, bad[i]);
+      void'(send(port, factory.build(T_CPLD, 3, 0, 0, 0, 0, 16'h0100, pool_tag(9))));
+      void'(send(port, factory.build(T_MRD32, 1)));
+    end
+  endtask
+
+  task automatic run_malformed();
+    watchdog_cycles = 9000;
+    load_tags(16);
+    malformed_sequence(1);
+    malformed_sequence(3);
+    drain(4000, "malformed");
+    check_idle("malformed");
+    for (int k = 0; k < NUM_PORTS; k++)
+      for (int c = 0; c < 3; c++)
+        if (partner[k].room_hdr(c, (c == 0) ? fc_ph[k] : (c == 1) ? fc_nph[k] : fc_cplh[k]) > HDR_CAP[c])
+          model.note($sformatf("port %0d: reserved-type TLPs were charged to %s", k, class_name(c)));
+
+    // One TLP beyond the credits sets the sticky overflow flag, which only a
+    // core reset clears. Posted fabric credits are withheld first, so the
+    // posted class reaches its maximum and no credit comes back meanwhile.
+    withhold(CLASS_P, 1);
+    for (int i = 0; i < 80; i++)
+      void'(send(0, factory.build(T_MWR32, 1)));
+    wait_cycles(400);
+    if (model.pending[0].size() == 0)
+      model.fail("bench: the posted class of port 0 never ran out of credits");
+    else begin
+      model.pending[0][0].overdraw = 1;
+      partner[0].check_caps        = 0;
+      model.unchecked[0]           = 1;
+    end
+    wait_cycles(100);
+    check_register(port_reg(REG_PORT_STS, 0), 32'h1 << STS_OVERFLOW, 32'h1 << STS_OVERFLOW,
+                   "PORT_STS of the port whose partner overdrew");
+    check_register(port_reg(REG_PORT_STS, 1), 32'h0, 32'h1 << STS_OVERFLOW, "PORT_STS of a port within credits");
+    withhold(CLASS_P, 0);
+    pulse_core_reset(10);
+    partner[0].check_caps     = 1;
+    model.unchecked[0]        = 0;
+    model.pending[0].delete();
+    repeat (10)
+      @(posedge pclk);
+    check_register(port_reg(REG_PORT_STS, 0), 32'h0, 32'h1 << STS_OVERFLOW, "PORT_STS after the core reset");
+  endtask
+
+  // =========================================================================
+  // Test: random traffic of every class on four ports
+  // =========================================================================
+  task automatic run_random();
+    watchdog_cycles = 24000;
+    load_tags(256);
+    start_traffic(0, PROFILE_MIXED, 260);
+    start_traffic(1, PROFILE_MIXED, 260);
+    start_traffic(2, PROFILE_SHORT, 400);
+    start_traffic(3, PROFILE_MIXED, 200);
+    partner[3].idle_flits = 1;
+    hold_mode = HOLD_RANDOM;
+
+    // tag writes while traffic runs, to spare entries and to those in use
+    while (generating()) begin
+      wait_cycles(8);
+      if (random.chance(50))
+        tags.write_random(spare_tag(random.below(TAG_ENTRIES - model.tag_pool.size())));
+      else
+        tags.write_random(pool_tag(random.below(model.tag_pool.size())));
+    end
+    hold_mode = HOLD_NONE;
+    for (int j = 0; j < NUM_CHANNELS; j++)
+      for (int c = 0; c < 3; c++)
+        ring.hold[j][c] = 0;
+    partner[3].idle_flits = 0;
+    check_idle("random");
+  endtask
+
+  // =========================================================================
+  // Test: blocked classes never stop posted traffic
+  // =========================================================================
+  function automatic void withhold(int cls, bit withheld);
+    for (int j = 0; j < NUM_CHANNELS; j++)
+      ring.grant_enable[j][cls] = !withheld;
+  endfunction
+
+  // Use up the fabric credits of a withheld class, those the top lends to
+  // every port included, so that no TLP of the class can leave. A spared
+  // port keeps the two credits lent to it.
+  task automatic soak(int cls, int spared = -1);
+    for (int k = 0; k < NUM_PORTS; k++) begin
+      if (k == spared)
+        continue;
+      for (int i = 0; i < 2 * FABRIC_CREDITS; i++)
+        case (cls)
+          CLASS_P:  void'(send(k, factory.build(T_MWR32, 1)));
+          CLASS_NP: void'(send(k, factory.build(T_MRD32, 1)));
+          default:  void'(send(k, factory.completion(T_CPL, 0)));
+        endcase
+    end
+    wait_cycles(200);
+  endtask
+
+  task automatic run_np_block();
+    tlp_item write;
+    tlp_item other;
+    tlp_item reads[$];
+
+    watchdog_cycles = 16000;
+    load_tags(64);
+
+    // read then write at one port: the write leaves while the read waits
+    withhold(CLASS_NP, 1);
+    soak(CLASS_NP);
+    reads.push_back(send(0, factory.build(T_MRD32, 1)));
+    write = send(0, factory.build(T_MWR32, 8));
+    wait_emitted(write, 600, "write behind a blocked read");
+    if (reads[0].state == TLP_EMITTED || reads[0].state == TLP_DELIVERED)
+      model.fail($sformatf("read left without a fabric credit: %s", reads[0].describe()));
+
+    // 40 reads, then a write and a completion
+    for (int i = 0; i < 40; i++)
+      void'(send(1, factory.build(T_MRD64, 8)));
+    write = send(1, factory.build(T_MWR64, 16));
+    other = send(1, factory.completion(T_CPLD, 16));
+    wait_emitted(write, 1500, "write behind 40 blocked reads");
+    wait_emitted(other, 1500, "completion behind 40 blocked reads");
+    check_port_usage("reads blocked");
+    withhold(CLASS_NP, 0);
+    drain(4000, "reads released");
+
+    // 40 completions, then a write and a read
+    withhold(CLASS_CPL, 1);
+    soak(CLASS_CPL);
+    for (int i = 0; i < 40; i++)
+      void'(send(2, factory.completion(T_CPLD, 8)));
+    write = send(2, factory.build(T_MWR32, 16));
+    other = send(2, factory.build(T_MRD32, 1));
+    wait_emitted(write, 1500, "write behind 40 blocked completions");
+    wait_emitted(other, 1500, "read behind 40 blocked completions");
+    withhold(CLASS_CPL, 0);
+    drain(4000, "completions released");
+
+    // 20 reads and 12 completions fill their window caps, then a write
+    withhold(CLASS_NP, 1);
+    withhold(CLASS_CPL, 1);
+    soak(CLASS_NP);
+    soak(CLASS_CPL);
+    for (int i = 0; i < 20; i++)
+      void'(send(3, factory.build(T_MRD32, 2)));
+    for (int i = 0; i < 12; i++)
+      void'(send(3, factory.completion(T_CPLD, 4)));
+    wait_cycles(300);
+    write = send(3, factory.build(T_MWR32, 4));
+    wait_emitted(write, 1500, "write behind 20 reads and 12 completions");
+    withhold(CLASS_NP, 0);
+    withhold(CLASS_CPL, 0);
+    check_idle("np_block");
+  endtask
+
+  // =========================================================================
+  // Test: lane imbalance while completions are blocked
+  // =========================================================================
+  task automatic alternate_blocked(int port, int cpl_dw, int write_dw, int pairs, string what);
+    tlp_item writes[$];
+
+    withhold(CLASS_CPL, 1);
+    soak(CLASS_CPL);
+    for (int i = 0; i < pairs; i++) begin
+      void'(send(port, factory.completion(T_CPLD, cpl_dw)));
+      writes.push_back(send(port, factory.build(T_MWR32, write_dw)));
+    end
+    foreach (writes[i])
+      wait_emitted(writes[i], 3000, what);
+    check_port_usage(what);
+    withhold(CLASS_CPL, 0);
+    drain(4000, what);
+  endtask
+
+  task automatic run_lanes();
+    watchdog_cycles = 16000;
+    load_tags(64);
+    alternate_blocked(0, 20, 12, 64, "80-byte completions and 48-byte writes");
+    alternate_blocked(1, 4, 12, 96, "one-cell completions and three-cell writes");
+    check_idle("lanes");
+  endtask
+
+  // =========================================================================
+  // Test: burst of minimum TLPs at line rate
+  // =========================================================================
+  task automatic run_burst();
+    watchdog_cycles = 12000;
+    load_tags(64);
+    wait_cycles(2 * FC_LOOP_CYCLES);
+    for (int k = 0; k < NUM_PORTS; k++)
+      for (int i = 0; i < 160; i++)
+        void'(send(k, factory.random_tlp(PROFILE_MINIMUM)));
+    check_idle("burst");
+
+    // Blocked posted and completion records alternate with non-posted ones
+    // that drain, so the blocked headers can gather in one header macro.
+    // A burst on every credit then finds free slots in one macro only.
+    withhold(CLASS_P, 1);
+    withhold(CLASS_CPL, 1);
+    soak(CLASS_P, 0);
+    soak(CLASS_CPL, 0);
+    for (int i = 0; i < 32; i++) begin
+      void'(send(0, factory.build(T_MWR32, 1)));
+      void'(send(0, factory.build(T_MRD32, 1)));
+      void'(send(0, factory.completion(T_CPL, 0)));
+      void'(send(0, factory.build(T_MRD32, 1)));
+    end
+    wait_cycles(600);
+    for (int i = 0; i < 12; i++) begin
+      void'(send(0, factory.build(T_MWR32, 1)));
+      void'(send(0, factory.completion(T_CPL, 0)));
+      if (i < 6)
+        void'(send(0, factory.build(T_MRD32, 1)));
+    end
+    wait_cycles(400);
+    withhold(CLASS_P, 0);
+    withhold(CLASS_CPL, 0);
+    check_idle("burst after blocked headers");
+  endtask
+
+  // =========================================================================
+  // Test: ring stop with one channel stalled
+  // =========================================================================
+  task automatic run_ring();
+    watchdog_cycles = 24000;
+    load_tags(128);
+    for (int k = 0; k < NUM_PORTS; k++)
+      start_traffic(k, PROFILE_MIXED, 400);
+    hold_mode = HOLD_CHANNEL0;
+    while (generating())
+      wait_cycles(16);
+    wait_cycles(600);
+    hold_mode = HOLD_NONE;
+    for (int n = 0; n < 3; n++) begin
+      ring.hold[0][n]         = 0;
+      ring.grant_enable[0][n] = 1;
+    end
+    check_idle("ring");
+  endtask
+
+  // =========================================================================
+  // Test: core reset alone in mid-traffic
+  // =========================================================================
+  task automatic run_core_reset();
+    bit [31:0] value;
+    bit [63:0] kept;
+    bit [63:0] first;
+    tlp_item   x;
+
+    watchdog_cycles = 12000;
+    load_tags(64);
+    kept = {random.next()};
+    tags.write(spare_tag(0), kept);
+    for (int k = 0; k < NUM_PORTS; k++)
+      start_traffic(k, PROFILE_MIXED, 100000);
+    void'(send(0, factory.build(T_MWR32, 65)));
+    wait_cycles(600);
+    check_register(port_reg(REG_MALFORMED, 0), 1, 32'hFFFF_FFFF, "MALFORMED of port 0 before the core reset");
+
+    // assert between edges; the reset is asynchronous
+    #(period_ns * 0.3);
+    rst_n          = 0;
+    core_reset_pin = 1;
+    reset_fault_seen  = 0;
+    model.core_reset_begin(RESET_GRACE);
+    for (int k = 0; k < NUM_PORTS; k++) begin
+      partner[k].junk_while_down = 1;
+      partner[k].idle_flits      = 1;
+    end
+    tags.junk_while_down = 1;
+    tags.junk_tag        = spare_tag(0);
+    first = {random.next()};
+    tags.write(spare_tag(1), first);
+
+    // APB while the core is in reset: registers work, status reads its reset value
+    repeat (10)
+      @(posedge pclk);
+    check_register(REG_CORE, 1, 32'h1, "CORE in core reset");
+    check_register(port_reg(REG_MALFORMED, 0), 0, 32'hFFFF_FFFF, "MALFORMED in core reset");
+    check_register(port_reg(REG_PORT_STS, 1), 32'h1, 32'hFFFF_FFFF, "PORT_STS in core reset");
+    check_register(port_reg(REG_FAB_CREDITS, 0), 0, 32'hFFFF_FFFF, "FAB_CREDITS in core reset");
+    enable_port(3, 0);
+    check_register(port_reg(REG_PORT_CFG, 3), port_cfg(0, HDR_CAP_RESET), 32'hFFFF_FFFF,
+                   "PORT_CFG written in core reset");
+    check_register(REG_SCRATCH, 0, 32'hFFFF_FFFF, "SCRATCH in core reset");
+    wait_cycles(10);
+
+    // release between edges, then an APB access at once
+    #(period_ns * 0.3);
+    rst_n           = 1;
+    core_reset_pin  = 0;
+    model.link_down = 0;
+    release_cycle   = model.cycle;
+    apb_write(REG_SCRATCH, 32'h5A5A_0F0F);
+    check_register(REG_SCRATCH, 32'h5A5A_0F0F, 32'hFFFF_FFFF, "SCRATCH after the core reset");
+    wait_ready(READY_TIMEOUT);
+    for (int k = 0; k < NUM_PORTS; k++)
+      partner[k].junk_while_down = 0;
+    tags.junk_while_down = 0;
+    wait_cycles(4);
+
+    // accesses in the first cycle after the reset ends
+    if (tags.first_accept_cycle != tags.ready_rise_cycle)
+      model.fail($sformatf("first tag write taken in cycle %0d, tagw_ready rose in %0d",
+                           tags.first_accept_cycle, tags.ready_rise_cycle));
+    for (int k = 0; k < NUM_PORTS; k++)
+      if (partner[k].first_beat_cycle != partner[k].up_cycle)
+        model.fail($sformatf("port %0d: first beat in cycle %0d, fc_ready rose in %0d",
+                             k, partner[k].first_beat_cycle, partner[k].up_cycle));
+    repeat (10)
+      @(posedge pclk);
+    check_register(REG_CORE, 0, 32'h1, "CORE after the core reset");
+
+    // the port disabled during reset gets no credits until enabled
+    wait_cycles(3 * FC_LOOP_CYCLES);
+    if (fc_ph[3] != 0 || fc_nph[3] != 0 || fc_cplh[3] != 0 || fc_pd[3] != 0 || fc_npd[3] != 0 || fc_cpld[3] != 0)
+      model.fail("port 3 granted credits while disabled by a write made in core reset");
+    enable_port(3, 1);
+    for (int k = 0; k < NUM_PORTS; k++)
+      partner[k].idle_flits = 0;
+
+    // completions with the kept tag and the one written first
+    x = send(1, factory.build(T_CPLD, 4, 0, 0, 0, 0, 16'h0100, spare_tag(0)));
+    x.note = "tag written before the core reset";
+    x = send(2, factory.build(T_CPLD, 4, 0, 0, 0, 0, 16'h0100, spare_tag(1)));
+    x.note = "tag written in the first cycle after the reset";
+    wait_cycles(1200);
+    check_idle("core_reset");
+    check_fabric_credits("core_reset");
+  endtask
+
+  // =========================================================================
+  // Test: APB reset alone in mid-traffic, and the register map
+  // =========================================================================
+  task automatic check_register(bit [11:0] address, bit [31:0] expected, bit [31:0] mask, string what);
+    bit [31:0] value;
+    apb_read(address, value);
+    if ((value & mask) != (expected & mask))
+      model.fail($sformatf("%s: register %03h reads %08h, expected %08h", what, address, value & mask,
+                           expected & mask));
+  endtask
+
+  task automatic run_apb_reset();
+    bit [31:0] value;
+
+    watchdog_cycles = 12000;
+    load_tags(64);
+
+    // register map
+    check_register(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    apb_write(REG_SCRATCH, 32'hA5C3_0F96);
+    check_register(REG_SCRATCH, 32'hA5C3_0F96, 32'hFFFF_FFFF, "SCRATCH");
+    apb_write(REG_ID, 32'h0);
+    check_register(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a write");
+    apb_access(0, REG_UNMAPPED, 0, value, 1);
+    if (value != 0)
+      model.fail($sformatf("unmapped register reads %08h", value));
+    apb_access(1, REG_UNMAPPED, 32'hFFFF_FFFF, value, 1);
+    check_register(REG_CORE, 0, 32'h1, "CORE");
+    for (int k = 0; k < NUM_PORTS; k++)
+      check_register(port_reg(REG_PORT_CFG, k), port_cfg(1, HDR_CAP_RESET), 32'hFFFF_FFFF, "PORT_CFG");
+
+    // traffic with one malformed TLP, and a configuration that the reset undoes
+    void'(send(2, factory.build(T_MWR32, 70)));
+    for (int k = 0; k < NUM_PORTS; k++)
+      start_traffic(k, PROFILE_MIXED, 300);
+    apb_write(port_reg(REG_PORT_CFG, 0), port_cfg(1, 20));
+    wait_cycles(500);
+    check_register(port_reg(REG_MALFORMED, 2), 1, 32'hFFFF_FFFF, "MALFORMED before the APB reset");
+
+    // assert between pclk edges; a write during the reset must be ignored
+    #(PCLK_PERIOD_NS * 0.3);
+    presetn = 0;
+    u_apb.write_in_reset(port_reg(REG_PORT_CFG, 1), port_cfg(1, 20));
+    repeat (4)
+      @(posedge pclk);
+    #1;
+    presetn = 1;
+
+    // first access after the reset waits for pready
+    apb_access(0, port_reg(REG_PORT_CFG, 1), 0, value, 0, 1);
+    if (value != port_cfg(1, HDR_CAP_RESET))
+      model.fail($sformatf("PORT_CFG of port 1 reads %08h after the APB reset, expected %08h",
+                           value, port_cfg(1, HDR_CAP_RESET)));
+    if (u_apb.last_wait == 0)
+      model.fail("an APB transfer completed before pready could rise after the APB reset");
+    check_register(port_reg(REG_PORT_CFG, 0), port_cfg(1, HDR_CAP_RESET), 32'hFFFF_FFFF,
+                   "PORT_CFG of port 0 after the APB reset");
+    check_register(REG_SCRATCH, 0, 32'hFFFF_FFFF, "SCRATCH after the APB reset");
+
+    // core state outlives the APB reset
+    check_register(port_reg(REG_MALFORMED, 2), 1, 32'hFFFF_FFFF, "MALFORMED after the APB reset");
+    while (generating())
+      wait_cycles(16);
+    check_idle("apb_reset");
+    check_fabric_credits("apb_reset");
+  endtask
+
+  // =========================================================================
+  // Test: two ports at full rate
+  // =========================================================================
+  task automatic run_rate();
+    real rate;
+    real worst;
+
+    watchdog_cycles = 14000;
+    load_tags(64);
+    start_traffic(0, PROFILE_WORKLOAD, 100000);
+    start_traffic(2, PROFILE_WORKLOAD, 100000);
+    wait_cycles(1200);
+    model.open_window();
+    wait_cycles(4000);
+    model.close_window();
+    worst = 1000.0;
+    foreach (model.port_bytes[k]) begin
+      if (k != 0 && k != 2)
+        continue;
+      rate = 100.0 * real'(model.port_bytes[k]) / (59.0 * real'(model.window_cycles));
+      model.note($sformatf("port %0d: %0d TLP bytes in %0d cycles, %.2f%%", k, model.port_bytes[k],
+                           model.window_cycles, rate));
+      if (rate < worst)
+        worst = rate;
+    end
+    check_idle("rate");
+    $display("FIGURE port_rate_pct %.2f", worst);
+  endtask
+
+  // =========================================================================
+  // Test: workload, four ports with both channels saturated
+  // =========================================================================
+  task automatic run_workload();
+    real drain_rate;
+
+    watchdog_cycles = 14000;
+    load_tags(64);
+    for (int k = 0; k < NUM_PORTS; k++)
+      start_traffic(k, PROFILE_WORKLOAD, 100000);
+    wait_cycles(1200);
+    model.open_window();
+    wait_cycles(4000);
+    model.close_window();
+    drain_rate = 100.0 * real'(model.fabric_bytes) / (118.0 * real'(model.window_cycles));
+    model.note($sformatf("fabric: %0d TLP bytes in %0d cycles", model.fabric_bytes, model.window_cycles));
+
+    // equal offered load and round-robin arbitration give each port a fair share
+    for (int k = 0; k < NUM_PORTS; k++)
+      if (5 * model.fabric_share[k] < model.fabric_bytes)
+        model.fail($sformatf("port %0d got %0d of %0d fabric bytes with all four ports saturated",
+                             k, model.fabric_share[k], model.fabric_bytes));
+    check_idle("workload");
+    $display("FIGURE drain_pct %.2f", drain_rate);
+  endtask
+
+  // =========================================================================
+  // Test: scan shift and one capture
+  // =========================================================================
+  // Outputs by clock group: partitions 0 to 3, then the top with the APB
+  // registers. scan_out ends in u_port0.
+  function automatic void group_outputs(output bit [63:0] port_bits[NUM_PORTS], output bit [2047:0] top_bits);
+    for (int k = 0; k < NUM_PORTS; k++)
+      port_bits[k] = {fc_ready[k], fc_ph[k], fc_nph[k], fc_cplh[k], fc_pd[k], fc_npd[k], fc_cpld[k]};
+    port_bits[0] = port_bits[0] ^ {48'h0, scan_out};
+    top_bits = 0;
+    for (int j = 0; j < NUM_CHANNELS; j++)
+      top_bits[1000*j +: 870] = {fab_valid[j], fab_sop[j], fab_eop[j], fab_class[j], fab_port[j], fab_hdr[j],
+                                 fab_data[j], fab_dw_len[j], fab_pseq[j], fab_cseq[j], fab_plast[j],
+                                 fab_route[j]};
+    top_bits[2047 -: 36] = {fab_ready, tagw_ready, apb_prdata, apb_pready, apb_pslverr};
+  endfunction
+
+  // One cycle in test mode: only the groups in allowed may change, and
+  // scan_phase must match phase.
+  task automatic test_cycle(bit [4:0] allowed, bit phase, ref bit [4:0] seen);
+    bit [63:0]   port_bits[NUM_PORTS];
+    bit [2047:0] top_bits;
+
+    @(posedge clk);
+    #(drive_delay);
+    model.cycle++;
+    group_outputs(port_bits, top_bits);
+    for (int k = 0; k < NUM_PORTS; k++)
+      if (port_bits[k] != last_port_bits[k]) begin
+        seen[k] = 1;
+        if (!allowed[k])
+          model.fail($sformatf("u_port%0d outputs changed on an edge where its group must not fire", k));
+      end
+    if (top_bits != last_top_bits) begin
+      seen[4] = 1;
+      if (!allowed[4])
+        model.fail("top outputs changed on an edge where its group must not fire");
+    end
+    last_port_bits = port_bits;
+    last_top_bits  = top_bits;
+    if (scan_phase != phase)
+      model.fail($sformatf("scan_phase %0d, expected %0d", scan_phase, phase));
+  endtask
+
+  // Shift frames from the cycle in which scan_en was driven high. The first
+  // frame starts at the ninth edge after the one that samples it.
+  task automatic shift_frames(int frames, ref int shifts, ref bit [4:0] seen);
+    int position;
+    for (int n = 1; n < 10; n++)
+      test_cycle(5'b0, 0, seen);
+    for (int n = 0; n < 8 * frames; n++) begin
+      position = n % 8;
+      test_cycle((position <= 4) ? 5'(1 << position) : 5'b0, position == 0, seen);
+
+      // scan_in changes just after edge 4 of a frame: 0011 per chain
+      if (position == 4) begin
+        shifts++;
+        for (int i = 0; i < 16; i++)
+          scan_in[i] = ((shifts + i) >> 1) & 1;
+      end
+    end
+  endtask
+
+  task automatic run_shift();
+    bit [4:0] seen;
+    int       shifts;
+    int       waited;
+
+    watchdog_cycles = 3000;
+    for (int n = 0; n < 40; n++) begin
+      @(posedge clk);
+      if (scan_phase)
+        model.fail("scan_phase high in functional mode");
+    end
+
+    // core reset, so the credit limits are still rising when shifting starts
+    pulse_core_reset(8);
+    waited = 0;
+    while (fc_pd[0] < 8 || fc_pd[1] < 8 || fc_pd[2] < 8 || fc_pd[3] < 8) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 300) begin
+        model.fail("credit limits did not start rising after the core reset");
+        break;
+      end
+    end
+
+    // functional models stop: from here the outputs carry scan data
+    stepping = 0;
+    @(posedge clk);
+    #(drive_delay);
+    tagw_valid = 0;
+    for (int k = 0; k < NUM_PORTS; k++)
+      flit_valid[k] = 0;
+    for (int j = 0; j < NUM_CHANNELS; j++) begin
+      fab_crd_p[j]   = 0;
+      fab_crd_np[j]  = 0;
+      fab_crd_cpl[j] = 0;
+    end
+    test_mode = 1;
+    wait_cycles(16);
+    #(drive_delay);
+    group_outputs(last_port_bits, last_top_bits);
+
+    // shift, the group of port k on edge k of each frame and the top on edge 4
+    scan_en = 1;
+    shifts  = 0;
+    seen    = 0;
+    shift_frames(40, shifts, seen);
+    for (int k = 0; k < NUM_PORTS; k++)
+      if (!seen[k])
+        model.fail($sformatf("u_port%0d outputs never changed in 40 shift frames", k));
+
+    // capture: launch and capture on edges 9 and 10 after the fall, then quiet
+    for (int n = 0; n < 5; n++)
+      test_cycle((n <= 4) ? 5'(1 << n) : 5'b0, n == 0, seen);
+    scan_en = 0;
+    seen    = 0;
+    for (int n = 1; n <= 40; n++)
+      test_cycle((n == 10 || n == 11) ? 5'b11111 : 5'b0, 0, seen);
+    if (seen == 0)
+      model.fail("no outputs changed on the launch and capture pulses");
+
+    // shift again after the settling interval
+    scan_en = 1;
+    shift_frames(40, shifts, seen);
+  endtask
+
+  // =========================================================================
+  // Main
+  // =========================================================================
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "directed";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+
+    stepping        = 0;
+    finished        = 0;
+    clock_count     = 0;
+    watchdog_cycles = 20000;
+    core_reset_pin  = 1;
+    reset_fault_seen   = 0;
+    hold_mode       = HOLD_NONE;
+    rst_n           = 0;
+    presetn         = 0;
+    test_mode       = 0;
+    scan_en         = 0;
+    scan_in         = 0;
+    tagw_valid      = 0;
+    tagw_tag        = 0;
+    tagw_data       = 0;
+    for (int k = 0; k < NUM_PORTS; k++) begin
+      flit_valid[k]       = 0;
+      flit_data[k]        = 0;
+      generate_left[k]    = 0;
+      generate_profile[k] = PROFILE_MIXED;
+      port_enabled[k]     = 1;
+      fc_ready_before[k]  = 0;
+    end
+    fab_ready_before  = 0;
+    tagw_ready_before = 0;
+    release_cycle     = -1;
+    for (int j = 0; j < NUM_CHANNELS; j++) begin
+      fab_crd_p[j]   = 0;
+      fab_crd_np[j]  = 0;
+      fab_crd_cpl[j] = 0;
+    end
+
+    model   = new(test_name);
+    random  = new(longint'(seed) * 64'd1000003 + longint'(test_name.len()) * 64'd7919 + longint'(test_name[0]));
+    factory = new(random, model);
+    ring    = new(model, FABRIC_CREDITS);
+    tags    = new(model, random);
+    for (int k = 0; k < NUM_PORTS; k++)
+      partner[k] = new(model, random, k);
+    model.quiet_from = SETTLE_CYCLES + RESET_GRACE;
+    stepping = 1;
+
+    reset_all();
+    configure();
+    case (test_name)
+      "directed":   run_directed();
+      "malformed":  run_malformed();
+      "random":     run_random();
+      "np_block":   run_np_block();
+      "lanes":      run_lanes();
+      "burst":      run_burst();
+      "ring":       run_ring();
+      "core_reset": run_core_reset();
+      "apb_reset":  run_apb_reset();
+      "rate":       run_rate();
+      "workload":   run_workload();
+      "shift":      run_shift();
+      default:      model.fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
