@@ -34,21 +34,29 @@ module cp_lane
   // Returns were counted a cycle earlier, so the part of the update that does
   // not depend on this cycle's grant is ready before the grant is.
   logic [2:0][7:0] usage_more;
+  logic [2:0][6:0] shared_left;
+  logic [2:0][6:0] shared_more;
 
+  // The part of the usage above the reserve is kept in its own register, so
+  // the sum of shared rows starts from flops.
   always_comb begin
     for (int c = 0; c < 3; c++) begin
-      usage_left[c] = usage[c] - 8'(release_rows[c]);
-      usage_more[c] = usage_left[c] + 8'd1;
+      usage_left[c]  = usage[c] - 8'(release_rows[c]);
+      usage_more[c]  = usage_left[c] + 8'd1;
+      shared_left[c] = usage_left[c] < RESERVE[c] ? 7'd0 : 7'(usage_left[c] - RESERVE[c]);
+      shared_more[c] = usage_more[c] < RESERVE[c] ? 7'd0 : 7'(usage_more[c] - RESERVE[c]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       usage         <= '0;
+      shared_part   <= '0;
       below_reserve <= 3'b111;
     end else begin
       for (int c = 0; c < 3; c++) begin
         usage[c]         <= grant[c] ? usage_more[c] : usage_left[c];
+        shared_part[c]   <= grant[c] ? shared_more[c] : shared_left[c];
         below_reserve[c] <= grant[c] ? usage_more[c] < RESERVE[c] : usage_left[c] < RESERVE[c];
       end
     end
@@ -61,11 +69,7 @@ module cp_lane
   // leaves this cycle's returns for the cycle after, which can only make it
   // stricter. shared_room[m] says m more shared rows may be granted.
   always_comb begin
-    shared_used = '0;
-    for (int c = 0; c < 3; c++) begin
-      shared_part[c] = below_reserve[c] ? 7'd0 : 7'(usage[c] - RESERVE[c]);
-      shared_used    = shared_used + 8'(shared_part[c]);
-    end
+    shared_used = 8'(shared_part[0]) + 8'(shared_part[1]) + 8'(shared_part[2]);
     shared_take = grant & ~below_reserve;
     for (int j = 1; j <= 6; j++)
       shared_fits[j] = shared_used <= 8'(SHARED_ROWS - j);

@@ -226,15 +226,14 @@ module credit_pool
   end
 
   // Next state: every quantity is prepared for each grant count from the
-  // registers, and the count only selects. The room for the next grants is
-  // taken before this cycle's consumption, which counts a cycle later and
-  // can only make the check stricter. The limit is raised a cycle later from
-  // a registered count, which keeps its adder off the grant path.
-  logic [2:0][8:0]             data_out_left;
+  // registers, and the count only selects. The grant count is also kept in
+  // a register (last_grants), and the outstanding count and the limit take
+  // it a cycle later, which keeps their adders off the grant path. The room
+  // check adds it back. This cycle's consumption counts a cycle later, which
+  // can only make the check stricter.
   logic [2:0][8:1]             out_fits;
   logic [2:0][4:0][1:0]        rotation_next;
-  logic [2:0][4:0][7:0]        out_next;
-  logic [2:0][2:0]             limit_step;
+  logic [2:0][2:0]             last_grants;
   logic [2:0][4:0][LANES-1:0]  ask_lane_next;
   logic                        granting_next;
 
@@ -243,12 +242,10 @@ module credit_pool
   always_comb begin
     logic [1:0] distance;
     for (int c = 0; c < 3; c++) begin
-      data_out_left[c] = {1'b0, data_out[c]} - 9'(data_taken[c]);
       for (int j = 1; j <= 8; j++)
-        out_fits[c][j] = {1'b0, data_out[c]} + 9'(j) <= 9'(DATA_CAP[c]);
+        out_fits[c][j] = {1'b0, data_out[c]} + 9'(last_grants[c]) + 9'(j) <= 9'(DATA_CAP[c]);
       for (int k = 0; k <= 4; k++) begin
         rotation_next[c][k] = rotation[c] + 2'(k);
-        out_next[c][k]      = 8'(data_out_left[c] + 9'(k));
         // The lane at distance d from the new pointer is asked for when the
         // room left covers d+1 more credits
         for (int l = 0; l < LANES; l++) begin
@@ -261,22 +258,22 @@ module credit_pool
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rotation   <= '0;
-      data_out   <= '0;
-      data_limit <= '0;
-      limit_step <= '0;
-      ask_lane   <= '0;
+      rotation    <= '0;
+      data_out    <= '0;
+      data_limit  <= '0;
+      last_grants <= '0;
+      ask_lane    <= '0;
     end else begin
       for (int c = 0; c < 3; c++) begin
         for (int k = 0; k <= 4; k++) begin
           if (grant_count[c][k]) begin
-            rotation[c]   <= rotation_next[c][k];
-            data_out[c]   <= out_next[c][k];
-            ask_lane[c]   <= ask_lane_next[c][k];
-            limit_step[c] <= 3'(k);
+            rotation[c]    <= rotation_next[c][k];
+            ask_lane[c]    <= ask_lane_next[c][k];
+            last_grants[c] <= 3'(k);
           end
         end
-        data_limit[c] <= data_limit[c] + 12'(limit_step[c]);
+        data_out[c]   <= data_out[c] + 8'(last_grants[c]) - 8'(data_taken[c]);
+        data_limit[c] <= data_limit[c] + 12'(last_grants[c]);
       end
     end
   end

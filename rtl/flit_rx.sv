@@ -8,19 +8,34 @@ module flit_rx (
 
   input  logic          flit_valid,
   input  logic [511:0]  flit_data,
+  input  logic          ready,
 
   output logic          beat_valid,
   output logic [1:0]    beat_num,
   output logic [511:0]  beat_data
 );
 
+  logic flit_valid_q;
+  logic ready_q;
+
   // Input register
   always_ff @(posedge clk) begin
     if (!rst_n)
-      beat_valid <= 1'b0;
+      flit_valid_q <= 1'b0;
     else
-      beat_valid <= flit_valid;
+      flit_valid_q <= flit_valid;
   end
+
+  // A beat presented while fc_ready is low is dropped, so nothing is taken
+  // while the logic behind the port is still coming out of reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      ready_q <= 1'b0;
+    else
+      ready_q <= ready;
+  end
+
+  assign beat_valid = flit_valid_q & ready_q;
 
   always_ff @(posedge clk) begin
     beat_data <= flit_data;

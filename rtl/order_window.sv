@@ -244,9 +244,9 @@ module order_window
   // ===========================================================================
   // Arrival queues
   // ===========================================================================
-  logic [1:0]            push_count_p;
-  logic [1:0]            push_count_np;
-  logic [1:0]            push_count_cpl;
+  logic [1:0]            arrivals_p;
+  logic [1:0]            arrivals_np;
+  logic [1:0]            arrivals_cpl;
   p_entry_t [1:0]        push_p;
   np_entry_t [1:0]       push_np;
   cpl_entry_t [1:0]      push_cpl;
@@ -259,9 +259,9 @@ module order_window
   assign bypass_np  = enter_np  && !np_queued;
   assign bypass_cpl = enter_cpl && !cpl_queued;
 
-  assign push_count_p   = 2'(arr_is_p[0])   + 2'(arr_is_p[1])   - 2'(bypass_p);
-  assign push_count_np  = 2'(arr_is_np[0])  + 2'(arr_is_np[1])  - 2'(bypass_np);
-  assign push_count_cpl = 2'(arr_is_cpl[0]) + 2'(arr_is_cpl[1]) - 2'(bypass_cpl);
+  assign arrivals_p   = 2'(arr_is_p[0])   + 2'(arr_is_p[1]);
+  assign arrivals_np  = 2'(arr_is_np[0])  + 2'(arr_is_np[1]);
+  assign arrivals_cpl = 2'(arr_is_cpl[0]) + 2'(arr_is_cpl[1]);
 
   assign push_p[0]   = (bypass_p   || !arr_is_p[0])   ? arr_p[1]   : arr_p[0];
   assign push_p[1]   = arr_p[1];
@@ -285,9 +285,9 @@ module order_window
     .clk              (clk),
     .rst_n            (rst_n),
     .test_mode        (test_mode),
-    .push_count       (push_count_p),
+    .arrivals         (arrivals_p),
+    .enter            (enter_p),
     .push_data        (push_p),
-    .pop              (enter_p && p_queued),
     .mark_entered     (cpl_entered),
     .mark_step        (enter_cpl),
     .head_valid       (p_queued),
@@ -307,9 +307,9 @@ module order_window
     .clk              (clk),
     .rst_n            (rst_n),
     .test_mode        (test_mode),
-    .push_count       (push_count_np),
+    .arrivals         (arrivals_np),
+    .enter            (enter_np),
     .push_data        (push_np),
-    .pop              (enter_np && np_queued),
     .mark_entered     (cpl_entered),
     .mark_step        (enter_cpl),
     .head_valid       (np_queued),
@@ -329,9 +329,9 @@ module order_window
     .clk              (clk),
     .rst_n            (rst_n),
     .test_mode        (test_mode),
-    .push_count       (push_count_cpl),
+    .arrivals         (arrivals_cpl),
+    .enter            (enter_cpl),
     .push_data        (push_cpl),
-    .pop              (enter_cpl && cpl_queued),
     .mark_entered     (np_entered),
     .mark_step        (enter_np),
     .head_valid       (cpl_queued),
@@ -374,37 +374,6 @@ module order_window
         left = cpl_count + 6'(k == 1 && arr_is_cpl[0]);
         arr_cpl_left[k][step] = (step == 1 && left != 6'd0) ? left - 6'd1 : left;
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      np_arrived        <= '0;
-      cpl_arrived       <= '0;
-      np_entered        <= '0;
-      cpl_entered       <= '0;
-      p_head_wait_np    <= '0;
-      p_head_wait_cpl   <= '0;
-      np_head_wait_cpl  <= '0;
-      cpl_head_wait_np  <= '0;
-      p_head_np_ahead   <= 1'b0;
-      p_head_cpl_ahead  <= 1'b0;
-      np_head_cpl_ahead <= 1'b0;
-      cpl_head_np_ahead <= 1'b0;
-    end else begin
-      np_arrived  <= arr_np_mark[1] + 5'(arr_is_np[1]);
-      cpl_arrived <= arr_cpl_mark[1] + 6'(arr_is_cpl[1]);
-      np_entered  <= np_entered + 5'(enter_np);
-      cpl_entered <= cpl_entered + 6'(enter_cpl);
-
-      p_head_wait_np    <= enter_p ? p_np_enter : (enter_np ? p_np_other : p_np_stay);
-      p_head_np_ahead   <= enter_p ? p_np_enter != '0 : (enter_np ? p_np_other != '0 : p_np_stay != '0);
-      p_head_wait_cpl   <= enter_p ? p_cpl_enter : (enter_cpl ? p_cpl_other : p_cpl_stay);
-      p_head_cpl_ahead  <= enter_p ? p_cpl_enter != '0 : (enter_cpl ? p_cpl_other != '0 : p_cpl_stay != '0);
-      np_head_wait_cpl  <= enter_np ? np_cpl_enter : (enter_cpl ? np_cpl_other : np_cpl_stay);
-      np_head_cpl_ahead <= enter_np ? np_cpl_enter != '0 : (enter_cpl ? np_cpl_other != '0 : np_cpl_stay != '0);
-      cpl_head_wait_np  <= enter_cpl ? cpl_np_enter : (enter_np ? cpl_np_other : cpl_np_stay);
-      cpl_head_np_ahead <= enter_cpl ? cpl_np_enter != '0 : (enter_np ? cpl_np_other != '0 : cpl_np_stay != '0);
     end
   end
 
@@ -480,6 +449,37 @@ module order_window
     p_head   <= enter_p   ? p_head_enter   : p_head_stay;
     np_head  <= enter_np  ? np_head_enter  : np_head_stay;
     cpl_head <= enter_cpl ? cpl_head_enter : cpl_head_stay;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      np_arrived        <= '0;
+      cpl_arrived       <= '0;
+      np_entered        <= '0;
+      cpl_entered       <= '0;
+      p_head_wait_np    <= '0;
+      p_head_wait_cpl   <= '0;
+      np_head_wait_cpl  <= '0;
+      cpl_head_wait_np  <= '0;
+      p_head_np_ahead   <= 1'b0;
+      p_head_cpl_ahead  <= 1'b0;
+      np_head_cpl_ahead <= 1'b0;
+      cpl_head_np_ahead <= 1'b0;
+    end else begin
+      np_arrived  <= arr_np_mark[1] + 5'(arr_is_np[1]);
+      cpl_arrived <= arr_cpl_mark[1] + 6'(arr_is_cpl[1]);
+      np_entered  <= np_entered + 5'(enter_np);
+      cpl_entered <= cpl_entered + 6'(enter_cpl);
+
+      p_head_wait_np    <= enter_p ? p_np_enter : (enter_np ? p_np_other : p_np_stay);
+      p_head_np_ahead   <= enter_p ? p_np_enter != '0 : (enter_np ? p_np_other != '0 : p_np_stay != '0);
+      p_head_wait_cpl   <= enter_p ? p_cpl_enter : (enter_cpl ? p_cpl_other : p_cpl_stay);
+      p_head_cpl_ahead  <= enter_p ? p_cpl_enter != '0 : (enter_cpl ? p_cpl_other != '0 : p_cpl_stay != '0);
+      np_head_wait_cpl  <= enter_np ? np_cpl_enter : (enter_cpl ? np_cpl_other : np_cpl_stay);
+      np_head_cpl_ahead <= enter_np ? np_cpl_enter != '0 : (enter_cpl ? np_cpl_other != '0 : np_cpl_stay != '0);
+      cpl_head_wait_np  <= enter_cpl ? cpl_np_enter : (enter_np ? cpl_np_other : cpl_np_stay);
+      cpl_head_np_ahead <= enter_cpl ? cpl_np_enter != '0 : (enter_np ? cpl_np_other != '0 : cpl_np_stay != '0);
+    end
   end
 
   // ===========================================================================

@@ -315,13 +315,16 @@ module ow_entries
   logic [1:0] credit_count_p;
   logic [1:0] credit_count_np;
   logic [1:0] credit_count_cpl;
-  logic [1:0] credit_next_p;
-  logic [1:0] credit_next_np;
-  logic [1:0] credit_next_cpl;
 
-  assign credit_next_p   = credit_count_p   + 2'(credit_p)   - 2'(pick_p);
-  assign credit_next_np  = credit_count_np  + 2'(credit_np)  - 2'(pick_np);
-  assign credit_next_cpl = credit_count_cpl + 2'(credit_cpl) - 2'(pick_cpl);
+  // The counts after this cycle's lending are ready early, and the pick only
+  // selects between them and one less.
+  logic [1:0] credit_lent_p;
+  logic [1:0] credit_lent_np;
+  logic [1:0] credit_lent_cpl;
+
+  assign credit_lent_p   = credit_count_p   + 2'(credit_p);
+  assign credit_lent_np  = credit_count_np  + 2'(credit_np);
+  assign credit_lent_cpl = credit_count_cpl + 2'(credit_cpl);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -334,12 +337,12 @@ module ow_entries
       credit_ok_cpl    <= 1'b0;
     end else begin
       valid            <= (valid & ~pick) | place;
-      credit_count_p   <= credit_next_p;
-      credit_count_np  <= credit_next_np;
-      credit_count_cpl <= credit_next_cpl;
-      credit_ok_p      <= credit_next_p   != 2'd0;
-      credit_ok_np     <= credit_next_np  != 2'd0;
-      credit_ok_cpl    <= credit_next_cpl != 2'd0;
+      credit_count_p   <= pick_p   ? credit_lent_p   - 2'd1 : credit_lent_p;
+      credit_count_np  <= pick_np  ? credit_lent_np  - 2'd1 : credit_lent_np;
+      credit_count_cpl <= pick_cpl ? credit_lent_cpl - 2'd1 : credit_lent_cpl;
+      credit_ok_p      <= pick_p   ? credit_lent_p   > 2'd1 : credit_lent_p   != 2'd0;
+      credit_ok_np     <= pick_np  ? credit_lent_np  > 2'd1 : credit_lent_np  != 2'd0;
+      credit_ok_cpl    <= pick_cpl ? credit_lent_cpl > 2'd1 : credit_lent_cpl != 2'd0;
     end
   end
 

@@ -1,6 +1,6 @@
 // ---------------------------------------------------------------------------
 // ow_queue.sv
-// Arrival queue of one class with head register
+// Arrival queue of one class, clock-gated places
 // ---------------------------------------------------------------------------
 module ow_queue #(
   parameter int DEPTH      = 56,
@@ -13,9 +13,11 @@ module ow_queue #(
   input  logic                          rst_n,
   input  logic                          test_mode,
 
-  input  logic [1:0]                    push_count,
+  // Arrivals of this class this cycle, and whether the class enters the
+  // window: its head leaves, or its first arrival goes straight in
+  input  logic [1:0]                    arrivals,
+  input  logic                          enter,
   input  logic [1:0][WIDTH-1:0]         push_data,
-  input  logic                          pop,
 
   // Records carry MARKS bits of marks at the top. The top MARK_BITS of them
   // are compared with the count of the other class's entries.
@@ -38,12 +40,19 @@ module ow_queue #(
   logic [PTR_BITS-1:0]         second_ptr;
   logic [PTR_BITS-1:0]         wr_ptr;
   logic [PTR_BITS-1:0]         wr_ptr_second;
+  logic                        pop;
+  logic [1:0]                  push_count;
+  logic [COUNT_BITS-1:0]       count_stay;
+  logic [COUNT_BITS-1:0]       count_enter;
 
   function automatic logic [PTR_BITS-1:0] advance(input logic [PTR_BITS-1:0] ptr);
     advance = (ptr == PTR_BITS'(DEPTH - 1)) ? '0 : ptr + 1'b1;
   endfunction
 
   assign wr_ptr_second = advance(wr_ptr);
+
+  assign pop        = enter && head_valid;
+  assign push_count = arrivals - 2'(enter && !head_valid);
 
   // ===========================================================================
   // Storage
@@ -107,6 +116,12 @@ module ow_queue #(
   // ===========================================================================
   // Pointers and count
   // ===========================================================================
+  // Whether the head leaves or the first arrival goes straight in, an
+  // entry takes one record off the count, so the count is prepared both ways
+  // and the entry decision only selects.
+  assign count_stay  = count + COUNT_BITS'(arrivals);
+  assign count_enter = count_stay - 1'b1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       second_ptr <= PTR_BITS'(1);
@@ -121,8 +136,8 @@ module ow_queue #(
         2'd2:    wr_ptr <= advance(wr_ptr_second);
         default: wr_ptr <= wr_ptr;
       endcase
-      count      <= count + COUNT_BITS'(push_count) - COUNT_BITS'(pop);
-      head_valid <= count + COUNT_BITS'(push_count) != COUNT_BITS'(pop);
+      count      <= enter ? count_enter : count_stay;
+      head_valid <= enter ? count_enter != '0 : count_stay != '0;
     end
   end
 
@@ -140,7 +155,7 @@ module ow_queue #(
   // ===========================================================================
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!pop || head_valid);
+      assert (!enter || head_valid || arrivals != 2'd0);
     end
   end
 

@@ -82,6 +82,7 @@ module rx_port
     .rst_n      (rst_n),
     .flit_valid (flit_valid),
     .flit_data  (flit_data),
+    .ready      (fc_ready),
     .beat_valid (beat_valid),
     .beat_num   (beat_num),
     .beat_data  (beat_data)
