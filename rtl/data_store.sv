@@ -7,6 +7,7 @@ module data_store
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         test_mode,
   input  logic                         sram_hold,
 
   // Cells from tlp_extract
@@ -31,33 +32,52 @@ module data_store
   output logic [9:0]                   sts_data_used
 );
 
+  // Cells that find their lane busy wait in place, one cycle in the stage
+  // register and one more in the aged register, since a lane never holds
+  // more than three cells at once.
   logic [4:0]                   cell_keep;
   logic [4:0][LANES-1:0]        cell_lane_hot;
   logic [4:0][2:0]              cell_rank_hot;
-  logic [LANES-1:0][2:0][4:0]   lane_pick;
-  logic [LANES-1:0][3:0]        take_hot;
-
-  logic [4:0]                   stage_keep;
-  logic [4:0][LANES-1:0]        stage_lane_hot;
-  logic [4:0][2:0]              stage_rank_hot;
-  logic [LANES-1:0][2:0][4:0]   stage_pick;
-  logic [LANES-1:0][3:0]        stage_take_hot;
-  logic [4:0]                   stage_first;
-  logic [4:0]                   stage_last;
-  logic [4:0][127:0]            stage_data;
-
+  logic [LANES-1:0][1:0]        lane_take;
+  logic [4:0]                   cell_lead;
   logic [4:0][6:0]              cell_row;
-  logic [4:0]                   cell_link;
-  logic [LANES-1:0][6:0]        last_row;
+  logic [LANES-1:0][2:0][6:0]   alloc_row;
 
-  logic [LANES-1:0][2:0][6:0]   free_row;
-  logic [LANES-1:0][2:0]        free_count;
+  logic                         stage_clk;
+  logic [4:0][127:0]            stage_data;
+  logic [4:0]                   stage_wait;
+  logic [4:0][LANES-1:0]        stage_lane_hot;
+  logic [4:0]                   stage_keep;
+  logic [4:0]                   stage_start;
+  logic [4:0]                   stage_end;
+  logic [4:0]                   stage_lead;
+  logic [4:0][6:0]              stage_row;
 
+  logic                         aged_clk;
+  logic [4:0][127:0]            aged_data;
+  logic [4:0]                   aged_wait;
+  logic [4:0][LANES-1:0]        aged_lane_hot;
+  logic [4:0]                   aged_link;
+
+  logic [LANES-1:0]             lane_busy;
+  logic [LANES-1:0][4:0]        pick_aged;
+  logic [LANES-1:0][4:0]        pick_stage;
+  logic [LANES-1:0][4:0]        pick_new;
+  logic [4:0]                   written_aged;
+  logic [4:0]                   written_stage;
+  logic [4:0]                   written_new;
+  logic [4:0]                   stage_left;
+
+  logic [LANES-1:0]             wr_en;
+  logic [LANES-1:0]             wr_link;
+  logic [LANES-1:0][127:0]      wr_data;
+
+  logic [LANES-1:0]             read_q;
   logic [2:0]                   taken;
   logic [2:0]                   freed;
 
   // ===========================================================================
-  // Arrival cycle: lane and rank of each cell
+  // Lane, rank, position and row of each arriving cell
   // ===========================================================================
   ds_lane_assign u_assign (
     .clk           (clk),
@@ -68,54 +88,135 @@ module data_store
     .cell_keep     (cell_keep),
     .cell_lane_hot (cell_lane_hot),
     .cell_rank_hot (cell_rank_hot),
-    .lane_pick     (lane_pick),
-    .take_hot      (take_hot)
+    .lane_take     (lane_take)
   );
 
+  always_comb begin
+    for (int j = 0; j < 5; j++) begin
+      cell_row[j] = '0;
+      for (int l = 0; l < LANES; l++) begin
+        for (int k = 0; k < 3; k++) begin
+          if (cell_lane_hot[j][l] && cell_rank_hot[j][k])
+            cell_row[j] = cell_row[j] | alloc_row[l][k];
+        end
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Bank writes
+  // ===========================================================================
+  // Each lane writes its oldest waiting cell: aged cells first, then stage
+  // cells, then the first new cell of the lane.
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      logic found;
+      found = 1'b0;
+      for (int j = 0; j < 5; j++) begin
+        pick_aged[l][j] = !found && aged_wait[j] && aged_lane_hot[j][l];
+        found           = found || pick_aged[l][j];
+      end
+      for (int j = 0; j < 5; j++) begin
+        pick_stage[l][j] = !found && stage_wait[j] && stage_lane_hot[j][l];
+        found            = found || pick_stage[l][j];
+      end
+      lane_busy[l] = found;
+      for (int j = 0; j < 5; j++)
+        pick_new[l][j] = !found && cell_lane_hot[j][l] && cell_rank_hot[j][0];
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      wr_en[l]   = lane_busy[l] || lane_take[l] != 2'd0;
+      wr_link[l] = |(pick_aged[l] & aged_link)
+                 | |(pick_stage[l] & stage_keep & ~stage_lead)
+                 | |(pick_new[l] & cell_keep & ~cell_lead);
+      wr_data[l] = '0;
+      for (int j = 0; j < 5; j++) begin
+        wr_data[l] = wr_data[l]
+                   | ({128{pick_aged[l][j]}} & aged_data[j])
+                   | ({128{pick_stage[l][j]}} & stage_data[j])
+                   | ({128{pick_new[l][j]}} & cell_data[j]);
+      end
+    end
+  end
+
+  always_comb begin
+    written_aged  = '0;
+    written_stage = '0;
+    written_new   = '0;
+    for (int l = 0; l < LANES; l++) begin
+      written_aged  = written_aged | pick_aged[l];
+      written_stage = written_stage | pick_stage[l];
+      written_new   = written_new | pick_new[l];
+    end
+    stage_left = stage_wait & ~written_stage;
+  end
+
+  // ===========================================================================
+  // Stage and aged registers
+  // ===========================================================================
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stage_keep     <= '0;
-      stage_pick     <= '0;
-      stage_take_hot <= {LANES{4'b0001}};
+      stage_wait <= '0;
+      stage_keep <= '0;
+      aged_wait  <= '0;
     end else begin
-      stage_keep     <= cell_keep;
-      stage_pick     <= lane_pick;
-      stage_take_hot <= take_hot;
+      stage_wait <= cell_keep & ~written_new;
+      stage_keep <= cell_keep;
+      aged_wait  <= stage_left;
     end
   end
 
   always_ff @(posedge clk) begin
     stage_lane_hot <= cell_lane_hot;
-    stage_rank_hot <= cell_rank_hot;
-    stage_first    <= cell_first;
-    stage_last     <= cell_last;
-    stage_data     <= cell_data;
+    stage_start    <= cell_valid & cell_first;
+    stage_end      <= cell_keep & cell_last;
+    stage_lead     <= cell_lead;
+    stage_row      <= cell_row;
+    aged_lane_hot  <= stage_lane_hot;
+    aged_link      <= stage_keep & ~stage_lead;
+  end
+
+  clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (|cell_keep),
+    .test_enable (test_mode),
+    .gated_clk   (stage_clk)
+  );
+
+  clock_gate u_aged_gate (
+    .clk         (clk),
+    .enable      (|stage_left),
+    .test_enable (test_mode),
+    .gated_clk   (aged_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_data <= cell_data;
+  end
+
+  always_ff @(posedge aged_clk) begin
+    aged_data <= stage_data;
   end
 
   // ===========================================================================
-  // Second cycle: rows, chain links and descriptors
+  // Descriptors
   // ===========================================================================
-  ds_row_pick u_pick (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .stage_lane_hot (stage_lane_hot),
-    .stage_rank_hot (stage_rank_hot),
-    .stage_take_hot (stage_take_hot),
-    .free_row       (free_row),
-    .free_count     (free_count),
-    .cell_row       (cell_row)
-  );
-
   ds_tlp_track u_track (
     .clk            (clk),
     .rst_n          (rst_n),
-    .cell_keep      (stage_keep),
-    .cell_first     (stage_first),
-    .cell_last      (stage_last),
-    .cell_lane_hot  (stage_lane_hot),
-    .cell_row       (cell_row),
-    .cell_link      (cell_link),
-    .last_row       (last_row),
+    .cell_valid     (cell_valid),
+    .cell_keep      (cell_keep),
+    .cell_first     (cell_first),
+    .cell_last      (cell_last),
+    .cell_lead      (cell_lead),
+    .stage_start    (stage_start),
+    .stage_end      (stage_end),
+    .stage_lead     (stage_lead),
+    .stage_lane_hot (stage_lane_hot),
+    .stage_row      (stage_row),
     .desc_valid     (desc_valid),
     .desc_lane      (desc_lane),
     .desc_row       (desc_row)
@@ -126,33 +227,40 @@ module data_store
   // ===========================================================================
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     ds_lane u_lane (
-      .clk            (clk),
-      .rst_n          (rst_n),
-      .sram_hold      (sram_hold),
-      .take_hot       (stage_take_hot[l]),
-      .free_row       (free_row[l]),
-      .free_count     (free_count[l]),
-      .stage_pick     (stage_pick[l]),
-      .stage_data     (stage_data),
-      .cell_link      (cell_link),
-      .last_row       (last_row[l]),
-      .rd_en          (rd_en[l]),
-      .rd_row         (rd_row[l]),
-      .rd_data        (rd_data[l]),
-      .next_row       (next_row[l])
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .test_mode (test_mode),
+      .sram_hold (sram_hold),
+      .take      (lane_take[l]),
+      .alloc_row (alloc_row[l]),
+      .wr_en     (wr_en[l]),
+      .wr_link   (wr_link[l]),
+      .wr_data   (wr_data[l]),
+      .rd_en     (rd_en[l]),
+      .rd_row    (rd_row[l]),
+      .rd_data   (rd_data[l]),
+      .next_row  (next_row[l])
     );
   end
 
   // ===========================================================================
   // Cells in use
   // ===========================================================================
+  // Reads are counted a cycle late, because rd_en settles late in the cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      read_q <= '0;
+    else
+      read_q <= rd_en;
+  end
+
   always_comb begin
     taken = '0;
     for (int j = 0; j < 5; j++)
       taken = taken + {2'd0, stage_keep[j]};
     freed = '0;
     for (int l = 0; l < LANES; l++)
-      freed = freed + {2'd0, rd_en[l]};
+      freed = freed + {2'd0, read_q[l]};
   end
 
   always_ff @(posedge clk) begin
@@ -160,6 +268,12 @@ module data_store
       sts_data_used <= '0;
     else
       sts_data_used <= sts_data_used + {7'd0, taken} - {7'd0, freed};
+  end
+
+  // An aged cell that is not written now would be lost.
+  always_ff @(posedge clk) begin
+    if (rst_n)
+      assert ((aged_wait & ~written_aged) == '0);
   end
 
 endmodule

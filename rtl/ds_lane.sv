@@ -1,108 +1,99 @@
 // ---------------------------------------------------------------------------
 // ds_lane.sv
-// One 16-byte lane with carry, bank pair and chain
+// One 16-byte lane with row queue, bank pair and chain
 // ---------------------------------------------------------------------------
 module ds_lane
   import ozieri_pkg::*;
 (
-  input  logic                  clk,
-  input  logic                  rst_n,
-  input  logic                  sram_hold,
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 test_mode,
+  input  logic                 sram_hold,
 
-  input  logic [3:0]            take_hot,
-  output logic [2:0][6:0]       free_row,
-  output logic [2:0]            free_count,
+  // Rows for the cells arriving this cycle, by rank
+  input  logic [1:0]           take,
+  output logic [2:0][6:0]      alloc_row,
 
-  input  logic [2:0][4:0]       stage_pick,
-  input  logic [4:0][127:0]     stage_data,
-  input  logic [4:0]            cell_link,
-  input  logic [6:0]            last_row,
+  // Oldest waiting cell of the lane
+  input  logic                 wr_en,
+  input  logic                 wr_link,
+  input  logic [127:0]         wr_data,
 
-  input  logic                  rd_en,
-  input  logic [6:0]            rd_row,
-  output logic [127:0]          rd_data,
-  output logic [6:0]            next_row
+  input  logic                 rd_en,
+  input  logic [6:0]           rd_row,
+  output logic [127:0]         rd_data,
+  output logic [6:0]           next_row
 );
 
-  typedef struct packed {
-    logic [6:0]   row;
-    logic [6:0]   prev;
-    logic         link;
-    logic [127:0] data;
-  } cell_t;
+  // The queue holds the rows of the lane's waiting cells at its head,
+  // followed by up to four prefetched free rows. Cells are written in
+  // arrival order, so the head row is always the row of the cell written.
+  localparam int QUEUE_DEPTH = 6;
+  localparam int SPARE_ROWS  = 4;
 
-  logic [2:0]      new_valid;
-  cell_t [2:0]     new_cell;
+  logic [QUEUE_DEPTH-1:0][6:0] queue;
+  logic [QUEUE_DEPTH-1:0][6:0] queue_next;
+  logic [2:0]                  count;
+  logic [2:0]                  count_next;
+  logic [1:0]                  waiting;
+  logic [2:0]                  waiting_next;
+  logic [2:0]                  spare;
+  logic                        refill;
+  logic                        found;
+  logic [6:0]                  found_row;
 
-  logic [1:0]      carry_valid;
-  cell_t [1:0]     carry;
-  logic [1:0]      carry_valid_next;
-  cell_t [1:0]     carry_next;
-
-  logic            wr_en;
-  cell_t           head;
-
-  logic            chain_wr_en;
-  logic [6:0]      chain_wr_row;
-  logic [6:0]      chain_wr_next;
-  logic [6:0]      table_next;
+  logic [6:0]                  last_row;
+  logic [LANE_ROWS-1:0]        rd_hot;
 
   // ===========================================================================
-  // Cells that arrived last cycle, in rank order
+  // Row queue
   // ===========================================================================
-  // The rank-k cell of the lane takes prefetched row k. A linked cell
-  // follows the lane's previous cell of the cycle when it has one, because
-  // a TLP's cells are contiguous, and otherwise the open TLP's last row
-  // here. Row and link pointer therefore come straight from flops.
+  // Refill looks at the registered spare count only. With four spare rows
+  // and one refill a cycle, any k cycles (at most k+2 cells) find rows.
+  assign spare  = count - {1'b0, waiting};
+  assign refill = found && spare < 3'(SPARE_ROWS);
+
   always_comb begin
-    for (int k = 0; k < 3; k++) begin
-      new_cell[k].row  = free_row[k];
-      new_cell[k].prev = (k == 0) ? last_row : free_row[(k + 2) % 3];
-      new_cell[k].link = |(stage_pick[k] & cell_link);
-      new_cell[k].data = '0;
-      for (int j = 0; j < 5; j++) begin
-        if (stage_pick[k][j])
-          new_cell[k].data = new_cell[k].data | stage_data[j];
-      end
-      new_valid[k] = |stage_pick[k];
+    for (int k = 0; k < 3; k++)
+      alloc_row[k] = queue[{1'b0, waiting} + 3'(k)];
+  end
+
+  assign waiting_next = {1'b0, waiting} + {1'b0, take} - {2'b00, wr_en};
+  assign count_next   = count - {2'b00, wr_en} + {2'b00, refill};
+
+  always_comb begin
+    for (int e = 0; e < QUEUE_DEPTH; e++) begin
+      queue_next[e] = queue[e];
+      if (wr_en)
+        queue_next[e] = (e + 1 < QUEUE_DEPTH) ? queue[e + 1] : '0;
+      if (refill && count - {2'b00, wr_en} == 3'(e))
+        queue_next[e] = found_row;
     end
   end
 
-  // ===========================================================================
-  // Carry registers
-  // ===========================================================================
-  // The oldest pending cell is written. At most two stay behind, since a
-  // lane receives at most k+2 cells in any k cycles.
-  assign wr_en = carry_valid[0] | new_valid[0];
-  assign head  = carry_valid[0] ? carry[0] : new_cell[0];
-
-  always_comb begin
-    case (carry_valid)
-      2'b11: begin
-        carry_valid_next = {new_valid[0], 1'b1};
-        carry_next       = {new_cell[0], carry[1]};
-      end
-      2'b01: begin
-        carry_valid_next = new_valid[1:0];
-        carry_next       = {new_cell[1], new_cell[0]};
-      end
-      default: begin
-        carry_valid_next = new_valid[2:1];
-        carry_next       = {new_cell[2], new_cell[1]};
-      end
-    endcase
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count   <= '0;
+      waiting <= '0;
+    end else begin
+      count   <= count_next;
+      waiting <= waiting_next[1:0];
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      carry_valid <= 2'b00;
-    else
-      carry_valid <= carry_valid_next;
+    queue <= queue_next;
   end
 
-  always_ff @(posedge clk) begin
-    carry <= carry_next;
-  end
+  ds_free_rows u_free (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .free_en   (rd_en),
+    .free_hot  (rd_hot),
+    .take      (refill),
+    .found     (found),
+    .found_row (found_row)
+  );
 
   // ===========================================================================
   // Bank pair
@@ -111,8 +102,8 @@ module ds_lane
     .clk     (clk),
     .hold    (sram_hold),
     .wr_en   (wr_en),
-    .wr_addr (head.row),
-    .wr_data (head.data[63:0]),
+    .wr_addr (queue[0]),
+    .wr_data (wr_data[63:0]),
     .rd_en   (rd_en),
     .rd_addr (rd_row),
     .rd_data (rd_data[63:0])
@@ -122,66 +113,50 @@ module ds_lane
     .clk     (clk),
     .hold    (sram_hold),
     .wr_en   (wr_en),
-    .wr_addr (head.row),
-    .wr_data (head.data[127:64]),
+    .wr_addr (queue[0]),
+    .wr_data (wr_data[127:64]),
     .rd_en   (rd_en),
     .rd_addr (rd_row),
     .rd_data (rd_data[127:64])
   );
 
   // ===========================================================================
-  // Chain pointers and free rows
+  // Chain pointers
   // ===========================================================================
-  // The chain write lands one cycle after the bank write, to keep the TLP
-  // tracking off the 896 enables. A read of the predecessor row in that
-  // cycle takes the pointer from the pending write.
+  // A linked cell follows the lane's previous write, because a TLP's cells
+  // are contiguous and each lane writes in arrival order. The link lands
+  // with the bank write, so it is in place before the row can be read.
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      chain_wr_en <= 1'b0;
-    else
-      chain_wr_en <= wr_en & head.link;
+    if (wr_en)
+      last_row <= queue[0];
   end
 
-  always_ff @(posedge clk) begin
-    chain_wr_row  <= head.prev;
-    chain_wr_next <= head.row;
+  always_comb begin
+    for (int r = 0; r < LANE_ROWS; r++)
+      rd_hot[r] = rd_row == 7'(r);
   end
 
   ds_chain_table u_chain (
-    .clk     (clk),
-    .wr_en   (chain_wr_en),
-    .wr_row  (chain_wr_row),
-    .wr_next (chain_wr_next),
-    .rd_row  (rd_row),
-    .rd_next (table_next)
-  );
-
-  assign next_row = (chain_wr_en && chain_wr_row == rd_row) ? chain_wr_next : table_next;
-
-  ds_free_rows u_free (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .take_hot   (take_hot),
-    .free_en    (rd_en),
-    .free_row   (rd_row),
-    .row        (free_row),
-    .row_count  (free_count)
+    .clk       (clk),
+    .test_mode (test_mode),
+    .wr_en     (wr_en && wr_link),
+    .wr_row    (last_row),
+    .wr_next   (queue[0]),
+    .rd_hot    (rd_hot),
+    .rd_next   (next_row)
   );
 
   // ===========================================================================
   // Checks
   // ===========================================================================
-  // A read must not reach a row whose cell is still waiting, because the
-  // bank would return the old contents.
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(carry_valid[1] && new_valid[1]));
-      assert (!(carry_valid[0] && new_valid[2]));
+      assert (spare >= {1'b0, take});
+      assert (waiting_next <= 3'd2);
+      assert (!(waiting != 2'd0 && !wr_en));
       if (rd_en) begin
-        for (int c = 0; c < 2; c++)
-          assert (!(carry_valid[c] && carry[c].row == rd_row));
-        for (int k = 0; k < 3; k++)
-          assert (!(new_valid[k] && new_cell[k].row == rd_row));
+        for (int e = 0; e < QUEUE_DEPTH; e++)
+          assert (!(3'(e) < count && queue[e] == rd_row));
       end
     end
   end
