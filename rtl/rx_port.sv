@@ -149,6 +149,7 @@ module rx_port
   data_store u_data_store (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_mode     (test_mode),
     .sram_hold     (scan_en),
     .cell_valid    (cell_valid),
     .cell_class    (cell_class),
