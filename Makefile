@@ -1,0 +1,191 @@
+# ---------------------------------------------------------------------------
+# Makefile
+# Flow stages, early sign-off and continuous integration
+# ---------------------------------------------------------------------------
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -o pipefail -c
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+YOSYS        ?= yosys
+OPENROAD     ?= openroad
+SIGNOFF      ?= signoff
+export FLOW_HOME
+
+LEVELS       := rx_port ozieri_tl
+
+.PHONY: all synth place early early-rx_port early-ozieri_tl ci check-floorplan rx_port-views FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# ===========================================================================
+# Kit copies
+# ===========================================================================
+
+# Yosys reads no gzipped Liberty, so the gzipped views get run-time copies.
+KIT_ZIPPED := $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_nldm_211120.lib.gz \
+                         $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_nldm_220122.lib.gz)
+KIT_LIBS   := $(patsubst $(PLATFORM_DIR)/lib/NLDM/%.gz,build/kit/%,$(KIT_ZIPPED))
+
+build/kit/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@.partial && mv $@.partial $@
+
+# ===========================================================================
+# Content stamps
+# ===========================================================================
+
+# A stage reruns when the content of its inputs changes. Each stamp lists the
+# hashes of the files and the tool version, and is rewritten only when that
+# list differs, so a fresh checkout with new file dates reruns nothing.
+# $(1) files, $(2) tool
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); $(2) 2>&1 | head -1; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $@"; fi
+endef
+
+design_json  = $(or $(DESIGN_JSON_$(1)),designs/$(1).json)
+design_files = $(shell jq -r '.files[]' $(call design_json,$(1)))
+
+# ===========================================================================
+# Flow stages of one level
+# ===========================================================================
+
+# OpenROAD reads its main script while it runs, so an edit during a run
+# breaks that run. Each stage sources its script instead, which Tcl reads
+# whole at the start.
+define level_rules
+
+$(1)_SETUP := flow/kit.tcl flow/$(1)/setup.tcl
+
+build/$(1)/synth.stamp: $$(KIT_LIBS) FORCE
+	$$(call stamp,$$($(1)_SETUP) flow/synth.tcl $$(call design_json,$(1)) $$(call design_files,$(1)),$(YOSYS) -V)
+
+build/$(1)/synth.v: build/$(1)/synth.stamp
+	LEVEL=$(1) DESIGN_JSON=$$(call design_json,$(1)) $(YOSYS) -q -l build/$(1)/synth.log -c flow/synth.tcl
+	@grep -A3 "Chip area" build/$(1)/synth_stat.txt | head -4
+
+build/$(1)/floorplan.stamp: build/$(1)/synth.v $$($(1)_BLOCK_VIEWS) FORCE
+	$$(call stamp,$$($(1)_SETUP) $$< flow/floorplan.tcl flow/scan.tcl flow/$(1)/floorplan.tcl $$(wildcard flow/$(1)/outline.tcl) $$($(1)_BLOCK_VIEWS),$(OPENROAD) -version)
+
+build/$(1)/floorplan.odb: build/$(1)/floorplan.stamp
+	LEVEL=$(1) $(OPENROAD) -exit -no_init -threads 4 -log build/$(1)/floorplan.log <(echo 'source flow/floorplan.tcl')
+
+build/$(1)/pdn.stamp: build/$(1)/floorplan.odb FORCE
+	$$(call stamp,$$($(1)_SETUP) $$< flow/pdn.tcl $$(wildcard flow/$(1)/grid.tcl),$(OPENROAD) -version)
+
+build/$(1)/pdn.odb: build/$(1)/pdn.stamp
+	LEVEL=$(1) $(OPENROAD) -exit -no_init -threads 4 -log build/$(1)/pdn.log <(echo 'source flow/pdn.tcl')
+
+build/$(1)/place.stamp: build/$(1)/pdn.odb FORCE
+	$$(call stamp,$$($(1)_SETUP) $$< flow/place.tcl flow/scan.tcl flow/$(1)/eco.tcl $$(wildcard constraints/$(1)/*.sdc),$(OPENROAD) -version)
+
+build/$(1)/place.odb: build/$(1)/place.stamp
+	LEVEL=$(1) $(OPENROAD) -exit -no_init -threads 4 -log build/$(1)/place.log <(echo 'source flow/place.tcl')
+
+build/$(1)/gpl.stamp: build/$(1)/pdn.odb FORCE
+	$$(call stamp,$$($(1)_SETUP) $$< flow/place.tcl flow/scan.tcl $$(wildcard constraints/$(1)/*.sdc),$(OPENROAD) -version)
+
+build/$(1)/gpl.odb: build/$(1)/gpl.stamp
+	LEVEL=$(1) STAGE=gpl $(OPENROAD) -exit -no_init -threads 4 -log build/$(1)/gpl.log <(echo 'source flow/place.tcl')
+
+build/$(1)/cts.stamp: build/$(1)/place.odb FORCE
+	$$(call stamp,$$($(1)_SETUP) $$< flow/cts.tcl flow/$(1)/clock.tcl $$(wildcard constraints/$(1)/*.sdc),$(OPENROAD) -version)
+
+build/$(1)/cts.odb: build/$(1)/cts.stamp
+	LEVEL=$(1) $(OPENROAD) -exit -no_init -threads 4 -log build/$(1)/cts.log <(echo 'source flow/cts.tcl')
+
+$(1)-synth: build/$(1)/synth.v
+$(1)-floorplan: build/$(1)/floorplan.odb
+$(1)-pdn: build/$(1)/pdn.odb
+$(1)-place: build/$(1)/place.odb
+$(1)-cts: build/$(1)/cts.odb
+
+# Cell count by unit, from a hierarchical pass that leaves no netlist
+$(1)-units: $$(KIT_LIBS)
+	LEVEL=$(1) SYNTH_BY_UNIT=1 DESIGN_JSON=$$(call design_json,$(1)) $(YOSYS) -q -l build/$(1)/synth_units.log -c flow/synth.tcl
+
+endef
+
+# ===========================================================================
+# Partition views for the top
+# ===========================================================================
+
+# The top reads the placed partition as an abstract and one timing view a
+# corner, each corner written in a session of its own.
+VIEW_CORNERS          := slow typical fast
+ozieri_tl_BLOCK_VIEWS := build/rx_port/views/rx_port.lef \
+                         $(foreach corner,$(VIEW_CORNERS),build/rx_port/views/rx_port_$(corner).lib)
+VIEW_INPUTS           := build/rx_port/place.odb flow/kit.tcl flow/rx_port/setup.tcl \
+                         flow/ozieri_tl/rx_port_views.tcl
+
+build/rx_port/views/rx_port.lef: $(VIEW_INPUTS)
+	@mkdir -p $(@D)
+	VIEW=abstract $(OPENROAD) -exit -no_init -threads 4 -log build/rx_port/views/abstract.log <(echo 'source flow/ozieri_tl/rx_port_views.tcl')
+
+build/rx_port/views/rx_port_%.lib: $(VIEW_INPUTS) constraints/ozieri_tl/rx_port_views.sdc
+	@mkdir -p $(@D)
+	VIEW=$* $(OPENROAD) -exit -no_init -threads 4 -log build/rx_port/views/$*.log <(echo 'source flow/ozieri_tl/rx_port_views.tcl')
+
+rx_port-views: $(ozieri_tl_BLOCK_VIEWS)
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+synth: $(foreach level,$(LEVELS),build/$(level)/synth.v)
+place: build/rx_port/place.odb
+
+# ===========================================================================
+# Early sign-off
+# ===========================================================================
+
+# The partition is judged on its placed database, the top on its netlist.
+early-rx_port: build/rx_port/place.odb
+	$(SIGNOFF) run signoff/rx_port.toml -j 4 --early $< --out build/signoff/rx_port.early
+
+early-ozieri_tl: build/ozieri_tl/synth.v
+	$(SIGNOFF) run signoff/ozieri_tl.toml -j 4 --early $< --out build/signoff/ozieri_tl.early
+
+early: early-rx_port early-ozieri_tl
+
+# CI judges the partition after global placement and legalization, without
+# the repair passes, which take most of the placement stage's time.
+ci-early-rx_port: build/rx_port/gpl.odb
+	$(SIGNOFF) run signoff/rx_port.toml -j 4 --early $< --out build/signoff/rx_port.early
+
+# ===========================================================================
+# Continuous integration
+# ===========================================================================
+
+lock-%:
+	$(SIGNOFF) run signoff/$*.toml -j 4 --only lock,design,bench --out build/signoff/$*.ci
+
+# The check must pass on the placed design and fail on each bad case with
+# the failure that the case names.
+check-floorplan: $(or $(FLOORPLAN_DB),build/rx_port/place.odb)
+	LEVEL=rx_port DATABASE=$< $(OPENROAD) -exit -no_init -log build/rx_port/check_floorplan.log scripts/check_floorplan.tcl
+	@for case in tests/cases/floorplan_*.tcl; do \
+	    expected=$$(sed -n 's/^set expected_failure //p' $$case); \
+	    log=build/rx_port/$$(basename $$case .tcl).log; \
+	    if LEVEL=rx_port DATABASE=$< BAD_CASE=$$case $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl > $$log 2>&1; then \
+	        echo "check-floorplan: $$case passed, but must fail"; exit 1; \
+	    elif grep -q "^FAIL $$expected:" $$log; then \
+	        echo "check-floorplan: $$case fails as expected:"; grep "^FAIL" $$log; \
+	    else \
+	        echo "check-floorplan: $$case did not fail on $$expected:"; tail -5 $$log; exit 1; \
+	    fi; \
+	done
+
+ci:
+	$(MAKE) -k lock-rx_port lock-ozieri_tl ci-early-rx_port early-ozieri_tl check-floorplan FLOORPLAN_DB=build/rx_port/gpl.odb
+
+# ===========================================================================
+# Protocol models
+# ===========================================================================
+
+# Rumur checkers of the ordering and credit rules, outside CI
+model:
+	$(MAKE) -C model
+
+FORCE:

@@ -1,0 +1,37 @@
+# ---------------------------------------------------------------------------
+# rx_port_views.tcl
+# Abstract and timing views of the placed partition
+# ---------------------------------------------------------------------------
+
+source flow/kit.tcl
+source flow/rx_port/setup.tcl
+set_thread_count $thread_count
+
+set view   $::env(VIEW)
+set source build/rx_port/place.odb
+set out    build/rx_port/views
+file mkdir $out
+
+# ---- abstract -------------------------------------------------------------
+# Every layer that the partition uses, M1 to M6, is blocked over the whole
+# outline, so the top routes across it on M7 only. Pins stay on the edges
+# where the partition placed them, and its M6 supply straps are its pins.
+if {$view eq "abstract"} {
+    read_db $source
+    write_abstract_lef -bloat_occupied_layers $out/rx_port.lef
+    exit
+}
+
+# ---- timing view of one corner --------------------------------------------
+# A session loads one corner only. With two loaded, the fast view would take
+# the slow clock-to-output and hide hold misses at the top.
+source $platform_dir/liberty_suppressions.tcl
+foreach lib [concat [kit_liberty $view $vt_list] [kit_macro_liberty $macro_cells]] {
+    read_liberty $lib
+}
+read_db $source
+source $platform_dir/setRC.tcl
+read_sdc constraints/ozieri_tl/rx_port_views.sdc
+estimate_parasitics -placement
+
+write_timing_model -library_name rx_port_$corner_tag($view) -cell_name rx_port $out/rx_port_$view.lib

@@ -1,0 +1,85 @@
+# ---------------------------------------------------------------------------
+# setup.tcl
+# ozieri_tl settings by flow stage
+# ---------------------------------------------------------------------------
+
+# ---- design ---------------------------------------------------------------
+set design_name        ozieri_tl
+set design_json        designs/ozieri_tl.json
+set macro_cells        {fakeram_256x64}
+set thread_count       4
+
+# ---- hardened partition ---------------------------------------------------
+# The top reads the partition's abstract and the slow timing view, which
+# make writes from the placed partition.
+set hardened_blocks    {rx_port}
+set block_lefs         {build/rx_port/views/rx_port.lef}
+set block_libs         {build/rx_port/views/rx_port_slow.lib}
+# Synthesis elaborates the partition's RTL before it stands as a black box,
+# so it needs the views of the memories inside it.
+set block_memories     {fakeregfile_128x64 fakeram7_64x256}
+
+# ---- synthesis ------------------------------------------------------------
+set vt_list            {LVT RVT SLVT}
+set synth_period_ps    1000
+
+# ---- floorplan ------------------------------------------------------------
+set core_margin        1.08
+set macro_halo         1.08
+set tap_distance       25
+set partition_channel  12.0
+# Partition origins lie on multiples of 0.432 um, the common multiple of the
+# site width and the M5 pitch, so the partitions' M5 pins sit on top tracks.
+set partition_step     0.432
+set port_strip_rows    12
+# The north strip carries every partition's north-edge nets to the arbiter
+# in the middle. Its height is sized so that the nets of two partitions
+# cross it on this share of the horizontal tracks of these layers.
+set north_layers       {M4 M6}
+set north_track_share  0.5
+set bank_west_zone     20.0
+set bank_channel       10.0
+set tcc_zone           {20.0 5.4}
+
+# ---- routing layers -------------------------------------------------------
+set signal_layers      {M2 M7}
+set clock_layers       {M4 M7}
+set pin_layer_ns       M5
+set pin_layer_ew       M4
+
+# ---- power grid -----------------------------------------------------------
+# M5 and M6 straps serve the top's own rows and stop at the partitions, M7
+# drops onto the partitions' M6 pins, and M8 and M9 carry power only. The
+# M9 straps lie under the bump columns.
+set supply_pin_layer   M9
+#                      layer  width  spacing  pitch   offset
+set pdn_straps {
+                       M5     0.120  0.072    5.400   0.300
+                       M6     0.288  0.096    5.400   0.513
+                       M7     0.544  0.224    10.800  2.000
+                       M8     1.600  3.400    10.000  2.000
+}
+set pdn_connects       {M2 M5  M5 M6  M7 M8}
+set bump_pitch         50.0
+set bump_pad           16.0
+set bump_strap_width   1.600
+# Vias above M6 stand at the deck's cut pitch: pdngen's own arrays break
+# the V6 and V8 spacing rules.
+set cut_pitch_m6_m7    {0.34 0.08}
+set cut_pitch_m8_m9    0.114
+
+# ---- scan -----------------------------------------------------------------
+# The shared steps swap and stitch nothing here. The top swaps its own flops
+# at the floorplan, leaving the flops on the ungated core clock plain, and
+# stitches its segments ahead of the partitions' chains after placement.
+set scan_flop_map      {}
+set scan_chains        0
+set top_chains         16
+set top_scan_map       {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set ungated_clock      clk
+
+# ---- placement ------------------------------------------------------------
+set place_density      0.60
+set flow_sdc           constraints/ozieri_tl/func.sdc
+set port_buffer        BUFx2_ASAP7_75t_R
+set named_paths        {}

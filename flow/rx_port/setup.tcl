@@ -1,0 +1,61 @@
+# ---------------------------------------------------------------------------
+# setup.tcl
+# rx_port settings by flow stage
+# ---------------------------------------------------------------------------
+
+# ---- design ---------------------------------------------------------------
+set design_name      rx_port
+set design_json      designs/rx_port.json
+set macro_cells      {fakeregfile_128x64 fakeram7_64x256}
+set thread_count     4
+
+# ---- synthesis ------------------------------------------------------------
+# The first flavour gives the flops and the clock tree.
+set vt_list          {LVT RVT SLVT}
+set synth_period_ps  1000
+set hardened_blocks  {}
+set block_lefs       {}
+set block_libs       {}
+set block_memories   {}
+
+# ---- floorplan ------------------------------------------------------------
+set target_utilization 0.54
+set aspect_ratio       1.2
+# Clock tree, hold and repair buffers are expected to add this share to the
+# synthesized cell area, so the outline is sized for the routed design.
+set cell_growth        0.15
+set core_margin        1.08
+set macro_halo         2.0
+set tap_distance       25
+
+# ---- routing layers -------------------------------------------------------
+set signal_layers    {M2 M6}
+set clock_layers     {M4 M6}
+set pin_layer_ns     M5
+set pin_layer_ew     M4
+set south_ports      {flit_* fc_*}
+
+# ---- power grid -----------------------------------------------------------
+set supply_pin_layer M6
+#                    layer  width  spacing  pitch  offset
+set pdn_straps {
+                     M5     0.120  0.072    5.400  0.300
+                     M6     0.288  0.096    5.400  0.513
+}
+set pdn_connects     {M2 M5  M5 M6}
+
+# ---- scan -----------------------------------------------------------------
+set scan_chains      16
+set scan_flop_map    {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# ---- placement ------------------------------------------------------------
+set place_density    0.62
+set flow_sdc         constraints/rx_port/func.sdc
+
+# ---- reports --------------------------------------------------------------
+#                    loop               from                             to
+set named_paths {
+                     window_pick        u_order_window.u_entries.*       u_order_window.u_entries.*
+                     pool_check         u_credit_pool.*                  u_credit_pool.*
+                     bank_read          u_data_store.*.u_macro           {disp_data* u_dispatch.skid_data*}
+}

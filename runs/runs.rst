@@ -1,0 +1,40 @@
+.. ---------------------------------------------------------------------------
+.. runs.rst
+.. Table of partition and top-level flow runs
+.. ---------------------------------------------------------------------------
+
+=========
+Flow runs
+=========
+
+1. Runs
+=======
+
+Each run below took the committed flow from synthesis as far as the stage
+given. Timing is setup at SS (0.63 V, 100 C) in functional mode, with 30 ps
+of uncertainty, 5% derates on cells and wires, 10% on the memories, whose
+views are typical only, and ideal clocks before the tree, so every slack
+that reaches a memory pin is an estimate. Hold, global-route overflow and
+DRC are not reached yet. Area is the placed cell area with taps and
+macros, and the utilization is that over the core.
+
+The RTL changed between runs, and its flip-flop count tells the netlists
+apart.
+
+===  ======  =========  ========  ========  ====  ========  ===  ==================
+Run  Flops   Stage      WNS (ps)  TNS (ns)  Hold  Overflow  DRC  Area (um2), util.
+===  ======  =========  ========  ========  ====  ========  ===  ==================
+1    35,517  synthesis                                           26,635 synthesized
+2    35,517  placement  stopped in timing-driven placement
+3    35,517  placement  -362.9    -614.8                         30,201, 48.9%
+4    35,680  placement  -8,194.7  -398.5                         29,705, 48.2%
+5    35,764  placement  -409.2    -337.5                         30,707, 49.7%
+===  ======  =========  ========  ========  ====  ========  ===  ==================
+
+2. Records
+==========
+
+The runs that decided something have a record of their own in this folder:
+the first synthesis and outline (run 1), the placement runtime (run 2), the
+first placed timing (run 3), the unbuffered scan enable (run 4), and the
+script edited during a run (run 5).
