@@ -21,6 +21,9 @@ module ozieri_tl_tb;
   localparam int     RESET_GRACE      = 4;
   localparam int     FABRIC_CREDITS   = 8;
   localparam int     READY_TIMEOUT    = 64;
+  localparam int     WINDOW_DEPTH     = 32;
+  localparam int     WINDOW_NP_CAP    = 12;
+  localparam int     CREDIT_TO_FABRIC = 20;   // fabric credit pulse to the first beat of a TLP waiting for it
 
   // APB register map
   localparam bit [11:0] REG_ID          = 12'h000;
@@ -729,6 +732,7 @@ module ozieri_tl_tb;
 
     watchdog_cycles = 9000;
     load_tags(64);
+    single_posted_credits();
 
     // one of every type, with OHC and trailer variants
     group.push_back(factory.build(T_MRD32,  1));
@@ -826,6 +830,67 @@ module ozieri_tl_tb;
     if (model.latency_samples != cases)
       model.fail($sformatf("latency measured on %0d of %0d TLPs", model.latency_samples, cases));
     $display("FIGURE idle_latency_cycles %0d", model.latency_worst);
+  endtask
+
+  // =========================================================================
+  // Directed: posted fabric credits one at a time
+  // =========================================================================
+  // Port 0 is left with no posted credit and an empty window, so that every
+  // posted pick waits for a credit that the ring stop returns by hand.
+  task automatic single_posted_credits();
+    tlp_item held;
+    tlp_item first;
+    tlp_item second;
+    tlp_item write;
+    tlp_item other;
+    longint  returned;
+
+    // empty window, no posted credit
+    withhold(CLASS_P, 1);
+    use_up(0, CLASS_P, 1, held);
+    ring.return_one(CLASS_P);
+    wait_emitted(held, 100, "posted write on a single credit");
+    wait_cycles(16);
+
+    // The first write is picked in the cycle the second one enters, which
+    // must not leave the second one waiting for the entry just freed.
+    ring.return_one(CLASS_P);
+    wait_cycles(16);
+    first  = send(0, factory.build(T_MWR32, 1));
+    second = send(0, factory.build(T_MWR32, 1));
+    wait_emitted(first, 100, "first of two writes in one beat");
+    if (second.sent_cycle != first.sent_cycle)
+      model.fail("bench: the two writes were not sent in one beat");
+    wait_cycles(100);
+    check_inside({second}, "second write with no posted credit");
+    ring.return_one(CLASS_P);
+    returned = model.cycle;
+    wait_emitted(second, CREDIT_TO_FABRIC, "second write after its credit");
+    model.note($sformatf("second write on the fabric %0d cycles after its credit", second.emit_cycle - returned));
+
+    // write and plain completion in one beat
+    write = send(0, factory.build(T_MWR32, 1));
+    other = send(0, factory.build(T_CPLD, 1, 0, 0, 0, 0, 16'h0100, pool_tag(10)));
+    wait_cycles(200);
+    if (other.sent_cycle != write.sent_cycle)
+      model.fail("bench: the write and the completion were not sent in one beat");
+    check_inside({write, other}, "write without a posted credit and the completion in its beat");
+    ring.return_one(CLASS_P);
+    wait_emitted(write, 100, "write of a write and completion beat");
+    wait_emitted(other, 100, "completion of a write and completion beat");
+
+    // plain completion arriving behind a write that has no credit
+    write = send(0, factory.build(T_MWR32, 2));
+    wait_cycles(100);
+    other = send(0, factory.build(T_CPL, 0, 0, 0, 0, 0, 16'h0100, pool_tag(11)));
+    wait_cycles(200);
+    check_inside({write, other}, "completion with a credit behind a write without one");
+    ring.return_one(CLASS_P);
+    wait_emitted(write, 100, "write held for its credit");
+    wait_emitted(other, 100, "completion behind the held write");
+
+    withhold(CLASS_P, 0);
+    drain(400, "single posted credits");
   endtask
 
   // =========================================================================
@@ -964,6 +1029,61 @@ module ozieri_tl_tb;
     wait_cycles(200);
   endtask
 
+  // ---------------------------------------------------------------------
+  // Fabric credits of one port used up
+  // ---------------------------------------------------------------------
+  function automatic tlp_item class_tlp(int cls, int dw);
+    case (cls)
+      CLASS_P:  return factory.build(T_MWR32, dw);
+      CLASS_NP: return factory.build(T_MRD32, dw);
+      default:  return factory.completion((dw == 0) ? T_CPL : T_CPLD, dw);
+    endcase
+  endfunction
+
+  task automatic wait_sent(tlp_item x, int timeout, string what);
+    int waited;
+    waited = 0;
+    while (x.state == TLP_PENDING) begin
+      @(posedge clk);
+      waited++;
+      if (waited > timeout) begin
+        model.fail($sformatf("%s: partner never sent %s", what, x.describe()));
+        return;
+      end
+    end
+  endtask
+
+  // TLPs of a withheld class go one at a time until one stays inside. The
+  // port then holds no lent credit of the class and the top has none spare,
+  // while the other ports keep the two they hold.
+  task automatic use_up(int port, int cls, int dw, output tlp_item held);
+    tlp_item x;
+    int      waited;
+
+    x = null;
+    for (int n = 0; n < 4 * FABRIC_CREDITS; n++) begin
+      x = send(port, class_tlp(cls, dw));
+      wait_sent(x, 600, "fabric credits used up");
+      waited = 0;
+      while (x.state == TLP_SENT && waited < 100) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (x.state == TLP_SENT) begin
+        held = x;
+        return;
+      end
+    end
+    model.fail($sformatf("bench: port %0d never ran out of %s fabric credits", port, class_name(cls)));
+    held = x;
+  endtask
+
+  function automatic void check_inside(tlp_item group[$], string what);
+    foreach (group[i])
+      if (group[i].state != TLP_SENT)
+        model.fail($sformatf("%s: left the block: %s", what, group[i].describe()));
+  endfunction
+
   task automatic run_np_block();
     tlp_item write;
     tlp_item other;
@@ -1003,6 +1123,8 @@ module ozieri_tl_tb;
     wait_emitted(other, 1500, "read behind 40 blocked completions");
     withhold(CLASS_CPL, 0);
     drain(4000, "completions released");
+    full_window_writes(0);
+    completions_past_capped_reads(1);
 
     // 20 reads and 12 completions fill their window caps, then a write
     withhold(CLASS_NP, 1);
@@ -1019,6 +1141,67 @@ module ozieri_tl_tb;
     withhold(CLASS_NP, 0);
     withhold(CLASS_CPL, 0);
     check_idle("np_block");
+  endtask
+
+  // Reads and completions at both window caps leave one entry, which every
+  // write then takes in turn. One completion more than the joint cap waits
+  // in its queue, and the writes must enter ahead of it.
+  task automatic full_window_writes(int port);
+    tlp_item held;
+    tlp_item waiting[$];
+    tlp_item writes[$];
+
+    withhold(CLASS_NP, 1);
+    withhold(CLASS_CPL, 1);
+    use_up(port, CLASS_NP, 1, held);
+    waiting.push_back(held);
+    use_up(port, CLASS_CPL, 4, held);
+    waiting.push_back(held);
+    for (int i = 1; i < WINDOW_NP_CAP; i++)
+      waiting.push_back(send(port, factory.build(T_MRD32, 1)));
+    for (int i = 0; i < WINDOW_DEPTH - 1 - WINDOW_NP_CAP; i++)
+      waiting.push_back(send(port, factory.completion(T_CPLD, 4)));
+    foreach (waiting[i])
+      wait_sent(waiting[i], 1500, "reads and completions for a full window");
+    wait_cycles(100);
+
+    // writes through the last entry
+    writes.push_back(send(port, factory.build(T_MWR32, 4)));
+    for (int i = 0; i < 6; i++)
+      writes.push_back(send(port, factory.build(T_MWR64, 64)));
+    foreach (writes[i])
+      wait_emitted(writes[i], 1500, "write through the last free window entry");
+    check_inside(waiting, "reads and completions without fabric credits");
+    check_port_usage("window full of reads and completions");
+    withhold(CLASS_NP, 0);
+    withhold(CLASS_CPL, 0);
+    drain(4000, "full window released");
+  endtask
+
+  // Reads beyond their window cap wait in the arrival queue, and later
+  // completions must enter past them.
+  task automatic completions_past_capped_reads(int port);
+    tlp_item held;
+    tlp_item reads[$];
+    tlp_item completions[$];
+
+    withhold(CLASS_NP, 1);
+    use_up(port, CLASS_NP, 1, held);
+    reads.push_back(held);
+    for (int i = 0; i < WINDOW_NP_CAP + 1; i++)
+      reads.push_back(send(port, factory.build(T_MRD32, 1)));
+    foreach (reads[i])
+      wait_sent(reads[i], 1500, "reads over their window cap");
+    wait_cycles(100);
+
+    // completions past the waiting reads
+    for (int i = 0; i < 8; i++)
+      completions.push_back(send(port, factory.completion(T_CPLD, 8)));
+    foreach (completions[i])
+      wait_emitted(completions[i], 1000, "completion behind reads held by their cap");
+    check_inside(reads, "reads without fabric credits");
+    withhold(CLASS_NP, 0);
+    drain(4000, "capped reads released");
   endtask
 
   // =========================================================================
@@ -1040,11 +1223,115 @@ module ozieri_tl_tb;
     drain(4000, what);
   endtask
 
+  // Cycles until a data limit has not moved for two flow-control loops
+  task automatic wait_data_limit_still(int port, int cls, int timeout, string what);
+    bit [11:0] last;
+    bit [11:0] now;
+    int        still;
+    int        waited;
+
+    still  = 0;
+    waited = 0;
+    last   = (cls == CLASS_P) ? fc_pd[port] : (cls == CLASS_NP) ? fc_npd[port] : fc_cpld[port];
+    while (still < 2 * FC_LOOP_CYCLES) begin
+      @(posedge clk);
+      now = (cls == CLASS_P) ? fc_pd[port] : (cls == CLASS_NP) ? fc_npd[port] : fc_cpld[port];
+      still = (now == last) ? still + 1 : 0;
+      last  = now;
+      waited++;
+      if (waited > timeout) begin
+        model.fail($sformatf("%s: %s data limit of port %0d still rising after %0d cycles",
+                             what, class_name(cls), port, timeout));
+        return;
+      end
+    end
+  endtask
+
+  function automatic int count_inside(tlp_item group[$]);
+    int n;
+    n = 0;
+    foreach (group[i])
+      if (group[i].state == TLP_SENT)
+        n++;
+    return n;
+  endfunction
+
+  // Shared rows in use at a port, from the cells of the TLPs inside and the
+  // credits its partner holds. Every class here moves in whole 256-byte TLPs
+  // and multiples of four credits, so each lane holds a quarter.
+  function automatic int shared_cells_used(int port);
+    int usage [3];
+    int shared;
+
+    for (int c = 0; c < 3; c++)
+      usage[c] = partner[port].room_data(c, (c == 0) ? fc_pd[port] : (c == 1) ? fc_npd[port] : fc_cpld[port]);
+    foreach (model.in_flight[port][i])
+      usage[model.in_flight[port][i].cls] += model.in_flight[port][i].data_cells;
+    shared = 0;
+    for (int c = 0; c < 3; c++)
+      if (usage[c] > DATA_RESERVE[c])
+        shared += usage[c] - DATA_RESERVE[c];
+    return shared;
+  endfunction
+
+  task automatic check_shared_rows_used(int port, tlp_item completions[$], string what);
+    int shared;
+
+    shared = shared_cells_used(port);
+    model.note($sformatf("%s: %0d completions blocked, %0d posted and %0d completion data credits held, %0d shared rows a lane in use",
+                         what, count_inside(completions), partner[port].room_data(CLASS_P, fc_pd[port]),
+                         partner[port].room_data(CLASS_CPL, fc_cpld[port]), shared / LANES));
+    if (shared > LANES * LANE_SHARED_ROWS)
+      model.fail($sformatf("%s: port %0d granted %0d shared cells, the lanes have %0d",
+                           what, port, shared, LANES * LANE_SHARED_ROWS));
+    else if (shared < LANES * LANE_SHARED_ROWS)
+      model.fail($sformatf("bench: %s: completions stopped with %0d of %0d shared cells in use",
+                           what, shared, LANES * LANE_SHARED_ROWS));
+  endtask
+
+  // Blocked 256-byte completions take the shared rows of every lane until
+  // their data limit stops. 256-byte writes must then still drain, and as
+  // they do the completions take the shared rows the writes give back, so
+  // the writes end on their reserve.
+  task automatic shared_rows_taken(int port);
+    tlp_item   held;
+    tlp_item   completions[$];
+    tlp_item   writes[$];
+    bit [11:0] posted_before;
+    int        held_posted;
+
+    withhold(CLASS_CPL, 1);
+    use_up(port, CLASS_CPL, 64, held);
+    completions.push_back(held);
+    for (int i = 0; i < 40; i++)
+      completions.push_back(send(port, factory.completion(T_CPLD, 64)));
+    wait_data_limit_still(port, CLASS_CPL, 4000, "blocked 256-byte completions");
+    check_shared_rows_used(port, completions, "blocked completions");
+
+    // writes on the posted reserve
+    posted_before = fc_pd[port];
+    for (int i = 0; i < 24; i++)
+      writes.push_back(send(port, factory.build(T_MWR64, 64)));
+    foreach (writes[i])
+      wait_emitted(writes[i], 3000, "256-byte write with the shared rows taken");
+    wait_data_limit_still(port, CLASS_CPL, 4000, "blocked completions after the writes");
+    check_shared_rows_used(port, completions, "blocked completions after 24 writes");
+    held_posted = partner[port].room_data(CLASS_P, fc_pd[port]);
+    model.note($sformatf("posted data limit of port %0d advanced %0d while 24 writes took %0d",
+                         port, 12'(fc_pd[port] - posted_before), 24 * 16));
+    if (held_posted < DATA_RESERVE[CLASS_P])
+      model.fail($sformatf("port %0d holds %0d posted data credits with the shared rows taken, reserve %0d",
+                           port, held_posted, DATA_RESERVE[CLASS_P]));
+    withhold(CLASS_CPL, 0);
+    drain(4000, "shared rows released");
+  endtask
+
   task automatic run_lanes();
     watchdog_cycles = 16000;
     load_tags(64);
     alternate_blocked(0, 20, 12, 64, "80-byte completions and 48-byte writes");
     alternate_blocked(1, 4, 12, 96, "one-cell completions and three-cell writes");
+    shared_rows_taken(2);
     check_idle("lanes");
   endtask
 
@@ -1089,9 +1376,55 @@ module ozieri_tl_tb;
   // =========================================================================
   // Test: ring stop with one channel stalled
   // =========================================================================
+  // Posted credits of channel 0 are used up, so a write takes channel 1,
+  // which is then stalled. A read of the same requester goes on channel 0
+  // and must be held by its plast until the write is delivered.
+  task automatic read_behind_stalled_write(int port);
+    tlp_item write;
+    tlp_item read;
+    tlp_item x;
+    int      waited;
+
+    // channel 0 without posted credits
+    ring.grant_enable[0][CLASS_P] = 0;
+    for (int n = 0; n < 2 * FABRIC_CREDITS && ring.given[0][CLASS_P] != ring.received[0][CLASS_P]; n++) begin
+      x = send(port, factory.build(T_MWR32, 1));
+      wait_emitted(x, 200, "posted credits of channel 0 used up");
+    end
+
+    // write on channel 1 stalled, read on channel 0
+    for (int c = 0; c < 3; c++)
+      ring.hold[1][c] = 1;
+    write = send(port, factory.build(T_MWR32, 8));
+    read  = send(port, factory.build(T_MRD32, 1));
+    wait_emitted(read, 300, "read behind a stalled write");
+    if (write.channel != 1 || read.channel != 0)
+      model.fail($sformatf("bench: the write took channel %0d and the read channel %0d, expected 1 and 0",
+                           write.channel, read.channel));
+    wait_cycles(100);
+    if (write.state != TLP_EMITTED)
+      model.fail($sformatf("bench: the write was not held on the stalled channel: %s", write.describe()));
+    if (read.state != TLP_EMITTED)
+      model.fail($sformatf("read delivered while the write ahead of it was held: %s", read.describe()));
+
+    // stall released
+    for (int c = 0; c < 3; c++)
+      ring.hold[1][c] = 0;
+    waited = 0;
+    while ((read.state != TLP_DELIVERED || write.state != TLP_DELIVERED) && waited < 100) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (read.state != TLP_DELIVERED || write.state != TLP_DELIVERED)
+      model.fail($sformatf("read and write not delivered 100 cycles after the stall: %s", read.describe()));
+    ring.grant_enable[0][CLASS_P] = 1;
+    drain(400, "read behind a stalled write");
+  endtask
+
   task automatic run_ring();
     watchdog_cycles = 24000;
     load_tags(128);
+    read_behind_stalled_write(2);
     for (int k = 0; k < NUM_PORTS; k++)
       start_traffic(k, PROFILE_MIXED, 400);
     hold_mode = HOLD_CHANNEL0;

@@ -28,6 +28,11 @@ package ref_model_pkg;
   localparam int HDR_CAP  [3] = '{12, 6, 12};
   localparam int DATA_CAP [3] = '{192, 32, 192};
 
+  // data reserves in credits over the four lanes, and shared rows per lane
+  localparam int DATA_RESERVE [3] = '{32, 8, 32};
+  localparam int LANES            = 4;
+  localparam int LANE_SHARED_ROWS = 110;
+
   // TLP life cycle
   typedef enum int {
     TLP_PENDING,

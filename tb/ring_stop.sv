@@ -21,9 +21,11 @@ package ring_stop_pkg;
     ref_model  model;
     int        initial_credits;
 
-    // controls: credits not returned, or delivery held, per channel and class
+    // controls: credits not returned, or delivery held, per channel and class,
+    // and withheld credits let through one at a time per class
     bit        grant_enable [NUM_CHANNELS][3];
     bit        hold         [NUM_CHANNELS][3];
+    int        released     [3];
 
     // packets being received
     bit        open         [NUM_CHANNELS];
@@ -72,10 +74,17 @@ package ring_stop_pkg;
           received[j][c]  = 0;
         end
       end
+      for (int c = 0; c < 3; c++)
+        released[c] = 0;
       for (int k = 0; k < NUM_PORTS; k++) begin
         done_pseq[k] = 255;
         want_cseq[k] = 0;
       end
+    endfunction
+
+    // One credit of a withheld class, on the first channel that owes one
+    function void return_one(int cls);
+      released[cls]++;
     endfunction
 
     function void start();
@@ -227,7 +236,9 @@ package ring_stop_pkg;
       // return credits, one pulse a cycle per class
       for (int j = 0; j < NUM_CHANNELS; j++)
         for (int c = 0; c < 3; c++)
-          if (grant_enable[j][c] && to_return[j][c] > 0) begin
+          if ((grant_enable[j][c] || released[c] > 0) && to_return[j][c] > 0) begin
+            if (!grant_enable[j][c])
+              released[c]--;
             credit[j][c] = 1;
             to_return[j][c]--;
             given[j][c]++;
