@@ -204,10 +204,11 @@ is counted in ``sts_malformed``, which saturates at 65,535. A TLP of a reserved
 type is charged as posted, because the class of a type that the partner should
 never send cannot be known.
 
-A TLP whose payload exceeds 64 DW forms no cells. It returns its header credit
-only, and the data credits that its sender counted for it stay outstanding in
-the pool, so the sender's count and the pool's differ from then on. Like a
-credit overflow, this is a protocol error after which the port must be reset.
+A TLP whose payload exceeds 64 DW must also return the data credits that its
+sender counted for it. The present RTL forms no cells for such a TLP and
+returns its header credit only, so its data credits stay outstanding. This is
+a known defect, listed with the sign-off's open items, and the malformed and
+apb_reset runs of the testbench fail on it.
 
 
 4 Ordering and Dispatch

@@ -11,18 +11,42 @@ ports onto two 64-byte fabric channels, routes completions through a
 1,024-entry tag table, and holds the APB registers and the test clock
 controller with five staggered scan shift clocks.
 
+![rx_port after global placement](runs/rx_port_placed.png)
+
 The design is specified in `doc/specification.rst`, its ports and registers in
-`doc/interface.rst`, and the integration rules in `doc/integration.rst`.
+`doc/interface.rst`, the integration rules in `doc/integration.rst`, and the
+review findings with the test that covers each in `doc/design_review.rst`.
 
 ## Status
 
-Not signed off. See the table of targets below and `signoff/pending`.
+Not signed off. Both levels are synthesized at full size; `rx_port` is placed,
+and the top is floorplanned with its power grid. The partition is about five
+times the planned cell count, so the outline, the die and placed timing are
+not yet at the specification's targets. The open items stand in
+`signoff/pending` and in the table below.
 
 ## Targets against measured results
 
+Figures from synthesis and placement are at SS (0.63 V, 100 C) with ideal
+clocks before the tree. Commit `c759764` is the flow and RTL of this table
+unless a row says otherwise.
+
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 1.0 GHz | not yet measured | |
+| Core clock, placed worst setup slack (func, SS) | 1.0 GHz, slack >= -50 ps at placement | -409 ps, TNS -337.5 ns | runs/runs.rst run 5 (before the data_store rework) |
+| Cells per partition | about 26,000 (ceiling 52,000; 78,000 at synthesis) | 131,249 (35,138 flops) | CI synthesis, `c759764` |
+| Top's own cells | about 15,000 (ceiling 30,000) | 25,067 | CI synthesis, `c759764` |
+| Partition outline | about 131 x 157 um at 54% | 229 x 274 um at 48.9% (placed) | runs/runs.rst run 3 |
+| Port rate, two ports at full rate | at least 99% | 99.89% | bench `+test=rate`, `62d2cff` |
+| Drain, four ports, fabric saturated | at least 100% | 109.06% | bench `+test=workload`, `62d2cff` |
+| Empty-queue latency | at most 16 cycles | 14 cycles | bench `+test=directed`, `62d2cff` |
+| Bench runs passing | 12 of 12 | 10 of 12 (malformed, apb_reset fail) | `signoff run --only bench`, `c759764` |
+| Protocol models | no error, each under 5 minutes | both pass, 89 s and 126 s | `make model`, `033e7f5` |
+| Setup and hold in all modes, both corners | met | not measured (no clock tree yet) | |
+| Insertion delay, skew | 350/595 ps, 80/100 ps | not measured | |
+| SLVT share, hold buffers | at most 25%, under 8% | not measured | |
+| Static IR drop | 0.5% partition, 1.9% top | not measured | |
+| DRC, LVS | clean | not measured | |
 
 ## Build and test
 
@@ -31,19 +55,24 @@ The test command, which CI runs, is:
     make ci
 
 It runs `signoff run --only lock,design,bench` at both levels, the flow of
-`rx_port` through global placement, `signoff run --early` on every level, and
-the floorplan and scan target check. Other targets:
+`rx_port` through global placement and legalization, `signoff run --early` on
+the placed partition and on the top's netlist, and the floorplan and scan
+target check (`scripts/check_floorplan.tcl`) with its bad cases in
+`tests/cases/`. Other targets:
 
 | Target | What it does |
 |---|---|
 | `make synth` | synthesis of both levels |
-| `make place` | both levels to detailed placement |
+| `make place` | `rx_port` to placement with repair |
+| `make rx_port-views` | the partition's abstract and timing views for the top |
 | `make early` | `signoff run --early` on every level |
 | `make model` | protocol model checking with Rumur (not in CI) |
+
+Build results go to `build/`, which is never committed.
 
 ## Tools
 
 The build needs the installed tools of this machine: Yosys with `read_slang`,
-OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, the ASAP7 platform of
-OpenROAD-flow-scripts in `$FLOW_HOME`, `jq`, and the `signoff` command, which
-is the project's sign-off. `make model` also needs the Debian package `rumur`.
+OpenROAD and OpenSTA, Verilator, the ASAP7 platform of OpenROAD-flow-scripts
+in `$FLOW_HOME`, `jq`, and the `signoff` command, which is the project's
+sign-off. `make model` also needs the Debian package `rumur`.
