@@ -1,6 +1,6 @@
 // ---------------------------------------------------------------------------
 // hdr_store.sv
-// Header slots in two macros behind a staging queue
+// Header slots in two macros behind a staging ring
 // ---------------------------------------------------------------------------
 module hdr_store
   import ozieri_pkg::*;
@@ -10,17 +10,16 @@ module hdr_store
   input  logic                         test_mode,
   input  logic                         sram_hold,
 
-  // Header records from tlp_extract
+  // Header records and header DWs from tlp_extract
   input  logic [5:0]                   rec_valid,
-  input  logic [5:0][255:0]            rec_hdr,
-  input  logic [5:0][1:0]              rec_class,
-  input  logic [5:0]                   rec_ro,
-  input  logic [5:0]                   rec_ido,
-  input  logic [5:0][15:0]             rec_id,
-  input  logic [5:0][6:0]              rec_dw_len,
+  input  logic [5:0][3:0]              rec_hdr_dw,
   input  logic [5:0][4:0]              rec_cells,
   input  logic [5:0]                   rec_malformed,
   input  logic [5:0][2:0]              rec_last_cell,
+  input  logic [511:0]                 hdr_data,
+  input  logic [15:0]                  hdr_mask,
+  input  logic [15:0][3:0]             hdr_rank,
+  input  logic [4:0]                   hdr_count,
 
   // Descriptors from data_store, two cycles after the cells
   input  logic [4:0]                   desc_valid,
@@ -49,6 +48,26 @@ module hdr_store
   output logic [7:0]                   sts_hdr_used
 );
 
+  // ===========================================================================
+  // Staging sizes
+  // ===========================================================================
+  // The worst case is the cap of 30 outstanding header credits spent in one
+  // burst while all free slots lie in one macro, so that one header is
+  // written a cycle, the first in the second cycle after its beat. With w
+  // headers written, w + 1 beats have entered, at most 30 - w TLPs wait, and
+  // the open TLP may have written up to 8 header DW before the burst.
+  //
+  // Records: the 30th record cannot come before the sixth beat (91 DW hold
+  // 30 minimum TLPs of 3 DW), and 5 records are written by then, so 25 wait.
+  //
+  // Ring: n beats hold at most 16 n - 5 floor(n / 4) DW, and every written
+  // header took at least 3 DW away, so the DW waiting are at most
+  // min(8 (30 - w), 8 + 16 (w + 1) - 5 floor((w + 1) / 4) - 3 w), which
+  // peaks at 152 for w = 11. A search over bursts of 3-DW and 8-DW headers
+  // reaches 146. Ten rows of 16 DW hold 160.
+  localparam int RECORD_DEPTH = 25;
+  localparam int RING_ROWS    = 10;
+
   typedef struct packed {
     logic [1:0]   class_id;
     logic         ro;
@@ -59,24 +78,20 @@ module hdr_store
   } info_t;
 
   typedef struct packed {
-    info_t        info;
-    logic [255:0] hdr;
-  } record_t;
-
-  typedef struct packed {
     logic [1:0]            lane;
     logic [LANES-1:0][6:0] row;
   } place_t;
 
   logic [5:0]           push_valid;
-  record_t [5:0]        push_record;
   logic [1:0][5:0][2:0] last_cell_delay;
   logic [1:0][5:0]      has_cells_delay;
   place_t [5:0]         late_place;
 
   logic [1:0]          ready_count;
-  record_t [1:0]       head_record;
+  logic [1:0][3:0]     head_keep;
   place_t [1:0]        popped_place;
+  logic [1:0][255:0]   head_hdr;
+  info_t [1:0]         head_info;
 
   logic [1:0]          slot_avail;
   logic [1:0][5:0]     slot_row;
@@ -87,7 +102,10 @@ module hdr_store
   logic                pop_one;
   logic [1:0]          pop_count;
   logic                first_macro;
+  logic [1:0]          slot_take;
   logic [1:0]          macro_write;
+  logic [1:0][5:0]     write_row;
+  logic                write_two;
   logic [1:0]          macro_read;
   logic [1:0]          macro_ce;
   logic [1:0][5:0]     macro_addr;
@@ -97,25 +115,12 @@ module hdr_store
 
   logic [1:0]          popped_valid;
   logic [1:0][6:0]     popped_slot;
-  info_t [1:0]         popped_record;
 
   // ===========================================================================
   // Records into the staging queue
   // ===========================================================================
   // Malformed records take no slot and never reach the window
   assign push_valid = rec_valid & ~rec_malformed;
-
-  always_comb begin
-    for (int k = 0; k < 6; k++) begin
-      push_record[k].info.class_id = rec_class[k];
-      push_record[k].info.ro       = rec_ro[k];
-      push_record[k].info.ido      = rec_ido[k];
-      push_record[k].info.id       = rec_id[k];
-      push_record[k].info.dw_len   = rec_dw_len[k];
-      push_record[k].info.cells    = rec_cells[k];
-      push_record[k].hdr           = rec_hdr[k];
-    end
-  end
 
   // Lane and rows come from the descriptor of the record's last cell, two
   // cycles after the record
@@ -138,28 +143,73 @@ module hdr_store
     for (int k = 0; k < 6; k++) begin
       late_place[k] = '0;
       for (int j = 0; j < 5; j++) begin
-        if (last_cell_delay[1][k] == 3'(j))
+        if (has_cells_delay[1][k] && last_cell_delay[1][k] == 3'(j))
           late_place[k] = {desc_lane[j], desc_row[j]};
       end
     end
   end
 
   hs_stage_queue #(
-    .DEPTH     (STAGING_DEPTH),
-    .DATA_BITS ($bits(record_t)),
+    .DEPTH     (RECORD_DEPTH),
+    .DATA_BITS (4),
     .LATE_BITS ($bits(place_t))
   ) u_queue (
     .clk         (clk),
     .rst_n       (rst_n),
     .test_mode   (test_mode),
     .push_valid  (push_valid),
-    .push_data   (push_record),
+    .push_data   (rec_hdr_dw),
     .late_data   (late_place),
     .pop_count   (pop_count),
     .ready_count (ready_count),
-    .head_data   (head_record),
+    .head_data   (head_keep),
     .popped_late (popped_place)
   );
+
+  // ===========================================================================
+  // Header DWs, in stream order
+  // ===========================================================================
+  hs_hdr_ring #(
+    .ROWS (RING_ROWS)
+  ) u_ring (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .wr_data   (hdr_data),
+    .wr_mask   (hdr_mask),
+    .wr_rank   (hdr_rank),
+    .wr_count  (hdr_count),
+    .rd_keep   (head_keep),
+    .rd_count  (pop_count),
+    .rd_hdr    (head_hdr)
+  );
+
+  // Window fields from the header itself
+  // Only well-formed TLPs are stored, so the type is one of the known ones
+  // and Length is at most 64.
+  always_comb begin
+    for (int a = 0; a < 2; a++) begin
+      logic [7:0]  tlp_type;
+      logic        completion;
+      logic        non_posted;
+      logic [15:0] id_bytes;
+
+      tlp_type   = head_hdr[a][7:0];
+      completion = tlp_type == 8'h0a || tlp_type == 8'h0b || tlp_type == 8'h4a || tlp_type == 8'h4b;
+      non_posted = tlp_type == 8'h02 || tlp_type == 8'h03 || tlp_type == 8'h04 || tlp_type == 8'h05
+                || tlp_type == 8'h20 || tlp_type == 8'h42 || tlp_type == 8'h44 || tlp_type == 8'h45;
+
+      // Requester ID in header bytes 4-5, completer ID in bytes 8-9
+      id_bytes = completion ? head_hdr[a][79:64] : head_hdr[a][47:32];
+
+      head_info[a].class_id = completion ? CLASS_CPL : non_posted ? CLASS_NP : CLASS_P;
+      head_info[a].ro       = head_hdr[a][19];
+      head_info[a].ido      = head_hdr[a][20];
+      head_info[a].id       = {id_bytes[7:0], id_bytes[15:8]};
+      head_info[a].dw_len   = tlp_type[6] ? head_hdr[a][30:24] : 7'd0;
+      head_info[a].cells    = 5'((head_info[a].dw_len + 7'd3) >> 2);
+    end
+  end
 
   // ===========================================================================
   // Slot lists, one per macro
@@ -168,7 +218,7 @@ module hdr_store
     hs_slot_list u_slots (
       .clk        (clk),
       .rst_n      (rst_n),
-      .alloc      (macro_write[m]),
+      .alloc      (slot_take[m]),
       .free_en    (macro_read[m]),
       .free_row   (hdr_rd_slot[6:1]),
       .avail      (slot_avail[m]),
@@ -196,11 +246,25 @@ module hdr_store
   assign pop_count   = pop_two ? 2'd2 : {1'b0, pop_one};
   assign first_macro = pop_two ? 1'b0 : (&slot_avail ? prefer_second : slot_avail[1]);
 
-  assign macro_write[0] = pop_one && !first_macro;
-  assign macro_write[1] = pop_two || (pop_one && first_macro);
+  assign slot_take[0] = pop_one && !first_macro;
+  assign slot_take[1] = pop_two || (pop_one && first_macro);
 
-  assign macro_wr_data[0] = head_record[0].hdr;
-  assign macro_wr_data[1] = pop_two ? head_record[1].hdr : head_record[0].hdr;
+  // Headers leave the ring a cycle after the pop, and the rows taken at the
+  // pop are written then.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      macro_write <= 2'b00;
+    else
+      macro_write <= slot_take;
+  end
+
+  always_ff @(posedge clk) begin
+    write_row <= slot_row;
+    write_two <= pop_two;
+  end
+
+  assign macro_wr_data[0] = head_hdr[0];
+  assign macro_wr_data[1] = write_two ? head_hdr[1] : head_hdr[0];
 
   // ===========================================================================
   // Dispatch reads, after writes
@@ -211,7 +275,7 @@ module hdr_store
 
   for (genvar m = 0; m < 2; m++) begin : g_macro
     assign macro_ce[m]   = macro_write[m] | macro_read[m];
-    assign macro_addr[m] = macro_write[m] ? slot_row[m] : hdr_rd_slot[6:1];
+    assign macro_addr[m] = macro_write[m] ? write_row[m] : hdr_rd_slot[6:1];
 
     sram_hdr_64x256 u_macro (
       .clk     (clk),
@@ -241,7 +305,7 @@ module hdr_store
   // ===========================================================================
   // Arrivals to the window
   // ===========================================================================
-  // Arrivals leave two cycles after the macro write, three after the last
+  // Arrivals leave in the cycle after the macro write, three after the last
   // cell, so no data read can reach a cell still held in a lane carry.
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -251,10 +315,8 @@ module hdr_store
   end
 
   always_ff @(posedge clk) begin
-    popped_slot[0]   <= {slot_row[first_macro], first_macro};
-    popped_slot[1]   <= {slot_row[1], 1'b1};
-    popped_record[0] <= head_record[0].info;
-    popped_record[1] <= head_record[1].info;
+    popped_slot[0] <= {slot_row[first_macro], first_macro};
+    popped_slot[1] <= {slot_row[1], 1'b1};
   end
 
   always_ff @(posedge clk) begin
@@ -267,12 +329,12 @@ module hdr_store
   always_ff @(posedge clk) begin
     for (int a = 0; a < 2; a++) begin
       arr_slot[a]   <= popped_slot[a];
-      arr_class[a]  <= popped_record[a].class_id;
-      arr_ro[a]     <= popped_record[a].ro;
-      arr_ido[a]    <= popped_record[a].ido;
-      arr_id[a]     <= popped_record[a].id;
-      arr_dw_len[a] <= popped_record[a].dw_len;
-      arr_cells[a]  <= popped_record[a].cells;
+      arr_class[a]  <= head_info[a].class_id;
+      arr_ro[a]     <= head_info[a].ro;
+      arr_ido[a]    <= head_info[a].ido;
+      arr_id[a]     <= head_info[a].id;
+      arr_dw_len[a] <= head_info[a].dw_len;
+      arr_cells[a]  <= head_info[a].cells;
       arr_lane[a]   <= popped_place[a].lane;
       arr_row[a]    <= popped_place[a].row;
     end

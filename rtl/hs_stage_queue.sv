@@ -48,8 +48,6 @@ module hs_stage_queue
   logic [BANKS-1:0][ROWS-1:0]      late_row;
   logic [BANKS-1:0][LATE_BITS-1:0] bank_late;
 
-  logic [BANKS-1:0][ROWS-1:0][LATE_BITS-1:0] late_now;
-
   logic [BANKS-1:0]                write_bank;
   logic [BANKS-1:0]                read_bank;
   logic [BANKS-1:0][ROWS-1:0]      write_row;
@@ -198,19 +196,27 @@ module hs_stage_queue
     end
   end
 
+  // The entry itself, or the bank input when it is written in this cycle
   always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      for (int r = 0; r < ROWS; r++)
-        late_now[b][r] = (late_write[b] && late_row[b][r]) ? bank_late[b] : entry_late[b][r];
-    end
-    popped_late = '0;
     for (int a = 0; a < 2; a++) begin
+      logic [LATE_BITS-1:0] stored;
+      logic [LATE_BITS-1:0] landing;
+      logic                 lands;
+
+      stored  = '0;
+      landing = '0;
+      lands   = 1'b0;
       for (int b = 0; b < BANKS; b++) begin
         for (int r = 0; r < ROWS; r++) begin
           if (popped_bank[a][b] && popped_row[a][r])
-            popped_late[a] = popped_late[a] | late_now[b][r];
+            stored = stored | entry_late[b][r];
+        end
+        if (popped_bank[a][b]) begin
+          landing = landing | bank_late[b];
+          lands   = lands | (late_write[b] && (late_row[b] & popped_row[a]) != '0);
         end
       end
+      popped_late[a] = lands ? landing : stored;
     end
   end
 

@@ -66,16 +66,16 @@ module rx_port
   logic [4:0]                 cell_last;
 
   logic [5:0]                 rec_valid;
-  logic [5:0][255:0]          rec_hdr;
   logic [5:0][3:0]            rec_hdr_dw;
   logic [5:0][1:0]            rec_class;
-  logic [5:0]                 rec_ro;
-  logic [5:0]                 rec_ido;
-  logic [5:0][15:0]           rec_id;
-  logic [5:0][6:0]            rec_dw_len;
   logic [5:0][4:0]            rec_cells;
   logic [5:0]                 rec_malformed;
   logic [5:0][2:0]            rec_last_cell;
+
+  logic [511:0]               hdr_data;
+  logic [15:0]                hdr_mask;
+  logic [15:0][3:0]           hdr_rank;
+  logic [4:0]                 hdr_count;
 
   flit_rx u_flit_rx (
     .clk        (clk),
@@ -100,16 +100,15 @@ module rx_port
     .cell_first    (cell_first),
     .cell_last     (cell_last),
     .rec_valid     (rec_valid),
-    .rec_hdr       (rec_hdr),
     .rec_hdr_dw    (rec_hdr_dw),
     .rec_class     (rec_class),
-    .rec_ro        (rec_ro),
-    .rec_ido       (rec_ido),
-    .rec_id        (rec_id),
-    .rec_dw_len    (rec_dw_len),
     .rec_cells     (rec_cells),
     .rec_malformed (rec_malformed),
-    .rec_last_cell (rec_last_cell)
+    .rec_last_cell (rec_last_cell),
+    .hdr_data      (hdr_data),
+    .hdr_mask      (hdr_mask),
+    .hdr_rank      (hdr_rank),
+    .hdr_count     (hdr_count)
   );
 
   // ===========================================================================
@@ -171,15 +170,14 @@ module rx_port
     .test_mode     (test_mode),
     .sram_hold     (scan_en),
     .rec_valid     (rec_valid),
-    .rec_hdr       (rec_hdr),
-    .rec_class     (rec_class),
-    .rec_ro        (rec_ro),
-    .rec_ido       (rec_ido),
-    .rec_id        (rec_id),
-    .rec_dw_len    (rec_dw_len),
+    .rec_hdr_dw    (rec_hdr_dw),
     .rec_cells     (rec_cells),
     .rec_malformed (rec_malformed),
     .rec_last_cell (rec_last_cell),
+    .hdr_data      (hdr_data),
+    .hdr_mask      (hdr_mask),
+    .hdr_rank      (hdr_rank),
+    .hdr_count     (hdr_count),
     .desc_valid    (desc_valid),
     .desc_lane     (desc_lane),
     .desc_row      (desc_row),

@@ -12,8 +12,6 @@ module tlp_decode (
   output logic [6:0]   payload_dw,
   output logic [15:0]  tlp_dw_hot,
   output logic [1:0]   tlp_class,
-  output logic         ro,
-  output logic         ido,
   output logic         malformed
 );
 
@@ -21,7 +19,7 @@ module tlp_decode (
   logic [4:0]   ohc;
   logic [2:0]   trailer_size;
   logic [9:0]   length;
-  logic [3:0]   unused_fields;
+  logic [5:0]   unused_fields;
 
   logic         known_p;
   logic         known_np;
@@ -36,12 +34,10 @@ module tlp_decode (
   assign tlp_type     = dw0[7:0];
   assign ohc          = dw0[12:8];
   assign trailer_size = dw0[23:21];
-  assign ido          = dw0[20];
-  assign ro           = dw0[19];
   assign length       = {dw0[17:16], dw0[31:24]};
 
-  // Traffic class and NS play no part here
-  assign unused_fields = {dw0[18], dw0[15:13]};
+  // Traffic class and attributes play no part here
+  assign unused_fields = {dw0[20:18], dw0[15:13]};
 
   // Type classes
   assign nop       = tlp_type == 8'h00;

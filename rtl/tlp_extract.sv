@@ -18,16 +18,16 @@ module tlp_extract (
   output logic [4:0]          cell_last,
 
   output logic [5:0]          rec_valid,
-  output logic [5:0][255:0]   rec_hdr,
   output logic [5:0][3:0]     rec_hdr_dw,
   output logic [5:0][1:0]     rec_class,
-  output logic [5:0]          rec_ro,
-  output logic [5:0]          rec_ido,
-  output logic [5:0][15:0]    rec_id,
-  output logic [5:0][6:0]     rec_dw_len,
   output logic [5:0][4:0]     rec_cells,
   output logic [5:0]          rec_malformed,
-  output logic [5:0][2:0]     rec_last_cell
+  output logic [5:0][2:0]     rec_last_cell,
+
+  output logic [511:0]        hdr_data,
+  output logic [15:0]         hdr_mask,
+  output logic [15:0][3:0]    hdr_rank,
+  output logic [4:0]          hdr_count
 );
 
   // ===========================================================================
@@ -37,7 +37,7 @@ module tlp_extract (
   logic                scan_short;
   logic                scan_next_short;
   logic [511:0]        scan_data;
-  logic [15:0]         scan_nop;
+  logic [15:0]         scan_stored;
   logic [15:0]         scan_exit;
   logic [15:0][10:0]   scan_rest;
   logic [15:0][4:0]    scan_pay_start;
@@ -45,13 +45,10 @@ module tlp_extract (
   logic [15:0]         scan_record;
   logic [15:0][2:0]    scan_last_slot;
   logic [15:0][3:0]    scan_hdr_keep;
-  logic [15:0][6:0]    scan_dw_len;
+  logic [15:0][4:0]    scan_cells;
   logic [15:0][1:0]    scan_class;
-  logic [15:0]         scan_ro;
-  logic [15:0]         scan_ido;
   logic [15:0]         scan_malformed;
   logic [15:0][15:0]   scan_reach;
-  logic [15:0][15:0]   scan_jump;
 
   tlp_scan u_scan (
     .clk             (clk),
@@ -63,7 +60,7 @@ module tlp_extract (
     .scan_short      (scan_short),
     .scan_next_short (scan_next_short),
     .scan_data       (scan_data),
-    .scan_nop        (scan_nop),
+    .scan_stored     (scan_stored),
     .scan_exit       (scan_exit),
     .scan_rest       (scan_rest),
     .scan_pay_start  (scan_pay_start),
@@ -71,38 +68,37 @@ module tlp_extract (
     .scan_record     (scan_record),
     .scan_last_slot  (scan_last_slot),
     .scan_hdr_keep   (scan_hdr_keep),
-    .scan_dw_len     (scan_dw_len),
+    .scan_cells      (scan_cells),
     .scan_class      (scan_class),
-    .scan_ro         (scan_ro),
-    .scan_ido        (scan_ido),
     .scan_malformed  (scan_malformed),
-    .scan_reach      (scan_reach),
-    .scan_jump       (scan_jump)
+    .scan_reach      (scan_reach)
   );
 
   // ===========================================================================
-  // Stage 2: starts, open TLP, cells and records
+  // Stage 2: starts, open TLP, cells, records and header DWs
   // ===========================================================================
-  logic [18:0]         walk_cell_start;
-  logic [18:0]         walk_cell_first;
-  logic [18:0]         walk_cell_last;
-  logic [18:0]         walk_cell_drop;
-  logic [18:0][1:0]    walk_cell_class;
-  logic [18:0]         walk_payload;
-  logic [15:0]         walk_window;
+  logic [4:0]          walk_cell_valid;
+  logic [4:0][1:0]     walk_cell_offset;
+  logic [4:0][3:0]     walk_cell_keep;
+  logic [4:0]          walk_cell_first;
+  logic [4:0]          walk_cell_last;
+  logic [4:0]          walk_cell_drop;
+  logic [4:0][1:0]     walk_cell_class;
   logic [4:0]          walk_record;
   logic [4:0][2:0]     walk_record_slot;
   logic [4:0][3:0]     walk_record_keep;
-  logic [4:0][6:0]     walk_record_dw_len;
+  logic [4:0][4:0]     walk_record_cells;
   logic [4:0][1:0]     walk_record_class;
-  logic [4:0]          walk_record_ro;
-  logic [4:0]          walk_record_ido;
   logic [4:0]          walk_record_malformed;
   logic                walk_cont_record;
   logic [2:0]          walk_cont_slot;
-  logic [3:0]          walk_held;
-  logic                walk_capture;
-  logic [5:0]          walk_capture_group;
+  logic [3:0]          walk_cont_keep;
+  logic [4:0]          walk_cont_cells;
+  logic [1:0]          walk_cont_class;
+  logic                walk_cont_malformed;
+  logic [15:0]         walk_hdr_mask;
+  logic [15:0][3:0]    walk_hdr_rank;
+  logic [4:0]          walk_hdr_count;
 
   tlp_walk u_walk (
     .clk                   (clk),
@@ -110,7 +106,7 @@ module tlp_extract (
     .scan_valid            (scan_valid),
     .scan_short            (scan_short),
     .scan_next_short       (scan_next_short),
-    .scan_nop              (scan_nop),
+    .scan_stored           (scan_stored),
     .scan_exit             (scan_exit),
     .scan_rest             (scan_rest),
     .scan_pay_start        (scan_pay_start),
@@ -118,33 +114,32 @@ module tlp_extract (
     .scan_record           (scan_record),
     .scan_last_slot        (scan_last_slot),
     .scan_hdr_keep         (scan_hdr_keep),
-    .scan_dw_len           (scan_dw_len),
+    .scan_cells            (scan_cells),
     .scan_class            (scan_class),
-    .scan_ro               (scan_ro),
-    .scan_ido              (scan_ido),
     .scan_malformed        (scan_malformed),
     .scan_reach            (scan_reach),
-    .scan_jump             (scan_jump),
-    .walk_cell_start       (walk_cell_start),
+    .walk_cell_valid       (walk_cell_valid),
+    .walk_cell_offset      (walk_cell_offset),
+    .walk_cell_keep        (walk_cell_keep),
     .walk_cell_first       (walk_cell_first),
     .walk_cell_last        (walk_cell_last),
     .walk_cell_drop        (walk_cell_drop),
     .walk_cell_class       (walk_cell_class),
-    .walk_payload          (walk_payload),
-    .walk_window           (walk_window),
     .walk_record           (walk_record),
     .walk_record_slot      (walk_record_slot),
     .walk_record_keep      (walk_record_keep),
-    .walk_record_dw_len    (walk_record_dw_len),
+    .walk_record_cells     (walk_record_cells),
     .walk_record_class     (walk_record_class),
-    .walk_record_ro        (walk_record_ro),
-    .walk_record_ido       (walk_record_ido),
     .walk_record_malformed (walk_record_malformed),
     .walk_cont_record      (walk_cont_record),
     .walk_cont_slot        (walk_cont_slot),
-    .walk_held             (walk_held),
-    .walk_capture          (walk_capture),
-    .walk_capture_group    (walk_capture_group)
+    .walk_cont_keep        (walk_cont_keep),
+    .walk_cont_cells       (walk_cont_cells),
+    .walk_cont_class       (walk_cont_class),
+    .walk_cont_malformed   (walk_cont_malformed),
+    .walk_hdr_mask         (walk_hdr_mask),
+    .walk_hdr_rank         (walk_hdr_rank),
+    .walk_hdr_count        (walk_hdr_count)
   );
 
   tlp_emit u_emit (
@@ -153,27 +148,28 @@ module tlp_extract (
     .scan_valid            (scan_valid),
     .scan_short            (scan_short),
     .scan_data             (scan_data),
-    .scan_hdr_keep         (scan_hdr_keep),
-    .walk_cell_start       (walk_cell_start),
+    .walk_cell_valid       (walk_cell_valid),
+    .walk_cell_offset      (walk_cell_offset),
+    .walk_cell_keep        (walk_cell_keep),
     .walk_cell_first       (walk_cell_first),
     .walk_cell_last        (walk_cell_last),
     .walk_cell_drop        (walk_cell_drop),
     .walk_cell_class       (walk_cell_class),
-    .walk_payload          (walk_payload),
-    .walk_window           (walk_window),
     .walk_record           (walk_record),
     .walk_record_slot      (walk_record_slot),
     .walk_record_keep      (walk_record_keep),
-    .walk_record_dw_len    (walk_record_dw_len),
+    .walk_record_cells     (walk_record_cells),
     .walk_record_class     (walk_record_class),
-    .walk_record_ro        (walk_record_ro),
-    .walk_record_ido       (walk_record_ido),
     .walk_record_malformed (walk_record_malformed),
     .walk_cont_record      (walk_cont_record),
     .walk_cont_slot        (walk_cont_slot),
-    .walk_held             (walk_held),
-    .walk_capture          (walk_capture),
-    .walk_capture_group    (walk_capture_group),
+    .walk_cont_keep        (walk_cont_keep),
+    .walk_cont_cells       (walk_cont_cells),
+    .walk_cont_class       (walk_cont_class),
+    .walk_cont_malformed   (walk_cont_malformed),
+    .walk_hdr_mask         (walk_hdr_mask),
+    .walk_hdr_rank         (walk_hdr_rank),
+    .walk_hdr_count        (walk_hdr_count),
     .cell_valid            (cell_valid),
     .cell_class            (cell_class),
     .cell_data             (cell_data),
@@ -181,16 +177,15 @@ module tlp_extract (
     .cell_first            (cell_first),
     .cell_last             (cell_last),
     .rec_valid             (rec_valid),
-    .rec_hdr               (rec_hdr),
     .rec_hdr_dw            (rec_hdr_dw),
     .rec_class             (rec_class),
-    .rec_ro                (rec_ro),
-    .rec_ido               (rec_ido),
-    .rec_id                (rec_id),
-    .rec_dw_len            (rec_dw_len),
     .rec_cells             (rec_cells),
     .rec_malformed         (rec_malformed),
-    .rec_last_cell         (rec_last_cell)
+    .rec_last_cell         (rec_last_cell),
+    .hdr_data              (hdr_data),
+    .hdr_mask              (hdr_mask),
+    .hdr_rank              (hdr_rank),
+    .hdr_count             (hdr_count)
   );
 
 endmodule

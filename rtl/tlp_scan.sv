@@ -14,7 +14,7 @@ module tlp_scan (
   output logic                scan_short,
   output logic                scan_next_short,
   output logic [511:0]        scan_data,
-  output logic [15:0]         scan_nop,
+  output logic [15:0]         scan_stored,
   output logic [15:0]         scan_exit,
   output logic [15:0][10:0]   scan_rest,
   output logic [15:0][4:0]    scan_pay_start,
@@ -22,16 +22,14 @@ module tlp_scan (
   output logic [15:0]         scan_record,
   output logic [15:0][2:0]    scan_last_slot,
   output logic [15:0][3:0]    scan_hdr_keep,
-  output logic [15:0][6:0]    scan_dw_len,
+  output logic [15:0][4:0]    scan_cells,
   output logic [15:0][1:0]    scan_class,
-  output logic [15:0]         scan_ro,
-  output logic [15:0]         scan_ido,
   output logic [15:0]         scan_malformed,
-  output logic [15:0][15:0]   scan_reach,
-  output logic [15:0][15:0]   scan_jump
+  output logic [15:0][15:0]   scan_reach
 );
 
   logic                    short_beat;
+  logic                    next_short;
   logic [4:0]              beat_dw;
 
   logic [15:0]             nop;
@@ -41,11 +39,8 @@ module tlp_scan (
   logic [15:0][15:0]       tlp_dw_hot;
   logic [15:0][6:0]        payload_dw;
   logic [15:0][1:0]        tlp_class;
-  logic [15:0]             ro;
-  logic [15:0]             ido;
   logic [15:0]             malformed;
 
-  logic                    next_short;
   logic [15:0]             exit_beat;
   logic [15:0][10:0]       rest;
   logic [15:0][4:0]        pay_start;
@@ -54,15 +49,14 @@ module tlp_scan (
   logic [15:0][6:0]        last_cell;
   logic [15:0][2:0]        last_slot;
   logic [15:0][3:0]        hdr_keep;
+  logic [15:0][4:0]        cells;
 
-  logic [15:0][15:0]       reach_1;
-  logic [15:0][15:0]       jump_1;
-  logic [15:0][15:0]       reach_2;
-  logic [15:0][15:0]       jump_2;
-  logic [15:0][15:0]       reach_4;
-  logic [15:0][15:0]       jump_4;
-  logic [15:0][15:0]       reach_8;
-  logic [15:0][15:0]       jump_8;
+  logic [15:0][15:0]       step;
+  logic [15:0][15:0]       local_reach;
+  logic [15:0][15:0]       far_start;
+  logic [15:0][15:0]       half_reach;
+  logic [15:0][15:0]       half_far;
+  logic [15:0][15:0]       reach;
 
   assign short_beat = beat_num == 2'd3;
   assign next_short = beat_num == 2'd2;
@@ -79,30 +73,37 @@ module tlp_scan (
       .payload_dw (payload_dw[j]),
       .tlp_dw_hot (tlp_dw_hot[j]),
       .tlp_class  (tlp_class[j]),
-      .ro         (ro[j]),
-      .ido        (ido[j]),
       .malformed  (malformed[j])
     );
   end
 
   // Bounds of a TLP starting at each position
   // Positions count from DW 0 of this beat, and rest is the part of the TLP
-  // beyond it. The short terms are summed first, so that one adder carries the
-  // payload length. A record is due with the last payload DW, or with the last
-  // header DW when the TLP has no cells.
+  // beyond it. The short terms are summed first and added to the low six bits
+  // of the payload length only, and the carry or borrow then selects among the
+  // upper bits and their neighbours, which keeps a long carry chain off this
+  // path. A record is due with the last payload DW, or with the last header DW
+  // when the TLP has no cells.
   always_comb begin
     for (int j = 0; j < 16; j++) begin
       logic signed [5:0]  fixed_rest;
-      logic signed [11:0] full_rest;
+      logic signed [7:0]  low_sum;
+      logic [4:0]         high;
 
       if (nop[j])
         fixed_rest = short_beat ? 6'(j - 10) : 6'(j - 15);
       else
         fixed_rest = 6'({2'd0, hdr_dw[j]} + {5'd0, trailer[j]})
                    + (short_beat ? 6'(j - 11) : 6'(j - 16));
-      full_rest    = signed'({1'b0, data_dw[j]}) + 12'(fixed_rest);
-      exit_beat[j] = !full_rest[11];
-      rest[j]      = full_rest[10:0];
+      low_sum = signed'({2'd0, data_dw[j][5:0]}) + 8'(fixed_rest);
+      if (low_sum[7])
+        high = data_dw[j][10:6] - 5'd1;
+      else if (low_sum[6])
+        high = data_dw[j][10:6] + 5'd1;
+      else
+        high = data_dw[j][10:6];
+      exit_beat[j] = !(low_sum[7] && data_dw[j][10:6] == 5'd0);
+      rest[j]      = {high, low_sum[5:0]};
       pay_start[j] = 5'(j) + {1'b0, hdr_dw[j]};
       pay_end[j]   = {2'd0, pay_start[j]} + payload_dw[j];
       if (payload_dw[j] != 7'd0)
@@ -112,50 +113,72 @@ module tlp_scan (
       last_cell[j] = pay_end[j] - 7'd1 - {5'd0, 2'(payload_dw[j] - 7'd1)};
       last_slot[j] = 3'((last_cell[j] + 7'd3) >> 2);
       hdr_keep[j]  = hdr_dw[j] > 4'd8 ? 4'd8 : hdr_dw[j];
+      cells[j]     = 5'((payload_dw[j] + 7'd3) >> 2);
     end
   end
 
+  // ===========================================================================
+  // Start reachability
+  // ===========================================================================
   // Next start, one step
   always_comb begin
     for (int j = 0; j < 16; j++) begin
-      logic [15:0] length_hot;
-      logic [15:0] jump_row;
-
-      length_hot = tlp_dw_hot[j];
-      jump_row   = '0;
+      step[j] = '0;
       for (int k = j + 1; k < 16; k++)
-        jump_row[k] = (k < 11 || !short_beat) && length_hot[k-j];
-      reach_1[j] = 16'd1 << j;
-      jump_1[j]  = jump_row;
+        step[j][k] = (k < 11 || !short_beat) && tlp_dw_hot[j][k-j];
     end
   end
 
-  // Pointer doubling to 2, 4 and 8 steps
-  // reach_n[j] holds the starts met in the first n steps from j, and jump_n[j]
-  // the start reached after exactly n steps (none once the chain has left the
-  // beat).
-  tlp_double u_double_2 (
-    .reach_in  (reach_1),
-    .jump_in   (jump_1),
-    .reach_out (reach_2),
-    .jump_out  (jump_2)
-  );
+  // Starts inside each quarter, and the first start past it
+  // Chains are resolved from the top of a quarter down, so each position
+  // draws on at most three positions above it.
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      for (int j = 4 * q + 3; j >= 4 * q; j--) begin
+        local_reach[j]    = '0;
+        local_reach[j][j] = 1'b1;
+        far_start[j]      = '0;
+        for (int k = j + 1; k < 16; k++) begin
+          if (k <= 4 * q + 3) begin
+            local_reach[j] = local_reach[j] | ({16{step[j][k]}} & local_reach[k]);
+            far_start[j]   = far_start[j]   | ({16{step[j][k]}} & far_start[k]);
+          end else begin
+            far_start[j][k] = far_start[j][k] | step[j][k];
+          end
+        end
+      end
+    end
+  end
 
-  tlp_double u_double_4 (
-    .reach_in  (reach_2),
-    .jump_in   (jump_2),
-    .reach_out (reach_4),
-    .jump_out  (jump_4)
-  );
+  // Halves from quarters, then the beat from halves
+  // Two levels of selects follow the quarter chains, rather than one level
+  // for each of the four quarters.
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      half_reach[j] = local_reach[j];
+      half_far[j]   = far_start[j];
+      if (j < 4 || (j >= 8 && j < 12)) begin
+        for (int k = (j / 4 + 1) * 4; k < (j / 4 + 2) * 4; k++) begin
+          half_reach[j] = half_reach[j] | ({16{far_start[j][k]}} & local_reach[k]);
+          half_far[j]   = half_far[j]   | ({16{far_start[j][k]}} & far_start[k]);
+        end
+        for (int k = (j / 4 + 1) * 4; k < (j / 4 + 2) * 4; k++)
+          half_far[j][k] = 1'b0;
+      end
+    end
 
-  tlp_double u_double_8 (
-    .reach_in  (reach_4),
-    .jump_in   (jump_4),
-    .reach_out (reach_8),
-    .jump_out  (jump_8)
-  );
+    for (int j = 0; j < 16; j++) begin
+      reach[j] = half_reach[j];
+      if (j < 8) begin
+        for (int k = 8; k < 16; k++)
+          reach[j] = reach[j] | ({16{half_far[j][k]}} & half_reach[k]);
+      end
+    end
+  end
 
+  // ===========================================================================
   // Stage register
+  // ===========================================================================
   always_ff @(posedge clk) begin
     if (!rst_n)
       scan_valid <= 1'b0;
@@ -167,7 +190,7 @@ module tlp_scan (
     scan_short      <= short_beat;
     scan_next_short <= next_short;
     scan_data       <= beat_data;
-    scan_nop        <= nop;
+    scan_stored     <= ~nop & ~malformed;
     scan_exit       <= exit_beat;
     scan_rest       <= rest;
     scan_pay_start  <= pay_start;
@@ -175,13 +198,10 @@ module tlp_scan (
     scan_record     <= record;
     scan_last_slot  <= last_slot;
     scan_hdr_keep   <= hdr_keep;
-    scan_dw_len     <= payload_dw;
+    scan_cells      <= cells;
     scan_class      <= tlp_class;
-    scan_ro         <= ro;
-    scan_ido        <= ido;
     scan_malformed  <= malformed;
-    scan_reach      <= reach_8;
-    scan_jump       <= jump_8;
+    scan_reach      <= reach;
   end
 
 endmodule
