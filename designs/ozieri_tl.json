@@ -6,7 +6,6 @@
     "rtl/sram_data_128x64.sv",
     "rtl/sram_hdr_64x256.sv",
     "rtl/flit_rx.sv",
-    "rtl/tlp_double.sv",
     "rtl/tlp_decode.sv",
     "rtl/tlp_scan.sv",
     "rtl/tlp_walk.sv",
@@ -19,6 +18,7 @@
     "rtl/ds_lane.sv",
     "rtl/data_store.sv",
     "rtl/hs_slot_list.sv",
+    "rtl/hs_hdr_ring.sv",
     "rtl/hs_stage_queue.sv",
     "rtl/hdr_store.sv",
     "rtl/cp_intake.sv",

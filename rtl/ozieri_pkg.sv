@@ -18,7 +18,7 @@ package ozieri_pkg;
   // Header store
   localparam int HDR_SLOTS       = 128;
   localparam int HDR_MAX_DW      = 8;
-  localparam int STAGING_DEPTH   = 20;
+  localparam int STAGING_DEPTH   = 25;
 
   // Data store
   localparam int LANES           = 4;
