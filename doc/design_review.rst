@@ -99,10 +99,11 @@ The findings of the review are listed below.
        After 26 cycles 76 headers wait, about 8,000 flops, and the outline no
        longer fits.
      - serious
-     - Outstanding header credits capped at 30 (12, 6, 12), staging queue of
-       20 derived from the cap, sustained rate shown at the 48-cycle loop.
+     - Outstanding header credits capped at 30 (12, 6, 12), header DWs staged
+       in a 160-DW ring with a 25-record queue, both derived from the cap with
+       only one macro writable, sustained rate shown at the 48-cycle loop.
      - ``+test=burst`` (minimum TLPs at line rate, no overflow, all
-       delivered), ``+test=rate``, staging overflow assertion in
+       delivered), ``+test=rate``, overflow assertions in ``hs_hdr_ring`` and
        ``hs_stage_queue``.
    * - DR-9
      - A one-cycle loop at SS has about 805 ps of logic once scan flop,

@@ -77,7 +77,7 @@ Unit              Function
 ``data_store``    Eight ``fakeregfile_128x64`` banks as four 16-byte lanes of 128 rows,
                   per-class lane rotation, per-lane carry registers, free rows and row chains.
 ``hdr_store``     Two ``fakeram7_64x256`` macros holding 128 header slots of 32 bytes,
-                  the slot free list and a 20-entry staging queue in flops.
+                  the slot free lists, a 160-DW header ring and a 25-record queue.
 ``credit_pool``   Header and data credit accounting, grant policy and advertised limits.
 ``order_window``  Per-class arrival queues, ``WINDOW_DEPTH`` entries with pass and age
                   relations, fabric credits lent by the top, one pick a cycle.
@@ -457,12 +457,17 @@ header a slot, with the header DW0 in bits 31:0. Slot s is row s/2 of macro
 s mod 2. Each macro takes one access a cycle, and a write always takes priority
 over a dispatch read, which is then retried.
 
-Every header record enters a staging queue of 20 entries in flops, in stream
-order, and waits there one cycle for the descriptor of its cells. Up to two
-records leave the queue a cycle. Two are written only when both macros have a
-free slot, one in each, and a single record goes to the macro with more free
-slots. A record is handed to the window in the cycle after its header is
-written, so a slot is never read before it holds its header.
+``tlp_extract`` passes each beat with a mask of the DWs that belong to headers
+of stored TLPs and the order of each among them. ``hdr_store`` writes those DWs
+in stream order into a ring of 160 DW, one beat a cycle, and keeps a queue of
+25 narrow records (header DW count and the descriptor of the cells). Up to two
+headers leave the ring a cycle, read from a 16-DW window at its head and
+registered, and are written to the macros in the next cycle. Two are written
+only when both macros have a free slot, one in each, and a single header goes
+to the macro with more free slots. Class, attributes, ID and length for the
+window are decoded from the header itself. A record is handed to the window in
+the cycle after its header is written, so a slot is never read before it holds
+its header.
 
 
 7 Top Level
@@ -991,15 +996,17 @@ cycle, while the macros take two a cycle. A record can leave the queue one cycle
 after it enters at the earliest. The 30 headers arrive in 6.1 cycles, and the
 queue peaks at 30 - 2 x (6.1 - 1) = 19.8 entries. Counted in whole beats, six
 beats carry at most 91 TLP DW (one of them is a beat 3), so 30 records arrive in
-6 cycles while 10 leave, and 20 entries are exactly enough. A new burst cannot
-follow sooner than the 48-cycle loop, and the queue drains in 10 cycles.
+6 cycles while 10 leave, and 20 places would be exactly enough with both
+macros writable. A new burst cannot follow sooner than the 48-cycle loop.
 
 The two writes a cycle need a free slot in both macros. When all free slots lie
-in one macro, the drain falls to one a cycle and a full-cap burst needs
-30 - (6 - 1) = 25 entries. Release order can bring this about, because the
-first of two records written together always goes to macro 0, so records of a
-blocked class that alternate with records of a flowing class can fill one macro
-while the other empties. The 20 entries built do not cover this case.
+in one macro, the drain falls to one a cycle, which release order can bring
+about. The 30th record cannot arrive before the sixth beat (91 DW), and five
+records are written by then, so the record queue needs 30 - 5 = 25 places. In
+the ring, with w headers written, the waiting DWs are at most
+min(8 (30 - w), 8 + 16 (w + 1) - 5 floor((w + 1) / 4) - 3 w), which peaks at
+152 DW for w = 11, so the ring is built with 160 DW (ten rows of 16). A search
+over bursts reached 146 DW, so nine rows would overflow.
 
 15.3 Data reserves per lane
 ---------------------------
@@ -1084,7 +1091,7 @@ Storage                                        Bits
 =============================================  ======
 Input register (``flit_rx``)                   520
 Extract pipeline, records and cells            3,400
-Staging queue (20 x 318) and arrival register  6,700
+Header ring (160 x 32) and record queue         6,900
 Carry registers (4 lanes x 2 x 143)            1,150
 Chain pointers and free rows                   4,100
 Window entries and relations (32 x 80 + 992)   3,550
