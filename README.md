@@ -28,19 +28,19 @@ not yet at the specification's targets. The open items stand in
 ## Targets against measured results
 
 Figures from synthesis and placement are at SS (0.63 V, 100 C) with ideal
-clocks before the tree. Commit `c759764` is the flow and RTL of this table
-unless a row says otherwise.
+clocks before the tree. Each row names the commit whose RTL and flow gave
+the figure.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, placed worst setup slack (func, SS) | 1.0 GHz, slack >= -50 ps at placement | -409 ps, TNS -337.5 ns | runs/runs.rst run 5 (before the data_store rework) |
-| Cells per partition | about 26,000 (ceiling 52,000; 78,000 at synthesis) | 131,249 (35,138 flops) | CI synthesis, `c759764` |
-| Top's own cells | about 15,000 (ceiling 30,000) | 25,067 | CI synthesis, `c759764` |
-| Partition outline | about 131 x 157 um at 54% | 229 x 274 um at 48.9% (placed) | runs/runs.rst run 3 |
-| Port rate, two ports at full rate | at least 99% | 99.89% | bench `+test=rate`, `62d2cff` |
-| Drain, four ports, fabric saturated | at least 100% | 109.06% | bench `+test=workload`, `62d2cff` |
-| Empty-queue latency | at most 16 cycles | 14 cycles | bench `+test=directed`, `62d2cff` |
-| Bench runs passing | 12 of 12 | 10 of 12 (malformed, apb_reset fail) | `signoff run --only bench`, `c759764` |
+| Core clock, placed worst setup slack (func, SS) | 1.0 GHz, slack >= -50 ps at placement | -409 ps, TNS -337.5 ns | runs/runs.rst run 5, RTL before `62d2cff` |
+| Cells per partition | about 26,000 (ceiling 52,000; 78,000 at synthesis) | 123,797 (33,091 flops) | CI synthesis, `273192e` |
+| Top's own cells | about 15,000 (ceiling 30,000) | 25,067 | CI synthesis, `273192e` |
+| Partition outline | about 131 x 157 um at 54% | 229 x 274 um at 48.9% (placed) | runs/runs.rst run 3, RTL before `62d2cff` |
+| Port rate, two ports at full rate | at least 99% | 99.89% | bench `+test=rate`, `273192e` |
+| Drain, four ports, fabric saturated | at least 100% | 109.10% | bench `+test=workload`, `273192e` |
+| Empty-queue latency | at most 16 cycles | 14 cycles | bench `+test=directed`, `273192e` |
+| Bench runs passing | 12 of 12 | 10 of 12 (malformed, apb_reset fail) | `signoff run --only bench`, `273192e` |
 | Protocol models | no error, each under 5 minutes | both pass, 89 s and 126 s | `make model`, `033e7f5` |
 | Setup and hold in all modes, both corners | met | not measured (no clock tree yet) | |
 | Insertion delay, skew | 350/595 ps, 80/100 ps | not measured | |
