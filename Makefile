@@ -14,7 +14,7 @@ export FLOW_HOME
 
 LEVELS       := rx_port ozieri_tl
 
-.PHONY: all synth place early early-rx_port early-ozieri_tl ci check-floorplan rx_port-views FORCE
+.PHONY: all synth place early early-rx_port early-ozieri_tl ci check-floorplan rx_port-views pictures FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -130,6 +130,13 @@ build/rx_port/views/rx_port_%.lib: $(VIEW_INPUTS) constraints/ozieri_tl/rx_port_
 	VIEW=$* $(OPENROAD) -exit -no_init -threads 4 -log build/rx_port/views/$*.log <(echo 'source flow/ozieri_tl/rx_port_views.tcl')
 
 rx_port-views: $(ozieri_tl_BLOCK_VIEWS)
+
+# Placed layout pictures for the run records, about 500 pixels wide
+runs/%_place.png: build/%/place.odb flow/ozieri_tl/picture.tcl
+	DATABASE=$< PICTURE=$@ MICRONS_PER_PIXEL=$(if $(filter ozieri_tl,$*),2,0.5) QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -exit -no_init -threads 4 <(echo 'source flow/ozieri_tl/picture.tcl')
+
+pictures: runs/rx_port_place.png runs/ozieri_tl_place.png
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 

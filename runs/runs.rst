@@ -29,6 +29,8 @@ Run  Flops   Stage      WNS (ps)  TNS (ns)  Hold  Overflow  DRC  Area (um2), uti
 3    35,517  placement  -362.9    -614.8                         30,201, 48.9%
 4    35,680  placement  -8,194.7  -398.5                         29,705, 48.2%
 5    35,764  placement  -409.2    -337.5                         30,707, 49.7%
+6    35,680  tree only  on run 4's placement, see its record
+7    35,766  placement  -327.6    -372.8                         30,678, 49.7%
 ===  ======  =========  ========  ========  ====  ========  ===  ==================
 
 2. Records

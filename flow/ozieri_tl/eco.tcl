@@ -8,11 +8,10 @@ set dbu   [$block getDbUnitsPerMicron]
 
 # ---- scan segments --------------------------------------------------------
 # Top chain i runs from scan_in[i] through a segment of top flops to the
-# loads that scan_in[i] drove, which lead to a partition's chain. Segments
-# are cut from vertical strips of equal flop count, west to east, and each
-# runs south along the west half of its strip and north along the east
-# half. The enable is the root of the controller's scan_en_q net, which also
-# reaches every partition.
+# partition pin that scan_in[i] drove, at the east end of the row. Segments are cut from horizontal bands of the north
+# strip with equal flop counts, and each runs west to east, from its pin on
+# the west edge toward u_port3. The enable is the root of the controller's
+# scan_en_q net, which also reaches every partition.
 set partitions {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] in $hardened_blocks} { lappend partitions $inst }
@@ -30,19 +29,28 @@ foreach inst [$block getInsts] {
     lassign [$inst getLocation] x y
     lappend flops [list $x $y [$inst getName] $inst]
 }
-set flops [lsort -integer -index 0 [lsort -index 2 $flops]]
+set flops [lsort -integer -decreasing -index 1 [lsort -index 2 $flops]]
 set total [llength $flops]
 
 for {set chain 0} {$chain < $top_chains} {incr chain} {
-    set strip [lrange $flops [expr {$chain * $total / $top_chains}] [expr {($chain + 1) * $total / $top_chains - 1}]]
-    set half  [expr {[llength $strip] / 2}]
-    set down  [lsort -integer -decreasing -index 1 [lrange $strip 0 [expr {$half - 1}]]]
-    set up    [lsort -integer -index 1 [lrange $strip $half end]]
+    set band [lrange $flops [expr {$chain * $total / $top_chains}] [expr {($chain + 1) * $total / $top_chains - 1}]]
 
-    set source [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    set loads  [$source getITerms]
+    # Global placement may have buffered the port's net toward u_port3.
+    # Those buffers are removed, so the segment's end drives the partition
+    # pin itself from the east end of its band.
+    set source  [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set buffers {}
+    set net     $source
+    while {[llength [$net getITerms]] == 1} {
+        set buffer [[lindex [$net getITerms] 0] getInst]
+        if {![string match BUF* [[$buffer getMaster] getName]]} break
+        lappend buffers [$buffer getName]
+        set net [[$buffer findITerm Y] getNet]
+    }
+    if {[llength $buffers]} { remove_buffers [get_cells $buffers] }
+    set loads [$source getITerms]
     foreach load $loads { $load disconnect }
-    foreach flop [concat $down $up] {
+    foreach flop [lsort -integer -index 0 $band] {
         set inst [lindex $flop 3]
         [$inst findITerm SE] connect $enable
         [$inst findITerm SI] connect $source
@@ -91,8 +99,16 @@ foreach port [$block getBTerms] {
 puts "ports: $fenced flit and credit port buffers fenced under the partitions"
 
 # ---- electrical -----------------------------------------------------------
+# The scan enable is held by case analysis in the functional mode, and
+# repair leaves a constant net alone, so its 10,600 loads would stay on one
+# driver. The hold is lifted for the electrical repair, and a fanout limit
+# makes repair build trees for the enable, the resets and the wide selects.
+set enable_driver [get_pins -of_objects [get_nets [$enable getName]] -filter "direction == output"]
+unset_case_analysis $enable_driver
+set_max_fanout 32 [current_design]
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 $enable_driver
 
 # ---- setup ----------------------------------------------------------------
 repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer"
