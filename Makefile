@@ -136,7 +136,7 @@ runs/%_place.png: build/%/place.odb flow/ozieri_tl/picture.tcl
 	DATABASE=$< PICTURE=$@ MICRONS_PER_PIXEL=$(if $(filter ozieri_tl,$*),2,0.5) QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -exit -no_init -threads 4 <(echo 'source flow/ozieri_tl/picture.tcl')
 
-pictures: runs/rx_port_place.png runs/ozieri_tl_place.png
+pictures: runs/ozieri_tl_place.png
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 

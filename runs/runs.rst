@@ -19,17 +19,18 @@ DRC are not reached yet. Area is the placed cell area with taps and
 macros, and the utilization is that over the core.
 
 The RTL changed between runs, and its flip-flop count tells the netlists
-apart.
+apart. Run 2 stopped in timing-driven placement, and run 6 built a clock
+tree on run 4's placement without repair.
 
 ===  ======  =========  ========  ========  ====  ========  ===  ==================
 Run  Flops   Stage      WNS (ps)  TNS (ns)  Hold  Overflow  DRC  Area (um2), util.
 ===  ======  =========  ========  ========  ====  ========  ===  ==================
 1    35,517  synthesis                                           26,635 synthesized
-2    35,517  placement  stopped in timing-driven placement
+2    35,517  stopped
 3    35,517  placement  -362.9    -614.8                         30,201, 48.9%
 4    35,680  placement  -8,194.7  -398.5                         29,705, 48.2%
 5    35,764  placement  -409.2    -337.5                         30,707, 49.7%
-6    35,680  tree only  on run 4's placement, see its record
+6    35,680  tree only
 7    35,766  placement  -327.6    -372.8                         30,678, 49.7%
 ===  ======  =========  ========  ========  ====  ========  ===  ==================
 

@@ -3,9 +3,9 @@
 .. First full synthesis of the partition
 .. ---------------------------------------------------------------------------
 
-=========================================
+==========================================
 rx_port run 1: first synthesis and outline
-=========================================
+==========================================
 
 1. Result
 =========
@@ -32,15 +32,15 @@ The floorplan step then printed::
 
 The following table compares the run with the plan.
 
-=============================  ===========  ============  =============
-Figure                         Plan         Run 1         Ratio
-=============================  ===========  ============  =============
-Cells (macros included)        26,000       144,088       5.5
+=============================  ===========  ==============  ===========
+Figure                         Plan         Run 1           Ratio
+=============================  ===========  ==============  ===========
+Cells (macros included)        26,000       144,088         5.5
 Flip-flops                     not given    35,517
-Standard-cell area, scan       about 5,000  24,060 um2    4.8
-Macro area                     5,360 um2    5,359 um2     1.0
-Core outline                   131 x 157    226.9 x 272.2 1.7 each way
-=============================  ===========  ============  =============
+Standard-cell area, scan       about 5,000  24,060 um2      4.8
+Macro area                     5,360 um2    5,359 um2       1.0
+Core outline (um)              131 x 157    226.9 x 272.2   1.7 each way
+=============================  ===========  ==============  ===========
 
 Of the cells, 12,626 (8.8%) are SLVT, within the 25% limit. ABC's buffering
 left 13,710 buffers, and 8,997 inverters remain from the mapping.

@@ -3,9 +3,9 @@
 .. Timing-driven placement stalled on mapper buffers
 .. ---------------------------------------------------------------------------
 
-=================================================
+==================================================
 rx_port run 2: placement stalled on mapper buffers
-=================================================
+==================================================
 
 1. Failure
 ==========

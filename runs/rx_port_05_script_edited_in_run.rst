@@ -3,9 +3,9 @@
 .. Placement lost to a script edited during the run
 .. ---------------------------------------------------------------------------
 
-====================================================
+======================================================
 rx_port run 5: placement lost to an edit of its script
-====================================================
+======================================================
 
 1. Failure
 ==========

@@ -59,6 +59,21 @@ u_dispatch.tlp_rd[0] to u_dispatch.cur_row[14], 22 cells            -148.9
 disp_hdr[81] output (750 ps budget)                                 -7.5
 ==================================================================  ======
 
+The table gives the worst register-to-register path into each unit.
+
+==============  ======  ===========================================================
+Unit            Slack   Endpoint
+==============  ======  ===========================================================
+flit_rx         +724.8  u_flit_rx.ready_q
+tlp_extract     -53.0   u_tlp_extract.scan_reach[31]
+data_store      -6.4    u_data_store.g_lane[1].u_lane.carry[271]
+hdr_store       -15.8   u_hdr_store.u_queue.g_bank[0].g_row[3].u_data_gate.u_icg/ENA
+credit_pool     +9.8    u_credit_pool.data_freed[49]
+order_window    -49.7   u_order_window.u_entries.count_np_cpl[2]
+dispatch        -148.9  u_dispatch.cur_row[14]
+port_csr        +139.8  u_port_csr.malformed_seen[2]
+==============  ======  ===========================================================
+
 4. Not checked
 ==============
 
