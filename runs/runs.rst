@@ -19,8 +19,13 @@ DRC are not reached yet. Area is the placed cell area with taps and
 macros, and the utilization is that over the core.
 
 The RTL changed between runs, and its flip-flop count tells the netlists
-apart. Run 2 stopped in timing-driven placement, and run 6 built a clock
-tree on run 4's placement without repair.
+apart. Run 2 stopped in timing-driven placement, run 6 built a clock tree on
+run 4's placement without repair, and run 8 is the CI stage, global
+placement without timing and repair, from a clean build in 22.7 minutes.
+Run 9 placed the same netlist in full, in 36 minutes. Its named loops gave
+-42.2 ps (window pick and update), +47.6 ps (pool check) and +354.7 ps
+(bank read, an estimate), and its worst path runs from rst_n to
+u_credit_pool.g_lane[3].u_lane.shared_part[7].
 
 ===  ======  =========  ========  ========  ====  ========  ===  ==================
 Run  Flops   Stage      WNS (ps)  TNS (ns)  Hold  Overflow  DRC  Area (um2), util.
@@ -32,6 +37,8 @@ Run  Flops   Stage      WNS (ps)  TNS (ns)  Hold  Overflow  DRC  Area (um2), uti
 5    35,764  placement  -409.2    -337.5                         30,707, 49.7%
 6    35,680  tree only
 7    35,766  placement  -327.6    -372.8                         30,678, 49.7%
+8    33,091  gpl (CI)                                            26,215, 46.6%
+9    33,091  placement  -328.7    -395.1                         28,305, 50.3%
 ===  ======  =========  ========  ========  ====  ========  ===  ==================
 
 2. Records

@@ -33,7 +33,7 @@ the figure.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, placed worst setup slack (func, SS) | 1.0 GHz, slack >= -50 ps at placement | -327.6 ps, TNS -372.8 ns | runs/runs.rst run 7, RTL before `62d2cff` |
+| Core clock, placed worst setup slack (func, SS) | 1.0 GHz, slack >= -50 ps at placement | -328.7 ps, TNS -395.1 ns | runs/runs.rst run 9, `273192e` |
 | Cells per partition | about 26,000 (ceiling 52,000; 78,000 at synthesis) | 123,797 (33,091 flops) | CI synthesis, `273192e` |
 | Top's own cells | about 15,000 (ceiling 30,000) | 25,067 | CI synthesis, `273192e` |
 | Partition outline | about 131 x 157 um at 54% | 229 x 274 um at 48.9% (placed) | runs/runs.rst run 3, RTL before `62d2cff` |
