@@ -97,9 +97,10 @@ set_output_delay {*}$apb -min 0    [get_ports -filter "direction == output" apb_
 # ===========================================================================
 
 # In test mode the resets bypass their synchronizers and reach the flops as
-# data. The tester holds them high through the launch and capture pulses, so
-# the pins get a bound of one core period and no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# data. The tester holds them high through the whole session and moves them
+# only between patterns, at least one shift period ahead of a pulse, so the
+# pins get a bound of one shift period and no hold check.
+set_max_delay 8000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # The APB registers capture on the top group. The tester holds the APB pins

@@ -32,6 +32,11 @@ set_clock_uncertainty -hold  8  [all_clocks]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# The controller register behind the scan_en_q net samples scan_en and
+# test_mode, both held high here, so it holds the scan enable of every
+# group high, as the partitions' own constraints hold their scan_en pin.
+set_case_analysis 1 [get_pins -of_objects [get_nets scan_en_q] -filter "direction == output"]
+
 # The clock network is traced past the mux select's constant, so the mux's
 # pclk leg, which test_mode closes, is cut, or the APB registers would count
 # pclk as theirs too.
@@ -111,9 +116,10 @@ set_output_delay {*}$apb -min 0    [get_ports -filter "direction == output" apb_
 # ===========================================================================
 
 # In test mode the resets bypass their synchronizers and reach the flops as
-# data. The tester holds them high through shift, so the pins get a bound of
-# one core period and no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# data. The tester holds them high through the whole session and moves them
+# only between patterns, so the pins get a bound of one shift period and no
+# hold check.
+set_max_delay 8000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # The APB registers shift on the top group. The tester holds the APB pins

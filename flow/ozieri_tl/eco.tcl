@@ -8,10 +8,9 @@ set dbu   [$block getDbUnitsPerMicron]
 
 # ---- scan segments --------------------------------------------------------
 # Top chain i runs from scan_in[i] through a segment of top flops to the
-# partition pin that scan_in[i] drove, at the east end of the row. Segments are cut from horizontal bands of the north
-# strip with equal flop counts, and each runs west to east, from its pin on
-# the west edge toward u_port3. The enable is the root of the controller's
-# scan_en_q net, which also reaches every partition.
+# partition pin that scan_in[i] drove, at the east end of the row. The
+# enable is the root of the controller's scan_en_q net, which also reaches
+# every partition.
 set partitions {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] in $hardened_blocks} { lappend partitions $inst }
@@ -23,34 +22,57 @@ while {[string match BUF* [[$driver getMaster] getName]]} {
     set driver [[$enable getFirstOutput] getInst]
 }
 
+# Global placement may have buffered the scan_in nets toward the partition.
+# The partition pin at the end of each net is found, and the buffers are
+# removed, so that each segment's end drives the partition pin itself.
+set entries {}
+for {set chain 0} {$chain < $top_chains} {incr chain} {
+    set net     [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set buffers {}
+    set entry   [lindex [$net getITerms] 0]
+    while {[string match BUF* [[[$entry getInst] getMaster] getName]]} {
+        lappend buffers [$entry getInst]
+        set net   [[[$entry getInst] findITerm Y] getNet]
+        set entry [lindex [$net getITerms] 0]
+    }
+    $entry disconnect
+    foreach buffer $buffers {
+        set output [[$buffer findITerm Y] getNet]
+        odb::dbInst_destroy $buffer
+        if {[llength [$output getITerms]] == 0} { odb::dbNet_destroy $output }
+    }
+    lappend entries $entry
+}
+set entry_x 0
+set entry_y 0
+foreach entry $entries {
+    set entry_x [expr {$entry_x + ([[$entry getBBox] xMin] + [[$entry getBBox] xMax]) / 2 / $top_chains}]
+    set entry_y [expr {$entry_y + ([[$entry getBBox] yMin] + [[$entry getBBox] yMax]) / 2 / $top_chains}]
+}
+
+# The flops nearest the partition's scan pins form the tails, scan_tail of
+# them to a chain. The rest are cut into horizontal bands of equal flop
+# count, and a segment runs west to east along its band, from its pin on
+# the west edge, then closes in on the partition through its tail.
 set flops {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     lassign [$inst getLocation] x y
-    lappend flops [list $x $y [$inst getName] $inst]
+    set distance [expr {abs($x - $entry_x) + abs($y - $entry_y)}]
+    lappend flops [list $x $y [$inst getName] $inst $distance]
 }
-set flops [lsort -integer -decreasing -index 1 [lsort -index 2 $flops]]
+set flops [lsort -integer -index 4 [lsort -index 2 $flops]]
 set total [llength $flops]
+set tails [lrange $flops 0 [expr {$top_chains * $scan_tail - 1}]]
+set rest  [lsort -integer -decreasing -index 1 [lrange $flops [expr {$top_chains * $scan_tail}] end]]
 
 for {set chain 0} {$chain < $top_chains} {incr chain} {
-    set band [lrange $flops [expr {$chain * $total / $top_chains}] [expr {($chain + 1) * $total / $top_chains - 1}]]
+    set band [lrange $rest [expr {$chain * [llength $rest] / $top_chains}] [expr {($chain + 1) * [llength $rest] / $top_chains - 1}]]
+    set tail {}
+    for {set k $chain} {$k < [llength $tails]} {incr k $top_chains} { lappend tail [lindex $tails $k] }
 
-    # Global placement may have buffered the port's net toward u_port3.
-    # Those buffers are removed, so the segment's end drives the partition
-    # pin itself from the east end of its band.
-    set source  [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    set buffers {}
-    set net     $source
-    while {[llength [$net getITerms]] == 1} {
-        set buffer [[lindex [$net getITerms] 0] getInst]
-        if {![string match BUF* [[$buffer getMaster] getName]]} break
-        lappend buffers [$buffer getName]
-        set net [[$buffer findITerm Y] getNet]
-    }
-    if {[llength $buffers]} { remove_buffers [get_cells $buffers] }
-    set loads [$source getITerms]
-    foreach load $loads { $load disconnect }
-    foreach flop [lsort -integer -index 0 $band] {
+    set source [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    foreach flop [concat [lsort -integer -index 0 $band] [lsort -integer -decreasing -index 4 $tail]] {
         set inst [lindex $flop 3]
         [$inst findITerm SE] connect $enable
         [$inst findITerm SI] connect $source
@@ -60,7 +82,7 @@ for {set chain 0} {$chain < $top_chains} {incr chain} {
             [$inst findITerm QN] connect $source
         }
     }
-    foreach load $loads { $load connect $source }
+    [lindex $entries $chain] connect $source
 }
 puts "scan: $top_chains top segments over $total flops, enable [$enable getName]"
 

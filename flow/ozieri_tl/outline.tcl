@@ -56,6 +56,7 @@ set north_y  [expr {$partition_y + $part_h + $halo_rows * $row_h}]
 set core_w [expr {ceil(($row_end + [lindex $partition_x 0] - 2 * $core_x) / $site_w) * $site_w}]
 set core_h [expr {ceil(($north_y + $north_h - $core_y) / $row_h) * $row_h}]
 
-puts [format "outline: partition %.3f x %.3f um at x %s, y %.3f" $part_w $part_h $partition_x $partition_y]
+puts [format "outline: partition %.3f x %.3f um at x %s, y %.3f" $part_w $part_h \
+    [lmap x $partition_x {format %.3f $x}] $partition_y]
 puts [format "outline: %d north pins a partition, %.1f tracks/um, north strip %.1f um (routing %.1f)" \
     $north_pins $tracks_per_um $north_h $routed_h]

@@ -77,6 +77,7 @@ set scan_chains        0
 set top_chains         16
 set top_scan_map       {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set ungated_clock      clk
+set scan_tail          16
 
 # ---- placement ------------------------------------------------------------
 set place_density      0.60
