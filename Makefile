@@ -32,6 +32,17 @@ build/kit/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib.gz
 	@mkdir -p $(@D)
 	gunzip -c $< > $@.partial && mv $@.partial $@
 
+# Layout views of the cells and macros
+VT_TAGS            := L R SL
+KIT_GDS            := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+rx_port_MACROS     := fakeregfile_128x64 fakeram7_64x256
+ozieri_tl_MACROS   := fakeram_256x64
+ozieri_tl_GDS_EXTRA := build/rx_port/final.gds
+level_lefs          = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                      $(foreach vt,$(VT_TAGS),$(abspath $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)) \
+                      $(foreach macro,$($(1)_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) \
+                      $(if $(filter ozieri_tl,$(1)),$(abspath build/rx_port/views/rx_port.lef))
+
 # ===========================================================================
 # Content stamps
 # ===========================================================================
@@ -58,7 +69,7 @@ design_files = $(shell jq -r '.files[]' $(call design_json,$(1)))
 # whole at the start.
 define level_rules
 
-$(1)_SETUP := flow/kit.tcl flow/$(1)/setup.tcl
+$(1)_SETUP := flow/kit.tcl flow/stage.tcl flow/$(1)/setup.tcl
 
 build/$(1)/synth.stamp: $$(KIT_LIBS) FORCE
 	$$(call stamp,$$($(1)_SETUP) flow/synth.tcl $$(call design_json,$(1)) $$(call design_files,$(1)),$(YOSYS) -V)
@@ -91,17 +102,49 @@ build/$(1)/gpl.stamp: build/$(1)/pdn.odb FORCE
 build/$(1)/gpl.odb: build/$(1)/gpl.stamp
 	LEVEL=$(1) STAGE=gpl $(OPENROAD) -exit -no_init -threads 4 -log build/$(1)/gpl.log <(echo 'source flow/place.tcl')
 
-build/$(1)/cts.stamp: build/$(1)/place.odb FORCE
-	$$(call stamp,$$($(1)_SETUP) $$< flow/cts.tcl flow/$(1)/clock.tcl $$(wildcard constraints/$(1)/*.sdc),$(OPENROAD) -version)
+build/$(1)/cts.stamp: build/$(1)/place.odb $$($(1)_CLOCK_INPUTS) FORCE
+	$$(call stamp,$$($(1)_SETUP) $$< flow/cts.tcl flow/$(1)/clock.tcl $$($(1)_CLOCK_INPUTS) $$(wildcard constraints/$(1)/*.sdc),$(OPENROAD) -version)
 
 build/$(1)/cts.odb: build/$(1)/cts.stamp
 	LEVEL=$(1) $(OPENROAD) -exit -no_init -threads 4 -log build/$(1)/cts.log <(echo 'source flow/cts.tcl')
+
+build/$(1)/grt.stamp: build/$(1)/cts.odb FORCE
+	$$(call stamp,$$($(1)_SETUP) $$< flow/route.tcl $$(wildcard constraints/$(1)/*.sdc),$(OPENROAD) -version)
+
+build/$(1)/grt.odb: build/$(1)/grt.stamp
+	LEVEL=$(1) STAGE=grt $(OPENROAD) -exit -no_init -threads 4 -log build/$(1)/grt.log <(echo 'source flow/route.tcl')
+
+build/$(1)/route.stamp: build/$(1)/grt.odb FORCE
+	$$(call stamp,$$($(1)_SETUP) $$< flow/route.tcl,$(OPENROAD) -version)
+
+build/$(1)/route.odb: build/$(1)/route.stamp
+	LEVEL=$(1) $(OPENROAD) -exit -no_init -threads 8 -log build/$(1)/route.log <(echo 'source flow/route.tcl')
+
+build/$(1)/final.stamp: build/$(1)/route.odb FORCE
+	$$(call stamp,$$($(1)_SETUP) $$< flow/final.tcl $$(wildcard constraints/$(1)/*.sdc),$(OPENROAD) -version)
+
+build/$(1)/final.odb: build/$(1)/final.stamp
+	LEVEL=$(1) $(OPENROAD) -exit -no_init -threads 4 -log build/$(1)/final.log <(echo 'source flow/final.tcl')
+
+# The layout is streamed by the platform's own merge script, with a run-time
+# technology file that names every LEF by its full path.
+build/$(1)/final.gds: build/$(1)/final.odb $$($(1)_GDS_EXTRA)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output build/$(1)/klayout.lyt --reference-dir build/$(1) --lef-files $$(call level_lefs,$(1))
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(1) -rd in_def=build/$(1)/final.def \
+	    -rd in_files="$$(KIT_GDS) $$($(1)_GDS_EXTRA)" -rd seal_file="" -rd out_file=$$@ \
+	    -rd tech_file=build/$(1)/klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py > build/$(1)/gds.log 2>&1 || { tail -20 build/$(1)/gds.log; rm -f $$@; exit 1; }
 
 $(1)-synth: build/$(1)/synth.v
 $(1)-floorplan: build/$(1)/floorplan.odb
 $(1)-pdn: build/$(1)/pdn.odb
 $(1)-place: build/$(1)/place.odb
 $(1)-cts: build/$(1)/cts.odb
+$(1)-grt: build/$(1)/grt.odb
+$(1)-route: build/$(1)/route.odb
+$(1)-final: build/$(1)/final.odb
+$(1)-gds: build/$(1)/final.gds
 
 # Cell count by unit, from a hierarchical pass that leaves no netlist
 $(1)-units: $$(KIT_LIBS)
@@ -113,21 +156,27 @@ endef
 # Partition views for the top
 # ===========================================================================
 
-# The top reads the placed partition as an abstract and one timing view a
-# corner, each corner written in a session of its own.
+# The top reads the partition as an abstract and one timing view a corner,
+# each corner written in a session of its own. The views come from the
+# routed partition unless RX_PORT_VIEW_DB names an earlier stage.
+RX_PORT_VIEW_DB       ?= build/rx_port/final.odb
 VIEW_CORNERS          := slow typical fast
 ozieri_tl_BLOCK_VIEWS := build/rx_port/views/rx_port.lef \
                          $(foreach corner,$(VIEW_CORNERS),build/rx_port/views/rx_port_$(corner).lib)
-VIEW_INPUTS           := build/rx_port/place.odb flow/kit.tcl flow/rx_port/setup.tcl \
+VIEW_INPUTS           := $(RX_PORT_VIEW_DB) flow/kit.tcl flow/rx_port/setup.tcl \
                          flow/ozieri_tl/rx_port_views.tcl
 
 build/rx_port/views/rx_port.lef: $(VIEW_INPUTS)
 	@mkdir -p $(@D)
-	VIEW=abstract $(OPENROAD) -exit -no_init -threads 4 -log build/rx_port/views/abstract.log <(echo 'source flow/ozieri_tl/rx_port_views.tcl')
+	VIEW=abstract VIEW_DB=$(RX_PORT_VIEW_DB) $(OPENROAD) -exit -no_init -threads 4 -log build/rx_port/views/abstract.log <(echo 'source flow/ozieri_tl/rx_port_views.tcl')
 
 build/rx_port/views/rx_port_%.lib: $(VIEW_INPUTS) constraints/ozieri_tl/rx_port_views.sdc
 	@mkdir -p $(@D)
-	VIEW=$* $(OPENROAD) -exit -no_init -threads 4 -log build/rx_port/views/$*.log <(echo 'source flow/ozieri_tl/rx_port_views.tcl')
+	VIEW=$* VIEW_DB=$(RX_PORT_VIEW_DB) $(OPENROAD) -exit -no_init -threads 4 -log build/rx_port/views/$*.log <(echo 'source flow/ozieri_tl/rx_port_views.tcl')
+
+# The slow view's session also writes the partition's mean insertion delay.
+ozieri_tl_CLOCK_INPUTS := build/rx_port/views/rx_port_insertion.tcl
+build/rx_port/views/rx_port_insertion.tcl: build/rx_port/views/rx_port_slow.lib
 
 rx_port-views: $(ozieri_tl_BLOCK_VIEWS)
 

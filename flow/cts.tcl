@@ -3,27 +3,78 @@
 # Clock tree, timing repair at both corners
 # ---------------------------------------------------------------------------
 
-set level $::env(LEVEL)
-source flow/kit.tcl
-source flow/$level/setup.tcl
+source flow/stage.tcl
 set_thread_count $thread_count
-set out build/$level
 
 # ---- views ----------------------------------------------------------------
 # The slow corner sets up and the fast corner holds. The memories have one
 # typical view, which both corners take.
-source $platform_dir/liberty_suppressions.tcl
-define_corners slow fast
-foreach corner {slow fast} {
-    foreach lib [concat [kit_liberty $corner $vt_list] [kit_macro_liberty $macro_cells] $block_libs] {
-        read_liberty -corner $corner $lib
-    }
-}
+read_views {slow fast}
 read_db $out/place.odb
 source $platform_dir/setRC.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 read_sdc $flow_sdc
+
+# ---- memory clock pins ----------------------------------------------------
+# The tree builder puts the memories on a tree of their own, which arrives
+# apart from the registers and costs hold buffers at every memory input.
+# Their clock pins leave the clock net while the tree is built, and then
+# join the leaf net of the nearest register of the same net.
+proc detach_memory_clocks {} {
+    set memory_pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getName] ni {clk wclk rclk}} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            set registers {}
+            foreach load [$net getITerms] {
+                set load_master [[$load getInst] getMaster]
+                if {![$load_master isBlock] && [[$load getMTerm] getName] eq "CLK" && [string match SDFH* [$load_master getName]]} {
+                    lappend registers [$load getInst]
+                }
+            }
+            if {[llength $registers] == 0} continue
+            lappend memory_pins $iterm $registers
+            $iterm disconnect
+        }
+    }
+    return $memory_pins
+}
+
+proc attach_memory_clocks {memory_pins} {
+    foreach {iterm registers} $memory_pins {
+        set pin [$iterm getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        set nearest ""
+        set distance 0
+        foreach register $registers {
+            lassign [$register getLocation] rx ry
+            set d [expr {abs($rx - $x) + abs($ry - $y)}]
+            if {$nearest eq "" || $d < $distance} {
+                set nearest $register
+                set distance $d
+            }
+        }
+        $iterm connect [[$nearest findITerm CLK] getNet]
+    }
+    puts "clock: [expr {[llength $memory_pins] / 2}] memory clock pins joined to register leaf nets"
+}
+
+# Buffers are the first Vt flavour, which also gives the flops.
+proc build_clock_tree {args} {
+    global vt_tag vt_list
+    set vt $vt_tag([lindex $vt_list 0])
+    clock_tree_synthesis \
+        -root_buf BUFx12f_ASAP7_75t_$vt \
+        -buf_list [list BUFx4_ASAP7_75t_$vt BUFx8_ASAP7_75t_$vt BUFx12f_ASAP7_75t_$vt] \
+        -sink_clustering_enable \
+        -repair_clock_nets {*}$args
+}
 
 # ---- clock tree -----------------------------------------------------------
 source flow/$level/clock.tcl

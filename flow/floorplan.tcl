@@ -13,7 +13,7 @@ set_thread_count $thread_count
 source $platform_dir/liberty_suppressions.tcl
 foreach lef [kit_lef $vt_list $macro_cells] { read_lef $lef }
 foreach lef $block_lefs { read_lef $lef }
-foreach lib [concat [kit_liberty slow $vt_list] [kit_macro_liberty $macro_cells] $block_libs] { read_liberty $lib }
+read_views slow
 
 # ---- netlist --------------------------------------------------------------
 read_verilog build/$level/synth.v

@@ -39,3 +39,21 @@ proc kit_lef {vts macros} {
     foreach macro $macros { lappend files $platform_dir/lef/$macro.lef }
     return $files
 }
+
+# Liberty of the cells, macros and hardened blocks at each corner. With more
+# than one corner, each view is read into its own corner.
+proc read_views {corners} {
+    global vt_list macro_cells block_views
+    if {[llength $corners] > 1} { define_corners {*}$corners }
+    foreach corner $corners {
+        set libs [concat [kit_liberty $corner $vt_list] [kit_macro_liberty $macro_cells]]
+        foreach pattern $block_views { lappend libs [format $pattern $corner] }
+        foreach lib $libs {
+            if {[llength $corners] > 1} {
+                read_liberty -corner $corner $lib
+            } else {
+                read_liberty $lib
+            }
+        }
+    }
+}

@@ -16,7 +16,7 @@ set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
 # ---- views ----------------------------------------------------------------
 source $platform_dir/liberty_suppressions.tcl
 read_db $out/pdn.odb
-foreach lib [concat [kit_liberty slow $vt_list] [kit_macro_liberty $macro_cells] $block_libs] { read_liberty $lib }
+read_views slow
 source $platform_dir/setRC.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}

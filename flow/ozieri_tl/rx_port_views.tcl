@@ -1,6 +1,6 @@
 # ---------------------------------------------------------------------------
 # rx_port_views.tcl
-# Abstract and timing views of the placed partition
+# Abstract and timing views of the partition
 # ---------------------------------------------------------------------------
 
 source flow/kit.tcl
@@ -8,7 +8,7 @@ source flow/rx_port/setup.tcl
 set_thread_count $thread_count
 
 set view   $::env(VIEW)
-set source build/rx_port/place.odb
+set source $::env(VIEW_DB)
 set out    build/rx_port/views
 file mkdir $out
 
@@ -32,6 +32,30 @@ foreach lib [concat [kit_liberty $view $vt_list] [kit_macro_liberty $macro_cells
 read_db $source
 source $platform_dir/setRC.tcl
 read_sdc constraints/ozieri_tl/rx_port_views.sdc
-estimate_parasitics -placement
+
+# A routed partition is extracted. Before routing its wires are estimated,
+# and before the tree its clock is ideal.
+set stage [file rootname [file tail $source]]
+if {$stage ni {place grt}} { set_propagated_clock [all_clocks] }
+if {$stage eq "final"} {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
+
+# The slow view's session also records the mean clock arrival at the
+# partition's registers, which the top's tree adds to each partition pin.
+if {$view eq "slow"} {
+    report_worst_slack -max
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    set channel [open $out/rx_port_insertion.tcl w]
+    puts $channel [format "set partition_insertion_ps %.1f" [expr {$total / $count}]]
+    close $channel
+}
 
 write_timing_model -library_name rx_port_$corner_tag($view) -cell_name rx_port $out/rx_port_$view.lib

@@ -10,11 +10,11 @@ set macro_cells        {fakeram_256x64}
 set thread_count       4
 
 # ---- hardened partition ---------------------------------------------------
-# The top reads the partition's abstract and the slow timing view, which
-# make writes from the placed partition.
+# The top reads the partition's abstract and its timing view of each
+# corner, which make writes from the partition's database.
 set hardened_blocks    {rx_port}
 set block_lefs         {build/rx_port/views/rx_port.lef}
-set block_libs         {build/rx_port/views/rx_port_slow.lib}
+set block_views        {build/rx_port/views/rx_port_%s.lib}
 # Synthesis elaborates the partition's RTL before it stands as a black box,
 # so it needs the views of the memories inside it.
 set block_memories     {fakeregfile_128x64 fakeram7_64x256}
@@ -84,3 +84,21 @@ set place_density      0.60
 set flow_sdc           constraints/ozieri_tl/func.sdc
 set port_buffer        BUFx2_ASAP7_75t_R
 set named_paths        {}
+
+# ---- clock tree -----------------------------------------------------------
+# Groups are balanced at their registers to within this figure.
+set balance_tolerance_ps 10.0
+
+# ---- routing --------------------------------------------------------------
+# The detailed router runs on more threads than the other stages.
+set route_threads      8
+set hold_margin        10
+#                      layer  share of tracks kept free
+set route_adjustments {
+                       M2     0.50
+                       M3     0.30
+                       M4     0.20
+                       M5     0.20
+                       M6     0.20
+                       M7     0.20
+}

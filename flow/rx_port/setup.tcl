@@ -15,7 +15,7 @@ set vt_list          {LVT RVT SLVT}
 set synth_period_ps  1000
 set hardened_blocks  {}
 set block_lefs       {}
-set block_libs       {}
+set block_views      {}
 set block_memories   {}
 
 # ---- floorplan ------------------------------------------------------------
@@ -51,6 +51,22 @@ set scan_flop_map    {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 # ---- placement ------------------------------------------------------------
 set place_density    0.62
 set flow_sdc         constraints/rx_port/func.sdc
+
+# ---- clock tree -----------------------------------------------------------
+set clock_tree_options {-balance_levels}
+
+# ---- routing --------------------------------------------------------------
+# The detailed router runs on more threads than the other stages.
+set route_threads    8
+set hold_margin      10
+#                    layer  share of tracks kept free
+set route_adjustments {
+                     M2     0.50
+                     M3     0.30
+                     M4     0.20
+                     M5     0.20
+                     M6     0.20
+}
 
 # ---- reports --------------------------------------------------------------
 #                    loop               from                             to

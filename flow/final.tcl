@@ -1,0 +1,44 @@
+# ---------------------------------------------------------------------------
+# final.tcl
+# Fill, hand-off files and routed timing
+# ---------------------------------------------------------------------------
+
+source flow/stage.tcl
+set_thread_count $thread_count
+
+# ---- views ----------------------------------------------------------------
+read_views {slow fast}
+read_db $out/route.odb
+
+# ---- fill -----------------------------------------------------------------
+# Fillers only: decap cells placed after routing can break the spacing to
+# the wires beside them.
+set vt $vt_tag([lindex $vt_list 0])
+filler_placement [list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt]
+check_placement -verbose
+global_connect
+
+# ---- hand-off -------------------------------------------------------------
+# The database and the DEF are written before extraction, which drops the
+# router's patches.
+write_db $out/final.odb
+write_def $out/final.def
+write_verilog $out/final.v
+write_verilog -include_pwr_gnd $out/final_pg.v
+
+# ---- routed timing --------------------------------------------------------
+source $platform_dir/setRC.tcl
+read_sdc $flow_sdc
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/final.spef
+
+set report $out/final_timing.rpt
+report_worst_slack -max -digits 1 > $report
+report_worst_slack -min -digits 1 >> $report
+report_tns -max -digits 1 >> $report
+report_tns -min -digits 1 >> $report
+report_clock_skew >> $report
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end >> $report
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end >> $report
+report_design_area

@@ -1,0 +1,75 @@
+# ---------------------------------------------------------------------------
+# route.tcl
+# Global routing with repair, then detailed routing
+# ---------------------------------------------------------------------------
+
+source flow/stage.tcl
+
+# The grt stage stops after global routing and its repair. The route stage
+# continues from that database with the detailed router.
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "route"}]
+set_thread_count [expr {$stage eq "grt" ? $thread_count : $route_threads}]
+
+# ---- views ----------------------------------------------------------------
+read_views {slow fast}
+read_db $out/[expr {$stage eq "grt" ? "cts" : "grt"}].odb
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+set_propagated_clock [all_clocks]
+
+if {$stage eq "grt"} {
+    # ---- global route -----------------------------------------------------
+    # M2 is crowded by the cells' pins and the rails, so it keeps more of its
+    # tracks in reserve than the layers above.
+    foreach {layer adjustment} $route_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    pin_access
+    global_route -congestion_report_file $out/grt_congestion.rpt -verbose
+
+    # ---- repair -----------------------------------------------------------
+    # Hold is repaired at the fast corner with scan_en and test_mode free, so
+    # that shift paths are covered too.
+    estimate_parasitics -global_routing
+    unset_case_analysis [get_ports {test_mode scan_en}]
+    repair_design -slew_margin 10 -cap_margin 10
+    read_sdc $flow_sdc
+    estimate_parasitics -global_routing
+    repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer"
+    unset_case_analysis [get_ports {test_mode scan_en}]
+    repair_timing -hold -hold_margin $hold_margin
+    read_sdc $flow_sdc
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $out/grt_congestion_repaired.rpt
+    check_placement -verbose
+    global_connect
+
+    write_db $out/grt.odb
+
+    # ---- reports ----------------------------------------------------------
+    set report $out/grt_timing.rpt
+    estimate_parasitics -global_routing
+    report_worst_slack -max -digits 1 > $report
+    report_worst_slack -min -digits 1 >> $report
+    report_tns -max -digits 1 >> $report
+    report_tns -min -digits 1 >> $report
+    report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end >> $report
+    report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end >> $report
+    report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fanout} -digits 1 >> $report
+    report_design_area
+    exit
+}
+
+# ---- detailed route -------------------------------------------------------
+detailed_route \
+    -output_drc $out/route_drc.rpt \
+    -output_maze $out/route_maze.log \
+    -droute_end_iter 64 \
+    -or_seed 1 \
+    -verbose 1
+write_db $out/route.odb

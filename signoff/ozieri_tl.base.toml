@@ -1,0 +1,524 @@
+# ---------------------------------------------------------------------------
+# ozieri_tl.base.toml
+# Sign-off configuration of the top level
+# ---------------------------------------------------------------------------
+
+design  = "designs/ozieri_tl.json"
+
+[files]
+synth = "build/ozieri_tl/synth.v"
+odb   = "build/ozieri_tl/final.odb"
+gds   = "build/ozieri_tl/final.gds"
+
+# ===========================================================================
+# Modes
+# ===========================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/ozieri_tl/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ozieri_tl/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/ozieri_tl/capture.sdc"]
+
+# ===========================================================================
+# Hardened partition and memories
+# ===========================================================================
+
+# The partition's abstract and timing views are written by make
+# (rx_port-views) from its placed database, one corner a session.
+[[macro]]
+name = "rx_port"
+lef  = "build/rx_port/views/rx_port.lef"
+gds  = "build/rx_port/final.gds"
+lib  = { slow = "build/rx_port/views/rx_port_slow.lib", typical = "build/rx_port/views/rx_port_typical.lib", fast = "build/rx_port/views/rx_port_fast.lib" }
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+# ===========================================================================
+# Scan
+# ===========================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the top segment of each chain is stitched by the flow after global placement, ahead of the partitions' chains"
+
+# ===========================================================================
+# Port budgets beyond the specification's
+# ===========================================================================
+# In shift the interfaces keep their functional budgets, counted from the
+# group clock that each one meets. Outside shift the scan ports reach only
+# scan inputs and chain ends, and take half a core cycle, as does scan_phase,
+# which the tester samples on the core clock. tagw_ready leaves a register
+# and shares the tag-write budget.
+
+[[timing.port]]
+name      = ["flit_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.400]
+
+[[timing.port]]
+name      = ["fc_*"]
+modes     = ["shift"]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name      = ["fab_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.550]
+output_ns = [0.0, 0.550]
+
+[[timing.port]]
+name      = ["tagw_ready"]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name      = ["tagw_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.450]
+
+[[timing.port]]
+name      = ["scan_in*"]
+modes     = ["func", "capture"]
+input_ns  = [0.0, 0.500]
+
+[[timing.port]]
+name      = ["scan_out*", "scan_phase"]
+modes     = ["func", "capture"]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name      = ["scan_phase"]
+modes     = ["shift"]
+output_ns = [0.0, 0.500]
+
+# ===========================================================================
+# Supply bumps
+# ===========================================================================
+# Written by flow/ozieri_tl/grid.tcl to build/ozieri_tl/bumps.toml with the
+# grid, and copied here whenever the outline changes. Bumps stand on a 50 um
+# grid from (25, 25), VDD in the columns at x = 25 + 100 i and VSS in those
+# at x = 75 + 100 i. Each bump feeds its M9 strap at three points under the
+# pad, 6 um apart.
+
+[power.sources]
+VDD = [
+    ["M9", 25.000, 19.000],
+    ["M9", 25.000, 25.000],
+    ["M9", 25.000, 31.000],
+    ["M9", 25.000, 69.000],
+    ["M9", 25.000, 75.000],
+    ["M9", 25.000, 81.000],
+    ["M9", 25.000, 119.000],
+    ["M9", 25.000, 125.000],
+    ["M9", 25.000, 131.000],
+    ["M9", 25.000, 169.000],
+    ["M9", 25.000, 175.000],
+    ["M9", 25.000, 181.000],
+    ["M9", 25.000, 219.000],
+    ["M9", 25.000, 225.000],
+    ["M9", 25.000, 231.000],
+    ["M9", 25.000, 269.000],
+    ["M9", 25.000, 275.000],
+    ["M9", 25.000, 281.000],
+    ["M9", 25.000, 319.000],
+    ["M9", 25.000, 325.000],
+    ["M9", 25.000, 331.000],
+    ["M9", 125.000, 19.000],
+    ["M9", 125.000, 25.000],
+    ["M9", 125.000, 31.000],
+    ["M9", 125.000, 69.000],
+    ["M9", 125.000, 75.000],
+    ["M9", 125.000, 81.000],
+    ["M9", 125.000, 119.000],
+    ["M9", 125.000, 125.000],
+    ["M9", 125.000, 131.000],
+    ["M9", 125.000, 169.000],
+    ["M9", 125.000, 175.000],
+    ["M9", 125.000, 181.000],
+    ["M9", 125.000, 219.000],
+    ["M9", 125.000, 225.000],
+    ["M9", 125.000, 231.000],
+    ["M9", 125.000, 269.000],
+    ["M9", 125.000, 275.000],
+    ["M9", 125.000, 281.000],
+    ["M9", 125.000, 319.000],
+    ["M9", 125.000, 325.000],
+    ["M9", 125.000, 331.000],
+    ["M9", 225.000, 19.000],
+    ["M9", 225.000, 25.000],
+    ["M9", 225.000, 31.000],
+    ["M9", 225.000, 69.000],
+    ["M9", 225.000, 75.000],
+    ["M9", 225.000, 81.000],
+    ["M9", 225.000, 119.000],
+    ["M9", 225.000, 125.000],
+    ["M9", 225.000, 131.000],
+    ["M9", 225.000, 169.000],
+    ["M9", 225.000, 175.000],
+    ["M9", 225.000, 181.000],
+    ["M9", 225.000, 219.000],
+    ["M9", 225.000, 225.000],
+    ["M9", 225.000, 231.000],
+    ["M9", 225.000, 269.000],
+    ["M9", 225.000, 275.000],
+    ["M9", 225.000, 281.000],
+    ["M9", 225.000, 319.000],
+    ["M9", 225.000, 325.000],
+    ["M9", 225.000, 331.000],
+    ["M9", 325.000, 19.000],
+    ["M9", 325.000, 25.000],
+    ["M9", 325.000, 31.000],
+    ["M9", 325.000, 69.000],
+    ["M9", 325.000, 75.000],
+    ["M9", 325.000, 81.000],
+    ["M9", 325.000, 119.000],
+    ["M9", 325.000, 125.000],
+    ["M9", 325.000, 131.000],
+    ["M9", 325.000, 169.000],
+    ["M9", 325.000, 175.000],
+    ["M9", 325.000, 181.000],
+    ["M9", 325.000, 219.000],
+    ["M9", 325.000, 225.000],
+    ["M9", 325.000, 231.000],
+    ["M9", 325.000, 269.000],
+    ["M9", 325.000, 275.000],
+    ["M9", 325.000, 281.000],
+    ["M9", 325.000, 319.000],
+    ["M9", 325.000, 325.000],
+    ["M9", 325.000, 331.000],
+    ["M9", 425.000, 19.000],
+    ["M9", 425.000, 25.000],
+    ["M9", 425.000, 31.000],
+    ["M9", 425.000, 69.000],
+    ["M9", 425.000, 75.000],
+    ["M9", 425.000, 81.000],
+    ["M9", 425.000, 119.000],
+    ["M9", 425.000, 125.000],
+    ["M9", 425.000, 131.000],
+    ["M9", 425.000, 169.000],
+    ["M9", 425.000, 175.000],
+    ["M9", 425.000, 181.000],
+    ["M9", 425.000, 219.000],
+    ["M9", 425.000, 225.000],
+    ["M9", 425.000, 231.000],
+    ["M9", 425.000, 269.000],
+    ["M9", 425.000, 275.000],
+    ["M9", 425.000, 281.000],
+    ["M9", 425.000, 319.000],
+    ["M9", 425.000, 325.000],
+    ["M9", 425.000, 331.000],
+    ["M9", 525.000, 19.000],
+    ["M9", 525.000, 25.000],
+    ["M9", 525.000, 31.000],
+    ["M9", 525.000, 69.000],
+    ["M9", 525.000, 75.000],
+    ["M9", 525.000, 81.000],
+    ["M9", 525.000, 119.000],
+    ["M9", 525.000, 125.000],
+    ["M9", 525.000, 131.000],
+    ["M9", 525.000, 169.000],
+    ["M9", 525.000, 175.000],
+    ["M9", 525.000, 181.000],
+    ["M9", 525.000, 219.000],
+    ["M9", 525.000, 225.000],
+    ["M9", 525.000, 231.000],
+    ["M9", 525.000, 269.000],
+    ["M9", 525.000, 275.000],
+    ["M9", 525.000, 281.000],
+    ["M9", 525.000, 319.000],
+    ["M9", 525.000, 325.000],
+    ["M9", 525.000, 331.000],
+    ["M9", 625.000, 19.000],
+    ["M9", 625.000, 25.000],
+    ["M9", 625.000, 31.000],
+    ["M9", 625.000, 69.000],
+    ["M9", 625.000, 75.000],
+    ["M9", 625.000, 81.000],
+    ["M9", 625.000, 119.000],
+    ["M9", 625.000, 125.000],
+    ["M9", 625.000, 131.000],
+    ["M9", 625.000, 169.000],
+    ["M9", 625.000, 175.000],
+    ["M9", 625.000, 181.000],
+    ["M9", 625.000, 219.000],
+    ["M9", 625.000, 225.000],
+    ["M9", 625.000, 231.000],
+    ["M9", 625.000, 269.000],
+    ["M9", 625.000, 275.000],
+    ["M9", 625.000, 281.000],
+    ["M9", 625.000, 319.000],
+    ["M9", 625.000, 325.000],
+    ["M9", 625.000, 331.000],
+    ["M9", 725.000, 19.000],
+    ["M9", 725.000, 25.000],
+    ["M9", 725.000, 31.000],
+    ["M9", 725.000, 69.000],
+    ["M9", 725.000, 75.000],
+    ["M9", 725.000, 81.000],
+    ["M9", 725.000, 119.000],
+    ["M9", 725.000, 125.000],
+    ["M9", 725.000, 131.000],
+    ["M9", 725.000, 169.000],
+    ["M9", 725.000, 175.000],
+    ["M9", 725.000, 181.000],
+    ["M9", 725.000, 219.000],
+    ["M9", 725.000, 225.000],
+    ["M9", 725.000, 231.000],
+    ["M9", 725.000, 269.000],
+    ["M9", 725.000, 275.000],
+    ["M9", 725.000, 281.000],
+    ["M9", 725.000, 319.000],
+    ["M9", 725.000, 325.000],
+    ["M9", 725.000, 331.000],
+    ["M9", 825.000, 19.000],
+    ["M9", 825.000, 25.000],
+    ["M9", 825.000, 31.000],
+    ["M9", 825.000, 69.000],
+    ["M9", 825.000, 75.000],
+    ["M9", 825.000, 81.000],
+    ["M9", 825.000, 119.000],
+    ["M9", 825.000, 125.000],
+    ["M9", 825.000, 131.000],
+    ["M9", 825.000, 169.000],
+    ["M9", 825.000, 175.000],
+    ["M9", 825.000, 181.000],
+    ["M9", 825.000, 219.000],
+    ["M9", 825.000, 225.000],
+    ["M9", 825.000, 231.000],
+    ["M9", 825.000, 269.000],
+    ["M9", 825.000, 275.000],
+    ["M9", 825.000, 281.000],
+    ["M9", 825.000, 319.000],
+    ["M9", 825.000, 325.000],
+    ["M9", 825.000, 331.000],
+    ["M9", 925.000, 19.000],
+    ["M9", 925.000, 25.000],
+    ["M9", 925.000, 31.000],
+    ["M9", 925.000, 69.000],
+    ["M9", 925.000, 75.000],
+    ["M9", 925.000, 81.000],
+    ["M9", 925.000, 119.000],
+    ["M9", 925.000, 125.000],
+    ["M9", 925.000, 131.000],
+    ["M9", 925.000, 169.000],
+    ["M9", 925.000, 175.000],
+    ["M9", 925.000, 181.000],
+    ["M9", 925.000, 219.000],
+    ["M9", 925.000, 225.000],
+    ["M9", 925.000, 231.000],
+    ["M9", 925.000, 269.000],
+    ["M9", 925.000, 275.000],
+    ["M9", 925.000, 281.000],
+    ["M9", 925.000, 319.000],
+    ["M9", 925.000, 325.000],
+    ["M9", 925.000, 331.000],
+]
+VSS = [
+    ["M9", 75.000, 19.000],
+    ["M9", 75.000, 25.000],
+    ["M9", 75.000, 31.000],
+    ["M9", 75.000, 69.000],
+    ["M9", 75.000, 75.000],
+    ["M9", 75.000, 81.000],
+    ["M9", 75.000, 119.000],
+    ["M9", 75.000, 125.000],
+    ["M9", 75.000, 131.000],
+    ["M9", 75.000, 169.000],
+    ["M9", 75.000, 175.000],
+    ["M9", 75.000, 181.000],
+    ["M9", 75.000, 219.000],
+    ["M9", 75.000, 225.000],
+    ["M9", 75.000, 231.000],
+    ["M9", 75.000, 269.000],
+    ["M9", 75.000, 275.000],
+    ["M9", 75.000, 281.000],
+    ["M9", 75.000, 319.000],
+    ["M9", 75.000, 325.000],
+    ["M9", 75.000, 331.000],
+    ["M9", 175.000, 19.000],
+    ["M9", 175.000, 25.000],
+    ["M9", 175.000, 31.000],
+    ["M9", 175.000, 69.000],
+    ["M9", 175.000, 75.000],
+    ["M9", 175.000, 81.000],
+    ["M9", 175.000, 119.000],
+    ["M9", 175.000, 125.000],
+    ["M9", 175.000, 131.000],
+    ["M9", 175.000, 169.000],
+    ["M9", 175.000, 175.000],
+    ["M9", 175.000, 181.000],
+    ["M9", 175.000, 219.000],
+    ["M9", 175.000, 225.000],
+    ["M9", 175.000, 231.000],
+    ["M9", 175.000, 269.000],
+    ["M9", 175.000, 275.000],
+    ["M9", 175.000, 281.000],
+    ["M9", 175.000, 319.000],
+    ["M9", 175.000, 325.000],
+    ["M9", 175.000, 331.000],
+    ["M9", 275.000, 19.000],
+    ["M9", 275.000, 25.000],
+    ["M9", 275.000, 31.000],
+    ["M9", 275.000, 69.000],
+    ["M9", 275.000, 75.000],
+    ["M9", 275.000, 81.000],
+    ["M9", 275.000, 119.000],
+    ["M9", 275.000, 125.000],
+    ["M9", 275.000, 131.000],
+    ["M9", 275.000, 169.000],
+    ["M9", 275.000, 175.000],
+    ["M9", 275.000, 181.000],
+    ["M9", 275.000, 219.000],
+    ["M9", 275.000, 225.000],
+    ["M9", 275.000, 231.000],
+    ["M9", 275.000, 269.000],
+    ["M9", 275.000, 275.000],
+    ["M9", 275.000, 281.000],
+    ["M9", 275.000, 319.000],
+    ["M9", 275.000, 325.000],
+    ["M9", 275.000, 331.000],
+    ["M9", 375.000, 19.000],
+    ["M9", 375.000, 25.000],
+    ["M9", 375.000, 31.000],
+    ["M9", 375.000, 69.000],
+    ["M9", 375.000, 75.000],
+    ["M9", 375.000, 81.000],
+    ["M9", 375.000, 119.000],
+    ["M9", 375.000, 125.000],
+    ["M9", 375.000, 131.000],
+    ["M9", 375.000, 169.000],
+    ["M9", 375.000, 175.000],
+    ["M9", 375.000, 181.000],
+    ["M9", 375.000, 219.000],
+    ["M9", 375.000, 225.000],
+    ["M9", 375.000, 231.000],
+    ["M9", 375.000, 269.000],
+    ["M9", 375.000, 275.000],
+    ["M9", 375.000, 281.000],
+    ["M9", 375.000, 319.000],
+    ["M9", 375.000, 325.000],
+    ["M9", 375.000, 331.000],
+    ["M9", 475.000, 19.000],
+    ["M9", 475.000, 25.000],
+    ["M9", 475.000, 31.000],
+    ["M9", 475.000, 69.000],
+    ["M9", 475.000, 75.000],
+    ["M9", 475.000, 81.000],
+    ["M9", 475.000, 119.000],
+    ["M9", 475.000, 125.000],
+    ["M9", 475.000, 131.000],
+    ["M9", 475.000, 169.000],
+    ["M9", 475.000, 175.000],
+    ["M9", 475.000, 181.000],
+    ["M9", 475.000, 219.000],
+    ["M9", 475.000, 225.000],
+    ["M9", 475.000, 231.000],
+    ["M9", 475.000, 269.000],
+    ["M9", 475.000, 275.000],
+    ["M9", 475.000, 281.000],
+    ["M9", 475.000, 319.000],
+    ["M9", 475.000, 325.000],
+    ["M9", 475.000, 331.000],
+    ["M9", 575.000, 19.000],
+    ["M9", 575.000, 25.000],
+    ["M9", 575.000, 31.000],
+    ["M9", 575.000, 69.000],
+    ["M9", 575.000, 75.000],
+    ["M9", 575.000, 81.000],
+    ["M9", 575.000, 119.000],
+    ["M9", 575.000, 125.000],
+    ["M9", 575.000, 131.000],
+    ["M9", 575.000, 169.000],
+    ["M9", 575.000, 175.000],
+    ["M9", 575.000, 181.000],
+    ["M9", 575.000, 219.000],
+    ["M9", 575.000, 225.000],
+    ["M9", 575.000, 231.000],
+    ["M9", 575.000, 269.000],
+    ["M9", 575.000, 275.000],
+    ["M9", 575.000, 281.000],
+    ["M9", 575.000, 319.000],
+    ["M9", 575.000, 325.000],
+    ["M9", 575.000, 331.000],
+    ["M9", 675.000, 19.000],
+    ["M9", 675.000, 25.000],
+    ["M9", 675.000, 31.000],
+    ["M9", 675.000, 69.000],
+    ["M9", 675.000, 75.000],
+    ["M9", 675.000, 81.000],
+    ["M9", 675.000, 119.000],
+    ["M9", 675.000, 125.000],
+    ["M9", 675.000, 131.000],
+    ["M9", 675.000, 169.000],
+    ["M9", 675.000, 175.000],
+    ["M9", 675.000, 181.000],
+    ["M9", 675.000, 219.000],
+    ["M9", 675.000, 225.000],
+    ["M9", 675.000, 231.000],
+    ["M9", 675.000, 269.000],
+    ["M9", 675.000, 275.000],
+    ["M9", 675.000, 281.000],
+    ["M9", 675.000, 319.000],
+    ["M9", 675.000, 325.000],
+    ["M9", 675.000, 331.000],
+    ["M9", 775.000, 19.000],
+    ["M9", 775.000, 25.000],
+    ["M9", 775.000, 31.000],
+    ["M9", 775.000, 69.000],
+    ["M9", 775.000, 75.000],
+    ["M9", 775.000, 81.000],
+    ["M9", 775.000, 119.000],
+    ["M9", 775.000, 125.000],
+    ["M9", 775.000, 131.000],
+    ["M9", 775.000, 169.000],
+    ["M9", 775.000, 175.000],
+    ["M9", 775.000, 181.000],
+    ["M9", 775.000, 219.000],
+    ["M9", 775.000, 225.000],
+    ["M9", 775.000, 231.000],
+    ["M9", 775.000, 269.000],
+    ["M9", 775.000, 275.000],
+    ["M9", 775.000, 281.000],
+    ["M9", 775.000, 319.000],
+    ["M9", 775.000, 325.000],
+    ["M9", 775.000, 331.000],
+    ["M9", 875.000, 19.000],
+    ["M9", 875.000, 25.000],
+    ["M9", 875.000, 31.000],
+    ["M9", 875.000, 69.000],
+    ["M9", 875.000, 75.000],
+    ["M9", 875.000, 81.000],
+    ["M9", 875.000, 119.000],
+    ["M9", 875.000, 125.000],
+    ["M9", 875.000, 131.000],
+    ["M9", 875.000, 169.000],
+    ["M9", 875.000, 175.000],
+    ["M9", 875.000, 181.000],
+    ["M9", 875.000, 219.000],
+    ["M9", 875.000, 225.000],
+    ["M9", 875.000, 231.000],
+    ["M9", 875.000, 269.000],
+    ["M9", 875.000, 275.000],
+    ["M9", 875.000, 281.000],
+    ["M9", 875.000, 319.000],
+    ["M9", 875.000, 325.000],
+    ["M9", 875.000, 331.000],
+]
