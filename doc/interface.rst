@@ -146,6 +146,12 @@ The link partner may send a TLP of class c when, for its header limit H with
 credits (payload bytes / 16, rounded up). A TLP sent beyond this sets
 ``sts_overflow``.
 
+Every TLP returns its credits, a malformed one at once. The data credits of a
+malformed TLP are counted from its Length field even where the payload exceeds
+64 DW, and a TLP of a reserved type is counted as posted (ozieri-tl Design
+Specification, section 3.3). Once an enabled port holds no TLP, each limit is
+therefore its initial grant above the credits consumed.
+
 3.3 Fabric channels
 -------------------
 

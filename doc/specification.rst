@@ -204,11 +204,13 @@ is counted in ``sts_malformed``, which saturates at 65,535. A TLP of a reserved
 type is charged as posted, because the class of a type that the partner should
 never send cannot be known.
 
-A TLP whose payload exceeds 64 DW must also return the data credits that its
-sender counted for it. The present RTL forms no cells for such a TLP and
-returns its header credit only, so its data credits stay outstanding. This is
-a known defect, listed with the sign-off's open items, and the malformed and
-apb_reset runs of the testbench fail on it.
+A malformed TLP returns every credit charged for it on arrival, which is one
+header credit and one data credit for each 16 bytes of the payload that Length
+gives, rounded up, however long the payload is. An oversize payload is
+therefore cut into cells like any other, and its cells are dropped (section
+6.1). A TLP whose payload needs more data credits than the data outstanding cap
+of its class (section 5.3) can never be within the limits, so it sets
+``sts_overflow``.
 
 
 4 Ordering and Dispatch
@@ -397,16 +399,17 @@ cell that arrives within the limits always finds a row.
 The pool sees every header record from ``tlp_extract``, up to six a cycle,
 malformed ones included. A record consumes one header credit and ceil(n/4) data
 credits of its class, where n is the payload DW count, and the pool advances its
-own copy of the class's arrival lane rotation by the same number of cells. An
-arriving TLP turns outstanding credits into stored ones, so U_c and U_c[L] do not
-change.
+own copy of the class's arrival lane rotation by the same number of cells. The
+count is carried in full, up to 256 cells for the 1,024 DW that a malformed
+Length can give. An arriving TLP turns outstanding credits into stored ones, so
+U_c and U_c[L] do not change.
 
 Credits return to the pool in two ways. When the last beat of a TLP is taken by
 the top, ``dispatch`` returns its header credit and its data credits, cell i of
-the TLP to lane (L0 + i) mod 4, where L0 is the lane of its first cell. A malformed TLP returns its
-header and data credits in the cycle its record arrives, in the lanes that its
-cells would have taken. Returned credits are granted again by raising the
-limits.
+the TLP to lane (L0 + i) mod 4, where L0 is the lane of its first cell. A
+malformed TLP returns its header and data credits in the cycle its record
+arrives, in the lanes of its dropped cells. Returned credits are granted again
+by raising the limits.
 
 A record that needs more credits than its class has outstanding sets the sticky
 ``sts_overflow``. This is a protocol error of the link partner. The port must be

@@ -11,7 +11,7 @@ module cp_intake
   // Header records from tlp_extract
   input  logic [5:0]                    rec_valid,
   input  logic [5:0][1:0]               rec_class,
-  input  logic [5:0][4:0]               rec_cells,
+  input  logic [5:0][8:0]               rec_cells,
   input  logic [5:0]                    rec_malformed,
 
   // Last beat of a TLP sent by dispatch
@@ -22,9 +22,9 @@ module cp_intake
 
   // Registered counts for the accounting stage
   output logic [2:0][2:0]               hdr_taken,
-  output logic [2:0][6:0]               data_taken,
+  output logic [2:0][8:0]               data_taken,
   output logic [2:0][2:0]               hdr_freed,
-  output logic [2:0][LANES-1:0][4:0]    data_freed,
+  output logic [2:0][LANES-1:0][6:0]    data_freed,
   output logic                          stored_empty
 );
 
@@ -35,7 +35,7 @@ module cp_intake
   logic [2:0][1:0]      mirror;
   logic [5:0][1:0]      rec_start;
   logic [2:0][2:0]      hdr_count;
-  logic [2:0][6:0]      data_count;
+  logic [2:0][8:0]      data_count;
   logic [5:0]           rec_good;
   logic [2:0]           good_count;
   logic [6:0]           good_cells;
@@ -70,7 +70,7 @@ module cp_intake
       data_count[c] = '0;
       for (int k = 0; k < 6; k++) begin
         hdr_count[c]  = hdr_count[c]  + 3'(rec_is[k][c]);
-        data_count[c] = data_count[c] + (rec_is[k][c] ? 7'(rec_cells[k]) : 7'd0);
+        data_count[c] = data_count[c] + (rec_is[k][c] ? rec_cells[k] : 9'd0);
       end
     end
     for (int k = 0; k < 6; k++) begin
@@ -84,7 +84,7 @@ module cp_intake
   // ===========================================================================
   logic [5:0]           drop_valid;
   logic [5:0][1:0]      drop_class;
-  logic [5:0][4:0]      drop_cells;
+  logic [5:0][8:0]      drop_cells;
   logic [5:0][1:0]      drop_start;
 
   always_ff @(posedge clk) begin
@@ -113,19 +113,19 @@ module cp_intake
   // ===========================================================================
   // n cells from lane s put n/4 rows in every lane and one more in the first
   // n mod 4 lanes from s
-  function automatic logic [2:0] rows_in_lane(input logic [4:0] cells,
+  function automatic logic [6:0] rows_in_lane(input logic [8:0] cells,
                                              input logic [1:0] start,
                                              input logic [1:0] lane);
     logic [1:0] offset;
     offset       = lane - start;
-    rows_in_lane = cells[4:2] + 3'(offset < cells[1:0]);
+    rows_in_lane = cells[8:2] + 7'(offset < cells[1:0]);
   endfunction
 
   // Rows per lane of each dropped record and of the dispatch return, in a
   // register of their own ahead of the sums
   logic [5:0]                 drop_counted;
   logic [5:0][1:0]            drop_counted_class;
-  logic [5:0][LANES-1:0][2:0] drop_rows;
+  logic [5:0][LANES-1:0][6:0] drop_rows;
   logic                       sent_counted;
   logic [1:0]                 sent_class;
   logic [4:0]                 sent_cells;
@@ -148,18 +148,18 @@ module cp_intake
     for (int l = 0; l < LANES; l++) begin
       for (int k = 0; k < 6; k++)
         drop_rows[k][l] <= rows_in_lane(drop_cells[k], drop_start[k], 2'(l));
-      sent_rows[l] <= rows_in_lane(rel_cells, rel_lane, 2'(l));
+      sent_rows[l] <= 3'(rows_in_lane(9'(rel_cells), rel_lane, 2'(l)));
     end
   end
 
   logic [2:0][2:0]            hdr_count_freed;
-  logic [2:0][LANES-1:0][4:0] data_count_freed;
+  logic [2:0][LANES-1:0][6:0] data_count_freed;
 
   // Seven terms a class and lane, added as a tree
   always_comb begin
     for (int c = 0; c < 3; c++) begin
       logic [6:0]      hits;
-      logic [6:0][2:0] rows;
+      logic [6:0][6:0] rows;
       hits[6] = sent_counted && sent_class == 2'(c);
       for (int k = 0; k < 6; k++)
         hits[k] = drop_counted[k] && drop_counted_class[k] == 2'(c);
@@ -167,10 +167,10 @@ module cp_intake
                            3'(hits[4]) + 3'(hits[5]) + 3'(hits[6]);
       for (int l = 0; l < LANES; l++) begin
         for (int k = 0; k < 6; k++)
-          rows[k] = hits[k] ? drop_rows[k][l] : 3'd0;
-        rows[6] = hits[6] ? sent_rows[l] : 3'd0;
-        data_count_freed[c][l] = ((5'(rows[0]) + 5'(rows[1])) + (5'(rows[2]) + 5'(rows[3]))) +
-                                 ((5'(rows[4]) + 5'(rows[5])) + 5'(rows[6]));
+          rows[k] = hits[k] ? drop_rows[k][l] : 7'd0;
+        rows[6] = hits[6] ? 7'(sent_rows[l]) : 7'd0;
+        data_count_freed[c][l] = ((rows[0] + rows[1]) + (rows[2] + rows[3])) +
+                                 ((rows[4] + rows[5]) + rows[6]);
       end
     end
   end

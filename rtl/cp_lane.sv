@@ -9,7 +9,7 @@ module cp_lane
   input  logic                rst_n,
 
   input  logic [2:0]          grant,
-  input  logic [2:0][4:0]     release_rows,
+  input  logic [2:0][6:0]     release_rows,
   input  logic                check_en,
 
   output logic [2:0]          below_reserve,

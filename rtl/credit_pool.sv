@@ -14,7 +14,7 @@ module credit_pool
   // Header records from tlp_extract
   input  logic [5:0]            rec_valid,
   input  logic [5:0][1:0]       rec_class,
-  input  logic [5:0][4:0]       rec_cells,
+  input  logic [5:0][8:0]       rec_cells,
   input  logic [5:0]            rec_malformed,
 
   // Returns from dispatch
@@ -62,9 +62,9 @@ module credit_pool
   // Consumption and returns
   // ===========================================================================
   logic [2:0][2:0]            hdr_taken;
-  logic [2:0][6:0]            data_taken;
+  logic [2:0][8:0]            data_taken;
   logic [2:0][2:0]            hdr_freed;
-  logic [2:0][LANES-1:0][4:0] data_freed;
+  logic [2:0][LANES-1:0][6:0] data_freed;
 
   cp_intake u_intake (
     .clk           (clk),
@@ -152,7 +152,7 @@ module credit_pool
   logic [LANES-1:0][3:1] shared_room;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    logic [2:0][4:0] lane_freed;
+    logic [2:0][6:0] lane_freed;
 
     always_comb begin
       for (int c = 0; c < 3; c++)
@@ -221,7 +221,7 @@ module credit_pool
       for (int k = 1; k < 4; k++)
         grant_count[c][k] = step_grant[c][k-1] && !step_grant[c][k];
       grant_count[c][4] = step_grant[c][3];
-      data_overflow[c] = 8'(data_taken[c]) > data_out[c];
+      data_overflow[c] = data_taken[c] > 9'(data_out[c]);
     end
   end
 

@@ -13,7 +13,7 @@ module hdr_store
   // Header records and header DWs from tlp_extract
   input  logic [5:0]                   rec_valid,
   input  logic [5:0][3:0]              rec_hdr_dw,
-  input  logic [5:0][4:0]              rec_cells,
+  input  logic [5:0][8:0]              rec_cells,
   input  logic [5:0]                   rec_malformed,
   input  logic [5:0][2:0]              rec_last_cell,
   input  logic [511:0]                 hdr_data,
@@ -134,7 +134,7 @@ module hdr_store
       has_cells_delay <= '0;
     end else begin
       for (int k = 0; k < 6; k++)
-        has_cells_delay[0][k] <= push_valid[k] && rec_cells[k] != 5'd0;
+        has_cells_delay[0][k] <= push_valid[k] && rec_cells[k] != 9'd0;
       has_cells_delay[1] <= has_cells_delay[0];
     end
   end

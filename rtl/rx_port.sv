@@ -68,7 +68,7 @@ module rx_port
   logic [5:0]                 rec_valid;
   logic [5:0][3:0]            rec_hdr_dw;
   logic [5:0][1:0]            rec_class;
-  logic [5:0][4:0]            rec_cells;
+  logic [5:0][8:0]            rec_cells;
   logic [5:0]                 rec_malformed;
   logic [5:0][2:0]            rec_last_cell;
 

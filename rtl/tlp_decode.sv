@@ -67,8 +67,9 @@ module tlp_decode (
   assign data_dw  = !tlp_type[6] ? 11'd0 : length == 10'd0 ? 11'd1024 : {1'b0, length};
   assign oversize = data_dw > 11'd64;
 
-  // An oversized payload is skipped in the stream but never becomes cells.
-  assign payload_dw = oversize ? 7'd0 : data_dw[6:0];
+  // An oversize payload is capped at 64 DW here, which still reaches past
+  // the beat. tlp_walk follows the full length once the TLP leaves the beat.
+  assign payload_dw = oversize ? 7'd64 : data_dw[6:0];
 
   // Short TLP length, one-hot
   // The sum of header, trailer and payload is formed as a one-hot

@@ -21,14 +21,14 @@ module tlp_emit (
   input  logic [4:0]          walk_record,
   input  logic [4:0][2:0]     walk_record_slot,
   input  logic [4:0][3:0]     walk_record_keep,
-  input  logic [4:0][4:0]     walk_record_cells,
+  input  logic [4:0][2:0]     walk_record_cells,
   input  logic [4:0][1:0]     walk_record_class,
   input  logic [4:0]          walk_record_malformed,
 
   input  logic                walk_cont_record,
   input  logic [2:0]          walk_cont_slot,
   input  logic [3:0]          walk_cont_keep,
-  input  logic [4:0]          walk_cont_cells,
+  input  logic [8:0]          walk_cont_cells,
   input  logic [1:0]          walk_cont_class,
   input  logic                walk_cont_malformed,
 
@@ -46,7 +46,7 @@ module tlp_emit (
   output logic [5:0]          rec_valid,
   output logic [5:0][3:0]     rec_hdr_dw,
   output logic [5:0][1:0]     rec_class,
-  output logic [5:0][4:0]     rec_cells,
+  output logic [5:0][8:0]     rec_cells,
   output logic [5:0]          rec_malformed,
   output logic [5:0][2:0]     rec_last_cell,
 
@@ -67,7 +67,7 @@ module tlp_emit (
   logic [5:0]          next_rec_valid;
   logic [5:0][3:0]     next_rec_hdr_dw;
   logic [5:0][1:0]     next_rec_class;
-  logic [5:0][4:0]     next_rec_cells;
+  logic [5:0][8:0]     next_rec_cells;
   logic [5:0]          next_rec_malformed;
   logic [5:0][2:0]     next_rec_last_cell;
 
@@ -122,7 +122,7 @@ module tlp_emit (
       next_rec_valid[g+1]     = walk_record[g];
       next_rec_hdr_dw[g+1]    = walk_record_keep[g];
       next_rec_class[g+1]     = walk_record_class[g];
-      next_rec_cells[g+1]     = walk_record_cells[g];
+      next_rec_cells[g+1]     = 9'(walk_record_cells[g]);
       next_rec_malformed[g+1] = walk_record_malformed[g];
       next_rec_last_cell[g+1] = walk_record_slot[g];
     end

@@ -20,7 +20,7 @@ module tlp_extract (
   output logic [5:0]          rec_valid,
   output logic [5:0][3:0]     rec_hdr_dw,
   output logic [5:0][1:0]     rec_class,
-  output logic [5:0][4:0]     rec_cells,
+  output logic [5:0][8:0]     rec_cells,
   output logic [5:0]          rec_malformed,
   output logic [5:0][2:0]     rec_last_cell,
 
@@ -45,7 +45,7 @@ module tlp_extract (
   logic [15:0]         scan_record;
   logic [15:0][2:0]    scan_last_slot;
   logic [15:0][3:0]    scan_hdr_keep;
-  logic [15:0][4:0]    scan_cells;
+  logic [15:0][2:0]    scan_cells;
   logic [15:0][1:0]    scan_class;
   logic [15:0]         scan_malformed;
   logic [15:0][15:0]   scan_reach;
@@ -87,13 +87,13 @@ module tlp_extract (
   logic [4:0]          walk_record;
   logic [4:0][2:0]     walk_record_slot;
   logic [4:0][3:0]     walk_record_keep;
-  logic [4:0][4:0]     walk_record_cells;
+  logic [4:0][2:0]     walk_record_cells;
   logic [4:0][1:0]     walk_record_class;
   logic [4:0]          walk_record_malformed;
   logic                walk_cont_record;
   logic [2:0]          walk_cont_slot;
   logic [3:0]          walk_cont_keep;
-  logic [4:0]          walk_cont_cells;
+  logic [8:0]          walk_cont_cells;
   logic [1:0]          walk_cont_class;
   logic                walk_cont_malformed;
   logic [15:0]         walk_hdr_mask;
@@ -106,6 +106,7 @@ module tlp_extract (
     .scan_valid            (scan_valid),
     .scan_short            (scan_short),
     .scan_next_short       (scan_next_short),
+    .scan_data             (scan_data),
     .scan_stored           (scan_stored),
     .scan_exit             (scan_exit),
     .scan_rest             (scan_rest),

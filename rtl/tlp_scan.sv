@@ -22,7 +22,7 @@ module tlp_scan (
   output logic [15:0]         scan_record,
   output logic [15:0][2:0]    scan_last_slot,
   output logic [15:0][3:0]    scan_hdr_keep,
-  output logic [15:0][4:0]    scan_cells,
+  output logic [15:0][2:0]    scan_cells,
   output logic [15:0][1:0]    scan_class,
   output logic [15:0]         scan_malformed,
   output logic [15:0][15:0]   scan_reach
@@ -49,7 +49,7 @@ module tlp_scan (
   logic [15:0][6:0]        last_cell;
   logic [15:0][2:0]        last_slot;
   logic [15:0][3:0]        hdr_keep;
-  logic [15:0][4:0]        cells;
+  logic [15:0][2:0]        cells;
 
   logic [15:0][15:0]       step;
   logic [15:0][15:0]       local_reach;
@@ -83,7 +83,8 @@ module tlp_scan (
   // of the payload length only, and the carry or borrow then selects among the
   // upper bits and their neighbours, which keeps a long carry chain off this
   // path. A record is due with the last payload DW, or with the last header DW
-  // when the TLP has no cells.
+  // when the TLP has no cells. A record due in this beat has at most 13
+  // payload DW, so its cell count fits in three bits.
   always_comb begin
     for (int j = 0; j < 16; j++) begin
       logic signed [5:0]  fixed_rest;
@@ -113,7 +114,7 @@ module tlp_scan (
       last_cell[j] = pay_end[j] - 7'd1 - {5'd0, 2'(payload_dw[j] - 7'd1)};
       last_slot[j] = 3'((last_cell[j] + 7'd3) >> 2);
       hdr_keep[j]  = hdr_dw[j] > 4'd8 ? 4'd8 : hdr_dw[j];
-      cells[j]     = 5'((payload_dw[j] + 7'd3) >> 2);
+      cells[j]     = 3'((payload_dw[j] + 7'd3) >> 2);
     end
   end
 

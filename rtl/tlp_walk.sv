@@ -9,6 +9,7 @@ module tlp_walk (
   input  logic                scan_valid,
   input  logic                scan_short,
   input  logic                scan_next_short,
+  input  logic [511:0]        scan_data,
   input  logic [15:0]         scan_stored,
   input  logic [15:0]         scan_exit,
   input  logic [15:0][10:0]   scan_rest,
@@ -17,7 +18,7 @@ module tlp_walk (
   input  logic [15:0]         scan_record,
   input  logic [15:0][2:0]    scan_last_slot,
   input  logic [15:0][3:0]    scan_hdr_keep,
-  input  logic [15:0][4:0]    scan_cells,
+  input  logic [15:0][2:0]    scan_cells,
   input  logic [15:0][1:0]    scan_class,
   input  logic [15:0]         scan_malformed,
   input  logic [15:0][15:0]   scan_reach,
@@ -35,7 +36,7 @@ module tlp_walk (
   output logic [4:0]          walk_record,
   output logic [4:0][2:0]     walk_record_slot,
   output logic [4:0][3:0]     walk_record_keep,
-  output logic [4:0][4:0]     walk_record_cells,
+  output logic [4:0][2:0]     walk_record_cells,
   output logic [4:0][1:0]     walk_record_class,
   output logic [4:0]          walk_record_malformed,
 
@@ -43,7 +44,7 @@ module tlp_walk (
   output logic                walk_cont_record,
   output logic [2:0]          walk_cont_slot,
   output logic [3:0]          walk_cont_keep,
-  output logic [4:0]          walk_cont_cells,
+  output logic [8:0]          walk_cont_cells,
   output logic [1:0]          walk_cont_class,
   output logic                walk_cont_malformed,
 
@@ -54,16 +55,18 @@ module tlp_walk (
 );
 
   // Open TLP carried between beats
-  // Payload bounds are kept relative to the beat in which they were last
-  // written, and the beat length is taken off as the next beat arrives.
+  // The payload start is kept relative to the beat in which it was last
+  // written, and the beat length is taken off as the next beat arrives. The
+  // payload end is formed again for each beat from the length left.
   logic [10:0]         cont_rest;
   logic [15:0]         cont_origin;
   logic [7:0]          cont_start;
   logic [7:0]          cont_end;
+  logic                cont_trailer;
   logic [1:0]          cont_class;
   logic                cont_malformed;
   logic [3:0]          cont_keep;
-  logic [4:0]          cont_cells;
+  logic [10:0]         cont_data_dw;
   logic [2:0]          cont_hdr_rest;
 
   logic signed [8:0]   limit;
@@ -72,7 +75,9 @@ module tlp_walk (
   logic signed [8:0]   cont_pay_start;
   logic signed [8:0]   cont_pay_end;
   logic signed [8:0]   next_pay_start;
-  logic signed [8:0]   next_pay_end;
+  logic signed [7:0]   next_pay_end;
+  logic [10:0]         next_rest;
+  logic                next_trailer;
 
   logic [10:0]         pass_rest;
   logic [15:0]         pass_origin;
@@ -81,12 +86,13 @@ module tlp_walk (
   logic [10:0]         exit_rest;
   logic [3:0]          exit_pos;
   logic [4:0]          exit_start_pos;
-  logic [6:0]          exit_end_pos;
+  logic [31:0]         exit_dw0;
+  logic                exit_trailer;
+  logic [10:0]         exit_data_dw;
   logic [1:0]          exit_class;
   logic                exit_malformed;
   logic                exit_stored;
   logic [3:0]          exit_keep;
-  logic [4:0]          exit_cells;
   logic [4:0]          exit_hdr_sum;
   logic [2:0]          exit_hdr_rest;
   logic [15:0]         exit_origin;
@@ -105,24 +111,29 @@ module tlp_walk (
   assign start_here = cont_origin != '0;
 
   // Payload bounds of the open TLP, relative to this beat
-  // Bounds are moved to the next beat as they are written, and they stop at
-  // -100, far below any cell, so that eight bits hold them for a TLP of any
-  // length.
+  // The start stops between -104 and -101, far below any cell, with its two
+  // low bits kept, because they place the cells of a payload that runs on
+  // for many beats. The end is the length left less the trailer, and it is
+  // held at 127 while further away, where no compare below can tell it apart.
   assign cont_pay_start = signed'(9'({cont_start[7], cont_start}));
   assign cont_pay_end   = signed'(9'({cont_end[7], cont_end}));
 
   always_comb begin
     if (start_here) begin
       next_pay_start = signed'(9'({4'd0, exit_start_pos})) - limit;
-      next_pay_end   = signed'(9'({2'd0, exit_end_pos}))   - limit;
+      next_rest      = exit_rest;
+      next_trailer   = exit_trailer;
     end else begin
       next_pay_start = cont_pay_start - limit;
-      next_pay_end   = cont_pay_end   - limit;
+      next_rest      = pass_rest;
+      next_trailer   = cont_trailer;
     end
     if (next_pay_start < -9'sd100)
-      next_pay_start = -9'sd100;
-    if (next_pay_end < -9'sd100)
-      next_pay_end = -9'sd100;
+      next_pay_start = {7'b1100110, next_pay_start[1:0]};
+    if (next_rest[10:7] != 4'd0)
+      next_pay_end = 8'sd127;
+    else
+      next_pay_end = signed'({1'b0, next_rest[6:0]}) - 8'(next_trailer);
   end
 
   // Start set, read from the reach row of the first start
@@ -206,7 +217,7 @@ module tlp_walk (
         walk_record[g]           = walk_record[g] | take;
         walk_record_slot[g]      = walk_record_slot[g]      | ({3{take}} & scan_last_slot[j]);
         walk_record_keep[g]      = walk_record_keep[g]      | ({4{take}} & scan_hdr_keep[j]);
-        walk_record_cells[g]     = walk_record_cells[g]     | ({5{take}} & scan_cells[j]);
+        walk_record_cells[g]     = walk_record_cells[g]     | ({3{take}} & scan_cells[j]);
         walk_record_class[g]     = walk_record_class[g]     | ({2{take}} & scan_class[j]);
         walk_record_malformed[g] = walk_record_malformed[g] | (take && scan_malformed[j]);
       end
@@ -223,7 +234,7 @@ module tlp_walk (
   end
 
   assign walk_cont_keep      = cont_keep;
-  assign walk_cont_cells     = cont_cells;
+  assign walk_cont_cells     = 9'((cont_data_dw + 11'd3) >> 2);
   assign walk_cont_class     = cont_class;
   assign walk_cont_malformed = cont_malformed;
 
@@ -271,22 +282,20 @@ module tlp_walk (
     exit_rest      = '0;
     exit_pos       = '0;
     exit_start_pos = '0;
-    exit_end_pos   = '0;
+    exit_dw0       = '0;
     exit_class     = '0;
     exit_malformed = 1'b0;
     exit_stored    = 1'b0;
     exit_keep      = '0;
-    exit_cells     = '0;
     for (int j = 0; j < 16; j++) begin
       exit_rest      = exit_rest      | ({11{exit_start[j]}} & scan_rest[j]);
       exit_pos       = exit_pos       | ({4{exit_start[j]}} & 4'(j));
       exit_start_pos = exit_start_pos | ({5{exit_start[j]}} & scan_pay_start[j]);
-      exit_end_pos   = exit_end_pos   | ({7{exit_start[j]}} & scan_pay_end[j]);
+      exit_dw0       = exit_dw0       | ({32{exit_start[j]}} & scan_data[32*j +: 32]);
       exit_class     = exit_class     | ({2{exit_start[j]}} & scan_class[j]);
       exit_malformed = exit_malformed | (exit_start[j] && scan_malformed[j]);
       exit_stored    = exit_stored    | (exit_start[j] && scan_stored[j]);
       exit_keep      = exit_keep      | ({4{exit_start[j]}} & scan_hdr_keep[j]);
-      exit_cells     = exit_cells     | ({5{exit_start[j]}} & scan_cells[j]);
     end
 
     // First start of the next beat
@@ -299,6 +308,21 @@ module tlp_walk (
     if (exit_stored && 9'(exit_hdr_sum) > limit)
       exit_hdr_rest = 3'(exit_hdr_sum - 5'(limit));
   end
+
+  // Trailer and payload length of the leaving TLP
+  // They are decoded again from its DW0, since its payload can run on far
+  // past the 64 DW that the scan keeps for each position.
+  tlp_decode u_exit_decode (
+    .dw0        (exit_dw0),
+    .nop        (),
+    .hdr_dw     (),
+    .trailer    (exit_trailer),
+    .data_dw    (exit_data_dw),
+    .payload_dw (),
+    .tlp_dw_hot (),
+    .tlp_class  (),
+    .malformed  ()
+  );
 
   // Open TLP that covers the whole beat
   always_comb begin
@@ -313,24 +337,25 @@ module tlp_walk (
       cont_origin     <= 16'd1;
       cont_start      <= '0;
       cont_end        <= '0;
+      cont_trailer    <= 1'b0;
       cont_class      <= '0;
       cont_malformed  <= 1'b0;
       cont_keep       <= '0;
-      cont_cells      <= '0;
+      cont_data_dw    <= '0;
       cont_hdr_rest   <= '0;
     end else if (scan_valid) begin
-      cont_start <= next_pay_start[7:0];
-      cont_end   <= next_pay_end[7:0];
+      cont_start   <= next_pay_start[7:0];
+      cont_end     <= next_pay_end;
+      cont_rest    <= next_rest;
+      cont_trailer <= next_trailer;
       if (start_here) begin
-        cont_rest      <= exit_rest;
         cont_origin    <= exit_origin;
         cont_class     <= exit_class;
         cont_malformed <= exit_malformed;
         cont_keep      <= exit_keep;
-        cont_cells     <= exit_cells;
+        cont_data_dw   <= exit_data_dw;
         cont_hdr_rest  <= exit_hdr_rest;
       end else begin
-        cont_rest     <= pass_rest;
         cont_origin   <= pass_origin;
         cont_hdr_rest <= '0;
       end
