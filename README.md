@@ -40,7 +40,7 @@ the figure.
 | Port rate, two ports at full rate | at least 99% | 99.89% | bench `+test=rate`, `273192e` |
 | Drain, four ports, fabric saturated | at least 100% | 109.10% | bench `+test=workload`, `273192e` |
 | Empty-queue latency | at most 16 cycles | 14 cycles | bench `+test=directed`, `273192e` |
-| Bench runs passing | 12 of 12 | 10 of 12 (malformed, apb_reset fail) | `signoff run --only bench`, `273192e` |
+| Bench runs passing | 12 of 12 | 12 of 12 | `signoff run --only bench`, `171e204` |
 | Protocol models | no error, each under 5 minutes | both pass, 89 s and 126 s | `make model`, `033e7f5` |
 | Setup and hold in all modes, both corners | met | not measured (no clock tree yet) | |
 | Insertion delay, skew | 350/595 ps, 80/100 ps | not measured | |
