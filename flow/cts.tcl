@@ -82,6 +82,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement
 
+# The tree's own figures, before any repair moves its sinks
+report_clock_skew -setup
+report_clock_latency
+
 # Port budgets follow the built tree, so the constraints are read again.
 # scan_en and test_mode are left free, so that shift paths are repaired for
 # hold at the fast corner as well.
@@ -90,9 +94,12 @@ read_sdc $flow_sdc
 unset_case_analysis [get_ports {test_mode scan_en}]
 
 # ---- repair ---------------------------------------------------------------
+# Setup is repaired on the worst path only, since the tree barely moves
+# the placed paths, and global routing repairs it again. Hold is repaired
+# in full at the fast corner.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 10
+repair_timing -setup -setup_margin 0 -repair_tns 0
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 global_connect

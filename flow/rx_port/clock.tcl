@@ -11,7 +11,7 @@ set_wire_rc -clock -layer M5
 set memory_pins [detach_memory_clocks]
 
 # ---- tree -----------------------------------------------------------------
-build_clock_tree {*}$clock_tree_options
+build_clock_tree
 
 # ---- memory clock pins, joined again --------------------------------------
 attach_memory_clocks $memory_pins

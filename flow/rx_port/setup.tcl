@@ -52,12 +52,11 @@ set scan_flop_map    {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set place_density    0.62
 set flow_sdc         constraints/rx_port/func.sdc
 
-# ---- clock tree -----------------------------------------------------------
-set clock_tree_options {-balance_levels}
-
 # ---- routing --------------------------------------------------------------
 # The detailed router runs on more threads than the other stages.
 set route_threads    8
+# Setup repair after the tree covers this share of the failing endpoints.
+set setup_repair_tns 20
 set hold_margin      10
 #                    layer  share of tracks kept free
 set route_adjustments {
