@@ -147,8 +147,14 @@ module ozieri_tl (
   logic       fab_ready_q;
   logic       tagw_ready_q;
 
-  always_ff @(posedge clk_top) begin
-    port_rst_n_q <= {4{core_rst_n}};
+  // Each partition's reset register runs on that partition's group clock,
+  // so it is timed against the clock it meets and stays a register of its
+  // own, placed by its partition, where one shared register would have to
+  // reach all four.
+  for (genvar port = 0; port < 4; port++) begin : g_port_reset
+    always_ff @(posedge clk_port[port]) begin
+      port_rst_n_q[port] <= core_rst_n;
+    end
   end
 
   always_ff @(posedge clk_top) begin
