@@ -10,14 +10,17 @@ set core_top  [expr {$core_y + $core_h}]
 # ---- scan flops -----------------------------------------------------------
 # Each DFFHQN of the top is rebuilt as its SDFH twin under the same name.
 # The flops of the test clock controller run on the ungated core clock,
-# which never shifts in step with a group, and stay plain.
-set ungated [[$block findBTerm $ungated_clock] getNet]
+# which never shifts in step with a group, and stay plain. So do the
+# partitions' reset registers, which run on the partitions' group clocks:
+# in the top segment of a chain they would shift ahead of their neighbours.
+set plain_clocks [list [[$block findBTerm $ungated_clock] getNet]]
+foreach inst [instances_of $partition] { lappend plain_clocks [[$inst findITerm clk] getNet] }
 set swapped 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![regexp {^(DFFHQNx\d)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> plain vt]} continue
     if {![dict exists $top_scan_map $plain]} continue
-    if {[[$inst findITerm CLK] getNet] eq $ungated} continue
+    if {[[$inst findITerm CLK] getNet] in $plain_clocks} continue
     set nets {}
     foreach pin {D CLK QN} { dict set nets $pin [[$inst findITerm $pin] getNet] }
     odb::dbInst_destroy $inst
