@@ -98,8 +98,8 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 # the placed paths, and global routing repairs it again. Hold is repaired
 # in full at the fast corner.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0 -repair_tns 0
-repair_timing -hold -hold_margin $hold_margin
+if {"setup" in $tree_repair} { repair_timing -setup -setup_margin 0 -repair_tns 0 }
+if {"hold" in $tree_repair} { repair_timing -hold -hold_margin $hold_margin }
 detailed_placement
 check_placement -verbose
 global_connect

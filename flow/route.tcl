@@ -39,10 +39,14 @@ if {$stage eq "grt"} {
     repair_design -slew_margin 10 -cap_margin 10
     read_sdc $flow_sdc
     estimate_parasitics -global_routing
-    repair_timing -setup -setup_margin 0 -repair_tns $setup_repair_tns -sequence "unbuffer,sizeup,swap,buffer"
-    unset_case_analysis [get_ports {test_mode scan_en}]
-    repair_timing -hold -hold_margin $hold_margin
-    read_sdc $flow_sdc
+    if {"setup" in $route_repair} {
+        repair_timing -setup -setup_margin 0 -repair_tns $setup_repair_tns -sequence "unbuffer,sizeup,swap,buffer"
+    }
+    if {"hold" in $route_repair} {
+        unset_case_analysis [get_ports {test_mode scan_en}]
+        repair_timing -hold -hold_margin $hold_margin
+        read_sdc $flow_sdc
+    }
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $out/grt_congestion_repaired.rpt

@@ -92,7 +92,11 @@ set balance_tolerance_ps 10.0
 # ---- routing --------------------------------------------------------------
 # The detailed router runs on more threads than the other stages.
 set route_threads      8
-# Setup repair after the tree covers this share of the failing endpoints.
+# Timing repair after the tree and after global routing
+set tree_repair        {setup hold}
+set route_repair       {setup hold}
+# Setup repair after global routing covers this share of the failing
+# endpoints.
 set setup_repair_tns   20
 set hold_margin        10
 #                      layer  share of tracks kept free

@@ -55,7 +55,14 @@ set flow_sdc         constraints/rx_port/func.sdc
 # ---- routing --------------------------------------------------------------
 # The detailed router runs on more threads than the other stages.
 set route_threads    8
-# Setup repair after the tree covers this share of the failing endpoints.
+# Timing repair after the tree and after global routing. The placed
+# partition misses setup by about 330 ps and its tree misses the skew
+# target by far, so each repair pass ran for over 20 minutes on paths that
+# only the RTL and the tree can mend, and these passes are off for now.
+set tree_repair      {}
+set route_repair     {}
+# Setup repair after global routing covers this share of the failing
+# endpoints.
 set setup_repair_tns 20
 set hold_margin      10
 #                    layer  share of tracks kept free
