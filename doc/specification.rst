@@ -880,8 +880,13 @@ Insertion delay is at most 350 ps inside a partition and 595 ps from the top
 clock port, so the top's share up to a partition clock pin is at most
 595 - 350 = 245 ps, including the group gate in ``tcc``. Skew is at most 80 ps
 inside a partition and 100 ps across the hierarchy, so the top balances the
-five group clocks at the partition pins within 100 - 80 = 20 ps of each other
-and of the mean arrival at its own registers.
+four group clocks at the partition pins within 100 - 80 = 20 ps of each other.
+A partition's registers see the clock at its pin's arrival plus the
+partition's own mean insertion delay, so the top's own registers are
+balanced to that sum, within the same 20 ps, and not to the pin arrival.
+The top's clock script adds buffers at the root of each group net until
+every group meets the latest, reading the partition's mean insertion delay
+from the session that writes its slow timing view.
 
 
 13 Latency
