@@ -13,7 +13,8 @@ set core_top  [expr {$core_y + $core_h}]
 # which never shifts in step with a group, and stay plain. So do the
 # partitions' reset registers, which run on the partitions' group clocks:
 # in the top segment of a chain they would shift ahead of their neighbours.
-set plain_clocks [list [[$block findBTerm $ungated_clock] getNet]]
+set ungated [[$block findBTerm $ungated_clock] getNet]
+set plain_clocks [list $ungated]
 foreach inst [instances_of $partition] { lappend plain_clocks [[$inst findITerm clk] getNet] }
 set swapped 0
 foreach inst [$block getInsts] {
