@@ -43,18 +43,17 @@ module credit_pool
   // ===========================================================================
   // Readiness
   // ===========================================================================
-  logic [1:0] ready_delay;
-  logic       granting;
+  // rst_n is the port reset after two register stages, so ready rises one
+  // edge after its release and three edges after that of the port.
+  logic granting;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ready_delay <= 2'b00;
-      fc_ready    <= 1'b0;
-      granting    <= 1'b0;
+      fc_ready <= 1'b0;
+      granting <= 1'b0;
     end else begin
-      ready_delay <= {ready_delay[0], 1'b1};
-      fc_ready    <= ready_delay[1];
-      granting    <= ready_delay[1] && cfg_enable;
+      fc_ready <= 1'b1;
+      granting <= cfg_enable;
     end
   end
 
@@ -237,7 +236,7 @@ module credit_pool
   logic [2:0][4:0][LANES-1:0]  ask_lane_next;
   logic                        granting_next;
 
-  assign granting_next = ready_delay[1] && cfg_enable;
+  assign granting_next = cfg_enable;
 
   always_comb begin
     logic [1:0] distance;

@@ -163,13 +163,12 @@ module dispatch
   // Beat issue
   // ===========================================================================
   // Each beat reads one row in every lane that still holds a cell of the
-  // TLP. A beat is issued only when the two output registers can take it
-  // next cycle. That uses disp_ready in this cycle, which the top allows.
+  // TLP. A beat is issued only when the output register and the two skid
+  // entries can hold it even if the top takes nothing, so the read enables
+  // and the row state never wait for disp_ready.
   logic                       cur_active;
   logic [1:0]                 cur_class;
   logic [1:0]                 cur_lane;
-  logic [LANES-1:0][6:0]      cur_row;
-  logic [LANES-1:0][2:0]      cur_rows_left;
   logic [6:0]                 cur_dw_len;
   logic [4:0]                 cur_cells;
 
@@ -178,33 +177,38 @@ module dispatch
   logic [LANES-1:0]           land_read;
 
   logic                       out_valid;
-  logic                       skid_valid;
+  logic [1:0]                 skid_count;
   logic                       take;
   logic                       room;
   logic                       can_issue;
   logic                       issue;
+  logic                       pop;
+  logic                       active_next;
+  logic [1:0]                 head_index;
+  tlp_t                       head_next;
+  logic [LANES-1:0][6:0]      read_row;
   logic [LANES-1:0][2:0]      rows_left;
   logic [LANES-1:0]           lane_read;
   logic                       last_beat;
   beat_t                      issue_beat;
 
   assign take      = out_valid && disp_ready;
-  assign room      = 2'(out_valid) + 2'(skid_valid) + 2'(land_valid) - 2'(take) <= 2'd1;
+  assign room      = 2'(out_valid) + skid_count + 2'(land_valid) <= 2'd2;
   assign start     = !cur_active && tlp_count != '0 && fetched != '0;
   assign can_issue = cur_active || start;
   assign issue     = can_issue && room;
-
-  assign rows_left = cur_active ? cur_rows_left : tlps[tlp_rd].rows_left;
+  assign pop       = issue && start;
 
   always_comb begin
     last_beat = 1'b1;
     for (int l = 0; l < LANES; l++) begin
       lane_read[l] = rows_left[l] != 3'd0;
       rd_en[l]     = issue && lane_read[l];
-      rd_row[l]    = cur_active ? cur_row[l] : tlps[tlp_rd].row[l];
       last_beat    = last_beat && rows_left[l] <= 3'd1;
     end
   end
+
+  assign rd_row = read_row;
 
   assign issue_beat = '{sop: start, eop: last_beat,
                         class_id: cur_active ? cur_class  : tlps[tlp_rd].class_id,
@@ -212,28 +216,43 @@ module dispatch
                         cells:    cur_active ? cur_cells  : tlps[tlp_rd].cells,
                         lane:     cur_active ? cur_lane   : tlps[tlp_rd].lane};
 
+  // Rows of the next read
+  // Between TLPs the registers follow the oldest picked TLP, taken from the
+  // pick itself when it is written in this cycle, so a first beat reads from
+  // registers and the row chain lookup never follows the slot multiplexer.
+  assign active_next = issue ? !last_beat : cur_active;
+  assign head_index  = tlp_rd + 2'(pop);
+  assign head_next   = (pick_valid && tlp_wr == head_index) ? pick_tlp : tlps[head_index];
+
+  always_ff @(posedge clk) begin
+    if (!active_next) begin
+      read_row  <= head_next.row;
+      rows_left <= head_next.rows_left;
+    end else if (issue) begin
+      for (int l = 0; l < LANES; l++) begin
+        rows_left[l] <= rows_left[l] - 3'(lane_read[l]);
+        if (lane_read[l])
+          read_row[l] <= next_row[l];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cur_active <= 1'b0;
       land_valid <= 1'b0;
     end else begin
-      if (issue)
-        cur_active <= !last_beat;
+      cur_active <= active_next;
       land_valid <= issue;
     end
   end
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      for (int l = 0; l < LANES; l++) begin
-        cur_rows_left[l] <= rows_left[l] - 3'(lane_read[l]);
-        if (lane_read[l])
-          cur_row[l] <= next_row[l];
-      end
       land      <= issue_beat;
       land_read <= lane_read;
     end
-    if (issue && start) begin
+    if (pop) begin
       cur_class  <= tlps[tlp_rd].class_id;
       cur_lane   <= tlps[tlp_rd].lane;
       cur_dw_len <= tlps[tlp_rd].dw_len;
@@ -244,7 +263,7 @@ module dispatch
   // ===========================================================================
   // Picked TLP bookkeeping
   // ===========================================================================
-  assign tlp_count_next = tlp_count + 3'(pick_valid) - 3'(issue && start);
+  assign tlp_count_next = tlp_count + 3'(pick_valid) - 3'(pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -256,10 +275,10 @@ module dispatch
     end else begin
       if (pick_valid)
         tlp_wr <= tlp_wr + 2'd1;
-      if (issue && start)
+      if (pop)
         tlp_rd <= tlp_rd + 2'd1;
       tlp_count <= tlp_count_next;
-      fetched   <= fetched + 3'(hdr_rd_grant) - 3'(issue && start);
+      fetched   <= fetched + 3'(hdr_rd_grant) - 3'(pop);
       // A pick made while not busy arrives a cycle later, and one more may
       // be made in the cycle that sees busy rise.
       disp_busy <= tlp_count_next + 3'(!disp_busy) >= 3'(TLP_SLOTS);
@@ -285,31 +304,42 @@ module dispatch
   assign hdr_landing = land_valid && land.sop;
 
   // ===========================================================================
-  // Output register and skid register
+  // Output register and skid entries
   // ===========================================================================
-  // A beat read in one cycle lands in the next, so a beat in flight while
-  // the top holds the output goes into the skid register.
-  beat_t        out_beat;
-  beat_t        skid_beat;
-  logic [255:0] out_hdr;
-  logic [255:0] skid_hdr;
-  logic [511:0] out_data;
-  logic [511:0] skid_data;
-  logic         out_load;
-  logic         out_from_skid;
-  logic         skid_load;
+  // A beat read in one cycle lands in the next. It goes to the output
+  // register when that is free, else to the two-entry skid queue, which
+  // refills the output in order. disp_ready reaches only the loads below.
+  beat_t                out_beat;
+  logic [255:0]         out_hdr;
+  logic [511:0]         out_data;
+  beat_t [1:0]          skid_beat;
+  logic [1:0][255:0]    skid_hdr;
+  logic [1:0][511:0]    skid_data;
+  logic                 skid_rd;
+  logic                 skid_wr;
+  logic                 out_load;
+  logic                 out_from_skid;
+  logic                 skid_load;
+  logic                 skid_pop;
 
-  assign out_load      = land_valid ? (!out_valid || take) : (take && skid_valid);
-  assign out_from_skid = skid_valid;
-  assign skid_load     = land_valid && out_valid && (!take || skid_valid);
+  assign out_from_skid = skid_count != 2'd0;
+  assign out_load      = take ? (out_from_skid || land_valid) : (!out_valid && land_valid);
+  assign skid_load     = land_valid && (out_from_skid || (out_valid && !take));
+  assign skid_pop      = take && out_from_skid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid  <= 1'b0;
-      skid_valid <= 1'b0;
+      skid_count <= '0;
+      skid_rd    <= 1'b0;
+      skid_wr    <= 1'b0;
     end else begin
       out_valid  <= out_load || (out_valid && !take);
-      skid_valid <= skid_load || (skid_valid && !take);
+      skid_count <= skid_count + 2'(skid_load) - 2'(skid_pop);
+      if (skid_load)
+        skid_wr <= ~skid_wr;
+      if (skid_pop)
+        skid_rd <= ~skid_rd;
     end
   end
 
@@ -317,8 +347,6 @@ module dispatch
   // only with a first beat.
   logic out_clk;
   logic out_hdr_clk;
-  logic skid_clk;
-  logic skid_hdr_clk;
 
   clock_gate u_out_gate (
     .clk         (clk),
@@ -329,41 +357,46 @@ module dispatch
 
   clock_gate u_out_hdr_gate (
     .clk         (clk),
-    .enable      (out_load && (out_from_skid ? skid_beat.sop : land.sop)),
+    .enable      (out_load && (out_from_skid ? skid_beat[skid_rd].sop : land.sop)),
     .test_enable (test_mode),
     .gated_clk   (out_hdr_clk)
   );
 
-  clock_gate u_skid_gate (
-    .clk         (clk),
-    .enable      (skid_load),
-    .test_enable (test_mode),
-    .gated_clk   (skid_clk)
-  );
-
-  clock_gate u_skid_hdr_gate (
-    .clk         (clk),
-    .enable      (skid_load && land.sop),
-    .test_enable (test_mode),
-    .gated_clk   (skid_hdr_clk)
-  );
-
   always_ff @(posedge out_clk) begin
-    out_beat <= out_from_skid ? skid_beat : land;
-    out_data <= out_from_skid ? skid_data : land_data;
+    out_beat <= out_from_skid ? skid_beat[skid_rd] : land;
+    out_data <= out_from_skid ? skid_data[skid_rd] : land_data;
   end
 
   always_ff @(posedge out_hdr_clk) begin
-    out_hdr <= out_from_skid ? skid_hdr : hdr_queue[hdr_rd];
+    out_hdr <= out_from_skid ? skid_hdr[skid_rd] : hdr_queue[hdr_rd];
   end
 
-  always_ff @(posedge skid_clk) begin
-    skid_beat <= land;
-    skid_data <= land_data;
-  end
+  for (genvar e = 0; e < 2; e++) begin : g_skid
+    logic skid_clk;
+    logic skid_hdr_clk;
 
-  always_ff @(posedge skid_hdr_clk) begin
-    skid_hdr <= hdr_queue[hdr_rd];
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (skid_load && skid_wr == 1'(e)),
+      .test_enable (test_mode),
+      .gated_clk   (skid_clk)
+    );
+
+    clock_gate u_hdr_gate (
+      .clk         (clk),
+      .enable      (skid_load && skid_wr == 1'(e) && land.sop),
+      .test_enable (test_mode),
+      .gated_clk   (skid_hdr_clk)
+    );
+
+    always_ff @(posedge skid_clk) begin
+      skid_beat[e] <= land;
+      skid_data[e] <= land_data;
+    end
+
+    always_ff @(posedge skid_hdr_clk) begin
+      skid_hdr[e] <= hdr_queue[hdr_rd];
+    end
   end
 
   assign disp_valid  = out_valid;
@@ -397,8 +430,8 @@ module dispatch
     if (!rst_n)
       idle <= 1'b1;
     else
-      idle <= tlp_count_next == '0 && !issue && !cur_active &&
-              !out_load && !(out_valid && !take) && !skid_load && !(skid_valid && !take);
+      idle <= tlp_count_next == '0 && !issue && !cur_active && !out_load &&
+              !(out_valid && !take) && skid_count + 2'(skid_load) - 2'(skid_pop) == '0;
   end
 
   // ===========================================================================
@@ -408,7 +441,8 @@ module dispatch
     if (rst_n) begin
       assert (!(pick_valid && tlp_count == 3'(TLP_SLOTS)));
       assert (!(hdr_rd_valid && hdr_count == 2'd2));
-      assert (!(land_valid && out_valid && skid_valid));
+      assert (!(land_valid && out_valid && skid_count == 2'd2));
+      assert (out_valid || skid_count == '0);
       assert (!hdr_landing || hdr_count != '0 || hdr_rd_valid);
       assert (fetched <= tlp_count);
     end

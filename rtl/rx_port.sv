@@ -52,6 +52,40 @@ module rx_port
   assign scan_out = '0;
 
   // ===========================================================================
+  // Reset tree
+  // ===========================================================================
+  // rst_n is registered once next to its pin and once more for each unit,
+  // so no unit's reset load hangs on the pin. The copies have the same input
+  // and are kept apart explicitly, since synthesis would merge them into one
+  // flop. Units leave reset two edges after the pin. fc_ready and disp_valid
+  // are gated by the first stage, so they still fall one edge after the pin.
+  typedef enum int {
+    UNIT_FLIT, UNIT_EXTRACT, UNIT_DATA, UNIT_HDR, UNIT_CREDIT, UNIT_WINDOW,
+    UNIT_DISPATCH, UNIT_CSR, UNITS
+  } unit_t;
+
+  logic             pin_rst_n_q;
+  logic [UNITS-1:0] unit_rst_n;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    pin_rst_n_q <= rst_n;
+  end
+
+  for (genvar u = 0; u < UNITS; u++) begin : g_reset
+    (* keep *)
+    always_ff @(posedge clk) begin
+      unit_rst_n[u] <= pin_rst_n_q;
+    end
+  end
+
+  logic credit_ready;
+  logic dispatch_valid;
+
+  assign fc_ready   = credit_ready && pin_rst_n_q;
+  assign disp_valid = dispatch_valid && pin_rst_n_q;
+
+  // ===========================================================================
   // Beats and TLP boundaries
   // ===========================================================================
   logic                       beat_valid;
@@ -79,7 +113,7 @@ module rx_port
 
   flit_rx u_flit_rx (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (unit_rst_n[UNIT_FLIT]),
     .flit_valid (flit_valid),
     .flit_data  (flit_data),
     .ready      (fc_ready),
@@ -90,7 +124,7 @@ module rx_port
 
   tlp_extract u_tlp_extract (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (unit_rst_n[UNIT_EXTRACT]),
     .beat_valid    (beat_valid),
     .beat_num      (beat_num),
     .beat_data     (beat_data),
@@ -147,7 +181,7 @@ module rx_port
   // reaches a memory
   data_store u_data_store (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (unit_rst_n[UNIT_DATA]),
     .test_mode     (test_mode),
     .sram_hold     (scan_en),
     .cell_valid    (cell_valid),
@@ -168,7 +202,7 @@ module rx_port
 
   hdr_store u_hdr_store (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (unit_rst_n[UNIT_HDR]),
     .test_mode     (test_mode),
     .sram_hold     (scan_en),
     .rec_valid     (rec_valid),
@@ -215,7 +249,7 @@ module rx_port
 
   credit_pool u_credit_pool (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (unit_rst_n[UNIT_CREDIT]),
     .cfg_enable    (cfg_enable_q),
     .cfg_hdr_cap   (cfg_hdr_cap_q),
     .rec_valid     (rec_valid),
@@ -226,7 +260,7 @@ module rx_port
     .rel_class     (rel_class),
     .rel_cells     (rel_cells),
     .rel_lane      (rel_lane),
-    .fc_ready      (fc_ready),
+    .fc_ready      (credit_ready),
     .fc_ph         (fc_ph),
     .fc_nph        (fc_nph),
     .fc_cplh       (fc_cplh),
@@ -255,7 +289,7 @@ module rx_port
     .WINDOW_DEPTH (WINDOW_DEPTH)
   ) u_order_window (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (unit_rst_n[UNIT_WINDOW]),
     .test_mode    (test_mode),
     .arr_valid    (arr_valid),
     .arr_slot     (arr_slot),
@@ -283,7 +317,7 @@ module rx_port
 
   dispatch u_dispatch (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (unit_rst_n[UNIT_DISPATCH]),
     .test_mode    (test_mode),
     .pick_valid   (pick_valid),
     .pick_slot    (pick_slot),
@@ -302,7 +336,7 @@ module rx_port
     .rd_row       (rd_row),
     .rd_data      (rd_data),
     .next_row     (next_row),
-    .disp_valid   (disp_valid),
+    .disp_valid   (dispatch_valid),
     .disp_ready   (disp_ready),
     .disp_sop     (disp_sop),
     .disp_eop     (disp_eop),
@@ -322,7 +356,7 @@ module rx_port
   // ===========================================================================
   port_csr u_port_csr (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (unit_rst_n[UNIT_CSR]),
     .cfg_enable    (cfg_enable),
     .cfg_hdr_cap   (cfg_hdr_cap),
     .enable        (cfg_enable_q),
