@@ -221,8 +221,11 @@ snapshot of the core that is at most 8 ``pclk`` cycles old.
 
 The reset synchronizer takes ``rst_n`` asynchronously, and the core logic is
 reset synchronously from it: the top's own logic at the first ``clk`` edge after
-``rst_n`` falls and the partitions at the second. ``rst_n`` must therefore stay
-low for at least 2 ``clk`` cycles, and the ready outputs fall within 2 cycles.
+``rst_n`` falls and the partition logic at the fourth, behind the partition
+``rst_n`` register and two register stages inside each partition. The
+partitions' ready and valid outputs are gated by the first of these stages and
+fall at the second edge. ``rst_n`` must therefore stay low for at least 2
+``clk`` cycles, and the ready outputs fall within 2 cycles.
 With edge 1 the first ``clk`` edge after ``rst_n`` rises, the release proceeds
 as follows.
 
@@ -232,6 +235,7 @@ Edge  Event
 2     core reset released inside the top
 3     partition ``rst_n`` released
 4     ``fab_ready`` and ``tagw_ready`` rise
+5     reset released inside the partitions
 6     ``fc_p<k>_ready`` rise
 ====  =====================================
 

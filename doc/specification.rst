@@ -289,10 +289,12 @@ give zero, so bytes past the payload are zero.
 
 The first beat carries the header on ``disp_hdr`` together with the first 64
 bytes of payload. A TLP without payload is one beat, and a TLP of n payload DW
-takes ceil(n/16) beats. A beat is issued only when the output register and a
-skid register behind it can take it, which uses ``disp_ready`` of the same
-cycle. ``dispatch`` sends one beat every cycle, with no idle cycle between TLPs,
-while it holds picks and the top takes the beats.
+takes ceil(n/16) beats. A beat is issued only when the output register and the
+two skid registers behind it could hold it even if the top took nothing, so
+``disp_ready`` reaches only the loads of these registers and never the row
+reads. The row of each lane's next read is held in a register. ``dispatch``
+sends one beat every cycle, with no idle cycle between TLPs, while it holds
+picks and the top takes the beats.
 
 Reading a header slot frees the slot, and reading a row frees the row and
 returns the next row of the TLP in that lane in the same cycle. In the cycle
@@ -674,13 +676,21 @@ Each reset pin has its own ``reset_sync`` in its domain, asserted
 asynchronously and released through two flops. In ``test_mode`` both are
 bypassed to the pin. The synchronized core reset drives the top's own core logic
 and, registered once more per partition, each partition's ``rst_n``. Partition
-logic uses ``rst_n`` synchronously, so every flop can be a scan flop. Only the
+logic uses its reset synchronously, so every flop can be a scan flop. Only the
 reset synchronizer flops use an asynchronous reset.
 
+Inside a partition, ``rst_n`` is registered once next to its pin and once more
+for each unit, and the units take their reset from these copies. The reset
+load is thus split into one tree per unit, each starting at a register, and
+the partition logic leaves reset two edges after the partition ``rst_n``. The
+copies have the same input, so they are marked to be kept apart in synthesis.
+
 The ready outputs follow the internal core reset. ``fc_p<k>_ready``,
-``fab_ready`` and ``tagw_ready`` are low while the core is in reset and go high
-2 cycles after the reset of the logic behind them is released. No port accepts
-a transfer while the logic behind it is in reset. The cycle of each event is
+``fab_ready`` and ``tagw_ready`` are low while the core is in reset and rise
+once the logic behind them has left reset. ``fc_ready`` and ``disp_valid`` of a
+partition are gated by the register next to its ``rst_n`` pin, so they fall
+with the partition ``rst_n`` and not two edges later. No port accepts a
+transfer while the logic behind it is in reset. The cycle of each event is
 given in the ozieri-tl Interface Specification, section 3.7.
 
 9.2 Core reset alone
