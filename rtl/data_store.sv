@@ -126,9 +126,16 @@ module data_store
     end
   end
 
+  // A lane writes when a cell waits for it or a new one arrives. The arrival
+  // is taken from the lane bits directly rather than from the rank count,
+  // which settles later.
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      wr_en[l]   = lane_busy[l] || lane_take[l] != 2'd0;
+      logic arriving;
+      arriving = 1'b0;
+      for (int j = 0; j < 5; j++)
+        arriving = arriving | (cell_keep[j] & cell_lane_hot[j][l]);
+      wr_en[l]   = lane_busy[l] || arriving;
       wr_link[l] = |(pick_aged[l] & aged_link)
                  | |(pick_stage[l] & stage_keep & ~stage_lead)
                  | |(pick_new[l] & cell_keep & ~cell_lead);

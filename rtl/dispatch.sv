@@ -417,12 +417,12 @@ module dispatch
       rel_valid <= take && out_beat.eop;
   end
 
+  // The fields follow the output beat in every cycle and count only with
+  // rel_valid, so disp_ready reaches no more than the one flop.
   always_ff @(posedge clk) begin
-    if (take && out_beat.eop) begin
-      rel_class <= out_beat.class_id;
-      rel_cells <= out_beat.cells;
-      rel_lane  <= out_beat.lane;
-    end
+    rel_class <= out_beat.class_id;
+    rel_cells <= out_beat.cells;
+    rel_lane  <= out_beat.lane;
   end
 
   // Nothing picked, read or waiting at the output after this cycle

@@ -66,7 +66,7 @@ module ds_lane
       queue_next[e] = queue[e];
       if (wr_en)
         queue_next[e] = (e + 1 < QUEUE_DEPTH) ? queue[e + 1] : '0;
-      if (refill && count - {2'b00, wr_en} == 3'(e))
+      if (refill && (wr_en ? count == 3'(e + 1) : count == 3'(e)))
         queue_next[e] = found_row;
     end
   end

@@ -41,9 +41,10 @@ module hs_hdr_ring #(
 
   logic [15:0][31:0]            window_col;
   logic [15:0][31:0]            window_q;
-  logic [3:0]                   head_col_q;
   logic [1:0][3:0]              keep_q;
   logic [1:0][3:0]              start_col;
+  logic [1:0][3:0]              start_col_q;
+  logic [1:0][7:0]              upper_q;
   logic [1:0][7:0][31:0]        folded;
   logic [1:0][7:0][31:0]        rotate_1;
   logic [1:0][7:0][31:0]        rotate_2;
@@ -113,27 +114,32 @@ module hs_hdr_ring #(
   // The columns are registered, so the macro write takes place in the cycle
   // after the pop. A read of the ring and the alignment ahead of the macro
   // inputs do not fit one cycle.
-  always_ff @(posedge clk) begin
-    window_q   <= window_col;
-    head_col_q <= head_col;
-    keep_q     <= rd_keep;
-  end
-
   // Eight DW from a start column hold each column index modulo 8 once, so
   // each header is folded to eight columns and rotated by three bits only.
-  assign start_col[0] = head_col_q;
-  assign start_col[1] = head_col_q + keep_q[0];
+  // Start columns and fold selects are registered with the columns, which
+  // keeps their adder and compares off the header fields.
+  assign start_col[0] = head_col;
+  assign start_col[1] = head_col + rd_keep[0];
+
+  always_ff @(posedge clk) begin
+    window_q    <= window_col;
+    keep_q      <= rd_keep;
+    start_col_q <= start_col;
+    for (int h = 0; h < 2; h++)
+      for (int j = 0; j < 8; j++)
+        upper_q[h][j] <= 4'(4'(j) - start_col[h]) >= 4'd8;
+  end
 
   always_comb begin
     for (int h = 0; h < 2; h++) begin
       for (int j = 0; j < 8; j++)
-        folded[h][j] = (4'(4'(j) - start_col[h]) < 4'd8) ? window_q[j] : window_q[j+8];
+        folded[h][j] = upper_q[h][j] ? window_q[j+8] : window_q[j];
       for (int d = 0; d < 8; d++)
-        rotate_1[h][d] = start_col[h][0] ? folded[h][(d + 1) % 8] : folded[h][d];
+        rotate_1[h][d] = start_col_q[h][0] ? folded[h][(d + 1) % 8] : folded[h][d];
       for (int d = 0; d < 8; d++)
-        rotate_2[h][d] = start_col[h][1] ? rotate_1[h][(d + 2) % 8] : rotate_1[h][d];
+        rotate_2[h][d] = start_col_q[h][1] ? rotate_1[h][(d + 2) % 8] : rotate_1[h][d];
       for (int d = 0; d < 8; d++)
-        aligned[h][d] = start_col[h][2] ? rotate_2[h][(d + 4) % 8] : rotate_2[h][d];
+        aligned[h][d] = start_col_q[h][2] ? rotate_2[h][(d + 4) % 8] : rotate_2[h][d];
       for (int d = 0; d < 8; d++)
         rd_hdr[h][32*d +: 32] = (4'(d) < keep_q[h]) ? aligned[h][d] : '0;
     end

@@ -351,8 +351,10 @@ module ow_entries
   // ===========================================================================
   // The counts move by at most one a cycle. Each one and its cap flag are
   // prepared for one less, the same and one more from the registers alone,
-  // and the entry and the pick only select among them, to keep the cap flags
-  // off the end of the pick.
+  // and the entry and the registered pick only select among them. A pick is
+  // counted a cycle late, which keeps the counts and cap flags out of the
+  // pick loop. A count is then one high for a cycle at most, so the caps
+  // still hold and an entry can only be held back by a cycle.
   localparam int NP_CPL_CAP = DEPTH - 1;
 
   logic [COUNT_BITS-1:0] count_np;
@@ -363,6 +365,8 @@ module ow_entries
   logic [2:0]            np_cpl_under;
   logic [1:0]            np_move;
   logic [1:0]            np_cpl_move;
+  logic                  picked_np;
+  logic                  picked_np_cpl;
 
   always_comb begin
     for (int d = 0; d < 3; d++) begin
@@ -371,21 +375,25 @@ module ow_entries
       np_under[d]     = np_step[d] < COUNT_BITS'(WINDOW_NP_CAP);
       np_cpl_under[d] = np_cpl_step[d] < COUNT_BITS'(NP_CPL_CAP);
     end
-    np_move     = 2'd1 + 2'(enter_np) - 2'(pick_np);
-    np_cpl_move = 2'd1 + 2'(enter_np | enter_cpl) - 2'(pick_np | pick_cpl);
+    np_move     = 2'd1 + 2'(enter_np) - 2'(picked_np);
+    np_cpl_move = 2'd1 + 2'(enter_np | enter_cpl) - 2'(picked_np_cpl);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      count_np     <= '0;
-      count_np_cpl <= '0;
-      space_np     <= 1'b1;
-      space_cpl    <= 1'b1;
+      picked_np     <= 1'b0;
+      picked_np_cpl <= 1'b0;
+      count_np      <= '0;
+      count_np_cpl  <= '0;
+      space_np      <= 1'b1;
+      space_cpl     <= 1'b1;
     end else begin
-      count_np     <= np_step[np_move];
-      count_np_cpl <= np_cpl_step[np_cpl_move];
-      space_cpl    <= np_cpl_under[np_cpl_move];
-      space_np     <= np_cpl_under[np_cpl_move] && np_under[np_move];
+      picked_np     <= pick_np;
+      picked_np_cpl <= pick_np | pick_cpl;
+      count_np      <= np_step[np_move];
+      count_np_cpl  <= np_cpl_step[np_cpl_move];
+      space_cpl     <= np_cpl_under[np_cpl_move];
+      space_np      <= np_cpl_under[np_cpl_move] && np_under[np_move];
     end
   end
 

@@ -52,10 +52,8 @@ module tlp_scan (
   logic [15:0][4:0]        cells;
 
   logic [15:0][15:0]       step;
-  logic [15:0][15:0]       local_reach;
-  logic [15:0][15:0]       far_start;
-  logic [15:0][15:0]       half_reach;
-  logic [15:0][15:0]       half_far;
+  logic [4:0][15:0][15:0]  level_reach;
+  logic [4:0][15:0][15:0]  level_far;
   logic [15:0][15:0]       reach;
 
   assign short_beat = beat_num == 2'd3;
@@ -129,51 +127,32 @@ module tlp_scan (
     end
   end
 
-  // Starts inside each quarter, and the first start past it
-  // Chains are resolved from the top of a quarter down, so each position
-  // draws on at most three positions above it.
+  // Starts reachable inside each block, and the first start past it
+  // Blocks double from pairs to the whole beat, and each level joins the
+  // lower block to the upper one through the single first start past the
+  // lower block. That takes four levels of one select each, where a chain
+  // through a quarter would take three in a row.
   always_comb begin
-    for (int q = 0; q < 4; q++) begin
-      for (int j = 4 * q + 3; j >= 4 * q; j--) begin
-        local_reach[j]    = '0;
-        local_reach[j][j] = 1'b1;
-        far_start[j]      = '0;
-        for (int k = j + 1; k < 16; k++) begin
-          if (k <= 4 * q + 3) begin
-            local_reach[j] = local_reach[j] | ({16{step[j][k]}} & local_reach[k]);
-            far_start[j]   = far_start[j]   | ({16{step[j][k]}} & far_start[k]);
-          end else begin
-            far_start[j][k] = far_start[j][k] | step[j][k];
+    for (int j = 0; j < 16; j++) begin
+      level_reach[0][j]    = '0;
+      level_reach[0][j][j] = 1'b1;
+      level_far[0][j]      = step[j];
+    end
+    for (int v = 0; v < 4; v++) begin
+      for (int j = 0; j < 16; j++) begin
+        level_reach[v+1][j] = level_reach[v][j];
+        level_far[v+1][j]   = level_far[v][j];
+        if (((j >> v) & 1) == 0) begin
+          for (int k = ((j >> v) + 1) << v; k < ((j >> v) + 2) << v; k++) begin
+            level_reach[v+1][j] = level_reach[v+1][j] | ({16{level_far[v][j][k]}} & level_reach[v][k]);
+            level_far[v+1][j]   = level_far[v+1][j]   | ({16{level_far[v][j][k]}} & level_far[v][k]);
           end
+          for (int k = ((j >> v) + 1) << v; k < ((j >> v) + 2) << v; k++)
+            level_far[v+1][j][k] = 1'b0;
         end
       end
     end
-  end
-
-  // Halves from quarters, then the beat from halves
-  // Two levels of selects follow the quarter chains, rather than one level
-  // for each of the four quarters.
-  always_comb begin
-    for (int j = 0; j < 16; j++) begin
-      half_reach[j] = local_reach[j];
-      half_far[j]   = far_start[j];
-      if (j < 4 || (j >= 8 && j < 12)) begin
-        for (int k = (j / 4 + 1) * 4; k < (j / 4 + 2) * 4; k++) begin
-          half_reach[j] = half_reach[j] | ({16{far_start[j][k]}} & local_reach[k]);
-          half_far[j]   = half_far[j]   | ({16{far_start[j][k]}} & far_start[k]);
-        end
-        for (int k = (j / 4 + 1) * 4; k < (j / 4 + 2) * 4; k++)
-          half_far[j][k] = 1'b0;
-      end
-    end
-
-    for (int j = 0; j < 16; j++) begin
-      reach[j] = half_reach[j];
-      if (j < 8) begin
-        for (int k = 8; k < 16; k++)
-          reach[j] = reach[j] | ({16{half_far[j][k]}} & half_reach[k]);
-      end
-    end
+    reach = level_reach[4];
   end
 
   // ===========================================================================
