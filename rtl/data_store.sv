@@ -121,8 +121,16 @@ module data_store
         found            = found || pick_stage[l][j];
       end
       lane_busy[l] = found;
-      for (int j = 0; j < 5; j++)
-        pick_new[l][j] = !found && cell_lane_hot[j][l] && cell_rank_hot[j][0];
+
+      // First new cell of the lane, found from the lane bits rather than
+      // from the rank, which settles later
+      for (int j = 0; j < 5; j++) begin
+        logic earlier;
+        earlier = 1'b0;
+        for (int i = 0; i < j; i++)
+          earlier = earlier | (cell_keep[i] & cell_lane_hot[i][l]);
+        pick_new[l][j] = !found && cell_keep[j] && cell_lane_hot[j][l] && !earlier;
+      end
     end
   end
 
