@@ -27,6 +27,10 @@ Run 9 placed the same netlist in full, in 36 minutes. Its named loops gave
 (bank read, an estimate), and its worst path runs from rst_n to
 u_credit_pool.g_lane[3].u_lane.shared_part[7].
 
+Run 10 took the partition reset from a register per unit and made the
+dispatch issue independent of disp_ready, and run 11 shortened the paths
+that run 10 left. Their named loops are given in their records.
+
 ===  ======  =========  ========  ========  ====  ========  ===  ==================
 Run  Flops   Stage      WNS (ps)  TNS (ns)  Hold  Overflow  DRC  Area (um2), util.
 ===  ======  =========  ========  ========  ====  ========  ===  ==================
@@ -39,6 +43,8 @@ Run  Flops   Stage      WNS (ps)  TNS (ns)  Hold  Overflow  DRC  Area (um2), uti
 7    35,766  placement  -327.6    -372.8                         30,678, 49.7%
 8    33,091  gpl (CI)                                            26,215, 46.6%
 9    33,091  placement  -328.7    -395.1                         28,305, 50.3%
+10   33,888  placement  -51.1     -9.1                           28,550, 50.0%
+11   33,908  placement  -80.0     -27.0                          28,537, 49.9%
 ===  ======  =========  ========  ========  ====  ========  ===  ==================
 
 2. Records
@@ -46,5 +52,7 @@ Run  Flops   Stage      WNS (ps)  TNS (ns)  Hold  Overflow  DRC  Area (um2), uti
 
 The runs that decided something have a record of their own in this folder:
 the first synthesis and outline (run 1), the placement runtime (run 2), the
-first placed timing (run 3), the unbuffered scan enable (run 4), and the
-script edited during a run (run 5).
+first placed timing (run 3), the unbuffered scan enable (run 4), the
+script edited during a run (run 5), the first clock-tree trial (run 6), the
+reference placement (run 7), the reset tree and registered dispatch issue
+(run 10), and the paths that run 10 left (run 11).
