@@ -28,8 +28,10 @@ Run 9 placed the same netlist in full, in 36 minutes. Its named loops gave
 u_credit_pool.g_lane[3].u_lane.shared_part[7].
 
 Run 10 took the partition reset from a register per unit and made the
-dispatch issue independent of disp_ready, and run 11 shortened the paths
-that run 10 left. Their named loops are given in their records.
+dispatch issue independent of disp_ready, run 11 shortened the paths that
+run 10 left, and run 12 took the rank chain out of the lane write select.
+Run 12 is the first within the 50 ps that the placed design may miss by.
+The named loops of these runs are given in their records.
 
 ===  ======  =========  ========  ========  ====  ========  ===  ==================
 Run  Flops   Stage      WNS (ps)  TNS (ns)  Hold  Overflow  DRC  Area (um2), util.
@@ -45,6 +47,7 @@ Run  Flops   Stage      WNS (ps)  TNS (ns)  Hold  Overflow  DRC  Area (um2), uti
 9    33,091  placement  -328.7    -395.1                         28,305, 50.3%
 10   33,888  placement  -51.1     -9.1                           28,550, 50.0%
 11   33,908  placement  -80.0     -27.0                          28,537, 49.9%
+12   33,908  placement  -25.7     -2.5                           28,481, 49.8%
 ===  ======  =========  ========  ========  ====  ========  ===  ==================
 
 2. Records
@@ -55,4 +58,5 @@ the first synthesis and outline (run 1), the placement runtime (run 2), the
 first placed timing (run 3), the unbuffered scan enable (run 4), the
 script edited during a run (run 5), the first clock-tree trial (run 6), the
 reference placement (run 7), the reset tree and registered dispatch issue
-(run 10), and the paths that run 10 left (run 11).
+(run 10), the paths that run 10 left (run 11), and the lane write select
+(run 12).

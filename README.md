@@ -33,12 +33,12 @@ the figure.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, placed worst setup slack (func, SS) | 1.0 GHz, slack >= -50 ps at placement | -328.7 ps, TNS -395.1 ns | runs/runs.rst run 9, `273192e` |
+| Core clock, placed worst setup slack (func, SS) | 1.0 GHz, slack >= -50 ps at placement | -25.7 ps, TNS -2.5 ns | runs/runs.rst run 12, `d4812ad` |
 | Cells per partition | about 26,000 (ceiling 52,000; 78,000 at synthesis) | 123,797 (33,091 flops) | CI synthesis, `273192e` |
 | Top's own cells | about 15,000 (ceiling 30,000) | 25,067 | CI synthesis, `273192e` |
 | Partition outline | about 131 x 157 um at 54% | 229 x 274 um at 48.9% (placed) | runs/runs.rst run 3, RTL before `62d2cff` |
 | Port rate, two ports at full rate | at least 99% | 99.89% | bench `+test=rate`, `273192e` |
-| Drain, four ports, fabric saturated | at least 100% | 109.10% | bench `+test=workload`, `273192e` |
+| Drain, four ports, fabric saturated | at least 100% | 108.84% | bench `+test=workload`, `d4812ad` |
 | Empty-queue latency | at most 16 cycles | 14 cycles | bench `+test=directed`, `273192e` |
 | Bench runs passing | 12 of 12 | 10 of 12 (malformed, apb_reset fail) | `signoff run --only bench`, `273192e` |
 | Protocol models | no error, each under 5 minutes | both pass, 89 s and 126 s | `make model`, `033e7f5` |
