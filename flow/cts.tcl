@@ -45,24 +45,67 @@ proc detach_memory_clocks {} {
     return $memory_pins
 }
 
+proc nearest_register {iterm registers} {
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set nearest ""
+    set distance 0
+    foreach register $registers {
+        lassign [$register getLocation] rx ry
+        set d [expr {abs($rx - $x) + abs($ry - $y)}]
+        if {$nearest eq "" || $d < $distance} {
+            set nearest $register
+            set distance $d
+        }
+    }
+    return $nearest
+}
+
 proc attach_memory_clocks {memory_pins} {
     foreach {iterm registers} $memory_pins {
-        set pin [$iterm getBBox]
-        set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-        set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-        set nearest ""
-        set distance 0
-        foreach register $registers {
-            lassign [$register getLocation] rx ry
-            set d [expr {abs($rx - $x) + abs($ry - $y)}]
-            if {$nearest eq "" || $d < $distance} {
-                set nearest $register
-                set distance $d
-            }
-        }
-        $iterm connect [[$nearest findITerm CLK] getNet]
+        $iterm connect [[[nearest_register $iterm $registers] findITerm CLK] getNet]
     }
     puts "clock: [expr {[llength $memory_pins] / 2}] memory clock pins joined to register leaf nets"
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+# A memory clock pin loads 25 fF, and a leaf net with one of them arrived
+# 100 to 200 ps after its registers. In place of that, each memory gets a
+# buffer at its clock pins, fed from the net one level above the leaf
+# buffer of the nearest register, so that it arrives with that leaf.
+proc buffer_memory_clocks {memory_pins master} {
+    set block [ord::get_db_block]
+    set buffer_master [[ord::get_db] findMaster $master]
+    set feeds [dict create]
+    foreach {iterm registers} $memory_pins {
+        set memory [[$iterm getInst] getName]
+        if {![dict exists $feeds $memory]} {
+            set pin [$iterm getBBox]
+            set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+            set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+            set nearest [nearest_register $iterm $registers]
+            set leaf_buffer [[net_driver [[$nearest findITerm CLK] getNet]] getInst]
+            set feed [[$leaf_buffer findITerm A] getNet]
+            set index [dict size $feeds]
+            set buffer [odb::dbInst_create $block $buffer_master clkbuf_memory_$index]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            set net [odb::dbNet_create $block clk_memory_$index]
+            $net setSigType CLOCK
+            [$buffer findITerm A] connect $feed
+            [$buffer findITerm Y] connect $net
+            dict set feeds $memory $net
+        }
+        $iterm connect [dict get $feeds $memory]
+    }
+    puts "clock: [dict size $feeds] memory clock buffers"
 }
 
 # Buffers are the first Vt flavour, which also gives the flops.
