@@ -67,6 +67,8 @@ target check (`scripts/check_floorplan.tcl`) with its bad cases in
 | `make rx_port-views` | the partition's abstract and timing views for the top |
 | `make early` | `signoff run --early` on every level |
 | `make model` | protocol model checking with Rumur (not in CI) |
+| `make scan-shift` | scan shift simulation through every chain of both levels on their final netlists, with its bad cases (not in CI) |
+| `make xcheck` | four-state check on the synthesized netlists that no control output is unknown after reset, with its bad cases (not in CI) |
 
 Build results go to `build/`, which is never committed.
 
@@ -75,4 +77,5 @@ Build results go to `build/`, which is never committed.
 The build needs the installed tools of this machine: Yosys with `read_slang`,
 OpenROAD and OpenSTA, Verilator, the ASAP7 platform of OpenROAD-flow-scripts
 in `$FLOW_HOME`, `jq`, and the `signoff` command, which is the project's
-sign-off. `make model` also needs the Debian package `rumur`.
+sign-off. `make model` also needs the Debian package `rumur`, and
+`make xcheck` needs Icarus Verilog.
