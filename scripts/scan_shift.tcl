@@ -33,6 +33,10 @@ foreach name $levels { lappend inputs $netlists($name) }
 if {[catch {
     netlist::require_tools {verilator timeout make}
     netlist::require_files $inputs
+    set version [exec verilator --version]
+    if {![regexp {^Verilator (\d+)\.} $version -> major] || $major < 5} {
+        error "Verilator 5 or later is needed for --timing, found \"$version\""
+    }
     set models [concat [netlist::kit_models {AO INVBUF OA SIMPLE}] \
         [netlist::platform_models {dff.v empty.v}] $sequential_models]
 } message]} {

@@ -14,10 +14,16 @@ set memories          {tb/models/fakeram_256x64.sv tb/models/fakeregfile_128x64.
 set time_limit        900
 set title             XCHECK
 
+# Icarus before version 13 leaves the delayed nets of the kit's timing
+# checks undriven, and every flop of the kit models then stays X.
 if {[catch {
     netlist::require_tools {iverilog vvp timeout}
     netlist::require_files [concat $top_netlist $partition_netlist $bench $memories]
     set models [netlist::kit_models {AO INVBUF OA SEQ SIMPLE}]
+    set version [lindex [split [exec iverilog -V 2>@1] \n] 0]
+    if {![regexp {^Icarus Verilog version (\d+)\.} $version -> major] || $major < 13} {
+        error "Icarus Verilog 13 or later is needed, found \"$version\""
+    }
 } message]} {
     verdict $title [list "cannot run: $message"]
 }
@@ -78,6 +84,9 @@ foreach {name job} $jobs {
     lassign [netlist::finish $job $out/$name/compile.log] code output
     if {$code != 0 || ![file exists $out/$name/xcheck.vvp]} {
         verdict $title [list "$name: iverilog stopped with code $code, see $out/$name/compile.log"]
+    }
+    if {[regexp -line {^.*will not be driven.*$} $output line]} {
+        verdict $title [list "$name: $line"]
     }
 }
 
