@@ -189,6 +189,8 @@ pictures: runs/ozieri_tl_place.png
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
+include scripts/checks.mk
+
 synth: $(foreach level,$(LEVELS),build/$(level)/synth.v)
 place: build/rx_port/place.odb
 
