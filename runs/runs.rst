@@ -14,9 +14,10 @@ Each run below took the committed flow from synthesis as far as the stage
 given. Timing is setup at SS (0.63 V, 100 C) in functional mode, with 30 ps
 of uncertainty, 5% derates on cells and wires, 10% on the memories, whose
 views are typical only, and ideal clocks before the tree, so every slack
-that reaches a memory pin is an estimate. Hold, global-route overflow and
-DRC are not reached yet. Area is the placed cell area with taps and
-macros, and the utilization is that over the core.
+that reaches a memory pin is an estimate. After the tree, clocks are
+propagated and hold is at FF. No run has reached detailed routing, so DRC
+is not reached yet. Area is the placed cell area with taps and macros, and
+the utilization is that over the core.
 
 The RTL changed between runs, and its flip-flop count tells the netlists
 apart. Run 2 stopped in timing-driven placement, run 6 built a clock tree on
@@ -33,22 +34,38 @@ run 10 left, and run 12 took the rank chain out of the lane write select.
 Run 12 is the first within the 50 ps that the placed design may miss by.
 The named loops of these runs are given in their records.
 
-===  ======  =========  ========  ========  ====  ========  ===  ==================
-Run  Flops   Stage      WNS (ps)  TNS (ns)  Hold  Overflow  DRC  Area (um2), util.
-===  ======  =========  ========  ========  ====  ========  ===  ==================
-1    35,517  synthesis                                           26,635 synthesized
+Run 13 rebuilt the clock tree on run 9's placement with a port buffer, a
+shallower tree to the clock gates and a buffer at each memory's clock pins,
+and took the latest arrival from 702 to 494 ps and the skew from 208 to
+104 ps, against 350 and 80 ps. Run 14 took run 9's netlist through the
+first tree and global route of the new stages, without timing repair, and
+reached global routing without overflow. Its slack is measured with the
+tree of run 6's script and global-route parasitics, and hold with the shift
+paths included. Run 15 placed the RTL of ``8a6393e`` with the oversize
+malformed fix (126,222 cells): -11.7 ps and -164.6 ps of total slack, with
+the named loops at +2.6 ps (window pick and update), +40.8 ps (pool check)
+and +351.0 ps (bank read, an estimate).
+
+===  ======  =========  ========  ==========  ======  ========  ===  ==================
+Run  Flops   Stage      WNS (ps)  TNS (ns)    Hold    Overflow  DRC  Area (um2), util.
+===  ======  =========  ========  ==========  ======  ========  ===  ==================
+1    35,517  synthesis                                               26,635 synthesized
 2    35,517  stopped
-3    35,517  placement  -362.9    -614.8                         30,201, 48.9%
-4    35,680  placement  -8,194.7  -398.5                         29,705, 48.2%
-5    35,764  placement  -409.2    -337.5                         30,707, 49.7%
+3    35,517  placement  -362.9    -614.8                             30,201, 48.9%
+4    35,680  placement  -8,194.7  -398.5                             29,705, 48.2%
+5    35,764  placement  -409.2    -337.5                             30,707, 49.7%
 6    35,680  tree only
-7    35,766  placement  -327.6    -372.8                         30,678, 49.7%
-8    33,091  gpl (CI)                                            26,215, 46.6%
-9    33,091  placement  -328.7    -395.1                         28,305, 50.3%
-10   33,888  placement  -51.1     -9.1                           28,550, 50.0%
-11   33,908  placement  -80.0     -27.0                          28,537, 49.9%
-12   33,908  placement  -25.7     -2.5                           28,481, 49.8%
-===  ======  =========  ========  ========  ====  ========  ===  ==================
+7    35,766  placement  -327.6    -372.8                             30,678, 49.7%
+8    33,091  gpl (CI)                                                26,215, 46.6%
+9    33,091  placement  -328.7    -395.1                             28,305, 50.3%
+10   33,888  placement  -51.1     -9.1                               28,550, 50.0%
+11   33,908  placement  -80.0     -27.0                              28,537, 49.9%
+12   33,908  placement  -25.7     -2.5                               28,481, 49.8%
+13   33,091  tree only
+14   33,091  global     -500.6    -1,257.7    -158.7  0              30,275, 54.0%
+15   33,880  placement  -11.7     -0.2                               28,476, 50.0%
+===  ======  =========  ========  ==========  ======  ========  ===  ==================
+
 
 2. Records
 ==========
@@ -58,5 +75,7 @@ the first synthesis and outline (run 1), the placement runtime (run 2), the
 first placed timing (run 3), the unbuffered scan enable (run 4), the
 script edited during a run (run 5), the first clock-tree trial (run 6), the
 reference placement (run 7), the reset tree and registered dispatch issue
-(run 10), the paths that run 10 left (run 11), and the lane write select
-(run 12).
+(run 10), the paths that run 10 left (run 11), the lane write select
+(run 12), the clock tree structure (run 13), and the first clock tree and
+global route (run 14). Run 15 repeats run 12's placement on the merged RTL
+and has no record of its own.
