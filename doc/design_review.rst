@@ -121,8 +121,9 @@ The findings of the review are listed below.
      - serious
      - Budgets on one path add to at most 820 ps, internal shares derived the
        same way (490 ps behind the flit input).
-     - Flat timing across the hierarchy at SS and FF in every mode, port
-       budget checks of sign-off timing at both levels.
+     - Flat timing across the hierarchy at SS and FF in every mode
+       (``make flat-timing``), port budget checks of sign-off timing at both
+       levels.
    * - DR-11
      - Only 236 of 256 flit bytes are TLP bytes, so measured in TLP bytes a
        port reaches at most 92.2% of one flit every four cycles.

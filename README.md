@@ -67,6 +67,10 @@ target check (`scripts/check_floorplan.tcl`) with its bad cases in
 | `make rx_port-views` | the partition's abstract and timing views for the top |
 | `make early` | `signoff run --early` on every level |
 | `make model` | protocol model checking with Rumur (not in CI) |
+| `make flat-timing` | flat timing of the top with its four partitions, each mode at SS and FF, from sign-off's final netlists and parasitics |
+| `make targets` | the targets that sign-off does not judge, on the final databases (`scripts/targets.tcl`) |
+| `make flat-timing-cases targets-cases` | the bad cases of both scripts in `tests/cases/`, each of which must fail |
+| `make estimated-LEVEL` | netlist and parasitics estimated from a placed level, for `make flat-timing FLAT_FROM=build/estimated` |
 
 Build results go to `build/`, which is never committed.
 
