@@ -190,6 +190,7 @@ pictures: runs/ozieri_tl_place.png
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 include scripts/checks.mk
+include scripts/targets.mk
 
 synth: $(foreach level,$(LEVELS),build/$(level)/synth.v)
 place: build/rx_port/place.odb
