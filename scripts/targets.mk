@@ -79,9 +79,9 @@ TARGETS_TOP_DB         ?= build/ozieri_tl/final.odb
 TARGETS_PARTITION_SPEF ?= build/signoff/rx_port/parasitics/SS.spef
 TARGETS_FLAT_CLOCK     ?= $(FLAT_OUT)/func_SS.summary
 TARGETS_IR_REPORTS     ?= rx_port   traffic build/signoff/rx_port/report.json \
-                          rx_port   shift   build/signoff/rx_port-shift/report.json \
+                          rx_port   shift   build/signoff/rx_port_shift/report.json \
                           ozieri_tl traffic build/signoff/ozieri_tl/report.json \
-                          ozieri_tl shift   build/signoff/ozieri_tl-shift/report.json
+                          ozieri_tl shift   build/signoff/ozieri_tl_shift/report.json
 TARGETS_OUT            ?= build/targets
 
 targets_environment = PARTITION_DB=$(TARGETS_PARTITION_DB) TOP_DB=$(TARGETS_TOP_DB) \
