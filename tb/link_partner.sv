@@ -5,6 +5,9 @@
 package link_partner_pkg;
   import ref_model_pkg::*;
 
+  // cycles without a TLP of the port on the fabric before its usage is counted
+  localparam int QUIET_CYCLES = 40;
+
   class link_partner;
     ref_model     model;
     rng           random;
@@ -41,8 +44,6 @@ package link_partner_pkg;
     bit [7:0]     last_hdr      [3];
     bit [11:0]    last_data     [3];
     int           history_index;
-    int           uncharged_hdr;
-    int           uncharged_data;
 
     function new(ref_model scoreboard, rng random_source, int port_number);
       model            = scoreboard;
@@ -59,8 +60,6 @@ package link_partner_pkg;
       flits_sent       = 0;
       up_cycle         = -1;
       first_beat_cycle = -1;
-      uncharged_hdr    = 0;
-      uncharged_data   = 0;
       link_reset();
     endfunction
 
@@ -102,7 +101,7 @@ package link_partner_pkg;
       bit [11:0] data_left;
       int        c;
 
-      if (x.is_nop || x.charge_class == CLASS_NONE || x.overdraw)
+      if (x.is_nop || x.overdraw)
         return 1;
       c         = x.charge_class;
       hdr_left  = seen_hdr[slot][c] - (used_hdr[c] + 8'd1);
@@ -113,11 +112,7 @@ package link_partner_pkg;
     function void charge(tlp_item x);
       if (x.is_nop)
         return;
-      if (x.charge_class == CLASS_NONE) begin
-        uncharged_hdr  += 1;
-        uncharged_data += x.data_cells;
-        return;
-      end
+      x.first_cell = int'(used_data[x.charge_class]);
       used_hdr[x.charge_class]  += 8'd1;
       used_data[x.charge_class] += 12'(x.data_cells);
     endfunction
@@ -191,13 +186,70 @@ package link_partner_pkg;
         if (check_caps) begin
           hdr_room  = limit_hdr[c] - used_hdr[c];
           data_room = limit_data[c] - used_data[c];
-          if (hdr_room > HDR_CAP[c] + uncharged_hdr)
+          if (hdr_room > HDR_CAP[c])
             model.fail($sformatf("port %0d: %0d %s header credits outstanding, cap %0d",
                                  port, hdr_room, class_name(c), HDR_CAP[c]));
-          if (data_room > DATA_CAP[c] + uncharged_data)
+          if (data_room > DATA_CAP[c])
             model.fail($sformatf("port %0d: %0d %s data credits outstanding, cap %0d",
                                  port, data_room, class_name(c), DATA_CAP[c]));
         end
+      end
+    endfunction
+
+    // =======================================================================
+    // Lane usage: cells stored and credits held, within every lane's rows
+    // =======================================================================
+    // Cell n of a class since reset, counted in credits, lands in lane n mod
+    // 4, and the credits held are the next ones of the class in the same
+    // rotation. The block frees a TLP's rows when the top takes its last
+    // beat, before its header is on the fabric, so the count is made only
+    // once no TLP of the port has come out for a while and none can be
+    // waiting in the top.
+    function void check_usage(bit [7:0] limit_hdr[3], bit [11:0] limit_data[3]);
+      int usage   [3][LANES];
+      int headers [3];
+      int total;
+      int shared;
+      int held;
+      tlp_item x;
+
+      if (down || !check_caps || model.unchecked[port] || model.link_down ||
+          model.cycle - model.last_emit[port] < QUIET_CYCLES)
+        return;
+      for (int c = 0; c < 3; c++) begin
+        headers[c] = int'(8'(limit_hdr[c] - used_hdr[c]));
+        held       = int'(12'(limit_data[c] - used_data[c]));
+        for (int l = 0; l < LANES; l++)
+          usage[c][l] = held / LANES + (((l - int'(used_data[c])) % LANES + LANES) % LANES < held % LANES);
+      end
+      foreach (model.in_flight[port][i]) begin
+        x = model.in_flight[port][i];
+        headers[x.cls]++;
+        for (int l = 0; l < LANES; l++)
+          usage[x.cls][l] += x.data_cells / LANES +
+                             (((l - x.first_cell) % LANES + LANES) % LANES < x.data_cells % LANES);
+      end
+
+      total = 0;
+      for (int c = 0; c < 3; c++) begin
+        total += headers[c];
+        if (headers[c] > HDR_MAX[c])
+          model.fail($sformatf("port %0d: %0d %s headers stored or outstanding, maximum %0d",
+                               port, headers[c], class_name(c), HDR_MAX[c]));
+      end
+      if (total > HDR_SLOTS)
+        model.fail($sformatf("port %0d: %0d headers stored or outstanding, %0d slots", port, total, HDR_SLOTS));
+      for (int l = 0; l < LANES; l++) begin
+        total  = 0;
+        shared = 0;
+        for (int c = 0; c < 3; c++) begin
+          total += usage[c][l];
+          if (usage[c][l] > ROW_RESERVE[c])
+            shared += usage[c][l] - ROW_RESERVE[c];
+        end
+        if (total > LANE_ROWS || shared > LANE_SHARED_ROWS)
+          model.fail($sformatf("port %0d lane %0d: P %0d NP %0d CPL %0d rows stored or granted, %0d shared",
+                               port, l, usage[0][l], usage[1][l], usage[2][l], shared));
       end
     endfunction
 

@@ -348,6 +348,7 @@ module ozieri_tl_tb;
       limit_data[CLASS_NP]  = fc_npd[k];
       limit_data[CLASS_CPL] = fc_cpld[k];
       partner[k].step(fc_ready[k], limit_hdr, limit_data, valid, data);
+      partner[k].check_usage(limit_hdr, limit_data);
       flit_valid[k] = valid;
       flit_data[k]  = data;
     end
@@ -499,6 +500,23 @@ module ozieri_tl_tb;
     generate_left[port]    = count;
   endfunction
 
+  // Limits of a port by class, and the credits its partner holds
+  function automatic bit [7:0] hdr_limit(int port, int cls);
+    return (cls == CLASS_P) ? fc_ph[port] : (cls == CLASS_NP) ? fc_nph[port] : fc_cplh[port];
+  endfunction
+
+  function automatic bit [11:0] data_limit(int port, int cls);
+    return (cls == CLASS_P) ? fc_pd[port] : (cls == CLASS_NP) ? fc_npd[port] : fc_cpld[port];
+  endfunction
+
+  function automatic int header_room(int port, int cls);
+    return partner[port].room_hdr(cls, hdr_limit(port, cls));
+  endfunction
+
+  function automatic int data_room(int port, int cls);
+    return partner[port].room_data(cls, data_limit(port, cls));
+  endfunction
+
   // ---------------------------------------------------------------------
   // APB
   // ---------------------------------------------------------------------
@@ -542,11 +560,10 @@ module ozieri_tl_tb;
     port_enabled[port] = enable;
   endtask
 
-  // Status is a snapshot up to 8 pclk cycles old, so let it settle first.
+  // Status is a snapshot up to 8 pclk cycles old, so the caller lets it
+  // settle first.
   task automatic check_port_status(int port, int malformed_expected, string what);
     bit [31:0] value;
-    repeat (10)
-      @(posedge pclk);
     apb_read(port_reg(REG_MALFORMED, port), value);
     if (value != malformed_expected)
       model.fail($sformatf("%s: port %0d MALFORMED %0d, expected %0d", what, port, value, malformed_expected));
@@ -604,12 +621,12 @@ module ozieri_tl_tb;
       if (!port_enabled[k])
         continue;
       for (int c = 0; c < 3; c++) begin
-        room = partner[k].room_hdr(c, (c == 0) ? fc_ph[k] : (c == 1) ? fc_nph[k] : fc_cplh[k]);
-        if (room < HDR_CAP[c] || room > HDR_CAP[c] + partner[k].uncharged_hdr)
+        room = header_room(k, c);
+        if (room != HDR_CAP[c])
           model.fail($sformatf("%s: port %0d holds %0d %s header credits when idle, expected %0d",
                                what, k, room, class_name(c), HDR_CAP[c]));
-        room = partner[k].room_data(c, (c == 0) ? fc_pd[k] : (c == 1) ? fc_npd[k] : fc_cpld[k]);
-        if (room < DATA_CAP[c] || room > DATA_CAP[c] + partner[k].uncharged_data)
+        room = data_room(k, c);
+        if (room != DATA_CAP[c])
           model.fail($sformatf("%s: port %0d holds %0d %s data credits when idle, expected %0d",
                                what, k, room, class_name(c), DATA_CAP[c]));
       end
@@ -619,6 +636,8 @@ module ozieri_tl_tb;
   task automatic check_idle(string what);
     drain(6000, what);
     check_credits_home(what);
+    repeat (10)
+      @(posedge pclk);
     for (int k = 0; k < NUM_PORTS; k++)
       if (port_enabled[k])
         check_port_status(k, model.malformed[k], what);
@@ -935,17 +954,109 @@ module ozieri_tl_tb;
     end
   endtask
 
+  task automatic wait_partner_idle(int port, int timeout, string what);
+    int waited;
+    waited = 0;
+    while (!partner[port].idle()) begin
+      @(posedge clk);
+      waited++;
+      if (waited > timeout) begin
+        model.fail($sformatf("%s: port %0d partner still busy after %0d cycles", what, port, timeout));
+        return;
+      end
+    end
+  endtask
+
+  // Every kind of malformed TLP, and every type the block knows, with its
+  // first DW in every DW of a beat. Port k takes the DWs k, k + 4, k + 8
+  // and k + 12. The partner is idle before each case, so the NOPs ahead of
+  // the TLP set its place in beat 0 of a new flit.
+  localparam byte unsigned KNOWN_TYPES [16] = '{T_MRD32, T_MRD64, T_IORD, T_IOWR, T_CFGRD0, T_CFGRD1, T_CFGWR0,
+                                               T_CFGWR1, T_MWR32, T_MWR64, T_MSG + 8'd3, T_MSGD + 8'd6, T_CPL,
+                                               T_CPLLK, T_CPLD, T_CPLDLK};
+
+  function automatic tlp_item position_case(int kind, int position);
+    byte unsigned t;
+    case (kind)
+      0: return factory.build(RESERVED_TYPES[position % 6], (position % 6 >= 3) ? 2 : 0);
+      1: return factory.build((position % 2) ? T_CPLD : T_MRD64, 1, OHC_A | OHC_B | OHC_E4, 0, 0, 0, 16'h0100,
+                              pool_tag(position));
+      2: return factory.build((position % 3 == 0) ? T_CFGWR0 : (position % 3 == 1) ? T_MWR64 : T_CPLD,
+                              65 + position, 0, 0, 0, 0, 16'h0100, pool_tag(position));
+      3: return factory.build((position % 2) ? T_MRD32 : T_MWR32, 2, 0, 2 + position % 6);
+      default: begin
+        t = KNOWN_TYPES[kind - 4];
+        return factory.build(t, t[6] ? 1 + position % 3 : 1, 0, 0, 0, 0, 16'h0100, pool_tag(position));
+      end
+    endcase
+  endfunction
+
+  task automatic type_positions(int port);
+    tlp_item x;
+    for (int position = port; position < 16; position += 4) begin
+      for (int kind = 0; kind < 20; kind++) begin
+        wait_partner_idle(port, 400, "types at every position");
+        if (position > 0)
+          void'(send(port, factory.nop(position)));
+        x = position_case(kind, position);
+        if (x.malformed != (kind < 4))
+          model.fail($sformatf("bench: position case %0d/%0d: %s", position, kind, x.describe()));
+        void'(send(port, x));
+      end
+    end
+    wait_partner_idle(port, 400, "types at every position");
+  endtask
+
+  // Oversize payloads of every class, with OHC and trailers, at most the
+  // data outstanding cap of the class so that the partner can send them
+  // within its credits
+  function automatic tlp_item oversize_tlp(int cls, int length);
+    byte unsigned kind;
+    int           ohc;
+    case (cls)
+      CLASS_NP: kind = (length % 3 == 0) ? T_IOWR : (length % 3 == 1) ? T_CFGWR0 : T_CFGWR1;
+      CLASS_P:  kind = (length % 3 == 0) ? T_MWR32 : (length % 3 == 1) ? T_MWR64 : T_MSGD + 8'(length % 8);
+      default:  kind = (length % 2 == 0) ? T_CPLD : T_CPLDLK;
+    endcase
+    ohc = (length % 2 == 0) ? OHC_A | OHC_E2 : OHC_C;
+    return factory.build(kind, length, ohc, length % 2, factory.pick_attr(30), random.below(8),
+                         factory.pick_requester(), (cls == CLASS_CPL) ? factory.pick_tag() : random.below(16384),
+                         factory.pick_completer());
+  endfunction
+
+  task automatic oversize_among_traffic();
+    int longest;
+    int length;
+    for (int k = 1; k < NUM_PORTS; k++)
+      start_traffic(k, PROFILE_MIXED, 60);
+    for (int n = 0; n < 9; n++) begin
+      for (int k = 1; k < NUM_PORTS; k++) begin
+        int cls;
+        cls     = (n + k) % 3;
+        longest = DATA_CAP[cls] * 4;
+        length  = (n < 3) ? longest : random.range(65, longest);
+        void'(send(k, oversize_tlp(cls, length)));
+      end
+      wait_cycles(30);
+    end
+    while (generating())
+      wait_cycles(16);
+    check_idle("oversize malformed among traffic");
+  endtask
+
   task automatic run_malformed();
-    watchdog_cycles = 9000;
+    watchdog_cycles = 14000;
     load_tags(16);
+    fork
+      type_positions(0);
+      type_positions(1);
+      type_positions(2);
+      type_positions(3);
+    join
     malformed_sequence(1);
     malformed_sequence(3);
     drain(4000, "malformed");
-    check_idle("malformed");
-    for (int k = 0; k < NUM_PORTS; k++)
-      for (int c = 0; c < 3; c++)
-        if (partner[k].room_hdr(c, (c == 0) ? fc_ph[k] : (c == 1) ? fc_nph[k] : fc_cplh[k]) > HDR_CAP[c])
-          model.note($sformatf("port %0d: reserved-type TLPs were charged to %s", k, class_name(c)));
+    oversize_among_traffic();
 
     // One TLP beyond the credits sets the sticky overflow flag, which only a
     // core reset clears. Posted fabric credits are withheld first, so the
@@ -965,14 +1076,44 @@ module ozieri_tl_tb;
     check_register(port_reg(REG_PORT_STS, 0), 32'h1 << STS_OVERFLOW, 32'h1 << STS_OVERFLOW,
                    "PORT_STS of the port whose partner overdrew");
     check_register(port_reg(REG_PORT_STS, 1), 32'h0, 32'h1 << STS_OVERFLOW, "PORT_STS of a port within credits");
+
+    // A payload that needs more data credits than the outstanding cap of
+    // its class can never be within the limits, so it sets sts_overflow
+    // on its own: non-posted 50 cells of 32, completion 256 of 192 (Length
+    // 0) and posted 200 of 192.
+    for (int k = 1; k < NUM_PORTS; k++) begin
+      tlp_item x;
+      case (k)
+        1:       x = factory.build(T_CFGWR0, 200, OHC_A, 1);
+        2:       x = factory.build(T_CPLD, 1024, 0, 0, 0, 0, 16'h0100, pool_tag(k));
+        default: x = factory.build(T_MWR64, 800, OHC_E1, 1);
+      endcase
+      if (x.data_cells <= DATA_CAP[x.cls])
+        model.fail($sformatf("bench: %s fits the data outstanding cap", x.describe()));
+      x.overdraw           = 1;
+      partner[k].check_caps = 0;
+      model.unchecked[k]    = 1;
+      void'(send(k, x));
+    end
+    for (int k = 1; k < NUM_PORTS; k++)
+      wait_partner_idle(k, 400, "payload over the outstanding cap");
+    wait_cycles(20);
+    for (int k = 1; k < NUM_PORTS; k++)
+      check_register(port_reg(REG_PORT_STS, k), 32'h1 << STS_OVERFLOW, 32'h1 << STS_OVERFLOW,
+                     $sformatf("PORT_STS of port %0d after a payload over its class cap", k));
     withhold(CLASS_P, 0);
     pulse_core_reset(10);
-    partner[0].check_caps     = 1;
-    model.unchecked[0]        = 0;
-    model.pending[0].delete();
+    for (int k = 0; k < NUM_PORTS; k++) begin
+      partner[k].check_caps = 1;
+      model.unchecked[k]    = 0;
+      model.pending[k].delete();
+    end
     repeat (10)
       @(posedge pclk);
-    check_register(port_reg(REG_PORT_STS, 0), 32'h0, 32'h1 << STS_OVERFLOW, "PORT_STS after the core reset");
+    for (int k = 0; k < NUM_PORTS; k++)
+      check_register(port_reg(REG_PORT_STS, k), 32'h0, 32'h1 << STS_OVERFLOW, "PORT_STS after the core reset");
+    wait_cycles(200);
+    check_idle("after the overflow reset");
   endtask
 
   // =========================================================================
@@ -1010,6 +1151,11 @@ module ozieri_tl_tb;
   function automatic void withhold(int cls, bit withheld);
     for (int j = 0; j < NUM_CHANNELS; j++)
       ring.grant_enable[j][cls] = !withheld;
+  endfunction
+
+  function automatic void withhold_all(bit withheld);
+    for (int c = 0; c < 3; c++)
+      withhold(c, withheld);
   endfunction
 
   // Use up the fabric credits of a withheld class, those the top lends to
@@ -1125,6 +1271,7 @@ module ozieri_tl_tb;
     drain(4000, "completions released");
     full_window_writes(0);
     completions_past_capped_reads(1);
+    completions_before_write();
 
     // 20 reads and 12 completions fill their window caps, then a write
     withhold(CLASS_NP, 1);
@@ -1178,6 +1325,78 @@ module ozieri_tl_tb;
     drain(4000, "full window released");
   endtask
 
+  // Reads and completions at the joint cap, eight completions more waiting
+  // in their queue, and then a write that takes the last entry ahead of
+  // them. With posted credits withheld, every completion must still leave,
+  // because each arrived before the write. Runs on the four ports at once.
+  tlp_item older_completions [NUM_PORTS][$];
+  tlp_item blocked_reads     [NUM_PORTS][$];
+
+  task automatic fill_joint_cap(int port, int waiting);
+    tlp_item held;
+
+    use_up(port, CLASS_NP, 1, held);
+    blocked_reads[port].push_back(held);
+    use_up(port, CLASS_CPL, 4, held);
+    older_completions[port].push_back(held);
+    for (int i = 1; i < WINDOW_NP_CAP; i++)
+      blocked_reads[port].push_back(send(port, factory.build(T_MRD32, 1)));
+    for (int i = 1; i < WINDOW_DEPTH - 1 - WINDOW_NP_CAP + waiting; i++)
+      older_completions[port].push_back(send(port, factory.completion(T_CPLD, 4)));
+    foreach (older_completions[port][i])
+      wait_sent(older_completions[port][i], 1500, "completions beyond the joint cap");
+  endtask
+
+  task automatic write_in_last_entry(int port);
+    tlp_item held;
+    tlp_item write;
+
+    use_up(port, CLASS_P, 2, held);
+    write = send(port, factory.build(T_MWR32, 2));
+    wait_sent(write, 600, "write behind the last entry");
+  endtask
+
+  task automatic wait_group_emitted(tlp_item group[$], int timeout, string what);
+    foreach (group[i])
+      wait_emitted(group[i], timeout, what);
+  endtask
+
+  task automatic completions_before_write();
+    for (int k = 0; k < NUM_PORTS; k++) begin
+      older_completions[k].delete();
+      blocked_reads[k].delete();
+    end
+    withhold(CLASS_NP, 1);
+    withhold(CLASS_CPL, 1);
+    fork
+      fill_joint_cap(0, 8);
+      fill_joint_cap(1, 8);
+      fill_joint_cap(2, 8);
+      fill_joint_cap(3, 8);
+    join
+    wait_cycles(100);
+    withhold(CLASS_P, 1);
+    fork
+      write_in_last_entry(0);
+      write_in_last_entry(1);
+      write_in_last_entry(2);
+      write_in_last_entry(3);
+    join
+    wait_cycles(100);
+    withhold(CLASS_CPL, 0);
+    fork
+      wait_group_emitted(older_completions[0], 1500, "completion older than a write without a credit");
+      wait_group_emitted(older_completions[1], 1500, "completion older than a write without a credit");
+      wait_group_emitted(older_completions[2], 1500, "completion older than a write without a credit");
+      wait_group_emitted(older_completions[3], 1500, "completion older than a write without a credit");
+    join
+    for (int k = 0; k < NUM_PORTS; k++)
+      check_inside(blocked_reads[k], "reads without fabric credits");
+    withhold(CLASS_NP, 0);
+    withhold(CLASS_P, 0);
+    drain(4000, "completions before a write released");
+  endtask
+
   // Reads beyond their window cap wait in the arrival queue, and later
   // completions must enter past them.
   task automatic completions_past_capped_reads(int port);
@@ -1208,19 +1427,16 @@ module ozieri_tl_tb;
   // Test: lane imbalance while completions are blocked
   // =========================================================================
   task automatic alternate_blocked(int port, int cpl_dw, int write_dw, int pairs, string what);
+    tlp_item held;
     tlp_item writes[$];
 
-    withhold(CLASS_CPL, 1);
-    soak(CLASS_CPL);
+    use_up(port, CLASS_CPL, cpl_dw, held);
     for (int i = 0; i < pairs; i++) begin
       void'(send(port, factory.completion(T_CPLD, cpl_dw)));
       writes.push_back(send(port, factory.build(T_MWR32, write_dw)));
     end
     foreach (writes[i])
       wait_emitted(writes[i], 3000, what);
-    check_port_usage(what);
-    withhold(CLASS_CPL, 0);
-    drain(4000, what);
   endtask
 
   // Cycles until a data limit has not moved for two flow-control loops
@@ -1232,10 +1448,10 @@ module ozieri_tl_tb;
 
     still  = 0;
     waited = 0;
-    last   = (cls == CLASS_P) ? fc_pd[port] : (cls == CLASS_NP) ? fc_npd[port] : fc_cpld[port];
+    last   = data_limit(port, cls);
     while (still < 2 * FC_LOOP_CYCLES) begin
       @(posedge clk);
-      now = (cls == CLASS_P) ? fc_pd[port] : (cls == CLASS_NP) ? fc_npd[port] : fc_cpld[port];
+      now = data_limit(port, cls);
       still = (now == last) ? still + 1 : 0;
       last  = now;
       waited++;
@@ -1264,7 +1480,7 @@ module ozieri_tl_tb;
     int shared;
 
     for (int c = 0; c < 3; c++)
-      usage[c] = partner[port].room_data(c, (c == 0) ? fc_pd[port] : (c == 1) ? fc_npd[port] : fc_cpld[port]);
+      usage[c] = data_room(port, c);
     foreach (model.in_flight[port][i])
       usage[model.in_flight[port][i].cls] += model.in_flight[port][i].data_cells;
     shared = 0;
@@ -1274,18 +1490,21 @@ module ozieri_tl_tb;
     return shared;
   endfunction
 
-  task automatic check_shared_rows_used(int port, tlp_item completions[$], string what);
+  // The shared rows are all in use when the blocked class has taken them
+  // from idle lanes. Rows that come back unevenly may leave a class's next
+  // lane full while another lane has a row, so there only the bound holds.
+  task automatic check_shared_rows_used(int port, tlp_item blocked[$], string what, bit all_taken = 1);
     int shared;
 
     shared = shared_cells_used(port);
-    model.note($sformatf("%s: %0d completions blocked, %0d posted and %0d completion data credits held, %0d shared rows a lane in use",
-                         what, count_inside(completions), partner[port].room_data(CLASS_P, fc_pd[port]),
+    model.note($sformatf("%s: %0d TLPs blocked, %0d posted and %0d completion data credits held, %0d shared rows a lane in use",
+                         what, count_inside(blocked), partner[port].room_data(CLASS_P, fc_pd[port]),
                          partner[port].room_data(CLASS_CPL, fc_cpld[port]), shared / LANES));
     if (shared > LANES * LANE_SHARED_ROWS)
       model.fail($sformatf("%s: port %0d granted %0d shared cells, the lanes have %0d",
                            what, port, shared, LANES * LANE_SHARED_ROWS));
-    else if (shared < LANES * LANE_SHARED_ROWS)
-      model.fail($sformatf("bench: %s: completions stopped with %0d of %0d shared cells in use",
+    else if (all_taken && shared < LANES * LANE_SHARED_ROWS)
+      model.fail($sformatf("bench: %s: grants stopped with %0d of %0d shared cells in use",
                            what, shared, LANES * LANE_SHARED_ROWS));
   endtask
 
@@ -1293,20 +1512,26 @@ module ozieri_tl_tb;
   // their data limit stops. 256-byte writes must then still drain, and as
   // they do the completions take the shared rows the writes give back, so
   // the writes end on their reserve.
+  // 256-byte TLPs of a blocked class, until its data limit stops with the
+  // shared rows of every lane taken
+  task automatic take_shared_rows(int port, int cls, int count, ref tlp_item blocked[$], input string what);
+    tlp_item held;
+
+    use_up(port, cls, 64, held);
+    blocked.push_back(held);
+    for (int i = 0; i < count; i++)
+      blocked.push_back(send(port, fill_tlp(cls, 16)));
+    wait_data_limit_still(port, cls, 4000, what);
+    check_shared_rows_used(port, blocked, what);
+  endtask
+
   task automatic shared_rows_taken(int port);
-    tlp_item   held;
     tlp_item   completions[$];
     tlp_item   writes[$];
     bit [11:0] posted_before;
     int        held_posted;
 
-    withhold(CLASS_CPL, 1);
-    use_up(port, CLASS_CPL, 64, held);
-    completions.push_back(held);
-    for (int i = 0; i < 40; i++)
-      completions.push_back(send(port, factory.completion(T_CPLD, 64)));
-    wait_data_limit_still(port, CLASS_CPL, 4000, "blocked 256-byte completions");
-    check_shared_rows_used(port, completions, "blocked completions");
+    take_shared_rows(port, CLASS_CPL, 40, completions, "blocked completions");
 
     // writes on the posted reserve
     posted_before = fc_pd[port];
@@ -1322,16 +1547,148 @@ module ozieri_tl_tb;
     if (held_posted < DATA_RESERVE[CLASS_P])
       model.fail($sformatf("port %0d holds %0d posted data credits with the shared rows taken, reserve %0d",
                            port, held_posted, DATA_RESERVE[CLASS_P]));
-    withhold(CLASS_CPL, 0);
-    drain(4000, "shared rows released");
   endtask
 
+  // Blocked 256-byte writes take every shared row. Completions with RO and
+  // configuration writes with IDO may pass them, and must drain on their
+  // own reserves. The 48 one-cell writes take the non-posted rotation
+  // round every lane many times over.
+  task automatic posted_rows_taken(int port);
+    tlp_item writes[$];
+    tlp_item others[$];
+
+    take_shared_rows(port, CLASS_P, 32, writes, "blocked writes");
+
+    // completions and non-posted writes on their reserves
+    for (int i = 0; i < 48; i++) begin
+      if (i % 2 == 0)
+        others.push_back(send(port, factory.completion(T_CPLD, 64, ATTR_RO)));
+      others.push_back(send(port, factory.build((i % 2) ? T_CFGWR0 : T_IOWR, 1, 0, 0, ATTR_IDO, 0, 16'h0A10)));
+    end
+    foreach (others[i])
+      wait_emitted(others[i], 3000, "completion or non-posted write with the shared rows taken by writes");
+    wait_data_limit_still(port, CLASS_P, 4000, "blocked writes after the others drained");
+    check_shared_rows_used(port, writes, "blocked writes after the completions and non-posted writes", 0);
+  endtask
+
+  // Every class blocked until no data credit is left. The three classes
+  // race for the shared rows, and the last credits that the partner holds
+  // go on TLPs of exactly their size, so that every row of every lane
+  // holds a cell.
+  function automatic tlp_item fill_tlp(int cls, int cells);
+    case (cls)
+      CLASS_P:  return factory.build(T_MWR64, 4 * cells, 0, 0, ATTR_RO);
+      CLASS_NP: return factory.build(T_CFGWR0, 4 * cells, 0, 0, ATTR_IDO, 0, 16'h0A10);
+      default:  return factory.completion(T_CPLD, 4 * cells, ATTR_RO);
+    endcase
+  endfunction
+
+  // Keeps one TLP a class waiting at the partner while the partner holds
+  // credits for one more, until it holds less than that in every class and
+  // the limits have stopped: data credits in 256-byte TLPs, or header
+  // credits in TLPs without payload.
+  task automatic feed_blocked(int port, bit by_header);
+    int      still;
+    int      room;
+    int      limit;
+    int      last_limit [3];
+
+    still = 0;
+    for (int c = 0; c < 3; c++)
+      last_limit[c] = -1;
+    while (still < 2 * FC_LOOP_CYCLES) begin
+      @(posedge clk);
+      still++;
+      for (int c = 0; c < 3; c++) begin
+        limit = by_header ? int'(hdr_limit(port, c)) : int'(data_limit(port, c));
+        room  = by_header ? header_room(port, c) : data_room(port, c);
+        if (limit != last_limit[c] || room >= (by_header ? 1 : 16))
+          still = 0;
+        last_limit[c] = limit;
+      end
+      if (model.pending[port].size() != 0)
+        still = 0;
+      else
+        for (int c = 0; c < 3; c++) begin
+          if (by_header)
+            for (int i = 0; i < header_room(port, c); i++)
+              void'(send(port, (c == CLASS_P) ? factory.build(T_MSG + 8'(i % 8), 0) : class_tlp(c, 0)));
+          else if (data_room(port, c) >= 16)
+            void'(send(port, fill_tlp(c, 16)));
+        end
+    end
+  endtask
+
+  task automatic every_row_used(int port);
+    tlp_item held;
+    int      room;
+    int      cells;
+
+    use_up(port, CLASS_NP, 1, held);
+    use_up(port, CLASS_P, 64, held);
+    use_up(port, CLASS_CPL, 64, held);
+    feed_blocked(port, 0);
+    wait_partner_idle(port, 1000, "every row used");
+
+    // the last credits, each on a TLP of its size
+    for (int c = 0; c < 3; c++) begin
+      room = data_room(port, c);
+      if (room > 0)
+        void'(send(port, fill_tlp(c, room)));
+    end
+    wait_partner_idle(port, 1000, "every row used");
+    cells = 0;
+    foreach (model.in_flight[port][i])
+      cells += model.in_flight[port][i].data_cells;
+    model.note($sformatf("port %0d: %0d TLPs and %0d cells stored with every class blocked", port,
+                         model.in_flight[port].size(), cells));
+    for (int c = 0; c < 3; c++)
+      if (data_room(port, c) != 0)
+        model.fail($sformatf("bench: port %0d still holds %0d %s data credits with every row in use", port,
+                             data_room(port, c), class_name(c)));
+    if (cells > LANES * LANE_ROWS)
+      model.fail($sformatf("port %0d granted data credits for %0d cells, the store has %0d", port, cells,
+                           LANES * LANE_ROWS));
+  endtask
+
+  // Each phase runs its cases on the four ports at once
   task automatic run_lanes();
-    watchdog_cycles = 16000;
+    watchdog_cycles = 24000;
     load_tags(64);
-    alternate_blocked(0, 20, 12, 64, "80-byte completions and 48-byte writes");
-    alternate_blocked(1, 4, 12, 96, "one-cell completions and three-cell writes");
-    shared_rows_taken(2);
+
+    // completions blocked
+    withhold(CLASS_CPL, 1);
+    fork
+      alternate_blocked(0, 20, 12, 64, "80-byte completions and 48-byte writes");
+      alternate_blocked(1, 4, 12, 96, "one-cell completions and three-cell writes");
+      shared_rows_taken(2);
+      shared_rows_taken(3);
+    join
+    check_port_usage("completions blocked");
+    withhold(CLASS_CPL, 0);
+    drain(4000, "completions released");
+
+    // posted writes blocked
+    withhold(CLASS_P, 1);
+    fork
+      posted_rows_taken(0);
+      posted_rows_taken(1);
+      posted_rows_taken(2);
+      posted_rows_taken(3);
+    join
+    withhold(CLASS_P, 0);
+    drain(4000, "posted writes released");
+
+    // every class blocked
+    withhold_all(1);
+    fork
+      every_row_used(0);
+      every_row_used(1);
+      every_row_used(2);
+      every_row_used(3);
+    join
+    check_port_usage("every row used");
+    withhold_all(0);
     check_idle("lanes");
   endtask
 
@@ -1339,13 +1696,20 @@ module ozieri_tl_tb;
   // Test: burst of minimum TLPs at line rate
   // =========================================================================
   task automatic run_burst();
-    watchdog_cycles = 12000;
+    watchdog_cycles = 14000;
     load_tags(64);
     wait_cycles(2 * FC_LOOP_CYCLES);
     for (int k = 0; k < NUM_PORTS; k++)
       for (int i = 0; i < 160; i++)
         void'(send(k, factory.random_tlp(PROFILE_MINIMUM)));
-    check_idle("burst");
+    drain(4000, "burst");
+
+    // The shortest TLPs with payload, so that records wait in the staging
+    // queue while their cells are already written
+    for (int k = 0; k < NUM_PORTS; k++)
+      for (int i = 0; i < 80; i++)
+        void'(send(k, factory.random_tlp(PROFILE_ONE_DW)));
+    drain(4000, "burst of one-DW payloads");
 
     // Blocked posted and completion records alternate with non-posted ones
     // that drain, so the blocked headers can gather in one header macro.
@@ -1370,7 +1734,34 @@ module ozieri_tl_tb;
     wait_cycles(400);
     withhold(CLASS_P, 0);
     withhold(CLASS_CPL, 0);
-    check_idle("burst after blocked headers");
+    drain(4000, "burst after blocked headers");
+
+    // every header slot in use
+    withhold_all(1);
+    fork
+      every_slot_used(0);
+      every_slot_used(1);
+      every_slot_used(2);
+      every_slot_used(3);
+    join
+    check_port_usage("every header slot used");
+    withhold_all(0);
+    check_idle("every header slot released");
+  endtask
+
+  // Every class blocked with TLPs without payload until no header credit is
+  // left: the class maxima add up to the 128 slots, so every slot holds a
+  // header.
+  task automatic every_slot_used(int port);
+    tlp_item held;
+
+    use_up(port, CLASS_P, 1, held);
+    use_up(port, CLASS_NP, 1, held);
+    use_up(port, CLASS_CPL, 0, held);
+    feed_blocked(port, 1);
+    if (model.in_flight[port].size() != HDR_SLOTS)
+      model.fail($sformatf("bench: port %0d stored %0d headers with every class blocked, expected %0d", port,
+                           model.in_flight[port].size(), HDR_SLOTS));
   endtask
 
   // =========================================================================
@@ -1608,9 +1999,9 @@ module ozieri_tl_tb;
     load_tags(64);
     start_traffic(0, PROFILE_WORKLOAD, 100000);
     start_traffic(2, PROFILE_WORKLOAD, 100000);
-    wait_cycles(1200);
+    wait_cycles(800);
     model.open_window();
-    wait_cycles(4000);
+    wait_cycles(2500);
     model.close_window();
     worst = 1000.0;
     foreach (model.port_bytes[k]) begin
@@ -1636,9 +2027,9 @@ module ozieri_tl_tb;
     load_tags(64);
     for (int k = 0; k < NUM_PORTS; k++)
       start_traffic(k, PROFILE_WORKLOAD, 100000);
-    wait_cycles(1200);
+    wait_cycles(800);
     model.open_window();
-    wait_cycles(4000);
+    wait_cycles(2500);
     model.close_window();
     drain_rate = 100.0 * real'(model.fabric_bytes) / (118.0 * real'(model.window_cycles));
     model.note($sformatf("fabric: %0d TLP bytes in %0d cycles", model.fabric_bytes, model.window_cycles));

@@ -30,8 +30,14 @@ package ref_model_pkg;
 
   // data reserves in credits over the four lanes, and shared rows per lane
   localparam int DATA_RESERVE [3] = '{32, 8, 32};
+  localparam int ROW_RESERVE  [3] = '{8, 2, 8};
   localparam int LANES            = 4;
+  localparam int LANE_ROWS        = 128;
   localparam int LANE_SHARED_ROWS = 110;
+
+  // header slots a class may use, stored and outstanding
+  localparam int HDR_MAX  [3] = '{56, 24, 48};
+  localparam int HDR_SLOTS    = 128;
 
   // TLP life cycle
   typedef enum int {
@@ -125,9 +131,11 @@ package ref_model_pkg;
     int           id;
     int           tag;
 
-    // credits the link partner charges
+    // credits the link partner charges, and the class's cell count before
+    // this TLP, whose low bits give the lane of its first cell
     int           charge_class;
     int           data_cells;
+    int           first_cell;
 
     tlp_state_e   state;
     longint       sent_cycle;
@@ -159,6 +167,7 @@ package ref_model_pkg;
       tag             = 0;
       charge_class    = CLASS_NONE;
       data_cells      = 0;
+      first_cell      = 0;
       state           = TLP_PENDING;
       sent_cycle      = -1;
       last_beat_cycle = -1;
@@ -325,6 +334,7 @@ package ref_model_pkg;
     int              delivered   [NUM_PORTS];
     int              malformed   [NUM_PORTS];
     int              lost;
+    longint          last_emit   [NUM_PORTS];
 
     // latency and throughput
     int              latency_worst;
@@ -360,6 +370,7 @@ package ref_model_pkg;
         malformed[k]    = 0;
         port_bytes[k]   = 0;
         fabric_share[k] = 0;
+        last_emit[k]    = 0;
       end
       for (int t = 0; t < TAG_ENTRIES; t++) begin
         tag_entry[t] = 0;
@@ -554,6 +565,7 @@ package ref_model_pkg;
 
       x.state      = TLP_EMITTED;
       x.emit_cycle = cycle;
+      last_emit[x.port] = cycle;
       x.channel    = channel;
       emitted[x.port]++;
       if (x.timed) begin

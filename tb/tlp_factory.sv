@@ -26,6 +26,9 @@ package tlp_factory_pkg;
   localparam byte unsigned T_MSG     = 8'h30;
   localparam byte unsigned T_MSGD    = 8'h70;
 
+  // Types outside the table, three without payload and three with
+  localparam byte unsigned RESERVED_TYPES [6] = '{8'h01, 8'h21, 8'h38, 8'h41, 8'h61, 8'h7C};
+
   // OHC field values
   localparam int OHC_A  = 5'b00001;
   localparam int OHC_B  = 5'b00010;
@@ -44,7 +47,8 @@ package tlp_factory_pkg;
     PROFILE_WORKLOAD,
     PROFILE_MIXED,
     PROFILE_SHORT,
-    PROFILE_MINIMUM
+    PROFILE_MINIMUM,
+    PROFILE_ONE_DW
   } profile_e;
 
   class tlp_factory;
@@ -107,8 +111,8 @@ package tlp_factory_pkg;
         x.id = id;
       end
 
-      // the partner charges the class of a known type; a reserved type has none
-      x.charge_class = x.known ? x.cls : CLASS_NONE;
+      // a reserved type is charged as posted, as the block counts it
+      x.charge_class = x.known ? x.cls : CLASS_P;
       return x;
     endfunction
 
@@ -201,6 +205,15 @@ package tlp_factory_pkg;
           if (pick < 6)
             return build(T_MRD64, 32, 0, 0, 0, 0, pick_requester(), random.below(1024));
           return completion(T_CPLD, 32);
+        end
+
+        PROFILE_ONE_DW: begin
+          pick = random.below(3);
+          if (pick == 0)
+            return build(T_MWR32, 1, 0, 0, 0, 0, pick_requester());
+          if (pick == 1)
+            return build(T_CFGWR0, 1, 0, 0, 0, 0, pick_requester(), random.below(1024));
+          return completion(T_CPLD, 1);
         end
 
         PROFILE_MINIMUM: begin
