@@ -242,6 +242,10 @@ module ozieri_tl_tb;
   longint      release_cycle;
   bit [63:0]   last_port_bits  [NUM_PORTS];
   bit [2047:0] last_top_bits;
+  int          train_port;
+  longint      train_first;
+  longint      train_last;
+  int          train_beats;
 
   // =========================================================================
   // Clocks
@@ -327,6 +331,13 @@ module ozieri_tl_tb;
       beats[j].data   = fab_data[j];
       beats[j].route  = fab_route[j];
     end
+    for (int j = 0; j < NUM_CHANNELS; j++)
+      if (fab_valid[j] && fab_port[j] == train_port) begin
+        if (train_beats == 0)
+          train_first = model.cycle;
+        train_last = model.cycle;
+        train_beats++;
+      end
     schedule_holds();
     ring.step(fab_ready && !model.link_down, beats, credit);
     for (int j = 0; j < NUM_CHANNELS; j++) begin
@@ -800,6 +811,31 @@ module ozieri_tl_tb;
         void'(send(port, factory.build(T_MWR32, 1)));
       drain(400, "five cells in one beat");
       partner[port].strict_order = 0;
+    end
+
+    // Writes gathered while posted credits are withheld leave one beat a
+    // cycle, with no idle cycle between them
+    withhold(CLASS_P, 1);
+    begin
+      tlp_item train[$];
+      tlp_item held;
+      use_up(3, CLASS_P, 64, held);
+      train.push_back(held);
+      for (int i = 0; i < 8; i++)
+        train.push_back(send(3, factory.build(T_MWR64, 64)));
+      foreach (train[i])
+        wait_sent(train[i], 600, "train of writes");
+      wait_cycles(60);
+      train_port  = 3;
+      train_beats = 0;
+      withhold(CLASS_P, 0);
+      foreach (train[i])
+        wait_emitted(train[i], 400, "train of writes");
+      wait_cycles(8);
+      train_port = -1;
+      if (train_last - train_first + 1 != train_beats)
+        model.fail($sformatf("port 3: %0d beats of a train of writes took %0d cycles on the fabric", train_beats,
+                             train_last - train_first + 1));
     end
 
     // a tag rewritten while idle takes effect, and the index is the low ten bits
@@ -2169,6 +2205,11 @@ module ozieri_tl_tb;
     // shift again after the settling interval
     scan_en = 1;
     shift_frames(40, shifts, seen);
+
+    // with rst_n low in test mode no group fires
+    rst_n = 0;
+    for (int n = 0; n < 24; n++)
+      test_cycle(5'b0, 0, seen);
   endtask
 
   // =========================================================================
@@ -2187,6 +2228,8 @@ module ozieri_tl_tb;
     core_reset_pin  = 1;
     reset_fault_seen   = 0;
     hold_mode       = HOLD_NONE;
+    train_port      = -1;
+    train_beats     = 0;
     rst_n           = 0;
     presetn         = 0;
     test_mode       = 0;
