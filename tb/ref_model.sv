@@ -563,10 +563,10 @@ package ref_model_pkg;
         end
       endcase
 
-      x.state      = TLP_EMITTED;
-      x.emit_cycle = cycle;
+      x.state           = TLP_EMITTED;
+      x.emit_cycle      = cycle;
+      x.channel         = channel;
       last_emit[x.port] = cycle;
-      x.channel    = channel;
       emitted[x.port]++;
       if (x.timed) begin
         int latency;
