@@ -61,6 +61,51 @@ stage  = "layout"
 reason = "the top segment of each chain is stitched by the flow after global placement, ahead of the partitions' chains"
 
 # ===========================================================================
+# Mutants and coverage
+# ===========================================================================
+# Survivors of the default draw that no run catches, by place:
+#
+#   draw     place                                         reason
+#   all      u_port3 tlp_decode (DW 6), type 05 compare    one port a DW
+#   all      u_port3 cp_lane (lane 1), below_reserve       not reached
+#   all      sram_tag_256x64, ~hold                        scan hold
+#   control  fab_arb, stored_free                          not reached
+#   control  u_port1 ow_entries (entry 4), older gate      pick preference
+#   control  u_port1 ow_entries, wait_cpl count bit 2      not reached
+#   control  u_port1 credit_pool, grant_count              equivalent
+#
+# Every known type meets every DW position of a beat, but on one port of
+# the four. A full sweep on every port needs about 1,200 more cycles, as
+# the non-posted header cap of 6 paces the 128 non-posted cases.
+#
+# The below_reserve mutant lets one class take a row of lane 1 beyond its
+# reserve. That shows only when the class's rotation stops at lane 1 while
+# the shared rows of the lane are full, which no run brings about. The lane
+# usage check of the bench would see the extra row.
+#
+# The tag bank hold differs only while scan_en is high, when no completion
+# is looked up.
+#
+# stored_free lets a first beat that arrives as its port's packet ends keep
+# the channel at once. Without it the beat starts a cycle later. In the
+# runs the top's buffer already holds the next first beat whenever a packet
+# ends, so the train of writes in the directed run still sees no idle cycle.
+#
+# The older gate mutant makes entry 4 older than every later entry. Entries
+# it wrongly precedes may pass it anyway, since both are eligible, so only
+# the choice among eligible TLPs changes, which is not seen at the pins.
+#
+# The wait_cpl mutant miscounts older completions from the fifth on, in one
+# entry. It needs a write in that entry ahead of five or more completions
+# held by the joint cap.
+#
+# grant_count[4] and the k = 3 term are both set for four grants, and the
+# higher count is applied last, so the mutant changes nothing.
+#
+# Coverage leaves out the saturation of sts_malformed, which takes 65,535
+# malformed TLPs. It can be reached, so it is not excluded.
+
+# ===========================================================================
 # Port budgets beyond the specification's
 # ===========================================================================
 # In shift the interfaces keep their functional budgets, counted from the

@@ -1081,7 +1081,7 @@ module ozieri_tl_tb;
   endtask
 
   task automatic run_malformed();
-    watchdog_cycles = 14000;
+    watchdog_cycles = 9000;
     load_tags(16);
     fork
       type_positions(0);
@@ -1156,7 +1156,7 @@ module ozieri_tl_tb;
   // Test: random traffic of every class on four ports
   // =========================================================================
   task automatic run_random();
-    watchdog_cycles = 24000;
+    watchdog_cycles = 6000;
     load_tags(256);
     start_traffic(0, PROFILE_MIXED, 260);
     start_traffic(1, PROFILE_MIXED, 260);
@@ -1271,7 +1271,7 @@ module ozieri_tl_tb;
     tlp_item other;
     tlp_item reads[$];
 
-    watchdog_cycles = 16000;
+    watchdog_cycles = 14000;
     load_tags(64);
 
     // read then write at one port: the write leaves while the read waits
@@ -1689,7 +1689,7 @@ module ozieri_tl_tb;
 
   // Each phase runs its cases on the four ports at once
   task automatic run_lanes();
-    watchdog_cycles = 24000;
+    watchdog_cycles = 12000;
     load_tags(64);
 
     // completions blocked
@@ -1732,7 +1732,7 @@ module ozieri_tl_tb;
   // Test: burst of minimum TLPs at line rate
   // =========================================================================
   task automatic run_burst();
-    watchdog_cycles = 14000;
+    watchdog_cycles = 12000;
     load_tags(64);
     wait_cycles(2 * FC_LOOP_CYCLES);
     for (int k = 0; k < NUM_PORTS; k++)
@@ -1849,7 +1849,7 @@ module ozieri_tl_tb;
   endtask
 
   task automatic run_ring();
-    watchdog_cycles = 24000;
+    watchdog_cycles = 8000;
     load_tags(128);
     read_behind_stalled_write(2);
     for (int k = 0; k < NUM_PORTS; k++)
@@ -1875,7 +1875,7 @@ module ozieri_tl_tb;
     bit [63:0] first;
     tlp_item   x;
 
-    watchdog_cycles = 12000;
+    watchdog_cycles = 9000;
     load_tags(64);
     kept = {random.next()};
     tags.write(spare_tag(0), kept);
@@ -1971,7 +1971,7 @@ module ozieri_tl_tb;
   task automatic run_apb_reset();
     bit [31:0] value;
 
-    watchdog_cycles = 12000;
+    watchdog_cycles = 6000;
     load_tags(64);
 
     // register map
@@ -2031,7 +2031,7 @@ module ozieri_tl_tb;
     real rate;
     real worst;
 
-    watchdog_cycles = 14000;
+    watchdog_cycles = 10000;
     load_tags(64);
     start_traffic(0, PROFILE_WORKLOAD, 100000);
     start_traffic(2, PROFILE_WORKLOAD, 100000);
@@ -2059,7 +2059,7 @@ module ozieri_tl_tb;
   task automatic run_workload();
     real drain_rate;
 
-    watchdog_cycles = 14000;
+    watchdog_cycles = 10000;
     load_tags(64);
     for (int k = 0; k < NUM_PORTS; k++)
       start_traffic(k, PROFILE_WORKLOAD, 100000);

@@ -381,11 +381,17 @@ package ref_model_pkg;
     // ---------------------------------------------------------------------
     // Reporting
     // ---------------------------------------------------------------------
+    // A run that has failed this often has nothing more to tell, so it
+    // stops, which also keeps runs with a mutant short.
     function void fail(string message);
       errors++;
       if (reported < 25) begin
         $display("BENCH FAIL [cycle %0d] %s", cycle, message);
         reported++;
+      end
+      if (errors >= 200) begin
+        $display("BENCH FAIL %s: stopped after %0d failed checks", test_name, errors);
+        $finish;
       end
     endfunction
 
