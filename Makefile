@@ -217,8 +217,9 @@ ci-early-rx_port: build/rx_port/gpl.odb
 # Continuous integration
 # ===========================================================================
 
+# The bench passes, so its mutants run too.
 lock-%:
-	$(SIGNOFF) run signoff/$*.toml -j 4 --only lock,design,bench --out build/signoff/$*.ci
+	$(SIGNOFF) run signoff/$*.toml -j 4 --only lock,design,bench,mutants --out build/signoff/$*.ci
 
 # The check must pass on the placed design and fail on each bad case with
 # the failure that the case names.

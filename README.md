@@ -19,34 +19,46 @@ review findings with the test that covers each in `doc/design_review.rst`.
 
 ## Status
 
-Not signed off. Both levels are synthesized at full size; `rx_port` is placed,
-and the top is floorplanned with its power grid. The partition is about five
-times the planned cell count, so the outline, the die and placed timing are
-not yet at the specification's targets. The open items stand in
-`signoff/pending` and in the table below.
+Not signed off. Both levels are synthesized and placed at full size, and the
+flow now reaches the GDS through the clock tree, global and detailed routing,
+fill and streaming stages. The partition meets the placed slack target, has a
+clock tree of the new structure, and has reached global routing without
+overflow on an earlier netlist; no level has been routed in detail yet, so no
+full `signoff run` has been made. The partition is about five times the
+planned cell count, and its clock tree still misses the insertion and skew
+targets. The open items stand in `signoff/pending` and in the table below.
 
 ## Targets against measured results
 
 Figures from synthesis and placement are at SS (0.63 V, 100 C) with ideal
-clocks before the tree. Each row names the commit whose RTL and flow gave
-the figure.
+clocks before the tree; figures after the tree rest on estimated parasitics
+and on typical-only memory views, so they are estimates. Each row names the
+run in `runs/runs.rst` and the commit whose RTL and flow gave the figure.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, placed worst setup slack (func, SS) | 1.0 GHz, slack >= -50 ps at placement | -25.7 ps, TNS -2.5 ns | runs/runs.rst run 12, `d4812ad` |
-| Cells per partition | about 26,000 (ceiling 52,000; 78,000 at synthesis) | 123,797 (33,091 flops) | CI synthesis, `273192e` |
-| Top's own cells | about 15,000 (ceiling 30,000) | 25,067 | CI synthesis, `273192e` |
-| Partition outline | about 131 x 157 um at 54% | 229 x 274 um at 48.9% (placed) | runs/runs.rst run 3, RTL before `62d2cff` |
-| Port rate, two ports at full rate | at least 99% | 99.89% | bench `+test=rate`, `273192e` |
-| Drain, four ports, fabric saturated | at least 100% | 108.84% | bench `+test=workload`, `d4812ad` |
-| Empty-queue latency | at most 16 cycles | 14 cycles | bench `+test=directed`, `273192e` |
-| Bench runs passing | 12 of 12 | 12 of 12 | `signoff run --only bench`, `171e204` |
+| Partition placed worst setup slack (func, SS) | slack >= -50 ps at placement | -11.7 ps, TNS -0.16 ns | run 15, `35ee354` |
+| Top placed worst setup slack (func, SS) | slack >= -50 ps at placement | TOP_SLACK | TOP_RUN |
+| Named loops: window pick, pool check, bank read | met in one cycle | +2.6, +40.8, +351.0 ps (bank read an estimate) | run 15, `35ee354` |
+| Cells per partition | about 26,000 (ceiling 52,000; 78,000 at synthesis) | 126,222 (33,880 flops) | run 15 synthesis, `35ee354` |
+| Top's own cells | about 15,000 (ceiling 30,000) | TOP_CELLS | TOP_RUN |
+| Partition outline | about 131 x 157 um at 54% | 218.2 x 261.9 um core at 50.0% (placed) | run 15, `35ee354` |
+| Partition clock insertion, skew (tree only) | at most 350 ps, 80 ps | 494.2 ps, 104.1 ps (estimate) | run 13, `574707a` |
+| Global route overflow (partition) | none | 0 | run 14, netlist of run 9 |
+| Port rate, two ports at full rate | at least 99% | 99.82% | bench `+test=rate`, `92c321e` |
+| Drain, four ports, fabric saturated | at least 100% | 108.64% | bench `+test=workload`, `92c321e` |
+| Empty-queue latency | at most 16 cycles | 14 cycles | bench `+test=directed`, `8a6393e` |
+| Bench runs passing | 12 of 12 | 12 of 12 at both levels | `signoff run --only bench`, `92c321e` |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | rx_port 28 of 30 and 16 of 20, ozieri_tl 27 of 30 and 16 of 20 | `signoff run --only mutants`, `92c321e` |
+| Coverage, lines and branches | 90% (from RTL freeze) | rx_port 100% and 99.84%, ozieri_tl 100% and 99.87% | `signoff run --only coverage`, `92c321e` |
 | Protocol models | no error, each under 5 minutes | both pass, 89 s and 126 s | `make model`, `033e7f5` |
-| Setup and hold in all modes, both corners | met | not measured (no clock tree yet) | |
-| Insertion delay, skew | 350/595 ps, 80/100 ps | not measured | |
-| SLVT share, hold buffers | at most 25%, under 8% | not measured | |
-| Static IR drop | 0.5% partition, 1.9% top | not measured | |
-| DRC, LVS | clean | not measured | |
+| Setup and hold in all modes, both corners, routed | met | not measured (no level routed) | |
+| Insertion delay and skew across the hierarchy | 595 ps, 100 ps | not measured (no level routed) | |
+| SLVT share, hold buffers | at most 25%, under 8% | not measured (no level routed) | |
+| Static IR drop, both workloads | 0.5% partition, 1.9% top | not measured (no level routed) | |
+| DRC, LVS | clean | not measured (no level routed) | |
+| Scan shift through every chain | every chain passes | all 16 chains at both levels pass on netlists written after placement and the tree; not run on a final netlist | `make scan-shift`, `716565f` |
+| Four-state reset check | no control output unknown | 0 findings in 783 samples of 20 outputs (synthesized netlists) | `make xcheck`, `716565f` |
 
 ## Build and test
 
@@ -54,7 +66,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs `signoff run --only lock,design,bench` at both levels, the flow of
+It runs `signoff run --only lock,design,bench,mutants` at both levels, the flow of
 `rx_port` through global placement and legalization, `signoff run --early` on
 the placed partition and on the top's netlist, and the floorplan and scan
 target check (`scripts/check_floorplan.tcl`) with its bad cases in
@@ -64,7 +76,8 @@ target check (`scripts/check_floorplan.tcl`) with its bad cases in
 |---|---|
 | `make synth` | synthesis of both levels |
 | `make place` | `rx_port` to placement with repair |
-| `make rx_port-views` | the partition's abstract and timing views for the top |
+| `make LEVEL-cts`, `LEVEL-grt`, `LEVEL-route`, `LEVEL-final`, `LEVEL-gds` | one level through the clock tree, global routing, detailed routing, fill and the GDS; each stage saves its database in `build/LEVEL/` |
+| `make rx_port-views` | the partition's abstract and timing views for the top, from its final database or the one that `RX_PORT_VIEW_DB` names |
 | `make early` | `signoff run --early` on every level |
 | `make model` | protocol model checking with Rumur (not in CI) |
 | `make scan-shift` | scan shift simulation through every chain of both levels on their final netlists, with its bad cases (not in CI) |
