@@ -38,10 +38,11 @@ run in `runs/runs.rst` and the commit whose RTL and flow gave the figure.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Partition placed worst setup slack (func, SS) | slack >= -50 ps at placement | -11.7 ps, TNS -0.16 ns | run 15, `35ee354` |
-| Top placed worst setup slack (func, SS) | slack >= -50 ps at placement | TOP_SLACK | TOP_RUN |
+| Top placed worst setup slack (func, SS) | slack >= -50 ps at placement | -24.2 ps, TNS -0.05 ns, against the partition's views after its tree | top run 4, `fe24f30` |
 | Named loops: window pick, pool check, bank read | met in one cycle | +2.6, +40.8, +351.0 ps (bank read an estimate) | run 15, `35ee354` |
 | Cells per partition | about 26,000 (ceiling 52,000; 78,000 at synthesis) | 126,222 (33,880 flops) | run 15 synthesis, `35ee354` |
-| Top's own cells | about 15,000 (ceiling 30,000) | TOP_CELLS | TOP_RUN |
+| Top's own cells | about 15,000 (ceiling 30,000) | 25,089 | top run 4 synthesis, `fe24f30` |
+| Die | about 570 x 220 um | 919.0 x 366.4 um, partitions 220.4 x 264.1 um with 11.6 um channels | top run 4, `fe24f30` |
 | Partition outline | about 131 x 157 um at 54% | 218.2 x 261.9 um core at 50.0% (placed) | run 15, `35ee354` |
 | Partition clock insertion, skew (tree only) | at most 350 ps, 80 ps | 494.2 ps, 104.1 ps (estimate) | run 13, `574707a` |
 | Global route overflow (partition) | none | 0 | run 14, netlist of run 9 |
