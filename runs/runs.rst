@@ -79,3 +79,40 @@ reference placement (run 7), the reset tree and registered dispatch issue
 (run 12), the clock tree structure (run 13), and the first clock tree and
 global route (run 14). Run 15 repeats run 12's placement on the merged RTL
 and has no record of its own.
+
+
+3. Top-level runs
+=================
+
+The top runs below take the top's netlist through its own floorplan, power
+grid and placement, reading the partition's abstract and timing views of
+the stage named. Timing is setup at SS in functional mode with ideal
+clocks. A slack at a partition pin rests on the partition's view, so it is
+an estimate until the views come from the routed partition.
+
+===  ========  ======================  ========  ========  ===========================
+Run  Commit    Partition views         WNS (ps)  TNS (ns)  Worst endpoint
+===  ========  ======================  ========  ========  ===========================
+1    16efb85   run 9, placement        -114.7    -0.24     ``u_port3/rst_n``
+2    1c64fa5   run 9, placement        -75.4     -0.10     ``u_port3/disp_ready``
+3    fe24f30   run 14, after the tree  tree                tree trial, stopped
+4    fe24f30   run 15, after the tree  -24.2     -0.05     ``fab_c1_route[20]``
+===  ========  ======================  ========  ========  ===========================
+
+In run 1 synthesis had merged the four partition reset registers into one
+flop, which had to reach all four partitions. Each now runs on its
+partition's group clock, which keeps them apart, and run 2 no longer shows
+the path. Run 2's worst path is the fabric arbiter's grant into
+``disp_ready``, which the partition of run 9 used deep in its dispatch
+logic (525 ps of setup at the pin in its view). The partition of run 15
+takes that input only into its output and skid registers (17 ps of setup at
+the pin), and run 4 closes the top within the placed slack target.
+
+Run 3 tried the top's clock script. The tree builder balanced the top
+group against the partitions' views, whose clock-tree paths carry the
+partition's insertion delay of run 14's tree (up to 648 ps), with a chain
+of 20 delay buffers ahead of the top group's gate, so the top's own
+registers were clocked at a mean of 1,164.7 ps. The script's own balance
+loop then started to add buffers ahead of each partition pin, and the run
+was stopped: both the partition's tree and the balance target need the
+partition's routed insertion delay first.
