@@ -199,7 +199,9 @@ architecture as it then stood, and each is entered below in the same way.
      - In test mode the APB registers are clocked by the top group clock
        through a clock mux, and ``pclk`` is blocked.
      - Capture and shift timing with ``pclk`` reaching no register in test
-       mode, shift simulation with a capture on the final netlist.
+       mode (not yet run on a routed level). The shift simulation
+       (``make scan-shift``) shifts only and has no capture step yet, so
+       this case is open.
    * - Settling after scan_en rises
      - After the capture pulse ``scan_en`` rises, and ``u_port0`` is clocked
        one or two cycles later. Flops that still see it low take functional
