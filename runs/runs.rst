@@ -97,6 +97,7 @@ Run  Commit    Partition views         WNS (ps)  TNS (ns)  Worst endpoint
 2    1c64fa5   run 9, placement        -75.4     -0.10     ``u_port3/disp_ready``
 3    fe24f30   run 14, after the tree  tree                tree trial, stopped
 4    fe24f30   run 15, after the tree  -24.2     -0.05     ``fab_c1_route[20]``
+5    fe24f30   run 15, after the tree  tree                tree and repair, stopped
 ===  ========  ======================  ========  ========  ===========================
 
 In run 1 synthesis had merged the four partition reset registers into one
@@ -116,3 +117,24 @@ registers were clocked at a mean of 1,164.7 ps. The script's own balance
 loop then started to add buffers ahead of each partition pin, and the run
 was stopped: both the partition's tree and the balance target need the
 partition's routed insertion delay first.
+
+Run 5 built the top's tree on run 4's placement. The tree builder again
+balanced the top group against the clock-tree paths of the partition's
+views, and the script's balance loop then added 5 to 8 buffers ahead of
+each partition pin, so every group reaches its registers at a mean of
+1,005 to 1,030 ps, against 595 ps of insertion from the top clock port::
+
+   clock: group top arrives at 1014.4 ps with 0 balance buffers
+   clock: group u_port0 arrives at 1029.9 ps with 8 balance buffers
+   clock: group u_port1 arrives at 1005.1 ps with 6 balance buffers
+   clock: group u_port2 arrives at 1020.8 ps with 5 balance buffers
+   clock: group u_port3 arrives at 1005.0 ps with 5 balance buffers
+
+The repair after the tree was stopped. The clock stage frees ``test_mode``
+and ``scan_en`` so that shift paths are repaired for hold, which at the top
+also opens the APB clock mux to the top group, so the repair saw the APB
+registers clocked by both clocks (setup -4,381 ps at
+``u_apb_csr.scratch_q[26]``, hold -987 ps at ``apb_pready``). The top's
+clock stage must keep ``test_mode`` held and repair shift hold in the shift
+mode's own constraints, and its tree needs a trunk that does not wait for
+the partition's full insertion delay. Both are open.

@@ -46,12 +46,13 @@ run in `runs/runs.rst` and the commit whose RTL and flow gave the figure.
 | Partition outline | about 131 x 157 um at 54% | 218.2 x 261.9 um core at 50.0% (placed) | run 15, `35ee354` |
 | Partition clock insertion, skew (tree only) | at most 350 ps, 80 ps | 494.2 ps, 104.1 ps (estimate) | run 13, `574707a` |
 | Global route overflow (partition) | none | 0 | run 14, netlist of run 9 |
-| Port rate, two ports at full rate | at least 99% | 99.82% | bench `+test=rate`, `92c321e` |
-| Drain, four ports, fabric saturated | at least 100% | 108.64% | bench `+test=workload`, `92c321e` |
-| Empty-queue latency | at most 16 cycles | 14 cycles | bench `+test=directed`, `8a6393e` |
-| Bench runs passing | 12 of 12 | 12 of 12 at both levels | `signoff run --only bench`, `92c321e` |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | rx_port 28 of 30 and 16 of 20, ozieri_tl 27 of 30 and 16 of 20 | `signoff run --only mutants`, `92c321e` |
-| Coverage, lines and branches | 90% (from RTL freeze) | rx_port 100% and 99.84%, ozieri_tl 100% and 99.87% | `signoff run --only coverage`, `92c321e` |
+| `signoff run --early` on the placed database | passes | passes at both levels (lock, placement taps, constrained, sdc, exceptions) | databases of run 15 and top run 4, checked at `1b7d497` |
+| Port rate, two ports at full rate | at least 99% | 99.82% | bench `+test=rate` in CI, `1b7d497` |
+| Drain, four ports, fabric saturated | at least 100% | 108.37% | bench `+test=workload` in CI, `1b7d497` |
+| Empty-queue latency | at most 16 cycles | 14 cycles | bench `+test=directed` in CI, `1b7d497` |
+| Bench runs passing | 12 of 12 | 12 of 12 at both levels | `signoff run --only lock,design,bench,mutants` in CI, `1b7d497` |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | rx_port 28 of 30 and 17 of 20, ozieri_tl 26 of 30 and 15 of 20 | same run, `1b7d497` |
+| Coverage, lines and branches | 90% (from RTL freeze) | rx_port 100% and 99.84%, ozieri_tl 100% and 99.87% | `signoff run --only coverage`, `92c321e` (bench branch, before the timing merge) |
 | Protocol models | no error, each under 5 minutes | both pass, 89 s and 126 s | `make model`, `033e7f5` |
 | Setup and hold in all modes, both corners, routed | met | not measured (no level routed) | |
 | Insertion delay and skew across the hierarchy | 595 ps, 100 ps | not measured (no level routed) | |
