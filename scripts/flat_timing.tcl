@@ -181,29 +181,20 @@ if {![regexp {Found \d+ unannotated drivers} $annotation] || ![regexp {Found \d+
 # clocks are propagated and port delays count from the mean arrival at the
 # registers of both levels.
 set ::clock_tree_built 1
+
+# The mean-arrival helper asks for the worst slack, which propagates
+# required times. With clock reconvergence pessimism removal on, that took
+# 14 minutes on one thread for the flat netlist, against 19 s with it off.
+# Arrival times do not depend on it, so it is off while the constraints are
+# read and the clock tree is measured, and on for every slack, which comes
+# from path ends alone.
+set sta_crpr_enabled 0
 set sdc_messages [step constraints { read_sdc $sdc }]
 set unmatched [regexp -all {not found|no valid objects} $sdc_messages]
 if {$unmatched} { fail constraints "$unmatched queries in $sdc match nothing in the flat netlist" }
 set_propagated_clock [all_clocks]
 
-# ===========================================================================
-# Slack and paths
-# ===========================================================================
-
-# Path ends already found, written to the report in the given format
-proc report_ends {path_ends file args} {
-    sta::parse_report_path_options report_checks args full 0
-    sta::redirect_file_append_begin $file
-    sta::report_path_ends $path_ends
-    sta::redirect_file_end
-}
-
-proc heading {file text} {
-    set channel [open $file a]
-    puts $channel "\n==== $text ====\n"
-    close $channel
-}
-
+set figures {}
 set channel [open $report w]
 puts $channel "Flat timing, mode $mode, corner $tag"
 puts $channel "top netlist       $top_netlist"
@@ -212,37 +203,6 @@ puts $channel "top parasitics    $top_spef"
 puts $channel "block parasitics  $partition_spef (each of $partition_instances)"
 puts $channel "unannotated drivers $unannotated"
 close $channel
-
-# A path across a partition boundary passes a pin of a partition instance.
-# One filtered search a side finds them, which costs about as much as the
-# unfiltered one.
-set boundary [get_pins [lmap inst $partition_instances { string cat $inst /* }]]
-set figures {}
-foreach {side delay} {setup max hold min} {
-    puts "flat_timing: $side at [expr {[clock seconds] - $start}] s"
-    set worst [worst_slack -$delay]
-    if {abs($worst) > 1e20} {
-        fail $side "no constrained $side path in $label"
-        dict set figures $side ""
-    } else {
-        dict set figures $side [format %.1f $worst]
-        if {$worst < 0} { fail $side "worst $side slack [format %.1f $worst] ps in $label" }
-    }
-    heading $report "$side: worst endpoints"
-    report_checks -path_delay $delay -group_path_count 20 -endpoint_path_count 1 -format end -digits 1 >> $report
-
-    set crossing [find_timing_paths -path_delay $delay -through $boundary -group_path_count 20 -endpoint_path_count 1 -sort_by_slack]
-    if {[llength $crossing] == 0} {
-        fail $side "no $side path crosses a partition boundary in $label"
-        dict set figures boundary_$side ""
-        continue
-    }
-    set worst_crossing [get_property [lindex $crossing 0] slack]
-    dict set figures boundary_$side [format %.1f $worst_crossing]
-    heading $report "$side: worst paths across a partition boundary"
-    report_ends $crossing $report -format end -digits 1
-    report_ends [lrange $crossing 0 2] $report -format full_clock -fields {slew capacitance fanout} -digits 1
-}
 
 # ===========================================================================
 # Clock tree across the hierarchy
@@ -295,6 +255,57 @@ if {$mode eq "func" && $tag eq "SS"} {
         dict set figures skew_hierarchy [format %.1f [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
     }
     close $channel
+}
+
+# ===========================================================================
+# Slack and paths
+# ===========================================================================
+
+# Path ends already found, written to the report in the given format
+proc report_ends {path_ends file args} {
+    sta::parse_report_path_options report_checks args full 0
+    sta::redirect_file_append_begin $file
+    sta::report_path_ends $path_ends
+    sta::redirect_file_end
+}
+
+proc heading {file text} {
+    set channel [open $file a]
+    puts $channel "\n==== $text ====\n"
+    close $channel
+}
+
+set sta_crpr_enabled 1
+
+# A path across a partition boundary passes a pin of a partition instance.
+# One filtered search a side finds them, which costs about as much as the
+# unfiltered one.
+set boundary [get_pins [lmap inst $partition_instances { string cat $inst /* }]]
+foreach {side delay} {setup max hold min} {
+    puts "flat_timing: $side at [expr {[clock seconds] - $start}] s"
+    set worst [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] 0]
+    if {$worst eq ""} {
+        fail $side "no constrained $side path in $label"
+        dict set figures $side ""
+    } else {
+        set worst [get_property $worst slack]
+        dict set figures $side [format %.1f $worst]
+        if {$worst < 0} { fail $side "worst $side slack [format %.1f $worst] ps in $label" }
+    }
+    heading $report "$side: worst endpoints"
+    report_checks -path_delay $delay -group_path_count 20 -endpoint_path_count 1 -format end -digits 1 >> $report
+
+    set crossing [find_timing_paths -path_delay $delay -through $boundary -group_path_count 20 -endpoint_path_count 1 -sort_by_slack]
+    if {[llength $crossing] == 0} {
+        fail $side "no $side path crosses a partition boundary in $label"
+        dict set figures boundary_$side ""
+        continue
+    }
+    set worst_crossing [get_property [lindex $crossing 0] slack]
+    dict set figures boundary_$side [format %.1f $worst_crossing]
+    heading $report "$side: worst paths across a partition boundary"
+    report_ends $crossing $report -format end -digits 1
+    report_ends [lrange $crossing 0 2] $report -format full -fields {slew capacitance fanout} -digits 1
 }
 
 # ===========================================================================
