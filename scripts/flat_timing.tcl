@@ -213,10 +213,7 @@ close $channel
 # alike. Insertion is the latest arrival and skew the spread of the latest
 # arrivals, so the early derate does not count twice.
 proc clock_sinks {clock} {
-    set sinks {}
-    foreach pin [all_registers -clock $clock -clock_pins] {
-        if {![get_property [get_cells -of_objects $pin] is_clock_gate]} { lappend sinks $pin }
-    }
+    set sinks [all_registers -clock $clock -clock_pins -edge_triggered]
     foreach inst $::memories {
         foreach pin [get_pins -of_objects $inst] {
             if {[get_property $pin is_clock]} { lappend sinks $pin }

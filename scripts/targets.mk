@@ -7,6 +7,9 @@ STA ?= sta
 
 .PHONY: flat-timing flat-timing-cases targets targets-cases
 
+# Each tool sources its script from a pipe, as in the main Makefile, so
+# that an edit during a run does not break it.
+
 # Bad cases: each must fail with the failure that it names.
 # $(1) case prefix, $(2) log folder, $(3) command with its settings
 define run_cases
@@ -51,14 +54,14 @@ flat_environment = TOP_NETLIST=$(FLAT_TOP_NETLIST) PARTITION_NETLIST=$(FLAT_PART
 $(FLAT_RUNS): flat-%: $(KIT_LIBS)
 	@mkdir -p $(FLAT_OUT)
 	MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) $(flat_environment) \
-	    $(STA) -threads 4 -no_init -no_splash -exit scripts/flat_timing.tcl 2>&1 | tee $(FLAT_OUT)/$*.log | grep -E '^(PASS|FAIL)'
+	    $(STA) -threads 4 -no_init -no_splash -exit <(echo 'source scripts/flat_timing.tcl') 2>&1 | tee $(FLAT_OUT)/$*.log | grep -E '^(PASS|FAIL)'
 
 flat-timing: $(FLAT_RUNS)
 	@grep -h -E '^(PASS|FAIL) flat' $(foreach run,$(FLAT_RUNS),$(FLAT_OUT)/$(patsubst flat-%,%,$(run)).log)
 
 flat-timing-cases: $(KIT_LIBS)
 	$(call run_cases,flat,$(FLAT_OUT)/cases,MODE=func CORNER=slow $(flat_environment) OUT=$(FLAT_OUT)/cases \
-	    $(STA) -threads 4 -no_init -no_splash -exit scripts/flat_timing.tcl)
+	    $(STA) -threads 4 -no_init -no_splash -exit <(echo 'source scripts/flat_timing.tcl'))
 
 # Netlist and parasitics estimated from a level's placed database, for a
 # flat run ahead of routing. Its figures are estimates.
@@ -66,7 +69,7 @@ flat-timing-cases: $(KIT_LIBS)
 $(foreach level,$(LEVELS),estimated-$(level)): estimated-%: $(KIT_LIBS)
 	@mkdir -p build/estimated/$*
 	LEVEL=$* DATABASE=$(or $(ESTIMATED_DB),build/$*/place.odb) OUT=build/estimated/$* \
-	    $(OPENROAD) -exit -no_init -threads 4 -log build/estimated/$*/estimated_views.log scripts/estimated_views.tcl
+	    $(OPENROAD) -exit -no_init -threads 4 -log build/estimated/$*/estimated_views.log <(echo 'source scripts/estimated_views.tcl')
 
 # ===========================================================================
 # Targets that sign-off does not judge
@@ -90,7 +93,7 @@ targets_environment = PARTITION_DB=$(TARGETS_PARTITION_DB) TOP_DB=$(TARGETS_TOP_
 
 targets: $(KIT_LIBS)
 	@mkdir -p $(TARGETS_OUT)
-	$(targets_environment) $(OPENROAD) -exit -no_init -threads 4 -log $(TARGETS_OUT)/targets.log scripts/targets.tcl
+	$(targets_environment) $(OPENROAD) -exit -no_init -threads 4 -log $(TARGETS_OUT)/targets.log <(echo 'source scripts/targets.tcl')
 
 targets-cases: $(KIT_LIBS)
-	$(call run_cases,targets,$(TARGETS_OUT)/cases,$(targets_environment) $(OPENROAD) -exit -no_init -threads 4 scripts/targets.tcl)
+	$(call run_cases,targets,$(TARGETS_OUT)/cases,$(targets_environment) $(OPENROAD) -exit -no_init -threads 4 <(echo 'source scripts/targets.tcl'))

@@ -209,18 +209,23 @@ judge_cells rx_port $census
 # arrivals.
 set insertion ""
 set skew ""
+set timed 0
 if {$block ne "" && [readable $partition_spef]} {
     source $platform_dir/liberty_suppressions.tcl
-    foreach lib [concat [kit_liberty slow $vt_list] [kit_macro_liberty $macro_cells]] { read_liberty $lib }
-    read_spef $partition_spef
-    set ::clock_tree_built 1
-    read_sdc constraints/rx_port/func.sdc
-    set_propagated_clock [all_clocks]
-
-    set sinks {}
-    foreach pin [all_registers -clock clk -clock_pins] {
-        if {![get_property [get_cells -of_objects $pin] is_clock_gate]} { lappend sinks $pin }
+    if {[catch {
+        foreach lib [concat [kit_liberty slow $vt_list] [kit_macro_liberty $macro_cells]] { read_liberty $lib }
+        read_spef $partition_spef
+        set ::clock_tree_built 1
+        read_sdc constraints/rx_port/func.sdc
+        set_propagated_clock [all_clocks]
+    } message]} {
+        note "the partition could not be timed: $message"
+    } else {
+        set timed 1
     }
+}
+if {$timed} {
+    set sinks [all_registers -clock clk -clock_pins -edge_triggered]
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} continue
         foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
