@@ -158,8 +158,9 @@ if {![regexp {Found \d+ unannotated drivers} $annotation] || ![regexp {Found \d+
     set listing [open $out/${label}_unannotated.txt w]
     foreach line [split $annotation \n] {
         if {![regexp {^\s+(\S+)} $line -> name]} continue
-        set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
-        if {$net eq "" || [llength [get_pins -quiet -of_objects $net]] < 2} {
+        set pin [get_pins -quiet $name]
+        set net [expr {$pin eq "" ? "NULL" : [$pin net]}]
+        if {$net eq "NULL" || [llength [get_pins -quiet -of_objects $net]] < 2} {
             incr unloaded
             continue
         }
