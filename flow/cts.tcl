@@ -128,13 +128,14 @@ detailed_placement
 # The tree's own figures, before any repair moves its sinks
 report_clock_skew -setup
 report_clock_latency
+write_db $out/cts_tree.odb
 
 # Port budgets follow the built tree, so the constraints are read again.
-# scan_en and test_mode are left free, so that shift paths are repaired for
-# hold at the fast corner as well.
+# The level's scan controls are left free (repair_free_ports), so that shift
+# paths are repaired for hold at the fast corner as well.
 set ::clock_tree_built 1
 read_sdc $flow_sdc
-unset_case_analysis [get_ports {test_mode scan_en}]
+unset_case_analysis [get_ports $repair_free_ports]
 
 # ---- repair ---------------------------------------------------------------
 # Setup is repaired on the worst path only, since the tree barely moves

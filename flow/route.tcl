@@ -32,10 +32,10 @@ if {$stage eq "grt"} {
     global_route -congestion_report_file $out/grt_congestion.rpt -verbose
 
     # ---- repair -----------------------------------------------------------
-    # Hold is repaired at the fast corner with scan_en and test_mode free, so
-    # that shift paths are covered too.
+    # Hold is repaired at the fast corner with the level's scan controls free
+    # (repair_free_ports), so that shift paths are covered too.
     estimate_parasitics -global_routing
-    unset_case_analysis [get_ports {test_mode scan_en}]
+    unset_case_analysis [get_ports $repair_free_ports]
     repair_design -slew_margin 10 -cap_margin 10
     read_sdc $flow_sdc
     estimate_parasitics -global_routing
@@ -43,7 +43,7 @@ if {$stage eq "grt"} {
         repair_timing -setup -setup_margin 0 -repair_tns $setup_repair_tns -sequence "unbuffer,sizeup,swap,buffer"
     }
     if {"hold" in $route_repair} {
-        unset_case_analysis [get_ports {test_mode scan_en}]
+        unset_case_analysis [get_ports $repair_free_ports]
         repair_timing -hold -hold_margin $hold_margin
         read_sdc $flow_sdc
     }

@@ -9,8 +9,12 @@ set_wire_rc -clock -layer M5
 set memory_pins [detach_memory_clocks]
 
 # ---- tree -----------------------------------------------------------------
+# The tree builder reads the partition view's own clock tree delay and
+# would wait for it at every top register, which put the top's registers
+# about 1 ns after the port. The tree is built without it, and the groups
+# are balanced below with the partition's mean insertion delay instead.
 set clock_buffer BUFx4_ASAP7_75t_$vt_tag([lindex $vt_list 0])
-build_clock_tree
+build_clock_tree -no_insertion_delay
 
 attach_memory_clocks $memory_pins
 

@@ -98,6 +98,10 @@ set route_repair       {setup hold}
 # Setup repair after global routing covers this share of the failing
 # endpoints.
 set setup_repair_tns   20
+# Scan controls left free in repair, so that shift paths get hold repair.
+# test_mode stays held: freed, it opens the APB clock mux to the core clock,
+# and repair then mends paths that no mode has.
+set repair_free_ports  {scan_en}
 set hold_margin        10
 #                      layer  share of tracks kept free
 set route_adjustments {

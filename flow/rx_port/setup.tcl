@@ -55,15 +55,16 @@ set flow_sdc         constraints/rx_port/func.sdc
 # ---- routing --------------------------------------------------------------
 # The detailed router runs on more threads than the other stages.
 set route_threads    8
-# Timing repair after the tree and after global routing. The placed
-# partition misses setup by about 330 ps and its tree misses the skew
-# target by far, so each repair pass ran for over 20 minutes on paths that
-# only the RTL and the tree can mend, and these passes are off for now.
-set tree_repair      {}
-set route_repair     {}
+# Timing repair after the tree and after global routing. After the tree,
+# setup is repaired on the worst path only and hold in full; after global
+# routing, setup on the share of failing endpoints below and hold in full.
+set tree_repair      {setup hold}
+set route_repair     {setup hold}
 # Setup repair after global routing covers this share of the failing
 # endpoints.
-set setup_repair_tns 20
+set setup_repair_tns 5
+# Scan controls left free in repair, so that shift paths get hold repair
+set repair_free_ports {test_mode scan_en}
 set hold_margin      10
 #                    layer  share of tracks kept free
 set route_adjustments {
