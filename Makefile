@@ -14,7 +14,8 @@ export FLOW_HOME
 
 LEVELS       := rx_port ozieri_tl
 
-.PHONY: all synth place early early-rx_port early-ozieri_tl ci check-floorplan rx_port-views pictures FORCE
+.PHONY: all synth place early early-rx_port early-ozieri_tl ci check-floorplan rx_port-views pictures FORCE \
+             signoff signoff-rx_port signoff-rx_port_shift signoff-ozieri_tl signoff-ozieri_tl_shift
 .DELETE_ON_ERROR:
 
 all: place
@@ -78,8 +79,8 @@ build/$(1)/synth.v: build/$(1)/synth.stamp
 	LEVEL=$(1) DESIGN_JSON=$$(call design_json,$(1)) $(YOSYS) -q -l build/$(1)/synth.log -c flow/synth.tcl
 	@grep -A3 "Chip area" build/$(1)/synth_stat.txt | head -4
 
-build/$(1)/floorplan.stamp: build/$(1)/synth.v $$($(1)_BLOCK_VIEWS) FORCE
-	$$(call stamp,$$($(1)_SETUP) $$< flow/floorplan.tcl flow/scan.tcl flow/$(1)/floorplan.tcl $$(wildcard flow/$(1)/outline.tcl) $$($(1)_BLOCK_VIEWS),$(OPENROAD) -version)
+build/$(1)/floorplan.stamp: build/$(1)/synth.v $$($(1)_BLOCK_LEF) FORCE
+	$$(call stamp,$$($(1)_SETUP) $$< flow/floorplan.tcl flow/scan.tcl flow/$(1)/floorplan.tcl $$(wildcard flow/$(1)/outline.tcl) $$($(1)_BLOCK_LEF),$(OPENROAD) -version)
 
 build/$(1)/floorplan.odb: build/$(1)/floorplan.stamp
 	LEVEL=$(1) $(OPENROAD) -exit -no_init -threads 4 -log build/$(1)/floorplan.log <(echo 'source flow/floorplan.tcl')
@@ -102,14 +103,14 @@ build/$(1)/gpl.stamp: build/$(1)/pdn.odb FORCE
 build/$(1)/gpl.odb: build/$(1)/gpl.stamp
 	LEVEL=$(1) STAGE=gpl $(OPENROAD) -exit -no_init -threads 4 -log build/$(1)/gpl.log <(echo 'source flow/place.tcl')
 
-build/$(1)/cts.stamp: build/$(1)/place.odb $$($(1)_CLOCK_INPUTS) FORCE
-	$$(call stamp,$$($(1)_SETUP) $$< flow/cts.tcl flow/$(1)/clock.tcl $$($(1)_CLOCK_INPUTS) $$(wildcard constraints/$(1)/*.sdc),$(OPENROAD) -version)
+build/$(1)/cts.stamp: build/$(1)/place.odb $$($(1)_BLOCK_TIMING) $$($(1)_CLOCK_INPUTS) FORCE
+	$$(call stamp,$$($(1)_SETUP) $$< flow/cts.tcl flow/$(1)/clock.tcl $$($(1)_BLOCK_TIMING) $$($(1)_CLOCK_INPUTS) $$(wildcard constraints/$(1)/*.sdc),$(OPENROAD) -version)
 
 build/$(1)/cts.odb: build/$(1)/cts.stamp
 	LEVEL=$(1) $(OPENROAD) -exit -no_init -threads 4 -log build/$(1)/cts.log <(echo 'source flow/cts.tcl')
 
-build/$(1)/grt.stamp: build/$(1)/cts.odb FORCE
-	$$(call stamp,$$($(1)_SETUP) $$< flow/route.tcl $$(wildcard constraints/$(1)/*.sdc),$(OPENROAD) -version)
+build/$(1)/grt.stamp: build/$(1)/cts.odb $$($(1)_BLOCK_TIMING) FORCE
+	$$(call stamp,$$($(1)_SETUP) $$< flow/route.tcl $$($(1)_BLOCK_TIMING) $$(wildcard constraints/$(1)/*.sdc),$(OPENROAD) -version)
 
 build/$(1)/grt.odb: build/$(1)/grt.stamp
 	LEVEL=$(1) STAGE=grt $(OPENROAD) -exit -no_init -threads 4 -log build/$(1)/grt.log <(echo 'source flow/route.tcl')
@@ -120,8 +121,8 @@ build/$(1)/route.stamp: build/$(1)/grt.odb FORCE
 build/$(1)/route.odb: build/$(1)/route.stamp
 	LEVEL=$(1) $(OPENROAD) -exit -no_init -threads 8 -log build/$(1)/route.log <(echo 'source flow/route.tcl')
 
-build/$(1)/final.stamp: build/$(1)/route.odb FORCE
-	$$(call stamp,$$($(1)_SETUP) $$< flow/final.tcl $$(wildcard constraints/$(1)/*.sdc),$(OPENROAD) -version)
+build/$(1)/final.stamp: build/$(1)/route.odb $$($(1)_BLOCK_TIMING) FORCE
+	$$(call stamp,$$($(1)_SETUP) $$< flow/final.tcl $$($(1)_BLOCK_TIMING) $$(wildcard constraints/$(1)/*.sdc),$(OPENROAD) -version)
 
 build/$(1)/final.odb: build/$(1)/final.stamp
 	LEVEL=$(1) $(OPENROAD) -exit -no_init -threads 4 -log build/$(1)/final.log <(echo 'source flow/final.tcl')
@@ -159,10 +160,15 @@ endef
 # The top reads the partition as an abstract and one timing view a corner,
 # each corner written in a session of its own. The views come from the
 # routed partition unless RX_PORT_VIEW_DB names an earlier stage.
-RX_PORT_VIEW_DB       ?= build/rx_port/final.odb
-VIEW_CORNERS          := slow typical fast
-ozieri_tl_BLOCK_VIEWS := build/rx_port/views/rx_port.lef \
-                         $(foreach corner,$(VIEW_CORNERS),build/rx_port/views/rx_port_$(corner).lib)
+# The abstract enters at the top's floorplan. The timing views enter at its
+# tree, where the groups are balanced to the partition's insertion delay,
+# and at each later stage, so new views of the routed partition redo the
+# top from its tree, not from its placement.
+RX_PORT_VIEW_DB        ?= build/rx_port/final.odb
+VIEW_CORNERS           := slow typical fast
+ozieri_tl_BLOCK_LEF    := build/rx_port/views/rx_port.lef
+ozieri_tl_BLOCK_TIMING := $(foreach corner,$(VIEW_CORNERS),build/rx_port/views/rx_port_$(corner).lib)
+ozieri_tl_BLOCK_VIEWS  := $(ozieri_tl_BLOCK_LEF) $(ozieri_tl_BLOCK_TIMING)
 VIEW_INPUTS           := $(RX_PORT_VIEW_DB) flow/kit.tcl flow/rx_port/setup.tcl \
                          flow/ozieri_tl/rx_port_views.tcl
 
@@ -212,6 +218,41 @@ early: early-rx_port early-ozieri_tl
 # the repair passes, which take most of the placement stage's time.
 ci-early-rx_port: build/rx_port/gpl.odb
 	$(SIGNOFF) run signoff/rx_port.toml -j 4 --early $< --out build/signoff/rx_port.early
+
+# ===========================================================================
+# Sign-off
+# ===========================================================================
+
+# The fabric configuration of each level runs every check. The shift
+# configuration differs only in its power workload, so it runs the power
+# and drop checks alone, in a folder of its own.
+signoff-rx_port: build/rx_port/final.gds
+	$(SIGNOFF) run signoff/rx_port.toml -j 8 --out build/signoff/rx_port
+
+signoff-rx_port_shift: build/rx_port/final.gds
+	$(SIGNOFF) run signoff/rx_port_shift.toml -j 4 --only power,ir --out build/signoff/rx_port_shift
+
+signoff-ozieri_tl: build/ozieri_tl/final.gds
+	$(SIGNOFF) run signoff/ozieri_tl.toml -j 8 --out build/signoff/ozieri_tl
+
+signoff-ozieri_tl_shift: build/ozieri_tl/final.gds
+	$(SIGNOFF) run signoff/ozieri_tl_shift.toml -j 4 --only power,ir --out build/signoff/ozieri_tl_shift
+
+# Both levels from their sources to GDS, then every sign-off run and the
+# project's own checks, in this order, since flat timing reads the netlists
+# and parasitics that the sign-off runs write and the target check reads
+# their reports. A failure does not stop the later steps, and make exits
+# with an error when any step failed.
+SIGNOFF_STEPS := signoff-rx_port signoff-rx_port_shift signoff-ozieri_tl signoff-ozieri_tl_shift \
+                 flat-timing scan-shift xcheck targets
+
+signoff: build/rx_port/final.gds build/ozieri_tl/final.gds
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
 
 # ===========================================================================
 # Continuous integration

@@ -1145,3 +1145,30 @@ area. The top's macro area is 4 x 702 = 2,808 um2 (``fakeram_256x64`` 16.72 x
 partitions of 131 um and three channels of 12 um the row is 560 um wide, and
 the die about 570 x 220 um with the north strip and the port buffer row. With
 partitions of 166 um the row grows to 700 um.
+
+
+16 RTL Freeze
+=============
+
+The RTL is frozen at commit ``8a6393e``. From then on an RTL change needs a
+reason from a timing or sign-off report, a design review finding or a failing
+test, and its commit message names that reason. Coverage of lines and branches
+is measured in continuous integration from the freeze on, against 90%.
+
+The measured sizes at freeze are given in the following table. Areas are from
+synthesis at SS, before scan flops replace the plain ones, and the
+standard-cell area leaves out the memories.
+
+==============  ========  ======  ===================  ============  =====================
+Level           Cells     Flops   Standard-cell area   Memory area   Outline
+==============  ========  ======  ===================  ============  =====================
+``rx_port``     126,222   33,880  19,428 um2           5,236 um2     218.2 x 261.9 um core
+``ozieri_tl``   25,089    10,631  4,687 um2            2,752 um2     919.0 x 366.4 um die
+==============  ========  ======  ===================  ============  =====================
+
+The partition is about five times the 26,000 cells of section 15. The
+order window's arrival queues and entries are the largest part, about 13,500
+flops and 44,700 cells. The partition outline is set from this area at 50%
+placement utilization, below the 54% of section 10.2, because the tree, hold
+and repair buffers of a partition of this size were estimated at 15% of its
+cell area.
