@@ -88,6 +88,9 @@ set named_paths        {}
 # ---- clock tree -----------------------------------------------------------
 # Groups are balanced at their registers to within this figure.
 set balance_tolerance_ps 10.0
+# Repeaters on the partition group nets stand at most this far apart (um).
+# At 70 um a stage took 40 ps at SS, nearly all of it the buffer's own.
+set repeater_spacing   130.0
 
 # ---- routing --------------------------------------------------------------
 # The detailed router runs on more threads than the other stages.
