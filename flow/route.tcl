@@ -44,7 +44,7 @@ if {$stage eq "grt"} {
     }
     if {"hold" in $route_repair} {
         unset_case_analysis [get_ports $repair_free_ports]
-        repair_timing -hold -hold_margin $hold_margin
+        repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
         read_sdc $flow_sdc
     }
     global_route -start_incremental

@@ -244,3 +244,45 @@ foreach {name pins offset} $groups {
     }
     puts [format "clock: group %s arrives at %.1f ps with %d balance buffers" $name [expr {[mean_arrival $pins] + $offset}] $added]
 }
+
+# ---- controller registers -------------------------------------------------
+# The reset synchronizer and the controller's registers stand on the
+# ungated trunk, 700 ps ahead of the groups at SS, and the synchronized
+# reset reaches every register of the top: hold repair then needed about
+# ten buffers on each of 640 reset paths. Their clock pins move behind a
+# chain of delay buffers instead, until they see the clock within
+# trunk_lead_ps of the groups. Their paths to the group gates' enables
+# keep most of the period.
+set trunk_pins {}
+foreach iterm [$trunk_net getITerms] {
+    if {[$iterm isOutputSignal] || [string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
+    lappend trunk_pins $iterm
+}
+set late_net [clock_net clk_trunk_late]
+foreach iterm $trunk_pins {
+    $iterm disconnect
+    $iterm connect $late_net
+}
+set chain_location [[$block findInst u_tcc.u_gate_top.u_icg] getLocation]
+proc delay_buffer {name input output} {
+    global block balance_buffer chain_location
+    set buffer [odb::dbInst_create $block $balance_buffer $name]
+    $buffer setLocation {*}$chain_location
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    return $buffer
+}
+set last   [delay_buffer clock_trunk_delay_0 $trunk_net $late_net]
+set delays 1
+estimate_parasitics -placement
+set register_pins [lmap iterm $trunk_pins { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+while {[mean_arrival $register_pins] < $target - $trunk_lead_ps} {
+    set between [clock_net clk_trunk_delay_$delays]
+    [$last findITerm Y] disconnect
+    [$last findITerm Y] connect $between
+    set last [delay_buffer clock_trunk_delay_$delays $between $late_net]
+    incr delays
+    estimate_parasitics -placement
+}
+puts [format "clock: controller registers at %.1f ps with %d delay buffers" [mean_arrival $register_pins] $delays]

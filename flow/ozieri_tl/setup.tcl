@@ -88,6 +88,8 @@ set named_paths        {}
 # ---- clock tree -----------------------------------------------------------
 # Groups are balanced at their registers to within this figure.
 set balance_tolerance_ps 10.0
+# The controller's registers see the clock this much ahead of the groups.
+set trunk_lead_ps      50.0
 # Repeaters on the partition group nets stand at most this far apart (um).
 # At 70 um a stage took 40 ps at SS, nearly all of it the buffer's own.
 set repeater_spacing   130.0
@@ -106,6 +108,10 @@ set setup_repair_tns   20
 # and repair then mends paths that no mode has.
 set repair_free_ports  {scan_en}
 set hold_margin        10
+# Hold buffers may add at most this share of the instances. The input
+# paths into the partitions need the most, since the partition's own tree
+# of RVT clock gates is later at FF, against the top's tree, than at SS.
+set hold_buffer_percent 100
 #                      layer  share of tracks kept free
 set route_adjustments {
                        M2     0.50

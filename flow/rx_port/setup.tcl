@@ -66,6 +66,8 @@ set setup_repair_tns 5
 # Scan controls left free in repair, so that shift paths get hold repair
 set repair_free_ports {test_mode scan_en}
 set hold_margin      10
+# Hold buffers may add at most this share of the instances.
+set hold_buffer_percent 20
 #                    layer  share of tracks kept free
 set route_adjustments {
                      M2     0.50
