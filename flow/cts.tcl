@@ -78,8 +78,9 @@ proc net_driver {net} {
 
 # A memory clock pin loads 25 fF, and a leaf net with one of them arrived
 # 100 to 200 ps after its registers. In place of that, each memory gets a
-# buffer at its clock pins, fed from the net one level above the leaf
-# buffer of the nearest register, so that it arrives with that leaf.
+# buffer at its clock pins, fed from the net two levels above the leaf
+# buffer of the nearest register. Its two pins and the wire to them take
+# about one tree level longer than a leaf, so it arrives with that leaf.
 proc buffer_memory_clocks {memory_pins master} {
     set block [ord::get_db_block]
     set buffer_master [[ord::get_db] findMaster $master]
@@ -93,6 +94,8 @@ proc buffer_memory_clocks {memory_pins master} {
             set nearest [nearest_register $iterm $registers]
             set leaf_buffer [[net_driver [[$nearest findITerm CLK] getNet]] getInst]
             set feed [[$leaf_buffer findITerm A] getNet]
+            set upper [[net_driver $feed] getInst]
+            if {[$upper findITerm A] ne "NULL"} { set feed [[$upper findITerm A] getNet] }
             set index [dict size $feeds]
             set buffer [odb::dbInst_create $block $buffer_master clkbuf_memory_$index]
             $buffer setLocation $x $y
@@ -108,15 +111,156 @@ proc buffer_memory_clocks {memory_pins master} {
     puts "clock: [dict size $feeds] memory clock buffers"
 }
 
-# Buffers are the first Vt flavour, which also gives the flops.
-proc build_clock_tree {args} {
-    global vt_tag vt_list
-    set vt $vt_tag([lindex $vt_list 0])
+# vt is the file tag of the buffers' flavour (L, R or SL)
+proc build_clock_tree {vt args} {
     clock_tree_synthesis \
         -root_buf BUFx12f_ASAP7_75t_$vt \
         -buf_list [list BUFx4_ASAP7_75t_$vt BUFx8_ASAP7_75t_$vt BUFx12f_ASAP7_75t_$vt] \
         -sink_clustering_enable \
         -repair_clock_nets {*}$args
+}
+
+# ---- clock gate copies ----------------------------------------------------
+proc inst_center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Splits sinks {iterm x y} into count groups of near equal size, cutting
+# across the longer side of their bounding box each time.
+proc split_sinks {sinks count} {
+    if {$count <= 1} { return [list $sinks] }
+    set xs {}
+    set ys {}
+    foreach sink $sinks {
+        lappend xs [lindex $sink 1]
+        lappend ys [lindex $sink 2]
+    }
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis   [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $sinks]
+    set low    [expr {$count / 2}]
+    set cut    [expr {([llength $sinks] * $low + $count / 2) / $count}]
+    return [concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]] $low] \
+                   [split_sinks [lrange $sorted $cut end] [expr {$count - $low}]]]
+}
+
+# Every clock gate takes gate_master. A gate with more than max_sinks sinks
+# is copied, with the same CLK, ENA and SE nets, until each copy drives one
+# local group of at most max_sinks of them, placed at the group's centre.
+# With the tree built on the root net alone (-clk_nets), each copy then
+# drives its group directly. The copies of one gate share a buffer on ENA,
+# so that the enable's driver keeps a single load.
+proc split_clock_gates {max_sinks gate_master enable_master} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $gate_master]
+    set enable_buffer_master [[ord::get_db] findMaster $enable_master]
+    set split  0
+    set copies 0
+    foreach gate [$block getInsts] {
+        if {![string match ICG* [[$gate getMaster] getName]]} continue
+        set output [[$gate findITerm GCLK] getNet]
+        if {$output eq "NULL"} continue
+        $gate swapMaster $master
+        set sinks {}
+        foreach iterm [$output getITerms] {
+            if {[$iterm getInst] eq $gate} continue
+            lappend sinks [concat [list $iterm] [inst_center [$iterm getInst]]]
+        }
+        set count [expr {([llength $sinks] + $max_sinks - 1) / $max_sinks}]
+        if {$count <= 1} continue
+
+        set enable [odb::dbNet_create $block "[$gate getName]_enable"]
+        set enable_buffer [odb::dbInst_create $block $enable_buffer_master "[$gate getName]_enable"]
+        [$enable_buffer findITerm A] connect [[$gate findITerm ENA] getNet]
+        [$enable_buffer findITerm Y] connect $enable
+        set gate_x 0
+        set gate_y 0
+        set index 0
+        foreach group [split_sinks $sinks $count] {
+            set x 0
+            set y 0
+            foreach sink $group {
+                incr x [lindex $sink 1]
+                incr y [lindex $sink 2]
+            }
+            set x [expr {$x / [llength $group]}]
+            set y [expr {$y / [llength $group]}]
+            if {$index == 0} {
+                set copy $gate
+            } else {
+                set copy [odb::dbInst_create $block $master "[$gate getName]_$index"]
+                foreach pin {CLK SE} {
+                    [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+                }
+                set net [odb::dbNet_create $block "[$output getName]_$index"]
+                $net setSigType CLOCK
+                [$copy findITerm GCLK] connect $net
+                foreach sink $group {
+                    [lindex $sink 0] disconnect
+                    [lindex $sink 0] connect $net
+                }
+                incr copies
+            }
+            [$copy findITerm ENA] disconnect
+            [$copy findITerm ENA] connect $enable
+            $copy setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+            $copy setPlacementStatus PLACED
+            incr gate_x $x
+            incr gate_y $y
+            incr index
+        }
+        $enable_buffer setLocation [expr {$gate_x / $count}] [expr {$gate_y / $count}]
+        $enable_buffer setPlacementStatus PLACED
+        incr split
+    }
+    puts "clock: $split clock gates split into [expr {$split + $copies}] copies"
+}
+
+# A gate that the tree builder left without a leaf buffer arrives a stage
+# before the others. Such gates get a delay buffer in front of their clock
+# pin, in up to three passes, until each is within margin of the median
+# gate arrival.
+proc gate_arrival {gate} {
+    return [get_property [get_pins "[$gate getName]/CLK"] arrival_max_rise]
+}
+
+proc delay_early_gates {master margin} {
+    set block [ord::get_db_block]
+    set buffer_master [[ord::get_db] findMaster $master]
+    set gates {}
+    set arrivals {}
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        lappend gates $inst
+        lappend arrivals [gate_arrival $inst]
+    }
+    set median [lindex [lsort -real $arrivals] [expr {[llength $arrivals] / 2}]]
+    set added 0
+    for {set pass 0} {$pass < 3} {incr pass} {
+        set early {}
+        foreach gate $gates {
+            if {[gate_arrival $gate] < $median - $margin} { lappend early $gate }
+        }
+        if {[llength $early] == 0} break
+        foreach gate $early {
+            set clock_pin [$gate findITerm CLK]
+            set buffer [odb::dbInst_create $block $buffer_master "[$gate getName]_delay_$pass"]
+            set net [odb::dbNet_create $block "[$gate getName]_clock_$pass"]
+            $net setSigType CLOCK
+            [$buffer findITerm A] connect [$clock_pin getNet]
+            [$buffer findITerm Y] connect $net
+            $clock_pin disconnect
+            $clock_pin connect $net
+            lassign [$gate getLocation] x y
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+        }
+        incr added [llength $early]
+        estimate_parasitics -placement
+    }
+    puts [format "clock: median gate arrival %.1f ps, %d delay buffers ahead of early gates" $median $added]
 }
 
 # ---- clock tree -----------------------------------------------------------

@@ -45,6 +45,10 @@ paths included. Run 15 placed the RTL of ``8a6393e`` with the oversize
 malformed fix (126,222 cells): -11.7 ps and -164.6 ps of total slack, with
 the named loops at +2.6 ps (window pick and update), +40.8 ps (pool check)
 and +351.0 ps (bank read, an estimate).
+Run 16 split the large clock gates of run 15's placement into local copies
+and built the tree in SLVT, which took the latest clock arrival at SS from
+469 to 340 ps and the skew from 115 to 61 ps, and then ran the clock
+stage's repair.
 
 ===  ======  =========  ========  ==========  ======  ========  ===  ==================
 Run  Flops   Stage      WNS (ps)  TNS (ns)    Hold    Overflow  DRC  Area (um2), util.
@@ -64,6 +68,7 @@ Run  Flops   Stage      WNS (ps)  TNS (ns)    Hold    Overflow  DRC  Area (um2),
 13   33,091  tree only
 14   33,091  global     -500.6    -1,257.7    -158.7  0              30,275, 54.0%
 15   33,880  placement  -11.7     -0.2                               28,476, 50.0%
+16   33,880  tree       -4.8      -0.03       -47.6                  30,041, 52.6%
 ===  ======  =========  ========  ==========  ======  ========  ===  ==================
 
 
@@ -76,9 +81,10 @@ first placed timing (run 3), the unbuffered scan enable (run 4), the
 script edited during a run (run 5), the first clock-tree trial (run 6), the
 reference placement (run 7), the reset tree and registered dispatch issue
 (run 10), the paths that run 10 left (run 11), the lane write select
-(run 12), the clock tree structure (run 13), and the first clock tree and
-global route (run 14). Run 15 repeats run 12's placement on the merged RTL
-and has no record of its own.
+(run 12), the clock tree structure (run 13), the first clock tree and
+global route (run 14), and the clock gates split for the tree (run 16).
+Run 15 repeats run 12's placement on the merged RTL and has no record of
+its own.
 
 
 3. Top-level runs

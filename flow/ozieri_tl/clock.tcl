@@ -14,7 +14,7 @@ set memory_pins [detach_memory_clocks]
 # about 1 ns after the port. The tree is built without it, and the groups
 # are balanced below with the partition's mean insertion delay instead.
 set clock_buffer BUFx4_ASAP7_75t_$vt_tag([lindex $vt_list 0])
-build_clock_tree -no_insertion_delay
+build_clock_tree $vt_tag([lindex $vt_list 0]) -no_insertion_delay
 
 attach_memory_clocks $memory_pins
 

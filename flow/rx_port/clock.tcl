@@ -6,22 +6,39 @@
 # The platform estimates clock wires at 51 ohm/um. The tree is routed on M5
 # and M6, so it is estimated on M5 (19 ohm/um).
 set_wire_rc -clock -layer M5
-set clock_vt $vt_tag([lindex $vt_list 0])
+
+# The tree, the clock gates and the clock buffers below are SLVT, which
+# takes about 15% off the insertion delay of the same tree in LVT. They are
+# under 3% of the cells.
+set clock_vt $vt_tag($clock_flavour)
 
 # ---- memory clock pins ----------------------------------------------------
 set memory_pins [detach_memory_clocks]
 
+# ---- clock gates ----------------------------------------------------------
+# The gated nets (up to 608 registers behind one ICGx1) took two or three
+# buffer levels below their gate, and the tree builder padded the other
+# branches to them, which put the whole tree at 354 to 469 ps. Each gate
+# is copied for every 16 of its registers and drives them directly as an
+# ICGx4.
+split_clock_gates 16 ICGx4_ASAP7_75t_$clock_vt BUFx6f_ASAP7_75t_$clock_vt
+
 # ---- tree -----------------------------------------------------------------
-# The 900 clock gates form the tree builder's macro tree. Its own choice of
-# clusters (4 gates across up to 94 um) took five levels to reach them.
-# Clusters of up to 16 gates within 40 um need three. Register leaves of 16
-# within 20 um, in place of 30 within 50 um, spread the long gated branches
-# less and take 800 fewer buffers.
-build_clock_tree \
-    -macro_clustering_size         16 \
-    -macro_clustering_max_diameter 40 \
+# The gates form the tree builder's macro tree. Clusters of up to 8 gates
+# within 20 um keep its leaf buffers' load to that of a register leaf.
+# Register leaves take up to 16 registers within 20 um.
+set root_net [[[ord::get_db_block] findBTerm clk] getNet]
+build_clock_tree $clock_vt \
+    -clk_nets                      [$root_net getName] \
+    -macro_clustering_size         8 \
+    -macro_clustering_max_diameter 20 \
     -sink_clustering_size          16 \
     -sink_clustering_max_diameter  20
+
+# ---- early gates ----------------------------------------------------------
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+delay_early_gates BUFx2_ASAP7_75t_$clock_vt 20
 
 # ---- port buffer ----------------------------------------------------------
 # The tree's root buffer stands at the core centre, 125 um from the port,
@@ -39,11 +56,11 @@ foreach iterm [$port_net getITerms] {
     $iterm disconnect
     $iterm connect $trunk_net
 }
-set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$clock_vt] clkbuf_port_clk]
+set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_$clock_vt] clkbuf_port_clk]
 $port_buffer setLocation $port_x $port_y
 $port_buffer setPlacementStatus PLACED
 [$port_buffer findITerm A] connect $port_net
 [$port_buffer findITerm Y] connect $trunk_net
 
 # ---- memory clock pins, buffered ------------------------------------------
-buffer_memory_clocks $memory_pins BUFx12f_ASAP7_75t_$clock_vt
+buffer_memory_clocks $memory_pins BUFx16f_ASAP7_75t_$clock_vt

@@ -10,7 +10,7 @@ set macro_cells      {fakeregfile_128x64 fakeram7_64x256}
 set thread_count     4
 
 # ---- synthesis ------------------------------------------------------------
-# The first flavour gives the flops and the clock tree.
+# The first flavour gives the flops.
 set vt_list          {LVT RVT SLVT}
 set synth_period_ps  1000
 set hardened_blocks  {}
@@ -27,6 +27,9 @@ set cell_growth        0.15
 set core_margin        1.08
 set macro_halo         2.0
 set tap_distance       25
+
+# ---- clock tree -----------------------------------------------------------
+set clock_flavour    SLVT
 
 # ---- routing layers -------------------------------------------------------
 set signal_layers    {M2 M6}
