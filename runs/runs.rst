@@ -47,7 +47,7 @@ the named loops at +2.6 ps (window pick and update), +40.8 ps (pool check)
 and +351.0 ps (bank read, an estimate).
 Run 16 split the large clock gates of run 15's placement into local copies
 and built the tree in SLVT, which took the latest clock arrival at SS from
-469 to 340 ps and the skew from 115 to 61 ps, and then ran the clock
+469 to 340 ps and the skew from 115 to 62 ps, and then ran the clock
 stage's repair.
 
 ===  ======  =========  ========  ==========  ======  ========  ===  ==================
@@ -68,7 +68,7 @@ Run  Flops   Stage      WNS (ps)  TNS (ns)    Hold    Overflow  DRC  Area (um2),
 13   33,091  tree only
 14   33,091  global     -500.6    -1,257.7    -158.7  0              30,275, 54.0%
 15   33,880  placement  -11.7     -0.2                               28,476, 50.0%
-16   33,880  tree       -4.8      -0.03       -47.6                  30,041, 52.6%
+16   33,880  tree       -5.8      -0.04       -47.2                  30,073, 52.6%
 ===  ======  =========  ========  ==========  ======  ========  ===  ==================
 
 

@@ -20,8 +20,9 @@ set memory_pins [detach_memory_clocks]
 # buffer levels below their gate, and the tree builder padded the other
 # branches to them, which put the whole tree at 354 to 469 ps. Each gate
 # is copied for every 16 of its registers and drives them directly as an
-# ICGx4.
-split_clock_gates 16 ICGx4_ASAP7_75t_$clock_vt BUFx6f_ASAP7_75t_$clock_vt
+# ICGx5, whose clock input loads no more than an ICGx1's. An ICGx4 left a
+# 40 um group of stragglers at 64 ps of clock slew at TT.
+split_clock_gates 16 ICGx5_ASAP7_75t_$clock_vt BUFx6f_ASAP7_75t_$clock_vt
 
 # ---- tree -----------------------------------------------------------------
 # The gates form the tree builder's macro tree. Clusters of up to 8 gates
