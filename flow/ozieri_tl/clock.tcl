@@ -157,7 +157,7 @@ while {[llength $frontier] > 0} {
 set tree_names {}
 foreach net $tree_nets { lappend tree_names [$net getName] }
 puts "clock: trees on [llength $tree_names] nets"
-build_clock_tree -no_insertion_delay -clk_nets [join $tree_names " "]
+build_clock_tree $clock_vt -no_insertion_delay -clk_nets [join $tree_names " "]
 
 set slot_buffer [$block findInst clkbuf_top_slots]
 [$slot_buffer findITerm A] connect $top_net
