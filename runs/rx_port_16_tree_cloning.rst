@@ -1,5 +1,5 @@
 .. ---------------------------------------------------------------------------
-.. 16_rx_port_tree_cloning.rst
+.. rx_port_16_tree_cloning.rst
 .. Clock gates split for the partition's clock tree
 .. ---------------------------------------------------------------------------
 
