@@ -217,9 +217,10 @@ ci-early-rx_port: build/rx_port/gpl.odb
 # Continuous integration
 # ===========================================================================
 
-# The bench passes, so its mutants run too.
+# Mutants and coverage share the sign-off run of the bench. Coverage adds
+# its own instrumented build and twelve runs, which overlap the mutants.
 lock-%:
-	$(SIGNOFF) run signoff/$*.toml -j 4 --only lock,design,bench,mutants --out build/signoff/$*.ci
+	$(SIGNOFF) run signoff/$*.toml -j 4 --only lock,design,bench,mutants,coverage --out build/signoff/$*.ci
 
 # The check must pass on the placed design and fail on each bad case with
 # the failure that the case names.

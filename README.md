@@ -52,7 +52,7 @@ run in `runs/runs.rst` and the commit whose RTL and flow gave the figure.
 | Empty-queue latency | at most 16 cycles | 14 cycles | bench `+test=directed` in CI, `1b7d497` |
 | Bench runs passing | 12 of 12 | 12 of 12 at both levels | `signoff run --only lock,design,bench,mutants` in CI, `1b7d497` |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | rx_port 28 of 30 and 17 of 20, ozieri_tl 26 of 30 and 15 of 20 | same run, `1b7d497` |
-| Coverage, lines and branches | 90% (from RTL freeze) | rx_port 100% and 99.84%, ozieri_tl 100% and 99.87% | `signoff run --only coverage`, `92c321e` (bench branch, before the timing merge) |
+| Coverage, lines and branches | 90% (from RTL freeze) | rx_port 100% and 99.67%, ozieri_tl 100% and 99.73% | `signoff run --only coverage`, `0051379`; in CI from then on |
 | Protocol models | no error, each under 5 minutes | both pass, 89 s and 126 s | `make model`, `033e7f5` |
 | Setup and hold in all modes, both corners, routed | met | not measured (no level routed) | |
 | Insertion delay and skew across the hierarchy | 595 ps, 100 ps | not measured (no level routed) | |
@@ -68,7 +68,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants` at both levels, the flow of
+It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, the flow of
 `rx_port` through global placement and legalization, `signoff run --early` on
 the placed partition and on the top's netlist, and the floorplan and scan
 target check (`scripts/check_floorplan.tcl`) with its bad cases in
