@@ -66,38 +66,35 @@ reason = "the top segment of each chain is stitched by the flow after global pla
 # Survivors of the default draw that no run catches, by place:
 #
 #   draw     place                                         reason
-#   all      u_port3 tlp_decode (DW 6), type 05 compare    one port a DW
 #   all      u_port3 cp_lane (lane 1), below_reserve       not reached
 #   all      sram_tag_256x64, ~hold                        scan hold
-#   control  fab_arb, stored_free                          not reached
-#   control  u_port1 ow_entries (entry 4), older gate      pick preference
+#   control  fab_arb, stored_free                          not stated
 #   control  u_port1 ow_entries, wait_cpl count bit 2      not reached
 #   control  u_port1 credit_pool, grant_count              equivalent
 #
-# Every known type meets every DW position of a beat, but on one port of
-# the four. A full sweep on every port needs about 1,200 more cycles, as
-# the non-posted header cap of 6 paces the 128 non-posted cases.
-#
 # The below_reserve mutant lets one class take a row of lane 1 beyond its
 # reserve. That shows only when the class's rotation stops at lane 1 while
-# the shared rows of the lane are full, which no run brings about. The lane
+# the shared rows of the lane are full. The lanes run fills every row of
+# every port, but on u_port3 no rotation then stops at lane 1. The lane
 # usage check of the bench would see the extra row.
 #
 # The tag bank hold differs only while scan_en is high, when no completion
 # is looked up.
 #
 # stored_free lets a first beat that arrives as its port's packet ends keep
-# the channel at once. Without it the beat starts a cycle later. In the
-# runs the top's buffer already holds the next first beat whenever a packet
-# ends, so the train of writes in the directed run still sees no idle cycle.
-#
-# The older gate mutant makes entry 4 older than every later entry. Entries
-# it wrongly precedes may pass it anyway, since both are eligible, so only
-# the choice among eligible TLPs changes, which is not seen at the pins.
+# the channel at once. Without it the beat starts a cycle later. The
+# specification does not say in which cycle an arriving first beat may
+# start, and in the runs the top's buffer already holds the next first beat
+# whenever a packet ends, so the train of writes in the directed run still
+# sees no idle cycle.
 #
 # The wait_cpl mutant miscounts older completions from the fifth on, in one
 # entry. It needs a write in that entry ahead of five or more completions
-# held by the joint cap.
+# held by the joint cap, and the completions behind the cap to leave while
+# the write waits. Only one write at a time can enter that way, in the
+# entry that the free list offers, and each case needs the 19 completions
+# ahead of it let out while the write waits, so no run steers a write into
+# every entry.
 #
 # grant_count[4] and the k = 3 term are both set for four grants, and the
 # higher count is applied last, so the mutant changes nothing.

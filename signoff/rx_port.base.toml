@@ -63,24 +63,12 @@ reason = "scan flops replace the plain flops at the floorplan and are stitched i
 #   all      sram_hdr_64x256, ce & ~hold              scan hold, see below
 #   control  sram_hdr_64x256, ce in ce & ~hold       scan hold, see below
 #   control  sram_data_128x64, wr_en & ~hold          scan hold, see below
-#   all      hs_stage_queue, popped_late bit 14       too rare, see below
-#   control  order_window, np_cpl_enter               pick preference only
 #   control  data_store, pick_aged priority           never two aged cells
 #
 # The hold terms differ only while scan_en is high. The RTL has no scan
 # flops, and the bench keeps its inputs quiet in shift, so nothing asks for
 # a macro then. On a netlist with chains the flops carry scan data, so no
 # functional output can show a macro access during shift.
-#
-# popped_late bit 14 is the lane 2 row of one staging entry out of 30, read
-# only for a record that waited in the queue. It changes a TLP only when
-# that TLP's first lane 2 cell sits in an even row. The bursts of one-DW
-# payloads reach that case too rarely. About 500 of them a port catch it,
-# which is past the run time.
-#
-# np_cpl_enter sets the age of a non-posted TLP against completions that
-# arrive after it. Either may pass the other, so the age only chooses which
-# one is picked first when both are eligible, which is not seen at the pins.
 #
 # At most two cells of one lane wait at a time (specification section
 # 15.5), so two aged cells never meet in one lane and their priority never

@@ -1004,12 +1004,22 @@ module ozieri_tl_tb;
   endtask
 
   // Every kind of malformed TLP, and every type the block knows, with its
-  // first DW in every DW of a beat. Port k takes the DWs k, k + 4, k + 8
-  // and k + 12. The partner is idle before each case, so the NOPs ahead of
-  // the TLP set its place in beat 0 of a new flit.
+  // first DW in every DW of a beat, on every port. The partner is idle
+  // before each case, so the NOPs ahead of the TLP set its place in beat 0
+  // of a new flit. The reserved types that differ from a known request or
+  // completion only in the header size bit (type bit 5) go through every
+  // place too, since taking one for its neighbour moves every later TLP
+  // boundary of the stream.
   localparam byte unsigned KNOWN_TYPES [16] = '{T_MRD32, T_MRD64, T_IORD, T_IOWR, T_CFGRD0, T_CFGRD1, T_CFGWR0,
                                                T_CFGWR1, T_MWR32, T_MWR64, T_MSG + 8'd3, T_MSGD + 8'd6, T_CPL,
                                                T_CPLLK, T_CPLD, T_CPLDLK};
+  localparam byte unsigned SIZE_BIT_TYPES [11] = '{8'h22, 8'h23, 8'h24, 8'h25, 8'h62, 8'h64, 8'h65, 8'h2A, 8'h2B,
+                                                  8'h6A, 8'h6B};
+  localparam int           POSITION_KINDS      = 4 + 16 + 11;
+
+  function automatic bit malformed_kind(int kind);
+    return kind < 4 || kind >= 20;
+  endfunction
 
   function automatic tlp_item position_case(int kind, int position);
     byte unsigned t;
@@ -1021,7 +1031,7 @@ module ozieri_tl_tb;
                               65 + position, 0, 0, 0, 0, 16'h0100, pool_tag(position));
       3: return factory.build((position % 2) ? T_MRD32 : T_MWR32, 2, 0, 2 + position % 6);
       default: begin
-        t = KNOWN_TYPES[kind - 4];
+        t = (kind < 20) ? KNOWN_TYPES[kind - 4] : SIZE_BIT_TYPES[kind - 20];
         return factory.build(t, t[6] ? 1 + position % 3 : 1, 0, 0, 0, 0, 16'h0100, pool_tag(position));
       end
     endcase
@@ -1029,13 +1039,13 @@ module ozieri_tl_tb;
 
   task automatic type_positions(int port);
     tlp_item x;
-    for (int position = port; position < 16; position += 4) begin
-      for (int kind = 0; kind < 20; kind++) begin
+    for (int position = 0; position < 16; position++) begin
+      for (int kind = 0; kind < POSITION_KINDS; kind++) begin
         wait_partner_idle(port, 400, "types at every position");
         if (position > 0)
           void'(send(port, factory.nop(position)));
         x = position_case(kind, position);
-        if (x.malformed != (kind < 4))
+        if (x.malformed != malformed_kind(kind))
           model.fail($sformatf("bench: position case %0d/%0d: %s", position, kind, x.describe()));
         void'(send(port, x));
       end
@@ -1271,8 +1281,10 @@ module ozieri_tl_tb;
     tlp_item other;
     tlp_item reads[$];
 
-    watchdog_cycles = 14000;
+    watchdog_cycles = 15000;
     load_tags(64);
+    read_before_later_completion(1);
+    reads_in_arrival_order();
 
     // read then write at one port: the write leaves while the read waits
     withhold(CLASS_NP, 1);
@@ -1457,6 +1469,140 @@ module ozieri_tl_tb;
     check_inside(reads, "reads without fabric credits");
     withhold(CLASS_NP, 0);
     drain(4000, "capped reads released");
+  endtask
+
+  // =========================================================================
+  // Oldest eligible entry first
+  // =========================================================================
+  // A credit of a withheld class that the ring stop returns by hand reaches
+  // the one port that holds none, since every other port keeps its two.
+  // The TLP that use_up leaves inside goes out on it, so afterwards the
+  // port holds neither a TLP nor a credit of the class.
+  task automatic empty_class(int port, int cls);
+    tlp_item held;
+
+    use_up(port, cls, (cls == CLASS_CPL) ? 0 : 1, held);
+    ring.return_one(cls);
+    wait_emitted(held, 100, "held TLP on a returned credit");
+  endtask
+
+  // The next TLP of the group to reach the fabric must be its oldest
+  tlp_item oldest_group[$];
+
+  task automatic oldest_leaves(string what);
+    int waited;
+    int first;
+
+    waited = 0;
+    first  = -1;
+    while (first < 0) begin
+      foreach (oldest_group[i])
+        if (first < 0 && oldest_group[i].state != TLP_SENT)
+          first = i;
+      if (first < 0) begin
+        @(posedge clk);
+        waited++;
+        if (waited > 100) begin
+          model.fail($sformatf("%s: nothing left 100 cycles after a credit: %s", what, oldest_group[0].describe()));
+          return;
+        end
+      end
+    end
+    if (first != 0)
+      model.fail($sformatf("%s: %s left ahead of the older %s", what, oldest_group[first].describe(),
+                           oldest_group[0].describe()));
+    oldest_group.delete(first);
+  endtask
+
+  function automatic void check_emit_order(tlp_item group[$], string what);
+    for (int i = 1; i < group.size(); i++)
+      if (group[i].emit_cycle <= group[i - 1].emit_cycle)
+        model.fail($sformatf("%s: %s left in cycle %0d, not after the older %s in cycle %0d", what,
+                             group[i].describe(), group[i].emit_cycle, group[i - 1].describe(),
+                             group[i - 1].emit_cycle));
+  endfunction
+
+  // Six reads and then three completions arrive in one burst while neither
+  // class holds a fabric credit. The reads come faster than one entry a
+  // cycle, so the later ones still wait in their queue when the completions
+  // arrive. Read credits returned one at a time let all reads but the last
+  // out, oldest first. A read credit and a completion credit returned in
+  // the same cycle then make the last read and the first completion
+  // eligible together, and the read arrived first.
+  task automatic read_before_later_completion(int port);
+    tlp_item completions[$];
+    tlp_item last;
+
+    withhold(CLASS_NP, 1);
+    withhold(CLASS_CPL, 1);
+    empty_class(port, CLASS_NP);
+    empty_class(port, CLASS_CPL);
+    wait_cycles(FC_LOOP_CYCLES + 16);
+
+    oldest_group.delete();
+    for (int i = 0; i < HDR_CAP[CLASS_NP]; i++)
+      oldest_group.push_back(send(port, factory.build(T_MRD32, 1)));
+    for (int i = 0; i < 3; i++)
+      completions.push_back(send(port, factory.completion(T_CPL, 0)));
+    foreach (completions[i])
+      wait_sent(completions[i], 200, "reads and completions in one burst");
+    if (completions[0].sent_cycle - oldest_group[0].sent_cycle > 3)
+      model.fail("bench: the reads and completions did not arrive in one burst");
+    wait_cycles(40);
+
+    while (oldest_group.size() > 1) begin
+      ring.return_one(CLASS_NP);
+      oldest_leaves("read on a single credit");
+    end
+    last = oldest_group[0];
+    ring.return_one(CLASS_NP);
+    ring.return_one(CLASS_CPL);
+    wait_emitted(last, 100, "read with a completion eligible beside it");
+    wait_emitted(completions[0], 100, "completion with a read eligible beside it");
+    if (completions[0].emit_cycle < last.emit_cycle)
+      model.fail($sformatf("oldest eligible first: %s left ahead of the older %s", completions[0].describe(),
+                           last.describe()));
+    withhold(CLASS_NP, 0);
+    withhold(CLASS_CPL, 0);
+    drain(400, "read before a later completion");
+  endtask
+
+  // Reads are spread over the window between writes that leave at once.
+  // The writes free their entries in turn, so once the free entries have
+  // gone round, later reads take entries below those of earlier reads. In
+  // the round without writes the reads come in pairs faster than they can
+  // enter. Every read is eligible once its port holds a read credit, so the
+  // reads of each port must leave in arrival order.
+  tlp_item spread[NUM_PORTS][$];
+
+  task automatic spread_reads(int port, int gap);
+    partner[port].strict_order = 1;
+    for (int i = 0; i < WINDOW_NP_CAP; i++) begin
+      spread[port].push_back(send(port, factory.build(T_MRD32, 1)));
+      for (int n = 0; n < gap; n++)
+        void'(send(port, factory.build(T_MWR32, 1)));
+    end
+    wait_partner_idle(port, 1500, "reads spread between writes");
+    partner[port].strict_order = 0;
+  endtask
+
+  task automatic reads_in_arrival_order();
+    for (int gap = 0; gap <= 3; gap++) begin
+      withhold(CLASS_NP, 1);
+      for (int k = 0; k < NUM_PORTS; k++)
+        spread[k].delete();
+      fork
+        spread_reads(0, gap);
+        spread_reads(1, gap);
+        spread_reads(2, gap);
+        spread_reads(3, gap);
+      join
+      wait_cycles(40);
+      withhold(CLASS_NP, 0);
+      drain(1000, "reads spread between writes");
+      for (int k = 0; k < NUM_PORTS; k++)
+        check_emit_order(spread[k], "oldest eligible first");
+    end
   endtask
 
   // =========================================================================
@@ -1741,11 +1887,17 @@ module ozieri_tl_tb;
     drain(4000, "burst");
 
     // The shortest TLPs with payload, so that records wait in the staging
-    // queue while their cells are already written
-    for (int k = 0; k < NUM_PORTS; k++)
-      for (int i = 0; i < 80; i++)
-        void'(send(k, factory.random_tlp(PROFILE_ONE_DW)));
-    drain(4000, "burst of one-DW payloads");
+    // queue while their cells are already written. Each round spends at
+    // once nearly every header credit that a partner holds. Rounds of 27 to
+    // 30 records move the records over the 30 staging places and the two
+    // read ports, so every place hands over records whose cell lies in each
+    // lane.
+    for (int round = 0; round < 12; round++) begin
+      for (int k = 0; k < NUM_PORTS; k++)
+        one_dw_round(k, HDR_CAP[CLASS_P] - round % 4);
+      drain(1000, "burst of one-DW payloads");
+      wait_cycles(FC_LOOP_CYCLES + 16);
+    end
 
     // Blocked posted and completion records alternate with non-posted ones
     // that drain, so the blocked headers can gather in one header macro.
@@ -1784,6 +1936,32 @@ module ozieri_tl_tb;
     withhold_all(0);
     check_idle("every header slot released");
   endtask
+
+  // Posted writes and completions of one DW in random order, with the
+  // non-posted writes as one block among them, so that two of them reach
+  // the window in one cycle while their queue is not empty
+  function automatic void one_dw_round(int port, int posted);
+    int completions;
+    int block;
+    int count;
+
+    completions = HDR_CAP[CLASS_CPL];
+    count       = posted + completions;
+    block       = random.below(count + 1);
+    for (int i = 0; i <= count; i++) begin
+      if (i == block)
+        for (int n = 0; n < HDR_CAP[CLASS_NP]; n++)
+          void'(send(port, factory.build(T_CFGWR0, 1, 0, 0, 0, 0, factory.pick_requester(), random.below(1024))));
+      if (posted > 0 && (completions == 0 || random.chance(50))) begin
+        void'(send(port, factory.build(T_MWR32, 1, 0, 0, 0, 0, factory.pick_requester())));
+        posted--;
+      end
+      else if (completions > 0) begin
+        void'(send(port, factory.completion(T_CPLD, 1)));
+        completions--;
+      end
+    end
+  endfunction
 
   // Every class blocked with TLPs without payload until no header credit is
   // left: the class maxima add up to the 128 slots, so every slot holds a
