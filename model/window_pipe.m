@@ -5,8 +5,11 @@
 
 -- Left out at this size: the top lends at most one credit a cycle, posted
 -- writes carry no attribute and completions no IDO, and arrival stamps are
--- exact ranks rather than a wrapping count. Header slots, cells and the
--- fabric are outside this model.
+-- exact ranks rather than a wrapping count. Free entries are taken lowest
+-- first rather than from the list of freed entries. An arrival joins its
+-- queue at the clock edge and can enter in the next cycle, which is the
+-- cycle of its bypass in the window, one cycle later. Header slots, cells
+-- and the fabric are outside this model.
 
 -- ===========================================================================
 -- Sizes
@@ -20,7 +23,6 @@ const
   CLASS_MAX  : 2;    -- stored TLPs of one class, as header credits allow
   STORE      : 5;    -- stored TLPs of all classes
   LEND_MAX   : 2;    -- fabric credits lent to the port per class
-  ENTER_MAX  : 2;    -- entries written per cycle
 
 -- ===========================================================================
 -- Types
@@ -65,6 +67,12 @@ var
 
   -- fabric credits lent to the port
   credit  : array [ClassT] of 0..LEND_MAX;
+
+  -- The pick of the last cycle, not yet counted. Its entry is free but not
+  -- yet on the free list, and the class counts still hold it.
+  late_entry : 0..DEPTH;
+  late_np    : boolean;
+  late_npcpl : boolean;
 
   -- link partner stopped, so the window must empty
   drain   : boolean;
@@ -185,19 +193,17 @@ begin
   return true;
 end;
 
--- the head of queue c may go ahead of every older TLP still waiting
+-- The head of queue c may go ahead of every older TLP still waiting. At
+-- entry a class passes only where the table lets it whatever the
+-- attributes: a posted TLP passes everything, a completion passes requests,
+-- and a request passes nothing of another class.
 function HeadMayEnter(c: ClassT): boolean;
 begin
   for o: ClassT do
-    if o != c then
-      for k: QueueT do
-        if k < queued[o] then
-          if queue[o][k].rank < queue[c][0].rank
-             & !MayPass(queue[c][0], queue[o][k]) then
-            return false;
-          endif;
-        endif;
-      endfor;
+    if o != c & queued[o] > 0 then
+      if queue[o][0].rank < queue[c][0].rank & !(c = P | (c = CPL & o = NP)) then
+        return false;
+      endif;
     endif;
   endfor;
   return true;
@@ -250,19 +256,17 @@ var
   pick          : 0..DEPTH;
   was_eligible  : array [EntryT] of boolean;
   before        : array [EntryT] of RankT;
-  taken         : array [ClassT] of boolean;
-  slot          : array [ClassT] of 0..DEPTH;
-  used          : array [EntryT] of boolean;
-  entered       : 0..ENTER_MAX;
-  np_entries    : 0..DEPTH;
-  npcpl_entries : 0..DEPTH;
-  best          : ClassT;
+  np_count      : 0..DEPTH + 1;
+  npcpl_count   : 0..DEPTH + 1;
+  may           : array [ClassT] of boolean;
   found         : boolean;
+  best          : ClassT;
   free          : 0..DEPTH;
-  row           : array [EntryT] of array [EntryT] of boolean;
+  row           : array [EntryT] of boolean;
   t             : Tlp;
   gone          : RankT;
   moved         : boolean;
+  before_late   : boolean;
 begin
   -- eligibility and pick
   undefine before;
@@ -282,79 +286,71 @@ begin
     endif;
   endif;
 
-  -- entry choice, oldest queue head first, at most one per class
-  for c: ClassT do
-    taken[c] := false;
-    slot[c] := DEPTH;
-  endfor;
+  -- One entry a cycle, the oldest head that may enter. The class counts
+  -- take the last cycle's pick only now, so they are one high for a cycle
+  -- after a pick, and the entry that pick freed is not yet free to take.
+  free := DEPTH;
   for i: EntryT do
-    used[i] := valid[i];
+    if free = DEPTH & !valid[i] & i != late_entry then
+      free := i;
+    endif;
   endfor;
-  entered       := 0;
-  np_entries    := EntryCount(NP);
-  npcpl_entries := EntryCount(NP) + EntryCount(CPL);
-  found         := true;
-  while found & entered < ENTER_MAX do
-    found := false;
-    for c: ClassT do
-      if !taken[c] & queued[c] > 0 then
-        if (c != NP | np_entries < NP_CAP)
-           & (c = P | npcpl_entries < NPCPL_CAP)
-           & HeadMayEnter(c) then
-          if !found then
-            best := c;
-            found := true;
-          elsif queue[c][0].rank < queue[best][0].rank then
-            best := c;
-          endif;
+  np_count    := EntryCount(NP);
+  npcpl_count := EntryCount(NP) + EntryCount(CPL);
+  if late_np then
+    np_count := np_count + 1;
+  endif;
+  if late_npcpl then
+    npcpl_count := npcpl_count + 1;
+  endif;
+  for c: ClassT do
+    may[c] := false;
+    if free < DEPTH & queued[c] > 0 then
+      may[c] := (c != NP | np_count < NP_CAP)
+                & (c = P | npcpl_count < NPCPL_CAP)
+                & HeadMayEnter(c);
+    endif;
+  endfor;
+  found := false;
+  for c: ClassT do
+    if may[c] then
+      if !found then
+        best := c;
+        found := true;
+      elsif queue[c][0].rank < queue[best][0].rank then
+        best := c;
+      endif;
+    endif;
+  endfor;
+
+  -- The row of the entering TLP is set against the registered entries less
+  -- the one picked in this cycle. Without that bypass the new row keeps a
+  -- bit on an entry that is already free, and the TLP waits for nothing.
+  undefine row;
+  if found then
+    for j: EntryT do
+      row[j] := false;
+      if valid[j] & j != pick then
+        if entry[j].rank < queue[best][0].rank & !MayPass(queue[best][0], entry[j]) then
+          row[j] := true;
         endif;
       endif;
     endfor;
-    if found then
-      free := DEPTH;
-      for i: EntryT do
-        if free = DEPTH & !used[i] then
-          free := i;
-        endif;
-      endfor;
-      if free = DEPTH then
-        found := false;
-      else
-        taken[best] := true;
-        slot[best] := free;
-        used[free] := true;
-        entered := entered + 1;
-        if best = NP then
-          np_entries := np_entries + 1;
-        endif;
-        if best != P then
-          npcpl_entries := npcpl_entries + 1;
-        endif;
-      endif;
-    endif;
-  endwhile;
+  endif;
 
-  -- Rows of the entering TLPs are set against the registered entries less
-  -- the one picked in this cycle. Without that bypass the new row keeps a bit
-  -- on an entry that is already free, and the TLP waits for nothing.
-  undefine row;
-  for c: ClassT do
-    if taken[c] then
-      for j: EntryT do
-        row[slot[c]][j] := false;
-        if valid[j] & j != pick then
-          if entry[j].rank < queue[c][0].rank & !MayPass(queue[c][0], entry[j]) then
-            row[slot[c]][j] := true;
-          endif;
-        endif;
-      endfor;
-    endif;
-  endfor;
+  -- clock edge: last cycle's pick is counted
+  before_late := late_entry < DEPTH;
+  late_entry := DEPTH;
+  late_np    := false;
+  late_npcpl := false;
 
   -- clock edge: pick leaves and clears its column
   if pick < DEPTH then
     gone := entry[pick].rank;
     credit[entry[pick].class] := credit[entry[pick].class] - 1;
+    late_entry := pick;
+    late_np    := entry[pick].class = NP;
+    late_npcpl := entry[pick].class != P;
     valid[pick] := false;
     undefine entry[pick];
     for i: EntryT do
@@ -362,25 +358,23 @@ begin
     endfor;
   endif;
 
-  -- clock edge: entering TLPs take their entries, with the new row written
+  -- clock edge: the entering TLP takes its entry, with the new row written
   -- after the column clear of the pick
-  for c: ClassT do
-    if taken[c] then
-      entry[slot[c]] := queue[c][0];
-      valid[slot[c]] := true;
-      for j: EntryT do
-        wait[slot[c]][j] := row[slot[c]][j];
-        wait[j][slot[c]] := false;
-      endfor;
-      for k: QueueT do
-        if k + 1 < queued[c] then
-          queue[c][k] := queue[c][k + 1];
-        endif;
-      endfor;
-      queued[c] := queued[c] - 1;
-      undefine queue[c][queued[c]];
-    endif;
-  endfor;
+  if found then
+    entry[free] := queue[best][0];
+    valid[free] := true;
+    for j: EntryT do
+      wait[free][j] := row[j];
+      wait[j][free] := false;
+    endfor;
+    for k: QueueT do
+      if k + 1 < queued[best] then
+        queue[best][k] := queue[best][k + 1];
+      endif;
+    endfor;
+    queued[best] := queued[best] - 1;
+    undefine queue[best][queued[best]];
+  endif;
 
   -- ranks close up behind the picked TLP
   if pick < DEPTH then
@@ -445,9 +439,11 @@ begin
     endif;
   endfor;
 
-  -- while draining, every cycle must move something until all is gone
+  -- While draining, every cycle must move something until all is gone. A
+  -- pick in the last cycle counts, since its entry and counts come free only
+  -- in this one.
   if drain then
-    moved := pick < DEPTH | entered > 0 | pulse_p | pulse_np | pulse_cpl;
+    moved := pick < DEPTH | found | pulse_p | pulse_np | pulse_cpl | before_late;
     if !moved & stored > 0 then
       error "window stuck while draining";
     endif;
@@ -474,6 +470,9 @@ begin
   endfor;
   stored := 0;
   drain := false;
+  late_entry := DEPTH;
+  late_np := false;
+  late_npcpl := false;
 end;
 
 -- ===========================================================================
@@ -589,7 +588,7 @@ invariant "stored count matches"
 -- Cases that must be reached
 -- ===========================================================================
 
-cover "two TLPs enter while one is picked"
+cover "full store with a waiting entry"
   exists i: EntryT do
     exists j: EntryT do
       i != j & valid[i] & valid[j] & wait[j][i]
