@@ -50,10 +50,10 @@ run in `runs/runs.rst` and the commit whose RTL and flow gave the figure.
 | Port rate, two ports at full rate | at least 99% | 99.82% | bench `+test=rate` in CI, `1b7d497` |
 | Drain, four ports, fabric saturated | at least 100% | 108.37% | bench `+test=workload` in CI, `1b7d497` |
 | Empty-queue latency | at most 16 cycles | 14 cycles | bench `+test=directed` in CI, `1b7d497` |
-| Bench runs passing | 12 of 12 | 12 of 12 at both levels | `signoff run --only lock,design,bench,mutants` in CI, `1b7d497` |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | rx_port 28 of 30 and 17 of 20, ozieri_tl 26 of 30 and 15 of 20 | same run, `1b7d497` |
-| Coverage, lines and branches | 90% (from RTL freeze) | rx_port 100% and 99.67%, ozieri_tl 100% and 99.73% | `signoff run --only coverage`, `0051379`; in CI from then on |
-| Protocol models | no error, each under 5 minutes | both pass, 89 s and 126 s | `make model`, `033e7f5` |
+| Bench runs passing | 12 of 12 | 12 of 12 at both levels | `signoff run --only lock,design,bench,mutants,coverage`, `2c93249` |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | rx_port 29 of 30 and 17 of 20, ozieri_tl 28 of 30 and 17 of 20 | same run, `2c93249` |
+| Coverage, lines and branches | 90% (from RTL freeze) | rx_port 100% and 99.67%, ozieri_tl 100% and 99.73% | same run, `2c93249` |
+| Protocol models | no error, each under 5 minutes | both pass, 91 s and 262 s | `make model`, `fcb5e37` |
 | Setup and hold in all modes, both corners, routed | met | not measured (no level routed) | |
 | Insertion delay and skew across the hierarchy | 595 ps, 100 ps | not measured (no level routed) | |
 | SLVT share, hold buffers | at most 25%, under 8% | not measured (no level routed) | |
