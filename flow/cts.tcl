@@ -287,7 +287,11 @@ unset_case_analysis [get_ports $repair_free_ports]
 # in full at the fast corner.
 estimate_parasitics -placement
 if {"setup" in $tree_repair} { repair_timing -setup -setup_margin 0 -repair_tns 0 }
-if {"hold" in $tree_repair} { repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent }
+if {"hold" in $tree_repair} {
+    if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
+        puts "repair: hold repair stopped: $message"
+    }
+}
 detailed_placement
 check_placement -verbose
 global_connect

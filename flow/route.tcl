@@ -44,7 +44,11 @@ if {$stage eq "grt"} {
     }
     if {"hold" in $route_repair} {
         unset_case_analysis [get_ports $repair_free_ports]
-        repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+        # Hold repair that reaches its buffer share stops with an error, and
+        # the buffers placed so far are kept.
+        if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
+            puts "repair: hold repair stopped: $message"
+        }
         read_sdc $flow_sdc
     }
     global_route -start_incremental

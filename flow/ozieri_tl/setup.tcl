@@ -97,8 +97,10 @@ set repeater_spacing   130.0
 # ---- routing --------------------------------------------------------------
 # The detailed router runs on more threads than the other stages.
 set route_threads      8
-# Timing repair after the tree and after global routing
-set tree_repair        {setup hold}
+# Timing repair after the tree and after global routing. Hold repair after
+# the tree took 25,427 buffers and still left 9,185 endpoints, and the
+# north strip could not legalize them, so hold is left to global routing.
+set tree_repair        {setup}
 set route_repair       {setup hold}
 # Setup repair after global routing covers this share of the failing
 # endpoints.
@@ -108,10 +110,9 @@ set setup_repair_tns   20
 # and repair then mends paths that no mode has.
 set repair_free_ports  {scan_en}
 set hold_margin        10
-# Hold buffers may add at most this share of the instances. The input
-# paths into the partitions need the most, since the partition's own tree
-# of RVT clock gates is later at FF, against the top's tree, than at SS.
-set hold_buffer_percent 100
+# Hold buffers may add at most this share of the instances. With 25,427
+# of them the north strip could not be legalized.
+set hold_buffer_percent 10
 #                      layer  share of tracks kept free
 set route_adjustments {
                        M2     0.50
