@@ -28,7 +28,7 @@ if {$stage eq "grt"} {
     foreach {layer adjustment} $route_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment
     }
-    pin_access
+    if {$pin_access_before_route} { pin_access }
     global_route -congestion_report_file $out/grt_congestion.rpt -verbose
 
     # ---- repair -----------------------------------------------------------

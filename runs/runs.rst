@@ -104,6 +104,11 @@ Run  Commit    Partition views         WNS (ps)  TNS (ns)  Worst endpoint
 3    fe24f30   run 14, after the tree  tree                tree trial, stopped
 4    fe24f30   run 15, after the tree  -24.2     -0.05     ``fab_c1_route[20]``
 5    fe24f30   run 15, after the tree  tree                tree and repair, stopped
+6    0051379   run 15, after the tree  tree                tree, stopped in repair
+7    7711d5f   run 15, after the tree  tree                tree, stopped in repair
+8    b51d15a   run 15, after the tree  tree                tree, stopped in repair
+9    b51d15a   run 15, after the tree  tree                hold repair stopped (RSZ-0060)
+10   8897591   run 15, after the tree  tree                legalization failed (DPL-0036)
 ===  ========  ======================  ========  ========  ===========================
 
 In run 1 synthesis had merged the four partition reset registers into one
@@ -144,3 +149,45 @@ registers clocked by both clocks (setup -4,381 ps at
 clock stage must keep ``test_mode`` held and repair shift hold in the shift
 mode's own constraints, and its tree needs a trunk that does not wait for
 the partition's full insertion delay. Both are open.
+
+Runs 6 to 10 rebuilt the top's clock structure on run 4's placement. Each
+figure below is the mean arrival of a group's registers at SS, estimated
+from placement with both corners loaded, where a partition's registers are
+its pin's arrival plus the partition's mean insertion delay of 422.6 ps
+(the run 15 tree). The tree builder now runs without the partition view's
+insertion delay and only below the top group gate, the arbiter's slot
+gates and the APB clock mux. The rest is built by the clock script: a
+buffer at the clock pin and one among the five group gates, which are
+five-finger gates, repeater chains at most 130 um apart from each partition
+gate to its pin, and a buffer that takes the eight slot gates straight from
+the top group gate.
+
+===  =====================================  ======  ======  ======  ======  ======
+Run  Change                                 top     p0      p1      p2      p3
+===  =====================================  ======  ======  ======  ======  ======
+5    before (balanced)                      1,014   1,030   1,005   1,021   1,005
+6    no view insertion delay (balanced)     839     827     817     819     836
+7    repeaters every 70 um (before balance) 645     904     753     761     902
+8    trunk buffers, ICGx5, 130 um           655     768     639     648     770
+9    slot gates off the top tree            606     772     644     653     776
+9    after balance                          766     772     790     772     776
+===  =====================================  ======  ======  ======  ======  ======
+
+The outer partitions' pins are 339 and 351 um from the group gates, and
+their chains bring the clock there at about 350 ps, so with the
+partition's own 422.6 ps every group is balanced at about 770 ps, against
+595 ps from the clock pin. The partition's tree of run 16 is about 120 ps
+earlier, which the top has not yet been balanced to.
+
+Hold repair after the tree failed in run 9 and 10. At FF with scan_en free,
+9,714 endpoints missed hold in run 9, most of them scan inputs between
+registers on branches of the top group tree that differ by up to 170 ps,
+642 of them registers reset from the synchronizer on the ungated trunk,
+which was clocked 440 ps before the groups at FF, and the flit inputs of the
+partitions, whose registers are clocked about 110 ps after the top's mean
+at FF though they are balanced to it at SS. Run 10 moved the controller's
+registers and the reset synchronizer behind a chain of 13 delay buffers, to
+745 ps at SS, and let hold repair add buffers without a bound: it added
+25,427 and still left 9,185 endpoints, and the north strip could not
+legalize them. The top now repairs hold after global routing only, at most
+10% of its instances, and the skew of its own tree is open.

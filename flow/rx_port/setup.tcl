@@ -58,6 +58,8 @@ set flow_sdc         constraints/rx_port/func.sdc
 # ---- routing --------------------------------------------------------------
 # The detailed router runs on more threads than the other stages.
 set route_threads    8
+# The detailed router finds pin access points ahead of global routing.
+set pin_access_before_route 1
 # Timing repair after the tree and after global routing. After the tree,
 # setup is repaired on the worst path only and hold in full; after global
 # routing, setup on the share of failing endpoints below and hold in full.
