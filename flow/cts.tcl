@@ -172,7 +172,7 @@ proc split_clock_gates {max_sinks gate_master enable_master} {
         if {$count <= 1} continue
 
         set enable [odb::dbNet_create $block "[$gate getName]_enable"]
-        set enable_buffer [odb::dbInst_create $block $enable_buffer_master "[$gate getName]_enable"]
+        set enable_buffer [odb::dbInst_create $block $enable_buffer_master "[$gate getName]_enable_buffer"]
         [$enable_buffer findITerm A] connect [[$gate findITerm ENA] getNet]
         [$enable_buffer findITerm Y] connect $enable
         set gate_x 0

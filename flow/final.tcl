@@ -18,6 +18,31 @@ filler_placement [list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt]
 check_placement -verbose
 global_connect
 
+# ---- names ----------------------------------------------------------------
+# A cell and a net of one name cannot stand in one Verilog module, and the
+# clock stage of run 16 named each enable buffer after its net. Such cells
+# take a suffix.
+set block   [ord::get_db_block]
+set renamed 0
+foreach inst [$block getInsts] {
+    if {[$block findNet [$inst getName]] eq "NULL"} continue
+    $inst rename "[$inst getName]_cell"
+    incr renamed
+}
+puts "names: $renamed cells renamed"
+
+# A net that keeps a port's name without driving that port, such as the
+# scan_out tie nets of the placements before run 17, drives the port a
+# second time in the written netlist. Such nets are renamed.
+set renamed 0
+foreach port [$block getBTerms] {
+    set net [$block findNet [$port getName]]
+    if {$net eq "NULL" || $net eq [$port getNet]} continue
+    $net rename "[string map {[ _ ] {}} [$port getName]]_tie"
+    incr renamed
+}
+puts "names: $renamed nets renamed"
+
 # ---- hand-off -------------------------------------------------------------
 # The database and the DEF are written before extraction, which drops the
 # router's patches.

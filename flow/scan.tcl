@@ -73,6 +73,8 @@ proc scan_stitch {chain_count enable_port} {
         # The RTL ties scan_out low, so the port leaves its tie net. A tie
         # net that keeps other loads loses the port's name too, or the
         # written netlist drives the port from both the chain and the tie.
+        # The net's name holds escaped brackets, so it is renamed whatever
+        # its name.
         set port [$block findBTerm "scan_out\[$chain\]"]
         set tie [$port getNet]
         $port disconnect
@@ -81,7 +83,7 @@ proc scan_stitch {chain_count enable_port} {
             set driver [[lindex [$tie getITerms] 0] getInst]
             odb::dbNet_destroy $tie
             if {[string match TIE* [[$driver getMaster] getName]]} { odb::dbInst_destroy $driver }
-        } elseif {$tie ne "NULL" && [$tie getName] eq [$port getName]} {
+        } elseif {$tie ne "NULL"} {
             $tie rename "scan_out_tie_$chain"
         }
         lappend lengths [llength $strip]

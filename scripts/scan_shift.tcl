@@ -23,7 +23,7 @@ set netlists(ozieri_tl)     [setting SCAN_NETLIST_OZIERI_TL build/ozieri_tl/fina
 set out                     [file normalize [setting SCAN_OUT build/scan_shift]/$level]
 set bench                   tb/shift/scan_shift_tb.sv
 set memories                {tb/models/fakeram_256x64.sv tb/models/fakeregfile_128x64.sv tb/models/fakeram7_64x256.sv}
-set sequential_models       {tb/shift/seq_models.sv tb/models/ICGx1_ASAP7_75t_R.sv}
+set sequential_models       {tb/shift/seq_models.sv tb/shift/clock_gates.sv}
 set time_limit              1200
 
 set levels [expr {$level eq "ozieri_tl" ? {rx_port ozieri_tl} : {rx_port}}]
@@ -298,7 +298,7 @@ proc compiled {name log products} {
     lassign [netlist::finish [dict get $::jobs $name] $log] code output
     foreach product $products {
         if {$code != 0 || ![file exists $product]} {
-            verdict $title [list "$name: verilator stopped with code $code, see $log"]
+            verdict $::title [list "$name: verilator stopped with code $code, see $log"]
         }
     }
     foreach {line file row message} [regexp -all -inline -line {^%Warning-MULTIDRIVEN: ([^:]+):(\d+):\d+: (.*?)(?:\. This .*)?$} $output] {
