@@ -4,79 +4,25 @@
 // ---------------------------------------------------------------------------
 
 // The enable latch is transparent while the clock is low.
-
-module ICGx1_ASAP7_75t_R (
-  input  logic CLK,
-  input  logic ENA,
-  input  logic SE,
-  output logic GCLK
-);
-
-  logic enable_latch;
-
-  always_latch begin
-    if (!CLK) begin
-      enable_latch = ENA | SE;
-    end
-  end
-
-  assign GCLK = CLK & enable_latch;
-
+`define CLOCK_GATE(cell) \
+module cell ( \
+  input  logic CLK, \
+  input  logic ENA, \
+  input  logic SE, \
+  output logic GCLK \
+); \
+  logic enable_latch; \
+  always_latch begin \
+    if (!CLK) begin \
+      enable_latch = ENA | SE; \
+    end \
+  end \
+  assign GCLK = CLK & enable_latch; \
 endmodule
 
-module ICGx5_ASAP7_75t_R (
-  input  logic CLK,
-  input  logic ENA,
-  input  logic SE,
-  output logic GCLK
-);
+`CLOCK_GATE(ICGx1_ASAP7_75t_R)
+`CLOCK_GATE(ICGx5_ASAP7_75t_R)
+`CLOCK_GATE(ICGx5_ASAP7_75t_L)
+`CLOCK_GATE(ICGx5_ASAP7_75t_SL)
 
-  logic enable_latch;
-
-  always_latch begin
-    if (!CLK) begin
-      enable_latch = ENA | SE;
-    end
-  end
-
-  assign GCLK = CLK & enable_latch;
-
-endmodule
-
-module ICGx5_ASAP7_75t_L (
-  input  logic CLK,
-  input  logic ENA,
-  input  logic SE,
-  output logic GCLK
-);
-
-  logic enable_latch;
-
-  always_latch begin
-    if (!CLK) begin
-      enable_latch = ENA | SE;
-    end
-  end
-
-  assign GCLK = CLK & enable_latch;
-
-endmodule
-
-module ICGx5_ASAP7_75t_SL (
-  input  logic CLK,
-  input  logic ENA,
-  input  logic SE,
-  output logic GCLK
-);
-
-  logic enable_latch;
-
-  always_latch begin
-    if (!CLK) begin
-      enable_latch = ENA | SE;
-    end
-  end
-
-  assign GCLK = CLK & enable_latch;
-
-endmodule
+`undef CLOCK_GATE
