@@ -69,6 +69,8 @@ Run  Flops   Stage      WNS (ps)  TNS (ns)    Hold    Overflow  DRC  Area (um2),
 14   33,091  global     -500.6    -1,257.7    -158.7  0              30,275, 54.0%
 15   33,880  placement  -11.7     -0.2                               28,476, 50.0%
 16   33,880  tree       -5.8      -0.04       -47.2                  30,073, 52.6%
+17   33,880  global     -108.9    -50.4                 0              stopped in hold repair
+18   33,880  global     -14.5     -0.39                 0              hold repair running
 ===  ======  =========  ========  ==========  ======  ========  ===  ==================
 
 
@@ -82,7 +84,8 @@ script edited during a run (run 5), the first clock-tree trial (run 6), the
 reference placement (run 7), the reset tree and registered dispatch issue
 (run 10), the paths that run 10 left (run 11), the lane write select
 (run 12), the clock tree structure (run 13), the first clock tree and
-global route (run 14), and the clock gates split for the tree (run 16).
+global route (run 14), the clock gates split for the tree (run 16), and
+the global routes with repair on both trees (runs 17 and 18).
 Run 15 repeats run 12's placement on the merged RTL and has no record of
 its own.
 

@@ -19,14 +19,18 @@ review findings with the test that covers each in `doc/design_review.rst`.
 
 ## Status
 
-Not signed off. Both levels are synthesized and placed at full size, and the
-flow now reaches the GDS through the clock tree, global and detailed routing,
-fill and streaming stages. The partition meets the placed slack target, has a
-clock tree of the new structure, and has reached global routing without
-overflow on an earlier netlist; no level has been routed in detail yet, so no
-full `signoff run` has been made. The partition is about five times the
-planned cell count, and its clock tree still misses the insertion and skew
-targets. The open items stand in `signoff/pending` and in the table below.
+Not signed off. The RTL is frozen at ``8a6393e`` (specification section
+16), and coverage is measured in CI from then on. Both levels are
+synthesized and placed at full size. The partition's clock tree now meets
+its insertion and skew targets at the placement estimate (run 16), and its
+global route with repair has no overflow and misses setup by 14.5 ps (run
+18); its hold repair and detailed routing had not finished at the end of
+this round. The top's clock structure was rebuilt (top runs 6 to 10), but
+its groups meet at about 770 ps against 595 ps, its tree still has too
+much skew for hold repair to close, and its global route was still
+running. No level is routed in detail, so there is no GDS and no full
+`signoff run` yet. The partition is about five times the planned cell
+count. The open items stand in `signoff/pending` and in the table below.
 
 ## Targets against measured results
 
@@ -44,8 +48,8 @@ run in `runs/runs.rst` and the commit whose RTL and flow gave the figure.
 | Top's own cells | about 15,000 (ceiling 30,000) | 25,089 | top run 4 synthesis, `fe24f30` |
 | Die | about 570 x 220 um | 919.0 x 366.4 um, partitions 220.4 x 264.1 um with 11.6 um channels | top run 4, `fe24f30` |
 | Partition outline | about 131 x 157 um at 54% | 218.2 x 261.9 um core at 50.0% (placed) | run 15, `35ee354` |
-| Partition clock insertion, skew (tree only) | at most 350 ps, 80 ps | 494.2 ps, 104.1 ps (estimate) | run 13, `574707a` |
-| Global route overflow (partition) | none | 0 | run 14, netlist of run 9 |
+| Partition clock insertion, skew (tree only) | at most 350 ps, 80 ps | 340.4 ps, 62.0 ps (SS, slow corner alone, estimate) | run 16, `d36814a` |
+| Global route overflow (partition) | none | 0, and -14.5 ps of setup after repair (102 endpoints) | run 18, `d36814a` |
 | `signoff run --early` on the placed database | passes | passes at both levels (lock, placement taps, constrained, sdc, exceptions) | databases of run 15 and top run 4, checked at `1b7d497` |
 | Port rate, two ports at full rate | at least 99% | 99.82% | bench `+test=rate` in CI, `1b7d497` |
 | Drain, four ports, fabric saturated | at least 100% | 108.37% | bench `+test=workload` in CI, `1b7d497` |
@@ -55,11 +59,11 @@ run in `runs/runs.rst` and the commit whose RTL and flow gave the figure.
 | Coverage, lines and branches | 90% (from RTL freeze) | rx_port 100% and 99.67%, ozieri_tl 100% and 99.73% | same run, `2c93249` |
 | Protocol models | no error, each under 5 minutes | both pass, 91 s and 262 s | `make model`, `fcb5e37` |
 | Setup and hold in all modes, both corners, routed | met | not measured (no level routed) | |
-| Insertion delay and skew across the hierarchy | 595 ps, 100 ps | not measured (no level routed) | |
+| Insertion delay and skew across the hierarchy | 595 ps, 100 ps | groups balanced at about 770 ps mean (estimate, tree only); skew not measured | top run 10, `8897591` |
 | SLVT share, hold buffers | at most 25%, under 8% | not measured (no level routed) | |
 | Static IR drop, both workloads | 0.5% partition, 1.9% top | not measured (no level routed) | |
 | DRC, LVS | clean | not measured (no level routed) | |
-| Scan shift through every chain | every chain passes | all 16 chains at both levels pass on netlists written after placement and the tree; not run on a final netlist | `make scan-shift`, `716565f` |
+| Scan shift through every chain | every chain passes | partition: all 16 chains pass on run 16's netlist after the tree; top: all 16 passed on a netlist before its tree was rebuilt; no final netlist yet | `make scan-shift-rx_port`, `adca754`; top at `716565f` |
 | Four-state reset check | no control output unknown | 0 findings in 783 samples of 20 outputs (synthesized netlists) | `make xcheck`, `716565f` |
 
 ## Build and test
@@ -80,6 +84,8 @@ target check (`scripts/check_floorplan.tcl`) with its bad cases in
 | `make place` | `rx_port` to placement with repair |
 | `make LEVEL-cts`, `LEVEL-grt`, `LEVEL-route`, `LEVEL-final`, `LEVEL-gds` | one level through the clock tree, global routing, detailed routing, fill and the GDS; each stage saves its database in `build/LEVEL/` |
 | `make rx_port-views` | the partition's abstract and timing views for the top, from its final database or the one that `RX_PORT_VIEW_DB` names |
+| `make signoff` | both levels from their sources to GDS, then `signoff run` on each level's fabric configuration, the power and drop checks of each shift configuration, flat timing, scan shift, the four-state check and the target check; every step runs even when an earlier one fails, and make fails if any did |
+| `make signoff-LEVEL`, `signoff-LEVEL_shift` | one of those sign-off runs, into `build/signoff/` |
 | `make early` | `signoff run --early` on every level |
 | `make model` | protocol model checking with Rumur (not in CI) |
 | `make scan-shift` | scan shift simulation through every chain of both levels on their final netlists, with its bad cases (not in CI) |
