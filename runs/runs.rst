@@ -112,6 +112,9 @@ Run  Commit    Partition views         WNS (ps)  TNS (ns)  Worst endpoint
 8    b51d15a   run 15, after the tree  tree                tree, stopped in repair
 9    b51d15a   run 15, after the tree  tree                hold repair stopped (RSZ-0060)
 10   8897591   run 15, after the tree  tree                legalization failed (DPL-0036)
+11   c7e6531   run 15, after the tree  -307.2    -4.12     ``apb_pready`` scan input
+12   c7e6531   run 15, after the tree  global              pin access stopped (DRT-0073)
+13   c0f5edc   run 15, after the tree  global              repair running at landing
 ===  ========  ======================  ========  ========  ===========================
 
 In run 1 synthesis had merged the four partition reset registers into one
@@ -194,3 +197,14 @@ registers and the reset synchronizer behind a chain of 13 delay buffers, to
 25,427 and still left 9,185 endpoints, and the north strip could not
 legalize them. The top now repairs hold after global routing only, at most
 10% of its instances, and the skew of its own tree is open.
+
+Run 11 repeated run 10's tree with setup repair only after it. Its worst
+setup path is the shift path from a core clock register into the APB
+register behind ``apb_pready``, timed because ``scan_en`` is free in repair
+(-307.2 ps), and the worst core clock path is -181.4 ps at
+``u_fab_arb.credit_take_q[1][2]``. Hold reads -367.0 ps and -250.3 ns of
+total slack at FF. Run 12's global routing stopped at pin access: the
+detailed router found no access point for ``u_port0/cfg_enable``, an M5 pin
+on the partition's north edge that lies on a top M5 track, while the same
+pin of the other three partitions has one. Run 13 routes globally without
+the access points, and its repair had not finished at landing.
