@@ -898,6 +898,17 @@ The top's clock script adds buffers at the root of each group net until
 every group meets the latest, reading the partition's mean insertion delay
 from the session that writes its slow timing view.
 
+The five group gates stand together in ``tcc``, under the clock pin. Each
+partition's group net runs to its pin through repeaters at most 130 um
+apart, so the gate drives only the first of them. The controller's own
+registers and the core reset synchronizer would otherwise see the clock
+before every group, and their outputs reach registers of every group, so
+they are clocked behind a chain of delay buffers that brings them to within
+50 ps of the groups. Inside a partition every clock gate with more than 16
+registers is copied by location, each copy driving one local group of
+registers, so gated and free registers see the clock at the same tree
+depth.
+
 
 13 Latency
 ==========
