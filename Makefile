@@ -113,7 +113,7 @@ build/$(1)/grt.stamp: build/$(1)/cts.odb $$($(1)_BLOCK_TIMING) FORCE
 	$$(call stamp,$$($(1)_SETUP) $$< flow/route.tcl $$($(1)_BLOCK_TIMING) $$(wildcard constraints/$(1)/*.sdc),$(OPENROAD) -version)
 
 build/$(1)/grt.odb: build/$(1)/grt.stamp
-	LEVEL=$(1) STAGE=grt $(OPENROAD) -exit -no_init -threads 4 -log build/$(1)/grt.log <(echo 'source flow/route.tcl')
+	LEVEL=$(1) STAGE=grt $(OPENROAD) -exit -no_init -threads 8 -log build/$(1)/grt.log <(echo 'source flow/route.tcl')
 
 build/$(1)/route.stamp: build/$(1)/grt.odb FORCE
 	$$(call stamp,$$($(1)_SETUP) $$< flow/route.tcl,$(OPENROAD) -version)

@@ -8,7 +8,9 @@ source flow/stage.tcl
 # The grt stage stops after global routing and its repair. The route stage
 # continues from that database with the detailed router.
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "route"}]
-set_thread_count [expr {$stage eq "grt" ? $thread_count : $route_threads}]
+# Both stages run the detailed router's code (pin access ahead of global
+# routing, then detailed routing), so both take its thread count.
+set_thread_count $route_threads
 
 # ---- views ----------------------------------------------------------------
 read_views {slow fast}

@@ -62,9 +62,13 @@ set route_threads    8
 set pin_access_before_route 1
 # Timing repair after the tree and after global routing. After the tree,
 # setup is repaired on the worst path only and hold in full; after global
-# routing, setup on the share of failing endpoints below and hold in full.
+# routing, setup on the share of failing endpoints below. Hold is not
+# repaired after global routing: with global-route parasitics every hold
+# buffer reroutes its nets, and run 18's hold repair there had not ended
+# after two hours. What hold the tree stage's repair leaves is mended by
+# ECO on the routed database.
 set tree_repair      {setup hold}
-set route_repair     {setup hold}
+set route_repair     {setup}
 # Setup repair after global routing covers this share of the failing
 # endpoints.
 set setup_repair_tns 5
