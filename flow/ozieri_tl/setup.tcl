@@ -104,9 +104,13 @@ set route_threads      8
 set pin_access_before_route 0
 # Timing repair after the tree and after global routing. Hold repair after
 # the tree took 25,427 buffers and still left 9,185 endpoints, and the
-# north strip could not legalize them, so hold is left to global routing.
-set tree_repair        {setup}
-set route_repair       {setup hold}
+# north strip could not legalize them. It now stops at the buffer share
+# below, which covers the worst endpoints first (the partitions' reset
+# inputs among them). Hold is not repaired after global routing, where
+# each buffer reroutes its nets and the repair of top run 13 had not ended
+# after two hours.
+set tree_repair        {setup hold}
+set route_repair       {setup}
 # Setup repair after global routing covers this share of the failing
 # endpoints.
 set setup_repair_tns   20
