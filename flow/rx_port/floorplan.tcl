@@ -91,8 +91,11 @@ foreach {bus width} {flit_data 512 disp_data 512 disp_hdr 256} {
     set_io_pin_constraint -group -order -pin_names $bits
 }
 
-# The group clock arrives at the middle of the north edge.
+# The group clock arrives at the middle of the north edge. The pin is one
+# track wide and lies inside the outline: a wider pin breaks the M5 width
+# table and the spacing to the pins on the next tracks, and any part outside
+# the die stretches the abstract's obstructions over every north pin.
 set die_top [expr {double([[$block getDieArea] yMax]) / $dbu}]
-place_pin -pin_name clk -layer $pin_layer_ns -pin_size {0.048 0.5} \
+place_pin -pin_name clk -layer $pin_layer_ns -pin_size {0.024 0.5} -force_to_die_boundary \
     -location [list [snap [expr {($left + $right) / 2}] 0.012 0.048] $die_top]
 place_pins -hor_layers $pin_layer_ew -ver_layers $pin_layer_ns -corner_avoidance 2
