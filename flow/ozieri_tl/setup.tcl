@@ -97,11 +97,7 @@ set repeater_spacing   130.0
 # ---- routing --------------------------------------------------------------
 # The detailed router runs on more threads than the other stages.
 set route_threads      8
-# The detailed router finds no access point for u_port0/cfg_enable
-# (DRT-0073), an M5 pin on the partition's north edge on a top track, while
-# the same pin of the other three partitions has one. Global routing runs
-# without the access points until the cause is found.
-set pin_access_before_route 0
+set pin_access_before_route 1
 # Timing repair after the tree and after global routing. Hold repair after
 # the tree took 25,427 buffers and still left 9,185 endpoints, and the
 # north strip could not legalize them, so hold is left to global routing.
