@@ -191,7 +191,12 @@ runs/%_place.png: build/%/place.odb flow/ozieri_tl/picture.tcl
 	DATABASE=$< PICTURE=$@ MICRONS_PER_PIXEL=$(if $(filter ozieri_tl,$*),2,0.5) QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -exit -no_init -threads 4 <(echo 'source flow/ozieri_tl/picture.tcl')
 
-pictures: runs/ozieri_tl_place.png
+# Routed layout pictures, with the signal wires
+runs/%_final.png: build/%/final.odb flow/ozieri_tl/picture.tcl
+	DATABASE=$< PICTURE=$@ ROUTED=1 MICRONS_PER_PIXEL=$(if $(filter ozieri_tl,$*),2,0.5) QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -exit -no_init -threads 4 <(echo 'source flow/ozieri_tl/picture.tcl')
+
+pictures: runs/ozieri_tl_place.png runs/rx_port_final.png runs/ozieri_tl_final.png
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 

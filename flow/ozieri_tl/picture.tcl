@@ -1,16 +1,22 @@
 # ---------------------------------------------------------------------------
 # picture.tcl
-# Placed layout picture for the run records
+# Layout pictures for the run records
 # ---------------------------------------------------------------------------
 
 read_db $::env(DATABASE)
 
-# Cells are smaller than a pixel at this scale, so the placement density map
-# shows them. Wires and the supply mesh are hidden.
+# Cells are smaller than a pixel at this scale, so a placed database is
+# shown by its placement density map, without wires. A routed one shows its
+# signal wires over the cells, without the supply mesh.
 set hidden {Nets/Power Nets/Ground Tracks/Pref Tracks/Non\ Pref}
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8 V9 Pad} { lappend hidden Layers/$layer }
-set options [list -display_option {{Heat Maps/Placement Density} true}]
+set routed [expr {[info exists ::env(ROUTED)] && $::env(ROUTED)}]
+if {$routed} {
+    set options {}
+} else {
+    foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8 V9 Pad} { lappend hidden Layers/$layer }
+    set options [list -display_option {{Heat Maps/Placement Density} true}]
+    gui::set_heatmap Placement rebuild
+}
 foreach control $hidden { lappend options -display_option [list $control false] }
 
-gui::set_heatmap Placement rebuild
 save_image -resolution $::env(MICRONS_PER_PIXEL) {*}$options $::env(PICTURE)
