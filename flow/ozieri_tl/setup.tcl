@@ -99,13 +99,13 @@ set repeater_spacing   130.0
 set route_threads      8
 set pin_access_before_route 1
 # Timing repair after the tree and after global routing. Hold repair after
-# the tree took 25,427 buffers and still left 9,185 endpoints, and the
-# north strip could not legalize them. It now stops at the buffer share
-# below, which covers the worst endpoints first (the partitions' reset
-# inputs among them). Hold is not repaired after global routing, where
-# each buffer reroutes its nets and the repair of top run 13 had not ended
-# after two hours.
-set tree_repair        {setup hold}
+# the tree took 25,427 buffers and still left 9,185 endpoints (top run 10),
+# and when stopped at 10% of the instances (6,477 buffers, top run 14) the
+# north strip still could not legalize them. Hold is not repaired after
+# global routing either, where each buffer reroutes its nets and the repair
+# of top run 13 had not ended after two hours. Top hold waits for a tree
+# with less skew.
+set tree_repair        {setup}
 set route_repair       {setup}
 # Setup repair after global routing covers this share of the failing
 # endpoints.
