@@ -15,7 +15,7 @@ given. Timing is setup at SS (0.63 V, 100 C) in functional mode, with 30 ps
 of uncertainty, 5% derates on cells and wires, 10% on the memories, whose
 views are typical only, and ideal clocks before the tree, so every slack
 that reaches a memory pin is an estimate. After the tree, clocks are
-propagated and hold is at FF. No run has reached detailed routing, so DRC
+propagated and hold is at FF. No run has finished detailed routing, so DRC
 is not reached yet. Area is the placed cell area with taps and macros, and
 the utilization is that over the core.
 
@@ -48,7 +48,9 @@ and +351.0 ps (bank read, an estimate).
 Run 16 split the large clock gates of run 15's placement into local copies
 and built the tree in SLVT, which took the latest clock arrival at SS from
 469 to 340 ps and the skew from 115 to 62 ps, and then ran the clock
-stage's repair.
+stage's repair. Run 19 repeated run 18's global route without hold
+repair and started the first detailed route, which outgrew the machine's
+memory in its first pass and was stopped.
 
 ===  ======  =========  ========  ==========  ======  ========  ===  ==================
 Run  Flops   Stage      WNS (ps)  TNS (ns)    Hold    Overflow  DRC  Area (um2), util.
@@ -71,6 +73,7 @@ Run  Flops   Stage      WNS (ps)  TNS (ns)    Hold    Overflow  DRC  Area (um2),
 16   33,880  tree       -5.8      -0.04       -47.2                  30,073, 52.6%
 17   33,880  global     -108.9    -50.4                 0              stopped in hold repair
 18   33,880  global     -14.5     -0.39                 0              hold repair running
+19   33,880  global     -14.4     -0.41       -55.0     0              30,091, 53%
 ===  ======  =========  ========  ==========  ======  ========  ===  ==================
 
 
@@ -85,7 +88,8 @@ reference placement (run 7), the reset tree and registered dispatch issue
 (run 10), the paths that run 10 left (run 11), the lane write select
 (run 12), the clock tree structure (run 13), the first clock tree and
 global route (run 14), the clock gates split for the tree (run 16), and
-the global routes with repair on both trees (runs 17 and 18).
+the global routes with repair on both trees (runs 17 and 18), and the
+first detailed route, stopped for memory (run 19).
 Run 15 repeats run 12's placement on the merged RTL and has no record of
 its own.
 
@@ -115,6 +119,7 @@ Run  Commit    Partition views         WNS (ps)  TNS (ns)  Worst endpoint
 11   c7e6531   run 15, after the tree  -307.2    -4.12     ``apb_pready`` scan input
 12   c7e6531   run 15, after the tree  global              pin access stopped (DRT-0073)
 13   c0f5edc   run 15, after the tree  global              repair running at landing
+14   540fb2a   run 16, after the tree  -377.5    -13.45    ``u_fab_arb.credit_take_q``
 ===  ========  ======================  ========  ========  ===========================
 
 In run 1 synthesis had merged the four partition reset registers into one
@@ -173,7 +178,7 @@ Run  Change                                 top     p0      p1      p2      p3
 ===  =====================================  ======  ======  ======  ======  ======
 5    before (balanced)                      1,014   1,030   1,005   1,021   1,005
 6    no view insertion delay (balanced)     839     827     817     819     836
-7    repeaters every 70 um (before balance) 645     904     753     761     902
+7    repeaters at 70 um (before balance)    645     904     753     761     902
 8    trunk buffers, ICGx5, 130 um           655     768     639     648     770
 9    slot gates off the top tree            606     772     644     653     776
 9    after balance                          766     772     790     772     776
@@ -208,3 +213,40 @@ detailed router found no access point for ``u_port0/cfg_enable``, an M5 pin
 on the partition's north edge that lies on a top M5 track, while the same
 pin of the other three partitions has one. Run 13 routes globally without
 the access points, and its repair had not finished at landing.
+
+The cause of run 12's stop was in the partition. Its clock pin was 48 nm
+wide and centred on the north die edge, so the abstract's obstructions,
+which follow the block's bounding box, reached 0.25 um past the outline
+over every north pin. The router works out access once for the four
+identical partitions and checks ``u_port0`` for all of them, so the same
+pin of the other three had none either, which the paragraph above wrongly
+states. The partition's floorplan now places a pin one track wide inside
+the die (see run 19's record).
+
+Run 14 balanced the top to run 16's partition views, whose mean
+insertion is 320.0 ps against run 15's 422.6 ps. The groups now meet at
+about 670 ps (estimate, SS, both corners loaded)::
+
+   clock: group top arrives at 664.3 ps with 2 balance buffers
+   clock: group u_port0 arrives at 669.7 ps with 0 balance buffers
+   clock: group u_port1 arrives at 687.0 ps with 6 balance buffers
+   clock: group u_port2 arrives at 669.0 ps with 5 balance buffers
+   clock: group u_port3 arrives at 672.9 ps with 0 balance buffers
+   clock: controller registers at 643.2 ps with 9 delay buffers
+
+Hold repair after the tree, stopped at 10% of the instances, added 6,477
+buffers, still left the worst endpoint at -222.4 ps (``u_port1/rst_n``),
+and 4,104 cells could not be legalized in the north strip, so the stage
+failed. Global routing therefore started from the tree's own database
+(``cts_tree.odb``), carried onto the narrowed abstract through DEF
+(``scripts/top_abstract.tcl``). Pin access then completed in 7 minutes at
+8 threads with no pin left without an access point, and global routing
+ended without overflow (1,909,057 um, 73% of the core including the
+partitions). Setup repair on 20% of the failing endpoints left -274.4 ps
+before legalization, and the stage's report reads -377.5 ps at
+``u_fab_arb.credit_take_q[1][2]`` and -263.0 ps of hold at
+``u_port1/rst_n`` (-345.5 ns in total at FF). The partitions' reset
+registers run on their group gates' outputs, about 190 ps after the clock
+pin, while the partitions' views require ``rst_n`` to hold until 636 to
+766 ps. The top's detailed route was stopped at its start, since the
+partition's detailed route held 38 to 43 GB of the machine's 47.

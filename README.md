@@ -20,17 +20,17 @@ review findings with the test that covers each in `doc/design_review.rst`.
 ## Status
 
 Not signed off. The RTL is frozen at ``8a6393e`` (specification section
-16), and coverage is measured in CI from then on. Both levels are
-synthesized and placed at full size. The partition's clock tree now meets
-its insertion and skew targets at the placement estimate (run 16), and its
-global route with repair has no overflow and misses setup by 14.5 ps (run
-18); its hold repair and detailed routing had not finished at the end of
-this round. The top's clock structure was rebuilt (top runs 6 to 10), but
-its groups meet at about 770 ps against 595 ps, its tree still has too
-much skew for hold repair to close, and its global route was still
-running. No level is routed in detail, so there is no GDS and no full
-`signoff run` yet. The partition is about five times the planned cell
-count. The open items stand in `signoff/pending` and in the table below.
+16), and coverage is measured in CI from then on. The partition is routed
+globally without overflow (run 19), but its first detailed route grew past
+the machine's memory (47 GB) in its first pass and was stopped, so there
+is no GDS yet. The top is routed globally on new views of the partition's
+tree (top run 14), also without overflow, after the partition's clock pin
+was found to bury its north pins in the abstract and was narrowed. No full
+`signoff run` has been made at either level. The top misses setup by about
+380 ps in the fabric arbiter's credit logic, and hold by up to 263 ps at
+the partitions' reset inputs and between branches of its own tree. The
+partition is about five times the planned cell count. The open items stand
+in `signoff/pending` and in the table below.
 
 ## Targets against measured results
 
@@ -49,7 +49,8 @@ run in `runs/runs.rst` and the commit whose RTL and flow gave the figure.
 | Die | about 570 x 220 um | 919.0 x 366.4 um, partitions 220.4 x 264.1 um with 11.6 um channels | top run 4, `fe24f30` |
 | Partition outline | about 131 x 157 um at 54% | 218.2 x 261.9 um core at 50.0% (placed) | run 15, `35ee354` |
 | Partition clock insertion, skew (tree only) | at most 350 ps, 80 ps | 340.4 ps, 62.0 ps (SS, slow corner alone, estimate) | run 16, `d36814a` |
-| Global route overflow (partition) | none | 0, and -14.5 ps of setup after repair (102 endpoints) | run 18, `d36814a` |
+| Global route overflow (partition) | none | 0, and -14.4 ps of setup after repair, -55.0 ps of hold without hold repair | run 19, `7522e15` |
+| Global route overflow (top) | none | 0, and -377.5 ps of setup after repair, -263.0 ps of hold without hold repair | top run 14, `540fb2a` |
 | `signoff run --early` on the placed database | passes | passes at both levels (lock, placement taps, constrained, sdc, exceptions) | databases of run 15 and top run 4, checked at `1b7d497` |
 | Port rate, two ports at full rate | at least 99% | 99.82% | bench `+test=rate` in CI, `1b7d497` |
 | Drain, four ports, fabric saturated | at least 100% | 108.37% | bench `+test=workload` in CI, `1b7d497` |
@@ -58,11 +59,11 @@ run in `runs/runs.rst` and the commit whose RTL and flow gave the figure.
 | Mutants caught | 26 of 30, 14 of 20 in control logic | rx_port 29 of 30 and 17 of 20, ozieri_tl 28 of 30 and 17 of 20 | same run, `2c93249` |
 | Coverage, lines and branches | 90% (from RTL freeze) | rx_port 100% and 99.67%, ozieri_tl 100% and 99.73% | same run, `2c93249` |
 | Protocol models | no error, each under 5 minutes | both pass, 91 s and 262 s | `make model`, `fcb5e37` |
-| Setup and hold in all modes, both corners, routed | met | not measured (no level routed) | |
-| Insertion delay and skew across the hierarchy | 595 ps, 100 ps | groups balanced at about 770 ps mean (estimate, tree only); skew not measured | top run 10, `8897591` |
-| SLVT share, hold buffers | at most 25%, under 8% | not measured (no level routed) | |
-| Static IR drop, both workloads | 0.5% partition, 1.9% top | not measured (no level routed) | |
-| DRC, LVS | clean | not measured (no level routed) | |
+| Setup and hold in all modes, both corners, routed | met | not measured (no level routed in detail) | |
+| Insertion delay and skew across the hierarchy | 595 ps, 100 ps | groups balanced at about 670 ps mean (estimate, tree only); skew not measured | top run 14, `8d55733` |
+| SLVT share, hold buffers | at most 25%, under 8% | not measured (no level routed in detail) | |
+| Static IR drop, both workloads | 0.5% partition, 1.9% top | not measured (no level routed in detail) | |
+| DRC, LVS | clean | not measured (no level routed in detail) | |
 | Scan shift through every chain | every chain passes | partition: all 16 chains pass on run 16's netlist after the tree; top: all 16 passed on a netlist before its tree was rebuilt; no final netlist yet | `make scan-shift-rx_port`, `adca754`; top at `716565f` |
 | Four-state reset check | no control output unknown | 0 findings in 783 samples of 20 outputs (synthesized netlists) | `make xcheck`, `716565f` |
 
