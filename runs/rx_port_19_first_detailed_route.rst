@@ -104,9 +104,11 @@ not in pin access or guide processing::
 
 With a swap file added the process reached 46 GB resident and 12 GB in
 swap, and the first pass had still not ended 1 h 40 min after it started,
-so the run was stopped. The cause of the growth is not known yet. Each
-finished worker should free its memory, so the growth points to something
-kept per worker.
+so the run was stopped. A third attempt without the maze log
+(``-output_maze``) grew in the same way, by about 3 GB a minute from the
+end of pin access (16.3 GB after 5 minutes, 21.9 GB after 7), and was
+stopped there, so the maze log is not the cause. The cause of the growth
+is not known yet.
 
 =========================  ==========
 Step                       Time

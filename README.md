@@ -94,6 +94,7 @@ target check (`scripts/check_floorplan.tcl`) with its bad cases in
 | `make flat-timing` | flat timing of the top with its four partitions, each mode at SS and FF, from sign-off's final netlists and parasitics |
 | `make targets` | the targets that sign-off does not judge, on the final databases (`scripts/targets.tcl`) |
 | `make flat-timing-cases targets-cases` | the bad cases of both scripts in `tests/cases/`, each of which must fail |
+| `make pictures` | the placed top and the routed levels as pictures for `runs/` |
 | `make estimated-LEVEL` | netlist and parasitics estimated from a placed level, for `make flat-timing FLAT_FROM=build/estimated` |
 
 Build results go to `build/`, which is never committed.
