@@ -76,9 +76,15 @@ if {$stage eq "grt"} {
 }
 
 # ---- detailed route -------------------------------------------------------
+# Pin access runs alone on the stage's threads. The detailed router's first
+# pass held 35 GB on the partition at 4 threads and over 58 GB at 8, more
+# than the machine has, so it runs on fewer threads and takes the access
+# points just found.
+pin_access
+set_thread_count $detailed_route_threads
 detailed_route \
+    -no_pin_access \
     -output_drc $out/route_drc.rpt \
-    -output_maze $out/route_maze.log \
     -droute_end_iter 64 \
     -or_seed 1 \
     -verbose 1

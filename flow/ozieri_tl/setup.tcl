@@ -98,6 +98,8 @@ set repeater_spacing   130.0
 # The detailed router runs on more threads than the other stages.
 set route_threads      8
 set pin_access_before_route 1
+# Threads of the detailed router, which needs memory for each (route.tcl)
+set detailed_route_threads 4
 # Timing repair after the tree and after global routing. Hold repair after
 # the tree took 25,427 buffers and still left 9,185 endpoints (top run 10),
 # and when stopped at 10% of the instances (6,477 buffers, top run 14) the

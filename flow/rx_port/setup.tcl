@@ -60,6 +60,8 @@ set flow_sdc         constraints/rx_port/func.sdc
 set route_threads    8
 # The detailed router finds pin access points ahead of global routing.
 set pin_access_before_route 1
+# Threads of the detailed router, which needs memory for each (route.tcl)
+set detailed_route_threads 4
 # Timing repair after the tree and after global routing. After the tree,
 # setup is repaired on the worst path only and hold in full; after global
 # routing, setup on the share of failing endpoints below. Hold is not
