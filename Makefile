@@ -121,7 +121,16 @@ build/$(1)/route.stamp: build/$(1)/grt.odb FORCE
 build/$(1)/route.odb: build/$(1)/route.stamp
 	LEVEL=$(1) $(OPENROAD) -exit -no_init -threads 8 -log build/$(1)/route.log <(echo 'source flow/route.tcl')
 
-build/$(1)/final.stamp: build/$(1)/route.odb $$($(1)_BLOCK_TIMING) FORCE
+# The ECO extracts the routed database in a session of its own, since
+# extraction drops the router's patches from the database that it reads.
+build/$(1)/eco.stamp: build/$(1)/route.odb $$($(1)_BLOCK_TIMING) FORCE
+	$$(call stamp,$$($(1)_SETUP) $$< flow/route_eco.tcl $$($(1)_BLOCK_TIMING) $$(wildcard constraints/$(1)/*.sdc),$(OPENROAD) -version)
+
+build/$(1)/eco.odb: build/$(1)/eco.stamp
+	LEVEL=$(1) STAGE=extract $(OPENROAD) -exit -no_init -threads 4 -log build/$(1)/eco_extract.log <(echo 'source flow/route_eco.tcl')
+	LEVEL=$(1) $(OPENROAD) -exit -no_init -threads 8 -log build/$(1)/eco.log <(echo 'source flow/route_eco.tcl')
+
+build/$(1)/final.stamp: build/$(1)/eco.odb $$($(1)_BLOCK_TIMING) FORCE
 	$$(call stamp,$$($(1)_SETUP) $$< flow/final.tcl $$($(1)_BLOCK_TIMING) $$(wildcard constraints/$(1)/*.sdc),$(OPENROAD) -version)
 
 build/$(1)/final.odb: build/$(1)/final.stamp
@@ -144,6 +153,7 @@ $(1)-place: build/$(1)/place.odb
 $(1)-cts: build/$(1)/cts.odb
 $(1)-grt: build/$(1)/grt.odb
 $(1)-route: build/$(1)/route.odb
+$(1)-eco: build/$(1)/eco.odb
 $(1)-final: build/$(1)/final.odb
 $(1)-gds: build/$(1)/final.gds
 

@@ -127,3 +127,19 @@ set route_adjustments {
                        M6     0.20
                        M7     0.20
 }
+
+# ---- routing ECO ----------------------------------------------------------
+# Steps of the ECO on the routed database, as for the partition: setup by
+# cell changes alone, hold repair, then delay cells at the endpoints that
+# repair leaves. Its hold buffers share the limit of the tree stage's hold
+# repair, beyond which the north strip could not be legalized.
+set eco_repair         {setup hold delay}
+set eco_setup_moves    "vt_swap,sizeup"
+set eco_hold_margin    10
+set eco_hold_buffer_percent 10
+# The kit's delay cells (HB1xp67 to HB4xp67) fall under the xp cells that
+# every stage bars, so the slowest buffer left serves as the delay cell.
+set eco_delay_cell     BUFx2_ASAP7_75t_R
+set eco_delay_cells_max 6
+set eco_setup_margin   50
+set eco_route_attempts 3

@@ -86,6 +86,28 @@ set route_adjustments {
                      M6     0.20
 }
 
+# ---- routing ECO ----------------------------------------------------------
+# The ECO on the routed database works with extracted parasitics at both
+# corners. Its steps are setup repair by cell changes, hold repair, and
+# delay cells at the endpoints that hold repair leaves. Setup repair makes
+# no pin swaps, since a swap changes nets whose extracted parasitics are
+# then lost.
+set eco_repair       {setup hold delay}
+set eco_setup_moves  "vt_swap,sizeup"
+set eco_hold_margin  10
+# ECO hold buffers may add at most this share of the instances.
+set eco_hold_buffer_percent 5
+# The kit's delay cells (HB1xp67 to HB4xp67) fall under the xp cells that
+# every stage bars, so the slowest buffer left serves as the delay cell. It
+# adds about 17 ps at FF and 31 ps at SS. An endpoint gets at most
+# eco_delay_cells_max of them, each only where the setup slack through its
+# pin stays above eco_setup_margin (ps).
+set eco_delay_cell   BUFx2_ASAP7_75t_R
+set eco_delay_cells_max 6
+set eco_setup_margin 50
+# Detailed routing runs again after DRT-1231, at most this many times.
+set eco_route_attempts 3
+
 # ---- reports --------------------------------------------------------------
 #                    loop               from                             to
 set named_paths {

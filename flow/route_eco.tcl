@@ -1,0 +1,308 @@
+# ---------------------------------------------------------------------------
+# route_eco.tcl
+# Hold and setup ECO on the routed database
+# ---------------------------------------------------------------------------
+
+source flow/stage.tcl
+set_thread_count $route_threads
+
+# Extraction rewrites every wire of the database and drops the router's
+# patches, so the routed database is extracted in a session of its own
+# (STAGE=extract), which writes only the SPEF.
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "eco"}]
+set report $out/eco_timing.rpt
+
+# ---- extraction -----------------------------------------------------------
+if {$stage eq "extract"} {
+    read_db $out/route.odb
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $out/route.spef
+    exit
+}
+
+# ---- views ----------------------------------------------------------------
+read_views {slow fast}
+read_db $out/route.odb
+source $platform_dir/setRC.tcl
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+set_propagated_clock [all_clocks]
+
+# Each corner reads the SPEF itself. Read once, it annotates one corner,
+# and fast-corner hold then differs from sign-off's.
+proc read_routed_parasitics {spef} {
+    foreach corner {slow fast} { read_spef -corner $corner $spef }
+}
+read_routed_parasitics $out/route.spef
+
+# ---- reports --------------------------------------------------------------
+proc report_eco_timing {report title} {
+    set channel [open $report a]
+    puts $channel "\n==== $title ====\n"
+    close $channel
+    report_worst_slack -max -digits 1 >> $report
+    report_worst_slack -min -digits 1 >> $report
+    report_tns -max -digits 1 >> $report
+    report_tns -min -digits 1 >> $report
+    report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end >> $report
+    report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end >> $report
+}
+
+proc report_line {report line} {
+    set channel [open $report a]
+    puts $channel $line
+    close $channel
+    puts "eco: $line"
+}
+
+# Endpoints whose hold slack at either corner is below margin (ps)
+proc hold_endpoints {margin} {
+    set pins {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -slack_max $margin] {
+        lappend pins [get_property $path endpoint]
+    }
+    return $pins
+}
+
+# Scan controls are freed for hold (repair_free_ports), so that shift paths
+# are mended too, and then held at their constraint values again. Reading
+# the constraints again would set the port loads after the SPEF, which
+# times them wrongly until the SPEF is read again.
+set held_ports {}
+foreach port [get_ports $repair_free_ports] {
+    lappend held_ports $port [sta::pin_case_logic_value [sta::get_port_pin $port]]
+}
+proc free_scan_controls {} {
+    foreach {port value} $::held_ports { unset_case_analysis $port }
+}
+proc hold_scan_controls {} {
+    foreach {port value} $::held_ports { set_case_analysis $value $port }
+}
+
+# ---- timing before --------------------------------------------------------
+file delete $report
+report_eco_timing $report "route.odb, extracted parasitics"
+set setup_before [sta::worst_slack -max]
+set setup_failing [expr {"setup" in $eco_repair && $setup_before < 0}]
+free_scan_controls
+set hold_failing [llength [hold_endpoints 0]]
+hold_scan_controls
+report_line $report [format "before: %d hold endpoints fail with the scan controls free, worst setup %.1f ps" \
+    $hold_failing $setup_before]
+
+set hold_mended [expr {"hold" in $eco_repair || "delay" in $eco_repair}]
+if {!($hold_mended && $hold_failing > 0) && !$setup_failing} {
+    file copy -force $out/route.odb $out/eco.odb
+    report_line $report "no endpoint fails, so eco.odb is route.odb unchanged"
+    exit
+}
+
+# ---- snapshot -------------------------------------------------------------
+# Cells that keep their master and place are locked in legalization, and
+# nets that keep their pins and cells keep their wires.
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] { lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+    foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+    return [lsort $pins]
+}
+
+proc signal_net {net} {
+    return [expr {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}]
+}
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+    if {[signal_net $net]} { dict set pins_before [$net getName] [net_pins $net] }
+}
+
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# ---- setup ----------------------------------------------------------------
+# Setup is mended by cell changes alone (eco_setup_moves), which leave the
+# nets as they are.
+if {$setup_failing} {
+    repair_timing -setup -setup_margin 0 -sequence $eco_setup_moves
+}
+
+# ---- hold repair ----------------------------------------------------------
+free_scan_controls
+if {"hold" in $eco_repair && [catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_buffer_percent} message]} {
+    puts "eco: hold repair stopped: $message"
+}
+
+# ---- delay cells ----------------------------------------------------------
+# Repair can leave endpoints failing (RSZ-0064). Each gets delay cells, one
+# at a time, in front of the load pin on its worst hold path that has the
+# most setup slack, which for an input path lies near the port. A cell that
+# takes that pin's setup slack under eco_setup_margin is taken out again.
+proc delay_pin {endpoint margin} {
+    set path  [find_timing_paths -path_delay min -to $endpoint -group_path_count 1 -endpoint_path_count 1]
+    set best  ""
+    set slack $margin
+    foreach point [lreverse [lrange [get_property $path points] 1 end]] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "input" || [sta::sta_to_db_pin $pin] eq "NULL"} continue
+        if {[get_property $pin slack_max] > $slack} {
+            set best  $pin
+            set slack [get_property $pin slack_max]
+        }
+    }
+    return $best
+}
+
+set delay_cells 0
+set endpoints   {}
+if {"delay" in $eco_repair} { set endpoints [hold_endpoints 0] }
+foreach endpoint $endpoints {
+    for {set count 0} {$count < $eco_delay_cells_max} {incr count} {
+        if {[get_property $endpoint slack_min] >= $eco_hold_margin} break
+        set pin [delay_pin $endpoint $eco_setup_margin]
+        if {$pin eq ""} break
+        set iterm [sta::sta_to_db_pin $pin]
+        set net   [$iterm getNet]
+        set box   [$iterm getBBox]
+        set x     [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y     [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        set buffer [sta::sta_to_db_inst [insert_buffer -load_pins $pin -buffer_cell $eco_delay_cell \
+                        -buffer_name eco_delay_ -net_name eco_delay_net_ -location [list $x $y]]]
+        if {[get_property $pin slack_max] < $eco_setup_margin} {
+            set inserted [$iterm getNet]
+            $iterm disconnect
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $inserted
+            $iterm connect $net
+            break
+        }
+        incr delay_cells
+    }
+}
+hold_scan_controls
+
+# ---- setup check ----------------------------------------------------------
+# New nets carry no parasitics until they are routed, so this check is an
+# estimate; the report after routing is the judge.
+set setup_after [sta::worst_slack -max]
+report_line $report [format "edits: %d delay cells (%s), worst setup %.1f ps before, %.1f ps after, unrouted" \
+    $delay_cells $eco_delay_cell $setup_before $setup_after]
+if {$setup_after < 0 && $setup_after < $setup_before - 1.0} {
+    error "eco: setup at the slow corner falls from $setup_before to $setup_after ps"
+}
+
+# ---- placement ------------------------------------------------------------
+set locked  {}
+set added   0
+set resized 0
+set area    0.0
+foreach inst [$block getInsts] {
+    set name   [$inst getName]
+    set master [$inst getMaster]
+    if {![dict exists $cells_before $name]} {
+        incr added
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+        continue
+    }
+    if {[lindex [dict get $cells_before $name] 0] ne [$master getName]} {
+        incr resized
+        continue
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+global_connect
+report_line $report [format "edits: %d cells added (%.1f um2), %d resized" $added $area $resized]
+
+# ---- wires ----------------------------------------------------------------
+set changed [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne \
+            [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+        dict set changed $name 1
+    }
+}
+set rerouted 0
+foreach net [$block getNets] {
+    if {![signal_net $net]} continue
+    set touched [expr {![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [net_pins $net]}]
+    foreach iterm [$net getITerms] {
+        if {[dict exists $changed [[$iterm getInst] getName]]} { set touched 1 }
+    }
+    if {!$touched} continue
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    incr rerouted
+}
+global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
+report_line $report "edits: $rerouted nets routed again"
+
+# ---- detailed route -------------------------------------------------------
+# On a routed block the router can stop with DRT-1231 (a pin without an
+# access point) on a net that the edits did not touch. The nets named in
+# those messages lose their wires too, and the router runs again. Tcl gets
+# only the message's number, so the router's output is kept in a file.
+proc message_nets {lines} {
+    set block [ord::get_db_block]
+    set nets  {}
+    foreach word [regexp -all -inline {\S+} $lines] {
+        set word [string trim $word "'\".,;:()"]
+        # The database escapes the brackets in names.
+        foreach name [lsort -unique [list $word [string map {\\ {} [ \\[ ] \\]} $word]]] {
+            set iterm [$block findITerm $name]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                lappend nets [$iterm getNet]
+            } elseif {[$block findNet $name] ne "NULL"} {
+                lappend nets [$block findNet $name]
+            }
+        }
+    }
+    return [lsort -unique $nets]
+}
+
+set route_log $out/eco_route.log
+for {set attempt 1} {1} {incr attempt} {
+    set command [list detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1]
+    if {![catch {tee -file $route_log $command} message]} break
+    set channel [open $route_log]
+    set lines   [regexp -all -inline -line {^.*DRT-1231.*$} [read $channel]]
+    close $channel
+    set nets [message_nets [join $lines "\n"]]
+    if {[llength $nets] == 0 || $attempt >= $eco_route_attempts} { error $message }
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        puts "eco: [$net getName] loses its wires after DRT-1231"
+    }
+}
+set violations [drt::detailed_route_num_drvs]
+report_line $report "route: $violations violations after detailed routing"
+
+write_db $out/eco.odb
+
+# ---- timing after ---------------------------------------------------------
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/eco.spef
+read_routed_parasitics $out/eco.spef
+report_eco_timing $report "eco.odb, extracted parasitics"
+free_scan_controls
+set hold_failing [llength [hold_endpoints 0]]
+hold_scan_controls
+report_line $report [format "after: %d hold endpoints fail with the scan controls free, worst setup %.1f ps" \
+    $hold_failing [sta::worst_slack -max]]
+report_design_area

@@ -83,7 +83,7 @@ target check (`scripts/check_floorplan.tcl`) with its bad cases in
 |---|---|
 | `make synth` | synthesis of both levels |
 | `make place` | `rx_port` to placement with repair |
-| `make LEVEL-cts`, `LEVEL-grt`, `LEVEL-route`, `LEVEL-final`, `LEVEL-gds` | one level through the clock tree, global routing, detailed routing, fill and the GDS; each stage saves its database in `build/LEVEL/` |
+| `make LEVEL-cts`, `LEVEL-grt`, `LEVEL-route`, `LEVEL-eco`, `LEVEL-final`, `LEVEL-gds` | one level through the clock tree, global routing, detailed routing, the hold and setup ECO on the routed database, fill and the GDS; each stage saves its database in `build/LEVEL/` |
 | `make rx_port-views` | the partition's abstract and timing views for the top, from its final database or the one that `RX_PORT_VIEW_DB` names |
 | `make signoff` | both levels from their sources to GDS, then `signoff run` on each level's fabric configuration, the power and drop checks of each shift configuration, flat timing, scan shift, the four-state check and the target check; every step runs even when an earlier one fails, and make fails if any did |
 | `make signoff-LEVEL`, `signoff-LEVEL_shift` | one of those sign-off runs, into `build/signoff/` |
