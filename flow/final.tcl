@@ -57,6 +57,8 @@ read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/final.spef
+# Extraction alone annotates no timing corner. Each corner reads the SPEF.
+foreach corner {slow fast} { read_spef -corner $corner $out/final.spef }
 
 set report $out/final_timing.rpt
 report_worst_slack -max -digits 1 > $report
