@@ -8,7 +8,7 @@ set_thread_count $thread_count
 
 # ---- views ----------------------------------------------------------------
 read_views {slow fast}
-read_db $out/route.odb
+read_db $out/eco.odb
 
 # ---- fill -----------------------------------------------------------------
 # Fillers only: decap cells placed after routing can break the spacing to
@@ -57,6 +57,8 @@ read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/final.spef
+# Extraction alone annotates no timing corner. Each corner reads the SPEF.
+foreach corner {slow fast} { read_spef -corner $corner $out/final.spef }
 
 set report $out/final_timing.rpt
 report_worst_slack -max -digits 1 > $report
