@@ -275,9 +275,14 @@ proc message_nets {lines} {
     return [lsort -unique $nets]
 }
 
+# Pin access runs on the stage's threads and the router on fewer, for its
+# memory, as in the route stage.
 set route_log $out/eco_route.log
 for {set attempt 1} {1} {incr attempt} {
-    set command [list detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1]
+    set_thread_count $route_threads
+    pin_access
+    set_thread_count $detailed_route_threads
+    set command [list detailed_route -no_pin_access -output_drc $out/eco_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1]
     if {![catch {tee -file $route_log $command} message]} break
     set channel [open $route_log]
     set lines   [regexp -all -inline -line {^.*DRT-1231.*$} [read $channel]]
