@@ -116,3 +116,56 @@ foreach inst [$block getInsts] {
     }
     if {$member} { $group addInst $inst }
 }
+
+# ---- arbiter --------------------------------------------------------------
+# The arbiter's control registers and the logic cone that feeds them take a
+# zone at the centre of the row's north edge, above the controller. Their
+# inputs come from all four partitions' dispatch pins, which span the whole
+# row. Left free, the placer drew them 100 um west of the centre toward the
+# tag banks, and port 3's dispatch valid crossed 470 um to its arbiter logic
+# (top run 15). Slot, channel and sequence registers stay free.
+set arbiter_regs {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match u_fab_arb.* $name] || [regexp {^u_fab_arb\.(gen_port|gen_channel|posted_|cpl_next)} $name]} continue
+    if {[$inst findITerm D] ne "NULL"} { lappend arbiter_regs $inst }
+}
+set arbiter_cells $arbiter_regs
+set visited  [dict create]
+set frontier {}
+foreach inst $arbiter_regs {
+    dict set visited $inst 1
+    lappend frontier [[$inst findITerm D] getNet]
+}
+while {[llength $frontier] > 0} {
+    set net      [lindex $frontier end]
+    set frontier [lrange $frontier 0 end-1]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[dict exists $visited $inst]} continue
+        dict set visited $inst 1
+        if {[[$inst getMaster] isBlock] || [$inst findITerm CLK] ne "NULL" || [$inst getGroup] ne "NULL"} continue
+        lappend arbiter_cells $inst
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend frontier [$input getNet] }
+        }
+    }
+}
+set arbiter_area 0.0
+foreach inst $arbiter_cells {
+    set master [$inst getMaster]
+    set arbiter_area [expr {$arbiter_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set arbiter_y [expr {$north_y + $zone_h}]
+set arbiter_w [expr {ceil($arbiter_area / $arbiter_density / $arbiter_zone_h)}]
+set arbiter_x [expr {$centre_x - $arbiter_w / 2}]
+set region [odb::dbRegion_create $block arbiter]
+odb::dbBox_create $region \
+    [expr {round($arbiter_x * $dbu)}] [expr {round($arbiter_y * $dbu)}] \
+    [expr {round(($arbiter_x + $arbiter_w) * $dbu)}] [expr {round(($arbiter_y + $arbiter_zone_h) * $dbu)}]
+set group [odb::dbGroup_create $region arbiter]
+foreach inst $arbiter_cells { $group addInst $inst }
+puts [format "arbiter: %d registers and %d cells, %.1f um2, in %.1f x %.1f um at x %.1f" \
+    [llength $arbiter_regs] [expr {[llength $arbiter_cells] - [llength $arbiter_regs]}] $arbiter_area \
+    $arbiter_w $arbiter_zone_h $arbiter_x]

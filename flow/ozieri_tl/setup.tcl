@@ -40,6 +40,8 @@ set north_track_share  0.5
 set bank_west_zone     20.0
 set bank_channel       10.0
 set tcc_zone           {20.0 5.4}
+set arbiter_zone_h     10.8
+set arbiter_density    0.5
 
 # ---- routing layers -------------------------------------------------------
 set signal_layers      {M2 M7}
