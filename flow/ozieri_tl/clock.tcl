@@ -128,6 +128,65 @@ set slot_input [clock_net clk_top_slots_input]
 place_clock_buffer clkbuf_top_slots $slot_input $slot_net $slots_x $slots_y
 puts "clock: [llength $slot_pins] slot gates on their own buffer"
 
+# ---- top group regions ----------------------------------------------------
+# The top group's registers spread along the whole 900 um strip, and the
+# tree builder's H-tree, rooted at their centroid, reached the far ends
+# through repaired long wires. Its leaves spread from 665 to 840 ps at SS,
+# and scan and data paths between them missed hold by up to 167 ps at FF
+# (top run 15). The registers are cut instead into regions of at most
+# top_region_size registers and top_region_width across. A repeater chain
+# like the partitions' takes the group gate's output to a buffer at each
+# region's centre, and the builder makes one local tree in each region.
+set top_gate [$block findInst u_tcc.u_gate_top.u_icg]
+set top_sinks {}
+foreach iterm [$top_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[$inst findITerm CLK] eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} continue
+    lappend top_sinks [concat [list $iterm] [inst_center $inst]]
+}
+lassign [$top_gate getLocation] start_x start_y
+set region_nets {}
+set region_sinks {}
+set region_index 0
+proc split_regions {sinks max_count max_width} {
+    global dbu
+    set xs [lmap sink $sinks { lindex $sink 1 }]
+    set ys [lmap sink $sinks { lindex $sink 2 }]
+    set width [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+    if {[llength $sinks] <= $max_count && $width <= $max_width * $dbu} { return [list $sinks] }
+    set regions {}
+    foreach half [split_sinks $sinks 2] { lappend regions {*}[split_regions $half $max_count $max_width] }
+    return $regions
+}
+
+foreach region [split_regions $top_sinks $top_region_size $top_region_width] {
+    set end_x 0
+    set end_y 0
+    foreach sink $region {
+        incr end_x [expr {[lindex $sink 1] / [llength $region]}]
+        incr end_y [expr {[lindex $sink 2] / [llength $region]}]
+    }
+    set length [expr {abs($end_x - $start_x) + abs($end_y - $start_y)}]
+    set count  [expr {max(1, int(ceil(double($length) / ($repeater_spacing * $dbu))))}]
+    set source $top_net
+    for {set k 1} {$k <= $count} {incr k} {
+        set net [clock_net [expr {$k < $count ? "clk_top_chain_${region_index}_$k" : "clk_top_region_$region_index"}]]
+        place_clock_buffer clkbuf_top_region_${region_index}_$k $source $net \
+            [expr {round($start_x + ($end_x - $start_x) * $k / double($count))}] \
+            [expr {round($start_y + ($end_y - $start_y) * $k / double($count))}]
+        set source $net
+    }
+    foreach sink $region {
+        [lindex $sink 0] disconnect
+        [lindex $sink 0] connect $source
+    }
+    lappend region_nets $source
+    lappend region_sinks $region
+    puts "clock: top region $region_index, [llength $region] registers, [format %.0f [expr {double($length) / $dbu}]] um in $count repeaters"
+    incr region_index
+}
+
 # ---- trees ----------------------------------------------------------------
 # Trees are built below the top's group gate, the arbiter's slot gates and
 # the APB clock mux, whose nets are found from the clock pins through the
@@ -155,7 +214,9 @@ while {[llength $frontier] > 0} {
     }
 }
 set tree_names {}
-foreach net $tree_nets { lappend tree_names [$net getName] }
+foreach net [concat $tree_nets $region_nets] {
+    if {$net ne $top_net} { lappend tree_names [$net getName] }
+}
 puts "clock: trees on [llength $tree_names] nets"
 build_clock_tree $clock_vt -no_insertion_delay -clk_nets [join $tree_names " "]
 
@@ -174,7 +235,7 @@ foreach inst [$block getInsts] {
     if {![string match wire* $name] && ![string match max_length* $name]} continue
     set input  [[$inst findITerm A] getNet]
     set output [[$inst findITerm Y] getNet]
-    if {![regexp {^clk_(riser|trunk|group_p\d_\d+|top_slots)$} [$input getName]]} continue
+    if {![regexp {^clk_(riser|trunk|group_p\d_\d+|top_slots|top_chain_\d+_\d+)$} [$input getName]] && $input ne $top_net} continue
     foreach iterm [$output getITerms] {
         if {$iterm eq [$inst findITerm Y]} continue
         $iterm disconnect
@@ -187,6 +248,64 @@ foreach inst [$block getInsts] {
 puts "clock: $removed repair buffers taken off the hand-built nets"
 
 attach_memory_clocks $memory_pins
+
+# ---- region balance -------------------------------------------------------
+# The regions and the slot gates' trees are balanced to the latest of them
+# before balance. A unit that is early gets buffers right after its last
+# driver, the region's root buffer or the slot gates' buffer, where each
+# drives a short net. Ahead of a chain, the buffer that drives the chain's
+# first wire took three times as long as the others and overshot the target.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set balance_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_$clock_vt]
+proc unit_arrival {pins} {
+    set total 0.0
+    foreach pin $pins { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
+    return [expr {$total / [llength $pins]}]
+}
+
+set units {}
+foreach net $region_nets sinks $region_sinks {
+    set pins [lmap sink $sinks { get_pins [[[lindex $sink 0] getInst] getName]/CLK }]
+    lappend units [list [[net_driver $net] getInst] $pins]
+}
+set slot_registers {}
+foreach inst [$block getInsts] {
+    if {[string match u_fab_arb.gen_port*gen_slot* [$inst getName]] && [$inst findITerm CLK] ne "NULL"
+        && ![string match ICG* [[$inst getMaster] getName]]} {
+        lappend slot_registers [get_pins [$inst getName]/CLK]
+    }
+}
+lappend units [list $slot_buffer $slot_registers]
+
+set arrivals [lmap unit $units { unit_arrival [lindex $unit 1] }]
+set latest   [tcl::mathfunc::max {*}$arrivals]
+puts [format "clock: top regions and slot gates from %.1f to %.1f ps before balance" [tcl::mathfunc::min {*}$arrivals] $latest]
+set added 0
+for {set pass 0} {$pass < 16} {incr pass} {
+    set early {}
+    foreach unit $units arrival $arrivals {
+        if {$arrival < $latest - $balance_tolerance_ps} { lappend early [lindex $unit 0] }
+    }
+    if {[llength $early] == 0} break
+    foreach driver $early {
+        set output  [$driver findITerm Y]
+        set between [clock_net clock_region_$added]
+        set buffer  [odb::dbInst_create $block $balance_buffer clock_region_$added]
+        set loads   [$output getNet]
+        $output disconnect
+        $output connect $between
+        [$buffer findITerm A] connect $between
+        [$buffer findITerm Y] connect $loads
+        $buffer setLocation {*}[$driver getLocation]
+        $buffer setPlacementStatus PLACED
+        incr added
+    }
+    estimate_parasitics -placement
+    set arrivals [lmap unit $units { unit_arrival [lindex $unit 1] }]
+}
+puts [format "clock: top regions and slot gates from %.1f to %.1f ps with %d balance buffers" \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $added]
 
 # ---- group balance --------------------------------------------------------
 # A partition's registers see the clock at its pin's arrival plus the
@@ -243,6 +362,60 @@ foreach {name pins offset} $groups {
         estimate_parasitics -placement
     }
     puts [format "clock: group %s arrives at %.1f ps with %d balance buffers" $name [expr {[mean_arrival $pins] + $offset}] $added]
+}
+
+# ---- partition reset registers --------------------------------------------
+# Each partition's reset register hangs on the last repeater of its group
+# net beside the partition's clock pin, but the partition samples rst_n in
+# its own register a whole partition tree later, so the register's output
+# changed 250 ps before that edge (hold -252 ps at FF, top run 15). Like
+# the top's other registers, its clock is balanced to the partition's
+# registers, the pin's arrival plus the partition's mean insertion delay,
+# through a chain of delay buffers beside it. The path from the reset
+# synchronizer, clocked 50 ps ahead of the groups, keeps its cycle.
+proc reset_register {port_index} {
+    global block
+    foreach inst [$block getInsts] {
+        if {[string match "port_rst_n_q\\\[$port_index\\\]*" [string map {\\ {}} [$inst getName]]]} { return $inst }
+    }
+    error "clock: no reset register for u_port$port_index"
+}
+
+set reset_chains {}
+foreach port_index {0 1 2 3} {
+    set register [reset_register $port_index]
+    set arrival  [expr {[get_property [get_pins u_port$port_index/clk] arrival_max_rise] + $partition_insertion_ps}]
+    dict set reset_chains $port_index [list $register [$register getLocation] $arrival 0]
+}
+set short [dict keys $reset_chains]
+while {[llength $short] > 0} {
+    foreach port_index $short {
+        lassign [dict get $reset_chains $port_index] register location goal count
+        set clock_pin [$register findITerm CLK]
+        set source    [$clock_pin getNet]
+        set delayed   [clock_net clk_reset_p${port_index}_$count]
+        set buffer    [odb::dbInst_create $block $balance_buffer clock_reset_p${port_index}_$count]
+        $buffer setLocation {*}$location
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $source
+        [$buffer findITerm Y] connect $delayed
+        $clock_pin disconnect
+        $clock_pin connect $delayed
+        dict set reset_chains $port_index [list $register $location $goal [incr count]]
+    }
+    estimate_parasitics -placement
+    set still {}
+    foreach port_index $short {
+        lassign [dict get $reset_chains $port_index] register location goal count
+        set arrival [get_property [get_pins [$register getName]/CLK] arrival_max_rise]
+        if {$arrival < $goal - $balance_tolerance_ps && $count < 24} { lappend still $port_index }
+    }
+    set short $still
+}
+dict for {port_index chain} $reset_chains {
+    lassign $chain register location goal count
+    puts [format "clock: reset register of u_port%d at %.1f ps (target %.1f) with %d delay buffers" \
+        $port_index [get_property [get_pins [$register getName]/CLK] arrival_max_rise] $goal $count]
 }
 
 # ---- controller registers -------------------------------------------------

@@ -95,6 +95,10 @@ set trunk_lead_ps      50.0
 # Repeaters on the partition group nets stand at most this far apart (um).
 # At 70 um a stage took 40 ps at SS, nearly all of it the buffer's own.
 set repeater_spacing   130.0
+# The top group's registers are cut into regions of at most this many
+# registers and this width (um), each with its own tree.
+set top_region_size    600
+set top_region_width   120.0
 
 # ---- routing --------------------------------------------------------------
 # The detailed router runs on more threads than the other stages.
