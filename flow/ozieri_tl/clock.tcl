@@ -4,7 +4,12 @@
 # ---------------------------------------------------------------------------
 
 set_wire_rc -clock -layer M5
-set clock_vt     $vt_tag([lindex $vt_list 0])
+# The clock cells take the partition's flavour, SLVT. In LVT the top's
+# registers came to 0.54 of their SS arrival at FF and the partition's
+# to 0.72, so groups balanced at SS parted by 120 ps at FF and every flit
+# input of the partitions missed hold (top run 15). SLVT takes 50 ps off
+# every group at SS and 28 ps off that hold miss (top run 17).
+set clock_vt     $vt_tag($clock_flavour)
 set block        [ord::get_db_block]
 set dbu          [$block getDbUnitsPerMicron]
 set repeater     [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$clock_vt]
@@ -115,9 +120,12 @@ foreach iterm [$top_net getITerms] {
 set slots_x 0
 set slots_y 0
 foreach iterm $slot_pins {
-    lassign [[$iterm getInst] getLocation] x y
+    set gate [$iterm getInst]
+    lassign [$gate getLocation] x y
     incr slots_x [expr {$x / [llength $slot_pins]}]
     incr slots_y [expr {$y / [llength $slot_pins]}]
+    regsub {_ASAP7_75t_\w+$} [[$gate getMaster] getName] "_ASAP7_75t_$clock_vt" flavoured
+    $gate swapMaster [[ord::get_db] findMaster $flavoured]
 }
 set slot_net [clock_net clk_top_slots]
 foreach iterm $slot_pins {

@@ -88,6 +88,7 @@ set port_buffer        BUFx2_ASAP7_75t_R
 set named_paths        {}
 
 # ---- clock tree -----------------------------------------------------------
+set clock_flavour      SLVT
 # Groups are balanced at their registers to within this figure.
 set balance_tolerance_ps 10.0
 # The controller's registers see the clock this much ahead of the groups.
