@@ -40,6 +40,8 @@ set north_track_share  0.5
 set bank_west_zone     20.0
 set bank_channel       10.0
 set tcc_zone           {20.0 5.4}
+set arbiter_zone_h     10.8
+set arbiter_density    0.5
 
 # ---- routing layers -------------------------------------------------------
 set signal_layers      {M2 M7}
@@ -86,6 +88,7 @@ set port_buffer        BUFx2_ASAP7_75t_R
 set named_paths        {}
 
 # ---- clock tree -----------------------------------------------------------
+set clock_flavour      SLVT
 # Groups are balanced at their registers to within this figure.
 set balance_tolerance_ps 10.0
 # The controller's registers see the clock this much ahead of the groups.
@@ -93,6 +96,10 @@ set trunk_lead_ps      50.0
 # Repeaters on the partition group nets stand at most this far apart (um).
 # At 70 um a stage took 40 ps at SS, nearly all of it the buffer's own.
 set repeater_spacing   130.0
+# The top group's registers are cut into regions of at most this many
+# registers and this width (um), each with its own tree.
+set top_region_size    600
+set top_region_width   120.0
 
 # ---- routing --------------------------------------------------------------
 # The detailed router runs on more threads than the other stages.
