@@ -51,6 +51,10 @@ and built the tree in SLVT, which took the latest clock arrival at SS from
 stage's repair. Run 19 repeated run 18's global route without hold
 repair and started the first detailed route, which outgrew the machine's
 memory in its first pass and was stopped.
+Run 20 rebuilt run 19's flow from synthesis on a new machine, reached
+global routing without overflow, and started the detailed router on four
+threads after pin access on eight, which kept it within the machine's
+memory. Its first pass had not ended at landing.
 
 ===  ======  =========  ========  ==========  ======  ========  ===  ==================
 Run  Flops   Stage      WNS (ps)  TNS (ns)    Hold    Overflow  DRC  Area (um2), util.
@@ -74,6 +78,7 @@ Run  Flops   Stage      WNS (ps)  TNS (ns)    Hold    Overflow  DRC  Area (um2),
 17   33,880  global     -108.9    -50.4                 0              stopped in hold repair
 18   33,880  global     -14.5     -0.39                 0              hold repair running
 19   33,880  global     -14.4     -0.41       -55.0     0              30,091, 53%
+20   33,880  global     -22.7     -1.00       -54.1     0              30,107, 53%
 ===  ======  =========  ========  ==========  ======  ========  ===  ==================
 
 
@@ -89,7 +94,8 @@ reference placement (run 7), the reset tree and registered dispatch issue
 (run 12), the clock tree structure (run 13), the first clock tree and
 global route (run 14), the clock gates split for the tree (run 16), and
 the global routes with repair on both trees (runs 17 and 18), and the
-first detailed route, stopped for memory (run 19).
+first detailed route, stopped for memory (run 19), and the rebuild with
+the detailed router on four threads (run 20).
 Run 15 repeats run 12's placement on the merged RTL and has no record of
 its own.
 
@@ -120,6 +126,9 @@ Run  Commit    Partition views         WNS (ps)  TNS (ns)  Worst endpoint
 12   c7e6531   run 15, after the tree  global              pin access stopped (DRT-0073)
 13   c0f5edc   run 15, after the tree  global              repair running at landing
 14   540fb2a   run 16, after the tree  -377.5    -13.45    ``u_fab_arb.credit_take_q``
+15   0e73199   run 20, after the tree  -261.8    -4.61     ``u_fab_arb.credit_take_q``
+16   9d3a6cf   run 20, after the tree  -57.0     -0.79     ``u_fab_arb`` credit logic
+17   2d5f585   run 20, after the tree  -35.6     -0.36     ``u_fab_arb.credit_one_q``
 ===  ========  ======================  ========  ========  ===========================
 
 In run 1 synthesis had merged the four partition reset registers into one
@@ -250,3 +259,54 @@ registers run on their group gates' outputs, about 190 ps after the clock
 pin, while the partitions' views require ``rst_n`` to hold until 636 to
 766 ps. The top's detailed route was stopped at its start, since the
 partition's detailed route held 38 to 43 GB of the machine's 47.
+
+Top runs 15 to 17 read views written from run 20's tree (mean insertion
+321.9 ps), and their figures come from the clock stage's report, with
+propagated clocks, placement parasitics, setup at SS and hold at FF with
+``scan_en`` free, so they are estimates. Run 15 repeats run 14's flow on
+these views. Its worst setup path starts at ``u_port3/disp_valid`` and
+crosses 470 um of the north strip to the arbiter's control logic, which
+the placer had pulled west towards the tag banks (x = 315 to 370 um)::
+
+   u_port3/disp_valid 885.9 (697,5) -> place35576 (836,272) -> place35575 (690,273)
+    -> place35573 (534,289) -> rebuffer53892 (479,290) -> _31173_/A 1220.4 (369,300)
+    ... 14 stages ... u_fab_arb.credit_take_q[1][0]/D 1786.6 (319,285)   slack -261.8
+
+Run 16 holds the arbiter's 158 control registers and the 1,667 cells of
+their fan-in in a 42 x 10.8 um zone at the centre of the row, which took
+these paths from -335.3 to -74.6 ps at placement and to -57.0 ps after the
+tree. The same run cut the top group's 4,054 ungated registers, which the
+tree builder had spread from 665 to 842 ps along the 900 um strip, into 14
+regions of at most 600 registers and 120 um, each with a repeater chain
+from the group gate and a local tree, balanced with buffers after each
+region's last driver. It also clocks each ``port_rst_n_q`` register
+through 9 to 15 delay buffers to its partition's register arrival (pin
+arrival plus mean insertion), so ``rst_n`` left the worst hold endpoints.
+Run 17 builds the top's clock cells in SLVT, the partition's flavour. In
+LVT the top's registers arrived at FF at 0.54 of their SS arrival, against
+0.72 inside the partition, so groups balanced at SS were about 120 ps
+apart at FF and every flit input missed hold.
+
+=================================  ==============  ==============
+Figure (after the tree)            Top run 15      Top run 17
+=================================  ==============  ==============
+Setup (WNS ps, TNS ns)             -261.8, -4.61   -35.6, -0.36
+Hold (WNS ps, TNS ns)              -275.0, -284.8  -110.6, -211.9
+Group arrivals (ps, SS)            682 to 700      616 to 632
+Controller registers (ps, SS)      650             574
+Utilization                        73%             73%
+=================================  ==============  ==============
+
+Run 15's hold misses at FF, 8,429 endpoints, are mostly the flit inputs
+of the partitions (2,048 endpoints, -218.8 ns in total, worst -121.5 ps)
+and scan inputs (6,134, -55.2 ns, worst -166.7 ps). In run 17 the worst
+are still the flit inputs (``u_port3/flit_data[53]`` at -110.6 ps) and the
+APB registers (``u_apb_csr.scratch_q[28]/D`` at -117.2 ps); a breakdown by
+kind was not made for runs 16 and 17. The groups remain above the 595 ps
+target: the outer partitions' clock pins are reached at about 360 ps in
+LVT (port buffer, riser, trunk buffer, group gate and three repeaters),
+and the partition adds 322 ps. A trial without the trunk buffer came out
+38 ps later and was dropped. The global routes of runs 16 and 17 were
+stopped, or not started, while the partition's detailed route held up to
+41 GB, so the top has no global-route figures on these changes, and hold
+repair has not been tried on them.

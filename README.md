@@ -20,17 +20,22 @@ review findings with the test that covers each in `doc/design_review.rst`.
 ## Status
 
 Not signed off. The RTL is frozen at ``8a6393e`` (specification section
-16), and coverage is measured in CI from then on. The partition is routed
-globally without overflow (run 19), but its first detailed route grew past
-the machine's memory (47 GB) in its first pass and was stopped, so there
-is no GDS yet. The top is routed globally on new views of the partition's
-tree (top run 14), also without overflow, after the partition's clock pin
-was found to bury its north pins in the abstract and was narrowed. No full
-`signoff run` has been made at either level. The top misses setup by about
-380 ps in the fabric arbiter's credit logic, and hold by up to 263 ps at
-the partitions' reset inputs and between branches of its own tree. The
-partition is about five times the planned cell count. The open items stand
-in `signoff/pending` and in the table below.
+16), and coverage is measured in CI from then on. The partition was
+rebuilt from synthesis and is routed globally without overflow (run 20).
+Its detailed router outgrew the machine's memory on eight threads
+(run 19) and now runs on four after pin access on eight, within about
+41 GB, but its first pass had not ended at landing, so there is no routed
+database and no GDS yet. A scripted ECO stage that mends hold and small
+setup misses on the routed database stands between detailed routing and
+fill; it has been run only on a small test design. No full `signoff run`
+has been made at either level. The top, on views of run 20's tree, now
+reaches -35.6 ps of setup and -110.6 ps of hold after its tree (top run
+17, estimates), with the arbiter's control logic held at the centre of
+the row, the top group's registers in regions with local trees, and the
+partitions' reset registers balanced to the partitions. Its last global
+route is top run 14's, before those changes. The partition is about five
+times the planned cell count. The open items stand in `signoff/pending`
+and in the table below.
 
 ## Targets against measured results
 
@@ -41,7 +46,7 @@ run in `runs/runs.rst` and the commit whose RTL and flow gave the figure.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Partition placed worst setup slack (func, SS) | slack >= -50 ps at placement | -11.7 ps, TNS -0.16 ns | run 15, `35ee354` |
+| Partition placed worst setup slack (func, SS) | slack >= -50 ps at placement | -25.2 ps, TNS -1.30 ns | run 20, `0e73199` |
 | Top placed worst setup slack (func, SS) | slack >= -50 ps at placement | -24.2 ps, TNS -0.05 ns, against the partition's views after its tree | top run 4, `fe24f30` |
 | Named loops: window pick, pool check, bank read | met in one cycle | +2.6, +40.8, +351.0 ps (bank read an estimate) | run 15, `35ee354` |
 | Cells per partition | about 26,000 (ceiling 52,000; 78,000 at synthesis) | 126,222 (33,880 flops) | run 15 synthesis, `35ee354` |
@@ -49,8 +54,9 @@ run in `runs/runs.rst` and the commit whose RTL and flow gave the figure.
 | Die | about 570 x 220 um | 919.0 x 366.4 um, partitions 220.4 x 264.1 um with 11.6 um channels | top run 4, `fe24f30` |
 | Partition outline | about 131 x 157 um at 54% | 218.2 x 261.9 um core at 50.0% (placed) | run 15, `35ee354` |
 | Partition clock insertion, skew (tree only) | at most 350 ps, 80 ps | 340.4 ps, 62.0 ps (SS, slow corner alone, estimate) | run 16, `d36814a` |
-| Global route overflow (partition) | none | 0, and -14.4 ps of setup after repair, -55.0 ps of hold without hold repair | run 19, `7522e15` |
+| Global route overflow (partition) | none | 0, and -22.7 ps of setup after repair, -54.1 ps of hold without hold repair | run 20, `0e73199` |
 | Global route overflow (top) | none | 0, and -377.5 ps of setup after repair, -263.0 ps of hold without hold repair | top run 14, `540fb2a` |
+| Top setup and hold after its tree | met after routing | -35.6 ps and -110.6 ps (estimates, placement parasitics) | top run 17, `2d5f585` |
 | `signoff run --early` on the placed database | passes | passes at both levels (lock, placement taps, constrained, sdc, exceptions) | databases of run 15 and top run 4, checked at `1b7d497` |
 | Port rate, two ports at full rate | at least 99% | 99.82% | bench `+test=rate` in CI, `1b7d497` |
 | Drain, four ports, fabric saturated | at least 100% | 108.37% | bench `+test=workload` in CI, `1b7d497` |
@@ -60,7 +66,7 @@ run in `runs/runs.rst` and the commit whose RTL and flow gave the figure.
 | Coverage, lines and branches | 90% (from RTL freeze) | rx_port 100% and 99.67%, ozieri_tl 100% and 99.73% | same run, `2c93249` |
 | Protocol models | no error, each under 5 minutes | both pass, 91 s and 262 s | `make model`, `fcb5e37` |
 | Setup and hold in all modes, both corners, routed | met | not measured (no level routed in detail) | |
-| Insertion delay and skew across the hierarchy | 595 ps, 100 ps | groups balanced at about 670 ps mean (estimate, tree only); skew not measured | top run 14, `8d55733` |
+| Insertion delay and skew across the hierarchy | 595 ps, 100 ps | group means 616 to 632 ps at SS (estimate, after the tree); skew not measured | top run 17, `2d5f585` |
 | SLVT share, hold buffers | at most 25%, under 8% | not measured (no level routed in detail) | |
 | Static IR drop, both workloads | 0.5% partition, 1.9% top | not measured (no level routed in detail) | |
 | DRC, LVS | clean | not measured (no level routed in detail) | |
