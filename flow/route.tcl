@@ -77,9 +77,9 @@ if {$stage eq "grt"} {
 
 # ---- detailed route -------------------------------------------------------
 # Pin access runs alone on the stage's threads. The detailed router's first
-# pass held 35 GB on the partition at 4 threads and over 58 GB at 8, more
-# than the machine has, so it runs on fewer threads and takes the access
-# points just found.
+# pass on the partition peaks near 48 GB, about the machine's memory, so
+# it runs on a thread count of its own, set for each level, and takes the
+# access points just found.
 pin_access
 set_thread_count $detailed_route_threads
 detailed_route \

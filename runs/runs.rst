@@ -54,7 +54,8 @@ memory in its first pass and was stopped.
 Run 20 rebuilt run 19's flow from synthesis on a new machine, reached
 global routing without overflow, and started the detailed router on four
 threads after pin access on eight, which kept it within the machine's
-memory. Its first pass had not ended at landing.
+memory. Its first pass ended after two hours with 58,212 violations, and
+the second was running at landing.
 
 ===  ======  =========  ========  ==========  ======  ========  ===  ==================
 Run  Flops   Stage      WNS (ps)  TNS (ns)    Hold    Overflow  DRC  Area (um2), util.

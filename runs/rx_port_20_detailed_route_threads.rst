@@ -14,8 +14,9 @@ Run 20 rebuilt the partition from synthesis on a new machine with the
 committed flow of ``67d1576`` (RTL of ``8a6393e``), since no earlier
 database was left. It reached global routing without overflow and with
 slack close to run 19's, and its detailed route ran on four threads within
-the machine's memory. The route had not finished its first pass when the
-work landed, so there is still no routed database.
+the machine's memory. Its first pass ended after two hours with 58,212
+violations, most of them end-of-line keep-outs on M2, and the second pass
+was running when the work landed, so there is still no routed database.
 
 The stages' own reports, with setup at SS and hold at FF, both corners
 loaded, are estimates before extraction::
@@ -34,7 +35,10 @@ Wire length                        1,633,369 um        1,639,753 um
 Setup at global route              -14.4 ps, -0.41 ns  -22.7 ps, -1.00 ns
 Hold at global route               -55.0 ps, -36.0 ns  -54.1 ps, -34.3 ns
 Cell area, utilization             30,091 um2, 53%     30,107 um2, 53%
-Detailed route                     stopped, memory     running at landing
+Detailed route                     stopped, memory     first pass ended
+Violations after the first pass    not reached         58,212
+First-pass wire length, vias       not reached         1,333,537 um, 1,863,543
+Router peak memory                 58 GB with swap     47.5 GB
 =================================  ==================  ==================
 
 The netlist is the same as run 15's (126,222 cells), but placement came
@@ -75,6 +79,26 @@ pass went on at about 10% every 7 to 10 minutes::
        elapsed time = 00:25:01, memory = 36382.25 (MB).
        Completing 50% with 12982 violations.
        elapsed time = 00:48:16, memory = 40434.41 (MB).
+       Completing 100% with 41724 violations.
+       elapsed time = 01:59:11, memory = 47469.30 (MB).
+   [INFO DRT-0199]   Number of violations = 58212.
+
+Memory was still rising at the end of the first pass, to 47.5 GB (resident
+and swap together, while a CI run shared the machine), which is near run
+19's figure at the same point on eight threads. Since the growth hardly
+depends on the thread count (15.3 GB at 10% on four threads, 16.5 GB on
+eight in run 19), more threads with the swap file now on the machine are
+the next trial, on an otherwise idle machine.
+
+The violations of the first pass by kind and layer::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   CutSpcTbl            0      0      0      0    819      0    227      0     20      0
+   EOL                  0   2962      0    687      0    348      0     11      0      0
+   Metal Spacing      225   1383      0   3272      0    605      0     45      0      0
+   Recheck             50   8586      0   6076      0   1525      0    237      0     14
+   Short                0   3896    163   1869     63    932     33    106      3     31
+   eolKeepOut           0  20016      0   2319      0   1632      0     57      0      0
 
 3. Runtime
 ==========
@@ -91,12 +115,15 @@ Placement with repair      36 min
 Tree with repair           27 min
 Global route stage         70 min
 Pin access (route stage)   27 min
+First pass of the router   119 min
 =========================  ==========
 
 4. Not checked
 ==============
 
-No routed database exists, so the ECO stage, DRC, LVS, extracted timing,
+The second pass had just started at landing, so how far the violations
+fall and how long the remaining passes take are not known. No routed
+database exists, so the ECO stage, DRC, LVS, extracted timing,
 IR drop and the sign-off run of the partition were not reached. Why the
 router holds this much memory is not known. Whether eight threads would
 have stayed within memory with the swap now on the machine was not tried.

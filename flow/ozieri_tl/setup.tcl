@@ -105,7 +105,7 @@ set top_region_width   120.0
 # The detailed router runs on more threads than the other stages.
 set route_threads      8
 set pin_access_before_route 1
-# Threads of the detailed router, which needs memory for each (route.tcl)
+# Threads of the detailed router, whose first pass nearly fills the memory
 set detailed_route_threads 4
 # Timing repair after the tree and after global routing. Hold repair after
 # the tree took 25,427 buffers and still left 9,185 endpoints (top run 10),

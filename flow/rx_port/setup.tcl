@@ -60,7 +60,7 @@ set flow_sdc         constraints/rx_port/func.sdc
 set route_threads    8
 # The detailed router finds pin access points ahead of global routing.
 set pin_access_before_route 1
-# Threads of the detailed router, which needs memory for each (route.tcl)
+# Threads of the detailed router, whose first pass nearly fills the memory
 set detailed_route_threads 4
 # Timing repair after the tree and after global routing. After the tree,
 # setup is repaired on the worst path only and hold in full; after global

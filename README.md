@@ -22,10 +22,11 @@ review findings with the test that covers each in `doc/design_review.rst`.
 Not signed off. The RTL is frozen at ``8a6393e`` (specification section
 16), and coverage is measured in CI from then on. The partition was
 rebuilt from synthesis and is routed globally without overflow (run 20).
-Its detailed router outgrew the machine's memory on eight threads
-(run 19) and now runs on four after pin access on eight, within about
-41 GB, but its first pass had not ended at landing, so there is no routed
-database and no GDS yet. A scripted ECO stage that mends hold and small
+Its detailed router, now on four threads after pin access on eight,
+finished its first pass within the machine's memory and swap (47.5 GB at
+its peak), but took two hours and left 58,212 violations, and the second
+pass was running at landing, so there is no routed database and no GDS
+yet. A scripted ECO stage that mends hold and small
 setup misses on the routed database stands between detailed routing and
 fill; it has been run only on a small test design. No full `signoff run`
 has been made at either level. The top, on views of run 20's tree, now
