@@ -121,8 +121,10 @@ First pass of the router   119 min
 4. Not checked
 ==============
 
-The second pass had just started at landing, so how far the violations
-fall and how long the remaining passes take are not known. No routed
+The second pass reached 10% in 9 minutes, about the first pass's pace,
+and was at that point when the work landed, so how far the violations
+fall and how long the remaining passes take are not known. At four threads
+the route does not fit in one session beside the stages before it. No routed
 database exists, so the ECO stage, DRC, LVS, extracted timing,
 IR drop and the sign-off run of the partition were not reached. Why the
 router holds this much memory is not known. Whether eight threads would
