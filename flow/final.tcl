@@ -12,9 +12,13 @@ read_db $out/eco.odb
 
 # ---- fill -----------------------------------------------------------------
 # Fillers only: decap cells placed after routing can break the spacing to
-# the wires beside them.
-set vt $vt_tag([lindex $vt_list 0])
-filler_placement [list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt]
+# the wires beside them. The placer fills a gap only with fillers of its
+# neighbours' implant (DPL-0050), so every flavour's fillers are offered.
+set fillers {}
+foreach flavour $vt_list {
+    lappend fillers FILLER_ASAP7_75t_$vt_tag($flavour) FILLERxp5_ASAP7_75t_$vt_tag($flavour)
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 
@@ -52,7 +56,10 @@ write_verilog $out/final.v
 write_verilog -include_pwr_gnd $out/final_pg.v
 
 # ---- routed timing --------------------------------------------------------
+# The port budgets count from the propagated clock's mean arrival only once
+# the tree is marked as built.
 source $platform_dir/setRC.tcl
+set ::clock_tree_built 1
 read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules

@@ -79,13 +79,14 @@ if {$stage eq "grt"} {
 # Pin access runs alone on the stage's threads. The detailed router's first
 # pass on the partition peaks near 48 GB, about the machine's memory, so
 # it runs on a thread count of its own, set for each level, and takes the
-# access points just found.
+# access points just found. The router counts its passes from 0, and
+# -droute_end_iter names the last one.
 pin_access
 set_thread_count $detailed_route_threads
 detailed_route \
     -no_pin_access \
     -output_drc $out/route_drc.rpt \
-    -droute_end_iter 64 \
+    -droute_end_iter [expr {$detailed_route_passes - 1}] \
     -or_seed 1 \
     -verbose 1
 write_db $out/route.odb

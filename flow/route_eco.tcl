@@ -95,8 +95,15 @@ report_line $report [format "before: %d hold endpoints fail with the scan contro
 
 set hold_mended [expr {"hold" in $eco_repair || "delay" in $eco_repair}]
 if {!($hold_mended && $hold_failing > 0) && !$setup_failing} {
+    # The copy keeps route.odb's date, which make would take for a stale
+    # database, so it is dated now.
     file copy -force $out/route.odb $out/eco.odb
-    report_line $report "no endpoint fails, so eco.odb is route.odb unchanged"
+    file mtime $out/eco.odb [clock seconds]
+    if {[llength $eco_repair] == 0} {
+        report_line $report "no ECO step is set for this level, so eco.odb is route.odb unchanged"
+    } else {
+        report_line $report "no endpoint fails, so eco.odb is route.odb unchanged"
+    }
     exit
 }
 
@@ -282,7 +289,7 @@ for {set attempt 1} {1} {incr attempt} {
     set_thread_count $route_threads
     pin_access
     set_thread_count $detailed_route_threads
-    set command [list detailed_route -no_pin_access -output_drc $out/eco_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1]
+    set command [list detailed_route -no_pin_access -output_drc $out/eco_drc.rpt -droute_end_iter [expr {$detailed_route_passes - 1}] -or_seed 1 -verbose 1]
     if {![catch {tee -file $route_log $command} message]} break
     set channel [open $route_log]
     set lines   [regexp -all -inline -line {^.*DRT-1231.*$} [read $channel]]

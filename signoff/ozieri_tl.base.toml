@@ -5,6 +5,10 @@
 
 design  = "designs/ozieri_tl.json"
 
+# The top's layout holds the four partitions' layouts, so every tool gets
+# eight times its usual time.
+patience = 8
+
 [files]
 synth = "build/ozieri_tl/synth.v"
 odb   = "build/ozieri_tl/final.odb"

@@ -5,6 +5,10 @@
 
 design  = "designs/rx_port.json"
 
+# The partition holds about 144,000 cells after routing, so every tool gets
+# four times its usual time.
+patience = 4
+
 [files]
 synth = "build/rx_port/synth.v"
 odb   = "build/rx_port/final.odb"

@@ -106,7 +106,11 @@ set top_region_width   120.0
 set route_threads      8
 set pin_access_before_route 1
 # Threads of the detailed router, whose first pass nearly fills the memory
-set detailed_route_threads 4
+set detailed_route_threads 8
+# Detailed routing passes. The first full pass stops after two, as for the
+# partition: top run 18's first pass alone took 26 minutes and left 27,406
+# violations.
+set detailed_route_passes 2
 # Timing repair after the tree and after global routing. Hold repair after
 # the tree took 25,427 buffers and still left 9,185 endpoints (top run 10),
 # and when stopped at 10% of the instances (6,477 buffers, top run 14) the
@@ -142,7 +146,11 @@ set route_adjustments {
 # cell changes alone, hold repair, then delay cells at the endpoints that
 # repair leaves. Its hold buffers share the limit of the tree stage's hold
 # repair, beyond which the north strip could not be legalized.
-set eco_repair         {setup hold delay}
+# The first full pass skips the ECO, whose own detailed routing would take
+# as long as the route stage. Delay cells would not serve either: about
+# 2,000 flit inputs of the partitions miss hold by up to 110 ps at FF (top
+# run 18), which would take up to six cells each.
+set eco_repair         {}
 set eco_setup_moves    "vt_swap,sizeup"
 set eco_hold_margin    10
 set eco_hold_buffer_percent 10

@@ -58,10 +58,15 @@ set flow_sdc         constraints/rx_port/func.sdc
 # ---- routing --------------------------------------------------------------
 # The detailed router runs on more threads than the other stages.
 set route_threads    8
-# The detailed router finds pin access points ahead of global routing.
-set pin_access_before_route 1
-# Threads of the detailed router, whose first pass nearly fills the memory
-set detailed_route_threads 4
+# The route stage finds the pin access points itself after the repair, so
+# the 30 minutes of pin access ahead of global routing are saved.
+set pin_access_before_route 0
+# The detailed router's memory hardly depends on its threads (run 20), so
+# it takes as many as pin access.
+set detailed_route_threads 8
+# Detailed routing passes. The first full pass stops after two, about two
+# hours, and leaves its violations to sign-off's report.
+set detailed_route_passes 2
 # Timing repair after the tree and after global routing. After the tree,
 # setup is repaired on the worst path only and hold in full; after global
 # routing, setup on the share of failing endpoints below. Hold is not
@@ -94,7 +99,9 @@ set route_adjustments {
 # delay cells at the endpoints that hold repair leaves. Setup repair makes
 # no pin swaps, since a swap changes nets whose extracted parasitics are
 # then lost.
-set eco_repair       {setup hold delay}
+# The first full pass skips the ECO: on a route that keeps its violations,
+# the ECO's own detailed routing would take as long as the route stage.
+set eco_repair       {}
 set eco_setup_moves  "vt_swap,sizeup"
 set eco_hold_margin  10
 # ECO hold buffers may add at most this share of the instances.
