@@ -699,6 +699,10 @@ module ozieri_tl_tb;
     scan_in   = 0;
     repeat (4)
       @(posedge pclk);
+    // The design's own assertions start once the reset has reached every
+    // register. From a random start the core reset synchronizer can read
+    // released at the first edge, with its own state still random.
+    $asserton(0, dut);
     #1;
     presetn = 1;
     wait_cycles(RESET_CYCLES);
@@ -2356,6 +2360,9 @@ module ozieri_tl_tb;
       fab_crd_np[j]  = 0;
       fab_crd_cpl[j] = 0;
     end
+    // Scan data reaches the partitions' outputs from here, so the design's
+    // functional assertions are off for the rest of the run.
+    $assertoff(0, dut);
     test_mode = 1;
     wait_cycles(16);
     #(drive_delay);
@@ -2394,6 +2401,7 @@ module ozieri_tl_tb;
   // Main
   // =========================================================================
   initial begin
+    $assertoff(0, dut);
     if (!$value$plusargs("test=%s", test_name))
       test_name = "directed";
     if (!$value$plusargs("seed=%d", seed))
