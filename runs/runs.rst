@@ -15,8 +15,8 @@ given. Timing is setup at SS (0.63 V, 100 C) in functional mode, with 30 ps
 of uncertainty, 5% derates on cells and wires, 10% on the memories, whose
 views are typical only, and ideal clocks before the tree, so every slack
 that reaches a memory pin is an estimate. After the tree, clocks are
-propagated and hold is at FF. No run has finished detailed routing, so DRC
-is not reached yet. Area is the placed cell area with taps and macros, and
+propagated and hold is at FF. DRC is the detailed router's count of its
+own violations. Area is the placed cell area with taps and macros, and
 the utilization is that over the core.
 
 The RTL changed between runs, and its flip-flop count tells the netlists
@@ -56,31 +56,38 @@ global routing without overflow, and started the detailed router on four
 threads after pin access on eight, which kept it within the machine's
 memory. Its first pass ended after two hours with 58,212 violations, and
 the second was running at landing.
+Run 21 rebuilt the same flow on a new machine with pin access only in the
+route stage and the router on eight threads, stopped the router after two
+passes (11,474 violations left), and took the partition through fill and
+GDS to its first whole ``signoff run``. Its slack and hold in the table
+are sign-off's, with extracted parasitics, and its DRC column counts the
+router's own violations.
 
-===  ======  =========  ========  ==========  ======  ========  ===  ==================
-Run  Flops   Stage      WNS (ps)  TNS (ns)    Hold    Overflow  DRC  Area (um2), util.
-===  ======  =========  ========  ==========  ======  ========  ===  ==================
-1    35,517  synthesis                                               26,635 synthesized
+===  ======  =========  ========  ==========  ======  ========  ======  ==================
+Run  Flops   Stage      WNS (ps)  TNS (ns)    Hold    Overflow  DRC     Area (um2), util.
+===  ======  =========  ========  ==========  ======  ========  ======  ==================
+1    35,517  synthesis                                                  26,635 synthesized
 2    35,517  stopped
-3    35,517  placement  -362.9    -614.8                             30,201, 48.9%
-4    35,680  placement  -8,194.7  -398.5                             29,705, 48.2%
-5    35,764  placement  -409.2    -337.5                             30,707, 49.7%
+3    35,517  placement  -362.9    -614.8                                30,201, 48.9%
+4    35,680  placement  -8,194.7  -398.5                                29,705, 48.2%
+5    35,764  placement  -409.2    -337.5                                30,707, 49.7%
 6    35,680  tree only
-7    35,766  placement  -327.6    -372.8                             30,678, 49.7%
-8    33,091  gpl (CI)                                                26,215, 46.6%
-9    33,091  placement  -328.7    -395.1                             28,305, 50.3%
-10   33,888  placement  -51.1     -9.1                               28,550, 50.0%
-11   33,908  placement  -80.0     -27.0                              28,537, 49.9%
-12   33,908  placement  -25.7     -2.5                               28,481, 49.8%
+7    35,766  placement  -327.6    -372.8                                30,678, 49.7%
+8    33,091  gpl (CI)                                                   26,215, 46.6%
+9    33,091  placement  -328.7    -395.1                                28,305, 50.3%
+10   33,888  placement  -51.1     -9.1                                  28,550, 50.0%
+11   33,908  placement  -80.0     -27.0                                 28,537, 49.9%
+12   33,908  placement  -25.7     -2.5                                  28,481, 49.8%
 13   33,091  tree only
-14   33,091  global     -500.6    -1,257.7    -158.7  0              30,275, 54.0%
-15   33,880  placement  -11.7     -0.2                               28,476, 50.0%
-16   33,880  tree       -5.8      -0.04       -47.2                  30,073, 52.6%
-17   33,880  global     -108.9    -50.4                 0              stopped in hold repair
-18   33,880  global     -14.5     -0.39                 0              hold repair running
-19   33,880  global     -14.4     -0.41       -55.0     0              30,091, 53%
-20   33,880  global     -22.7     -1.00       -54.1     0              30,107, 53%
-===  ======  =========  ========  ==========  ======  ========  ===  ==================
+14   33,091  global     -500.6    -1,257.7    -158.7  0                 30,275, 54.0%
+15   33,880  placement  -11.7     -0.2                                  28,476, 50.0%
+16   33,880  tree       -5.8      -0.04       -47.2                     30,073, 52.6%
+17   33,880  global     -108.9    -50.4                 0                 stopped in hold repair
+18   33,880  global     -14.5     -0.39                 0                 hold repair running
+19   33,880  global     -14.4     -0.41       -55.0     0                 30,091, 53%
+20   33,880  global     -22.7     -1.00       -54.1     0                 30,107, 53%
+21   33,880  routed     -53.7     -2.32       -53.5     0       11,474    30,104, 53%
+===  ======  =========  ========  ==========  ======  ========  ======  ==================
 
 
 2. Records
@@ -95,8 +102,9 @@ reference placement (run 7), the reset tree and registered dispatch issue
 (run 12), the clock tree structure (run 13), the first clock tree and
 global route (run 14), the clock gates split for the tree (run 16), and
 the global routes with repair on both trees (runs 17 and 18), and the
-first detailed route, stopped for memory (run 19), and the rebuild with
-the detailed router on four threads (run 20).
+first detailed route, stopped for memory (run 19), the rebuild with
+the detailed router on four threads (run 20), and the first routed
+partition and sign-off run (run 21).
 Run 15 repeats run 12's placement on the merged RTL and has no record of
 its own.
 
@@ -130,6 +138,7 @@ Run  Commit    Partition views         WNS (ps)  TNS (ns)  Worst endpoint
 15   0e73199   run 20, after the tree  -261.8    -4.61     ``u_fab_arb.credit_take_q``
 16   9d3a6cf   run 20, after the tree  -57.0     -0.79     ``u_fab_arb`` credit logic
 17   2d5f585   run 20, after the tree  -35.6     -0.36     ``u_fab_arb.credit_one_q``
+18   70db582   run 21, after the tree  -187.9    -13.49    ``u_fab_arb.credit_take_q``
 ===  ========  ======================  ========  ========  ===========================
 
 In run 1 synthesis had merged the four partition reset registers into one
@@ -311,3 +320,19 @@ and the partition adds 322 ps. A trial without the trunk buffer came out
 stopped, or not started, while the partition's detailed route held up to
 41 GB, so the top has no global-route figures on these changes, and hold
 repair has not been tried on them.
+
+Top run 18 took run 17's flow, on views of run 21's tree (mean insertion
+321.9 ps), through global and detailed routing, fill and GDS, the first
+time for the top. Its slack in the table is that of the routed database
+with extracted parasitics, read by the ECO stage before its steps (which
+were off). The groups arrive at 616 to 632 ps after the tree, as in run
+17. Global routing ended with no overflow and 1,813,940 um of wire, at
+-92.5 ps of setup and -202.0 ps of hold. The detailed router ran two
+passes on eight threads in 58 minutes (21.7 GB at its peak) and left 4,897
+violations, with 1,649,499 um of wire and 758,648 vias. After routing,
+setup is -187.9 ps in the arbiter's credit logic
+(``u_fab_arb.credit_take_q[1][0]``, -13.49 ns in all) and hold -179.7 ps
+at FF, with 4,890 endpoints failing with the scan controls free
+(-314.0 ns in all). The first top run of detailed routing was stopped in
+its second pass, after a first pass of 26 minutes with 27,406 violations,
+and started again with the two-pass limit.

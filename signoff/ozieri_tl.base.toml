@@ -65,6 +65,67 @@ stage  = "layout"
 reason = "the top segment of each chain is stitched by the flow after global placement, ahead of the partitions' chains"
 
 # ===========================================================================
+# Clock domain crossings
+# ===========================================================================
+
+# Configuration and status pass between pclk and clk by toggle handshakes.
+# Each request and acknowledge goes through a two-stage synchronizer, and
+# the words beside them are held still until the other side has answered.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_csr.cfg_req_q", "u_apb_csr.cfg_seen_q", "u_apb_csr.sts_req_q", "u_apb_csr.sts_seen_q"]
+reason = "request and acknowledge toggles of the configuration and status handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_csr.cfg_send_q"]
+to     = ["cfg_enable", "cfg_hdr_cap"]
+reason = "configuration words held in the APB domain until the core acknowledges, loaded on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_csr.sts_hold_q"]
+to     = ["u_apb_csr.sts_apb_credits", "u_apb_csr.sts_apb_data_used", "u_apb_csr.sts_apb_hdr_used",
+          "u_apb_csr.sts_apb_idle", "u_apb_csr.sts_apb_malformed", "u_apb_csr.sts_apb_overflow"]
+reason = "status snapshot held in the core domain from one request to the next, sampled on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.meta_q", "u_core_reset.sync_q"]
+modes  = ["func"]
+reason = "core reset, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+to     = ["u_apb_reset.meta_q", "u_apb_reset.sync_q"]
+modes  = ["func"]
+reason = "APB reset, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset.sync_q"]
+modes  = ["func"]
+reason = "the synchronized core reset, taken into the APB domain through a synchronizer of its own"
+
+# In capture the reset synchronizers are bypassed and the APB registers
+# capture on the top group, while the tester holds the resets and the APB
+# pins still through the launch and capture pulses (capture constraints).
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "presetn"]
+modes  = ["capture"]
+reason = "test mode bypasses the reset synchronizers, and the tester moves the resets only between patterns"
+
+[[crossing]]
+scheme = "other"
+from   = ["apb_paddr", "apb_penable", "apb_psel", "apb_pwdata", "apb_pwrite",
+          "apb_prdata", "apb_pready", "apb_pslverr"]
+modes  = ["capture"]
+reason = "the APB registers capture on the top group in test mode, and the tester holds the APB pins through the pulses"
+
+# ===========================================================================
 # Mutants and coverage
 # ===========================================================================
 # Survivors of the default draw that no run catches, by place:

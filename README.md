@@ -11,7 +11,7 @@ ports onto two 64-byte fabric channels, routes completions through a
 1,024-entry tag table, and holds the APB registers and the test clock
 controller with five staggered scan shift clocks.
 
-![rx_port after placement and its clock tree, run 15, placement density](runs/rx_port_placed.png)
+![rx_port routed after two detailed-routing passes, run 21](runs/rx_port_final.png)
 
 The design is specified in `doc/specification.rst`, its ports and registers in
 `doc/interface.rst`, the integration rules in `doc/integration.rst`, and the
@@ -20,23 +20,18 @@ review findings with the test that covers each in `doc/design_review.rst`.
 ## Status
 
 Not signed off. The RTL is frozen at ``8a6393e`` (specification section
-16), and coverage is measured in CI from then on. The partition was
-rebuilt from synthesis and is routed globally without overflow (run 20).
-Its detailed router, now on four threads after pin access on eight,
-finished its first pass within the machine's memory and swap (47.5 GB at
-its peak), but took two hours and left 58,212 violations, and the second
-pass was running at landing, so there is no routed database and no GDS
-yet. A scripted ECO stage that mends hold and small
-setup misses on the routed database stands between detailed routing and
-fill; it has been run only on a small test design. No full `signoff run`
-has been made at either level. The top, on views of run 20's tree, now
-reaches -35.6 ps of setup and -110.6 ps of hold after its tree (top run
-17, estimates), with the arbiter's control logic held at the centre of
-the row, the top group's registers in regions with local trees, and the
-partitions' reset registers balanced to the partitions. Its last global
-route is top run 14's, before those changes. The partition is about five
-times the planned cell count. The open items stand in `signoff/pending`
-and in the table below.
+16), and coverage is measured in CI from then on. Both levels have been
+taken once from synthesis through detailed routing, fill and GDS (run 21
+and top run 18). This first full pass stopped the detailed router after
+two passes, so the layouts are not clean (11,474 and 4,897 router
+violations), and it left the ECO stage off, so hold is as the tree
+stage's repair left it. The partition's whole `signoff run` ends open on
+setup (-53.7 ps), hold (-53.5 ps at FF), slew, IR drop (0.72% against
+0.5%), size, DRC, LVS (481 shorts) and one gate-level shift run; the
+bench, coverage, mutants, equivalence, crossings, grid, placement, macros
+and power pass. The top was judged in groups of checks: its crossings pass with the handshakes and resets now listed, and its 16 scan chains shift through every group boundary on the final netlists, but it ends open on setup (-187.9 ps in the arbiter's credit logic) and hold (-179.7 ps at FF) by the flow's extracted timing, LVS (217 shorts) and equivalence (the top's scan flops take their enable from a register), and its groups arrive at 616 to 632 ps against 595 ps. The partition is about five times the planned
+cell count. The open items stand in `signoff/pending` and in the table
+below.
 
 ## Targets against measured results
 
@@ -50,12 +45,12 @@ run in `runs/runs.rst` and the commit whose RTL and flow gave the figure.
 | Partition placed worst setup slack (func, SS) | slack >= -50 ps at placement | -25.2 ps, TNS -1.30 ns | run 20, `0e73199` |
 | Top placed worst setup slack (func, SS) | slack >= -50 ps at placement | -24.2 ps, TNS -0.05 ns, against the partition's views after its tree | top run 4, `fe24f30` |
 | Named loops: window pick, pool check, bank read | met in one cycle | +2.6, +40.8, +351.0 ps (bank read an estimate) | run 15, `35ee354` |
-| Cells per partition | about 26,000 (ceiling 52,000; 78,000 at synthesis) | 126,222 (33,880 flops) | run 15 synthesis, `35ee354` |
+| Cells per partition | about 26,000 (ceiling 52,000; 78,000 at synthesis) | 126,222 (33,880 flops) at synthesis; 114,940 at sign-off, buffers and ties aside | run 21, `70db582` |
 | Top's own cells | about 15,000 (ceiling 30,000) | 25,089 | top run 4 synthesis, `fe24f30` |
 | Die | about 570 x 220 um | 919.0 x 366.4 um, partitions 220.4 x 264.1 um with 11.6 um channels | top run 4, `fe24f30` |
 | Partition outline | about 131 x 157 um at 54% | 218.2 x 261.9 um core at 50.0% (placed) | run 15, `35ee354` |
 | Partition clock insertion, skew (tree only) | at most 350 ps, 80 ps | 340.4 ps, 62.0 ps (SS, slow corner alone, estimate) | run 16, `d36814a` |
-| Global route overflow (partition) | none | 0, and -22.7 ps of setup after repair, -54.1 ps of hold without hold repair | run 20, `0e73199` |
+| Global route overflow (partition) | none | 0, and -24.1 ps of setup after repair, -60.7 ps of hold without hold repair | run 21, `70db582` |
 | Global route overflow (top) | none | 0, and -377.5 ps of setup after repair, -263.0 ps of hold without hold repair | top run 14, `540fb2a` |
 | Top setup and hold after its tree | met after routing | -35.6 ps and -110.6 ps (estimates, placement parasitics) | top run 17, `2d5f585` |
 | `signoff run --early` on the placed database | passes | passes at both levels (lock, placement taps, constrained, sdc, exceptions) | databases of run 15 and top run 4, checked at `1b7d497` |
@@ -66,13 +61,15 @@ run in `runs/runs.rst` and the commit whose RTL and flow gave the figure.
 | Mutants caught | 26 of 30, 14 of 20 in control logic | rx_port 29 of 30 and 17 of 20, ozieri_tl 28 of 30 and 17 of 20 | same run, `2c93249` |
 | Coverage, lines and branches | 90% (from RTL freeze) | rx_port 100% and 99.67%, ozieri_tl 100% and 99.73% | same run, `2c93249` |
 | Protocol models | no error, each under 5 minutes | both pass, 91 s and 262 s | `make model`, `fcb5e37` |
-| Setup and hold in all modes, both corners, routed | met | not measured (no level routed in detail) | |
+| Setup and hold in all modes, both corners, routed (partition) | met | setup -53.7 ps (func, SS), hold -53.5 ps (func, FF), capture hold -64.0 ps; ECO off | run 21 `signoff run`, `70db582` |
+| Setup and hold in all modes, both corners, routed (top) | met | setup -187.9 ps (func, SS), hold -179.7 ps (FF), 4,890 hold endpoints, by the ECO stage's extracted report; ECO off | top run 18, `70db582` |
 | Insertion delay and skew across the hierarchy | 595 ps, 100 ps | group means 616 to 632 ps at SS (estimate, after the tree); skew not measured | top run 17, `2d5f585` |
 | SLVT share, hold buffers | at most 25%, under 8% | not measured (no level routed in detail) | |
-| Static IR drop, both workloads | 0.5% partition, 1.9% top | not measured (no level routed in detail) | |
-| DRC, LVS | clean | not measured (no level routed in detail) | |
-| Scan shift through every chain | every chain passes | partition: all 16 chains pass on run 16's netlist after the tree; top: all 16 passed on a netlist before its tree was rebuilt; no final netlist yet | `make scan-shift-rx_port`, `adca754`; top at `716565f` |
-| Four-state reset check | no control output unknown | 0 findings in 783 samples of 20 outputs (synthesized netlists) | `make xcheck`, `716565f` |
+| Static IR drop, fabric workload | 0.5% partition, 1.9% top | partition 0.72% on VDD and VSS; top TOPIR_FIG | run 21 and top run 18 `signoff run`, `70db582` |
+| Static IR drop, scan shift workload | 0.5% partition, 1.9% top | partition: no figure (the shift test fails on its final netlist); top TOPSHIFTIR_FIG | same runs |
+| DRC, LVS | clean | partition: 228 markers in five judged rules (125 of 621 windows), 481 shorts, after two router passes; top TOPDRC_FIG, 217 shorts | run 21 and top run 18 `signoff run`, `70db582` |
+| Scan shift through every chain | every chain passes | partition: all 16 chains pass on run 21's final netlist; top all 16 chains pass on the final netlists of both levels, 147,232 bits across every group boundary | `make scan-shift`, `70db582` |
+| Four-state reset check | no control output unknown | 0 findings in 783 samples of 20 outputs (synthesized netlists) | `make xcheck`, `70db582` |
 
 ## Build and test
 
