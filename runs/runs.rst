@@ -335,4 +335,7 @@ setup is -187.9 ps in the arbiter's credit logic
 at FF, with 4,890 endpoints failing with the scan controls free
 (-314.0 ns in all). The first top run of detailed routing was stopped in
 its second pass, after a first pass of 26 minutes with 27,406 violations,
-and started again with the two-pass limit.
+and started again with the two-pass limit. Sign-off's timing run on the routed top
+(``--only timing,layout``) reads -116.9 ps of setup at SS and -139.3 ps
+of hold at FF (``apb_pwdata[28]`` to ``u_apb_csr.scratch_q[28]``, 5,057
+endpoints); its other misses stand in ``signoff/pending``.

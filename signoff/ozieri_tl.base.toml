@@ -416,27 +416,6 @@ VDD = [
     ["M9", 825.000, 319.000],
     ["M9", 825.000, 325.000],
     ["M9", 825.000, 331.000],
-    ["M9", 925.000, 19.000],
-    ["M9", 925.000, 25.000],
-    ["M9", 925.000, 31.000],
-    ["M9", 925.000, 69.000],
-    ["M9", 925.000, 75.000],
-    ["M9", 925.000, 81.000],
-    ["M9", 925.000, 119.000],
-    ["M9", 925.000, 125.000],
-    ["M9", 925.000, 131.000],
-    ["M9", 925.000, 169.000],
-    ["M9", 925.000, 175.000],
-    ["M9", 925.000, 181.000],
-    ["M9", 925.000, 219.000],
-    ["M9", 925.000, 225.000],
-    ["M9", 925.000, 231.000],
-    ["M9", 925.000, 269.000],
-    ["M9", 925.000, 275.000],
-    ["M9", 925.000, 281.000],
-    ["M9", 925.000, 319.000],
-    ["M9", 925.000, 325.000],
-    ["M9", 925.000, 331.000],
 ]
 VSS = [
     ["M9", 75.000, 19.000],

@@ -29,7 +29,7 @@ stage's repair left it. The partition's whole `signoff run` ends open on
 setup (-53.7 ps), hold (-53.5 ps at FF), slew, IR drop (0.72% against
 0.5%), size, DRC, LVS (481 shorts) and one gate-level shift run; the
 bench, coverage, mutants, equivalence, crossings, grid, placement, macros
-and power pass. The top was judged in groups of checks: its crossings pass with the handshakes and resets now listed, and its 16 scan chains shift through every group boundary on the final netlists, but it ends open on setup (-187.9 ps in the arbiter's credit logic) and hold (-179.7 ps at FF) by the flow's extracted timing, LVS (217 shorts) and equivalence (the top's scan flops take their enable from a register), and its groups arrive at 616 to 632 ps against 595 ps. The partition is about five times the planned
+and power pass. The top was judged in groups of checks: its crossings pass with the handshakes and resets now listed, and its 16 scan chains shift through every group boundary on the final netlists, but it ends open on setup (-116.9 ps in the arbiter's credit logic), hold (-139.3 ps at FF), slew, IR drop, LVS (217 shorts) and equivalence (the top's scan flops take their enable from a register), and its groups arrive at 616 to 632 ps against 595 ps. The partition is about five times the planned
 cell count. The open items stand in `signoff/pending` and in the table
 below.
 
@@ -62,11 +62,11 @@ run in `runs/runs.rst` and the commit whose RTL and flow gave the figure.
 | Coverage, lines and branches | 90% (from RTL freeze) | rx_port 100% and 99.67%, ozieri_tl 100% and 99.73% | same run, `2c93249` |
 | Protocol models | no error, each under 5 minutes | both pass, 91 s and 262 s | `make model`, `fcb5e37` |
 | Setup and hold in all modes, both corners, routed (partition) | met | setup -53.7 ps (func, SS), hold -53.5 ps (func, FF), capture hold -64.0 ps; ECO off | run 21 `signoff run`, `70db582` |
-| Setup and hold in all modes, both corners, routed (top) | met | setup -187.9 ps (func, SS), hold -179.7 ps (FF), 4,890 hold endpoints, by the ECO stage's extracted report; ECO off | top run 18, `70db582` |
+| Setup and hold in all modes, both corners, routed (top) | met | setup -116.9 ps (func, SS), hold -139.3 ps (func, FF), capture setup -290.3 ps; ECO off | top run 18 `signoff run --only timing,layout`, `70db582` |
 | Insertion delay and skew across the hierarchy | 595 ps, 100 ps | group means 616 to 632 ps at SS (estimate, after the tree); skew not measured | top run 17, `2d5f585` |
 | SLVT share, hold buffers | at most 25%, under 8% | not measured (no level routed in detail) | |
-| Static IR drop, fabric workload | 0.5% partition, 1.9% top | partition 0.72% on VDD and VSS; top: the run had not ended at landing | run 21 and top run 18 `signoff run`, `70db582` |
-| Static IR drop, scan shift workload | 0.5% partition, 1.9% top | partition: no figure (the shift test fails on its final netlist); top: the run had not ended at landing | same runs |
+| Static IR drop, fabric workload | 0.5% partition, 1.9% top | partition 0.72% on VDD and VSS; top: VSS 41.2%, VDD not analysed (a bump column lay beyond the die) | run 21 and top run 18 `signoff run`, `70db582` |
+| Static IR drop, scan shift workload | 0.5% partition, 1.9% top | partition: no figure (the shift test fails on its final netlist); top: VSS 8.07%, VDD not analysed (same cause) | same runs |
 | DRC, LVS | clean | partition: 228 markers in five judged rules (125 of 621 windows), 481 shorts, after two router passes; top: DRC had not ended at landing, 217 shorts | run 21 and top run 18 `signoff run`, `70db582` |
 | Scan shift through every chain | every chain passes | partition: all 16 chains pass on run 21's final netlist; top all 16 chains pass on the final netlists of both levels, 147,232 bits across every group boundary | `make scan-shift`, `70db582` |
 | Four-state reset check | no control output unknown | 0 findings in 783 samples of 20 outputs (synthesized netlists) | `make xcheck`, `70db582` |
