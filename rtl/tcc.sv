@@ -33,6 +33,7 @@ module tcc (
   logic                  capture_pulse;
   logic [GROUPS-1:0]     pulse;
   logic [GROUPS-1:0]     gate_enable_q;
+  logic [GROUPS-1:0]     gate_enable;
   logic                  scan_phase_q;
 
   // -------------------------------------------------------------------------
@@ -120,6 +121,11 @@ module tcc (
     end
   end
 
+  // In test mode rst_n also closes the gates at once. The enable register
+  // alone would pass the pulse that it decided before the reset, and that
+  // pulse shifts the chains while the tester holds the design in reset.
+  assign gate_enable = gate_enable_q & {GROUPS{rst_n || !test_mode}};
+
   // -------------------------------------------------------------------------
   // Group clock gates
   // -------------------------------------------------------------------------
@@ -127,35 +133,35 @@ module tcc (
   // pulses, so test mode must not force them open.
   clock_gate u_gate_p0 (
     .clk         (clk),
-    .enable      (gate_enable_q[0]),
+    .enable      (gate_enable[0]),
     .test_enable (1'b0),
     .gated_clk   (clk_port[0])
   );
 
   clock_gate u_gate_p1 (
     .clk         (clk),
-    .enable      (gate_enable_q[1]),
+    .enable      (gate_enable[1]),
     .test_enable (1'b0),
     .gated_clk   (clk_port[1])
   );
 
   clock_gate u_gate_p2 (
     .clk         (clk),
-    .enable      (gate_enable_q[2]),
+    .enable      (gate_enable[2]),
     .test_enable (1'b0),
     .gated_clk   (clk_port[2])
   );
 
   clock_gate u_gate_p3 (
     .clk         (clk),
-    .enable      (gate_enable_q[3]),
+    .enable      (gate_enable[3]),
     .test_enable (1'b0),
     .gated_clk   (clk_port[3])
   );
 
   clock_gate u_gate_top (
     .clk         (clk),
-    .enable      (gate_enable_q[4]),
+    .enable      (gate_enable[4]),
     .test_enable (1'b0),
     .gated_clk   (clk_top)
   );
