@@ -104,7 +104,7 @@ build/$(1)/gpl.odb: build/$(1)/gpl.stamp
 	LEVEL=$(1) STAGE=gpl $(OPENROAD) -exit -no_init -threads 4 -log build/$(1)/gpl.log <(echo 'source flow/place.tcl')
 
 build/$(1)/cts.stamp: build/$(1)/place.odb $$($(1)_BLOCK_TIMING) $$($(1)_CLOCK_INPUTS) FORCE
-	$$(call stamp,$$($(1)_SETUP) $$< flow/cts.tcl flow/$(1)/clock.tcl $$($(1)_BLOCK_TIMING) $$($(1)_CLOCK_INPUTS) $$(wildcard constraints/$(1)/*.sdc),$(OPENROAD) -version)
+	$$(call stamp,$$($(1)_SETUP) $$< flow/cts.tcl flow/hold.tcl flow/$(1)/clock.tcl $$($(1)_BLOCK_TIMING) $$($(1)_CLOCK_INPUTS) $$(wildcard constraints/$(1)/*.sdc),$(OPENROAD) -version)
 
 build/$(1)/cts.odb: build/$(1)/cts.stamp
 	LEVEL=$(1) $(OPENROAD) -exit -no_init -threads 4 -log build/$(1)/cts.log <(echo 'source flow/cts.tcl')
@@ -124,7 +124,7 @@ build/$(1)/route.odb: build/$(1)/route.stamp
 # The ECO extracts the routed database in a session of its own, since
 # extraction drops the router's patches from the database that it reads.
 build/$(1)/eco.stamp: build/$(1)/route.odb $$($(1)_BLOCK_TIMING) FORCE
-	$$(call stamp,$$($(1)_SETUP) $$< flow/route_eco.tcl $$($(1)_BLOCK_TIMING) $$(wildcard constraints/$(1)/*.sdc),$(OPENROAD) -version)
+	$$(call stamp,$$($(1)_SETUP) $$< flow/route_eco.tcl flow/hold.tcl $$($(1)_BLOCK_TIMING) $$(wildcard constraints/$(1)/*.sdc),$(OPENROAD) -version)
 
 build/$(1)/eco.odb: build/$(1)/eco.stamp
 	LEVEL=$(1) STAGE=extract $(OPENROAD) -exit -no_init -threads 4 -log build/$(1)/eco_extract.log <(echo 'source flow/route_eco.tcl')

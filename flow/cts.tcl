@@ -4,6 +4,7 @@
 # ---------------------------------------------------------------------------
 
 source flow/stage.tcl
+source flow/hold.tcl
 set_thread_count $thread_count
 
 # ---- views ----------------------------------------------------------------
@@ -290,6 +291,14 @@ if {"setup" in $tree_repair} { repair_timing -setup -setup_margin 0 -repair_tns 
 if {"hold" in $tree_repair} {
     if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
         puts "repair: hold repair stopped: $message"
+    }
+    # Endpoints that repair leaves under its margin get delay cells
+    # (flow/hold.tcl) up to tree_hold_target, which allows for the hold
+    # that routing takes.
+    if {$tree_hold_target > 0} {
+        set delay_cells [insert_delay_cells [hold_endpoints $hold_margin] $tree_hold_target \
+                             $delay_cell $delay_cells_max $delay_setup_margin tree_delay_]
+        puts "repair: $delay_cells delay cells ($delay_cell) at endpoints under $tree_hold_target ps of hold slack"
     }
 }
 detailed_placement

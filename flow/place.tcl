@@ -51,7 +51,10 @@ if {$stage eq "place"} {
 }
 
 # ---- detailed placement ---------------------------------------------------
-detailed_placement
+# Port buffers start at their pins. The partition's scan_in pins stand over
+# the header store's east memory, 34 um from its west edge, beyond the
+# default reach of 500 sites (DPL-0036).
+detailed_placement -max_displacement {1000 400}
 optimize_mirroring
 check_placement -verbose
 

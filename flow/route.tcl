@@ -38,7 +38,9 @@ if {$stage eq "grt"} {
     # (repair_free_ports), so that shift paths are covered too.
     estimate_parasitics -global_routing
     unset_case_analysis [get_ports $repair_free_ports]
-    repair_design -slew_margin 10 -cap_margin 10
+    # Routed slews came out above the estimate (run 21: 362 ps at SE pins of
+    # the clock gate copies that the tree stage adds), so the margin is wide.
+    repair_design -slew_margin $route_slew_margin -cap_margin 10
     read_sdc $flow_sdc
     estimate_parasitics -global_routing
     if {"setup" in $route_repair} {

@@ -4,6 +4,7 @@
 # ---------------------------------------------------------------------------
 
 source flow/stage.tcl
+source flow/hold.tcl
 set_thread_count $route_threads
 
 # Extraction rewrites every wire of the database and drops the router's
@@ -56,15 +57,6 @@ proc report_line {report line} {
     puts $channel $line
     close $channel
     puts "eco: $line"
-}
-
-# Endpoints whose hold slack at either corner is below margin (ps)
-proc hold_endpoints {margin} {
-    set pins {}
-    foreach path [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -slack_max $margin] {
-        lappend pins [get_property $path endpoint]
-    }
-    return $pins
 }
 
 # Scan controls are freed for hold (repair_free_ports), so that shift paths
@@ -151,50 +143,12 @@ if {"hold" in $eco_repair && [catch {repair_timing -hold -hold_margin $eco_hold_
 }
 
 # ---- delay cells ----------------------------------------------------------
-# Repair can leave endpoints failing (RSZ-0064). Each gets delay cells, one
-# at a time, in front of the load pin on its worst hold path that has the
-# most setup slack, which for an input path lies near the port. A cell that
-# takes that pin's setup slack under eco_setup_margin is taken out again.
-proc delay_pin {endpoint margin} {
-    set path  [find_timing_paths -path_delay min -to $endpoint -group_path_count 1 -endpoint_path_count 1]
-    set best  ""
-    set slack $margin
-    foreach point [lreverse [lrange [get_property $path points] 1 end]] {
-        set pin [get_property $point pin]
-        if {[get_property $pin direction] ne "input" || [sta::sta_to_db_pin $pin] eq "NULL"} continue
-        if {[get_property $pin slack_max] > $slack} {
-            set best  $pin
-            set slack [get_property $pin slack_max]
-        }
-    }
-    return $best
-}
-
+# Repair can leave endpoints failing (RSZ-0064); those get delay cells
+# (flow/hold.tcl).
 set delay_cells 0
-set endpoints   {}
-if {"delay" in $eco_repair} { set endpoints [hold_endpoints 0] }
-foreach endpoint $endpoints {
-    for {set count 0} {$count < $eco_delay_cells_max} {incr count} {
-        if {[get_property $endpoint slack_min] >= $eco_hold_margin} break
-        set pin [delay_pin $endpoint $eco_setup_margin]
-        if {$pin eq ""} break
-        set iterm [sta::sta_to_db_pin $pin]
-        set net   [$iterm getNet]
-        set box   [$iterm getBBox]
-        set x     [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-        set y     [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-        set buffer [sta::sta_to_db_inst [insert_buffer -load_pins $pin -buffer_cell $eco_delay_cell \
-                        -buffer_name eco_delay_ -net_name eco_delay_net_ -location [list $x $y]]]
-        if {[get_property $pin slack_max] < $eco_setup_margin} {
-            set inserted [$iterm getNet]
-            $iterm disconnect
-            odb::dbInst_destroy $buffer
-            odb::dbNet_destroy $inserted
-            $iterm connect $net
-            break
-        }
-        incr delay_cells
-    }
+if {"delay" in $eco_repair} {
+    set delay_cells [insert_delay_cells [hold_endpoints 0] $eco_hold_margin $delay_cell \
+                         $delay_cells_max $delay_setup_margin eco_delay_]
 }
 hold_scan_controls
 
@@ -203,7 +157,7 @@ hold_scan_controls
 # estimate; the report after routing is the judge.
 set setup_after [sta::worst_slack -max]
 report_line $report [format "edits: %d delay cells (%s), worst setup %.1f ps before, %.1f ps after, unrouted" \
-    $delay_cells $eco_delay_cell $setup_before $setup_after]
+    $delay_cells $delay_cell $setup_before $setup_after]
 if {$setup_after < 0 && $setup_after < $setup_before - 1.0} {
     error "eco: setup at the slow corner falls from $setup_before to $setup_after ps"
 }

@@ -95,6 +95,11 @@ estimate_parasitics -placement
 # with them, so every switching port gets its buffer here, the scan inputs
 # ahead of their segments. Each buffer starts at its pin and is legalized
 # into the nearest free row.
+# buffer_ports skips inputs under case analysis, which left test_mode to
+# drive its loads from the pin (5.99 ns of slew at SS, top run 18), so the
+# mode ports are freed for it and held again after the electrical repair.
+set mode_ports [get_ports {test_mode scan_en}]
+unset_case_analysis $mode_ports
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
 # The flit_ and fc_ buffers are fenced into the row strip under the
@@ -131,6 +136,7 @@ set_max_fanout 32 [current_design]
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 $enable_driver
+set_case_analysis 0 $mode_ports
 
 # ---- setup ----------------------------------------------------------------
 repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer"

@@ -28,8 +28,16 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 # ---- partitions -----------------------------------------------------------
 # The M7 straps of the core grid cross every M6 supply pin of a partition
 # and drop onto it. No top strap below M7 enters a partition.
+# The halo's lower and upper edges fell on the rows' rails below and above
+# the partitions (4.32 and 270.54 um), and the core grid's M5 straps ended
+# half a micron short of them, so those M2 rails had no vias: the VSS rail
+# at 270.54 um reached the grid only between the partitions, with 50.8 mV
+# (8.07%) of drop at its east end in the shift workload (top run 18). The
+# halo's lower and upper edges stand half a row closer to the partitions,
+# in the middle of a row, so that the straps reach those rails.
+set half_row 0.135
 define_pdn_grid -name partitions -macro -cells $hardened_blocks -voltage_domains CORE \
-    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+    -halo [list $macro_halo [expr {$macro_halo - $half_row}] $macro_halo [expr {$macro_halo - $half_row}]]
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 
 # ---- bump list ------------------------------------------------------------

@@ -95,7 +95,14 @@ set balance_tolerance_ps 10.0
 set trunk_lead_ps      50.0
 # Repeaters on the partition group nets stand at most this far apart (um).
 # At 70 um a stage took 40 ps at SS, nearly all of it the buffer's own.
-set repeater_spacing   130.0
+# At 130 um (top run 18) each stage of u_port0's 340 um net took 55 to 68
+# ps at FF, most of it wire, whose delay is the same at both corners,
+# while the top's registers are balanced to it with buffers, whose delay
+# falls by half from SS to FF. Groups balanced at SS then parted at FF: the
+# partitions' registers came about 120 ps after the top's, and every flit
+# input of a partition missed hold by up to 121 ps. Shorter stages leave
+# less of the partition groups' delay to the wire.
+set repeater_spacing   65.0
 # The top group's registers are cut into regions of at most this many
 # registers and this width (um), each with its own tree.
 set top_region_size    600
@@ -131,6 +138,11 @@ set hold_margin        10
 # Hold buffers may add at most this share of the instances. With 25,427
 # of them the north strip could not be legalized.
 set hold_buffer_percent 10
+# The top repairs no hold after the tree (tree_repair), so it places no
+# delay cells there either (flow/hold.tcl).
+set tree_hold_target   0
+# Slew margin (%) of the electrical repair after global routing
+set route_slew_margin  10
 #                      layer  share of tracks kept free
 set route_adjustments {
                        M2     0.50
@@ -156,7 +168,7 @@ set eco_hold_margin    10
 set eco_hold_buffer_percent 10
 # The kit's delay cells (HB1xp67 to HB4xp67) fall under the xp cells that
 # every stage bars, so the slowest buffer left serves as the delay cell.
-set eco_delay_cell     BUFx2_ASAP7_75t_R
-set eco_delay_cells_max 6
-set eco_setup_margin   50
+set delay_cell         BUFx2_ASAP7_75t_R
+set delay_cells_max    6
+set delay_setup_margin 50
 set eco_route_attempts 3

@@ -57,11 +57,11 @@ foreach iterm [$port_net getITerms] {
     $iterm disconnect
     $iterm connect $trunk_net
 }
-set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_$clock_vt] clkbuf_port_clk]
-$port_buffer setLocation $port_x $port_y
-$port_buffer setPlacementStatus PLACED
-[$port_buffer findITerm A] connect $port_net
-[$port_buffer findITerm Y] connect $trunk_net
+set clock_port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_$clock_vt] clkbuf_port_clk]
+$clock_port_buffer setLocation $port_x $port_y
+$clock_port_buffer setPlacementStatus PLACED
+[$clock_port_buffer findITerm A] connect $port_net
+[$clock_port_buffer findITerm Y] connect $trunk_net
 
 # ---- memory clock pins, buffered ------------------------------------------
 buffer_memory_clocks $memory_pins BUFx16f_ASAP7_75t_$clock_vt

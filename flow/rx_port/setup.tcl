@@ -37,6 +37,8 @@ set clock_layers     {M4 M6}
 set pin_layer_ns     M5
 set pin_layer_ew     M4
 set south_ports      {flit_* fc_*}
+# Buffer at every switching port, placed at its pin
+set port_buffer      BUFx2_ASAP7_75t_R
 
 # ---- power grid -----------------------------------------------------------
 set supply_pin_layer M6
@@ -64,9 +66,9 @@ set pin_access_before_route 0
 # The detailed router's memory hardly depends on its threads (run 20), so
 # it takes as many as pin access.
 set detailed_route_threads 8
-# Detailed routing passes. The first full pass stops after two, about two
-# hours, and leaves its violations to sign-off's report.
-set detailed_route_passes 2
+# Detailed routing passes. Run 21 stopped after two (34 and 43 minutes)
+# with 11,474 violations.
+set detailed_route_passes 4
 # Timing repair after the tree and after global routing. After the tree,
 # setup is repaired on the worst path only and hold in full; after global
 # routing, setup on the share of failing endpoints below. Hold is not
@@ -84,6 +86,13 @@ set repair_free_ports {test_mode scan_en}
 set hold_margin      10
 # Hold buffers may add at most this share of the instances.
 set hold_buffer_percent 20
+# Endpoints that hold repair leaves under its margin get delay cells
+# (flow/hold.tcl) up to this slack (ps). Run 21's port registers lost 15 ps
+# of hold slack at FF from the tree stage (-38.3 ps at pin_rst_n_q) to the
+# routed database (-53.5 ps).
+set tree_hold_target 25
+# Slew margin (%) of the electrical repair after global routing
+set route_slew_margin 20
 #                    layer  share of tracks kept free
 set route_adjustments {
                      M2     0.50
@@ -109,11 +118,11 @@ set eco_hold_buffer_percent 5
 # The kit's delay cells (HB1xp67 to HB4xp67) fall under the xp cells that
 # every stage bars, so the slowest buffer left serves as the delay cell. It
 # adds about 17 ps at FF and 31 ps at SS. An endpoint gets at most
-# eco_delay_cells_max of them, each only where the setup slack through its
-# pin stays above eco_setup_margin (ps).
-set eco_delay_cell   BUFx2_ASAP7_75t_R
-set eco_delay_cells_max 6
-set eco_setup_margin 50
+# delay_cells_max of them, each only where the setup slack through its
+# pin stays above delay_setup_margin (ps).
+set delay_cell       BUFx2_ASAP7_75t_R
+set delay_cells_max  6
+set delay_setup_margin 50
 # Detailed routing runs again after DRT-1231, at most this many times.
 set eco_route_attempts 3
 
