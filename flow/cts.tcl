@@ -301,7 +301,13 @@ if {"hold" in $tree_repair} {
         puts "repair: $delay_cells delay cells ($delay_cell) at endpoints under $tree_hold_target ps of hold slack"
     }
 }
-detailed_placement
+# A level may let legalization move the hold buffers farther than by
+# default (tree_max_displacement, in sites and rows).
+if {[info exists tree_max_displacement]} {
+    detailed_placement -max_displacement $tree_max_displacement
+} else {
+    detailed_placement
+}
 check_placement -verbose
 global_connect
 

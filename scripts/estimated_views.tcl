@@ -17,6 +17,8 @@ source $platform_dir/liberty_suppressions.tcl
 foreach lib [concat [kit_liberty slow $vt_list] [kit_macro_liberty $macro_cells] $block_libs] { read_liberty $lib }
 read_db $::env(DATABASE)
 source $platform_dir/setRC.tcl
+# Clock nets as the flow estimates them (flow/LEVEL/clock.tcl)
+set_wire_rc -clock -layer M5
 
 write_verilog $out/layout/final.v
 

@@ -9,6 +9,9 @@ name    = "rx_port_shift"
 # Scan shift with half the flops toggling, every memory at its shift power.
 [power]
 mode     = "shift"
-workload = "test=shift"
+# The shift-only run, from its first frame, so that every partition clock
+# edge in the window is a shift pulse at the mode's 8 ns.
+workload = "+test=shift_load"
+from_ns  = "shift_from_ns"
 macro_mw.fakeregfile_128x64 = 0.3
 macro_mw.fakeram7_64x256    = 0.3

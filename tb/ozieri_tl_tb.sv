@@ -2308,9 +2308,13 @@ module ozieri_tl_tb;
   // Shift frames from the cycle in which scan_en was driven high. The first
   // frame starts at the ninth edge after the one that samples it.
   task automatic shift_frames(int frames, ref int shifts, ref bit [4:0] seen);
-    int position;
     for (int n = 1; n < 10; n++)
       test_cycle(5'b0, 0, seen);
+    frame_cycles(frames, shifts, seen);
+  endtask
+
+  task automatic frame_cycles(int frames, ref int shifts, ref bit [4:0] seen);
+    int position;
     for (int n = 0; n < 8 * frames; n++) begin
       position = n % 8;
       test_cycle((position <= 4) ? 5'(1 << position) : 5'b0, position == 0, seen);
@@ -2322,6 +2326,28 @@ module ozieri_tl_tb;
           scan_in[i] = ((shifts + i) >> 1) & 1;
       end
     end
+  endtask
+
+  // The functional models stop, and from here the outputs carry scan data.
+  task automatic enter_test_mode();
+    stepping = 0;
+    @(posedge clk);
+    #(drive_delay);
+    tagw_valid = 0;
+    for (int k = 0; k < NUM_PORTS; k++)
+      flit_valid[k] = 0;
+    for (int j = 0; j < NUM_CHANNELS; j++) begin
+      fab_crd_p[j]   = 0;
+      fab_crd_np[j]  = 0;
+      fab_crd_cpl[j] = 0;
+    end
+    // Scan data reaches the partitions' outputs from here, so the design's
+    // functional assertions are off for the rest of the run.
+    $assertoff(0, dut);
+    test_mode = 1;
+    wait_cycles(16);
+    #(drive_delay);
+    group_outputs(last_port_bits, last_top_bits);
   endtask
 
   task automatic run_shift();
@@ -2348,25 +2374,7 @@ module ozieri_tl_tb;
       end
     end
 
-    // functional models stop: from here the outputs carry scan data
-    stepping = 0;
-    @(posedge clk);
-    #(drive_delay);
-    tagw_valid = 0;
-    for (int k = 0; k < NUM_PORTS; k++)
-      flit_valid[k] = 0;
-    for (int j = 0; j < NUM_CHANNELS; j++) begin
-      fab_crd_p[j]   = 0;
-      fab_crd_np[j]  = 0;
-      fab_crd_cpl[j] = 0;
-    end
-    // Scan data reaches the partitions' outputs from here, so the design's
-    // functional assertions are off for the rest of the run.
-    $assertoff(0, dut);
-    test_mode = 1;
-    wait_cycles(16);
-    #(drive_delay);
-    group_outputs(last_port_bits, last_top_bits);
+    enter_test_mode();
 
     // shift, the group of port k on edge k of each frame and the top on edge 4
     scan_en = 1;
@@ -2395,6 +2403,27 @@ module ozieri_tl_tb;
     rst_n = 0;
     for (int n = 0; n < 24; n++)
       test_cycle(5'b0, 0, seen);
+  endtask
+
+  // Shift alone, the workload of shift power. Its activity window opens at
+  // the first frame (FIGURE shift_from_ns), so that every group clock edge
+  // in it is a shift pulse, eight core cycles from the last.
+  task automatic run_shift_load();
+    bit [4:0] seen;
+    int       shifts;
+
+    watchdog_cycles = 3000;
+    enter_test_mode();
+    scan_en = 1;
+    shifts  = 0;
+    seen    = 0;
+    for (int n = 1; n < 10; n++)
+      test_cycle(5'b0, 0, seen);
+    $display("FIGURE shift_from_ns %.1f", $realtime);
+    frame_cycles(100, shifts, seen);
+    for (int k = 0; k < NUM_PORTS; k++)
+      if (!seen[k])
+        model.fail($sformatf("u_port%0d outputs never changed in 100 shift frames", k));
   endtask
 
   // =========================================================================
@@ -2466,6 +2495,7 @@ module ozieri_tl_tb;
       "rate":       run_rate();
       "workload":   run_workload();
       "shift":      run_shift();
+      "shift_load": run_shift_load();
       default:      model.fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

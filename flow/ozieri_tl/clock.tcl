@@ -467,3 +467,10 @@ while {[mean_arrival $register_pins] < $target - $trunk_lead_ps} {
     estimate_parasitics -placement
 }
 puts [format "clock: controller registers at %.1f ps with %d delay buffers" [mean_arrival $register_pins] $delays]
+
+# ---- port strip -----------------------------------------------------------
+# Hold repair puts its buffers on the flit inputs at the partitions' pins,
+# above the port strip, which no other cell could enter: 3,999 of them then
+# found no site within reach (DPL-0036, top run 19). From the tree on, the
+# strip keeps its port buffers but takes other cells too.
+[[ord::get_db_block] findRegion port_strip] setRegionType INCLUSIVE

@@ -123,9 +123,11 @@ set detailed_route_passes 2
 # and when stopped at 10% of the instances (6,477 buffers, top run 14) the
 # north strip still could not legalize them. Hold is not repaired after
 # global routing either, where each buffer reroutes its nets and the repair
-# of top run 13 had not ended after two hours. Top hold waits for a tree
-# with less skew.
-set tree_repair        {setup}
+# of top run 13 had not ended after two hours. With 65 um group repeaters
+# and the partition's delay cells at its inputs (top run 19's tree), the
+# flit inputs miss hold by 45 to 57 ps at FF, against 110 ps, and hold is
+# repaired after the tree again.
+set tree_repair        {setup hold}
 set route_repair       {setup}
 # Setup repair after global routing covers this share of the failing
 # endpoints.
@@ -136,8 +138,13 @@ set setup_repair_tns   20
 set repair_free_ports  {scan_en}
 set hold_margin        10
 # Hold buffers may add at most this share of the instances. With 25,427
-# of them the north strip could not be legalized.
-set hold_buffer_percent 10
+# of them the north strip could not be legalized, and top run 19's tree
+# stage reached 10% (RSZ-0060).
+set hold_buffer_percent 15
+# Hold buffers start at their load pins, many of them at the partitions'
+# pins, so legalization after the tree may move them this far (sites,
+# rows).
+set tree_max_displacement {1000 400}
 # The top repairs no hold after the tree (tree_repair), so it places no
 # delay cells there either (flow/hold.tcl).
 set tree_hold_target   0
