@@ -677,7 +677,9 @@ while both clocks are stopped, and it never changes during a test session.
 
 Each reset pin has its own ``reset_sync`` in its domain, asserted
 asynchronously and released through two flops. In ``test_mode`` both are
-bypassed to the pin. The synchronized core reset drives the top's own core logic
+bypassed to the pin, and ``rst_n`` low closes the five group gates of
+``tcc`` at once, so that no group fires while the tester holds the design in
+reset. The synchronized core reset drives the top's own core logic
 and, registered once more per partition on that partition's group clock,
 each partition's ``rst_n``. Partition logic uses its reset synchronously, so
 every flop can be a scan flop. Only the

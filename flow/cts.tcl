@@ -302,7 +302,7 @@ if {"hold" in $tree_repair} {
     }
 }
 # A level may let legalization move the hold buffers farther than by
-# default (tree_max_displacement, in sites and rows).
+# default (tree_max_displacement, in um across and up).
 if {[info exists tree_max_displacement]} {
     detailed_placement -max_displacement $tree_max_displacement
 } else {

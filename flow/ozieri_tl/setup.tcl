@@ -142,8 +142,8 @@ set hold_margin        10
 # stage reached 10% (RSZ-0060).
 set hold_buffer_percent 15
 # Hold buffers start at their load pins, many of them at the partitions'
-# pins, so legalization after the tree may move them this far (sites,
-# rows).
+# pins, so legalization after the tree may move them this far (um across
+# and up).
 set tree_max_displacement {1000 400}
 # The top repairs no hold after the tree (tree_repair), so it places no
 # delay cells there either (flow/hold.tcl).
