@@ -62,6 +62,12 @@ passes (11,474 violations left), and took the partition through fill and
 GDS to its first whole ``signoff run``. Its slack and hold in the table
 are sign-off's, with extracted parasitics, and its DRC column counts the
 router's own violations.
+Run 22 kept run 21's synthesized netlist and took it from placement to GDS
+with delay cells at the inputs that hold repair leaves, a tie cell for each
+load, a buffer at every port, and four router passes. The router left 346
+violations, and the routed database misses hold at 85 endpoints, against
+1,319. Its slack is that of the routed database with extracted
+parasitics, read by the ECO stage.
 
 ===  ======  =========  ========  ==========  ======  ========  ======  ==================
 Run  Flops   Stage      WNS (ps)  TNS (ns)    Hold    Overflow  DRC     Area (um2), util.
@@ -87,6 +93,7 @@ Run  Flops   Stage      WNS (ps)  TNS (ns)    Hold    Overflow  DRC     Area (um
 19   33,880  global     -14.4     -0.41       -55.0     0                 30,091, 53%
 20   33,880  global     -22.7     -1.00       -54.1     0                 30,107, 53%
 21   33,880  routed     -53.7     -2.32       -53.5     0       11,474    30,104, 53%
+22   33,880  routed     -37.8     -3.90       -16.4     0       346       30,103, 53%
 ===  ======  =========  ========  ==========  ======  ========  ======  ==================
 
 
@@ -103,8 +110,9 @@ reference placement (run 7), the reset tree and registered dispatch issue
 global route (run 14), the clock gates split for the tree (run 16), and
 the global routes with repair on both trees (runs 17 and 18), and the
 first detailed route, stopped for memory (run 19), the rebuild with
-the detailed router on four threads (run 20), and the first routed
-partition and sign-off run (run 21).
+the detailed router on four threads (run 20), the first routed
+partition and sign-off run (run 21), and the input hold and the four
+router passes (run 22).
 Run 15 repeats run 12's placement on the merged RTL and has no record of
 its own.
 
@@ -139,6 +147,7 @@ Run  Commit    Partition views         WNS (ps)  TNS (ns)  Worst endpoint
 16   9d3a6cf   run 20, after the tree  -57.0     -0.79     ``u_fab_arb`` credit logic
 17   2d5f585   run 20, after the tree  -35.6     -0.36     ``u_fab_arb.credit_one_q``
 18   70db582   run 21, after the tree  -187.9    -13.49    ``u_fab_arb.credit_take_q``
+19   036f103   run 22, after the tree  -29.1     -0.37     ``u_fab_arb.grant_q[0][4]``
 ===  ========  ======================  ========  ========  ===========================
 
 In run 1 synthesis had merged the four partition reset registers into one
@@ -339,3 +348,82 @@ and started again with the two-pass limit. Sign-off's timing run on the routed t
 (``--only timing,layout``) reads -116.9 ps of setup at SS and -139.3 ps
 of hold at FF (``apb_pwdata[28]`` to ``u_apb_csr.scratch_q[28]``, 5,057
 endpoints); its other misses stand in ``signoff/pending``.
+
+Top run 19 took the top from its synthesis (with the ``tcc`` change of
+``8c540b5``) to the tree, on views of run 22's tree (mean insertion 321.9
+ps), with the group repeaters at 65 um instead of 130 um and the
+partitions' halo edges half a row in (``036f103``). On the power grid, the VSS rail at 270.54 um, the first row
+above the partitions, now has 511 vias to the straps, against 19 in top
+run 18, where it reached the grid only between the partitions.
+
+The groups arrive at 629 to 634 ps at SS after balance, 8 to 13 ps later
+than in top run 18, and the top's regions took 129 balance buffers. At FF
+the partitions' clock pins are reached at 207 to 219 ps, 32 to 44 ps
+earlier than in top run 18 (251.6 ps at ``u_port0/clk``). With the
+partition's input delay cells in its views, the flit inputs miss hold at
+FF by 45.1 to 57.4 ps, against 121 ps in top run 18, and meet it at SS by
+36.8 to 47.9 ps. The worst hold at FF is -79.1 ps at
+``u_cpl_route.write_data_q``, and setup in the ``clk`` group is -29.1 ps;
+the -182.4 ps in the table's TNS is one shift path into ``apb_pready``,
+which the stage times with ``scan_en`` free. These are the stage's own
+figures, with placement parasitics, and the run had no hold repair.
+
+With hold repair after the tree (``6fb783b``), repair reached its 10%
+buffer limit (RSZ-0060) and legalization then failed on 3,999 hold
+buffers (DPL-0036). With the port strip inclusive and a reach of 1,000 by
+400 um, legalization had not ended after 50 minutes on one thread and was
+stopped, so the top has no global route on this flow yet.
+
+
+4. Flat timing and targets
+==========================
+
+``make flat-timing`` read sign-off's final netlists and parasitics of run
+21 and top run 18, one mode and corner a session. Slack is in ps; the
+boundary columns count only paths that cross a partition pin.
+
+=======  ======  ======  ======  =================  ================
+Mode     Corner  Setup   Hold    Boundary setup     Boundary hold
+=======  ======  ======  ======  =================  ================
+func     SS      -182.8  -156.9  -131.2             -63.4
+func     FF      77.8    -139.3  77.8               -87.1
+shift    SS      -70.3   -183.2  -70.3              -31.1
+shift    FF      128.4   -146.2  315.4              -45.0
+capture  SS      -290.3  -183.2  -80.3              -56.1
+capture  FF      85.7    -146.2  85.7               -77.3
+=======  ======  ======  ======  =================  ================
+
+At SS the clock reaches the partitions' registers at 586 to 681 ps and
+the top's own at 568 to 746 ps from the clock port, so the latest sink is
+746.2 ps against 595 ps and the spread 178.5 ps against 100 ps. The worst
+setup path at SS runs from ``u_port3/disp_data[298]`` to the arbiter's
+slot register, whose clock is among the top's earliest.
+
+``make targets`` on the same databases (run 21, top run 18) and the four
+drop reports (the partition's whole run, its shift run, which has no
+figure, and the top's two runs with the mended bump list)::
+
+   channel u_port0 to u_port1                0 to 12 um           11.610 um        PASS
+   ozieri_tl SLVT share of cells             <= 25 %              7.60 %           PASS
+   ozieri_tl hold buffer area                < 8 % of cell area   0.00 %           PASS
+   rx_port utilization                       54 % +- 2            52.68 %          PASS
+   rx_port core aspect (height / width)      1.20 +- 0.01         1.200            PASS
+   rx_port SLVT share of cells               <= 25 %              6.19 %           PASS
+   rx_port hold buffer area                  < 8 % of cell area   3.78 %           PASS
+   rx_port clock insertion (SS)              <= 350 ps            360.8 ps         FAIL
+   rx_port clock skew (SS)                   <= 80 ps             74.2 ps          PASS
+   clock insertion from the top port (SS, flat)  <= 595 ps        746.2 ps         FAIL
+   clock skew across the hierarchy (SS, flat)    <= 100 ps        178.5 ps         FAIL
+   rx_port IR drop, traffic                  <= 0.5 %             0.723 %          FAIL
+   rx_port IR drop, shift                    <= 0.5 %             not measured     FAIL
+   ozieri_tl IR drop, traffic                <= 1.9 %             41.212 %         FAIL
+   ozieri_tl IR drop, shift                  <= 1.9 %             8.071 %          FAIL
+
+The other two channels read 11.610 um as well. The script compares file
+dates: the flat summaries were written before the copies of the two final
+databases that it read, whose content is the same, so their dates were
+renewed for this run. The top's fabric drop comes from a run of
+``--only power,ir`` on top run 18 with the mended bump list: VSS 41.2% at
+the first row above the partitions (the rail that top run 19's grid now
+joins to the straps) and VDD 3.14% at an output buffer on the north edge
+(463.7, 364.2 um); its power is 51.6 mW.

@@ -83,3 +83,48 @@ the first three had taken about 30 to 40 minutes. What it left::
    Recheck              0     17     32      0     15      6      1
    Short                0     27     11      0      2      0      0
    eolKeepOut           0    123     10      0      6      0      0
+
+3. Sign-off
+===========
+
+Two partial runs read run 22's final database and GDS. ``--only
+slack,electrical,clocks``::
+
+   PASS  electrical  every slew, capacitance and port-buffer item (the pending
+                     row of run 21's misses is removed)
+   OPEN  slack   setup/func/SS: -0.037771 ns, credit_ok_cpl to blocker[635];
+                 344 of 70895 endpoints miss, by 3.793 ns in all
+                 hold/func/FF: -0.016375 ns, stage_data[355] to a data bank's
+                 wdata_in[35]; 82 of 70895 endpoints miss, by 0.3413 ns in all
+                 hold/capture/FF: -0.035435 ns, scan_en to sts_malformed[9]/SE;
+                 103 endpoints
+
+``--only drc,lvs,routing``::
+
+   OPEN  lvs      fail shorts: 27 shorts: VDD to _108541_ to _108555_ to net21414,
+                  VSS to _084284_, _033560_ to net20529, ...
+   FAIL  routing  the router's 346 violations (M2 end-of-line keep-out 123,
+                  M3 spacing 43, M2 shorts 27, ...)
+
+The hold misses left are at the data banks' write data pins, which the
+memories' typical-only views time as estimates, and at the scan enable in
+capture. Setup has moved into the order window's blocker matrix, 16 ps
+better than run 21's worst. The clock check and the DRC had not ended at
+landing.
+
+4. Runtime
+==========
+
+Placement took 21 minutes, the tree stage with its delay cells 11 minutes,
+the global route stage 17, pin access 8 and the router 130 minutes over
+four passes, the ECO stage's extraction 5 and the final stage 6, while
+the machine also ran the top's tree, a whole sign-off
+run and flat timing, and swapped up to 40 GB. The router's memory peaked
+at 45.8 GB.
+
+5. Next
+=======
+
+The fourth pass took the violations down by a factor of 29, so the next
+route gets more passes. The ECO stage is still off; hold at the data banks
+and the capture scan enable are its first work.

@@ -11,7 +11,7 @@ ports onto two 64-byte fabric channels, routes completions through a
 1,024-entry tag table, and holds the APB registers and the test clock
 controller with five staggered scan shift clocks.
 
-![rx_port routed after two detailed-routing passes, run 21](runs/rx_port_final.png)
+![rx_port routed after four detailed-routing passes, run 22](runs/rx_port_final.png)
 
 The design is specified in `doc/specification.rst`, its ports and registers in
 `doc/interface.rst`, the integration rules in `doc/integration.rst`, and the
@@ -20,18 +20,33 @@ review findings with the test that covers each in `doc/design_review.rst`.
 ## Status
 
 Not signed off. The RTL is frozen at ``8a6393e`` (specification section
-16), and coverage is measured in CI from then on. Both levels have been
-taken once from synthesis through detailed routing, fill and GDS (run 21
-and top run 18). This first full pass stopped the detailed router after
-two passes, so the layouts are not clean (11,474 and 4,897 router
-violations), and it left the ECO stage off, so hold is as the tree
-stage's repair left it. The partition's whole `signoff run` ends open on
-setup (-53.7 ps), hold (-53.5 ps at FF), slew, IR drop (0.72% against
-0.5%), size, DRC, LVS (481 shorts) and one gate-level shift run; the
-bench, coverage, mutants, equivalence, crossings, grid, placement, macros
-and power pass. The top was judged in groups of checks: its crossings pass with the handshakes and resets now listed, and its 16 scan chains shift through every group boundary on the final netlists, but it ends open on setup (-116.9 ps in the arbiter's credit logic), hold (-139.3 ps at FF), slew, IR drop, LVS (217 shorts) and equivalence (the top's scan flops take their enable from a register), and its groups arrive at 616 to 632 ps against 595 ps. The partition is about five times the planned
-cell count. The open items stand in `signoff/pending` and in the table
-below.
+16), and coverage is measured in CI from then on. One RTL change has come
+since, ``8c540b5`` in the test clock controller, for a failing gate-level
+shift test: in test mode `rst_n` now closes the group gates at once.
+
+Both levels have been taken once from synthesis through detailed routing,
+fill and GDS (run 21 and top run 18). The partition's whole `signoff run`
+on run 21 has ended: 19 checks pass (lock, structure, design, bench, equiv,
+placement, coverage, grid, macros, mutants, rtl, crossings, power,
+parasitics, corners, exceptions, clocks, constrained, sdc), routing and
+record fail, and size, gate-level simulation (since mended), IR drop, DRC,
+LVS, slack and electrical are open. Run 22 took the partition through
+placement to GDS again with delay cells at the inputs that hold repair
+leaves, a tie cell for each load, a buffer at every port and four router
+passes: 346 router violations and 27 LVS shorts are left (against 11,474
+and 481), sign-off reads -37.8 ps of setup at SS and -16.4 ps of hold at
+FF (82 endpoints, against 1,317), and every electrical item passes. The
+top's whole run on top run 18 was stopped for memory while the partition
+was routed, after 11 checks (lock, size, structure, design, coverage,
+bench, gatesim, placement and mutants pass, equiv and rtl are open), so the
+rest of the top is judged by groups of checks (see `signoff/pending`).
+Top run 19, with shorter group repeaters and the grid joined to the rows
+next to the partitions, reached the tree stage, where the flit inputs miss
+hold by 45 to 57 ps at FF against 121 ps; with hold repair its
+legalization did not finish. Flat timing and the target script have run on
+run 21 and top run 18 (`runs/runs.rst`, section 4). The partition is about
+five times the planned cell count. The open items stand in
+`signoff/pending` and in the table below.
 
 ## Targets against measured results
 
@@ -49,25 +64,26 @@ run in `runs/runs.rst` and the commit whose RTL and flow gave the figure.
 | Top's own cells | about 15,000 (ceiling 30,000) | 25,089 | top run 4 synthesis, `fe24f30` |
 | Die | about 570 x 220 um | 919.0 x 366.4 um, partitions 220.4 x 264.1 um with 11.6 um channels | top run 4, `fe24f30` |
 | Partition outline | about 131 x 157 um at 54% | 218.2 x 261.9 um core at 50.0% (placed) | run 15, `35ee354` |
-| Partition clock insertion, skew (tree only) | at most 350 ps, 80 ps | 340.4 ps, 62.0 ps (SS, slow corner alone, estimate) | run 16, `d36814a` |
-| Global route overflow (partition) | none | 0, and -24.1 ps of setup after repair, -60.7 ps of hold without hold repair | run 21, `70db582` |
+| Partition clock insertion, skew | at most 350 ps, 80 ps | 360.8 ps, 74.2 ps (SS, routed, extracted) | run 21, `make targets` at `d26b6ca` |
+| Global route overflow (partition) | none | 0, and -18.0 ps of setup after repair, -20.1 ps of hold (hold repaired and delay cells after the tree) | run 22, `036f103` |
 | Global route overflow (top) | none | 0, and -377.5 ps of setup after repair, -263.0 ps of hold without hold repair | top run 14, `540fb2a` |
-| Top setup and hold after its tree | met after routing | -35.6 ps and -110.6 ps (estimates, placement parasitics) | top run 17, `2d5f585` |
+| Top setup and hold after its tree | met after routing | -29.1 ps (`clk` group) and -79.1 ps; flit inputs -45.1 to -57.4 ps at FF (estimates, placement parasitics, no hold repair) | top run 19, `036f103` |
 | `signoff run --early` on the placed database | passes | passes at both levels (lock, placement taps, constrained, sdc, exceptions) | databases of run 15 and top run 4, checked at `1b7d497` |
 | Port rate, two ports at full rate | at least 99% | 99.82% | bench `+test=rate` in CI, `1b7d497` |
 | Drain, four ports, fabric saturated | at least 100% | 108.37% | bench `+test=workload` in CI, `1b7d497` |
 | Empty-queue latency | at most 16 cycles | 14 cycles | bench `+test=directed` in CI, `1b7d497` |
 | Bench runs passing | 12 of 12 | 12 of 12 at both levels | `signoff run --only lock,design,bench,mutants,coverage`, `2c93249` |
+| Gate-level bench runs | every run from every start | rx_port 24 of 24 on run 21's netlists with the `tcc` change; top 24 of 24 on top run 18's | `signoff run --only design,bench,gatesim`, `8c540b5`; top run 18 |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | rx_port 29 of 30 and 17 of 20, ozieri_tl 28 of 30 and 17 of 20 | same run, `2c93249` |
 | Coverage, lines and branches | 90% (from RTL freeze) | rx_port 100% and 99.67%, ozieri_tl 100% and 99.73% | same run, `2c93249` |
 | Protocol models | no error, each under 5 minutes | both pass, 91 s and 262 s | `make model`, `fcb5e37` |
-| Setup and hold in all modes, both corners, routed (partition) | met | setup -53.7 ps (func, SS), hold -53.5 ps (func, FF), capture hold -64.0 ps; ECO off | run 21 `signoff run`, `70db582` |
+| Setup and hold in all modes, both corners, routed (partition) | met | setup -37.8 ps (func, SS, 344 endpoints), hold -16.4 ps (func, FF, 82 endpoints), capture hold -35.4 ps; ECO off | run 22 `signoff run --only slack,electrical,clocks`, `036f103` |
 | Setup and hold in all modes, both corners, routed (top) | met | setup -116.9 ps (func, SS), hold -139.3 ps (func, FF), capture setup -290.3 ps; ECO off | top run 18 `signoff run --only timing,layout`, `70db582` |
-| Insertion delay and skew across the hierarchy | 595 ps, 100 ps | group means 616 to 632 ps at SS (estimate, after the tree); skew not measured | top run 17, `2d5f585` |
-| SLVT share, hold buffers | at most 25%, under 8% | not measured (no level routed in detail) | |
-| Static IR drop, fabric workload | 0.5% partition, 1.9% top | partition 0.72% on VDD and VSS; top: VSS 41.2%, VDD not analysed (a bump column lay beyond the die) | run 21 and top run 18 `signoff run`, `70db582` |
-| Static IR drop, scan shift workload | 0.5% partition, 1.9% top | partition: no figure (the shift test fails on its final netlist); top: VDD 0.98%, VSS 8.07% (rerun with the mended bump list) | same runs |
-| DRC, LVS | clean | partition: 228 markers in five judged rules (125 of 621 windows), 481 shorts, after two router passes; top: DRC had not ended at landing, 217 shorts (VDD to VSS among them) | run 21 and top run 18 `signoff run`, `70db582` |
+| Insertion delay and skew across the hierarchy | 595 ps, 100 ps | 746.2 ps and 178.5 ps at SS (flat, routed); group means 629 to 634 ps after top run 19's tree (estimate) | run 21 and top run 18 `make flat-timing`, `d26b6ca` |
+| SLVT share, hold buffers | at most 25%, under 8% | partition 6.19% and 3.78%, top 7.60% and 0% | run 21 and top run 18 `make targets`, `d26b6ca` |
+| Static IR drop, fabric workload | 0.5% partition, 1.9% top | partition 0.72% on VDD and VSS; top VDD 3.14%, VSS 41.2% (the first row above the partitions, joined to the grid in top run 19, not yet analysed) | run 21 `signoff run`; top run 18 `--only power,ir` with the mended bump list |
+| Static IR drop, scan shift workload | 0.5% partition, 1.9% top | partition: no figure (sign-off reads the shift-only run's clock at 1 ns, from its functional start); top: VDD 0.98%, VSS 8.07% (same row) | run 21 `rx_port_shift --only power,ir` at `6fb783b`; top run 18 |
+| DRC, LVS | clean | partition: 27 shorts and 346 router violations after four passes (run 22; its DRC had not ended at landing), against 228 DRC markers and 481 shorts (run 21); top: DRC not finished, 217 shorts (VDD to VSS among them) | run 22 `--only drc,lvs,routing`, `036f103`; run 21 and top run 18 `signoff run` |
 | Scan shift through every chain | every chain passes | partition: all 16 chains pass on run 21's final netlist; top all 16 chains pass on the final netlists of both levels, 147,232 bits across every group boundary | `make scan-shift`, `70db582` |
 | Four-state reset check | no control output unknown | 0 findings in 783 samples of 20 outputs (synthesized netlists) | `make xcheck`, `70db582` |
 
