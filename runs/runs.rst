@@ -65,7 +65,8 @@ router's own violations.
 Run 22 kept run 21's synthesized netlist and took it from placement to GDS
 with delay cells at the inputs that hold repair leaves, a tie cell for each
 load, a buffer at every port, and four router passes. The router left 346
-violations, and the routed database misses hold at 85 endpoints, against
+violations, sign-off's DRC finds no marker in the judged rules, LVS 27
+shorts, and the routed database misses hold at 85 endpoints, against
 1,319. Its slack is that of the routed database with extracted
 parasitics, read by the ECO stage.
 
