@@ -217,6 +217,8 @@ module ozieri_tl_tb;
   string       test_name;
   int          seed;
   real         period_ns;
+  real         run_period_ns;
+  real         prologue_ns;
   real         drive_delay;
 
   ref_model    model;
@@ -250,10 +252,19 @@ module ozieri_tl_tb;
   // =========================================================================
   // Clocks
   // =========================================================================
+  // +prologue_ns=P runs the core clock at P ns through reset and
+  // configuration, and at period_ns from test mode on (enter_test_mode).
+  // The shift workload takes the shift period there, so that the
+  // partitions' clock never runs faster than the shift mode's period.
   initial begin
     clk = 0;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.0;
+    run_period_ns = period_ns;
+    if ($value$plusargs("prologue_ns=%f", prologue_ns))
+      period_ns = prologue_ns;
+    else
+      prologue_ns = 0.0;
     drive_delay = period_ns / 10.0;
     forever #(period_ns / 2.0) clk = ~clk;
   end
@@ -2345,6 +2356,13 @@ module ozieri_tl_tb;
     // functional assertions are off for the rest of the run.
     $assertoff(0, dut);
     test_mode = 1;
+    // With a prologue period, the core clock takes its own period once the
+    // group gates have closed (the enable register, then the gate's latch).
+    if (prologue_ns > 0.0) begin
+      wait_cycles(4);
+      period_ns   = run_period_ns;
+      drive_delay = period_ns / 10.0;
+    end
     wait_cycles(16);
     #(drive_delay);
     group_outputs(last_port_bits, last_top_bits);
