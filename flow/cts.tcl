@@ -16,6 +16,7 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 read_sdc $flow_sdc
+read_budget_sdc
 
 # ---- memory clock pins ----------------------------------------------------
 # The tree builder puts the memories on a tree of their own, which arrives
@@ -280,6 +281,7 @@ write_db $out/cts_tree.odb
 # paths are repaired for hold at the fast corner as well.
 set ::clock_tree_built 1
 read_sdc $flow_sdc
+read_budget_sdc
 unset_case_analysis [get_ports $repair_free_ports]
 
 # ---- repair ---------------------------------------------------------------
@@ -289,9 +291,14 @@ unset_case_analysis [get_ports $repair_free_ports]
 estimate_parasitics -placement
 if {"setup" in $tree_repair} { repair_timing -setup -setup_margin 0 -repair_tns 0 }
 if {"hold" in $tree_repair} {
+    # A level may free delay cells (hold_cells) for this repair alone.
+    if {[info exists hold_cells]} { unset_dont_use $hold_cells }
+    # A level may keep some endpoints out of hold repair (hold_repair_skip).
+    if {[info exists hold_repair_skip]} { set_false_path -hold -to [get_pins $hold_repair_skip] }
     if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
         puts "repair: hold repair stopped: $message"
     }
+    if {[info exists hold_cells]} { set_dont_use $hold_cells }
     # Endpoints that repair leaves under its margin get delay cells
     # (flow/hold.tcl) up to tree_hold_target, which allows for the hold
     # that routing takes.
@@ -300,7 +307,19 @@ if {"hold" in $tree_repair} {
                              $delay_cell $delay_cells_max $delay_setup_margin tree_delay_]
         puts "repair: $delay_cells delay cells ($delay_cell) at endpoints under $tree_hold_target ps of hold slack"
     }
+    # Memory inputs may be held to a target of their own (macro_hold_target).
+    if {[info exists macro_hold_target]} {
+        set macro_endpoints {}
+        foreach pin [hold_endpoints $macro_hold_target] {
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm ne "NULL" && [[[$iterm getInst] getMaster] isBlock]} { lappend macro_endpoints $pin }
+        }
+        set delay_cells [insert_delay_cells $macro_endpoints $macro_hold_target \
+                             $delay_cell $delay_cells_max $delay_setup_margin macro_delay_]
+        puts "repair: $delay_cells delay cells ($delay_cell) at [llength $macro_endpoints] memory inputs under $macro_hold_target ps of hold slack"
+    }
 }
+if {[info exists hold_repair_skip]} { unset_path_exceptions -hold -to [get_pins $hold_repair_skip] }
 # A level may let legalization move the hold buffers farther than by
 # default (tree_max_displacement, in um across and up).
 if {[info exists tree_max_displacement]} {

@@ -61,6 +61,7 @@ write_verilog -include_pwr_gnd $out/final_pg.v
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $flow_sdc
+read_budget_sdc
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/final.spef

@@ -57,3 +57,10 @@ proc read_views {corners} {
         }
     }
 }
+
+# A level's own budgets for the flow alone (flow_budget_sdc), read after its
+# mode constraints. Sign-off reads the mode constraints only.
+proc read_budget_sdc {} {
+    global flow_budget_sdc
+    if {[info exists flow_budget_sdc]} { read_sdc $flow_budget_sdc }
+}

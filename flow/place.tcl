@@ -26,6 +26,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 # of reading the SDC are counted and any such constraint stops the flow.
 utl::redirectStringBegin
 read_sdc $flow_sdc
+read_budget_sdc
 set sdc_messages [utl::redirectStringEnd]
 puts -nonewline $sdc_messages
 set unmatched [regexp -all {not found|no valid objects} $sdc_messages]

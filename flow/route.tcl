@@ -21,6 +21,7 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 set ::clock_tree_built 1
 read_sdc $flow_sdc
+read_budget_sdc
 set_propagated_clock [all_clocks]
 
 if {$stage eq "grt"} {
@@ -42,6 +43,7 @@ if {$stage eq "grt"} {
     # the clock gate copies that the tree stage adds), so the margin is wide.
     repair_design -slew_margin $route_slew_margin -cap_margin 10
     read_sdc $flow_sdc
+    read_budget_sdc
     estimate_parasitics -global_routing
     if {"setup" in $route_repair} {
         repair_timing -setup -setup_margin 0 -repair_tns $setup_repair_tns -sequence "unbuffer,sizeup,swap,buffer"
@@ -54,6 +56,7 @@ if {$stage eq "grt"} {
             puts "repair: hold repair stopped: $message"
         }
         read_sdc $flow_sdc
+        read_budget_sdc
     }
     global_route -start_incremental
     detailed_placement

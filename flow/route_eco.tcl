@@ -30,6 +30,7 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 set ::clock_tree_built 1
 read_sdc $flow_sdc
+read_budget_sdc
 set_propagated_clock [all_clocks]
 
 # Each corner reads the SPEF itself. Read once, it annotates one corner,

@@ -37,8 +37,13 @@ read_sdc constraints/ozieri_tl/rx_port_views.sdc
 # and before the tree its clock is ideal.
 set stage [file rootname [file tail $source]]
 if {$stage ni {place grt}} { set_propagated_clock [all_clocks] }
+# The final stage writes the routed partition's SPEF beside its database.
+# Extraction in this session would not serve: extract_parasitics leaves the
+# timer without the wires until a SPEF is read, and views written so (from
+# run 22's final database) read a mean insertion of 165.9 ps, against 321.9
+# ps from its tree and 360.8 ps at sign-off.
 if {$stage eq "final"} {
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    read_spef [file rootname $source].spef
 } else {
     estimate_parasitics -placement
 }

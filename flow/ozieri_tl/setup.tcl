@@ -31,7 +31,10 @@ set partition_channel  12.0
 # Partition origins lie on multiples of 0.432 um, the common multiple of the
 # site width and the M5 pitch, so the partitions' M5 pins sit on top tracks.
 set partition_step     0.432
-set port_strip_rows    12
+# The strip under the partitions holds the flit and credit port buffers and
+# the flit inputs' hold cells. At 12 rows, the hold buffers of 2,048 flit
+# inputs found no site there (DPL-0036, top run 19).
+set port_strip_rows    24
 # The north strip carries every partition's north-edge nets to the arbiter
 # in the middle. Its height is sized so that the nets of two partitions
 # cross it on this share of the horizontal tracks of these layers.
@@ -114,10 +117,10 @@ set route_threads      8
 set pin_access_before_route 1
 # Threads of the detailed router, whose first pass nearly fills the memory
 set detailed_route_threads 8
-# Detailed routing passes. The first full pass stops after two, as for the
-# partition: top run 18's first pass alone took 26 minutes and left 27,406
-# violations.
-set detailed_route_passes 2
+# Detailed routing passes. Top run 18 stopped after two (26 and 32
+# minutes), with 27,406 violations after the first and 4,897 after the
+# second.
+set detailed_route_passes 4
 # Timing repair after the tree and after global routing. Hold repair after
 # the tree took 25,427 buffers and still left 9,185 endpoints (top run 10),
 # and when stopped at 10% of the instances (6,477 buffers, top run 14) the
@@ -137,14 +140,24 @@ set setup_repair_tns   20
 # and repair then mends paths that no mode has.
 set repair_free_ports  {scan_en}
 set hold_margin        10
+# Hold repair leaves the partitions' flit inputs alone. Their misses at FF
+# (55 to 100 ps) come from the spread of group arrivals between corners,
+# and their hold cells, legalized up to 160 um from the pins, took setup
+# to -1,107 ps (top run 20, first tree stage). They stay listed misses.
+set hold_repair_skip   {u_port*/flit_*}
 # Hold buffers may add at most this share of the instances. With 25,427
 # of them the north strip could not be legalized, and top run 19's tree
 # stage reached 10% (RSZ-0060).
 set hold_buffer_percent 15
+# Hold repair may also take the kit's delay cells, which every other step
+# bars with the other xp cells. HB4xp67 gives 35 ps at FF in 1.4 sites,
+# where BUFx2 gives 13 ps in 1 site, and the flit inputs miss hold by up
+# to 100 ps in a strip 6.5 um tall.
+set hold_cells         {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 # Hold buffers start at their load pins, many of them at the partitions'
 # pins, so legalization after the tree may move them this far (um across
-# and up).
-set tree_max_displacement {1000 400}
+# and up). At 1,000 by 400 um, legalization had not ended after 50 minutes.
+set tree_max_displacement {200 40}
 # The top repairs no hold after the tree (tree_repair), so it places no
 # delay cells there either (flow/hold.tcl).
 set tree_hold_target   0

@@ -31,6 +31,7 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 repair_design -slew_margin 20 -cap_margin 20
 read_sdc $flow_sdc
+read_budget_sdc
 
 # ---- setup ----------------------------------------------------------------
 estimate_parasitics -placement

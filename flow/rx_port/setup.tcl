@@ -56,6 +56,7 @@ set scan_flop_map    {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 # ---- placement ------------------------------------------------------------
 set place_density    0.62
 set flow_sdc         constraints/rx_port/func.sdc
+set flow_budget_sdc  constraints/rx_port/budget.sdc
 
 # ---- routing --------------------------------------------------------------
 # The detailed router runs on more threads than the other stages.
@@ -91,6 +92,12 @@ set hold_buffer_percent 20
 # of hold slack at FF from the tree stage (-38.3 ps at pin_rst_n_q) to the
 # routed database (-53.5 ps).
 set tree_hold_target 25
+# Memory inputs are held to a target of their own, since routing took up
+# to 26 ps of hold from the data banks' wdata_in (run 22: -16.4 ps at FF).
+set macro_hold_target 40
+# Hold repair may also take the kit's delay cells, which every other step
+# bars with the other xp cells (HB4xp67: 35 ps at FF in 1.4 sites).
+set hold_cells       {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 # Slew margin (%) of the electrical repair after global routing
 set route_slew_margin 20
 #                    layer  share of tracks kept free
