@@ -24,6 +24,14 @@ read_sdc $flow_sdc
 read_budget_sdc
 set_propagated_clock [all_clocks]
 
+proc congestion_left {log} {
+    if {![file exists $log]} { error "grt: no log of the incremental route at $log" }
+    set channel [open $log]
+    set text [read $channel]
+    close $channel
+    return [regexp {GRT-0115} $text]
+}
+
 if {$stage eq "grt"} {
     # ---- global route -----------------------------------------------------
     # M2 is crowded by the cells' pins and the rails, so it keeps more of its
@@ -60,9 +68,16 @@ if {$stage eq "grt"} {
     }
     global_route -start_incremental
     detailed_placement
-    global_route -end_incremental -congestion_report_file $out/grt_congestion_repaired.rpt
+    # With overflow left after the repair, the stage still fails, but only
+    # after it has written a database to read. The incremental route writes
+    # no congestion report, so its warning (GRT-0115) is read from its log.
+    tee -file $out/grt_incremental.log {global_route -end_incremental -allow_congestion}
     check_placement -verbose
     global_connect
+    if {[congestion_left $out/grt_incremental.log]} {
+        write_db $out/grt_congested.odb
+        error "grt: overflow left after repair (GRT-0115), see $out/grt_congested.odb"
+    }
 
     write_db $out/grt.odb
 

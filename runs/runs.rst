@@ -69,6 +69,13 @@ violations, sign-off's DRC finds no marker in the judged rules, LVS 27
 shorts, and the routed database misses hold at 85 endpoints, against
 1,319. Its slack is that of the routed database with extracted
 parasitics, read by the ECO stage.
+Run 23 took run 22's placement through the tree and global routing with
+hold budgets that only the flow reads: 40 ps more on the flit inputs, for
+the top's clock spread at FF, the capture mode's budget on ``scan_en``, and
+40 ps of hold on the memory inputs. It reached global routing without
+overflow, with -27.9 ps of setup and -13.9 ps of hold at eight memory
+inputs (estimates). It was not routed in detail: the top's stages and its
+whole sign-off run held the machine.
 
 ===  ======  =========  ========  ==========  ======  ========  ======  ==================
 Run  Flops   Stage      WNS (ps)  TNS (ns)    Hold    Overflow  DRC     Area (um2), util.
@@ -95,6 +102,7 @@ Run  Flops   Stage      WNS (ps)  TNS (ns)    Hold    Overflow  DRC     Area (um
 20   33,880  global     -22.7     -1.00       -54.1     0                 30,107, 53%
 21   33,880  routed     -53.7     -2.32       -53.5     0       11,474    30,104, 53%
 22   33,880  routed     -37.8     -3.90       -16.4     0       346       30,103, 53%
+23   33,880  global     -27.9     -1.58       -13.9     0                 30,293, 53%
 ===  ======  =========  ========  ==========  ======  ========  ======  ==================
 
 
@@ -112,8 +120,8 @@ global route (run 14), the clock gates split for the tree (run 16), and
 the global routes with repair on both trees (runs 17 and 18), and the
 first detailed route, stopped for memory (run 19), the rebuild with
 the detailed router on four threads (run 20), the first routed
-partition and sign-off run (run 21), and the input hold and the four
-router passes (run 22).
+partition and sign-off run (run 21), the input hold and the four
+router passes (run 22), and the flow's hold budgets (run 23).
 Run 15 repeats run 12's placement on the merged RTL and has no record of
 its own.
 
@@ -375,56 +383,118 @@ buffers (DPL-0036). With the port strip inclusive and a reach of 1,000 by
 400 um, legalization had not ended after 50 minutes on one thread and was
 stopped, so the top has no global route on this flow yet.
 
+Top run 18's whole ``signoff run`` ended in this session, at ``0509d95``,
+the commit that built it, in a worktree of that commit beside the build
+of runs 21 and 18. It passes 19 checks (lock, size, structure, design,
+bench, gatesim, coverage, placement, grid, crossings, mutants, power,
+macros, parasitics, corners, exceptions, constrained, sdc, goals), and
+its misses are those of ``signoff/pending``: DRC reads 1,028 markers in
+11 judged rules on 681 of the die's 3,404 windows, nearly all of them M4
+spacing and bends in the arbiter zone, where the router had stopped. The
+clocks check, which the group runs had not reached, fails on port skew
+(82.9 ps against 50 at six port registers, ``fab_c0_route[14]``) and on
+clock slew at TT (218 ps against 60 at 54 APB register clock pins); it
+had no pending row, so the run's verdict was FAIL, and the row now stands
+in ``signoff/pending``.
+
+Top run 20 took top run 19's synthesis from the floorplan with a port
+strip of 24 rows instead of 12 and, for the first time, views of the
+routed partition (run 22's final database). Those views first read a mean
+insertion of 165.9 ps, since ``extract_parasitics`` leaves the timer
+without the wires until a SPEF is read; with the final stage's SPEF they
+read 282.9 ps, against 321.9 ps from run 22's tree. The groups then meet
+at 582 to 596 ps after balance (SS, estimate), against 629 to 634 ps.
+
+Hold repair after the tree may now take the kit's HB delay cells (35 ps
+at FF in 1.4 sites of HB4xp67, against 13 ps in one site of BUFx2). With
+the flit inputs included, repair met hold everywhere with 8,439 cells,
+but the flit inputs' cells found no room in the port strip: legalized up
+to 160 um away, they took the flit inputs' setup to -1,107 ps
+(``u_port0/flit_valid``). The flit inputs are now left out of repair
+(``hold_repair_skip``), and the run repaired hold with 6,471 HB4xp67 and
+14 BUFx2, all legalized within 9 um::
+
+   clock: group top arrives at 582.1 ps with 1 balance buffers
+   clock: group u_port0 arrives at 588.1 ps with 0 balance buffers
+   clock: group u_port2 arrives at 595.6 ps with 6 balance buffers
+   worst slack max -151.5   (u_apb_csr.scratch_q[31]/SI, path delay group)
+   worst slack min -45.5    (u_port0/flit_data[33])
+   tns min -22746.0
+
+Setup in the ``clk`` group is -32.3 ps, on shift paths timed with
+``scan_en`` free. The flit inputs miss hold at FF by up to 45.5 ps: at SS
+the groups meet, but at FF the partitions' registers come later than the
+top's, since more of their clock path is wire. The partition takes 40 ps
+of that in run 23's flow; the rest needs a balance of the groups that
+holds at both corners.
+
+Global routing of top run 20 ended without overflow (1,832,506 um), and
+the repair after it put 1,944 buffers on 1,495 nets for slew and took
+setup from -264.1 to -213.0 ps (``u_fab_arb.start_q[1]``). The
+incremental route after that repair then ended with congestion
+(GRT-0116), and the stage stopped. A second run of the stage let the
+incremental route end with its overflow, to have a database to read: with
+global-route parasitics it reads -225.3 ps of setup and -178.1 ps of hold
+(TNS -131.4 ns) at FF, so the hold that the tree stage repaired with
+placement parasitics does not hold once the wires are routed. The stage
+meant to fail after writing that database, on the congestion report, but
+the incremental route writes none, and the database came out as
+``grt.odb``; it was renamed by hand. The stage now reads the route's
+warning (GRT-0115) from its log and fails on it: the check flags top run
+20's log and passes run 22's. Where the overflow lies was not read.
+
 
 4. Flat timing and targets
 ==========================
 
 ``make flat-timing`` read sign-off's final netlists and parasitics of run
-21 and top run 18, one mode and corner a session. Slack is in ps; the
-boundary columns count only paths that cross a partition pin.
+22 (its timing group run) and top run 18 (its whole run), one mode and
+corner a session. Slack is in ps; the boundary columns count only paths
+that cross a partition pin. The figures of run 21 with top run 18 follow
+in brackets.
 
-=======  ======  ======  ======  =================  ================
-Mode     Corner  Setup   Hold    Boundary setup     Boundary hold
-=======  ======  ======  ======  =================  ================
-func     SS      -182.8  -156.9  -131.2             -63.4
-func     FF      77.8    -139.3  77.8               -87.1
-shift    SS      -70.3   -183.2  -70.3              -31.1
-shift    FF      128.4   -146.2  315.4              -45.0
-capture  SS      -290.3  -183.2  -80.3              -56.1
-capture  FF      85.7    -146.2  85.7               -77.3
-=======  ======  ======  ======  =================  ================
+=======  ======  ================  ================  =================  ================
+Mode     Corner  Setup             Hold              Boundary setup     Boundary hold
+=======  ======  ================  ================  =================  ================
+func     SS      -105.3 (-182.8)   -156.4 (-156.9)   -91.0 (-131.2)     -25.4 (-63.4)
+func     FF      120.7 (77.8)      -139.1 (-139.3)   120.7 (77.8)       -36.9 (-87.1)
+shift    SS      -22.6 (-70.3)     -182.8 (-183.2)   13.5 (-70.3)       61.5 (-31.1)
+shift    FF      128.4 (128.4)     -146.0 (-146.2)   320.2 (315.4)      5.0 (-45.0)
+capture  SS      -290.3 (-290.3)   -182.8 (-183.2)   -67.4 (-80.3)      37.9 (-56.1)
+capture  FF      131.5 (85.7)      -146.0 (-146.2)   131.5 (85.7)       -28.1 (-77.3)
+=======  ======  ================  ================  =================  ================
 
-At SS the clock reaches the partitions' registers at 586 to 681 ps and
-the top's own at 568 to 746 ps from the clock port, so the latest sink is
-746.2 ps against 595 ps and the spread 178.5 ps against 100 ps. The worst
-setup path at SS runs from ``u_port3/disp_data[298]`` to the arbiter's
-slot register, whose clock is among the top's earliest.
+The worst paths lie inside the top (its APB registers for hold, the APB
+ready path in capture), which top run 18 leaves unrepaired, so they do not
+change. Run 22's input delay cells take the boundary hold at FF from -87.1
+to -36.9 ps. The clock reaches the latest sink 746.2 ps after the top's
+clock port, and the spread is 178.5 ps, both set by top run 18's tree.
 
-``make targets`` on the same databases (run 21, top run 18) and the four
-drop reports (the partition's whole run, its shift run, which has no
-figure, and the top's two runs with the mended bump list)::
+``make targets`` on run 22's final database and SPEF, top run 18's final
+database, these flat summaries and the four drop reports (the partition's
+whole run on run 21, its shift run on run 22, the top's whole run and its
+shift run on top run 18)::
 
    channel u_port0 to u_port1                0 to 12 um           11.610 um        PASS
    ozieri_tl SLVT share of cells             <= 25 %              7.60 %           PASS
    ozieri_tl hold buffer area                < 8 % of cell area   0.00 %           PASS
-   rx_port utilization                       54 % +- 2            52.68 %          PASS
+   rx_port utilization                       54 % +- 2            52.67 %          PASS
    rx_port core aspect (height / width)      1.20 +- 0.01         1.200            PASS
-   rx_port SLVT share of cells               <= 25 %              6.19 %           PASS
-   rx_port hold buffer area                  < 8 % of cell area   3.78 %           PASS
-   rx_port clock insertion (SS)              <= 350 ps            360.8 ps         FAIL
-   rx_port clock skew (SS)                   <= 80 ps             74.2 ps          PASS
+   rx_port SLVT share of cells               <= 25 %              6.02 %           PASS
+   rx_port hold buffer area                  < 8 % of cell area   3.96 %           PASS
+   rx_port clock insertion (SS)              <= 350 ps            356.8 ps         FAIL
+   rx_port clock skew (SS)                   <= 80 ps             74.3 ps          PASS
    clock insertion from the top port (SS, flat)  <= 595 ps        746.2 ps         FAIL
    clock skew across the hierarchy (SS, flat)    <= 100 ps        178.5 ps         FAIL
    rx_port IR drop, traffic                  <= 0.5 %             0.723 %          FAIL
-   rx_port IR drop, shift                    <= 0.5 %             not measured     FAIL
+   rx_port IR drop, shift                    <= 0.5 %             0.156 %          PASS
    ozieri_tl IR drop, traffic                <= 1.9 %             41.212 %         FAIL
    ozieri_tl IR drop, shift                  <= 1.9 %             8.071 %          FAIL
 
-The other two channels read 11.610 um as well. The script compares file
-dates: the flat summaries were written before the copies of the two final
-databases that it read, whose content is the same, so their dates were
-renewed for this run. The top's fabric drop comes from a run of
-``--only power,ir`` on top run 18 with the mended bump list: VSS 41.2% at
-the first row above the partitions (the rail that top run 19's grid now
-joins to the straps) and VDD 3.14% at an output buffer on the north edge
-(463.7, 364.2 um); its power is 51.6 mW.
+The other two channels read 11.610 um as well. The partition's shift drop
+comes from a run of ``--only power,ir`` on ``rx_port_shift`` whose
+workload now runs reset and configuration at the shift period
+(``+prologue_ns=8``): 35.84 mW and 0.98 mV. The top's fabric drop is that
+of its whole run: VSS 41.2% at the first row above the partitions (the
+rail that top run 19's grid joins to the straps) and VDD 3.14% at an
+output buffer on the north edge (463.7, 364.2 um).

@@ -24,29 +24,27 @@ Not signed off. The RTL is frozen at ``8a6393e`` (specification section
 since, ``8c540b5`` in the test clock controller, for a failing gate-level
 shift test: in test mode `rst_n` now closes the group gates at once.
 
-Both levels have been taken once from synthesis through detailed routing,
-fill and GDS (run 21 and top run 18). The partition's whole `signoff run`
-on run 21 has ended: 19 checks pass (lock, structure, design, bench, equiv,
-placement, coverage, grid, macros, mutants, rtl, crossings, power,
-parasitics, corners, exceptions, clocks, constrained, sdc), routing and
-record fail, and size, gate-level simulation (since mended), IR drop, DRC,
-LVS, slack and electrical are open. Run 22 took the partition through
-placement to GDS again with delay cells at the inputs that hold repair
-leaves, a tie cell for each load, a buffer at every port and four router
-passes: 346 router violations and 27 LVS shorts are left (against 11,474
-and 481), DRC passes the judged rules on the windows that it drew, sign-off reads -37.8 ps of setup at SS and -16.4 ps of hold at
-FF (82 endpoints, against 1,317), and every electrical item passes. The
-top's whole run on top run 18 was stopped for memory while the partition
-was routed, after 11 checks (lock, size, structure, design, coverage,
-bench, gatesim, placement and mutants pass, equiv and rtl are open), so the
-rest of the top is judged by groups of checks (see `signoff/pending`).
-Top run 19, with shorter group repeaters and the grid joined to the rows
-next to the partitions, reached the tree stage, where the flit inputs miss
-hold by 45 to 57 ps at FF against 121 ps; with hold repair its
-legalization did not finish. Flat timing and the target script have run on
-run 21 and top run 18 (`runs/runs.rst`, section 4). The partition is about
-five times the planned cell count. The open items stand in
-`signoff/pending` and in the table below.
+Both levels have been taken from synthesis through detailed routing, fill
+and GDS (run 21 and top run 18), and each has a complete `signoff run`
+report. The partition's run on run 21 passes 19 checks; the top's run on top
+run 18 passes 19 as well (lock, size, structure, design, bench, gatesim,
+coverage, placement, grid, crossings, mutants, power, macros, parasitics,
+corners, exceptions, constrained, sdc, goals). Their misses (slack,
+electrical, clock slew and port skew at the top, IR drop, DRC, LVS, router
+violations, equivalence of the top's scan enable, levels and record) stand
+in `signoff/pending` with their figures. Run 22 took the partition through
+placement to GDS again: 346 router violations and 27 LVS shorts are left,
+DRC passes the judged rules on the windows that it drew, sign-off reads
+-37.8 ps of setup at SS and -16.4 ps of hold at FF, every electrical item
+passes, and the shift workload's drop is 0.156%. Run 23 (tree and global
+route only) adds flow-only hold budgets for the flit inputs and the scan
+enable and a memory hold target. Top run 20, on views of run 22's final
+database, reaches its groups at 582 to 596 ps after the tree and repairs
+hold everywhere but at the partitions' flit inputs, which miss by up to
+45.5 ps at FF from the groups' spread between corners; its global route
+after repair did not end without overflow. Flat timing and the target
+script have run on run 22 and top run 18 (`runs/runs.rst`, section 4). The
+partition is about five times the planned cell count.
 
 ## Targets against measured results
 
@@ -64,10 +62,10 @@ run in `runs/runs.rst` and the commit whose RTL and flow gave the figure.
 | Top's own cells | about 15,000 (ceiling 30,000) | 25,089 | top run 4 synthesis, `fe24f30` |
 | Die | about 570 x 220 um | 919.0 x 366.4 um, partitions 220.4 x 264.1 um with 11.6 um channels | top run 4, `fe24f30` |
 | Partition outline | about 131 x 157 um at 54% | 218.2 x 261.9 um core at 50.0% (placed) | run 15, `35ee354` |
-| Partition clock insertion, skew | at most 350 ps, 80 ps | 360.8 ps, 74.2 ps (SS, routed, extracted) | run 21, `make targets` at `d26b6ca` |
-| Global route overflow (partition) | none | 0, and -18.0 ps of setup after repair, -20.1 ps of hold (hold repaired and delay cells after the tree) | run 22, `036f103` |
-| Global route overflow (top) | none | 0, and -377.5 ps of setup after repair, -263.0 ps of hold without hold repair | top run 14, `540fb2a` |
-| Top setup and hold after its tree | met after routing | -29.1 ps (`clk` group) and -79.1 ps; flit inputs -45.1 to -57.4 ps at FF (estimates, placement parasitics, no hold repair) | top run 19, `036f103` |
+| Partition clock insertion, skew | at most 350 ps, 80 ps | 356.8 ps, 74.3 ps (SS, routed, extracted) | run 22, `make targets` at `c437a5f` |
+| Global route overflow (partition) | none | 0, and -27.9 ps of setup after repair, -13.9 ps of hold at eight memory inputs (flow hold budgets) | run 23, `c437a5f` |
+| Global route overflow (top) | none | 0 before repair (1,832,506 um); the incremental route after the slew and setup repair (1,944 buffers) ended with congestion | top run 20, `c437a5f` |
+| Top setup and hold after its tree | met after routing | -32.3 ps (`clk` group), hold met with 6,471 HB4xp67 but at the flit inputs, -45.5 ps at FF (left out of repair); groups at 582 to 596 ps (estimates) | top run 20, `c437a5f` |
 | `signoff run --early` on the placed database | passes | passes at both levels (lock, placement taps, constrained, sdc, exceptions) | databases of run 15 and top run 4, checked at `1b7d497` |
 | Port rate, two ports at full rate | at least 99% | 99.82% | bench `+test=rate` in CI, `1b7d497` |
 | Drain, four ports, fabric saturated | at least 100% | 108.37% | bench `+test=workload` in CI, `1b7d497` |
@@ -79,11 +77,11 @@ run in `runs/runs.rst` and the commit whose RTL and flow gave the figure.
 | Protocol models | no error, each under 5 minutes | both pass, 91 s and 262 s | `make model`, `fcb5e37` |
 | Setup and hold in all modes, both corners, routed (partition) | met | setup -37.8 ps (func, SS, 344 endpoints), hold -16.4 ps (func, FF, 82 endpoints), capture hold -35.4 ps; ECO off | run 22 `signoff run --only slack,electrical,clocks`, `036f103` |
 | Setup and hold in all modes, both corners, routed (top) | met | setup -116.9 ps (func, SS), hold -139.3 ps (func, FF), capture setup -290.3 ps; ECO off | top run 18 `signoff run --only timing,layout`, `70db582` |
-| Insertion delay and skew across the hierarchy | 595 ps, 100 ps | 746.2 ps and 178.5 ps at SS (flat, routed); group means 629 to 634 ps after top run 19's tree (estimate) | run 21 and top run 18 `make flat-timing`, `d26b6ca` |
-| SLVT share, hold buffers | at most 25%, under 8% | partition 6.19% and 3.78%, top 7.60% and 0% | run 21 and top run 18 `make targets`, `d26b6ca` |
-| Static IR drop, fabric workload | 0.5% partition, 1.9% top | partition 0.72% on VDD and VSS; top VDD 3.14%, VSS 41.2% (the first row above the partitions, joined to the grid in top run 19, not yet analysed) | run 21 `signoff run`; top run 18 `--only power,ir` with the mended bump list |
-| Static IR drop, scan shift workload | 0.5% partition, 1.9% top | partition: no figure (sign-off reads the shift-only run's clock at 1 ns, from its functional start); top: VDD 0.98%, VSS 8.07% (same row) | run 21 `rx_port_shift --only power,ir` at `6fb783b`; top run 18 |
-| DRC, LVS | clean | partition: no marker in the judged rules on 125 of 621 windows, 27 shorts, 346 router violations after four passes (run 22), against 228 markers and 481 shorts (run 21); top: DRC not finished, 217 shorts (VDD to VSS among them) | run 22 `--only drc,lvs,routing`, `036f103`; run 21 and top run 18 `signoff run` |
+| Insertion delay and skew across the hierarchy | 595 ps, 100 ps | 746.2 ps and 178.5 ps at SS (flat, routed); group means 582 to 596 ps after top run 20's tree (estimate) | run 22 and top run 18 `make flat-timing`, `c437a5f`; top run 20 |
+| SLVT share, hold buffers | at most 25%, under 8% | partition 6.02% and 3.96%, top 7.60% and 0% | run 22 and top run 18 `make targets`, `c437a5f` |
+| Static IR drop, fabric workload | 0.5% partition, 1.9% top | partition 0.72% on VDD and VSS; top VDD 3.14%, VSS 41.2% (the first row above the partitions, joined to the grid from top run 19 on, not yet analysed) | run 21 `signoff run`; top run 18 `signoff run` at `0509d95` |
+| Static IR drop, scan shift workload | 0.5% partition, 1.9% top | partition 0.156% (35.84 mW); top VDD 0.98%, VSS 8.07% (same row) | run 22 `rx_port_shift --only power,ir` at `4b92c3b`; top run 18 |
+| DRC, LVS | clean | partition: no marker in the judged rules on 125 of 621 windows, 27 shorts, 346 router violations after four passes (run 22), against 228 markers and 481 shorts (run 21); top: 1,028 markers in 11 judged rules on 681 of 3,404 windows, 217 shorts (VDD to VSS among them) | run 22 `--only drc,lvs,routing`, `036f103`; run 21 and top run 18 `signoff run` |
 | Scan shift through every chain | every chain passes | partition: all 16 chains pass on run 21's final netlist; top all 16 chains pass on the final netlists of both levels, 147,232 bits across every group boundary | `make scan-shift`, `70db582` |
 | Four-state reset check | no control output unknown | 0 findings in 783 samples of 20 outputs (synthesized netlists) | `make xcheck`, `70db582` |
 
