@@ -79,7 +79,9 @@ build/$(1)/synth.v: build/$(1)/synth.stamp
 	LEVEL=$(1) DESIGN_JSON=$$(call design_json,$(1)) $(YOSYS) -q -l build/$(1)/synth.log -c flow/synth.tcl
 	@grep -A3 "Chip area" build/$(1)/synth_stat.txt | head -4
 
-build/$(1)/floorplan.stamp: build/$(1)/synth.v $$($(1)_BLOCK_LEF) FORCE
+# Every stage reads the partition's timing views with the kit, but only the
+# tree and later stages are redone when they change (order-only here).
+build/$(1)/floorplan.stamp: build/$(1)/synth.v $$($(1)_BLOCK_LEF) FORCE | $$($(1)_BLOCK_TIMING)
 	$$(call stamp,$$($(1)_SETUP) $$< flow/floorplan.tcl flow/scan.tcl flow/$(1)/floorplan.tcl $$(wildcard flow/$(1)/outline.tcl) $$($(1)_BLOCK_LEF),$(OPENROAD) -version)
 
 build/$(1)/floorplan.odb: build/$(1)/floorplan.stamp
