@@ -76,6 +76,13 @@ the top's clock spread at FF, the capture mode's budget on ``scan_en``, and
 overflow, with -27.9 ps of setup and -13.9 ps of hold at eight memory
 inputs (estimates). It was not routed in detail: the top's stages and its
 whole sign-off run held the machine.
+Run 24 rebuilt run 23's flow from synthesis on a new machine (flow at
+``a992b8b``) as far as global routing, and repeated run 22's placement
+(-25.4 ps) and run 23's tree and global route to the picosecond: 8,741
+hold buffers and 1,666 delay cells after the tree, no overflow, -27.9 ps of
+setup and -13.9 ps of hold at the same eight memory inputs. It was not
+routed in detail, since the router's four passes (about 130 minutes and
+46 GB) would not have ended within the session.
 
 ===  ======  =========  ========  ==========  ======  ========  ======  ==================
 Run  Flops   Stage      WNS (ps)  TNS (ns)    Hold    Overflow  DRC     Area (um2), util.
@@ -103,6 +110,7 @@ Run  Flops   Stage      WNS (ps)  TNS (ns)    Hold    Overflow  DRC     Area (um
 21   33,880  routed     -53.7     -2.32       -53.5     0       11,474    30,104, 53%
 22   33,880  routed     -37.8     -3.90       -16.4     0       346       30,103, 53%
 23   33,880  global     -27.9     -1.58       -13.9     0                 30,293, 53%
+24   33,880  global     -27.9     -1.58       -13.9     0                 30,293, 53%
 ===  ======  =========  ========  ==========  ======  ========  ======  ==================
 
 
@@ -157,6 +165,8 @@ Run  Commit    Partition views         WNS (ps)  TNS (ns)  Worst endpoint
 17   2d5f585   run 20, after the tree  -35.6     -0.36     ``u_fab_arb.credit_one_q``
 18   70db582   run 21, after the tree  -187.9    -13.49    ``u_fab_arb.credit_take_q``
 19   036f103   run 22, after the tree  -29.1     -0.37     ``u_fab_arb.grant_q[0][4]``
+20   c437a5f   run 22, routed          -213.0    --        ``u_fab_arb.start_q[1]``
+21   d8f960d   run 24, after the tree  -202.3    -3.50     ``u_fab_arb.hit_q[1][6]``
 ===  ========  ======================  ========  ========  ===========================
 
 In run 1 synthesis had merged the four partition reset registers into one
@@ -442,6 +452,28 @@ the incremental route writes none, and the database came out as
 ``grt.odb``; it was renamed by hand. The stage now reads the route's
 warning (GRT-0115) from its log and fails on it: the check flags top run
 20's log and passes run 22's. Where the overflow lies was not read.
+
+Top run 21 rebuilt the top from synthesis on a new machine (``d8f960d``),
+with the abstract of run 24's placement and the timing views of run 24's
+tree, each corner written in a session of its own. At the tree the groups
+meet at 622.9 to 634.9 ps (SS, estimate; the views read a mean partition
+insertion of 321.9 ps), hold repair put in 7,050 buffers, and the flit
+inputs miss hold by up to 19.6 ps (``u_port3/flit_data[17]``), against
+45.5 ps in top run 20, from the partition's 40 ps flit budget. Setup is
+-160.9 ps on the path-delay group (``apb_pready`` scan input) and -80.1 ps
+in ``clk`` (``u_fab_arb.hit_q[1][6]``). The APB scratch registers' clock
+pins, where top run 18 failed the clock slew limit at 218 ps, read 37.5 ps
+at TT here (estimate after the tree). Global routing then ended without
+overflow, and so did the incremental route after the repair, which put
+1,893 buffers on 1,399 nets for slew (1,838,157 um, 73% of the core);
+the global-route check passed on an empty incremental log. With
+global-route parasitics: setup -202.3 ps (``clk`` group -133.2 ps at
+``u_fab_arb.hit_q[1][6]``), hold -69.3 ps on shift paths into
+``u_fab_arb`` slot registers, the flit inputs -45.3 ps, TNS -31.6 ns,
+against -178.1 ps and -131.4 ns in top run 20's congested database. The
+tree's hold estimate again does not hold once the wires are routed. The
+top was not routed in detail this session: its views are the partition's
+tree's, not the routed partition's.
 
 
 4. Flat timing and targets

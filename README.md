@@ -45,6 +45,12 @@ hold everywhere but at the partitions' flit inputs, which miss by up to
 after repair did not end without overflow. Flat timing and the target
 script have run on run 22 and top run 18 (`runs/runs.rst`, section 4). The
 partition is about five times the planned cell count.
+On a new machine, run 24 and top run 21 rebuilt both levels from synthesis
+as far as global routing: the partition repeats run 23 exactly, and the top,
+with views of run 24's tree, now routes globally without overflow after its
+repair, with the flit inputs' hold at -19.6 ps after the tree (against
+-45.5 ps). Neither was routed in detail this time. The sign-off command has
+since gained an antenna check, which has no figure yet at either level.
 
 ## Targets against measured results
 
@@ -64,8 +70,8 @@ run in `runs/runs.rst` and the commit whose RTL and flow gave the figure.
 | Partition outline | about 131 x 157 um at 54% | 218.2 x 261.9 um core at 50.0% (placed) | run 15, `35ee354` |
 | Partition clock insertion, skew | at most 350 ps, 80 ps | 356.8 ps, 74.3 ps (SS, routed, extracted) | run 22, `make targets` at `c437a5f` |
 | Global route overflow (partition) | none | 0, and -27.9 ps of setup after repair, -13.9 ps of hold at eight memory inputs (flow hold budgets) | run 23, `c437a5f` |
-| Global route overflow (top) | none | 0 before repair (1,832,506 um); the incremental route after the slew and setup repair (1,944 buffers) ended with congestion | top run 20, `c437a5f` |
-| Top setup and hold after its tree | met after routing | -32.3 ps (`clk` group), hold met with 6,471 HB4xp67 but at the flit inputs, -45.5 ps at FF (left out of repair); groups at 582 to 596 ps (estimates) | top run 20, `c437a5f` |
+| Global route overflow (top) | none | 0, also after the slew and setup repair (1,893 buffers; 1,838,157 um); -202.3 ps of setup and -69.3 ps of hold with global-route parasitics (views of the partition's tree) | top run 21, `d8f960d` |
+| Top setup and hold after its tree | met after routing | -160.9 ps (path-delay group), -80.1 ps (`clk` group), hold met with 7,050 buffers but at the flit inputs, -19.6 ps (left out of repair); groups at 622.9 to 634.9 ps (estimates) | top run 21, `d8f960d` |
 | `signoff run --early` on the placed database | passes | passes at both levels (lock, placement taps, constrained, sdc, exceptions) | databases of run 15 and top run 4, checked at `1b7d497` |
 | Port rate, two ports at full rate | at least 99% | 99.82% | bench `+test=rate` in CI, `1b7d497` |
 | Drain, four ports, fabric saturated | at least 100% | 108.37% | bench `+test=workload` in CI, `1b7d497` |
