@@ -84,3 +84,10 @@ min = 100
 [[goal]]
 figure = "bench_idle_latency_cycles"   # last flit beat at the top input to header at the fabric output
 max = 16
+
+# Outline at RTL freeze: four partitions of 217.7 x 260.8 um (54% utilization) in a row
+# with channels of at most 12 um, plus the port buffer row, the north strip and the margins
+# of the frozen floorplan (102.3 um of height, 2.6 um of width).
+[[goal]]
+figure = "die_area_um2"
+max = 330300
