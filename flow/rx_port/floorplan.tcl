@@ -44,27 +44,28 @@ place_macro -macro_name [lindex $headers 1] -orientation R0 -exact \
     -location [list [snap [expr {$right - $header_w}] $left $site_w] $header_y]
 
 # ---- data banks -----------------------------------------------------------
-# Two columns a side, two banks a column, below the header macros. Banks are
-# taken in name order, so lanes 0 and 1 stand on the west side and lanes 2
-# and 3 on the east, each lane as an outer and an inner bank side by side.
-# The channel between the columns carries the outer banks' pins.
-set banks        [instances_of $block fakeregfile_128x64]
-set bank_w       8.36
-set bank_h       33.6
-set bank_channel 8.0
-set macro_gap    [expr {2 * $macro_halo}]
-set upper_y      [snap_row [expr {$header_y - $macro_gap - $bank_h}]]
-set lower_y      [snap_row [expr {$upper_y - $macro_gap - $bank_h}]]
-set west_outer   $left
-set west_inner   [snap [expr {$left + $bank_w + $bank_channel}] $left $site_w]
-set east_outer   [snap [expr {$right - $bank_w}] $left $site_w]
-set east_inner   [snap [expr {$east_outer - $bank_channel - $bank_w}] $left $site_w]
+# One column a side under the header macros, two lanes a column, each lane's
+# high bank above its low one. The banks stand at equal gaps down to the
+# south edge, so the logic rows reach the side edges between them and the
+# south corners are not left empty. Banks are taken in name order, lanes 0
+# and 1 on the west side and lanes 2 and 3 on the east.
+set banks      [instances_of $block fakeregfile_128x64]
+set bank_w     8.36
+set bank_h     33.6
+set macro_gap  [expr {2 * $macro_halo}]
+set bank_gap   [expr {($header_y - $bottom - 4 * $bank_h) / 5}]
+if {$bank_gap < $macro_gap} { error "floorplan: [format %.1f $bank_gap] um between banks is below the halos" }
+set bank_rows  {}
+for {set slot 0} {$slot < 4} {incr slot} {
+    lappend bank_rows [snap_row [expr {$header_y - ($slot + 1) * ($bank_gap + $bank_h)}]]
+}
+set west_x     $left
+set east_x     [snap [expr {$right - $bank_w}] $left $site_w]
 
-set bank_places [list \
-    $west_outer $lower_y MY  $west_inner $lower_y MY \
-    $west_outer $upper_y MY  $west_inner $upper_y MY \
-    $east_outer $lower_y R0  $east_inner $lower_y R0 \
-    $east_outer $upper_y R0  $east_inner $upper_y R0]
+set bank_places {}
+foreach {x orient} [list $west_x MY $east_x R0] {
+    foreach y $bank_rows { lappend bank_places $x $y $orient }
+}
 foreach bank $banks {x y orient} $bank_places {
     place_macro -macro_name $bank -orientation $orient -exact -location [list $x $y]
 }

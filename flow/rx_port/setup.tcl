@@ -23,7 +23,9 @@ set target_utilization 0.54
 set aspect_ratio       1.2
 # Clock tree, hold and repair buffers are expected to add this share to the
 # synthesized cell area, so the outline is sized for the routed design.
-set cell_growth        0.15
+# Run 24 grew by about 12% from the floorplan to global routing and ended
+# at 53% with 15% planned.
+set cell_growth        0.12
 set core_margin        1.08
 set macro_halo         2.0
 set tap_distance       25
@@ -48,13 +50,24 @@ set pdn_straps {
                      M6     0.288  0.096    5.400  0.513
 }
 set pdn_connects     {M2 M5  M5 M6}
+# The data banks draw their current through M5 straps of their own at four
+# times the core pitch (run 21: 0.72% at the lane 3 low bank, against 0.5%).
+# The header macros keep the core pitch, since the north pins' M5 wires
+# pass over them.
+#                    cell                  layer  width  spacing  pitch  offset
+set macro_straps {
+                     fakeregfile_128x64    M5     0.120  0.072    1.350  0.300
+}
 
 # ---- scan -----------------------------------------------------------------
 set scan_chains      16
 set scan_flop_map    {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
 # ---- placement ------------------------------------------------------------
-set place_density    0.62
+# Global placement spreads the cells to this density. Near the mean density
+# of the free rows (about 0.45 after placement), the cells fill the outline
+# and do not gather in the centre, as they did at 0.62 (run 24).
+set place_density    0.50
 set flow_sdc         constraints/rx_port/func.sdc
 set flow_budget_sdc  constraints/rx_port/budget.sdc
 
