@@ -105,8 +105,6 @@ pin_access
 set_thread_count $detailed_route_threads
 detailed_route \
     -no_pin_access \
-    -bottom_routing_layer [lindex $signal_layers 0] \
-    -top_routing_layer [lindex $signal_layers end] \
     -output_drc $out/route_drc.rpt \
     -droute_end_iter [expr {$detailed_route_passes - 1}] \
     -or_seed 1 \

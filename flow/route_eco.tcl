@@ -244,7 +244,7 @@ for {set attempt 1} {1} {incr attempt} {
     set_thread_count $route_threads
     pin_access
     set_thread_count $detailed_route_threads
-    set command [list detailed_route -no_pin_access -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] -output_drc $out/eco_drc.rpt -droute_end_iter [expr {$detailed_route_passes - 1}] -or_seed 1 -verbose 1]
+    set command [list detailed_route -no_pin_access -output_drc $out/eco_drc.rpt -droute_end_iter [expr {$detailed_route_passes - 1}] -or_seed 1 -verbose 1]
     if {![catch {tee -file $route_log $command} message]} break
     set channel [open $route_log]
     set lines   [regexp -all -inline -line {^.*DRT-1231.*$} [read $channel]]
