@@ -208,6 +208,13 @@ runs/%_final.png: build/%/final.odb flow/ozieri_tl/picture.tcl
 	DATABASE=$< PICTURE=$@ ROUTED=1 MICRONS_PER_PIXEL=$(if $(filter ozieri_tl,$*),2,0.5) QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -exit -no_init -threads 4 <(echo 'source flow/ozieri_tl/picture.tcl')
 
+# Global routing congestion maps, from the database after global routing.
+# The global router fills the map only in a session with the GUI.
+runs/%_congestion.png: build/%/grt.odb flow/ozieri_tl/picture.tcl scripts/heatmap_png.py
+	LEVEL=$* DATABASE=$< HEATMAP=build/$*/congestion.csv CONGESTION=1 QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -gui -no_init -threads 4 <(echo 'source flow/ozieri_tl/picture.tcl; exit')
+	python3 scripts/heatmap_png.py build/$*/congestion.csv $@ $(if $(filter ozieri_tl,$*),2,0.5)
+
 pictures: runs/ozieri_tl_place.png runs/rx_port_final.png runs/ozieri_tl_final.png
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))

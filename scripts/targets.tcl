@@ -192,9 +192,9 @@ if {$block ne ""} {
 }
 
 # The outline is sized on the site and row grid from an estimate of the
-# tree and repair, so the final figure is held within 2 points of it.
-judge utilization "rx_port utilization" "54 % +- 2" [shown $utilization "%.2f %%"] \
-    [expr {$utilization ne "" && abs($utilization - 54.0) <= 2.0}]
+# tree and repair, and the final layout is held within one point of 54%.
+judge utilization "rx_port utilization" "54 % +- 1" [shown $utilization "%.2f %%"] \
+    [expr {$utilization ne "" && abs($utilization - 54.0) <= 1.0}]
 judge aspect "rx_port core aspect (height / width)" "1.20 +- 0.01" [shown $aspect "%.3f"] \
     [expr {$aspect ne "" && abs($aspect - 1.2) <= 0.01}]
 judge_cells rx_port $census

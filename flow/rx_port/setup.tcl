@@ -23,9 +23,9 @@ set target_utilization 0.54
 set aspect_ratio       1.2
 # Clock tree, hold and repair buffers are expected to add this share to the
 # synthesized cell area, so the outline is sized for the routed design.
-# Run 24 grew by about 12% from the floorplan to global routing and ended
-# at 53% with 15% planned.
-set cell_growth        0.12
+# Run 25 (window depth 16) grew by 14.1% from the floorplan to global
+# routing and stood at 54.6% there with 12% planned.
+set cell_growth        0.14
 set core_margin        1.08
 set macro_halo         2.0
 set tap_distance       25
