@@ -132,6 +132,8 @@ partition and sign-off run (run 21), the input hold and the four
 router passes (run 22), and the flow's hold budgets (run 23).
 Run 15 repeats run 12's placement on the merged RTL and has no record of
 its own.
+The top's equivalence and RTL checks with the stitched scan have a record
+of their own as well (``ozieri_tl_logic_checks.rst``).
 
 
 3. Top-level runs

@@ -58,11 +58,20 @@ model = ["tb/models/fakeram7_64x256.sv"]
 # Scan
 # ===========================================================================
 
+# Stitching moves u_port3's scan_in pins from the scan_in ports to the ends
+# of the top segments. The partition reads them only while its scan_en is
+# high, so they are held in the functional comparison. Left free, they
+# differ from the RTL, and both checks then also fail registers that they
+# cannot reach.
+#
+# The scan flops' SE pins are not held by cell. The scan_en hold reaches
+# them through the controller's scan_en_q register, and a pin hold would
+# hide an enable stitched to the wrong net.
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "u_port3/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "the top segment of each chain is stitched by the flow after global placement, ahead of the partitions' chains"
+reason = "the flow swaps the top's flops for scan flops at the floorplan and, after global placement, stitches one top segment into each chain between its scan_in port and u_port3, whose scan_in pins the segment ends then drive"
 
 # ===========================================================================
 # Clock domain crossings

@@ -31,8 +31,11 @@ run 18 passes 19 as well (lock, size, structure, design, bench, gatesim,
 coverage, placement, grid, crossings, mutants, power, macros, parasitics,
 corners, exceptions, constrained, sdc, goals). Their misses (slack,
 electrical, clock slew and port skew at the top, IR drop, DRC, LVS, router
-violations, equivalence of the top's scan enable, levels and record) stand
-in `signoff/pending` with their figures. Run 22 took the partition through
+violations, levels and record) stand in `signoff/pending` with their
+figures. The top's equivalence and RTL checks, which failed in that run on
+the stitched scan, pass on a placed top since the partition's rewired scan
+inputs are declared (`runs/ozieri_tl_logic_checks.rst`).
+Run 22 took the partition through
 placement to GDS again: 346 router violations and 27 LVS shorts are left,
 DRC passes the judged rules on the windows that it drew, sign-off reads
 -37.8 ps of setup at SS and -16.4 ps of hold at FF, every electrical item
