@@ -214,6 +214,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 include scripts/checks.mk
 include scripts/targets.mk
+include scripts/handoff.mk
 
 synth: $(foreach level,$(LEVELS),build/$(level)/synth.v)
 place: build/rx_port/place.odb
