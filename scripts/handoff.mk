@@ -112,7 +112,7 @@ HANDOFF_VIEWS_$(1) := $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).lef \
 $(foreach workload,$(HANDOFF_WORKLOADS),$(HANDOFF)/signoff/$(workload)/$(1)/report.json): \
 $(HANDOFF)/signoff/%/$(1)/report.json: $(HANDOFF)/$(1)/sources.stamp \
         $(if $(filter ozieri_tl,$(1)),$(HANDOFF)/signoff/%/rx_port/report.json)
-	rm -rf $$(@D)
+	rm -rf $$(@D) && mkdir -p $$(dir $$(@D))
 	-$(SIGNOFF) run $$(call workload_config,$(1),$$*) -j 4 --only power,ir --out $$(@D) > $$(@D).log 2>&1
 	@mkdir -p $$(@D) && cp $$(@D).log $$(@D)/signoff.log
 	@tail -3 $$(@D).log

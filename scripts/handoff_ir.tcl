@@ -74,7 +74,7 @@ if {$failures} { exit 1 }
 
 set figures [dict get $report figures]
 if {![dict exists $figures power_mw]} {
-    fail power "$path has no figure power_mw: [dict get $checks power status]"
+    fail power "$path has no figure power_mw (power check [dict get $checks power status])"
     set power ""
 } else {
     set power [dict get $figures power_mw]
