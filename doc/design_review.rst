@@ -211,3 +211,130 @@ architecture as it then stood, and each is entered below in the same way.
        registered ``scan_en``.
      - Assertions ``launch_after_settle`` and ``shift_after_settle`` in
        ``tcc``, ``+test=shift`` (load, capture and unload).
+
+
+3 Partition Floorplan
+=====================
+
+After run 24 the partition floorplan was changed. The eight data banks now
+stand in one column of four against each side edge, below the header macros
+and at equal gaps down to the south edge. Lanes 0 and 1 are on the west
+side and lanes 2 and 3 on the east, each lane's high bank above its low one.
+Global placement spreads the cells to a density of 0.50 instead of 0.62, the
+outline allows 12% instead of 15% for cell growth, and each data bank gets
+M5 straps of its own at a 1.35 um pitch. The change was reviewed in the same
+way as the architecture, against the specification and run 25, which took
+the netlist with ``WINDOW_DEPTH`` at 16 through placement, the tree and
+global routing on the new floorplan. The cases are entered below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 32 8 24 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Die area at depth 32
+     - The RTL still sets ``WINDOW_DEPTH`` to 32. Its cells at the
+       floorplan, about 21,890 um2 once scan flops replace the plain ones,
+       give with 12% growth a core of 215.838 x 258.930 um
+       and a die of 217.998 x 261.090 um, which is 56,917 um2 against the
+       goal of 56,800 um2. Run 25's die at depth 16 is 210.816 x 252.450 um
+       (53,220 um2).
+     - serious
+     - ``WINDOW_DEPTH`` is set to 16 in the same landing as the floorplan,
+       and sections 1.1, 15.6 and 16 give the new depth and outline.
+     - The ``die_area_um2`` goal of sign-off on the routed partition.
+   * - Growth allowance
+     - The 12% was measured on run 24 at depth 32 with the estimated tap
+       area. At depth 16 the cells grow by 14.1% from the floorplan to global
+       routing, and run 25 stands at 54.56% (28,496 um2 of cells, taps and
+       macros) before detailed routing and any ECO, with 0.44 points left
+       below 55%. The target script accepts 54% plus or minus 2 points, so a
+       final layout at 55.5% would still pass it.
+     - minor
+     - Growth of 14%, from run 25, which gives a core of 210.168 x 252.180 um
+       and about 53.8% at global routing. The target script holds the final
+       utilization within one point of 54%.
+     - ``make targets`` on the final database (utilization row).
+   * - Bank M5 straps
+     - Twelve straps of 0.12 um over each 8.36 um bank take about 60 of its
+       174 M5 tracks, against 10 to 20 on the core pitch, and M1 to M4 are
+       blocked over the banks. Run 25's global route puts 1 to 19 nets on M5
+       over any bank. No ``disp_``, ``cfg_``, ``sts_`` or ``flit_`` pin lies
+       above a bank column, and the straps end 1.03 um (west) and 0.22 um
+       (east) from the pin column. Pin access in run 25's route stage found a
+       valid access point on every memory pin (2,504 planar, none missing).
+       Only the 16 ``scan_in`` pins stand above a column, over the east
+       header macro.
+     - none
+     - None needed.
+     - Run 25's global route (no overflow, M5 at 25.8%), and the router's
+       violations on M5 and V4 along the banks' pin edges after detailed
+       routing.
+   * - Grid at the memories
+     - Run 21 dropped 0.72% (4.56 mV) at the lane 3 low bank. Each bank now
+       has 264 M4 to M5 vias and about 37 M5 to M6 vias of each net, against
+       44 to 88 and 6 to 12 with one or two core straps, so its 2.38 mA
+       (1.5 mW) passes about 63 uA a via into M6. The header macros keep the
+       core pitch and pass 3.97 mA (2.5 mW) through 52 vias of each net, or
+       76 uA a via, which makes them the most loaded memories. No drop has
+       been measured on the new grid.
+     - minor
+     - None in the floorplan until the drop is measured. If a header macro
+       then leads, it can take straps of its own, because only the
+       ``scan_in`` pins pass over one of them.
+     - Sign-off's ir check on the routed partition for both workloads
+       (fabric and ``rx_port_shift``), and the drop rows of
+       ``make targets``. The case stays open until both have run.
+   * - Bank write data
+     - At placement the worst path is a write into the lane 2 low bank
+       (-26.6 ps at ``wdata_in[7]``). Its last buffer stands at (52.2,
+       59.9) um, about 150 um west of the bank, and the wire takes 116 ps with
+       263.5 ps of slew at the pin. The write drivers of the banks at 108 um
+       are on average 104 um (lane 0) and 121 um (lane 2) from their pins.
+       Repair after the tree and after global routing clears these paths
+       (worst -12.4 and -20.0 ps, both at the dispatch controls), and the memory
+       inputs hold by 2.5 ps at global routing.
+     - minor
+     - None in the floorplan. Routing took up to 26 ps of hold from these pins
+       in run 22, so slew and hold at every ``wdata_in`` pin are read first
+       after detailed routing.
+     - Sign-off's timing and electrical checks on the routed partition, hold
+       at FF at the memory inputs.
+   * - Bank read loop
+     - The south banks now read over the whole height to ``dispatch``. The
+       named loop reads +254.7 ps at placement from the lane 3 low bank at
+       13 um to ``disp_data[410]`` (estimate), against +351.0 ps in run 15,
+       inside the 590 ps budget. The window pick and pool check loops read
+       +115.6 and +47.4 ps.
+     - none
+     - None needed.
+     - Placed timing of the three named loops, and sign-off timing.
+   * - Plan rules and density
+     - The banks stand against both side edges with their pins toward the
+       centre and the header macros at the north corners. ``tlp_extract``
+       is centred at (97, 30) um and ``dispatch`` at (98, 214) um, every pin
+       is on its edge and no cell lies in a halo. The rows hold cells at a
+       mean density of 0.46 after placement and 0.51 after the tree, and
+       global routing ends without overflow on 1,587,541 um of wire, against
+       1,640,612 um in run 23.
+     - none
+     - None needed.
+     - ``scripts/check_floorplan.tcl`` in CI, the global route's overflow
+       check, and the router's violation count against run 22's 346.
+   * - Specification and check
+     - Section 10.2 still places each header macro beside the top of its
+       bank column, on the grounds that a column of four banks and a header
+       macro do not fit one above the other. In the new floorplan the column
+       of four stands below the header macro. The floorplan check lets a bank
+       stand up to 25.2 um from its side edge, which was the two-column rule,
+       so a bank moved off its edge still passes.
+     - minor
+     - Section 10.2 describes one column of four against each side edge below
+       the header macros, with the lane order. The check holds every data
+       bank against its side edge, with a bad case in ``tests/cases/``, and
+       run 25 gets its record and its row in the runs table.
+     - ``make ci`` (the floorplan check and its bad cases).
