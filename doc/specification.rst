@@ -763,13 +763,17 @@ Pins                                        Edge
 
 Inside ``rx_port`` the ``flit_`` and ``fc_`` pins are on the south edge and the
 ``disp_``, ``cfg_``, ``sts_``, scan, reset and clock pins on the north edge. The
-eight data banks stand in two columns of four along the west and east sides,
-with their pins facing the centre. The two header macros are at the north
-corners, each beside the top of its bank column with a routing channel between
-them, since a column of four banks (134.4 um) and a header macro (46.8 um) do
-not fit one above the other. ``flit_rx`` and ``tlp_extract`` sit in the south
-centre, and ``order_window`` and ``dispatch`` in the north centre next to their
-pins.
+eight data banks stand in one column of four against each of the west and east
+edges, with their pins facing the centre. Lanes 0 and 1 are on the west side
+and lanes 2 and 3 on the east, each lane's high bank above its low one. The
+two header macros are at the north corners, above the bank columns. The banks
+are spaced at equal gaps from the header macros down to the south edge, so that
+logic rows reach the side edges between them. ``flit_rx`` and ``tlp_extract``
+sit in the south centre, and ``order_window`` and ``dispatch`` in the north
+centre next to their pins.
+
+The data banks carry M5 supply straps of their own at a 1.35 um pitch, six of
+each net over every bank, on top of the core grid's 5.4 um pitch.
 
 All kit memories have their pins on one edge on M4, the west edge in the
 library orientation. Macros on the west side are therefore mirrored about the

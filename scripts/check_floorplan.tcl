@@ -116,10 +116,9 @@ foreach inst [$block getInsts] {
         fail orientation "$name ([$inst getOrient]) shows its pins away from the centre"
     }
 
-    # Memories stand against the east or west core edge, or behind another
-    # memory of their column pair.
+    # Memories stand against the east or west core edge.
     set from_edge [expr {$in_west ? [$box xMin] - [$core xMin] : [$core xMax] - [$box xMax]}]
-    if {[um $from_edge] > 2 * 8.36 + 8.0 + 0.5} {
+    if {[um $from_edge] > 0.5} {
         fail macro [format "%s stands %.1f um from its side of the core" $name [um $from_edge]]
     }
 }
