@@ -864,24 +864,30 @@ registers.
 The partition's port budgets follow. Each share is a path time counted from the
 mean clock arrival, including the launching register's clock-to-output or the
 capturing register's setup. The delay at the partition port is the figure for
-the partition's own constraints, 970 ps less the partition share.
+the partition's own constraints, the period less the partition share.
 
 =============================  ===  =========  =========  ==========
 Partition ports                Dir  Top share  Partition  Port delay
 =============================  ===  =========  =========  ==========
-``flit_valid``, ``flit_data``  in   90 + 400   400        input 570
-``fc_``                        out  90 + 400   400        output 570
-``disp_`` outputs              out  570        250        output 720
-``disp_ready``, ``disp_crd_``  in   300        520        input 450
-``cfg_``                       in   300        520        input 450
-``sts_``                       out  570        250        output 720
-``rst_n``                      in   300        520        input 450
+``flit_valid``, ``flit_data``  in   110 + 400  490        input 510
+``fc_``                        out  110 + 400  490        output 510
+``disp_`` outputs              out  570        250        output 750
+``disp_ready``                 in   450        370        input 630
+``disp_crd_``                  in   300        520        input 480
+``cfg_``, ``rst_n``            in   300        520        input 480
+``sts_``                       out  420        400        output 600
+``scan_in`` (func, capture)    in   120 + 400  300        input 700
+``scan_out`` (func, capture)   out  120 + 300  400        output 600
 =============================  ===  =========  =========  ==========
 
-For ``flit_`` and ``fc_`` the top share is the port buffer row (90 ps) plus the
-flit layer's 400 ps, and the sum stays within the 890 ps left after uncertainty
-and skew. For the north ports the sum is 820 ps. The top share of 300 ps on the
-partition inputs covers a register in the north strip and up to about 300 um of
+For ``flit_`` and ``fc_`` the top share is the port buffer row and its wire
+(110 ps) plus the flit layer's 400 ps. The flit layer is balanced to the
+partition's mean clock arrival, so these paths carry no hierarchy skew. For the
+north ports the sum is at most 820 ps. ``disp_ready`` is a combinational grant
+of the fabric arbiter and is used in the dispatch loop, so it takes the larger
+top share. On the scan ports a chain runs from one partition's ``scan_out`` to
+its neighbour's ``scan_in`` with 120 ps for the top's wire between them. The
+top share of 300 ps on the partition inputs covers a register in the north strip and up to about 300 um of
 buffered wire to the farthest partition pin. ``sts_`` crosses into the ``pclk``
 domain through synchronizers at the top, so its top share is a maximum delay,
 not a single-cycle path. ``test_mode`` is constant in every mode. ``scan_en`` is
