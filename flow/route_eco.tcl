@@ -86,8 +86,20 @@ hold_scan_controls
 report_line $report [format "before: %d hold endpoints fail with the scan controls free, worst setup %.1f ps" \
     $hold_failing $setup_before]
 
+# Violations that the route stage's passes left are mended by the router's
+# own passes here, after any edits.
+proc router_violations {file} {
+    if {![file exists $file]} { error "eco: no report of the router at $file" }
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    return [regexp -all -line {^\s*violation type:} $text]
+}
+set route_violations [router_violations $out/route_drc.rpt]
+report_line $report "before: $route_violations violations left by the route stage"
+
 set hold_mended [expr {"hold" in $eco_repair || "delay" in $eco_repair}]
-if {!($hold_mended && $hold_failing > 0) && !$setup_failing} {
+if {!($hold_mended && $hold_failing > 0) && !$setup_failing && $route_violations == 0} {
     # The copy keeps route.odb's date, which make would take for a stale
     # database, so it is dated now.
     file copy -force $out/route.odb $out/eco.odb
