@@ -75,6 +75,7 @@ module fab_arb
   logic [1:0]       count_q [PORTS];
   logic [PORTS-1:0] ready_q;
   logic [PORTS-1:0] consumed;
+  logic [PORTS-1:0] consumed_q;
 
   logic [SLOTS-1:0] slot_sop    [PORTS];
   logic [SLOTS-1:0] slot_eop    [PORTS];
@@ -181,8 +182,13 @@ module fab_arb
         end
       end
     end
-    consumed = grant_q[0] | grant_q[1];
   end
+
+  // The beat that leaves each buffer this cycle. It equals grant_q[0] |
+  // grant_q[1], kept in a register of its own: grant_q also steers the
+  // channel fields and the sequence numbers, and its buffer tree took about
+  // 150 ps of the arbitration path at placement (top run 24).
+  assign consumed = consumed_q;
 
   // Tag lookups start as the beat moves to the channel register, so the bank
   // data is ready one cycle later, together with the beat
@@ -535,8 +541,9 @@ module fab_arb
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      start_q <= '0;
-      busy_q  <= '0;
+      start_q    <= '0;
+      busy_q     <= '0;
+      consumed_q <= '0;
       rr_q    <= 4'b0001;
       for (int channel = 0; channel < CHANNELS; channel++) begin
         grant_q[channel] <= '0;
@@ -546,8 +553,9 @@ module fab_arb
         end
       end
     end else begin
-      start_q <= start_next;
-      busy_q  <= next_busy;
+      start_q    <= start_next;
+      busy_q     <= next_busy;
+      consumed_q <= grant_next[0] | grant_next[1];
       for (int channel = 0; channel < CHANNELS; channel++) begin
         grant_q[channel] <= grant_next[channel];
         owner_q[channel] <= next_owner[channel];
@@ -614,6 +622,43 @@ module fab_arb
   end
 
   // -------------------------------------------------------------------------
+  // Port beats
+  // -------------------------------------------------------------------------
+  // Each port's read slot is chosen in its own port stage, over its
+  // partition, and only that beat crosses to the channel multiplexers. The
+  // beat nets are kept through synthesis: mapped freely, the eight-slot
+  // multiplexer mixed slots of different ports in one cell, and those
+  // cells drew both ports' slot outputs along the partitions' north edge
+  // (top runs 23 to 25). The selects are inverted copies of rd_ptr_q and
+  // grant_q, so that synthesis does not merge them back into the registers
+  // that the arbitration reads.
+  (* keep *) logic [255:0] port_hdr    [PORTS];
+  (* keep *) logic [511:0] port_data   [PORTS];
+  (* keep *) logic [6:0]   port_dw_len [PORTS];
+  logic [PORTS-1:0] read_slot_n_q;
+  logic [PORTS-1:0] select_n_q [CHANNELS];
+
+  for (genvar port = 0; port < PORTS; port++) begin : gen_port_beat
+    assign port_hdr[port]    = read_slot_n_q[port] ? slot_hdr[port][0] : slot_hdr[port][1];
+    assign port_data[port]   = read_slot_n_q[port] ? slot_data[port][0] : slot_data[port][1];
+    assign port_dw_len[port] = read_slot_n_q[port] ? slot_dw_len[port][0] : slot_dw_len[port][1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_slot_n_q <= '1;
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        select_n_q[channel] <= '1;
+      end
+    end else begin
+      read_slot_n_q <= ~next_slot;
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        select_n_q[channel] <= ~grant_next[channel];
+      end
+    end
+  end
+
+  // -------------------------------------------------------------------------
   // Channel register
   // -------------------------------------------------------------------------
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : gen_channel
@@ -636,19 +681,17 @@ module fab_arb
     logic [7:0]   next_cseq;
     logic [7:0]   next_plast;
 
-    // Beat mux straight from the eight slots, one-hot AND-OR
+    // Beat mux from the four ports' read slots, one-hot AND-OR
     always_comb begin
       next_hdr    = '0;
       next_data   = '0;
       next_dw_len = '0;
       for (int port = 0; port < PORTS; port++) begin
-        for (int slot = 0; slot < SLOTS; slot++) begin
-          logic hit;
-          hit         = hit_q[channel][port][slot];
-          next_hdr    = next_hdr | ({256{hit}} & slot_hdr[port][slot]);
-          next_data   = next_data | ({512{hit}} & slot_data[port][slot]);
-          next_dw_len = next_dw_len | ({7{hit}} & slot_dw_len[port][slot]);
-        end
+        logic select;
+        select      = !select_n_q[channel][port];
+        next_hdr    = next_hdr | ({256{select}} & port_hdr[port]);
+        next_data   = next_data | ({512{select}} & port_data[port]);
+        next_dw_len = next_dw_len | ({7{select}} & port_dw_len[port]);
       end
     end
 
@@ -710,6 +753,14 @@ module fab_arb
   // -------------------------------------------------------------------------
   // Checks
   // -------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      consumed_is_granted : assert (consumed_q == (grant_q[0] | grant_q[1]));
+      read_slot_is_head   : assert (read_slot_n_q == ~rd_ptr_q);
+      select_is_grant     : assert (select_n_q[0] == ~grant_q[0] && select_n_q[1] == ~grant_q[1]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
       one_port_one_channel : assert ((grant_q[0] & grant_q[1]) == '0
