@@ -43,8 +43,19 @@ set north_track_share  0.5
 set bank_west_zone     20.0
 set bank_channel       10.0
 set tcc_zone           {20.0 5.4}
-set arbiter_zone_h     10.8
+# Port stages over each partition's dispatch pins, reaching this far (um)
+# past the pins on either side, and the channel band under the fabric pins
+set stage_margin       5.0
+set stage_density      0.5
+set band_density       0.3
+# The arbiter zone is sized for its cells at arbiter_density and for its
+# signal pins at arbiter_pin_density (pins per um2), whichever is larger.
+# The zone of top run 16 held 14 pins per um2, and the router left most of
+# top run 18's violations there. Four is under half of the partition's own
+# average (10.5 per um2 of its cell area).
+set arbiter_zone_h     21.6
 set arbiter_density    0.5
+set arbiter_pin_density 4.0
 
 # ---- routing layers -------------------------------------------------------
 set signal_layers      {M2 M7}
