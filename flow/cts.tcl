@@ -344,3 +344,4 @@ report_tns -min -digits 1 >> $report
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end >> $report
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end >> $report
 report_design_area
+report_hold_share

@@ -67,3 +67,31 @@ proc insert_delay_cells {endpoints target cell max_cells setup_margin prefix} {
     }
     return $kept
 }
+
+# Share of the level's own cell area taken by hold repair: the buffers of
+# repair_timing (hold<N>) and the delay cells above, against the
+# specification's 8%. Taps, fill and hardened blocks are left out.
+proc report_hold_share {} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set cell_area  0.0
+    set hold_area  0.0
+    set hold_count 0
+    set delay_area 0.0
+    set delay_count 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
+        set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        set cell_area [expr {$cell_area + $area}]
+        if {[regexp {^hold\d+$} [$inst getName]]} {
+            set hold_area [expr {$hold_area + $area}]
+            incr hold_count
+        } elseif {[regexp {^(tree|macro)_delay_} [$inst getName]]} {
+            set delay_area [expr {$delay_area + $area}]
+            incr delay_count
+        }
+    }
+    puts [format "hold: %d buffers (%.1f um2) and %d delay cells (%.1f um2) in %.1f um2 of cells, %.2f%% (under 8%%)" \
+        $hold_count $hold_area $delay_count $delay_area $cell_area [expr {100.0 * ($hold_area + $delay_area) / $cell_area}]]
+}

@@ -4,6 +4,7 @@
 # ---------------------------------------------------------------------------
 
 source flow/stage.tcl
+source flow/hold.tcl
 
 # The grt stage stops after global routing and its repair. The route stage
 # continues from that database with the detailed router.
@@ -92,6 +93,7 @@ if {$stage eq "grt"} {
     report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end >> $report
     report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fanout} -digits 1 >> $report
     report_design_area
+    report_hold_share
     exit
 }
 
