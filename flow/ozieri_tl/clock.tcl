@@ -47,6 +47,24 @@ proc clock_net {name} {
     return $net
 }
 
+# A chain of repeaters at most repeater_spacing apart from the source net at
+# (from_x, from_y) to (to_x, to_y), in dbu. Buffer k is named prefix_k and
+# drives net_k, the last one last_net if given. Returns the last net, the
+# count and the length in um.
+proc repeater_chain {source from_x from_y to_x to_y prefix net last_net} {
+    global dbu repeater_spacing
+    set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+    set count  [expr {max(1, int(ceil(double($length) / ($repeater_spacing * $dbu))))}]
+    for {set k 1} {$k <= $count} {incr k} {
+        set output [clock_net [expr {$k < $count || $last_net eq "" ? "${net}_$k" : $last_net}]]
+        place_clock_buffer ${prefix}_$k $source $output \
+            [expr {round($from_x + ($to_x - $from_x) * $k / double($count))}] \
+            [expr {round($from_y + ($to_y - $from_y) * $k / double($count))}]
+        set source $output
+    }
+    return [list $source $count [expr {double($length) / $dbu}]]
+}
+
 set port      [$block findBTerm clk]
 set port_net  [$port getNet]
 set port_box  [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
@@ -85,56 +103,14 @@ foreach port_index {0 1 2 3} {
     lassign [$gate getLocation] start_x start_y
     set end_x    [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set end_y    [expr {[$pin_box yMax] + 2 * $dbu}]
-    set length   [expr {abs($end_x - $start_x) + abs($end_y - $start_y)}]
-    set count    [expr {max(1, int(ceil(double($length) / ($repeater_spacing * $dbu))))}]
-
-    set source   [$output getNet]
-    for {set k 1} {$k <= $count} {incr k} {
-        set net [clock_net clk_group_p${port_index}_$k]
-        place_clock_buffer clkbuf_group_p${port_index}_$k $source $net \
-            [expr {round($start_x + ($end_x - $start_x) * $k / double($count))}] \
-            [expr {round($start_y + ($end_y - $start_y) * $k / double($count))}]
-        set source $net
-    }
+    lassign [repeater_chain [$output getNet] $start_x $start_y $end_x $end_y \
+        clkbuf_group_p$port_index clk_group_p$port_index ""] source count length
     foreach iterm $loads {
         $iterm disconnect
         $iterm connect $source
     }
-    puts "clock: group p$port_index, [format %.0f [expr {double($length) / $dbu}]] um in $count repeaters"
+    puts "clock: group p$port_index, [format %.0f $length] um in $count repeaters"
 }
-
-# ---- arbiter slot gates ---------------------------------------------------
-# The tree builder takes the arbiter's eight slot gates as registers of the
-# top group net, at the end of its eight levels, and their own trees then
-# add four more (1,030 ps at SS). The gates stand near the controller, so
-# a buffer beside them drives their clock pins from the top group gate,
-# joined after the tree is built so that the builder does not take the
-# buffer for a register too.
-set top_net   [[[$block findInst u_tcc.u_gate_top.u_icg] findITerm GCLK] getNet]
-set slot_pins {}
-foreach iterm [$top_net getITerms] {
-    if {[string match ICG* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
-        lappend slot_pins $iterm
-    }
-}
-set slots_x 0
-set slots_y 0
-foreach iterm $slot_pins {
-    set gate [$iterm getInst]
-    lassign [$gate getLocation] x y
-    incr slots_x [expr {$x / [llength $slot_pins]}]
-    incr slots_y [expr {$y / [llength $slot_pins]}]
-    regsub {_ASAP7_75t_\w+$} [[$gate getMaster] getName] "_ASAP7_75t_$clock_vt" flavoured
-    $gate swapMaster [[ord::get_db] findMaster $flavoured]
-}
-set slot_net [clock_net clk_top_slots]
-foreach iterm $slot_pins {
-    $iterm disconnect
-    $iterm connect $slot_net
-}
-set slot_input [clock_net clk_top_slots_input]
-place_clock_buffer clkbuf_top_slots $slot_input $slot_net $slots_x $slots_y
-puts "clock: [llength $slot_pins] slot gates on their own buffer"
 
 # ---- top group regions ----------------------------------------------------
 # The top group's registers spread along the whole 900 um strip, and the
@@ -146,6 +122,7 @@ puts "clock: [llength $slot_pins] slot gates on their own buffer"
 # like the partitions' takes the group gate's output to a buffer at each
 # region's centre, and the builder makes one local tree in each region.
 set top_gate [$block findInst u_tcc.u_gate_top.u_icg]
+set top_net  [[$top_gate findITerm GCLK] getNet]
 set top_sinks {}
 foreach iterm [$top_net getITerms] {
     if {[$iterm isOutputSignal]} continue
@@ -175,24 +152,55 @@ foreach region [split_regions $top_sinks $top_region_size $top_region_width] {
         incr end_x [expr {[lindex $sink 1] / [llength $region]}]
         incr end_y [expr {[lindex $sink 2] / [llength $region]}]
     }
-    set length [expr {abs($end_x - $start_x) + abs($end_y - $start_y)}]
-    set count  [expr {max(1, int(ceil(double($length) / ($repeater_spacing * $dbu))))}]
-    set source $top_net
-    for {set k 1} {$k <= $count} {incr k} {
-        set net [clock_net [expr {$k < $count ? "clk_top_chain_${region_index}_$k" : "clk_top_region_$region_index"}]]
-        place_clock_buffer clkbuf_top_region_${region_index}_$k $source $net \
-            [expr {round($start_x + ($end_x - $start_x) * $k / double($count))}] \
-            [expr {round($start_y + ($end_y - $start_y) * $k / double($count))}]
-        set source $net
-    }
+    lassign [repeater_chain $top_net $start_x $start_y $end_x $end_y \
+        clkbuf_top_region_$region_index clk_top_chain_$region_index clk_top_region_$region_index] source count length
     foreach sink $region {
         [lindex $sink 0] disconnect
         [lindex $sink 0] connect $source
     }
     lappend region_nets $source
     lappend region_sinks $region
-    puts "clock: top region $region_index, [llength $region] registers, [format %.0f [expr {double($length) / $dbu}]] um in $count repeaters"
+    puts "clock: top region $region_index, [llength $region] registers, [format %.0f $length] um in $count repeaters"
     incr region_index
+}
+
+# ---- arbiter slot gates ---------------------------------------------------
+# Each port's two slot gates stand in its port stage, over its partition.
+# The tree builder took the gates as registers of the top group net, and
+# their own trees then added four levels more (1,030 ps at SS), so each
+# port's pair gets a repeater chain of its own from the top group gate, like
+# a region, and the builder makes the trees below the gates.
+set slot_units {}
+foreach port_index {0 1 2 3} {
+    set gate_pins {}
+    set registers {}
+    foreach iterm [$top_net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match "u_fab_arb.gen_port?$port_index?.gen_slot*" [string map {\\ {}} [$inst getName]]]
+            && [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend gate_pins $iterm
+            regsub {_ASAP7_75t_\w+$} [[$inst getMaster] getName] "_ASAP7_75t_$clock_vt" flavoured
+            $inst swapMaster [[ord::get_db] findMaster $flavoured]
+            foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+                if {![$load isOutputSignal]} { lappend registers [get_pins [[$load getInst] getName]/CLK] }
+            }
+        }
+    }
+    set end_x 0
+    set end_y 0
+    foreach iterm $gate_pins {
+        lassign [inst_center [$iterm getInst]] x y
+        incr end_x [expr {$x / [llength $gate_pins]}]
+        incr end_y [expr {$y / [llength $gate_pins]}]
+    }
+    lassign [repeater_chain $top_net $start_x $start_y $end_x $end_y \
+        clkbuf_top_slots_$port_index clk_top_slots_$port_index clk_top_slots_$port_index] source count length
+    foreach iterm $gate_pins {
+        $iterm disconnect
+        $iterm connect $source
+    }
+    lappend slot_units [list [$block findInst clkbuf_top_slots_${port_index}_$count] $registers]
+    puts "clock: slot gates of port $port_index, [format %.0f $length] um in $count repeaters"
 }
 
 # ---- trees ----------------------------------------------------------------
@@ -200,7 +208,7 @@ foreach region [split_regions $top_sinks $top_region_size $top_region_width] {
 # the APB clock mux, whose nets are found from the clock pins through the
 # buffers placed above.
 set tree_nets {}
-set frontier  [list $trunk_net $slot_net [[$block findBTerm pclk] getNet]]
+set frontier  [list $trunk_net [[$block findBTerm pclk] getNet]]
 while {[llength $frontier] > 0} {
     set net      [lindex $frontier 0]
     set frontier [lrange $frontier 1 end]
@@ -221,16 +229,34 @@ while {[llength $frontier] > 0} {
         if {![string match clkbuf_* [$inst getName]]} { lappend tree_nets $output }
     }
 }
+# ---- wide wires on the hand-built nets ---------------------------------------
+# The riser, the trunk and every repeater chain take wires of twice the width
+# and spacing. At the default width a 130 um stage took 55 to 68 ps at FF,
+# most of it wire (top run 18), and the chains to the outer partitions held
+# two thirds of the top's 245 ps share of the insertion. Half the
+# resistance lets the repeaters stand repeater_spacing apart with fewer
+# stages, and leaves less of each group's delay in the wire, whose delay
+# does not scale between the corners like the buffers'.
+create_ndr -name clock_trunk \
+    -width   {M4 0.048 M5 0.048 M6 0.064 M7 0.064} \
+    -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
+set trunk_nets [list $port_net $riser_net $trunk_net]
+foreach gate $group_gates { lappend trunk_nets [[$gate findITerm GCLK] getNet] }
+foreach net [$block getNets] {
+    if {[regexp {^clk_(group_p\d_\d+|top_chain_\d+_\d+|top_region_\d+|top_slots_\d(_\d+)?)$} [$net getName]]} {
+        lappend trunk_nets $net
+    }
+}
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+foreach net $trunk_nets { $net setNonDefaultRule $trunk_rule }
+puts "clock: [llength $trunk_nets] hand-built nets on wide wires"
+
 set tree_names {}
 foreach net [concat $tree_nets $region_nets] {
     if {$net ne $top_net} { lappend tree_names [$net getName] }
 }
 puts "clock: trees on [llength $tree_names] nets"
 build_clock_tree $clock_vt -no_insertion_delay -clk_nets [join $tree_names " "]
-
-set slot_buffer [$block findInst clkbuf_top_slots]
-[$slot_buffer findITerm A] connect $top_net
-odb::dbNet_destroy $slot_input
 
 # ---- repair buffers on the hand-built nets ----------------------------------
 # The builder's wire repair put a buffer 100 um away on the net from the
@@ -243,7 +269,7 @@ foreach inst [$block getInsts] {
     if {![string match wire* $name] && ![string match max_length* $name]} continue
     set input  [[$inst findITerm A] getNet]
     set output [[$inst findITerm Y] getNet]
-    if {![regexp {^clk_(riser|trunk|group_p\d_\d+|top_slots|top_chain_\d+_\d+)$} [$input getName]] && $input ne $top_net} continue
+    if {![regexp {^clk_(riser|trunk|group_p\d_\d+|top_slots_\d(_\d+)?|top_chain_\d+_\d+)$} [$input getName]] && $input ne $top_net} continue
     foreach iterm [$output getITerms] {
         if {$iterm eq [$inst findITerm Y]} continue
         $iterm disconnect
@@ -277,14 +303,7 @@ foreach net $region_nets sinks $region_sinks {
     set pins [lmap sink $sinks { get_pins [[[lindex $sink 0] getInst] getName]/CLK }]
     lappend units [list [[net_driver $net] getInst] $pins]
 }
-set slot_registers {}
-foreach inst [$block getInsts] {
-    if {[string match u_fab_arb.gen_port*gen_slot* [$inst getName]] && [$inst findITerm CLK] ne "NULL"
-        && ![string match ICG* [[$inst getMaster] getName]]} {
-        lappend slot_registers [get_pins [$inst getName]/CLK]
-    }
-}
-lappend units [list $slot_buffer $slot_registers]
+lappend units {*}$slot_units
 
 set arrivals [lmap unit $units { unit_arrival [lindex $unit 1] }]
 set latest   [tcl::mathfunc::max {*}$arrivals]
@@ -369,7 +388,10 @@ foreach {name pins offset} $groups {
         incr added
         estimate_parasitics -placement
     }
-    puts [format "clock: group %s arrives at %.1f ps with %d balance buffers" $name [expr {[mean_arrival $pins] + $offset}] $added]
+    set fast 0.0
+    foreach pin $pins { set fast [expr {$fast + [get_property $pin arrival_min_rise] / [llength $pins]}] }
+    puts [format "clock: group %s arrives at %.1f ps with %d balance buffers (pins %.1f ps at FF)" \
+        $name [expr {[mean_arrival $pins] + $offset}] $added $fast]
 }
 
 # ---- partition reset registers --------------------------------------------

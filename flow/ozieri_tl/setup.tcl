@@ -115,8 +115,11 @@ set trunk_lead_ps      50.0
 # falls by half from SS to FF. Groups balanced at SS then parted at FF: the
 # partitions' registers came about 120 ps after the top's, and every flit
 # input of a partition missed hold by up to 121 ps. Shorter stages leave
-# less of the partition groups' delay to the wire.
-set repeater_spacing   65.0
+# less of the partition groups' delay to the wire. The chains now run on
+# wires of twice the width and spacing (flow/ozieri_tl/clock.tcl), with half
+# the resistance, so the stages stand farther apart again and the outer
+# partitions' chains take three repeaters instead of six.
+set repeater_spacing   120.0
 # The top group's registers are cut into regions of at most this many
 # registers and this width (um), each with its own tree.
 set top_region_size    600
