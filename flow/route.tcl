@@ -48,6 +48,10 @@ if {$stage eq "grt"} {
     # (repair_free_ports), so that shift paths are covered too.
     estimate_parasitics -global_routing
     unset_case_analysis [get_ports $repair_free_ports]
+    # A level may free more mode ports for the electrical repair alone
+    # (electrical_free_ports), whose nets repair leaves alone while they
+    # are held.
+    if {[info exists electrical_free_ports]} { unset_case_analysis [get_ports $electrical_free_ports] }
     # Routed slews came out above the estimate (run 21: 362 ps at SE pins of
     # the clock gate copies that the tree stage adds), so the margin is wide.
     repair_design -slew_margin $route_slew_margin -cap_margin 10

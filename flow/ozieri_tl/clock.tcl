@@ -496,3 +496,14 @@ puts [format "clock: controller registers at %.1f ps with %d delay buffers" [mea
 # found no site within reach (DPL-0036, top run 19). From the tree on, the
 # strip keeps its port buffers but takes other cells too.
 [[ord::get_db_block] findRegion port_strip] setRegionType INCLUSIVE
+
+# ---- clock cells held -----------------------------------------------------
+# Setup repair after the tree cloned the APB clock mux and four slot gates
+# (clone_1_u_apb_clock_mux.u_ao22, 763 ps of slew on its pclk leg, and SE
+# pins at 920 ps, top run 26), which then hung on the clock and test_mode
+# nets beside the built tree. The gates and the mux are held from here on.
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] || [string match u_apb_clock_mux.* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}

@@ -153,6 +153,10 @@ set setup_repair_tns   20
 # test_mode stays held: freed, it opens the APB clock mux to the core clock,
 # and repair then mends paths that no mode has.
 set repair_free_ports  {scan_en}
+# The electrical repair after global routing also frees test_mode, whose
+# net gained loads after placement's repair (SE pins at 920 ps of slew
+# after top run 26's tree; 504 pins over the limit in top run 18).
+set electrical_free_ports {test_mode}
 set hold_margin        10
 # Hold repair leaves the partitions' flit inputs alone. Their misses at FF
 # (55 to 100 ps) come from the spread of group arrivals between corners,
