@@ -167,6 +167,12 @@ Run  Commit    Partition views         WNS (ps)  TNS (ns)  Worst endpoint
 19   036f103   run 22, after the tree  -29.1     -0.37     ``u_fab_arb.grant_q[0][4]``
 20   c437a5f   run 22, routed          -213.0    --        ``u_fab_arb.start_q[1]``
 21   d8f960d   run 24, after the tree  -202.3    -3.50     ``u_fab_arb.hit_q[1][6]``
+22   c9959a8   run 25, placed          -25.4     -0.26     ``u_fab_arb.credit_take_q``
+23   ecd152f   run 25, placed          -6.0      -0.01     tag bank 0 ``addr_in[4]``
+24   ecd152f   run 25, placed          -19.5     -0.05     ``u_fab_arb.credit_one_q``
+25   e03b71c   run 25, placed          -5.9      -0.01     tag bank 0 ``addr_in[3]``
+26   e03b71c   run 25, after the tree  -18.0     -0.38     ``chan_data[905]``
+27   ecd152f   run 25, after the tree  -58.9     -0.28     ``u_fab_arb.credit_one_q``
 ===  ========  ======================  ========  ========  ===========================
 
 In run 1 synthesis had merged the four partition reset registers into one
@@ -474,6 +480,44 @@ against -178.1 ps and -131.4 ns in top run 20's congested database. The
 tree's hold estimate again does not hold once the wires are routed. The
 top was not routed in detail this session: its views are the partition's
 tree's, not the routed partition's.
+
+
+Top runs 22 to 27 read views of the reworked partition (``WINDOW_DEPTH``
+16, die 210.816 x 252.45 um), those of its placement for the placed
+figures and those of its tree (run 25 of the partition's build, mean
+insertion 326.3 ps) from the tree on; their table figures are setup at
+placement. The die is 880.902 x 358.020 um (315,383 um2) in every one.
+Run 22 repeats top run 21's flow on these views as the reference. Runs 23
+to 27 plan the north strip from the dispatch data flow: a port stage over
+each partition's dispatch pins, the channel registers and multiplexers in
+a band under the fabric pins spread over the middle half of the north
+edge, and the arbiter's zone sized for its pins. Run 25 gives the arbiter
+its own ``consumed`` register and run 26 chooses each port's read slot in
+its stage. Runs 23 to 25 ran steps of the changes that ``ecd152f`` and
+``e03b71c`` hold. Run 26 also takes the tree on wide trunk wires with
+repeaters 120 um apart and the slot gates on chains by port. The records
+of the north strip (runs 22 to 27), the clock trunk (run 26) and the grid
+rails (run 22) give the figures.
+
+The views of the placed partition, whose clock pin loads 5,764 fF, made
+the trees of runs 22 and 25 meaningless (about 2.4 ns to every
+partition); run 22's tree was repeated on the tree's views and run 25's
+was stopped. With the tree's views the groups meet at 620.2 to 636.2 ps
+in run 22 (6,912 hold buffers, 8.56% of the top's cell area) and at 609.2
+to 615.7 ps in run 26 (3,855, 4.61%), both estimates against 595 ps.
+
+The table gives the bins of the north strip whose placement RUDY, the
+placer's estimate of routing demand over supply, is above 100%, and the
+hold repair after the tree.
+
+=================  =======  =======  =======  =======  =======  =======
+Figure             Run 22   Run 23   Run 24   Run 25   Run 26   Run 27
+=================  =======  =======  =======  =======  =======  =======
+RUDY over 100%     2,400    18,881   19,216   19,292   8,789    2,208
+Hold buffers       6,912                               3,855
+Hold share         8.56%                               4.61%
+Utilization        72%      72%      72%      72%      72%      72%
+=================  =======  =======  =======  =======  =======  =======
 
 
 4. Flat timing and targets
