@@ -84,7 +84,8 @@ Run  Change                    WNS (ps)    Worst endpoint                       
                                                                                                  extra iterations
 25   ``consumed_q``            -5.9        tag bank 0 ``addr_in[3]``               19,292        not run
 26   port beats in the stages  -18.0       ``chan_data[905]``                      8,789         see the global route
-27   multiplexers in the band  -58.9       ``u_fab_arb.credit_one_q[1][0]``        2,208         not run
+27   multiplexers in the band  -58.9       ``u_fab_arb.credit_one_q[1][0]``        2,208         0 overflow after 4
+                                                                                                 extra iterations
 ===  ========================  ==========  ======================================  ============  ======================
 
 RUDY over the north strip, in percent of supply:
@@ -111,6 +112,14 @@ bit's multiplexer, and the strip's routing demand falls below the
 reference's at every percentile from p90 on, though the median rises with
 the longer beat wires.
 
+Run 27's global-route probe ended in about two minutes without overflow,
+after four extra iterations, with 1,528,285 um of wire, against five
+iterations and 1,668,498 um in run 22::
+
+   M4    2727984    690905    25.33%    0 /  0 /  0
+   M6    1948300    273057    14.02%    0 /  0 /  0
+   Total 14349525   2484253   17.31%    0 /  0 /  0
+
 Run 27's worst path lies inside the arbiter's zone (``credit_in_q`` to
 ``credit_one_q``, 20 stages, eight of them placement buffers): at 4 pins
 per um2 the zone spreads the cone over 1,620 um2, and timing-driven
@@ -126,8 +135,9 @@ east end of the band, about 450 um).
 ===========
 
 The global-route probes of runs 23 and 24 were stopped, the first for
-run 24 and the second by its time limit. Run 27 was not taken past
-placement. Run 25's tree was stopped: its
+run 24 and the second by its time limit. Run 26's global route with
+repair was stopped in its twelfth extra iteration after 24 minutes, since
+run 27's layout had replaced it. Run 25's tree was stopped: its
 views were those of the placed partition, whose clock pin loads 5,764 fF
 with no tree, so every partition group was reached at about 2.4 ns and the
 top was balanced to it with 112 buffers. No top run was routed in detail.

@@ -93,13 +93,12 @@ pins: the group chain to ``u_port3`` and the top region of the arbiter
 share only the trunk, and 5% derates on their 500 ps of unshared clock
 path take about 50 ps.
 
-Global routing of run 26 (8 threads) was still in its extra iterations
-to remove overflow at the time of writing (iteration 11 after 30
-minutes, where run 22's probe on the reference placement had needed 5),
-so this run has no global-route figures. The placement figures of the
-north strip record explain the cause: run 26's placement still set most
-channel multiplexers down along the partitions' edge, which run 27 moves
-into the band.
+Global routing of run 26 (8 threads) was stopped in its twelfth extra
+iteration to remove overflow, after 24 minutes, where run 22's probe on
+the reference placement had needed five. Run 26's placement still set
+most channel multiplexers down along the partitions' edge; run 27 moves
+them into the band, and its probe routes without overflow after four
+(north strip record). So this run has no global-route figures.
 
 4. Not done
 ===========

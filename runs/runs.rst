@@ -507,13 +507,16 @@ in run 22 (6,912 hold buffers, 8.56% of the top's cell area) and at 609.2
 to 615.7 ps in run 26 (3,855, 4.61%), both estimates against 595 ps.
 
 The table gives the bins of the north strip whose placement RUDY, the
-placer's estimate of routing demand over supply, is above 100%, and the
-hold repair after the tree.
+placer's estimate of routing demand over supply, is above 100%, the extra
+iterations that a global route of the placed database needed to end
+without overflow (a probe without repair), and the hold repair after the
+tree.
 
 =================  =======  =======  =======  =======  =======  =======
 Figure             Run 22   Run 23   Run 24   Run 25   Run 26   Run 27
 =================  =======  =======  =======  =======  =======  =======
 RUDY over 100%     2,400    18,881   19,216   19,292   8,789    2,208
+GRT iterations     5        over 9   over 11                     4
 Hold buffers       6,912                               3,855
 Hold share         8.56%                               4.61%
 Utilization        72%      72%      72%      72%      72%      72%
