@@ -4,7 +4,7 @@
 .. ---------------------------------------------------------------------------
 
 =====================================================================
-ozieri_tl run 26: wide clock trunk, slot gate chains, hold share
+ozieri_tl runs 26 and 27: wide clock trunk, slot gate chains, hold share
 =====================================================================
 
 1. Result
@@ -100,6 +100,23 @@ most channel multiplexers down along the partitions' edge; run 27 moves
 them into the band, and its probe routes without overflow after four
 (north strip record). So this run has no global-route figures.
 
+Top run 27 built the same tree on its own placement (channel
+multiplexers in the band), with the clock gates and the APB clock mux held
+after the tree (``ae199e0``)::
+
+   clock: group top arrives at 619.4 ps with 1 balance buffers (pins 351.7 ps at FF)
+   clock: group u_port3 arrives at 619.6 ps with 0 balance buffers (pins 188.2 ps at FF)
+   hold: 3731 buffers (380.4 um2) and 0 delay cells (0.0 um2) in 8615.4 um2 of cells, 4.42% (under 8%)
+   worst slack max -153.3   (u_apb_csr.scratch_q[28]/SI, path-delay group)
+   clk group       -135.1   (u_fab_arb.select_n_q[0][7]/D), -124.0 at credit_one_q[1][2]
+   worst slack min -60.6    (u_port3/flit_data[52])
+
+Its worst ``clk`` path ends at the inverted copy of ``grant_q`` that
+steers the channel multiplexers. That register stays free of the arbiter's
+zone, so the placer set it by its 780 loads in the band, at the end of
+the arbitration path. It belongs in the arbiter's zone, with its buffer
+tree on the multiplexers' side, which has slack.
+
 4. Not done
 ===========
 
@@ -109,5 +126,6 @@ The balance of the regions still takes 100 buffers, since the far regions
 are reached about 220 ps after the near ones. The flit inputs' hold at FF
 needs the groups balanced at both corners: either the same share of wire
 in the top's regions as in the partition chains, or the partitions
-balanced a few picoseconds early at SS. No top run was routed in detail,
-so the clock slew and port skew of sign-off were not read.
+balanced a few picoseconds early at SS. Run 27 was not taken to global
+routing. No top run was routed in detail, so the clock slew and port skew
+of sign-off were not read.

@@ -504,7 +504,11 @@ the trees of runs 22 and 25 meaningless (about 2.4 ns to every
 partition); run 22's tree was repeated on the tree's views and run 25's
 was stopped. With the tree's views the groups meet at 620.2 to 636.2 ps
 in run 22 (6,912 hold buffers, 8.56% of the top's cell area) and at 609.2
-to 615.7 ps in run 26 (3,855, 4.61%), both estimates against 595 ps.
+to 615.7 ps in run 26 (3,855, 4.61%) and at 609.8 to 619.6 ps in run 27
+(3,731, 4.42%), all estimates against 595 ps. Run 27's worst setup path
+after the tree is -135.1 ps in the ``clk`` group, at the copy of
+``grant_q`` that steers the channel multiplexers, and the flit inputs
+miss hold at FF by up to 60.6 ps.
 
 The table gives the bins of the north strip whose placement RUDY, the
 placer's estimate of routing demand over supply, is above 100%, the extra
@@ -517,8 +521,8 @@ Figure             Run 22   Run 23   Run 24   Run 25   Run 26   Run 27
 =================  =======  =======  =======  =======  =======  =======
 RUDY over 100%     2,400    18,881   19,216   19,292   8,789    2,208
 GRT iterations     5        over 9   over 11                     4
-Hold buffers       6,912                               3,855
-Hold share         8.56%                               4.61%
+Hold buffers       6,912                               3,855    3,731
+Hold share         8.56%                               4.61%    4.42%
 Utilization        72%      72%      72%      72%      72%      72%
 =================  =======  =======  =======  =======  =======  =======
 
