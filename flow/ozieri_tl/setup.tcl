@@ -43,8 +43,19 @@ set north_track_share  0.5
 set bank_west_zone     20.0
 set bank_channel       10.0
 set tcc_zone           {20.0 5.4}
-set arbiter_zone_h     10.8
+# Port stages over each partition's dispatch pins, reaching this far (um)
+# past the pins on either side, and the channel band under the fabric pins
+set stage_margin       5.0
+set stage_density      0.5
+set band_density       0.3
+# The arbiter zone is sized for its cells at arbiter_density and for its
+# signal pins at arbiter_pin_density (pins per um2), whichever is larger.
+# The zone of top run 16 held 14 pins per um2, and the router left most of
+# top run 18's violations there. Four is under half of the partition's own
+# average (10.5 per um2 of its cell area).
+set arbiter_zone_h     21.6
 set arbiter_density    0.5
+set arbiter_pin_density 4.0
 
 # ---- routing layers -------------------------------------------------------
 set signal_layers      {M2 M7}
@@ -104,8 +115,11 @@ set trunk_lead_ps      50.0
 # falls by half from SS to FF. Groups balanced at SS then parted at FF: the
 # partitions' registers came about 120 ps after the top's, and every flit
 # input of a partition missed hold by up to 121 ps. Shorter stages leave
-# less of the partition groups' delay to the wire.
-set repeater_spacing   65.0
+# less of the partition groups' delay to the wire. The chains now run on
+# wires of twice the width and spacing (flow/ozieri_tl/clock.tcl), with half
+# the resistance, so the stages stand farther apart again and the outer
+# partitions' chains take three repeaters instead of six.
+set repeater_spacing   120.0
 # The top group's registers are cut into regions of at most this many
 # registers and this width (um), each with its own tree.
 set top_region_size    600
@@ -139,6 +153,10 @@ set setup_repair_tns   20
 # test_mode stays held: freed, it opens the APB clock mux to the core clock,
 # and repair then mends paths that no mode has.
 set repair_free_ports  {scan_en}
+# The electrical repair after global routing also frees test_mode, whose
+# net gained loads after placement's repair (SE pins at 920 ps of slew
+# after top run 26's tree; 504 pins over the limit in top run 18).
+set electrical_free_ports {test_mode}
 set hold_margin        10
 # Hold repair leaves the partitions' flit inputs alone. Their misses at FF
 # (55 to 100 ps) come from the spread of group arrivals between corners,
