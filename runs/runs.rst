@@ -83,6 +83,14 @@ hold buffers and 1,666 delay cells after the tree, no overflow, -27.9 ps of
 setup and -13.9 ps of hold at the same eight memory inputs. It was not
 routed in detail, since the router's four passes (about 130 minutes and
 46 GB) would not have ended within the session.
+Run 25 took the partition from synthesis to GDS with ``WINDOW_DEPTH`` at 16
+(115,714 cells at synthesis) and the banks in one column against each side
+edge, placed at a density of 0.50 (flow at ``0b5a312``). Its placement is
+even over the outline, and global routing ended without overflow at
+-20.0 ps of setup and -3.3 ps of hold. The router's four passes took 87
+minutes and left 194 violations. Extracted, the routed database reads
+-16.4 ps of setup and -3.9 ps of hold; its ECO was stopped for time. The
+final layout stands at 54.56% on a die of 53,221 um2.
 
 ===  ======  =========  ========  ==========  ======  ========  ======  ==================
 Run  Flops   Stage      WNS (ps)  TNS (ns)    Hold    Overflow  DRC     Area (um2), util.
@@ -111,6 +119,7 @@ Run  Flops   Stage      WNS (ps)  TNS (ns)    Hold    Overflow  DRC     Area (um
 22   33,880  routed     -37.8     -3.90       -16.4     0       346       30,103, 53%
 23   33,880  global     -27.9     -1.58       -13.9     0                 30,293, 53%
 24   33,880  global     -27.9     -1.58       -13.9     0                 30,293, 53%
+25   31,354  routed     -16.4     -0.54       -3.9      0       194       28,496, 54.6%
 ===  ======  =========  ========  ==========  ======  ========  ======  ==================
 
 
@@ -129,7 +138,8 @@ the global routes with repair on both trees (runs 17 and 18), and the
 first detailed route, stopped for memory (run 19), the rebuild with
 the detailed router on four threads (run 20), the first routed
 partition and sign-off run (run 21), the input hold and the four
-router passes (run 22), and the flow's hold budgets (run 23).
+router passes (run 22), the flow's hold budgets (run 23), and the bank
+columns, even placement and window depth 16 (run 25).
 Run 15 repeats run 12's placement on the merged RTL and has no record of
 its own.
 The top's equivalence and RTL checks with the stitched scan have a record
