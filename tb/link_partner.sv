@@ -43,6 +43,7 @@ package link_partner_pkg;
     bit [11:0]    seen_data     [FC_LOOP_CYCLES][3];
     bit [7:0]     last_hdr      [3];
     bit [11:0]    last_data     [3];
+    longint       limits_moved;
     int           history_index;
 
     function new(ref_model scoreboard, rng random_source, int port_number);
@@ -76,6 +77,7 @@ package link_partner_pkg;
       in_flit         = 0;
       beat            = 0;
       history_index   = 0;
+      limits_moved    = model.cycle;
       for (int c = 0; c < 3; c++) begin
         used_hdr[c]  = 0;
         used_data[c] = 0;
@@ -172,6 +174,8 @@ package link_partner_pkg;
       bit [11:0] data_room;
 
       for (int c = 0; c < 3; c++) begin
+        if (limit_hdr[c] != last_hdr[c] || limit_data[c] != last_data[c])
+          limits_moved = model.cycle;
         if (8'(limit_hdr[c] - last_hdr[c]) >= 8'd128)
           model.fail($sformatf("port %0d: %s header limit fell from %0d to %0d",
                                port, class_name(c), last_hdr[c], limit_hdr[c]));
@@ -204,7 +208,9 @@ package link_partner_pkg;
     // rotation. The block frees a TLP's rows when the top takes its last
     // beat, before its header is on the fabric, so the count is made only
     // once no TLP of the port has come out for a while and none can be
-    // waiting in the top.
+    // waiting in the top. A TLP picked after such a pause can still be in
+    // the top when its credits are granted again, so the limits must have
+    // stood still for as long as well.
     function void check_usage(bit [7:0] limit_hdr[3], bit [11:0] limit_data[3]);
       int usage   [3][LANES];
       int headers [3];
@@ -214,7 +220,8 @@ package link_partner_pkg;
       tlp_item x;
 
       if (down || !check_caps || model.unchecked[port] || model.link_down ||
-          model.cycle - model.last_emit[port] < QUIET_CYCLES)
+          model.cycle - model.last_emit[port] < QUIET_CYCLES ||
+          model.cycle - limits_moved < QUIET_CYCLES)
         return;
       for (int c = 0; c < 3; c++) begin
         headers[c] = int'(8'(limit_hdr[c] - used_hdr[c]));
