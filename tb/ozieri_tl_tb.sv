@@ -1321,7 +1321,10 @@ module ozieri_tl_tb;
     withhold(CLASS_NP, 0);
     drain(4000, "reads released");
 
-    // 40 completions, then a write and a read
+    // 40 completions, then a write and a read. The read can arrive behind
+    // more blocked completions than the joint cap lets in, and a read never
+    // enters ahead of an older waiting completion, so only the write must
+    // leave while they are blocked.
     withhold(CLASS_CPL, 1);
     soak(CLASS_CPL);
     for (int i = 0; i < 40; i++)
@@ -1329,9 +1332,10 @@ module ozieri_tl_tb;
     write = send(2, factory.build(T_MWR32, 16));
     other = send(2, factory.build(T_MRD32, 1));
     wait_emitted(write, 1500, "write behind 40 blocked completions");
-    wait_emitted(other, 1500, "read behind 40 blocked completions");
     withhold(CLASS_CPL, 0);
+    wait_emitted(other, 1500, "read behind 40 completions once released");
     drain(4000, "completions released");
+    read_beside_completions(2);
     full_window_writes(0);
     completions_past_capped_reads(1);
     completions_before_write();
@@ -1458,6 +1462,29 @@ module ozieri_tl_tb;
     withhold(CLASS_NP, 0);
     withhold(CLASS_P, 0);
     drain(4000, "completions before a write released");
+  endtask
+
+  // Blocked completions one below the joint cap leave an entry for a read,
+  // which must leave past them.
+  task automatic read_beside_completions(int port);
+    tlp_item held;
+    tlp_item read;
+    tlp_item completions[$];
+
+    withhold(CLASS_CPL, 1);
+    use_up(port, CLASS_CPL, 8, held);
+    completions.push_back(held);
+    for (int i = 1; i < WINDOW_DEPTH - 2; i++)
+      completions.push_back(send(port, factory.completion(T_CPLD, 8)));
+    foreach (completions[i])
+      wait_sent(completions[i], 1500, "completions below the joint cap");
+    wait_cycles(100);
+
+    read = send(port, factory.build(T_MRD32, 1));
+    wait_emitted(read, 600, "read beside completions below the joint cap");
+    check_inside(completions, "completions without fabric credits");
+    withhold(CLASS_CPL, 0);
+    drain(4000, "completions below the joint cap released");
   endtask
 
   // Reads beyond their window cap wait in the arrival queue, and later
