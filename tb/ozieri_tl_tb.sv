@@ -1777,11 +1777,20 @@ module ozieri_tl_tb;
   // configuration writes with IDO may pass them, and must drain on their
   // own reserves. The 48 one-cell writes take the non-posted rotation
   // round every lane many times over.
+  //
+  // Writes beyond the window would wait in their arrival queue, and no
+  // younger TLP of another class enters ahead of them, so at most one
+  // write less than the window depth goes first. The posted credits that
+  // the partner then holds unused take the rest of the shared rows. The
+  // remaining writes follow once the others have drained, and take the
+  // rows that the others gave back.
   task automatic posted_rows_taken(int port);
     tlp_item writes[$];
     tlp_item others[$];
+    int      first;
 
-    take_shared_rows(port, CLASS_P, 32, writes, "blocked writes");
+    first = (WINDOW_DEPTH - 2 < 32) ? WINDOW_DEPTH - 2 : 32;
+    take_shared_rows(port, CLASS_P, first, writes, "blocked writes");
 
     // completions and non-posted writes on their reserves
     for (int i = 0; i < 48; i++) begin
@@ -1791,6 +1800,9 @@ module ozieri_tl_tb;
     end
     foreach (others[i])
       wait_emitted(others[i], 3000, "completion or non-posted write with the shared rows taken by writes");
+
+    for (int i = first; i < 32; i++)
+      writes.push_back(send(port, fill_tlp(CLASS_P, 16)));
     wait_data_limit_still(port, CLASS_P, 4000, "blocked writes after the others drained");
     check_shared_rows_used(port, writes, "blocked writes after the completions and non-posted writes", 0);
   endtask
