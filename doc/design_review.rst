@@ -33,8 +33,10 @@ The findings of the review are listed below.
      - Per-class arrival queues, a joint cap on non-posted and completion
        entries, entry ahead of older waiting TLPs only where the ordering
        table allows it, pass relations set from arrival order.
-     - ``+test=np_block`` (40 reads then a write and a completion, and the same
-       with completions blocked), deadlock check of the message model.
+     - ``+test=np_block`` (40 reads then a write and a completion, which
+       leave; 40 completions then a write, which leaves, and a read, which
+       leaves once they are released; a read past completions one below the
+       joint cap), deadlock check of the message model.
    * - DR-2
      - A picked read reaches the arbiter without a non-posted credit and holds
        the port's single beat path, so a posted write behind it is stuck.
@@ -163,8 +165,8 @@ architecture as it then stood, and each is entered below in the same way.
    * - Joint window cap
      - With a separate cap below the depth on each of the non-posted and
        completion classes, 20 blocked reads and 12 blocked completions fill a
-       32-entry window. A posted write cannot enter, and the port deadlocks if
-       the fabric needs that write first.
+       window of 32 entries, the depth then planned. A posted write cannot
+       enter, and the port deadlocks if the fabric needs that write first.
      - serious
      - Non-posted and completion entries together at most ``WINDOW_DEPTH`` -
        1, non-posted entries at most 12.

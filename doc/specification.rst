@@ -32,7 +32,7 @@ Shift clocks           ``sclk_p0`` to ``sclk_p3`` and ``sclk_top`` at the top, 1
 Partition shift clock  ``sclk``, defined on port ``clk`` of ``rx_port``
 Modes                  ``func``, ``shift``, ``capture`` (launch-off-capture at 1.0 GHz)
 Resets                 ``rst_n`` (core) and ``presetn`` (APB), active low
-Sizing parameter       ``WINDOW_DEPTH`` of ``rx_port``, 32, allowed 16 to 40
+Sizing parameter       ``WINDOW_DEPTH`` of ``rx_port``, 16, allowed 16 to 40
 =====================  ===================================================================
 
 1.2 Data flow
@@ -1081,16 +1081,31 @@ With non-posted and completion entries together at most ``WINDOW_DEPTH`` - 1,
 one entry is always free for a posted TLP or held by one. A posted TLP may pass
 every non-posted TLP and completion, both at entry and at the pick, so posted
 traffic depends only on posted fabric credits. A cap on each class alone is not
-enough. With caps of 24 each at a depth of 32, 20 blocked reads and 12 blocked
+enough. With caps of 12 each at a depth of 16, 8 blocked reads and 8 blocked
 completions fill the window within both caps, and a posted write that the
 fabric needs before it frees those credits can never enter.
 
 The non-posted cap of 12 is lower than the joint cap, so completions keep at
-least ``WINDOW_DEPTH`` - 13 entries (19 at the planned depth, 3 at the smallest)
-when reads are blocked, and a completion can enter past waiting reads. Twelve
-entries are twice the non-posted header cap of 6, so a full round of
+least ``WINDOW_DEPTH`` - 13 entries (3 at the depth of 16, 27 at the largest
+allowed) when reads are blocked, and a completion can enter past waiting reads.
+Twelve entries are twice the non-posted header cap of 6, so a full round of
 non-posted credits finds entries while the previous round waits for fabric
 credits.
+
+The PCIe ordering rules require only two kinds of passing, posted TLPs past
+non-posted TLPs and completions, and completions past non-posted TLPs, and the
+window provides both at every depth. The other passing that the table of
+section 4.1 allows is applied within the window only. A read that arrives
+behind more blocked completions than the joint cap admits waits until they
+have entered, and a completion with RO or a request with IDO that arrives
+behind posted TLPs still waiting to enter waits until they have entered. Up to
+48 completions and 56 posted TLPs can be stored, more than any allowed depth
+holds, so this can happen at every depth.
+
+``WINDOW_DEPTH`` is 16, the smallest depth allowed, because the window and its
+arrival queues are the largest part of the partition (section 16). At this
+depth the testbench measures a port rate of 99.82%, a drain of 109.16% and an
+empty-queue latency of 14 cycles, against 99.82%, 108.37% and 14 cycles at 32.
 
 15.5 Carry registers
 --------------------
@@ -1126,15 +1141,15 @@ Extract pipeline, records and cells            3,400
 Header ring (160 x 32) and record queue         6,900
 Carry registers (4 lanes x 2 x 143)            1,150
 Chain pointers and free rows                   4,100
-Window entries and relations (32 x 80 + 992)   3,550
+Window entries and relations (16 x 80 + 360)   1,640
 Arrival queues (128 places, 62 to 73 bits)     8,800
 Dispatch output and state                      850
 Credit pool and status                         400
-Total                                          29,470
+Total                                          27,760
 =============================================  ======
 
 At 0.3645 um2 for a scan flop (``SDFHx1_ASAP7_75t_R``) the storage alone is
-about 10,700 um2, or 12,400 um2 with 15% for the clock tree and repair, before
+about 10,100 um2, or 11,600 um2 with 15% for the clock tree and repair, before
 any logic. The estimate of 26,000 cells a partition at about 0.17 um2 a cell is
 5,100 um2 with the same 15%, so these sizes put the partition well above it.
 The cell count of the first synthesis replaces this estimate.
@@ -1148,7 +1163,7 @@ that area in a rectangle 1.2 times as tall as wide.
 Cell area                             Core area at 54%  Outline (w x 1.2 w)
 ====================================  ================  ===================
 5,100 um2 (26,000 cells)              19,400 um2        127 x 153 um
-12,400 um2 (storage alone, plus 15%)  32,900 um2        166 x 199 um
+11,600 um2 (storage alone, plus 15%)  31,400 um2        162 x 194 um
 ====================================  ================  ===================
 
 The floorplan starts from 131 x 157 um, which is 51% at the 26,000-cell
@@ -1157,7 +1172,7 @@ area. The top's macro area is 4 x 702 = 2,808 um2 (``fakeram_256x64`` 16.72 x
 42.0 um), and its own cells are estimated at 15,000, about 2,900 um2. With four
 partitions of 131 um and three channels of 12 um the row is 560 um wide, and
 the die about 570 x 220 um with the north strip and the port buffer row. With
-partitions of 166 um the row grows to 700 um.
+partitions of 162 um the row grows to 684 um.
 
 
 16 RTL Freeze
@@ -1185,3 +1200,19 @@ flops and 44,700 cells. The partition outline is set from this area at 50%
 placement utilization, below the 54% of section 10.2, because the tree, hold
 and repair buffers of a partition of this size were estimated at 15% of its
 cell area.
+
+After the freeze ``WINDOW_DEPTH`` was lowered from 32 to 16 to bring the
+partition nearer its estimate (section 15.4). The same synthesis flow gives the
+following figures at both depths.
+
+=====  ========  ======  ===================
+Depth  Cells     Flops   Standard-cell area
+=====  ========  ======  ===================
+32     126,222   33,880  19,428 um2
+16     115,714   31,354  17,865 um2
+=====  ========  ======  ===================
+
+The difference of 10,508 cells and 2,526 flops lies in the window's entries,
+their pass and age relations and the pick logic. The flow sizes the outline
+from the synthesized cell area, so the next placed run takes the smaller
+partition.

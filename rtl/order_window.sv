@@ -5,7 +5,7 @@
 module order_window
   import ozieri_pkg::*;
 #(
-  parameter int WINDOW_DEPTH = 32
+  parameter int WINDOW_DEPTH = 16
 ) (
   input  logic                         clk,
   input  logic                         rst_n,

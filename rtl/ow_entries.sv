@@ -5,7 +5,7 @@
 module ow_entries
   import ozieri_pkg::*;
 #(
-  parameter int DEPTH = 32
+  parameter int DEPTH = 16
 ) (
   input  logic                          clk,
   input  logic                          rst_n,

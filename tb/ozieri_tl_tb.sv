@@ -21,7 +21,7 @@ module ozieri_tl_tb;
   localparam int     RESET_GRACE      = 4;
   localparam int     FABRIC_CREDITS   = 8;
   localparam int     READY_TIMEOUT    = 64;
-  localparam int     WINDOW_DEPTH     = 32;
+  localparam int     WINDOW_DEPTH     = 16;
   localparam int     WINDOW_NP_CAP    = 12;
   localparam int     CREDIT_TO_FABRIC = 20;   // fabric credit pulse to the first beat of a TLP waiting for it
 
