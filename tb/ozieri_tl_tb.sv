@@ -1807,6 +1807,23 @@ module ozieri_tl_tb;
     check_shared_rows_used(port, writes, "blocked writes after the completions and non-posted writes", 0);
   endtask
 
+  // Blocked 256-byte non-posted writes, more than the partner can send,
+  // take the shared rows that completions give back as they leave, until
+  // the completions run on their own reserve. Completions pass requests at
+  // entry and at the pick, so this holds at every window depth.
+  task automatic request_rows_taken(int port);
+    tlp_item writes[$];
+    tlp_item completions[$];
+
+    take_shared_rows(port, CLASS_NP, 32, writes, "blocked non-posted writes");
+    for (int i = 0; i < 64; i++)
+      completions.push_back(send(port, factory.completion(T_CPLD, 64)));
+    foreach (completions[i])
+      wait_emitted(completions[i], 3000, "completion with the shared rows taken by non-posted writes");
+    wait_data_limit_still(port, CLASS_NP, 4000, "blocked non-posted writes after the completions");
+    check_shared_rows_used(port, writes, "blocked non-posted writes after the completions", 0);
+  endtask
+
   // Every class blocked until no data credit is left. The three classes
   // race for the shared rows, and the last credits that the partner holds
   // go on TLPs of exactly their size, so that every row of every lane
@@ -1914,6 +1931,17 @@ module ozieri_tl_tb;
     join
     withhold(CLASS_P, 0);
     drain(4000, "posted writes released");
+
+    // non-posted writes blocked
+    withhold(CLASS_NP, 1);
+    fork
+      request_rows_taken(0);
+      request_rows_taken(1);
+      request_rows_taken(2);
+      request_rows_taken(3);
+    join
+    withhold(CLASS_NP, 0);
+    drain(4000, "non-posted writes released");
 
     // every class blocked
     withhold_all(1);
