@@ -135,7 +135,6 @@ reason = "the APB registers capture on the top group in test mode, and the teste
 #   all      sram_tag_256x64, ~hold                        scan hold
 #   control  fab_arb, stored_free                          not stated
 #   control  u_port1 ow_entries, wait_cpl count bit 2      not reached
-#   control  u_port1 credit_pool, grant_count              equivalent
 #
 # The below_reserve mutant lets one class take a row of lane 1 beyond its
 # reserve. That shows only when the class's rotation stops at lane 1 while
@@ -157,12 +156,9 @@ reason = "the APB registers capture on the top group in test mode, and the teste
 # entry. It needs a write in that entry ahead of five or more completions
 # held by the joint cap, and the completions behind the cap to leave while
 # the write waits. Only one write at a time can enter that way, in the
-# entry that the free list offers, and each case needs the 19 completions
-# ahead of it let out while the write waits, so no run steers a write into
-# every entry.
-#
-# grant_count[4] and the k = 3 term are both set for four grants, and the
-# higher count is applied last, so the mutant changes nothing.
+# entry that the free list offers, and each case needs the completions that
+# hold the joint cap ahead of it let out while the write waits, so no run
+# steers a write into every entry.
 #
 # Coverage leaves out the saturation of sts_malformed, which takes 65,535
 # malformed TLPs. It can be reached, so it is not excluded.
