@@ -15,7 +15,7 @@ export FLOW_HOME
 LEVELS       := rx_port ozieri_tl
 
 .PHONY: all synth place early early-rx_port early-ozieri_tl ci check-floorplan rx_port-views pictures FORCE \
-             signoff signoff-rx_port signoff-rx_port_shift signoff-ozieri_tl signoff-ozieri_tl_shift
+             signoff signoff-rx_port signoff-rx_port_shift signoff-ozieri_tl signoff-ozieri_tl_shift model
 .DELETE_ON_ERROR:
 
 all: place
