@@ -83,6 +83,8 @@ hold buffers and 1,666 delay cells after the tree, no overflow, -27.9 ps of
 setup and -13.9 ps of hold at the same eight memory inputs. It was not
 routed in detail, since the router's four passes (about 130 minutes and
 46 GB) would not have ended within the session.
+Run 25 synthesized the partition with ``WINDOW_DEPTH`` at 16 instead of 32,
+which took 10,508 cells and 2,526 flip-flops away. It was not placed.
 
 ===  ======  =========  ========  ==========  ======  ========  ======  ==================
 Run  Flops   Stage      WNS (ps)  TNS (ns)    Hold    Overflow  DRC     Area (um2), util.
@@ -111,6 +113,7 @@ Run  Flops   Stage      WNS (ps)  TNS (ns)    Hold    Overflow  DRC     Area (um
 22   33,880  routed     -37.8     -3.90       -16.4     0       346       30,103, 53%
 23   33,880  global     -27.9     -1.58       -13.9     0                 30,293, 53%
 24   33,880  global     -27.9     -1.58       -13.9     0                 30,293, 53%
+25   31,354  synthesis                                                  23,101 synthesized
 ===  ======  =========  ========  ==========  ======  ========  ======  ==================
 
 
@@ -129,7 +132,8 @@ the global routes with repair on both trees (runs 17 and 18), and the
 first detailed route, stopped for memory (run 19), the rebuild with
 the detailed router on four threads (run 20), the first routed
 partition and sign-off run (run 21), the input hold and the four
-router passes (run 22), and the flow's hold budgets (run 23).
+router passes (run 22), the flow's hold budgets (run 23), and the window
+depth of 16 (run 25).
 Run 15 repeats run 12's placement on the merged RTL and has no record of
 its own.
 
