@@ -21,7 +21,7 @@ module ozieri_tl_tb;
   localparam int     RESET_GRACE      = 4;
   localparam int     FABRIC_CREDITS   = 8;
   localparam int     READY_TIMEOUT    = 64;
-  localparam int     WINDOW_DEPTH     = 32;
+  localparam int     WINDOW_DEPTH     = 16;
   localparam int     WINDOW_NP_CAP    = 12;
   localparam int     CREDIT_TO_FABRIC = 20;   // fabric credit pulse to the first beat of a TLP waiting for it
 
@@ -1321,7 +1321,10 @@ module ozieri_tl_tb;
     withhold(CLASS_NP, 0);
     drain(4000, "reads released");
 
-    // 40 completions, then a write and a read
+    // 40 completions, then a write and a read. The read can arrive behind
+    // more blocked completions than the joint cap lets in, and a read never
+    // enters ahead of an older waiting completion, so only the write must
+    // leave while they are blocked.
     withhold(CLASS_CPL, 1);
     soak(CLASS_CPL);
     for (int i = 0; i < 40; i++)
@@ -1329,9 +1332,10 @@ module ozieri_tl_tb;
     write = send(2, factory.build(T_MWR32, 16));
     other = send(2, factory.build(T_MRD32, 1));
     wait_emitted(write, 1500, "write behind 40 blocked completions");
-    wait_emitted(other, 1500, "read behind 40 blocked completions");
     withhold(CLASS_CPL, 0);
+    wait_emitted(other, 1500, "read behind 40 completions once released");
     drain(4000, "completions released");
+    read_beside_completions(2);
     full_window_writes(0);
     completions_past_capped_reads(1);
     completions_before_write();
@@ -1458,6 +1462,29 @@ module ozieri_tl_tb;
     withhold(CLASS_NP, 0);
     withhold(CLASS_P, 0);
     drain(4000, "completions before a write released");
+  endtask
+
+  // Blocked completions one below the joint cap leave an entry for a read,
+  // which must leave past them.
+  task automatic read_beside_completions(int port);
+    tlp_item held;
+    tlp_item read;
+    tlp_item completions[$];
+
+    withhold(CLASS_CPL, 1);
+    use_up(port, CLASS_CPL, 8, held);
+    completions.push_back(held);
+    for (int i = 1; i < WINDOW_DEPTH - 2; i++)
+      completions.push_back(send(port, factory.completion(T_CPLD, 8)));
+    foreach (completions[i])
+      wait_sent(completions[i], 1500, "completions below the joint cap");
+    wait_cycles(100);
+
+    read = send(port, factory.build(T_MRD32, 1));
+    wait_emitted(read, 600, "read beside completions below the joint cap");
+    check_inside(completions, "completions without fabric credits");
+    withhold(CLASS_CPL, 0);
+    drain(4000, "completions below the joint cap released");
   endtask
 
   // Reads beyond their window cap wait in the arrival queue, and later
@@ -1750,11 +1777,20 @@ module ozieri_tl_tb;
   // configuration writes with IDO may pass them, and must drain on their
   // own reserves. The 48 one-cell writes take the non-posted rotation
   // round every lane many times over.
+  //
+  // Writes beyond the window would wait in their arrival queue, and no
+  // younger TLP of another class enters ahead of them, so at most one
+  // write less than the window depth goes first. The posted credits that
+  // the partner then holds unused take the rest of the shared rows. The
+  // remaining writes follow once the others have drained, and take the
+  // rows that the others gave back.
   task automatic posted_rows_taken(int port);
     tlp_item writes[$];
     tlp_item others[$];
+    int      first;
 
-    take_shared_rows(port, CLASS_P, 32, writes, "blocked writes");
+    first = (WINDOW_DEPTH - 2 < 32) ? WINDOW_DEPTH - 2 : 32;
+    take_shared_rows(port, CLASS_P, first, writes, "blocked writes");
 
     // completions and non-posted writes on their reserves
     for (int i = 0; i < 48; i++) begin
@@ -1764,8 +1800,28 @@ module ozieri_tl_tb;
     end
     foreach (others[i])
       wait_emitted(others[i], 3000, "completion or non-posted write with the shared rows taken by writes");
+
+    for (int i = first; i < 32; i++)
+      writes.push_back(send(port, fill_tlp(CLASS_P, 16)));
     wait_data_limit_still(port, CLASS_P, 4000, "blocked writes after the others drained");
     check_shared_rows_used(port, writes, "blocked writes after the completions and non-posted writes", 0);
+  endtask
+
+  // Blocked 256-byte non-posted writes, more than the partner can send,
+  // take the shared rows that completions give back as they leave, until
+  // the completions run on their own reserve. Completions pass requests at
+  // entry and at the pick, so this holds at every window depth.
+  task automatic request_rows_taken(int port);
+    tlp_item writes[$];
+    tlp_item completions[$];
+
+    take_shared_rows(port, CLASS_NP, 32, writes, "blocked non-posted writes");
+    for (int i = 0; i < 64; i++)
+      completions.push_back(send(port, factory.completion(T_CPLD, 64)));
+    foreach (completions[i])
+      wait_emitted(completions[i], 3000, "completion with the shared rows taken by non-posted writes");
+    wait_data_limit_still(port, CLASS_NP, 4000, "blocked non-posted writes after the completions");
+    check_shared_rows_used(port, writes, "blocked non-posted writes after the completions", 0);
   endtask
 
   // Every class blocked until no data credit is left. The three classes
@@ -1875,6 +1931,17 @@ module ozieri_tl_tb;
     join
     withhold(CLASS_P, 0);
     drain(4000, "posted writes released");
+
+    // non-posted writes blocked
+    withhold(CLASS_NP, 1);
+    fork
+      request_rows_taken(0);
+      request_rows_taken(1);
+      request_rows_taken(2);
+      request_rows_taken(3);
+    join
+    withhold(CLASS_NP, 0);
+    drain(4000, "non-posted writes released");
 
     // every class blocked
     withhold_all(1);
