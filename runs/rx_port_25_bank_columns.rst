@@ -16,9 +16,8 @@ four passes, against 346 in run 22, and took 87 minutes, against 130. The
 routed database was read with extracted parasitics at -16.4 ps of setup and
 -3.9 ps of hold. The ECO stage was started on it and stopped in its
 router's first pass for time, so the final database is the route stage's,
-without ECO. The RTL was the frozen RTL with the parameter set to 16 (the
-change of the window's sizing parameter was not yet committed when the run
-started).
+without ECO. Its RTL is that of ``a5010a5``, whose only change to the
+partition is the sizing parameter (``rx_port_25_window_depth.rst``).
 
 2. Cause and fix
 ================
@@ -118,7 +117,6 @@ evener placement, and the first pass from about 40 to 25 minutes.
 
 * The ECO did not complete, so hold buffers of the ECO and its router's
   passes are not in this layout.
-* The window's RTL change (sizing parameter) was not in this run's sources.
 * A rebuild of the floorplan at 14% growth from the same netlist stopped
   in the tree stage with ODB-0440 in ``delay_early_gates`` (a gate's clock
   pin on no net). It was not diagnosed.
