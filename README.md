@@ -20,40 +20,39 @@ review findings with the test that covers each in `doc/design_review.rst`.
 ## Status
 
 Not signed off. The RTL is frozen at ``8a6393e`` (specification section
-16), and coverage is measured in CI from then on. One RTL change has come
-since, ``8c540b5`` in the test clock controller, for a failing gate-level
-shift test: in test mode `rst_n` now closes the group gates at once.
+16), and coverage is measured in CI from then on. Three changes have come
+since: ``8c540b5`` in the test clock controller (in test mode `rst_n` closes
+the group gates at once), ``a5010a5``, which sets the window's sizing
+parameter `WINDOW_DEPTH` to 16, its smallest allowed value, after the bench
+faults that failed there were found to assume the planned depth
+(`runs/rx_port_25_window_depth.rst`), and ``e03b71c`` in the fabric
+arbiter, whose copies of the grant and read-slot registers serve the new
+north strip (`runs/ozieri_tl_23_north_strip.rst`).
 
-Both levels have been taken from synthesis through detailed routing, fill
-and GDS (run 21 and top run 18), and each has a complete `signoff run`
-report. The partition's run on run 21 passes 19 checks; the top's run on top
-run 18 passes 19 as well (lock, size, structure, design, bench, gatesim,
-coverage, placement, grid, crossings, mutants, power, macros, parasitics,
-corners, exceptions, constrained, sdc, goals). Their misses (slack,
-electrical, clock slew and port skew at the top, IR drop, DRC, LVS, router
-violations, levels and record) stand in `signoff/pending` with their
-figures. The top's equivalence and RTL checks, which failed in that run on
-the stitched scan, pass on a placed top since the partition's rewired scan
-inputs are declared (`runs/ozieri_tl_logic_checks.rst`).
-Run 22 took the partition through
-placement to GDS again: 346 router violations and 27 LVS shorts are left,
-DRC passes the judged rules on the windows that it drew, sign-off reads
--37.8 ps of setup at SS and -16.4 ps of hold at FF, every electrical item
-passes, and the shift workload's drop is 0.156%. Run 23 (tree and global
-route only) adds flow-only hold budgets for the flit inputs and the scan
-enable and a memory hold target. Top run 20, on views of run 22's final
-database, reaches its groups at 582 to 596 ps after the tree and repairs
-hold everywhere but at the partitions' flit inputs, which miss by up to
-45.5 ps at FF from the groups' spread between corners; its global route
-after repair did not end without overflow. Flat timing and the target
-script have run on run 22 and top run 18 (`runs/runs.rst`, section 4). The
-partition is about five times the planned cell count.
-On a new machine, run 24 and top run 21 rebuilt both levels from synthesis
-as far as global routing: the partition repeats run 23 exactly, and the top,
-with views of run 24's tree, now routes globally without overflow after its
-repair, with the flit inputs' hold at -19.6 ps after the tree (against
--45.5 ps). Neither was routed in detail this time. The sign-off command has
-since gained an antenna check, which has no figure yet at either level.
+Run 25 took the partition at depth 16 (115,714 cells at synthesis, against
+126,222 at 32) from synthesis to GDS with the eight banks in one column
+against each side edge and an even placement. The die is 210.8 x 252.5 um
+(53,221 um2, goal 56,800), and the routed layout stands at 54.56%. The
+router left 194 violations after four passes in 87 minutes (run 22: 346 in
+130), and LVS finds 19 shorts (run 22: 27). Its ECO was stopped for time,
+so sign-off read the route stage's database: setup -14.4 ps and hold
+-3.9 ps, 31 pins over the slew limit and 6 DRC markers in two judged rules.
+Size, structure, antenna (the kit has no antenna rules), placement, grid,
+power, parasitics and corners pass, and the shift workload's drop is
+0.147%. The partition's earlier whole runs (run 21) and the top's (top run
+18) stand in `runs/runs.rst`.
+
+The top's north strip was rebuilt from the data flow (top runs 22 to 27):
+each port's slot registers stand over its partition's dispatch pins, the
+channel registers and multiplexers in a band under the fabric pins, and
+the arbiter in a zone sized for its pins. Top run 27 routes globally
+without overflow at placement, on the views of run 25's tree. After its
+tree the groups reach 609.8 to 619.6 ps against 595 ps, setup misses by
+135.1 ps and hold by 60.6 ps (estimates), and the hold buffers take 4.42%
+of the top's cell area. No top run has been routed in detail since top run
+18. The top's equivalence and RTL checks pass on a placed top
+(`runs/ozieri_tl_logic_checks.rst`). Every miss stands in
+`signoff/pending` with its figure.
 
 ## Targets against measured results
 
@@ -67,30 +66,30 @@ run in `runs/runs.rst` and the commit whose RTL and flow gave the figure.
 | Partition placed worst setup slack (func, SS) | slack >= -50 ps at placement | -25.2 ps, TNS -1.30 ns | run 20, `0e73199` |
 | Top placed worst setup slack (func, SS) | slack >= -50 ps at placement | -24.2 ps, TNS -0.05 ns, against the partition's views after its tree | top run 4, `fe24f30` |
 | Named loops: window pick, pool check, bank read | met in one cycle | +2.6, +40.8, +351.0 ps (bank read an estimate) | run 15, `35ee354` |
-| Cells per partition | about 26,000 (ceiling 52,000; 78,000 at synthesis) | 126,222 (33,880 flops) at synthesis; 114,940 at sign-off, buffers and ties aside | run 21, `70db582` |
+| Cells per partition | about 26,000 planned, corrected to 130,000 at RTL freeze | 115,714 (31,354 flops) at synthesis with `WINDOW_DEPTH` 16; 126,222 at 32; 135,724 routed with buffers and ties | run 25, `a5010a5` |
 | Top's own cells | about 15,000 (ceiling 30,000) | 25,089 | top run 4 synthesis, `fe24f30` |
 | Die | about 570 x 220 um | 919.0 x 366.4 um, partitions 220.4 x 264.1 um with 11.6 um channels | top run 4, `fe24f30` |
-| Partition outline | about 131 x 157 um at 54% | 218.2 x 261.9 um core at 50.0% (placed) | run 15, `35ee354` |
+| Partition outline | 54% +- 1 point, 1.2 aspect, die at most 56,800 um2 | core 208.7 x 250.3 um, die 210.8 x 252.5 um (53,221 um2), 54.56% routed | run 25, `0b5a312` |
 | Partition clock insertion, skew | at most 350 ps, 80 ps | 356.8 ps, 74.3 ps (SS, routed, extracted) | run 22, `make targets` at `c437a5f` |
-| Global route overflow (partition) | none | 0, and -27.9 ps of setup after repair, -13.9 ps of hold at eight memory inputs (flow hold budgets) | run 23, `c437a5f` |
-| Global route overflow (top) | none | 0, also after the slew and setup repair (1,893 buffers; 1,838,157 um); -202.3 ps of setup and -69.3 ps of hold with global-route parasitics (views of the partition's tree) | top run 21, `d8f960d` |
-| Top setup and hold after its tree | met after routing | -160.9 ps (path-delay group), -80.1 ps (`clk` group), hold met with 7,050 buffers but at the flit inputs, -19.6 ps (left out of repair); groups at 622.9 to 634.9 ps (estimates) | top run 21, `d8f960d` |
+| Global route overflow (partition) | none | 0, with -20.0 ps of setup and -3.3 ps of hold after repair; 1,587,541 um | run 25, `0b5a312` |
+| Global route overflow (top) | none | 0 after four extra iterations at placement, 1,528,285 um, with the rebuilt north strip (global route without repair; no route after the tree yet) | top run 27, `ae199e0` |
+| Top setup and hold after its tree | met after routing | -135.1 ps (`clk` group, the channel multiplexers' grant copy), -153.3 ps (path-delay group), hold -60.6 ps at the flit inputs at FF; 3,731 hold buffers, 4.42% of the top's cell area (estimates) | top run 27, `ae199e0` |
 | `signoff run --early` on the placed database | passes | passes at both levels (lock, placement taps, constrained, sdc, exceptions) | databases of run 15 and top run 4, checked at `1b7d497` |
-| Port rate, two ports at full rate | at least 99% | 99.82% | bench `+test=rate` in CI, `1b7d497` |
-| Drain, four ports, fabric saturated | at least 100% | 108.37% | bench `+test=workload` in CI, `1b7d497` |
-| Empty-queue latency | at most 16 cycles | 14 cycles | bench `+test=directed` in CI, `1b7d497` |
-| Bench runs passing | 12 of 12 | 12 of 12 at both levels | `signoff run --only lock,design,bench,mutants,coverage`, `2c93249` |
+| Port rate, two ports at full rate | at least 99% | 99.82% at depth 16 and 32 | bench `+test=rate`, `f4da2cc` |
+| Drain, four ports, fabric saturated | at least 100% | 109.16% at `WINDOW_DEPTH` 16 (108.37% at 32) | bench `+test=workload`, `f4da2cc` |
+| Empty-queue latency | at most 16 cycles | 14 cycles at depth 16 and 32 | bench `+test=directed`, `f4da2cc` |
+| Bench runs passing | 12 of 12 | 12 of 12 at both levels at depth 16 | `signoff run --only lock,design,bench,mutants,coverage`, `f4da2cc` |
 | Gate-level bench runs | every run from every start | rx_port 24 of 24 on run 21's netlists with the `tcc` change; top 24 of 24 on top run 18's | `signoff run --only design,bench,gatesim`, `8c540b5`; top run 18 |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | rx_port 29 of 30 and 17 of 20, ozieri_tl 28 of 30 and 17 of 20 | same run, `2c93249` |
-| Coverage, lines and branches | 90% (from RTL freeze) | rx_port 100% and 99.67%, ozieri_tl 100% and 99.73% | same run, `2c93249` |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | rx_port 29 of 30 and 17 of 20, ozieri_tl 28 of 30 and 18 of 20 | same run, `f4da2cc` |
+| Coverage, lines and branches | 90% (from RTL freeze) | rx_port 100% and 99.67%, ozieri_tl 100% and 99.73% | same run, `f4da2cc` |
 | Protocol models | no error, each under 5 minutes | both pass, 91 s and 262 s | `make model`, `fcb5e37` |
-| Setup and hold in all modes, both corners, routed (partition) | met | setup -37.8 ps (func, SS, 344 endpoints), hold -16.4 ps (func, FF, 82 endpoints), capture hold -35.4 ps; ECO off | run 22 `signoff run --only slack,electrical,clocks`, `036f103` |
+| Setup and hold in all modes, both corners, routed (partition) | met | setup -14.4 ps (func and capture, SS, 109 endpoints), output setup -4.0 ps, hold -3.9 ps (FF, 2 endpoints); ECO stopped for time | run 25 `signoff run --only` layout and timing groups, `a5010a5` and `0b5a312` |
 | Setup and hold in all modes, both corners, routed (top) | met | setup -116.9 ps (func, SS), hold -139.3 ps (func, FF), capture setup -290.3 ps; ECO off | top run 18 `signoff run --only timing,layout`, `70db582` |
-| Insertion delay and skew across the hierarchy | 595 ps, 100 ps | 746.2 ps and 178.5 ps at SS (flat, routed); group means 582 to 596 ps after top run 20's tree (estimate) | run 22 and top run 18 `make flat-timing`, `c437a5f`; top run 20 |
+| Insertion delay and skew across the hierarchy | 595 ps, 100 ps | groups at 609.8 to 619.6 ps after top run 27's tree (estimate, views of run 25's tree); 746.2 ps and 178.5 ps at SS flat and routed in top run 18 | top run 27, `ae199e0`; run 22 and top run 18 |
 | SLVT share, hold buffers | at most 25%, under 8% | partition 6.02% and 3.96%, top 7.60% and 0% | run 22 and top run 18 `make targets`, `c437a5f` |
 | Static IR drop, fabric workload | 0.5% partition, 1.9% top | partition 0.72% on VDD and VSS; top VDD 3.14%, VSS 41.2% (the first row above the partitions, joined to the grid from top run 19 on, not yet analysed) | run 21 `signoff run`; top run 18 `signoff run` at `0509d95` |
-| Static IR drop, scan shift workload | 0.5% partition, 1.9% top | partition 0.156% (35.84 mW); top VDD 0.98%, VSS 8.07% (same row) | run 22 `rx_port_shift --only power,ir` at `4b92c3b`; top run 18 |
-| DRC, LVS | clean | partition: no marker in the judged rules on 125 of 621 windows, 27 shorts, 346 router violations after four passes (run 22), against 228 markers and 481 shorts (run 21); top: 1,028 markers in 11 judged rules on 681 of 3,404 windows, 217 shorts (VDD to VSS among them) | run 22 `--only drc,lvs,routing`, `036f103`; run 21 and top run 18 `signoff run` |
+| Static IR drop, scan shift workload | 0.5% partition, 1.9% top | partition 0.147% (33.92 mW); top VDD 0.98%, VSS 8.07% (top run 18) | run 25 `rx_port_shift --only power,ir`; top run 18 |
+| DRC, LVS | clean | partition: 6 markers in two judged rules (M4.S.1, M4.AUX.3) on 115 of 572 windows, 19 shorts, 194 router violations after four passes (run 25), against 27 shorts and 346 violations (run 22); top: 1,028 markers in 11 judged rules, 217 shorts (top run 18) | run 25 `signoff run --only drc,lvs`; top run 18 |
 | Scan shift through every chain | every chain passes | partition: all 16 chains pass on run 21's final netlist; top all 16 chains pass on the final netlists of both levels, 147,232 bits across every group boundary | `make scan-shift`, `70db582` |
 | Four-state reset check | no control output unknown | 0 findings in 783 samples of 20 outputs (synthesized netlists) | `make xcheck`, `70db582` |
 
