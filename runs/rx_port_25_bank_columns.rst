@@ -112,7 +112,37 @@ independent of the allocator and nearly of the thread count. Its cause in
 the router is not known. The runtime fell from 130 to 87 minutes with the
 evener placement, and the first pass from about 40 to 25 minutes.
 
-5. Not done
+5. Sign-off
+===========
+
+``signoff run signoff/rx_port.toml`` with the layout and timing groups
+(lock left out, since the run was made from a worktree) and
+``rx_port_shift --only power,ir`` read the final database:
+
+==================  =====================================================
+Check               Result
+==================  =====================================================
+size, structure     pass (115,714 cells at synthesis)
+antenna             pass (the kit has no antenna rules)
+placement, grid     pass
+power, parasitics   pass
+corners             pass
+lvs                 19 shorts, VDD to signal among them
+drc                 6 markers: M4.S.1 (4), M4.AUX.3 (2), near x = 71.8 um
+electrical          31 pins over 320 ps of slew at SS, worst 351.7 ps
+slack               setup -14.4 ps (109 endpoints), hold -3.9 ps (2)
+ir, fabric          VDD 0.71%, VSS 0.75% at ``clkbuf_memory_7``
+ir, shift           0.147% at 33.92 mW
+==================  =====================================================
+
+The fabric workload's worst drop sits at the lane 3 low bank's memory clock
+buffer (BUFx16f at 198.6, 44.6 um), beside the bank and not on it. Run 21's
+worst was beside the same bank. The banks' own straps therefore did not
+touch the cause, which is the current of that buffer in its row. The
+routing, macros, clocks, sdc, constrained, exceptions and goals checks had
+not ended when the session did.
+
+6. Not done
 ===========
 
 * The ECO did not complete, so hold buffers of the ECO and its router's

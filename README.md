@@ -39,7 +39,10 @@ so sign-off read the route stage's database: setup -14.4 ps and hold
 -3.9 ps, 31 pins over the slew limit and 6 DRC markers in two judged rules.
 Size, structure, antenna (the kit has no antenna rules), placement, grid,
 power, parasitics and corners pass, and the shift workload's drop is
-0.147%. The partition's earlier whole runs (run 21) and the top's (top run
+0.147%. The fabric workload's drop is 0.71% on VDD and 0.75% on VSS, at
+the memory clock buffer beside the lane 3 low bank, so the banks' own
+straps did not move it. The routing, clock, constraint and goal checks of
+that run had not ended when the session did. The partition's earlier whole runs (run 21) and the top's (top run
 18) stand in `runs/runs.rst`.
 
 The top's north strip was rebuilt from the data flow (top runs 22 to 27):
@@ -87,7 +90,7 @@ run in `runs/runs.rst` and the commit whose RTL and flow gave the figure.
 | Setup and hold in all modes, both corners, routed (top) | met | setup -116.9 ps (func, SS), hold -139.3 ps (func, FF), capture setup -290.3 ps; ECO off | top run 18 `signoff run --only timing,layout`, `70db582` |
 | Insertion delay and skew across the hierarchy | 595 ps, 100 ps | groups at 609.8 to 619.6 ps after top run 27's tree (estimate, views of run 25's tree); 746.2 ps and 178.5 ps at SS flat and routed in top run 18 | top run 27, `ae199e0`; run 22 and top run 18 |
 | SLVT share, hold buffers | at most 25%, under 8% | partition 6.02% and 3.96%, top 7.60% and 0% | run 22 and top run 18 `make targets`, `c437a5f` |
-| Static IR drop, fabric workload | 0.5% partition, 1.9% top | partition 0.72% on VDD and VSS; top VDD 3.14%, VSS 41.2% (the first row above the partitions, joined to the grid from top run 19 on, not yet analysed) | run 21 `signoff run`; top run 18 `signoff run` at `0509d95` |
+| Static IR drop, fabric workload | 0.5% partition, 1.9% top | partition VDD 0.71%, VSS 0.75% at the lane 3 low bank's memory clock buffer (run 25); top VDD 3.14%, VSS 41.2% (top run 18, before the mended rail) | run 25 `signoff run --only ir`; top run 18 |
 | Static IR drop, scan shift workload | 0.5% partition, 1.9% top | partition 0.147% (33.92 mW); top VDD 0.98%, VSS 8.07% (top run 18) | run 25 `rx_port_shift --only power,ir`; top run 18 |
 | DRC, LVS | clean | partition: 6 markers in two judged rules (M4.S.1, M4.AUX.3) on 115 of 572 windows, 19 shorts, 194 router violations after four passes (run 25), against 27 shorts and 346 violations (run 22); top: 1,028 markers in 11 judged rules, 217 shorts (top run 18) | run 25 `signoff run --only drc,lvs`; top run 18 |
 | Scan shift through every chain | every chain passes | partition: all 16 chains pass on run 21's final netlist; top all 16 chains pass on the final netlists of both levels, 147,232 bits across every group boundary | `make scan-shift`, `70db582` |
