@@ -98,8 +98,106 @@ proc router_violations {file} {
 set route_violations [router_violations $out/route_drc.rpt]
 report_line $report "before: $route_violations violations left by the route stage"
 
+# ---- memory clock buffers -------------------------------------------------
+# A memory clock buffer draws about 30 uW at the end of a row beside its
+# bank, and the 18 nm rails carried that current several microns to the
+# nearest strap (run 25: 0.71% of drop at clkbuf_memory_7). Each buffer is
+# moved over the nearest pair of M5 straps outside the macros' halos, so
+# that its current goes straight up the via stacks.
+proc strap_pairs {} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    foreach name {VDD VSS} {
+        set straps($name) {}
+        foreach wire [[$block findNet $name] getSWires] {
+            foreach box [$wire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne "M5" || [$box getDY] < 20 * $dbu} continue
+                lappend straps($name) [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+            }
+        }
+    }
+    set pairs {}
+    foreach power $straps(VDD) {
+        lassign $power x_power y_low y_high
+        foreach ground $straps(VSS) {
+            lassign $ground x_ground ground_low ground_high
+            if {abs($x_power - $x_ground) > $dbu / 2} continue
+            lappend pairs [list [expr {($x_power + $x_ground) / 2}] \
+                               [expr {max($y_low, $ground_low)}] [expr {min($y_high, $ground_high)}]]
+        }
+    }
+    return $pairs
+}
+
+proc boxes_overlap {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+
+# Returns {inst x} for each memory clock buffer that covers no strap pair.
+proc memory_buffer_moves {halo} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set pairs [strap_pairs]
+    set keepouts {}
+    set fixed {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        set area [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {[[$inst getMaster] isBlock]} {
+            set margin [expr {round($halo * $dbu)}]
+            lappend keepouts [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                                   [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+        } elseif {[$inst getPlacementStatus] eq "FIXED"} {
+            lappend fixed $area
+        }
+    }
+    set moves {}
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_memory_* [$inst getName]]} continue
+        set box    [$inst getBBox]
+        set width  [$box getDX]
+        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+        set row    [lindex [[ord::get_db_block] getRows] 0]
+        set origin [lindex [$row getOrigin] 0]
+        set site   [[$row getSite] getWidth]
+        set best {}
+        foreach pair $pairs {
+            lassign $pair x y_low y_high
+            if {[$box yMin] < $y_low || [$box yMax] > $y_high} continue
+            if {abs($x - $centre) <= $width / 2 - $dbu / 4} { set best {}; break }
+            foreach shift [list 0 [expr {-4 * $site}] [expr {4 * $site}] [expr {-8 * $site}] [expr {8 * $site}]] {
+                set left [expr {$origin + round(double($x + $shift - $width / 2 - $origin) / $site) * $site}]
+                set area [list $left [$box yMin] [expr {$left + $width}] [$box yMax]]
+                if {abs($left + $width / 2 - $x) > $width / 2 - $dbu / 4} continue
+                set clear 1
+                foreach other [concat $keepouts $fixed] {
+                    if {[boxes_overlap $area $other]} { set clear 0; break }
+                }
+                if {!$clear} continue
+                set distance [expr {abs($left - [$box xMin])}]
+                if {$best eq "" || $distance < [lindex $best 1]} { set best [list $left $distance] }
+                break
+            }
+        }
+        if {$best ne ""} { lappend moves [list $inst [lindex $best 0]] }
+    }
+    return $moves
+}
+set buffer_moves [memory_buffer_moves $macro_halo]
+report_line $report "before: [llength $buffer_moves] memory clock buffers cover no strap pair"
+
+# ---- slew -----------------------------------------------------------------
+# Pins over their slew limit in any mode, counted with the scan controls free
+free_scan_controls
+set slew_failing [sta::max_slew_violation_count]
+hold_scan_controls
+report_line $report "before: $slew_failing pins over their slew limit with the scan controls free"
+
 set hold_mended [expr {"hold" in $eco_repair || "delay" in $eco_repair}]
-if {!($hold_mended && $hold_failing > 0) && !$setup_failing && $route_violations == 0} {
+if {!($hold_mended && $hold_failing > 0) && !$setup_failing && $route_violations == 0 \
+        && [llength $buffer_moves] == 0 && $slew_failing == 0} {
     # The copy keeps route.odb's date, which make would take for a stale
     # database, so it is dated now.
     file copy -force $out/route.odb $out/eco.odb
@@ -163,19 +261,123 @@ if {"delay" in $eco_repair} {
     set delay_cells [insert_delay_cells [hold_endpoints 0] $eco_hold_margin $delay_cell \
                          $delay_cells_max $delay_setup_margin eco_delay_]
 }
+
+# ---- slew repair ----------------------------------------------------------
+# repair_design cannot buffer a routed net (RSZ-0074: it rebuilds each net
+# from global routes that the router's wires no longer match), and on
+# run 25's slowest net (95 loads) even BUFx24 left the far pins at 350 ps,
+# since the wire's resistance sets the slew. A net over its slew limit with
+# many loads is split into groups of near loads, each behind a buffer at
+# its centre; a smaller net gets a stronger driver.
+set slew_group_size 16
+set slew_buffer     BUFx4_ASAP7_75t_R
+set drive_ladders {
+    {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+    {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+}
+proc slew_nets {} {
+    with_output_to_variable text { report_check_types -max_slew -violators }
+    set nets {}
+    foreach {line name} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $text] {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} { error "eco: no pin $name from the slew report" }
+        lappend nets [get_full_name [get_nets -of_objects $pin]]
+    }
+    return [lsort -unique $nets]
+}
+proc next_drive {master} {
+    if {![regexp {^(\w+?)_ASAP7_75t_(\w+)$} $master all base vt]} { return "" }
+    foreach ladder $::drive_ladders {
+        set index [lsearch -exact $ladder $base]
+        if {$index >= 0 && $index < [llength $ladder] - 1} {
+            return [lindex $ladder [expr {$index + 1}]]_ASAP7_75t_$vt
+        }
+    }
+    return ""
+}
+proc split_net {name group_size cell prefix} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set loads {}
+    foreach iterm [[sta::sta_to_db_net [get_nets $name]] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set box [[$iterm getInst] getBBox]
+        lappend loads [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" \
+                           [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set count [expr {([llength $loads] + $group_size - 1) / $group_size}]
+    set xs {}
+    set ys {}
+    foreach load $loads { lappend xs [lindex $load 1]; lappend ys [lindex $load 2] }
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $loads]
+    for {set group 0} {$group < $count} {incr group} {
+        set members [lrange $sorted [expr {$group * [llength $loads] / $count}] [expr {($group + 1) * [llength $loads] / $count - 1}]]
+        set pins {}
+        set x 0.0
+        set y 0.0
+        foreach member $members {
+            lappend pins [get_pins [lindex $member 0]]
+            set x [expr {$x + [lindex $member 1]}]
+            set y [expr {$y + [lindex $member 2]}]
+        }
+        set location [list [expr {$x / [llength $members] / $dbu}] [expr {$y / [llength $members] / $dbu}]]
+        insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
+            -buffer_name ${prefix}[incr ::slew_buffers] -net_name ${prefix}net$::slew_buffers
+    }
+    return $count
+}
+set slew_buffers 0
+set upsized 0
+if {$slew_failing > 0} {
+    foreach name [slew_nets] {
+        set net [get_nets $name]
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        set fanout [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+        if {$fanout >= $slew_group_size} {
+            puts "eco: $name ($fanout loads) split into [split_net $name $slew_group_size $slew_buffer eco_slew_] groups"
+        } elseif {$driver ne ""} {
+            set cell [get_cells -of_objects $driver]
+            set next [next_drive [get_property $cell ref_name]]
+            if {$next eq ""} { puts "eco: $name has no larger driver"; continue }
+            replace_cell $cell $next
+            incr upsized
+        }
+    }
+}
 hold_scan_controls
 
 # ---- setup check ----------------------------------------------------------
 # New nets carry no parasitics until they are routed, so this check is an
 # estimate; the report after routing is the judge.
 set setup_after [sta::worst_slack -max]
-report_line $report [format "edits: %d delay cells (%s), worst setup %.1f ps before, %.1f ps after, unrouted" \
-    $delay_cells $delay_cell $setup_before $setup_after]
+report_line $report [format "edits: %d delay cells (%s), %d slew buffers, %d slew drivers sized up, worst setup %.1f ps before, %.1f ps after, unrouted" \
+    $delay_cells $delay_cell $slew_buffers $upsized $setup_before $setup_after]
 if {$setup_after < 0 && $setup_after < $setup_before - 1.0} {
     error "eco: setup at the slow corner falls from $setup_before to $setup_after ps"
 }
 
 # ---- placement ------------------------------------------------------------
+# Moved memory clock buffers are held in place, and the cells that they
+# cover are left free to make room.
+set held {}
+foreach move $buffer_moves {
+    lassign $move inst left
+    $inst setLocation $left [lindex [$inst getLocation] 1]
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+}
+proc covered_by_held {inst held} {
+    set box [$inst getBBox]
+    set area [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    foreach buffer $held {
+        if {$buffer eq $inst} { return 1 }
+        set other [$buffer getBBox]
+        if {[boxes_overlap $area [list [$other xMin] [$other yMin] [$other xMax] [$other yMax]]]} { return 1 }
+    }
+    return 0
+}
 set locked  {}
 set added   0
 set resized 0
@@ -192,16 +394,17 @@ foreach inst [$block getInsts] {
         incr resized
         continue
     }
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![covered_by_held $inst $held]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
 }
 detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
+foreach inst [concat $locked $held] { $inst setPlacementStatus PLACED }
 check_placement -verbose
 global_connect
-report_line $report [format "edits: %d cells added (%.1f um2), %d resized" $added $area $resized]
+report_line $report [format "edits: %d cells added (%.1f um2), %d resized, %d memory clock buffers moved" \
+    $added $area $resized [llength $held]]
 
 # ---- wires ----------------------------------------------------------------
 set changed [dict create]
@@ -282,6 +485,11 @@ report_eco_timing $report "eco.odb, extracted parasitics"
 free_scan_controls
 set hold_failing [llength [hold_endpoints 0]]
 hold_scan_controls
+free_scan_controls
+set slew_failing [sta::max_slew_violation_count]
+hold_scan_controls
 report_line $report [format "after: %d hold endpoints fail with the scan controls free, worst setup %.1f ps" \
     $hold_failing [sta::worst_slack -max]]
+report_line $report "after: $slew_failing pins over their slew limit with the scan controls free"
+report_line $report "after: [llength [memory_buffer_moves $macro_halo]] memory clock buffers cover no strap pair"
 report_design_area
