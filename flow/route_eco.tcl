@@ -458,6 +458,23 @@ set route_log $out/eco_route.log
 for {set attempt 1} {1} {incr attempt} {
     set_thread_count $route_threads
     pin_access
+    # A cell pin left without a preferred access point stopped run 26's
+    # router three times (DRT-1231, each in its third pass, on flop pins
+    # beside new hold buffers). Nets that touch such a pin lose their wires
+    # here, so that the router takes them from their guides at once.
+    set blind 0
+    foreach net [$block getNets] {
+        if {![signal_net $net] || [$net getWire] eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} continue
+            if {[llength [$iterm getPrefAccessPoints]] == 0} {
+                odb::dbWire_destroy [$net getWire]
+                incr blind
+                break
+            }
+        }
+    }
+    report_line $report "route: attempt $attempt, $blind routed nets touch a cell pin without a preferred access point and lose their wires"
     set_thread_count $detailed_route_threads
     set command [list detailed_route -no_pin_access -output_drc $out/eco_drc.rpt -droute_end_iter [expr {$detailed_route_passes - 1}] -or_seed 1 -verbose 1]
     if {![catch {tee -file $route_log $command} message]} break

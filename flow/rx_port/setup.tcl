@@ -131,7 +131,11 @@ set route_adjustments {
 # run 22, so the ECO and its own detailed routing fit after the route stage.
 set eco_repair       {setup hold delay}
 set eco_setup_moves  "vt_swap,sizeup"
-set eco_hold_margin  10
+# At 10 ps, run 26's hold repair took 1,332 buffers for 1,283 endpoints,
+# and the router stopped three times on flop pins beside them (DRT-1231).
+# 6 ps still covers the 4 to 6 ps by which hold inside a block reads worse
+# in flat timing.
+set eco_hold_margin  6
 # ECO hold buffers may add at most this share of the instances.
 set eco_hold_buffer_percent 5
 # The kit's delay cells (HB1xp67 to HB4xp67) fall under the xp cells that
