@@ -452,29 +452,40 @@ proc message_nets {lines} {
     return [lsort -unique $nets]
 }
 
+# Preferred access points of the pins of every routed net, by net
+proc preferred_access_points {} {
+    set points [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        set key {}
+        foreach iterm [$net getITerms] {
+            foreach point [$iterm getPrefAccessPoints] { lappend key [$point getPoint] [[$point getLayer] getName] }
+        }
+        dict set points [$net getName] $key
+    }
+    return $points
+}
+
 # Pin access runs on the stage's threads and the router on fewer, for its
 # memory, as in the route stage.
 set route_log $out/eco_route.log
 for {set attempt 1} {1} {incr attempt} {
     set_thread_count $route_threads
+    # Pin access chooses each pin's access point again, and a routed wire
+    # that ends on a point no longer chosen stops the router (DRT-1231 in
+    # run 26, three times, on pins that the edits did not touch). Nets with
+    # a pin whose chosen point moved lose their wires before the router.
+    set chosen [preferred_access_points]
     pin_access
-    # A cell pin left without a preferred access point stopped run 26's
-    # router three times (DRT-1231, each in its third pass, on flop pins
-    # beside new hold buffers). Nets that touch such a pin lose their wires
-    # here, so that the router takes them from their guides at once.
-    set blind 0
-    foreach net [$block getNets] {
-        if {![signal_net $net] || [$net getWire] eq "NULL"} continue
-        foreach iterm [$net getITerms] {
-            if {[[[$iterm getInst] getMaster] isBlock]} continue
-            if {[llength [$iterm getPrefAccessPoints]] == 0} {
-                odb::dbWire_destroy [$net getWire]
-                incr blind
-                break
-            }
+    set moved 0
+    dict for {name points} [preferred_access_points] {
+        if {![dict exists $chosen $name] || [dict get $chosen $name] ne $points} {
+            set net [$block findNet $name]
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+            incr moved
         }
     }
-    report_line $report "route: attempt $attempt, $blind routed nets touch a cell pin without a preferred access point and lose their wires"
+    report_line $report "route: attempt $attempt, $moved routed nets have a pin whose access point moved and lose their wires"
     set_thread_count $detailed_route_threads
     set command [list detailed_route -no_pin_access -output_drc $out/eco_drc.rpt -droute_end_iter [expr {$detailed_route_passes - 1}] -or_seed 1 -verbose 1]
     if {![catch {tee -file $route_log $command} message]} break
