@@ -452,40 +452,31 @@ proc message_nets {lines} {
     return [lsort -unique $nets]
 }
 
-# Preferred access points of the pins of every routed net, by net
-proc preferred_access_points {} {
-    set points [dict create]
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-        set key {}
-        foreach iterm [$net getITerms] {
-            foreach point [$iterm getPrefAccessPoints] { lappend key [$point getPoint] [[$point getLayer] getName] }
-        }
-        dict set points [$net getName] $key
-    }
-    return $points
+# Nets at the route stage's leftover violations lose their wires, so that
+# the router takes them from their guides. Their wires can end on a pin off
+# its access points, and the router stopped there (DRT-1231 in run 26, at
+# older[40]/SE inside three of the 194 markers).
+set marked {}
+set channel [open $out/route_drc.rpt]
+foreach {all name} [regexp -all -inline {net:(\S+)} [read $channel]] { lappend marked $name }
+close $channel
+set cleared 0
+foreach name [lsort -unique $marked] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+    if {$net eq "NULL"} { error "eco: no net $name from the route stage's violations" }
+    if {![signal_net $net] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
 }
+report_line $report "route: $cleared nets at the route stage's violations lose their wires"
 
 # Pin access runs on the stage's threads and the router on fewer, for its
 # memory, as in the route stage.
 set route_log $out/eco_route.log
 for {set attempt 1} {1} {incr attempt} {
     set_thread_count $route_threads
-    # Pin access chooses each pin's access point again, and a routed wire
-    # that ends on a point no longer chosen stops the router (DRT-1231 in
-    # run 26, three times, on pins that the edits did not touch). Nets with
-    # a pin whose chosen point moved lose their wires before the router.
-    set chosen [preferred_access_points]
     pin_access
-    set moved 0
-    dict for {name points} [preferred_access_points] {
-        if {![dict exists $chosen $name] || [dict get $chosen $name] ne $points} {
-            set net [$block findNet $name]
-            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-            incr moved
-        }
-    }
-    report_line $report "route: attempt $attempt, $moved routed nets have a pin whose access point moved and lose their wires"
     set_thread_count $detailed_route_threads
     set command [list detailed_route -no_pin_access -output_drc $out/eco_drc.rpt -droute_end_iter [expr {$detailed_route_passes - 1}] -or_seed 1 -verbose 1]
     if {![catch {tee -file $route_log $command} message]} break
