@@ -49,13 +49,14 @@ proc clock_net {name} {
 
 # A chain of repeaters at most repeater_spacing apart from the source net at
 # (from_x, from_y) to (to_x, to_y), in dbu. Buffer k is named prefix_k and
-# drives net_k, the last one last_net if given. Returns the last net, the
-# count and the length in um.
-proc repeater_chain {source from_x from_y to_x to_y prefix net last_net} {
+# drives net_k, the last one last_net if given. With lead set, buffer 0
+# stands at the source and drives the first stage, so that the source
+# drives no wire. Returns the last net, the count and the length in um.
+proc repeater_chain {source from_x from_y to_x to_y prefix net last_net {lead 0}} {
     global dbu repeater_spacing
     set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
     set count  [expr {max(1, int(ceil(double($length) / ($repeater_spacing * $dbu))))}]
-    for {set k 1} {$k <= $count} {incr k} {
+    for {set k [expr {$lead ? 0 : 1}]} {$k <= $count} {incr k} {
         set output [clock_net [expr {$k < $count || $last_net eq "" ? "${net}_$k" : $last_net}]]
         place_clock_buffer ${prefix}_$k $source $output \
             [expr {round($from_x + ($to_x - $from_x) * $k / double($count))}] \
@@ -131,6 +132,10 @@ foreach iterm [$top_net getITerms] {
     lappend top_sinks [concat [list $iterm] [inst_center $inst]]
 }
 lassign [$top_gate getLocation] start_x start_y
+# Every region chain and slot chain starts with a buffer at the gate. Top
+# run 28's gate drove the first stage of 18 chains itself, 1.8 mm of wire
+# and 93 fF, at 213 ps of slew and 140 to 180 ps from its clock pin to
+# the first repeaters, and the far regions set the group's arrival.
 set region_nets {}
 set region_sinks {}
 set region_index 0
@@ -153,7 +158,7 @@ foreach region [split_regions $top_sinks $top_region_size $top_region_width] {
         incr end_y [expr {[lindex $sink 2] / [llength $region]}]
     }
     lassign [repeater_chain $top_net $start_x $start_y $end_x $end_y \
-        clkbuf_top_region_$region_index clk_top_chain_$region_index clk_top_region_$region_index] source count length
+        clkbuf_top_region_$region_index clk_top_chain_$region_index clk_top_region_$region_index 1] source count length
     foreach sink $region {
         [lindex $sink 0] disconnect
         [lindex $sink 0] connect $source
@@ -194,7 +199,7 @@ foreach port_index {0 1 2 3} {
         incr end_y [expr {$y / [llength $gate_pins]}]
     }
     lassign [repeater_chain $top_net $start_x $start_y $end_x $end_y \
-        clkbuf_top_slots_$port_index clk_top_slots_$port_index clk_top_slots_$port_index] source count length
+        clkbuf_top_slots_$port_index clk_top_slots_$port_index clk_top_slots_$port_index 1] source count length
     foreach iterm $gate_pins {
         $iterm disconnect
         $iterm connect $source
@@ -257,6 +262,20 @@ foreach net [concat $tree_nets $region_nets] {
 }
 puts "clock: trees on [llength $tree_names] nets"
 build_clock_tree $clock_vt -no_insertion_delay -clk_nets [join $tree_names " "]
+
+# ---- copies made by the tree builder --------------------------------------
+# The builder copies a clock gate, or the APB clock mux, whose sinks lie in
+# clusters far apart, moves the far cluster to the copy, and builds no tree
+# below the copy. In top run 28 the mux's copy drove 311 APB registers at
+# 1.5 ns of slew, 950 ps after the other 13, and hold repair then filled
+# the APB paths with delay cells. A second tree call in the same session
+# stops in the builder's characterization (CTS-0065), so the APB registers
+# are kept together by the floorplan instead, and the copies are listed.
+foreach net [$block getNets] {
+    if {[string match clonenet_* [$net getName]]} {
+        puts "clock: the builder's copy [$net getName] drives [expr {[llength [$net getITerms]] - 1}] pins without a tree"
+    }
+}
 
 # ---- repair buffers on the hand-built nets ----------------------------------
 # The builder's wire repair put a buffer 100 um away on the net from the
@@ -501,9 +520,13 @@ puts [format "clock: controller registers at %.1f ps with %d delay buffers" [mea
 # Setup repair after the tree cloned the APB clock mux and four slot gates
 # (clone_1_u_apb_clock_mux.u_ao22, 763 ps of slew on its pclk leg, and SE
 # pins at 920 ps, top run 26), which then hung on the clock and test_mode
-# nets beside the built tree. The gates and the mux are held from here on.
+# nets beside the built tree. The gates and the mux are held from here on,
+# with the tree builder's own copies. Supplies are connected first, since
+# global_connect skips a held cell (ODB-0383): the copies of top run 28
+# were left without them.
+global_connect
 foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]] || [string match u_apb_clock_mux.* [$inst getName]]} {
+    if {[string match ICG* [[$inst getMaster] getName]] || [string match *u_apb_clock_mux.* [$inst getName]]} {
         $inst setDoNotTouch 1
     }
 }
