@@ -208,6 +208,22 @@ foreach port_index {0 1 2 3} {
     puts "clock: slot gates of port $port_index, [format %.0f $length] um in $count repeaters"
 }
 
+# ---- APB clock mux, top group leg -----------------------------------------
+# In shift and capture the APB registers take the top group clock through
+# the mux, which stands at the west end with them. Its leg gets a repeater
+# chain like a region: hung on the gate's net, it took the tree builder's
+# repair buffers, which split that net in top run 28.
+set apb_mux [$block findInst u_apb_clock_mux.u_ao22]
+set apb_leg [$apb_mux findITerm B1]
+if {[$apb_leg getNet] eq $top_net} {
+    lassign [inst_center $apb_mux] end_x end_y
+    lassign [repeater_chain $top_net $start_x $start_y $end_x $end_y \
+        clkbuf_top_apb clk_top_apb clk_top_apb 1] source count length
+    $apb_leg disconnect
+    $apb_leg connect $source
+    puts "clock: APB clock mux leg, [format %.0f $length] um in $count repeaters"
+}
+
 # ---- trees ----------------------------------------------------------------
 # Trees are built below the top's group gate, the arbiter's slot gates and
 # the APB clock mux, whose nets are found from the clock pins through the
@@ -248,7 +264,7 @@ create_ndr -name clock_trunk \
 set trunk_nets [list $port_net $riser_net $trunk_net]
 foreach gate $group_gates { lappend trunk_nets [[$gate findITerm GCLK] getNet] }
 foreach net [$block getNets] {
-    if {[regexp {^clk_(group_p\d_\d+|top_chain_\d+_\d+|top_region_\d+|top_slots_\d(_\d+)?)$} [$net getName]]} {
+    if {[regexp {^clk_(group_p\d_\d+|top_chain_\d+_\d+|top_region_\d+|top_slots_\d(_\d+)?|top_apb(_\d+)?)$} [$net getName]]} {
         lappend trunk_nets $net
     }
 }
@@ -288,7 +304,7 @@ foreach inst [$block getInsts] {
     if {![string match wire* $name] && ![string match max_length* $name]} continue
     set input  [[$inst findITerm A] getNet]
     set output [[$inst findITerm Y] getNet]
-    if {![regexp {^clk_(riser|trunk|group_p\d_\d+|top_slots_\d(_\d+)?|top_chain_\d+_\d+)$} [$input getName]] && $input ne $top_net} continue
+    if {![regexp {^clk_(riser|trunk|group_p\d_\d+|top_slots_\d(_\d+)?|top_chain_\d+_\d+|top_apb(_\d+)?)$} [$input getName]] && $input ne $top_net} continue
     foreach iterm [$output getITerms] {
         if {$iterm eq [$inst findITerm Y]} continue
         $iterm disconnect

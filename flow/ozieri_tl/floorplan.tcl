@@ -341,3 +341,18 @@ set arbiter_x [expr {$centre_x - $arbiter_w / 2}]
 set arbiter_y [expr {$north_y + floor(($band_y - $north_y - $arbiter_zone_h) / 2 / $row_h) * $row_h}]
 puts "arbiter: [llength $arbiter_regs] registers, $arbiter_pins pins"
 fence arbiter $arbiter_cells $arbiter_x $arbiter_y [expr {$arbiter_x + $arbiter_w}] [expr {$arbiter_y + $arbiter_zone_h}]
+
+# ---- APB registers ----------------------------------------------------------
+# Every register on the APB clock, and the clock mux, stand in the zone west
+# of the tag banks, beside the apb_ pins. Left free, the placer set 311 of
+# the 324 registers 360 um east of the mux, by the status snapshot of the
+# core domain, and the tree builder then gave that cluster a copy of the
+# mux with no tree of its own (top run 28). The status crossings have a
+# core period, enough for the wire back to the snapshot.
+set apb_mux   [$block findInst u_apb_clock_mux.u_ao22]
+set apb_cells [list $apb_mux]
+foreach iterm [[[$apb_mux findITerm Y] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {$inst ne $apb_mux && [$inst getGroup] eq "NULL"} { lappend apb_cells $inst }
+}
+fence apb_zone $apb_cells $core_x $north_y [expr {$core_x + $bank_west_zone - $macro_halo}] $core_top
