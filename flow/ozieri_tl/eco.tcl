@@ -54,12 +54,13 @@ foreach entry $entries {
 # them to a chain. The rest are cut into horizontal bands of equal flop
 # count, and a segment runs west to east along its band, from its pin on
 # the west edge, then closes in on the partition through its tail.
+set apb_clock [[[$block findInst u_apb_clock_mux.u_ao22] findITerm Y] getNet]
 set flops {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     lassign [$inst getLocation] x y
     set distance [expr {abs($x - $entry_x) + abs($y - $entry_y)}]
-    lappend flops [list $x $y [$inst getName] $inst $distance]
+    lappend flops [list $x $y [$inst getName] $inst $distance [expr {[[$inst findITerm CLK] getNet] eq $apb_clock}]]
 }
 set flops [lsort -integer -index 4 [lsort -index 2 $flops]]
 set total [llength $flops]
@@ -71,8 +72,17 @@ for {set chain 0} {$chain < $top_chains} {incr chain} {
     set tail {}
     for {set k $chain} {$k < [llength $tails]} {incr k $top_chains} { lappend tail [lindex $tails $k] }
 
+    # A segment starts on a core clock flop. At the west end of a band the
+    # first flops are APB registers, and scan_in, whose 500 ps budget counts
+    # from the core clock's mean arrival, reached them as a crossing into
+    # pclk, bounded at one period with the reference pin's latency counted
+    # in (top run 28: scan_in[8] to u_apb_csr.scratch_q[28]/SI, -139 ps).
+    set order [concat [lsort -integer -index 0 $band] [lsort -integer -decreasing -index 4 $tail]]
+    set first [lsearch -exact -index 5 $order 0]
+    set order [concat [lrange $order $first $first] [lreplace $order $first $first]]
+
     set source [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    foreach flop [concat [lsort -integer -index 0 $band] [lsort -integer -decreasing -index 4 $tail]] {
+    foreach flop $order {
         set inst [lindex $flop 3]
         [$inst findITerm SE] connect $enable
         [$inst findITerm SI] connect $source
