@@ -374,8 +374,9 @@ puts [format "clock: top regions and slot gates from %.1f to %.1f ps with %d bal
 # partition's own mean insertion delay, which its slow view records. The
 # top's registers and each partition pin get buffers at the root of their
 # group net until every group reaches the latest of them, so that the
-# registers of all five groups see the clock together. Each buffer stands
-# at its group gate, where insert_buffer would put it among the loads.
+# registers of all five groups see the clock together, the partitions'
+# partition_lead_ps ahead of the top's. Each buffer stands at its group
+# gate, where insert_buffer would put it among the loads.
 source build/rx_port/views/rx_port_insertion.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -400,6 +401,7 @@ set target 0.0
 foreach {name pins offset} $groups {
     set arrival [expr {[mean_arrival $pins] + $offset}]
     puts [format "clock: group %s arrives at %.1f ps before balance" $name $arrival]
+    if {$name ne "top"} { set arrival [expr {$arrival + $partition_lead_ps}] }
     set target [expr {max($target, $arrival)}]
 }
 
@@ -408,7 +410,8 @@ foreach {name pins offset} $groups {
     set gate  [$block findInst u_tcc.u_gate_[expr {$name eq "top" ? "top" : "p[string index $name end]"}].u_icg]
     set root  [[$gate findITerm GCLK] getNet]
     set added 0
-    while {[mean_arrival $pins] + $offset < $target - $balance_tolerance_ps} {
+    set goal  [expr {$target - ($name eq "top" ? 0.0 : $partition_lead_ps)}]
+    while {[mean_arrival $pins] + $offset < $goal - $balance_tolerance_ps} {
         set delayed [clock_net clock_balance_${name}_$added]
         foreach iterm [$root getITerms] {
             if {[$iterm isOutputSignal]} continue

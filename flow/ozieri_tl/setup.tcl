@@ -107,6 +107,13 @@ set clock_flavour      SLVT
 set balance_tolerance_ps 10.0
 # The controller's registers see the clock this much ahead of the groups.
 set trunk_lead_ps      50.0
+# The partitions' registers see the clock this much ahead of the top's at
+# SS, within the 20 ps that the hierarchy's skew budget leaves the top.
+# Their groups carry more wire, which scales less from SS to FF than the
+# top's buffers, so groups that meet at SS part at FF and the flit inputs
+# miss hold there (-38.3 ps in top run 29). The lead also serves the
+# arbitration paths, which start in the partitions.
+set partition_lead_ps  20.0
 # Repeaters on the partition group nets stand at most this far apart (um).
 # At 70 um a stage took 40 ps at SS, nearly all of it the buffer's own.
 # At 130 um (top run 18) each stage of u_port0's 340 um net took 55 to 68
