@@ -300,11 +300,15 @@ fence channel_band $band_members $fabric_from $band_y $fabric_to $core_top
 # toward the tag banks, and port 3's dispatch valid crossed 470 um to its
 # arbiter logic (top run 15). In a zone sized for their cells alone (42 x
 # 10.8 um at half density, top run 16) the router left most of top run 18's
-# violations there, so the zone is sized for its pins.
+# violations there, so the zone is sized for its pins. The channel
+# multiplexers' copy of the grant (select_n_q) stands in the zone too: left
+# free, the placer set it among its 780 loads in the band, at the far end of
+# the arbitration path (top runs 27 and 28), and its buffer tree toward the
+# band has slack to spare.
 set arbiter_regs {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![string match u_fab_arb.* $name] || [regexp {^u_fab_arb\.(gen_port|gen_channel|posted_|cpl_next|read_slot_n_q|select_n_q)} $name]} continue
+    if {![string match u_fab_arb.* $name] || [regexp {^u_fab_arb\.(gen_port|gen_channel|posted_|cpl_next|read_slot_n_q)} $name]} continue
     if {[$inst findITerm D] ne "NULL"} { lappend arbiter_regs $inst }
 }
 set arbiter_cells $arbiter_regs
