@@ -186,6 +186,10 @@ Run  Commit    Partition views         WNS (ps)  TNS (ns)  Worst endpoint
 25   e03b71c   run 25, placed          -5.9      -0.01     tag bank 0 ``addr_in[3]``
 26   e03b71c   run 25, after the tree  -18.0     -0.38     ``chan_data[905]``
 27   ecd152f   run 25, after the tree  -58.9     -0.28     ``u_fab_arb.credit_one_q``
+28   b5aec55   run 25, routed          tree                tree on run 27's placement
+29   636b251   run 25, routed          tree                tree on run 27's placement
+30   9be78cc   run 25, routed          -61.6     -1.57     ``u_fab_arb.credit_one_q``
+31   01389df   run 25, routed          place               diverged (GPL-0307)
 ===  ========  ======================  ========  ========  ===========================
 
 In run 1 synthesis had merged the four partition reset registers into one
@@ -538,6 +542,30 @@ Hold buffers       6,912                               3,855    3,731
 Hold share         8.56%                               4.61%    4.42%
 Utilization        72%      72%      72%      72%      72%      72%
 =================  =======  =======  =======  =======  =======  =======
+
+
+Top runs 28 to 31 read the views of the partition's routed database (run
+25, mean insertion 267.8 ps). Run 28 rebuilt run 27's tree on run 27's
+placement as the reference, run 29 rebuilt it with a buffer beside the top
+group gate at the start of every chain, and run 30 took the top from the
+floorplan with the APB registers in a zone at the west pins, scan
+segments that start on a core clock flop and the partitions balanced
+20 ps ahead of the top. Run 31 repeated run 30 without the grant copy in
+the arbiter's zone and stopped in global placement. Run 30's global route
+was stopped in its 15th extra iteration. The record of these runs
+(``ozieri_tl_28_clock_causes.rst``) gives the causes. The table gives the
+figures after the tree (estimates, setup at SS, hold at FF).
+
+=================================  ===============  ===============  ===============
+Figure                             Run 28           Run 29           Run 30
+=================================  ===============  ===============  ===============
+Groups after balance (ps)          608.7 to 619.7   551.3 to 561.1   549.0 to 578.1
+Setup, ``clk`` group (ps)          -130.2           -110.6           -141.8
+Setup, path-delay group (ps)       -146.8           -97.5            +149.8
+Hold, flit inputs (ps)             -8.8             -38.3            -10.1
+Capture setup (ps)                 -765.7                            -100.3
+Hold buffers                       4,202, 4.94%     3,436, 4.08%     3,914, 4.60%
+=================================  ===============  ===============  ===============
 
 
 4. Flat timing and targets

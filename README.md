@@ -49,11 +49,16 @@ The top's north strip was rebuilt from the data flow (top runs 22 to 27):
 each port's slot registers stand over its partition's dispatch pins, the
 channel registers and multiplexers in a band under the fabric pins, and
 the arbiter in a zone sized for its pins. Top run 27 routes globally
-without overflow at placement, on the views of run 25's tree. After its
-tree the groups reach 609.8 to 619.6 ps against 595 ps, setup misses by
-135.1 ps and hold by 60.6 ps (estimates), and the hold buffers take 4.42%
-of the top's cell area. No top run has been routed in detail since top run
-18. The top's equivalence and RTL checks pass on a placed top
+without overflow at placement, on the views of run 25's tree. Top run 30
+(views of the routed partition) adds a buffer beside the top group gate
+for every clock chain, the APB registers in a zone at the west pins, scan
+segments that start on a core clock flop and partitions balanced 20 ps
+ahead of the top (`runs/ozieri_tl_28_clock_causes.rst`). After its tree
+the groups meet at 549.0 to 578.1 ps against 595 ps, pclk reaches its
+registers within 77.6 ps, and the path-delay group passes, while setup
+misses by 141.8 ps and flit-input hold by 10.1 ps (estimates). Its global
+route was stopped after 15 extra iterations. No top run has been routed in
+detail since top run 18. The top's equivalence and RTL checks pass on a placed top
 (`runs/ozieri_tl_logic_checks.rst`). Every miss stands in
 `signoff/pending` with its figure.
 
@@ -76,7 +81,7 @@ run in `runs/runs.rst` and the commit whose RTL and flow gave the figure.
 | Partition clock insertion, skew | at most 350 ps, 80 ps | 356.8 ps, 74.3 ps (SS, routed, extracted) | run 22, `make targets` at `c437a5f` |
 | Global route overflow (partition) | none | 0, with -20.0 ps of setup and -3.3 ps of hold after repair; 1,587,541 um | run 25, `0b5a312` |
 | Global route overflow (top) | none | 0 after four extra iterations at placement, 1,528,285 um, with the rebuilt north strip (global route without repair; no route after the tree yet) | top run 27, `ae199e0` |
-| Top setup and hold after its tree | met after routing | -135.1 ps (`clk` group, the channel multiplexers' grant copy), -153.3 ps (path-delay group), hold -60.6 ps at the flit inputs at FF; 3,731 hold buffers, 4.42% of the top's cell area (estimates) | top run 27, `ae199e0` |
+| Top setup and hold after its tree | met after routing | -141.8 ps (`clk` group, a tag bit of port 3's slot to `chan_hdr[319]`; -90.1 ps in the arbiter), +149.8 ps (path-delay group), hold -10.1 ps at the flit inputs at FF, capture setup -100.3 ps (`u_tcc.phase_q[2]`); 3,914 hold buffers, 4.60% of the top's cell area (estimates) | top run 30, `9be78cc` |
 | `signoff run --early` on the placed database | passes | passes at both levels (lock, placement taps, constrained, sdc, exceptions) | databases of run 15 and top run 4, checked at `1b7d497` |
 | Port rate, two ports at full rate | at least 99% | 99.82% at depth 16 and 32 | bench `+test=rate`, `f4da2cc` |
 | Drain, four ports, fabric saturated | at least 100% | 109.16% at `WINDOW_DEPTH` 16 (108.37% at 32) | bench `+test=workload`, `f4da2cc` |
@@ -88,7 +93,7 @@ run in `runs/runs.rst` and the commit whose RTL and flow gave the figure.
 | Protocol models | no error, each under 5 minutes | both pass, 91 s and 262 s | `make model`, `fcb5e37` |
 | Setup and hold in all modes, both corners, routed (partition) | met | setup -14.4 ps (func and capture, SS, 109 endpoints), output setup -4.0 ps, hold -3.9 ps (FF, 2 endpoints); ECO stopped for time | run 25 `signoff run --only` layout and timing groups, `a5010a5` and `0b5a312` |
 | Setup and hold in all modes, both corners, routed (top) | met | setup -116.9 ps (func, SS), hold -139.3 ps (func, FF), capture setup -290.3 ps; ECO off | top run 18 `signoff run --only timing,layout`, `70db582` |
-| Insertion delay and skew across the hierarchy | 595 ps, 100 ps | groups at 609.8 to 619.6 ps after top run 27's tree (estimate, views of run 25's tree); 746.2 ps and 178.5 ps at SS flat and routed in top run 18 | top run 27, `ae199e0`; run 22 and top run 18 |
+| Insertion delay and skew across the hierarchy | 595 ps, 100 ps | groups at 549.0 to 578.1 ps after top run 30's tree (estimate, views of run 25's routed database); 746.2 ps and 178.5 ps at SS flat and routed in top run 18 | top run 30, `9be78cc`; run 22 and top run 18 |
 | SLVT share, hold buffers | at most 25%, under 8% | partition 6.02% and 3.96%, top 7.60% and 0% | run 22 and top run 18 `make targets`, `c437a5f` |
 | Static IR drop, fabric workload | 0.5% partition, 1.9% top | partition VDD 0.71%, VSS 0.75% at the lane 3 low bank's memory clock buffer (run 25); top VDD 3.14%, VSS 41.2% (top run 18, before the mended rail) | run 25 `signoff run --only ir`; top run 18 |
 | Static IR drop, scan shift workload | 0.5% partition, 1.9% top | partition 0.147% (33.92 mW); top VDD 0.98%, VSS 8.07% (top run 18) | run 25 `rx_port_shift --only power,ir`; top run 18 |
