@@ -49,13 +49,14 @@ proc clock_net {name} {
 
 # A chain of repeaters at most repeater_spacing apart from the source net at
 # (from_x, from_y) to (to_x, to_y), in dbu. Buffer k is named prefix_k and
-# drives net_k, the last one last_net if given. Returns the last net, the
-# count and the length in um.
-proc repeater_chain {source from_x from_y to_x to_y prefix net last_net} {
+# drives net_k, the last one last_net if given. With lead set, buffer 0
+# stands at the source and drives the first stage, so that the source
+# drives no wire. Returns the last net, the count and the length in um.
+proc repeater_chain {source from_x from_y to_x to_y prefix net last_net {lead 0}} {
     global dbu repeater_spacing
     set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
     set count  [expr {max(1, int(ceil(double($length) / ($repeater_spacing * $dbu))))}]
-    for {set k 1} {$k <= $count} {incr k} {
+    for {set k [expr {$lead ? 0 : 1}]} {$k <= $count} {incr k} {
         set output [clock_net [expr {$k < $count || $last_net eq "" ? "${net}_$k" : $last_net}]]
         place_clock_buffer ${prefix}_$k $source $output \
             [expr {round($from_x + ($to_x - $from_x) * $k / double($count))}] \
@@ -131,6 +132,10 @@ foreach iterm [$top_net getITerms] {
     lappend top_sinks [concat [list $iterm] [inst_center $inst]]
 }
 lassign [$top_gate getLocation] start_x start_y
+# Every region chain and slot chain starts with a buffer at the gate. Top
+# run 28's gate drove the first stage of 18 chains itself, 1.8 mm of wire
+# and 93 fF, at 213 ps of slew and 140 to 180 ps from its clock pin to
+# the first repeaters, and the far regions set the group's arrival.
 set region_nets {}
 set region_sinks {}
 set region_index 0
@@ -153,7 +158,7 @@ foreach region [split_regions $top_sinks $top_region_size $top_region_width] {
         incr end_y [expr {[lindex $sink 2] / [llength $region]}]
     }
     lassign [repeater_chain $top_net $start_x $start_y $end_x $end_y \
-        clkbuf_top_region_$region_index clk_top_chain_$region_index clk_top_region_$region_index] source count length
+        clkbuf_top_region_$region_index clk_top_chain_$region_index clk_top_region_$region_index 1] source count length
     foreach sink $region {
         [lindex $sink 0] disconnect
         [lindex $sink 0] connect $source
@@ -194,13 +199,29 @@ foreach port_index {0 1 2 3} {
         incr end_y [expr {$y / [llength $gate_pins]}]
     }
     lassign [repeater_chain $top_net $start_x $start_y $end_x $end_y \
-        clkbuf_top_slots_$port_index clk_top_slots_$port_index clk_top_slots_$port_index] source count length
+        clkbuf_top_slots_$port_index clk_top_slots_$port_index clk_top_slots_$port_index 1] source count length
     foreach iterm $gate_pins {
         $iterm disconnect
         $iterm connect $source
     }
     lappend slot_units [list [$block findInst clkbuf_top_slots_${port_index}_$count] $registers]
     puts "clock: slot gates of port $port_index, [format %.0f $length] um in $count repeaters"
+}
+
+# ---- APB clock mux, top group leg -----------------------------------------
+# In shift and capture the APB registers take the top group clock through
+# the mux, which stands at the west end with them. Its leg gets a repeater
+# chain like a region: hung on the gate's net, it took the tree builder's
+# repair buffers, which split that net in top run 28.
+set apb_mux [$block findInst u_apb_clock_mux.u_ao22]
+set apb_leg [$apb_mux findITerm B1]
+if {[$apb_leg getNet] eq $top_net} {
+    lassign [inst_center $apb_mux] end_x end_y
+    lassign [repeater_chain $top_net $start_x $start_y $end_x $end_y \
+        clkbuf_top_apb clk_top_apb clk_top_apb 1] source count length
+    $apb_leg disconnect
+    $apb_leg connect $source
+    puts "clock: APB clock mux leg, [format %.0f $length] um in $count repeaters"
 }
 
 # ---- trees ----------------------------------------------------------------
@@ -243,7 +264,7 @@ create_ndr -name clock_trunk \
 set trunk_nets [list $port_net $riser_net $trunk_net]
 foreach gate $group_gates { lappend trunk_nets [[$gate findITerm GCLK] getNet] }
 foreach net [$block getNets] {
-    if {[regexp {^clk_(group_p\d_\d+|top_chain_\d+_\d+|top_region_\d+|top_slots_\d(_\d+)?)$} [$net getName]]} {
+    if {[regexp {^clk_(group_p\d_\d+|top_chain_\d+_\d+|top_region_\d+|top_slots_\d(_\d+)?|top_apb(_\d+)?)$} [$net getName]]} {
         lappend trunk_nets $net
     }
 }
@@ -258,6 +279,20 @@ foreach net [concat $tree_nets $region_nets] {
 puts "clock: trees on [llength $tree_names] nets"
 build_clock_tree $clock_vt -no_insertion_delay -clk_nets [join $tree_names " "]
 
+# ---- copies made by the tree builder --------------------------------------
+# The builder copies a clock gate, or the APB clock mux, whose sinks lie in
+# clusters far apart, moves the far cluster to the copy, and builds no tree
+# below the copy. In top run 28 the mux's copy drove 311 APB registers at
+# 1.5 ns of slew, 950 ps after the other 13, and hold repair then filled
+# the APB paths with delay cells. A second tree call in the same session
+# stops in the builder's characterization (CTS-0065), so the APB registers
+# are kept together by the floorplan instead, and the copies are listed.
+foreach net [$block getNets] {
+    if {[string match clonenet_* [$net getName]]} {
+        puts "clock: the builder's copy [$net getName] drives [expr {[llength [$net getITerms]] - 1}] pins without a tree"
+    }
+}
+
 # ---- repair buffers on the hand-built nets ----------------------------------
 # The builder's wire repair put a buffer 100 um away on the net from the
 # trunk buffer to the top group gate, all of whose loads stand within 5 um
@@ -269,7 +304,7 @@ foreach inst [$block getInsts] {
     if {![string match wire* $name] && ![string match max_length* $name]} continue
     set input  [[$inst findITerm A] getNet]
     set output [[$inst findITerm Y] getNet]
-    if {![regexp {^clk_(riser|trunk|group_p\d_\d+|top_slots_\d(_\d+)?|top_chain_\d+_\d+)$} [$input getName]] && $input ne $top_net} continue
+    if {![regexp {^clk_(riser|trunk|group_p\d_\d+|top_slots_\d(_\d+)?|top_chain_\d+_\d+|top_apb(_\d+)?)$} [$input getName]] && $input ne $top_net} continue
     foreach iterm [$output getITerms] {
         if {$iterm eq [$inst findITerm Y]} continue
         $iterm disconnect
@@ -339,8 +374,9 @@ puts [format "clock: top regions and slot gates from %.1f to %.1f ps with %d bal
 # partition's own mean insertion delay, which its slow view records. The
 # top's registers and each partition pin get buffers at the root of their
 # group net until every group reaches the latest of them, so that the
-# registers of all five groups see the clock together. Each buffer stands
-# at its group gate, where insert_buffer would put it among the loads.
+# registers of all five groups see the clock together, the partitions'
+# partition_lead_ps ahead of the top's. Each buffer stands at its group
+# gate, where insert_buffer would put it among the loads.
 source build/rx_port/views/rx_port_insertion.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -365,6 +401,7 @@ set target 0.0
 foreach {name pins offset} $groups {
     set arrival [expr {[mean_arrival $pins] + $offset}]
     puts [format "clock: group %s arrives at %.1f ps before balance" $name $arrival]
+    if {$name ne "top"} { set arrival [expr {$arrival + $partition_lead_ps}] }
     set target [expr {max($target, $arrival)}]
 }
 
@@ -373,7 +410,8 @@ foreach {name pins offset} $groups {
     set gate  [$block findInst u_tcc.u_gate_[expr {$name eq "top" ? "top" : "p[string index $name end]"}].u_icg]
     set root  [[$gate findITerm GCLK] getNet]
     set added 0
-    while {[mean_arrival $pins] + $offset < $target - $balance_tolerance_ps} {
+    set goal  [expr {$target - ($name eq "top" ? 0.0 : $partition_lead_ps)}]
+    while {[mean_arrival $pins] + $offset < $goal - $balance_tolerance_ps} {
         set delayed [clock_net clock_balance_${name}_$added]
         foreach iterm [$root getITerms] {
             if {[$iterm isOutputSignal]} continue
@@ -501,9 +539,13 @@ puts [format "clock: controller registers at %.1f ps with %d delay buffers" [mea
 # Setup repair after the tree cloned the APB clock mux and four slot gates
 # (clone_1_u_apb_clock_mux.u_ao22, 763 ps of slew on its pclk leg, and SE
 # pins at 920 ps, top run 26), which then hung on the clock and test_mode
-# nets beside the built tree. The gates and the mux are held from here on.
+# nets beside the built tree. The gates and the mux are held from here on,
+# with the tree builder's own copies. Supplies are connected first, since
+# global_connect skips a held cell (ODB-0383): the copies of top run 28
+# were left without them.
+global_connect
 foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]] || [string match u_apb_clock_mux.* [$inst getName]]} {
+    if {[string match ICG* [[$inst getMaster] getName]] || [string match *u_apb_clock_mux.* [$inst getName]]} {
         $inst setDoNotTouch 1
     }
 }

@@ -300,11 +300,15 @@ fence channel_band $band_members $fabric_from $band_y $fabric_to $core_top
 # toward the tag banks, and port 3's dispatch valid crossed 470 um to its
 # arbiter logic (top run 15). In a zone sized for their cells alone (42 x
 # 10.8 um at half density, top run 16) the router left most of top run 18's
-# violations there, so the zone is sized for its pins.
+# violations there, so the zone is sized for its pins. The channel
+# multiplexers' copy of the grant (select_n_q) stands in the zone too: left
+# free, the placer set it among its 780 loads in the band, at the far end of
+# the arbitration path (top runs 27 and 28), and its buffer tree toward the
+# band has slack to spare.
 set arbiter_regs {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![string match u_fab_arb.* $name] || [regexp {^u_fab_arb\.(gen_port|gen_channel|posted_|cpl_next|read_slot_n_q|select_n_q)} $name]} continue
+    if {![string match u_fab_arb.* $name] || [regexp {^u_fab_arb\.(gen_port|gen_channel|posted_|cpl_next|read_slot_n_q)} $name]} continue
     if {[$inst findITerm D] ne "NULL"} { lappend arbiter_regs $inst }
 }
 set arbiter_cells $arbiter_regs
@@ -341,3 +345,18 @@ set arbiter_x [expr {$centre_x - $arbiter_w / 2}]
 set arbiter_y [expr {$north_y + floor(($band_y - $north_y - $arbiter_zone_h) / 2 / $row_h) * $row_h}]
 puts "arbiter: [llength $arbiter_regs] registers, $arbiter_pins pins"
 fence arbiter $arbiter_cells $arbiter_x $arbiter_y [expr {$arbiter_x + $arbiter_w}] [expr {$arbiter_y + $arbiter_zone_h}]
+
+# ---- APB registers ----------------------------------------------------------
+# Every register on the APB clock, and the clock mux, stand in the zone west
+# of the tag banks, beside the apb_ pins. Left free, the placer set 311 of
+# the 324 registers 360 um east of the mux, by the status snapshot of the
+# core domain, and the tree builder then gave that cluster a copy of the
+# mux with no tree of its own (top run 28). The status crossings have a
+# core period, enough for the wire back to the snapshot.
+set apb_mux   [$block findInst u_apb_clock_mux.u_ao22]
+set apb_cells [list $apb_mux]
+foreach iterm [[[$apb_mux findITerm Y] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {$inst ne $apb_mux && [$inst getGroup] eq "NULL"} { lappend apb_cells $inst }
+}
+fence apb_zone $apb_cells $core_x $north_y [expr {$core_x + $bank_west_zone - $macro_halo}] $core_top
