@@ -126,7 +126,7 @@ build/$(1)/route.odb: build/$(1)/route.stamp
 # The ECO extracts the routed database in a session of its own, since
 # extraction drops the router's patches from the database that it reads.
 build/$(1)/eco.stamp: build/$(1)/route.odb $$($(1)_BLOCK_TIMING) FORCE
-	$$(call stamp,$$($(1)_SETUP) $$< flow/route_eco.tcl flow/hold.tcl $$($(1)_BLOCK_TIMING) $$(wildcard constraints/$(1)/*.sdc),$(OPENROAD) -version)
+	$$(call stamp,$$($(1)_SETUP) $$< flow/route_eco.tcl flow/hold.tcl flow/power.tcl $$($(1)_BLOCK_TIMING) $$(wildcard constraints/$(1)/*.sdc),$(OPENROAD) -version)
 
 build/$(1)/eco.odb: build/$(1)/eco.stamp
 	LEVEL=$(1) STAGE=extract $(OPENROAD) -exit -no_init -threads 4 -log build/$(1)/eco_extract.log <(echo 'source flow/route_eco.tcl')
