@@ -5,6 +5,7 @@
 
 source flow/stage.tcl
 source flow/hold.tcl
+source flow/power.tcl
 set_thread_count $thread_count
 
 # ---- views ----------------------------------------------------------------
@@ -83,7 +84,21 @@ proc net_driver {net} {
 # buffer at its clock pins, fed from the net two levels above the leaf
 # buffer of the nearest register. Its two pins and the wire to them take
 # about one tree level longer than a leaf, so it arrives with that leaf.
-proc buffer_memory_clocks {memory_pins master} {
+#
+# The buffer draws about 30 uW. Placed at the pin, beside its bank, it drew
+# that current through several microns of 18 nm rail to the nearest strap
+# (run 25: 0.71% of drop at clkbuf_memory_7). It therefore stands in the
+# pin's row over the strap pair nearest the macro's edge that is clear of
+# the halo (flow/power.tcl), and is held there as FIRM.
+proc row_at {y} {
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        if {$y >= [$box yMin] && $y < [$box yMax]} { return $row }
+    }
+    error "clock: no row at y = $y"
+}
+
+proc buffer_memory_clocks {memory_pins master halo} {
     set block [ord::get_db_block]
     set buffer_master [[ord::get_db] findMaster $master]
     set feeds [dict create]
@@ -100,7 +115,20 @@ proc buffer_memory_clocks {memory_pins master} {
             if {[$upper findITerm A] ne "NULL"} { set feed [[$upper findITerm A] getNet] }
             set index [dict size $feeds]
             set buffer [odb::dbInst_create $block $buffer_master clkbuf_memory_$index]
-            $buffer setLocation $x $y
+            set row    [row_at $y]
+            set origin [lindex [$row getOrigin] 0]
+            set site   [[$row getSite] getWidth]
+            set macro  [[$iterm getInst] getBBox]
+            set margin [expr {round($halo * [$block getDbUnitsPerMicron])}]
+            if {$x - [$macro xMin] < [$macro xMax] - $x} {
+                set left [expr {[$macro xMin] - $margin - [$buffer_master getWidth]}]
+                set left [expr {$origin + int(floor(double($left - $origin) / $site)) * $site}]
+            } else {
+                set left [expr {[$macro xMax] + $margin}]
+                set left [expr {$origin + int(ceil(double($left - $origin) / $site)) * $site}]
+            }
+            $buffer setOrient [$row getOrient]
+            $buffer setLocation $left [lindex [$row getOrigin] 1]
             $buffer setPlacementStatus PLACED
             set net [odb::dbNet_create $block clk_memory_$index]
             $net setSigType CLOCK
@@ -110,7 +138,19 @@ proc buffer_memory_clocks {memory_pins master} {
         }
         $iterm connect [dict get $feeds $memory]
     }
-    puts "clock: [dict size $feeds] memory clock buffers"
+
+    set pairs     [strap_pairs]
+    set obstacles [placement_obstacles $halo]
+    set held 0
+    foreach net [dict values $feeds] {
+        set buffer [[net_driver $net] getInst]
+        set left [strap_spot $buffer $pairs $obstacles]
+        if {$left eq ""} continue
+        $buffer setLocation $left [lindex [$buffer getLocation] 1]
+        $buffer setPlacementStatus FIRM
+        incr held
+    }
+    puts "clock: [dict size $feeds] memory clock buffers, $held of them held over a strap pair"
 }
 
 # vt is the file tag of the buffers' flavour (L, R or SL)

@@ -64,4 +64,4 @@ $clock_port_buffer setPlacementStatus PLACED
 [$clock_port_buffer findITerm Y] connect $trunk_net
 
 # ---- memory clock pins, buffered ------------------------------------------
-buffer_memory_clocks $memory_pins BUFx16f_ASAP7_75t_$clock_vt
+buffer_memory_clocks $memory_pins BUFx16f_ASAP7_75t_$clock_vt $macro_halo
