@@ -168,18 +168,33 @@ proc inst_center {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Splits sinks {iterm x y} into count groups of near equal size, cutting
-# across the longer side of their bounding box each time.
-proc split_sinks {sinks count} {
-    if {$count <= 1} { return [list $sinks] }
+# Width and height of the bounding box of sinks {item x y}
+proc spread {sinks} {
     set xs {}
     set ys {}
     foreach sink $sinks {
         lappend xs [lindex $sink 1]
         lappend ys [lindex $sink 2]
     }
-    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+                 [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+proc centre {sinks} {
+    set x 0
+    set y 0
+    foreach sink $sinks {
+        incr x [lindex $sink 1]
+        incr y [lindex $sink 2]
+    }
+    return [list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]]
+}
+
+# Splits sinks {item x y} into count groups of near equal size, cutting
+# across the longer side of their bounding box each time.
+proc split_sinks {sinks count} {
+    if {$count <= 1} { return [list $sinks] }
+    lassign [spread $sinks] width height
     set axis   [expr {$width >= $height ? 1 : 2}]
     set sorted [lsort -integer -index $axis $sinks]
     set low    [expr {$count / 2}]
@@ -188,17 +203,34 @@ proc split_sinks {sinks count} {
                    [split_sinks [lrange $sorted $cut end] [expr {$count - $low}]]]
 }
 
+# Halves sinks until each group has at most size members within diameter
+# (dbu) across either side.
+proc cluster_sinks {sinks size diameter} {
+    lassign [spread $sinks] width height
+    if {[llength $sinks] <= $size && max($width, $height) <= $diameter} { return [list $sinks] }
+    set groups {}
+    foreach half [split_sinks $sinks 2] {
+        set groups [concat $groups [cluster_sinks $half $size $diameter]]
+    }
+    return $groups
+}
+
+proc place_at {inst x y} {
+    set master [$inst getMaster]
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+}
+
 # Every clock gate takes gate_master. A gate with more than max_sinks sinks
 # is copied, with the same CLK, ENA and SE nets, until each copy drives one
 # local group of at most max_sinks of them, placed at the group's centre.
 # With the tree built on the root net alone (-clk_nets), each copy then
-# drives its group directly. The copies of one gate share a buffer on ENA,
-# so that the enable's driver keeps a single load.
-proc split_clock_gates {max_sinks gate_master enable_master} {
+# drives its group directly. Returns the name of each gate split and the
+# ENA pins of its copies as {iterm x y}.
+proc split_clock_gates {max_sinks gate_master} {
     set block  [ord::get_db_block]
     set master [[ord::get_db] findMaster $gate_master]
-    set enable_buffer_master [[ord::get_db] findMaster $enable_master]
-    set split  0
+    set split  {}
     set copies 0
     foreach gate [$block getInsts] {
         if {![string match ICG* [[$gate getMaster] getName]]} continue
@@ -213,27 +245,15 @@ proc split_clock_gates {max_sinks gate_master enable_master} {
         set count [expr {([llength $sinks] + $max_sinks - 1) / $max_sinks}]
         if {$count <= 1} continue
 
-        set enable [odb::dbNet_create $block "[$gate getName]_enable"]
-        set enable_buffer [odb::dbInst_create $block $enable_buffer_master "[$gate getName]_enable_buffer"]
-        [$enable_buffer findITerm A] connect [[$gate findITerm ENA] getNet]
-        [$enable_buffer findITerm Y] connect $enable
-        set gate_x 0
-        set gate_y 0
+        set enable_pins {}
         set index 0
         foreach group [split_sinks $sinks $count] {
-            set x 0
-            set y 0
-            foreach sink $group {
-                incr x [lindex $sink 1]
-                incr y [lindex $sink 2]
-            }
-            set x [expr {$x / [llength $group]}]
-            set y [expr {$y / [llength $group]}]
+            lassign [centre $group] x y
             if {$index == 0} {
                 set copy $gate
             } else {
                 set copy [odb::dbInst_create $block $master "[$gate getName]_$index"]
-                foreach pin {CLK SE} {
+                foreach pin {CLK ENA SE} {
                     [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
                 }
                 set net [odb::dbNet_create $block "[$output getName]_$index"]
@@ -245,19 +265,87 @@ proc split_clock_gates {max_sinks gate_master enable_master} {
                 }
                 incr copies
             }
-            [$copy findITerm ENA] disconnect
-            [$copy findITerm ENA] connect $enable
-            $copy setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-            $copy setPlacementStatus PLACED
-            incr gate_x $x
-            incr gate_y $y
+            place_at $copy $x $y
+            lappend enable_pins [list [$copy findITerm ENA] $x $y]
             incr index
         }
-        $enable_buffer setLocation [expr {$gate_x / $count}] [expr {$gate_y / $count}]
-        $enable_buffer setPlacementStatus PLACED
-        incr split
+        lappend split [$gate getName] $enable_pins
     }
-    puts "clock: $split clock gates split into [expr {$split + $copies}] copies"
+
+    # The tree builder keeps one sink for each pin position, and a second
+    # gate on the same point is left without a clock net (ODB-0440 in
+    # delay_early_gates at a cell growth of 0.14, where two queue gate
+    # copies fell on one point). A gate on a taken point moves a site east.
+    set site  [[[lindex [$block getRows] 0] getSite] getWidth]
+    set taken [dict create]
+    set moved 0
+    foreach gate [$block getInsts] {
+        if {![string match ICG* [[$gate getMaster] getName]]} continue
+        while {[dict exists $taken [lrange [[$gate findITerm CLK] getAvgXY] 1 2]]} {
+            lassign [$gate getLocation] x y
+            $gate setLocation [expr {$x + $site}] $y
+            incr moved
+        }
+        dict set taken [lrange [[$gate findITerm CLK] getAvgXY] 1 2] 1
+    }
+    puts "clock: [expr {[llength $split] / 2}] clock gates split into [expr {[llength $split] / 2 + $copies}] copies, $moved site moves to separate clock pins"
+    return $split
+}
+
+# ---- gate enables ---------------------------------------------------------
+# A single buffer at the copies' centre used to drive every copy of a gate.
+# For the dispatch output gate that was a BUFx12 with 34 copies and 58 fF,
+# across the north strip and 75 um south to a stray copy, behind an AOI22x1
+# that drove 32 um of wire to reach it (run 25: -20.0 ps at the copies' ENA
+# after global routing). The copies are now clustered, at most size within
+# diameter um, with a buffer (cluster_master) at the centre of each. Where
+# there are several clusters, a root buffer (root_master) beside the
+# enable's driver feeds them, and a cluster more than reach um from the
+# driver has its buffer halfway, where it repeats the long wire.
+proc buffer_gate_enables {split size diameter reach cluster_master root_master} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set roots 0
+    set clusters 0
+    foreach {name pins} $split {
+        set gate   [$block findInst $name]
+        set enable [[$gate findITerm ENA] getNet]
+        foreach pin $pins { [lindex $pin 0] disconnect }
+        set groups [cluster_sinks $pins $size [expr {$diameter * $dbu}]]
+        set driver [net_driver $enable]
+        if {$driver ne ""} {
+            lassign [inst_center [$driver getInst]] driver_x driver_y
+        } else {
+            lassign [centre $pins] driver_x driver_y
+        }
+        set feed $enable
+        if {[llength $groups] > 1} {
+            set root [odb::dbInst_create $block [[ord::get_db] findMaster $root_master] "${name}_enable_buffer"]
+            set feed [odb::dbNet_create $block "${name}_enable"]
+            [$root findITerm A] connect $enable
+            [$root findITerm Y] connect $feed
+            place_at $root $driver_x $driver_y
+            incr roots
+        }
+        set index 0
+        foreach group $groups {
+            lassign [centre $group] x y
+            if {[llength $groups] > 1 && abs($x - $driver_x) + abs($y - $driver_y) > $reach * $dbu} {
+                set x [expr {($x + $driver_x) / 2}]
+                set y [expr {($y + $driver_y) / 2}]
+            }
+            set suffix [expr {[llength $groups] > 1 ? "_$index" : ""}]
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cluster_master] "${name}_enable_buffer$suffix"]
+            set net    [odb::dbNet_create $block "${name}_enable$suffix"]
+            [$buffer findITerm A] connect $feed
+            [$buffer findITerm Y] connect $net
+            foreach pin $group { [lindex $pin 0] connect $net }
+            place_at $buffer $x $y
+            incr index
+        }
+        incr clusters [llength $groups]
+    }
+    puts "clock: [expr {[llength $split] / 2}] gate enables buffered in $clusters clusters, $roots of them with a root buffer"
 }
 
 # A gate that the tree builder left without a leaf buffer arrives a stage
@@ -273,10 +361,20 @@ proc delay_early_gates {master margin} {
     set buffer_master [[ord::get_db] findMaster $master]
     set gates {}
     set arrivals {}
+    set unclocked {}
     foreach inst [$block getInsts] {
         if {![string match ICG* [[$inst getMaster] getName]]} continue
+        if {[[$inst findITerm CLK] getNet] eq "NULL"} {
+            lappend unclocked [$inst getName]
+            continue
+        }
         lappend gates $inst
         lappend arrivals [gate_arrival $inst]
+    }
+    # A gate that the tree builder dropped has no clock at all, which no
+    # delay buffer mends.
+    if {[llength $unclocked] > 0} {
+        error "clock: [llength $unclocked] clock gates have no clock net after the tree: [lrange $unclocked 0 9]"
     }
     set median [lindex [lsort -real $arrivals] [expr {[llength $arrivals] / 2}]]
     set added 0

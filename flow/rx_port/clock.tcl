@@ -22,7 +22,13 @@ set memory_pins [detach_memory_clocks]
 # is copied for every 16 of its registers and drives them directly as an
 # ICGx5, whose clock input loads no more than an ICGx1's. An ICGx4 left a
 # 40 um group of stragglers at 64 ps of clock slew at TT.
-split_clock_gates 16 ICGx5_ASAP7_75t_$clock_vt BUFx6f_ASAP7_75t_$clock_vt
+set split_gates [split_clock_gates 16 ICGx5_ASAP7_75t_$clock_vt]
+
+# ---- gate enables ---------------------------------------------------------
+# Clusters of up to 16 copies within 40 um, a BUFx6f each. A BUFx6f drives
+# 16 ENA pins (6.8 fF) and 40 um of wire in about 30 ps at SS, and a
+# cluster buffer more than 40 um from the enable's driver stands halfway.
+buffer_gate_enables $split_gates 16 40 40 BUFx6f_ASAP7_75t_$clock_vt BUFx12f_ASAP7_75t_$clock_vt
 
 # ---- tree -----------------------------------------------------------------
 # The gates form the tree builder's macro tree. Clusters of up to 8 gates
