@@ -919,7 +919,11 @@ they are clocked behind a chain of delay buffers that brings them to within
 50 ps of the groups. Inside a partition every clock gate with more than 16
 registers is copied by location, each copy driving one local group of
 registers, so gated and free registers see the clock at the same tree
-depth.
+depth. A gate takes the clock ahead of its registers, which leaves its
+enable less time than their data, so the copies of a gate take the enable
+through one buffer for each cluster of copies, fed from a buffer beside the
+enable's driver. Each memory's clock buffer stands over a pair of VDD and
+VSS straps, whose vias carry its current.
 
 
 13 Latency

@@ -92,6 +92,12 @@ hold. The router's four passes took 87 minutes and left 194 violations.
 Extracted, the routed database reads -16.4 ps of setup and -3.9 ps of hold;
 its ECO was stopped for time. The final layout stands at 54.56% on a die of
 53,221 um2.
+Run 27 took run 25's placement through the tree and global routing with
+the gate enables buffered per cluster of copies and the memory clock
+buffers held over strap pairs (flow at ``557b63f``): -12.7 ps of setup and
+-1.5 ps of hold at global route, against -20.0 ps and -3.3 ps. Run 28 ran
+the same tree stage on the placement with 14% growth, on which the tree
+stage had stopped with ODB-0440, and ended at -0.8 ps of setup.
 
 ===  ======  =========  ========  ==========  ======  ========  ======  ==================
 Run  Flops   Stage      WNS (ps)  TNS (ns)    Hold    Overflow  DRC     Area (um2), util.
@@ -121,6 +127,8 @@ Run  Flops   Stage      WNS (ps)  TNS (ns)    Hold    Overflow  DRC     Area (um
 23   33,880  global     -27.9     -1.58       -13.9     0                 30,293, 53%
 24   33,880  global     -27.9     -1.58       -13.9     0                 30,293, 53%
 25   31,354  routed     -16.4     -0.54       -3.9      0       194       28,496, 54.6%
+27   31,354  global     -12.7     -0.08       -1.5      0                 28,552, 55%
+28   31,354  tree       -0.8      -0.001      5.0                         28,527, 54%
 ===  ======  =========  ========  ==========  ======  ========  ======  ==================
 
 
@@ -140,7 +148,9 @@ first detailed route, stopped for memory (run 19), the rebuild with
 the detailed router on four threads (run 20), the first routed
 partition and sign-off run (run 21), the input hold and the four
 router passes (run 22), the flow's hold budgets (run 23), and the window
-depth of 16 with the bank columns and even placement (run 25, two records).
+depth of 16 with the bank columns and even placement (run 25, two records),
+and the tree stage's gate enables and memory clock buffers (runs 27 and
+28).
 Run 15 repeats run 12's placement on the merged RTL and has no record of
 its own.
 The top's equivalence and RTL checks with the stitched scan have a record
