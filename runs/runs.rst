@@ -92,6 +92,10 @@ hold. The router's four passes took 87 minutes and left 194 violations.
 Extracted, the routed database reads -16.4 ps of setup and -3.9 ps of hold;
 its ECO was stopped for time. The final layout stands at 54.56% on a die of
 53,221 um2.
+Run 26 is the ECO stage on run 25's routed database, with the memory
+clock buffers moved over strap pairs and the slow select net split. Its
+router stopped in every attempt with DRT-1231 at flop pins of
+``u_order_window``, so the partition's final database is still run 25's.
 Run 27 took run 25's placement through the tree and global routing with
 the gate enables buffered per cluster of copies and the memory clock
 buffers held over strap pairs (flow at ``557b63f``): -12.7 ps of setup and
@@ -127,6 +131,7 @@ Run  Flops   Stage      WNS (ps)  TNS (ns)    Hold    Overflow  DRC     Area (um
 23   33,880  global     -27.9     -1.58       -13.9     0                 30,293, 53%
 24   33,880  global     -27.9     -1.58       -13.9     0                 30,293, 53%
 25   31,354  routed     -16.4     -0.54       -3.9      0       194       28,496, 54.6%
+26   31,354  ECO        -17.1                                           router stopped (DRT-1231)
 27   31,354  global     -12.7     -0.08       -1.5      0                 28,552, 55%
 28   31,354  tree       -0.8      -0.001      5.0                         28,527, 54%
 ===  ======  =========  ========  ==========  ======  ========  ======  ==================
@@ -149,7 +154,8 @@ the detailed router on four threads (run 20), the first routed
 partition and sign-off run (run 21), the input hold and the four
 router passes (run 22), the flow's hold budgets (run 23), and the window
 depth of 16 with the bank columns and even placement (run 25, two records),
-and the tree stage's gate enables and memory clock buffers (runs 27 and
+the ECO on the routed database and its router stops (run 26), and the
+tree stage's gate enables and memory clock buffers (runs 27 and
 28).
 Run 15 repeats run 12's placement on the merged RTL and has no record of
 its own.
@@ -200,6 +206,7 @@ Run  Commit    Partition views         WNS (ps)  TNS (ns)  Worst endpoint
 29   636b251   run 25, routed          tree                tree on run 27's placement
 30   9be78cc   run 25, routed          -61.6     -1.57     ``u_fab_arb.credit_one_q``
 31   01389df   run 25, routed          place               diverged (GPL-0307)
+32   b5aec55   run 25, routed          -205.1    -6.65     ``u_fab_arb.credit_one_q``
 ===  ========  ======================  ========  ========  ===========================
 
 In run 1 synthesis had merged the four partition reset registers into one
@@ -576,6 +583,21 @@ Hold, flit inputs (ps)             -8.8             -38.3            -10.1
 Capture setup (ps)                 -765.7                            -100.3
 Hold buffers                       4,202, 4.94%     3,436, 4.08%     3,914, 4.60%
 =================================  ===============  ===============  ===============
+
+Top run 32 took the flow of ``b5aec55``, before the changes of runs 29 to
+31, from synthesis through the tree on the same routed views. It gives
+the reference for a whole run on them: the groups reach 698.5 to 707.7 ps
+after balance, setup misses by 205.1 ps at ``u_fab_arb.credit_one_q`` and
+hold by 44.4 ps, and hold repair placed 6,205 buffers (7.47% of the top's
+cell area, under the 8% limit). Its global route, like run 30's, did not
+converge. A diagnostic global route of its tree with congestion allowed
+ran ten extra iterations at a time and was stopped after about 85 minutes
+without converging. After each round the router took the wide-wire rule
+off a few of the hand-built clock nets to make room (GRT-0273 on 11 nets,
+among them ``clk_group_p0_3``, ``clk_group_p1_1``, ``clk_top_chain_1_1``
+and the builder's root nets of two slot gates). The
+congested areas therefore lie on the paths of the group and chain nets,
+whose wide rule the placement-stage route of run 27 did not carry.
 
 
 4. Flat timing and targets

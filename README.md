@@ -11,7 +11,7 @@ ports onto two 64-byte fabric channels, routes completions through a
 1,024-entry tag table, and holds the APB registers and the test clock
 controller with five staggered scan shift clocks.
 
-![rx_port routed after four detailed-routing passes, run 22](runs/rx_port_final.png)
+![rx_port routed after four detailed-routing passes, run 25](runs/rx_port_final.png)
 
 The design is specified in `doc/specification.rst`, its ports and registers in
 `doc/interface.rst`, the integration rules in `doc/integration.rst`, and the
@@ -45,6 +45,19 @@ straps did not move it. The routing, clock, constraint and goal checks of
 that run had not ended when the session did. The partition's earlier whole runs (run 21) and the top's (top run
 18) stand in `runs/runs.rst`.
 
+Run 26 ran the ECO stage on run 25's routed database. It moves the memory
+clock buffers over a pair of M5 straps, splits the one net over the slew
+limit into groups of near loads, and mends hold, but its router stopped in
+every attempt with DRT-1231 at flop pins of the order window, so the
+partition's final database is still run 25's
+(`runs/rx_port_26_routed_eco.rst`). Run 27 moved the cause of the worst
+path into the tree stage: the dispatch gates' enables are buffered per
+cluster of gate copies and the memory clock buffers are placed over strap
+pairs when the tree is built, which took global-route setup from -20.0 to
+-12.7 ps (`runs/rx_port_27_tree_stage.rst`). The flow at the head of the
+repository has these changes, and no routed partition has been built with
+them yet.
+
 The top's north strip was rebuilt from the data flow (top runs 22 to 27):
 each port's slot registers stand over its partition's dispatch pins, the
 channel registers and multiplexers in a band under the fabric pins, and
@@ -57,8 +70,11 @@ ahead of the top (`runs/ozieri_tl_28_clock_causes.rst`). After its tree
 the groups meet at 549.0 to 578.1 ps against 595 ps, pclk reaches its
 registers within 77.6 ps, and the path-delay group passes, while setup
 misses by 141.8 ps and flit-input hold by 10.1 ps (estimates). Its global
-route was stopped after 15 extra iterations. No top run has been routed in
-detail since top run 18. The top's equivalence and RTL checks pass on a placed top
+route was stopped after 15 extra iterations, and top run 32, the earlier
+flow through its tree on the same views, did not converge either: the
+router took the wide-wire rule off 11 of the hand-built clock nets, so the
+congestion after the tree lies on their paths. No top run has been routed
+in detail since top run 18. The top's equivalence and RTL checks pass on a placed top
 (`runs/ozieri_tl_logic_checks.rst`). Every miss stands in
 `signoff/pending` with its figure.
 
@@ -79,8 +95,8 @@ run in `runs/runs.rst` and the commit whose RTL and flow gave the figure.
 | Die | about 570 x 220 um | 919.0 x 366.4 um, partitions 220.4 x 264.1 um with 11.6 um channels | top run 4, `fe24f30` |
 | Partition outline | 54% +- 1 point, 1.2 aspect, die at most 56,800 um2 | core 208.7 x 250.3 um, die 210.8 x 252.5 um (53,221 um2), 54.56% routed | run 25, `0b5a312` |
 | Partition clock insertion, skew | at most 350 ps, 80 ps | 356.8 ps, 74.3 ps (SS, routed, extracted) | run 22, `make targets` at `c437a5f` |
-| Global route overflow (partition) | none | 0, with -20.0 ps of setup and -3.3 ps of hold after repair; 1,587,541 um | run 25, `0b5a312` |
-| Global route overflow (top) | none | 0 after four extra iterations at placement, 1,528,285 um, with the rebuilt north strip (global route without repair; no route after the tree yet) | top run 27, `ae199e0` |
+| Global route overflow (partition) | none | 0, with -12.7 ps of setup and -1.5 ps of hold after repair (run 25: -20.0 and -3.3 ps) | run 27, `557b63f` |
+| Global route overflow (top) | none | 0 after four extra iterations at placement, 1,528,285 um, with the rebuilt north strip (global route without repair); after the tree, not converged in 15 extra iterations (top run 30) nor in about 85 minutes of diagnostic rounds (top run 32), with the wide-wire rule taken off 11 clock nets | top run 27, `ae199e0`; top runs 30 and 32, `9be78cc` and `b5aec55` |
 | Top setup and hold after its tree | met after routing | -141.8 ps (`clk` group, a tag bit of port 3's slot to `chan_hdr[319]`; -90.1 ps in the arbiter), +149.8 ps (path-delay group), hold -10.1 ps at the flit inputs at FF, capture setup -100.3 ps (`u_tcc.phase_q[2]`); 3,914 hold buffers, 4.60% of the top's cell area (estimates) | top run 30, `9be78cc` |
 | `signoff run --early` on the placed database | passes | passes at both levels (lock, placement taps, constrained, sdc, exceptions) | databases of run 15 and top run 4, checked at `1b7d497` |
 | Port rate, two ports at full rate | at least 99% | 99.82% at depth 16 and 32 | bench `+test=rate`, `f4da2cc` |
@@ -91,11 +107,11 @@ run in `runs/runs.rst` and the commit whose RTL and flow gave the figure.
 | Mutants caught | 26 of 30, 14 of 20 in control logic | rx_port 29 of 30 and 17 of 20, ozieri_tl 28 of 30 and 18 of 20 | same run, `f4da2cc` |
 | Coverage, lines and branches | 90% (from RTL freeze) | rx_port 100% and 99.67%, ozieri_tl 100% and 99.73% | same run, `f4da2cc` |
 | Protocol models | no error, each under 5 minutes | both pass, 91 s and 262 s | `make model`, `fcb5e37` |
-| Setup and hold in all modes, both corners, routed (partition) | met | setup -14.4 ps (func and capture, SS, 109 endpoints), output setup -4.0 ps, hold -3.9 ps (FF, 2 endpoints); ECO stopped for time | run 25 `signoff run --only` layout and timing groups, `a5010a5` and `0b5a312` |
+| Setup and hold in all modes, both corners, routed (partition) | met | setup -14.4 ps (func and capture, SS, 109 endpoints), output setup -4.0 ps, hold -3.9 ps (FF, 2 endpoints), without ECO: run 26's ECO router stopped with DRT-1231 in each attempt | run 25 `signoff run --only` layout and timing groups, `a5010a5` and `0b5a312` |
 | Setup and hold in all modes, both corners, routed (top) | met | setup -116.9 ps (func, SS), hold -139.3 ps (func, FF), capture setup -290.3 ps; ECO off | top run 18 `signoff run --only timing,layout`, `70db582` |
 | Insertion delay and skew across the hierarchy | 595 ps, 100 ps | groups at 549.0 to 578.1 ps after top run 30's tree (estimate, views of run 25's routed database); 746.2 ps and 178.5 ps at SS flat and routed in top run 18 | top run 30, `9be78cc`; run 22 and top run 18 |
 | SLVT share, hold buffers | at most 25%, under 8% | partition 6.02% and 3.96%, top 7.60% and 0% | run 22 and top run 18 `make targets`, `c437a5f` |
-| Static IR drop, fabric workload | 0.5% partition, 1.9% top | partition VDD 0.71%, VSS 0.75% at the lane 3 low bank's memory clock buffer (run 25); top VDD 3.14%, VSS 41.2% (top run 18, before the mended rail) | run 25 `signoff run --only ir`; top run 18 |
+| Static IR drop, fabric workload | 0.5% partition, 1.9% top | partition VDD 0.71%, VSS 0.75% at the lane 3 low bank's memory clock buffer, 2.7 um of rail from a strap (run 25; the buffers now go over a strap pair, not yet routed); top VDD 3.14%, VSS 41.2% (top run 18, before the mended rail) | run 25 `signoff run --only ir`; top run 18 |
 | Static IR drop, scan shift workload | 0.5% partition, 1.9% top | partition 0.147% (33.92 mW); top VDD 0.98%, VSS 8.07% (top run 18) | run 25 `rx_port_shift --only power,ir`; top run 18 |
 | DRC, LVS | clean | partition: 6 markers in two judged rules (M4.S.1, M4.AUX.3) on 115 of 572 windows, 19 shorts, 194 router violations after four passes (run 25), against 27 shorts and 346 violations (run 22); top: 1,028 markers in 11 judged rules, 217 shorts (top run 18) | run 25 `signoff run --only drc,lvs`; top run 18 |
 | Scan shift through every chain | every chain passes | partition: all 16 chains pass on run 21's final netlist; top all 16 chains pass on the final netlists of both levels, 147,232 bits across every group boundary | `make scan-shift`, `70db582` |
