@@ -94,8 +94,10 @@ its ECO was stopped for time. The final layout stands at 54.56% on a die of
 53,221 um2.
 Run 26 is the ECO stage on run 25's routed database, with the memory
 clock buffers moved over strap pairs and the slow select net split. Its
-router stopped in every attempt with DRT-1231 at flop pins of
-``u_order_window``, so the partition's final database is still run 25's.
+router stopped with DRT-1231 at flop pins of ``u_order_window`` in four
+runs of the stage, and routed through in the fifth once the nets at the
+route stage's violations were cleared first: -15.2 ps of setup, +0.6 ps of
+hold, no slew miss, 29 router violations.
 Run 27 took run 25's placement through the tree and global routing with
 the gate enables buffered per cluster of copies and the memory clock
 buffers held over strap pairs (flow at ``557b63f``): -12.7 ps of setup and
@@ -131,7 +133,7 @@ Run  Flops   Stage      WNS (ps)  TNS (ns)    Hold    Overflow  DRC     Area (um
 23   33,880  global     -27.9     -1.58       -13.9     0                 30,293, 53%
 24   33,880  global     -27.9     -1.58       -13.9     0                 30,293, 53%
 25   31,354  routed     -16.4     -0.54       -3.9      0       194       28,496, 54.6%
-26   31,354  ECO        -17.1                                           router stopped (DRT-1231)
+26   31,354  ECO        -15.2     -0.10       +0.6      0       29        28,501, 55%
 27   31,354  global     -12.7     -0.08       -1.5      0                 28,552, 55%
 28   31,354  tree       -0.8      -0.001      5.0                         28,527, 54%
 ===  ======  =========  ========  ==========  ======  ========  ======  ==================

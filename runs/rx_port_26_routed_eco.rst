@@ -10,20 +10,22 @@ rx_port run 26: ECO on run 25's routed partition
 1. Result
 =========
 
-Run 26 is the ECO stage on run 25's routed database, in four attempts
-with the flow of ``09380f1`` to ``2a7fa05``. The stages up to the route
-are run 25's own databases: the flow changed only in reports and in ECO
-settings since ``0b5a312``, and synthesis was repeated as a check (the
-netlist is byte for byte run 25's).
+Run 26 is the ECO stage on run 25's routed database, with the flow of
+``09380f1`` to ``2a7fa05``. The stages up to the route are run 25's own
+databases: the flow changed only in reports and in ECO settings since
+``0b5a312``, and synthesis was repeated as a check (the netlist is byte
+for byte run 25's).
 
-The edits work as intended. Before its router, the ECO moves the six
-memory clock buffers that covered no strap pair, splits the one net over
-the slew limit into six groups, mends hold, and leaves setup at -17.1 ps
-(estimate, new nets unrouted). None of the four attempts finished its
-router: each stopped with DRT-1231, a pin without an access point, and
-the stage gives up after its third. The partition's final database is
-therefore still run 25's route stage database, and its sign-off figures
-are run 25's. The drop, slew and router fixes have no routed figure yet.
+The ECO moves the six memory clock buffers that covered no strap pair,
+splits the one net over the slew limit into six groups, and mends hold at
+a 6 ps margin with 67 cells. Its router stopped with DRT-1231 (a pin
+without an access point) in each of the first four runs of the stage. The
+fifth, with the nets at the route stage's leftover violations cleared
+first, stopped once more in its third pass, cleared that net and routed
+through on its second attempt. Extracted, the ECO database reads -15.2 ps
+of setup at SS, +0.6 ps of hold at FF, no pin over its slew limit and
+every memory clock buffer over a strap pair, with 29 router violations
+left, against 194.
 
 2. Causes and fixes
 ===================
@@ -101,10 +103,9 @@ The flow keeps glibc's allocator, and the router still needs about 47 GB.
 3. Figures
 ==========
 
-The ECO's own lines, for each attempt (flow commit, hold margin)::
+The ECO's own lines, for each run of the stage (flow commit, hold margin)::
 
    09380f1, 10 ps   edits: 1332 cells added (97.1 um2), 26 resized, 6 memory clock buffers moved
-                    edits: 2774 nets routed again
                     three router attempts, each stopped by DRT-1231 (passes 0, 2 and 2);
                     an earlier run with jemalloc preloaded stopped at a segfault in pin access
    507fd35, 6 ps    edits: 67 cells added (5.1 um2), 26 resized, 6 memory clock buffers moved
@@ -112,35 +113,45 @@ The ECO's own lines, for each attempt (flow commit, hold margin)::
    f0aa57b, 6 ps    route: 0 routed nets have a pin whose access point moved
                     DRT-1231 at older[40]/SE in pass 0, stopped by hand
    2a7fa05, 6 ps    route: 131 nets at the route stage's violations lose their wires
-                    passes 0 and 1: 3,061 and 302 violations, then DRT-1231 at
-                    place_data[42]/D in pass 2
+                    DRT-1231 at place_data[42]/D in pass 2, net cleared, second attempt:
+                    route: 29 violations after detailed routing
+                    after: 0 hold endpoints fail with the scan controls free, worst setup -15.2 ps
+                    after: 0 pins over their slew limit with the scan controls free
+                    after: 0 memory clock buffers cover no strap pair
 
-The table gives what each step found and did, before routing.
+The second attempt's passes left 3,076, 296, 168 and 29 violations in 38
+minutes, and its router peaked at 47.7 GB. The table compares the routed
+database before and after the ECO, both extracted in the stage.
 
 ===========================================  ==============  ==============
-Figure                                       Before the ECO  After its edits
+Figure                                       Run 25 route    Run 26 ECO
 ===========================================  ==============  ==============
-Setup, SS, extracted (ps)                    -16.4           -17.1 (estimate)
-Hold endpoints failing (scan controls free)  2               repaired to 6 ps
-Pins over the slew limit                     33              net split, unrouted
+Setup, SS (ps)                               -16.4           -15.2
+Setup TNS, SS (ns)                           -0.54           -0.10
+Hold, FF (ps)                                -3.9            +0.6
+Pins over the slew limit                     33              0
 Memory clock buffers off a strap pair        6               0
-Router violations left                       194             not routed
+Router violations left                       194             29 (4 shorts)
 ===========================================  ==============  ==============
 
 The setup repair (threshold swaps and sizing only, so that routed nets
 keep their parasitics) made 27 changes and left the worst path, the
-dispatch output gate's enable (``u_dispatch.u_out_gate.u_icg/ENA``), where
-it was. That path is a tree-stage cause, fixed at the tree in run 27.
+dispatch output gate's enable, where it was::
+
+   u_dispatch.u_out_gate.u_icg/ENA (ICGx5_ASAP7_75t_SL) 1146.83 1162.08  -15.25 (VIOLATED)
+   dispatch_idle$_SDFF_PN1_/D (SDFHx1_ASAP7_75t_L)      1189.13 1203.10  -13.97 (VIOLATED)
+
+Its cause lies in the tree stage and is fixed there in run 27.
 
 4. Not done
 ===========
 
-The routed result of the edits, the drop on the moved buffers, and every
-sign-off check on a run 26 database are missing, since no attempt wrote
-one. The pins that stop the router in its third pass are flops of
-``u_order_window`` (SDFHx1) whose neighbouring nets the router rips up:
-``place_data[42]/D`` sits beside a spacing marker of its own flop's scan
-enable net, which the ECO reroutes. Why the ECO session's router finds no
-access point where the route stage's connected is not known. Running the
-router with its own pin access, instead of a separate ``pin_access``, has
-not been tried.
+The sign-off command has not read run 26: its drop, DRC, LVS and timing
+figures are missing, and the 29 router violations (12 end-of-line
+keep-out, 6 spacing, 4 shorts and others) stand. The pins that stop the
+router in its third pass are flops of ``u_order_window`` (SDFHx1) whose
+neighbouring nets the router rips up: ``place_data[42]/D`` sits beside a
+spacing marker of its own flop's scan enable net, which the ECO reroutes.
+Why the ECO session's router finds no access point where the route
+stage's connected is not known, and running the router with its own pin
+access instead of a separate ``pin_access`` has not been tried.

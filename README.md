@@ -47,10 +47,13 @@ that run had not ended when the session did. The partition's earlier whole runs 
 
 Run 26 ran the ECO stage on run 25's routed database. It moves the memory
 clock buffers over a pair of M5 straps, splits the one net over the slew
-limit into groups of near loads, and mends hold, but its router stopped in
-every attempt with DRT-1231 at flop pins of the order window, so the
-partition's final database is still run 25's
-(`runs/rx_port_26_routed_eco.rst`). Run 27 moved the cause of the worst
+limit into groups of near loads, and mends hold. Its router stopped with
+DRT-1231 at flop pins of the order window in four runs of the stage and
+routed through in the fifth, once the nets at the route stage's leftover
+violations were cleared first. Extracted in the stage, the ECO database
+reads -15.2 ps of setup, +0.6 ps of hold and no slew miss, with 29 router
+violations left, against 194 (`runs/rx_port_26_routed_eco.rst`). The
+sign-off command has not read it yet. Run 27 moved the cause of the worst
 path into the tree stage: the dispatch gates' enables are buffered per
 cluster of gate copies and the memory clock buffers are placed over strap
 pairs when the tree is built, which took global-route setup from -20.0 to
@@ -107,7 +110,7 @@ run in `runs/runs.rst` and the commit whose RTL and flow gave the figure.
 | Mutants caught | 26 of 30, 14 of 20 in control logic | rx_port 29 of 30 and 17 of 20, ozieri_tl 28 of 30 and 18 of 20 | same run, `f4da2cc` |
 | Coverage, lines and branches | 90% (from RTL freeze) | rx_port 100% and 99.67%, ozieri_tl 100% and 99.73% | same run, `f4da2cc` |
 | Protocol models | no error, each under 5 minutes | both pass, 91 s and 262 s | `make model`, `fcb5e37` |
-| Setup and hold in all modes, both corners, routed (partition) | met | setup -14.4 ps (func and capture, SS, 109 endpoints), output setup -4.0 ps, hold -3.9 ps (FF, 2 endpoints), without ECO: run 26's ECO router stopped with DRT-1231 in each attempt | run 25 `signoff run --only` layout and timing groups, `a5010a5` and `0b5a312` |
+| Setup and hold in all modes, both corners, routed (partition) | met | setup -14.4 ps (func and capture, SS, 109 endpoints), output setup -4.0 ps, hold -3.9 ps (FF, 2 endpoints), without ECO (run 25); after run 26's ECO, extracted in the flow: setup -15.2 ps, hold +0.6 ps, not yet read by sign-off | run 25 `signoff run --only` layout and timing groups, `a5010a5` and `0b5a312` |
 | Setup and hold in all modes, both corners, routed (top) | met | setup -116.9 ps (func, SS), hold -139.3 ps (func, FF), capture setup -290.3 ps; ECO off | top run 18 `signoff run --only timing,layout`, `70db582` |
 | Insertion delay and skew across the hierarchy | 595 ps, 100 ps | groups at 549.0 to 578.1 ps after top run 30's tree (estimate, views of run 25's routed database); 746.2 ps and 178.5 ps at SS flat and routed in top run 18 | top run 30, `9be78cc`; run 22 and top run 18 |
 | SLVT share, hold buffers | at most 25%, under 8% | partition 6.02% and 3.96%, top 7.60% and 0% | run 22 and top run 18 `make targets`, `c437a5f` |
