@@ -11,7 +11,7 @@ ports onto two 64-byte fabric channels, routes completions through a
 1,024-entry tag table, and holds the APB registers and the test clock
 controller with five staggered scan shift clocks.
 
-![rx_port routed after four detailed-routing passes, run 25](runs/rx_port_final.png)
+![rx_port routed, after the ECO of run 26](runs/rx_port_final.png)
 
 The design is specified in `doc/specification.rst`, its ports and registers in
 `doc/interface.rst`, the integration rules in `doc/integration.rst`, and the
@@ -52,8 +52,8 @@ DRT-1231 at flop pins of the order window in four runs of the stage and
 routed through in the fifth, once the nets at the route stage's leftover
 violations were cleared first. Extracted in the stage, the ECO database
 reads -15.2 ps of setup, +0.6 ps of hold and no slew miss, with 29 router
-violations left, against 194 (`runs/rx_port_26_routed_eco.rst`). The
-sign-off command has not read it yet. Run 27 moved the cause of the worst
+violations left, against 194 (`runs/rx_port_26_routed_eco.rst`). Sign-off's
+DRC finds nothing in its GDS (run 25: 6 markers), and LVS finds 2 shorts, against 19 in run 25's. Run 27 moved the cause of the worst
 path into the tree stage: the dispatch gates' enables are buffered per
 cluster of gate copies and the memory clock buffers are placed over strap
 pairs when the tree is built, which took global-route setup from -20.0 to
@@ -116,7 +116,7 @@ run in `runs/runs.rst` and the commit whose RTL and flow gave the figure.
 | SLVT share, hold buffers | at most 25%, under 8% | partition 6.02% and 3.96%, top 7.60% and 0% | run 22 and top run 18 `make targets`, `c437a5f` |
 | Static IR drop, fabric workload | 0.5% partition, 1.9% top | partition VDD 0.71%, VSS 0.75% at the lane 3 low bank's memory clock buffer, 2.7 um of rail from a strap (run 25; the buffers now go over a strap pair, not yet routed); top VDD 3.14%, VSS 41.2% (top run 18, before the mended rail) | run 25 `signoff run --only ir`; top run 18 |
 | Static IR drop, scan shift workload | 0.5% partition, 1.9% top | partition 0.147% (33.92 mW); top VDD 0.98%, VSS 8.07% (top run 18) | run 25 `rx_port_shift --only power,ir`; top run 18 |
-| DRC, LVS | clean | partition: 6 markers in two judged rules (M4.S.1, M4.AUX.3) on 115 of 572 windows, 19 shorts, 194 router violations after four passes (run 25), against 27 shorts and 346 violations (run 22); top: 1,028 markers in 11 judged rules, 217 shorts (top run 18) | run 25 `signoff run --only drc,lvs`; top run 18 |
+| DRC, LVS | clean | partition: DRC clean and 2 shorts, with 29 router violations, after run 26's ECO; 6 markers in two judged rules (M4.S.1, M4.AUX.3) on 115 of 572 windows, 19 shorts, 194 router violations after four passes (run 25), against 27 shorts and 346 violations (run 22); top: 1,028 markers in 11 judged rules, 217 shorts (top run 18) | run 26 `signoff run --only lvs,drc`, flow `2a7fa05`; run 25 `signoff run --only drc,lvs`; top run 18 |
 | Scan shift through every chain | every chain passes | partition: all 16 chains pass on run 21's final netlist; top all 16 chains pass on the final netlists of both levels, 147,232 bits across every group boundary | `make scan-shift`, `70db582` |
 | Four-state reset check | no control output unknown | 0 findings in 783 samples of 20 outputs (synthesized netlists) | `make xcheck`, `70db582` |
 
