@@ -143,12 +143,29 @@ dispatch output gate's enable, where it was::
 
 Its cause lies in the tree stage and is fixed there in run 27.
 
+The sign-off command's runs on the final GDS (``--only power,ir`` and
+``--only lvs,drc``) give the table below.
+
+==========================  ==========================  ==========================
+Check                       Run 25                      Run 26
+==========================  ==========================  ==========================
+Fabric drop, VDD            0.71% (clkbuf_memory_7)     0.330% (clkbuf_leaf_25_clk)
+Fabric drop, VSS            0.75% (clkbuf_memory_7)     0.354% (clkbuf_port_clk)
+Power, fabric workload      not recorded                101.58 mW
+DRC                         6 markers                   passes
+LVS shorts                  19                          2
+==========================  ==========================  ==========================
+
+The LVS shorts are VDD to ``_080352_``, ``net20361`` and ``net30951``, and
+``_094439_`` to ``_094441_``.
+
 4. Not done
 ===========
 
-The sign-off command has not read run 26: its drop, DRC, LVS and timing
-figures are missing, and the 29 router violations (12 end-of-line
-keep-out, 6 spacing, 4 shorts and others) stand. The pins that stop the
+The sign-off timing and electrical checks on run 26 had not finished at
+landing, the shift workload's drop was not read again (run 25: 0.147%),
+and the 29 router violations (12 end-of-line keep-out, 6 spacing, 4
+shorts and others) stand. The pins that stop the
 router in its third pass are flops of ``u_order_window`` (SDFHx1) whose
 neighbouring nets the router rips up: ``place_data[42]/D`` sits beside a
 spacing marker of its own flop's scan enable net, which the ECO reroutes.

@@ -53,7 +53,9 @@ routed through in the fifth, once the nets at the route stage's leftover
 violations were cleared first. Extracted in the stage, the ECO database
 reads -15.2 ps of setup, +0.6 ps of hold and no slew miss, with 29 router
 violations left, against 194 (`runs/rx_port_26_routed_eco.rst`). Sign-off's
-DRC finds nothing in its GDS (run 25: 6 markers), and LVS finds 2 shorts, against 19 in run 25's. Run 27 moved the cause of the worst
+DRC finds nothing in its GDS (run 25: 6 markers), LVS finds 2 shorts,
+against 19 in run 25's, and the fabric workload's drop is 0.330% on VDD and
+0.354% on VSS, within the 0.5% (run 25: 0.71% and 0.75%). Run 27 moved the cause of the worst
 path into the tree stage: the dispatch gates' enables are buffered per
 cluster of gate copies and the memory clock buffers are placed over strap
 pairs when the tree is built, which took global-route setup from -20.0 to
@@ -114,7 +116,7 @@ run in `runs/runs.rst` and the commit whose RTL and flow gave the figure.
 | Setup and hold in all modes, both corners, routed (top) | met | setup -116.9 ps (func, SS), hold -139.3 ps (func, FF), capture setup -290.3 ps; ECO off | top run 18 `signoff run --only timing,layout`, `70db582` |
 | Insertion delay and skew across the hierarchy | 595 ps, 100 ps | groups at 549.0 to 578.1 ps after top run 30's tree (estimate, views of run 25's routed database); 746.2 ps and 178.5 ps at SS flat and routed in top run 18 | top run 30, `9be78cc`; run 22 and top run 18 |
 | SLVT share, hold buffers | at most 25%, under 8% | partition 6.02% and 3.96%, top 7.60% and 0% | run 22 and top run 18 `make targets`, `c437a5f` |
-| Static IR drop, fabric workload | 0.5% partition, 1.9% top | partition VDD 0.71%, VSS 0.75% at the lane 3 low bank's memory clock buffer, 2.7 um of rail from a strap (run 25; the buffers now go over a strap pair, not yet routed); top VDD 3.14%, VSS 41.2% (top run 18, before the mended rail) | run 25 `signoff run --only ir`; top run 18 |
+| Static IR drop, fabric workload | 0.5% partition, 1.9% top | partition VDD 0.330% at a leaf clock buffer (13.2, 92.1 um) and VSS 0.354% at the port clock buffer (106.2, 249.5 um), 101.58 mW, with the memory clock buffers over strap pairs (run 26; run 25: 0.71% and 0.75% at the lane 3 low bank's memory clock buffer); top VDD 3.14%, VSS 41.2% (top run 18, before the mended rail) | run 26 `signoff run --only power,ir`, flow `2a7fa05`; top run 18 |
 | Static IR drop, scan shift workload | 0.5% partition, 1.9% top | partition 0.147% (33.92 mW); top VDD 0.98%, VSS 8.07% (top run 18) | run 25 `rx_port_shift --only power,ir`; top run 18 |
 | DRC, LVS | clean | partition: DRC clean and 2 shorts, with 29 router violations, after run 26's ECO; 6 markers in two judged rules (M4.S.1, M4.AUX.3) on 115 of 572 windows, 19 shorts, 194 router violations after four passes (run 25), against 27 shorts and 346 violations (run 22); top: 1,028 markers in 11 judged rules, 217 shorts (top run 18) | run 26 `signoff run --only lvs,drc`, flow `2a7fa05`; run 25 `signoff run --only drc,lvs`; top run 18 |
 | Scan shift through every chain | every chain passes | partition: all 16 chains pass on run 21's final netlist; top all 16 chains pass on the final netlists of both levels, 147,232 bits across every group boundary | `make scan-shift`, `70db582` |
