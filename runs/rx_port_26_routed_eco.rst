@@ -143,8 +143,8 @@ dispatch output gate's enable, where it was::
 
 Its cause lies in the tree stage and is fixed there in run 27.
 
-The sign-off command's runs on the final GDS (``--only power,ir`` and
-``--only lvs,drc``) give the table below.
+The sign-off command's runs on the final GDS (``--only power,ir``, ``--only lvs,drc`` and
+``--only slack,electrical``) give the table below.
 
 ==========================  ==========================  ==========================
 Check                       Run 25                      Run 26
@@ -154,6 +154,10 @@ Fabric drop, VSS            0.75% (clkbuf_memory_7)     0.354% (clkbuf_port_clk)
 Power, fabric workload      not recorded                101.58 mW
 DRC                         6 markers                   passes
 LVS shorts                  19                          2
+Setup, SS (func, capture)   -14.4 ps, 109 endpoints     -12.0 ps, 12 endpoints
+Output setup, SS            -4.0 ps                     -3.2 ps (disp_data[84])
+Hold                        -3.9 ps                     +0.6 ps
+Electrical                  31 slew pins                passes
 ==========================  ==========================  ==========================
 
 The LVS shorts are VDD to ``_080352_``, ``net20361`` and ``net30951``, and
@@ -162,9 +166,8 @@ The LVS shorts are VDD to ``_080352_``, ``net20361`` and ``net30951``, and
 4. Not done
 ===========
 
-The sign-off timing and electrical checks on run 26 had not finished at
-landing, the shift workload's drop was not read again (run 25: 0.147%),
-and the 29 router violations (12 end-of-line keep-out, 6 spacing, 4
+The whole sign-off run of run 26 was not made, the shift workload's drop
+was not read again (run 25: 0.147%), and the 29 router violations (12 end-of-line keep-out, 6 spacing, 4
 shorts and others) stand. The pins that stop the
 router in its third pass are flops of ``u_order_window`` (SDFHx1) whose
 neighbouring nets the router rips up: ``place_data[42]/D`` sits beside a

@@ -54,8 +54,11 @@ violations were cleared first. Extracted in the stage, the ECO database
 reads -15.2 ps of setup, +0.6 ps of hold and no slew miss, with 29 router
 violations left, against 194 (`runs/rx_port_26_routed_eco.rst`). Sign-off's
 DRC finds nothing in its GDS (run 25: 6 markers), LVS finds 2 shorts,
-against 19 in run 25's, and the fabric workload's drop is 0.330% on VDD and
-0.354% on VSS, within the 0.5% (run 25: 0.71% and 0.75%). Run 27 moved the cause of the worst
+against 19 in run 25's, the fabric workload's drop is 0.330% on VDD and
+0.354% on VSS, within the 0.5% (run 25: 0.71% and 0.75%), and the
+electrical check passes. Setup misses by 12.0 ps at 12 endpoints, all at
+the dispatch gate enable that run 27 fixes in the tree stage, output
+setup by 3.2 ps at one port, and hold is met (+0.6 ps). Run 27 moved the cause of the worst
 path into the tree stage: the dispatch gates' enables are buffered per
 cluster of gate copies and the memory clock buffers are placed over strap
 pairs when the tree is built, which took global-route setup from -20.0 to
@@ -112,7 +115,7 @@ run in `runs/runs.rst` and the commit whose RTL and flow gave the figure.
 | Mutants caught | 26 of 30, 14 of 20 in control logic | rx_port 29 of 30 and 17 of 20, ozieri_tl 28 of 30 and 18 of 20 | same run, `f4da2cc` |
 | Coverage, lines and branches | 90% (from RTL freeze) | rx_port 100% and 99.67%, ozieri_tl 100% and 99.73% | same run, `f4da2cc` |
 | Protocol models | no error, each under 5 minutes | both pass, 91 s and 262 s | `make model`, `fcb5e37` |
-| Setup and hold in all modes, both corners, routed (partition) | met | setup -14.4 ps (func and capture, SS, 109 endpoints), output setup -4.0 ps, hold -3.9 ps (FF, 2 endpoints), without ECO (run 25); after run 26's ECO, extracted in the flow: setup -15.2 ps, hold +0.6 ps, not yet read by sign-off | run 25 `signoff run --only` layout and timing groups, `a5010a5` and `0b5a312` |
+| Setup and hold in all modes, both corners, routed (partition) | met | setup -14.4 ps (func and capture, SS, 109 endpoints), output setup -4.0 ps, hold -3.9 ps (FF, 2 endpoints), without ECO (run 25); after run 26's ECO: setup -12.0 ps (func and capture, SS, 12 endpoints at the dispatch gate enable), output setup -3.2 ps (1 endpoint), hold +0.6 ps; electrical passes | run 26 `signoff run --only slack,electrical`, flow `2a7fa05`; run 25 |
 | Setup and hold in all modes, both corners, routed (top) | met | setup -116.9 ps (func, SS), hold -139.3 ps (func, FF), capture setup -290.3 ps; ECO off | top run 18 `signoff run --only timing,layout`, `70db582` |
 | Insertion delay and skew across the hierarchy | 595 ps, 100 ps | groups at 549.0 to 578.1 ps after top run 30's tree (estimate, views of run 25's routed database); 746.2 ps and 178.5 ps at SS flat and routed in top run 18 | top run 30, `9be78cc`; run 22 and top run 18 |
 | SLVT share, hold buffers | at most 25%, under 8% | partition 6.02% and 3.96%, top 7.60% and 0% | run 22 and top run 18 `make targets`, `c437a5f` |
