@@ -167,6 +167,89 @@ if {$setup_failing} {
     repair_timing -setup -setup_margin 0 -sequence $eco_setup_moves
 }
 
+# ---- useful skew ----------------------------------------------------------
+# Setup that cell changes leave failing at a register is mended by a later
+# clock edge there: delay buffers go ahead of its clock pin, one at a time,
+# up to skew_buffers_max, each kept only while every path that the register
+# launches keeps skew_margin (ps) of setup slack and each of its inputs as
+# much hold slack at both corners, with the scan controls free. The edge
+# then comes later by the buffers' delay. Clock gates are left alone, since
+# their edge reaches all of their registers. In run 29 the worst endpoint
+# after global routing was such a register (dispatch_idle, -12.7 ps from
+# disp_ready, its clock pin 49 ps ahead of the clock's reference latency).
+set skew_cell        BUFx2_ASAP7_75t_$vt_tag($clock_flavour)
+set skew_buffers_max 3
+set skew_margin      10.0
+proc pins_keep {pins type margin} {
+    foreach pin $pins {
+        if {[get_property $pin $type] < $margin} { return 0 }
+    }
+    return 1
+}
+# Takes a skew buffer out again: the clock pin returns to its net.
+proc undo_skew_buffer {iterm buffer net} {
+    set inserted [$iterm getNet]
+    $iterm disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $inserted
+    $iterm connect $net
+}
+proc skew_setup_endpoints {cell max_buffers margin prefix} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set kept  0
+    # The paths are read before any edit, which leaves them stale.
+    set endpoints [dict create]
+    foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+        set inst [get_cells -of_objects [get_property $path endpoint]]
+        dict set endpoints [get_full_name $inst] $inst
+    }
+    dict for {name inst} $endpoints {
+        if {[string match ICG* [get_property $inst ref_name]]} continue
+        set clock_pin ""
+        foreach pin [get_pins -of_objects $inst] {
+            if {[get_property $pin lib_pin_name] eq "CLK"} { set clock_pin $pin }
+        }
+        if {$clock_pin eq ""} continue
+        set outputs {}
+        set inputs  {}
+        foreach pin [get_pins -of_objects $inst] {
+            if {[get_property $pin direction] eq "output"} {
+                lappend outputs $pin
+            } elseif {$pin ne $clock_pin} {
+                lappend inputs $pin
+            }
+        }
+        set iterm [sta::sta_to_db_pin $clock_pin]
+        set box   [$iterm getBBox]
+        set x     [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y     [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        for {set count 0} {$count < $max_buffers} {incr count} {
+            set slack [tcl::mathfunc::min {*}[lmap pin $inputs { get_property $pin slack_max }]]
+            if {$slack >= 0} break
+            set net    [$iterm getNet]
+            set buffer [sta::sta_to_db_inst [insert_buffer -load_pins $clock_pin -buffer_cell $cell \
+                            -buffer_name $prefix -net_name ${prefix}net_ -location [list $x $y]]]
+            if {![pins_keep $outputs slack_max $margin] || ![pins_keep $inputs slack_min $margin]} {
+                undo_skew_buffer $iterm $buffer $net
+                break
+            }
+            incr kept
+        }
+        puts [format "eco: %s, %d skew buffers, setup %.1f ps" [get_full_name $inst] $count \
+            [tcl::mathfunc::min {*}[lmap pin $inputs { get_property $pin slack_max }]]]
+    }
+    return $kept
+}
+set skew_buffers 0
+if {$setup_failing && [sta::worst_slack -max] < 0} {
+    free_scan_controls
+    set skew_buffers [skew_setup_endpoints $skew_cell $skew_buffers_max $skew_margin eco_skew_]
+    hold_scan_controls
+    report_line $report [format "edits: %d skew buffers (%s) ahead of register clock pins, worst setup %.1f ps" \
+        $skew_buffers $skew_cell [sta::worst_slack -max]]
+}
+
 # ---- hold repair ----------------------------------------------------------
 free_scan_controls
 if {"hold" in $eco_repair && [catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_buffer_percent} message]} {
