@@ -54,7 +54,21 @@ if {$stage eq "grt"} {
     if {[info exists electrical_free_ports]} { unset_case_analysis [get_ports $electrical_free_ports] }
     # Routed slews came out above the estimate (run 21: 362 ps at SE pins of
     # the clock gate copies that the tree stage adds), so the margin is wide.
+    # The top holds its clock gates and the APB clock mux from its tree on,
+    # so that setup repair makes no copies of them. repair_design stops at
+    # a held cell on a net that it buffers (RSZ-3006 at a slot gate's ENA
+    # pin, top run 34), so the hold is lifted for this repair alone: it may
+    # buffer their input nets and size them, but copies none of them.
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst isDoNotTouch]} {
+            $inst setDoNotTouch 0
+            lappend held $inst
+        }
+    }
     repair_design -slew_margin $route_slew_margin -cap_margin 10
+    foreach inst $held { $inst setDoNotTouch 1 }
+    puts "repair: hold lifted on [llength $held] held cells for the electrical repair"
     read_sdc $flow_sdc
     read_budget_sdc
     estimate_parasitics -global_routing

@@ -104,6 +104,17 @@ buffers held over strap pairs (flow at ``557b63f``): -12.7 ps of setup and
 -1.5 ps of hold at global route, against -20.0 ps and -3.3 ps. Run 28 ran
 the same tree stage on the placement with 14% growth, on which the tree
 stage had stopped with ODB-0440, and ended at -0.8 ps of setup.
+Run 29 took run 25's placement through the tree, global routing and
+detailed routing with the flow of ``5f6d5ff``: global routing repeated run
+27's figures to the tenth of a picosecond, and the router's four passes
+left 171 violations in 76 minutes (peak 47.7 GB). Its machine was
+replaced during the ECO, so the timing in the table is global routing's
+and the run has no ECO or sign-off figures
+(``rx_port_29_route_repeat.rst``, which also gives the ECO's new
+useful-skew step). Run 30 rebuilds the same flow from synthesis on the
+next machine: its synthesized netlist, tree (13,359 hold buffers and 1,436
+delay cells, 6.37%) and global route (-12.7 ps, TNS -76.5 ps, hold -1.5 ps)
+equal run 29's.
 
 ===  ======  =========  ========  ==========  ======  ========  ======  ==================
 Run  Flops   Stage      WNS (ps)  TNS (ns)    Hold    Overflow  DRC     Area (um2), util.
@@ -136,6 +147,7 @@ Run  Flops   Stage      WNS (ps)  TNS (ns)    Hold    Overflow  DRC     Area (um
 26   31,354  ECO        -15.2     -0.10       +0.6      0       29        28,501, 55%
 27   31,354  global     -12.7     -0.08       -1.5      0                 28,552, 55%
 28   31,354  tree       -0.8      -0.001      5.0                         28,527, 54%
+29   31,354  global     -12.7     -0.08       -1.5      0       171       28,552, 55%
 ===  ======  =========  ========  ==========  ======  ========  ======  ==================
 
 
@@ -209,6 +221,10 @@ Run  Commit    Partition views         WNS (ps)  TNS (ns)  Worst endpoint
 30   9be78cc   run 25, routed          -61.6     -1.57     ``u_fab_arb.credit_one_q``
 31   01389df   run 25, routed          place               diverged (GPL-0307)
 32   b5aec55   run 25, routed          -205.1    -6.65     ``u_fab_arb.credit_one_q``
+33   5f6d5ff   run 25, routed          -36.2     tree      slot bits on copies, one chain
+34   5f6d5ff   run 25, routed          global              stopped in repair (RSZ-3006)
+35   5f6d5ff   run 25, routed          tree                chain per port; machine replaced
+36   see text  run 30, after the tree  -26.5     -0.11     tag bank 0 ``addr_in[6]``
 ===  ========  ======================  ========  ========  ===========================
 
 In run 1 synthesis had merged the four partition reset registers into one
@@ -600,6 +616,22 @@ among them ``clk_group_p0_3``, ``clk_group_p1_1``, ``clk_top_chain_1_1``
 and the builder's root nets of two slot gates). The
 congested areas therefore lie on the paths of the group and chain nets,
 whose wide rule the placement-stage route of run 27 did not carry.
+
+Top runs 33 to 36 trace that overflow to the trees below the arbiter's
+slot gates (``ozieri_tl_33_slot_bits.rst``). A diagnostic global route of
+top run 30's tree put 8,450 of its 8,556 overflow in port 3's stage, where
+hold repair had placed 1,418 buffers, since the builder rooted port 3's
+slot trees between the stage and the arbiter's bits of the slot. Runs 33
+to 35 (on ``5f6d5ff`` with the clock script changed in the working tree;
+their databases were lost with their machine) moved those bits to copies
+of the slot gates, kept the nets to the partitions' clock pins on default
+wires and lifted the clock gates' hold for the electrical repair. Top run
+36 repeats that flow from synthesis, on views of run 30's placement and
+tree, and is the first top run since top run 18 whose global route after
+the tree converges: 9 extra iterations, no overflow, setup -26.5 ps and
+hold -16.0 ps after repair, 3,366 hold buffers (4.00%). The flow of top
+run 36 is the commit that adds this paragraph; its setup in the table is
+at global route.
 
 
 4. Flat timing and targets

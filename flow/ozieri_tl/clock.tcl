@@ -169,6 +169,57 @@ foreach region [split_regions $top_sinks $top_region_size $top_region_width] {
     incr region_index
 }
 
+# ---- slot bits by the arbiter ---------------------------------------------
+# Each slot gate clocks the slot's registers in its port stage and the bits
+# that the arbiter reads (the slot's sop, eop, class and upper header
+# registers), which the floorplan leaves free near the arbiter, 100 to 400
+# um from the stage. The builder rooted the tree below each gate between
+# the two, so port 3's slot registers saw the clock 57 ps later at FF than
+# port 0's, hold repair put 1,418 buffers into port 3's stage (about 400
+# into each other stage), and global routing after the tree overflowed by
+# 8,450 of its 8,556 there (top run 30). The loads outside the stage move
+# to a copy of the gate at their centroid, with the gate's enables, and
+# each port's two copies get a repeater chain of their own from the top
+# group gate below, balanced with the slot gates like a region.
+set bit_gates {}
+foreach iterm [$top_net getITerms] {
+    set gate [$iterm getInst]
+    if {![regexp {^u_fab_arb\.gen_port\[(\d)\]\.gen_slot\[(\d)\]\.u_gate\.u_icg$} \
+            [string map {\\ {}} [$gate getName]] -> port_index slot_index]} continue
+    if {[[$iterm getMTerm] getName] ne "CLK"} continue
+    set stage_group [$block findGroup port_stage_$port_index]
+    set moved {}
+    foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$load isOutputSignal]} continue
+        if {[[$load getInst] getGroup] ne $stage_group} { lappend moved $load }
+    }
+    if {[llength $moved] == 0} continue
+    regsub {_ASAP7_75t_\w+$} [[$gate getMaster] getName] "_ASAP7_75t_$clock_vt" flavoured
+    set copy [odb::dbInst_create $block [[ord::get_db] findMaster $flavoured] slot_bits_gate_${port_index}_$slot_index]
+    foreach pin [$gate getITerms] {
+        set name [[$pin getMTerm] getName]
+        if {$name in {CLK GCLK} || [$pin getNet] eq "NULL" || ![$pin isInputSignal]} continue
+        [$copy findITerm $name] connect [$pin getNet]
+    }
+    set output [clock_net slot_bits_clk_${port_index}_$slot_index]
+    [$copy findITerm GCLK] connect $output
+    set x 0
+    set y 0
+    set registers {}
+    foreach load $moved {
+        lassign [inst_center [$load getInst]] load_x load_y
+        incr x [expr {$load_x / [llength $moved]}]
+        incr y [expr {$load_y / [llength $moved]}]
+        $load disconnect
+        $load connect $output
+        lappend registers [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+    }
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    dict lappend bit_gates $port_index [list $copy $registers]
+    puts "clock: slot $slot_index of port $port_index, [llength $moved] loads outside the stage on a copy of its gate"
+}
+
 # ---- arbiter slot gates ---------------------------------------------------
 # Each port's two slot gates stand in its port stage, over its partition.
 # The tree builder took the gates as registers of the top group net, and
@@ -206,6 +257,24 @@ foreach port_index {0 1 2 3} {
     }
     lappend slot_units [list [$block findInst clkbuf_top_slots_${port_index}_$count] $registers]
     puts "clock: slot gates of port $port_index, [format %.0f $length] um in $count repeaters"
+}
+dict for {port_index copies} $bit_gates {
+    set end_x 0
+    set end_y 0
+    set registers {}
+    foreach entry $copies {
+        lassign [inst_center [lindex $entry 0]] x y
+        incr end_x [expr {$x / [llength $copies]}]
+        incr end_y [expr {$y / [llength $copies]}]
+        lappend registers {*}[lindex $entry 1]
+    }
+    lassign [repeater_chain $top_net $start_x $start_y $end_x $end_y \
+        clkbuf_top_slotbits_$port_index clk_top_slotbits_$port_index clk_top_slotbits_$port_index 1] source count length
+    foreach entry $copies {
+        [[lindex $entry 0] findITerm CLK] connect $source
+    }
+    lappend slot_units [list [$block findInst clkbuf_top_slotbits_${port_index}_$count] $registers]
+    puts "clock: slot bits of port $port_index, [format %.0f $length] um in $count repeaters"
 }
 
 # ---- APB clock mux, top group leg -----------------------------------------
@@ -264,13 +333,28 @@ create_ndr -name clock_trunk \
 set trunk_nets [list $port_net $riser_net $trunk_net]
 foreach gate $group_gates { lappend trunk_nets [[$gate findITerm GCLK] getNet] }
 foreach net [$block getNets] {
-    if {[regexp {^clk_(group_p\d_\d+|top_chain_\d+_\d+|top_region_\d+|top_slots_\d(_\d+)?|top_apb(_\d+)?)$} [$net getName]]} {
+    if {[regexp {^clk_(group_p\d_\d+|top_chain_\d+_\d+|top_region_\d+|top_slots_\d(_\d+)?|top_slotbits_\d(_\d+)?|top_apb(_\d+)?)$} [$net getName]]} {
         lappend trunk_nets $net
     }
 }
+# The last net of each partition's chain stays on default wires. Its wide
+# wire to the partition's clock pin left 32 global-route cells without
+# capacity at each pin, and overflow of 143 after the tree; on default
+# wires 78 remained, none of it there (top run 33).
 set trunk_rule [$block findNonDefaultRule clock_trunk]
-foreach net $trunk_nets { $net setNonDefaultRule $trunk_rule }
-puts "clock: [llength $trunk_nets] hand-built nets on wide wires"
+set pin_nets 0
+foreach net $trunk_nets {
+    set to_block 0
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} { set to_block 1 }
+    }
+    if {$to_block} {
+        incr pin_nets
+        continue
+    }
+    $net setNonDefaultRule $trunk_rule
+}
+puts "clock: [expr {[llength $trunk_nets] - $pin_nets}] hand-built nets on wide wires, $pin_nets nets to partition clock pins on default wires"
 
 set tree_names {}
 foreach net [concat $tree_nets $region_nets] {
@@ -304,7 +388,7 @@ foreach inst [$block getInsts] {
     if {![string match wire* $name] && ![string match max_length* $name]} continue
     set input  [[$inst findITerm A] getNet]
     set output [[$inst findITerm Y] getNet]
-    if {![regexp {^clk_(riser|trunk|group_p\d_\d+|top_slots_\d(_\d+)?|top_chain_\d+_\d+|top_apb(_\d+)?)$} [$input getName]] && $input ne $top_net} continue
+    if {![regexp {^clk_(riser|trunk|group_p\d_\d+|top_slots_\d(_\d+)?|top_slotbits_\d(_\d+)?|top_chain_\d+_\d+|top_apb(_\d+)?)$} [$input getName]] && $input ne $top_net} continue
     foreach iterm [$output getITerms] {
         if {$iterm eq [$inst findITerm Y]} continue
         $iterm disconnect
