@@ -62,9 +62,16 @@ setup by 3.2 ps at one port, and hold is met (+0.6 ps). Run 27 moved the cause o
 path into the tree stage: the dispatch gates' enables are buffered per
 cluster of gate copies and the memory clock buffers are placed over strap
 pairs when the tree is built, which took global-route setup from -20.0 to
--12.7 ps (`runs/rx_port_27_tree_stage.rst`). The flow at the head of the
-repository has these changes, and no routed partition has been built with
-them yet.
+-12.7 ps (`runs/rx_port_27_tree_stage.rst`). Run 29 routed that flow on
+run 25's placement: global routing repeated run 27's figures to the tenth
+of a picosecond, and the router left 171 violations after four passes in
+76 minutes, but its machine was replaced during the ECO, so it has no
+sign-off figures (`runs/rx_port_29_route_repeat.rst`). The ECO now also
+delays the clock of registers that still fail setup by up to three
+buffers, where every path that they launch and every input keeps 10 ps
+(a trial on run 29's global-route database took `dispatch_idle` from
+-12.7 to +6.3 ps). Run 30 rebuilds the partition from synthesis with
+this flow.
 
 The top's north strip was rebuilt from the data flow (top runs 22 to 27):
 each port's slot registers stand over its partition's dispatch pins, the
@@ -81,8 +88,17 @@ misses by 141.8 ps and flit-input hold by 10.1 ps (estimates). Its global
 route was stopped after 15 extra iterations, and top run 32, the earlier
 flow through its tree on the same views, did not converge either: the
 router took the wide-wire rule off 11 of the hand-built clock nets, so the
-congestion after the tree lies on their paths. No top run has been routed
-in detail since top run 18. The top's equivalence and RTL checks pass on a placed top
+congestion after the tree lies on their paths. Top runs 33 to 36 traced
+that congestion to the trees below the arbiter's slot gates, which the
+builder rooted between each port's stage and the arbiter's bits of the
+slot, so that port 3's slot registers were clocked 57 ps late and took
+1,418 hold buffers in its stage. Those bits now hang on copies of the
+slot gates with a repeater chain per port, and top run 36, on views of
+run 30's placement and tree, is the first top run since top run 18 whose
+global route after the tree converges: no overflow, setup -26.5 ps and
+hold -16.0 ps after repair, 4.00% hold buffers
+(`runs/ozieri_tl_33_slot_bits.rst`; estimates on the tree's views). No top
+run has been routed in detail since top run 18. The top's equivalence and RTL checks pass on a placed top
 (`runs/ozieri_tl_logic_checks.rst`). Every miss stands in
 `signoff/pending` with its figure.
 
@@ -104,8 +120,8 @@ run in `runs/runs.rst` and the commit whose RTL and flow gave the figure.
 | Partition outline | 54% +- 1 point, 1.2 aspect, die at most 56,800 um2 | core 208.7 x 250.3 um, die 210.8 x 252.5 um (53,221 um2), 54.56% routed | run 25, `0b5a312` |
 | Partition clock insertion, skew | at most 350 ps, 80 ps | 356.8 ps, 74.3 ps (SS, routed, extracted) | run 22, `make targets` at `c437a5f` |
 | Global route overflow (partition) | none | 0, with -12.7 ps of setup and -1.5 ps of hold after repair (run 25: -20.0 and -3.3 ps) | run 27, `557b63f` |
-| Global route overflow (top) | none | 0 after four extra iterations at placement, 1,528,285 um, with the rebuilt north strip (global route without repair); after the tree, not converged in 15 extra iterations (top run 30) nor in about 85 minutes of diagnostic rounds (top run 32), with the wide-wire rule taken off 11 clock nets | top run 27, `ae199e0`; top runs 30 and 32, `9be78cc` and `b5aec55` |
-| Top setup and hold after its tree | met after routing | -141.8 ps (`clk` group, a tag bit of port 3's slot to `chan_hdr[319]`; -90.1 ps in the arbiter), +149.8 ps (path-delay group), hold -10.1 ps at the flit inputs at FF, capture setup -100.3 ps (`u_tcc.phase_q[2]`); 3,914 hold buffers, 4.60% of the top's cell area (estimates) | top run 30, `9be78cc` |
+| Global route overflow (top) | none | 0 after 9 extra iterations after the tree, 1,689,027 um, with the slot bits on copies of the slot gates (top run 36, views of run 30's tree); before: 0 after four extra iterations at placement, 1,528,285 um, with the rebuilt north strip (global route without repair); after the tree, not converged in 15 extra iterations (top run 30) nor in about 85 minutes of diagnostic rounds (top run 32), with the wide-wire rule taken off 11 clock nets | top run 36, `dcd777c`; top run 27, `ae199e0`; top runs 30 and 32, `9be78cc` and `b5aec55` |
+| Top setup and hold after its tree | met after routing | top run 36 at global route (views of run 30's tree): setup -26.5 ps (tag bank 0 `addr_in[6]`), hold -16.0 ps (port 3 slot registers from the dispatch pins), 3,366 hold buffers, 4.00%; before: -141.8 ps (`clk` group, a tag bit of port 3's slot to `chan_hdr[319]`; -90.1 ps in the arbiter), +149.8 ps (path-delay group), hold -10.1 ps at the flit inputs at FF, capture setup -100.3 ps (`u_tcc.phase_q[2]`); 3,914 hold buffers, 4.60% of the top's cell area (estimates) | top run 36, `dcd777c`; top run 30, `9be78cc` |
 | `signoff run --early` on the placed database | passes | passes at both levels (lock, placement taps, constrained, sdc, exceptions) | databases of run 15 and top run 4, checked at `1b7d497` |
 | Port rate, two ports at full rate | at least 99% | 99.82% at depth 16 and 32 | bench `+test=rate`, `f4da2cc` |
 | Drain, four ports, fabric saturated | at least 100% | 109.16% at `WINDOW_DEPTH` 16 (108.37% at 32) | bench `+test=workload`, `f4da2cc` |
