@@ -114,7 +114,10 @@ and the run has no ECO or sign-off figures
 useful-skew step). Run 30 rebuilds the same flow from synthesis on the
 next machine: its synthesized netlist, tree (13,359 hold buffers and 1,436
 delay cells, 6.37%) and global route (-12.7 ps, TNS -76.5 ps, hold -1.5 ps)
-equal run 29's.
+equal run 29's, and so do its router's four passes (171 violations, in the
+same classes). Extracted, its routed database reads -22.2 ps of setup and
+-5.1 ps of hold (``rx_port_30_rebuild.rst``); its ECO was running when the
+session ended.
 
 ===  ======  =========  ========  ==========  ======  ========  ======  ==================
 Run  Flops   Stage      WNS (ps)  TNS (ns)    Hold    Overflow  DRC     Area (um2), util.
@@ -148,6 +151,7 @@ Run  Flops   Stage      WNS (ps)  TNS (ns)    Hold    Overflow  DRC     Area (um
 27   31,354  global     -12.7     -0.08       -1.5      0                 28,552, 55%
 28   31,354  tree       -0.8      -0.001      5.0                         28,527, 54%
 29   31,354  global     -12.7     -0.08       -1.5      0       171       28,552, 55%
+30   31,354  routed     -22.2     -0.51       -5.1      0       171       ECO running at landing
 ===  ======  =========  ========  ==========  ======  ========  ======  ==================
 
 

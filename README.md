@@ -70,8 +70,12 @@ sign-off figures (`runs/rx_port_29_route_repeat.rst`). The ECO now also
 delays the clock of registers that still fail setup by up to three
 buffers, where every path that they launch and every input keeps 10 ps
 (a trial on run 29's global-route database took `dispatch_idle` from
--12.7 to +6.3 ps). Run 30 rebuilds the partition from synthesis with
-this flow.
+-12.7 to +6.3 ps). Run 30 rebuilt the partition from synthesis with
+this flow on a new machine and repeated run 29 exactly up to the routed
+database (171 router violations in the same classes); extracted, that
+database reads -22.2 ps of setup at the header ring's entries and -5.1 ps
+of hold. Its ECO was running when the session ended, so the partition's
+sign-off figures are still run 26's (`runs/rx_port_30_rebuild.rst`).
 
 The top's north strip was rebuilt from the data flow (top runs 22 to 27):
 each port's slot registers stand over its partition's dispatch pins, the
