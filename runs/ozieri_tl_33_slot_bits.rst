@@ -4,7 +4,7 @@
 .. ---------------------------------------------------------------------------
 
 =====================================================================
-ozieri_tl runs 33 to 36: overflow after the tree, by cause
+ozieri_tl runs 33 to 37: overflow after the tree, by cause
 =====================================================================
 
 1. Result
@@ -131,3 +131,31 @@ copies (``clonenet_1_slot_bits_clk_0_0`` and ``_0_1``, 6 pins each
 without a tree). The hold misses that remain are slot registers' inputs
 from the partitions' dispatch pins, whose launch times come from the
 tree's views; they are judged again on the routed partition's views.
+
+5. Top run 37, a trial: clusters of slot bits
+=============================================
+
+The builder's clones in top run 36 come from port 0's bits lying in two
+places: six of each slot by the arbiter (x about 408 um) and the rest
+spread near port 0's stage, so the copy stood between them at x = 146 um
+and the builder moved the far six to a clone. Top run 37 repeated top run
+36's tree (same placement and views) with each port's bits cut into
+clusters of at most a given width by repeated halving at the median,
+each cluster with a copy of each slot's gate and a chain of its own. The
+change was tried in a separate working tree and is not in the
+repository.
+
+At 40 um, the halving cut port 3's 28 bits into 7 clusters of 1 to 7
+bits, and the run was stopped. At 120 um (the repeater spacing), ports 1
+and 2 kept one cluster, port 3 got 3 and port 0 got 5 (two of them the
+arbiter's bits, cut at the median), and the builder made no clones. The
+chains' spread before balance widened (243.2 to 477.2 ps, against 281.5
+to 461.6 ps in top run 36), and balance took 133 buffers (79 in top run
+36) to reach 467.7 to 493.3 ps (452.0 to 477.7 ps). The groups came out
+as in top run 36 (top 630.8 ps, partitions 610.2 to 618.2 ps). Its hold
+repair and global route had not ended when the session did.
+
+Halving at the median cuts a tight cluster when the bits are spread
+unevenly, so the next version groups the bits by the gaps between them
+(a new cluster where the next bit lies more than a repeater spacing
+away), which gives port 0 two clusters, as the clone showed.

@@ -229,6 +229,7 @@ Run  Commit    Partition views         WNS (ps)  TNS (ns)  Worst endpoint
 34   5f6d5ff   run 25, routed          global              stopped in repair (RSZ-3006)
 35   5f6d5ff   run 25, routed          tree                chain per port; machine replaced
 36   see text  run 30, after the tree  -26.5     -0.11     tag bank 0 ``addr_in[6]``
+37   none      run 30, after the tree  tree                trial, slot bit clusters, ended
 ===  ========  ======================  ========  ========  ===========================
 
 In run 1 synthesis had merged the four partition reset registers into one
@@ -635,7 +636,10 @@ tree, and is the first top run since top run 18 whose global route after
 the tree converges: 9 extra iterations, no overflow, setup -26.5 ps and
 hold -16.0 ps after repair, 3,366 hold buffers (4.00%). The flow of top
 run 36 is the commit that adds this paragraph; its setup in the table is
-at global route.
+at global route. Top run 37 tried copies per cluster of slot bits in a
+separate working tree, which removed the builder's clones of port 0's
+copies but cut the bits into too many clusters; it ended with its session
+before global routing and is not in the repository.
 
 
 4. Flat timing and targets
