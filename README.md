@@ -138,7 +138,7 @@ run in `runs/runs.rst` and the commit whose RTL and flow gave the figure.
 | Setup and hold in all modes, both corners, routed (partition) | met | setup -14.4 ps (func and capture, SS, 109 endpoints), output setup -4.0 ps, hold -3.9 ps (FF, 2 endpoints), without ECO (run 25); after run 26's ECO: setup -12.0 ps (func and capture, SS, 12 endpoints at the dispatch gate enable), output setup -3.2 ps (1 endpoint), hold +0.6 ps; electrical passes | run 26 `signoff run --only slack,electrical`, flow `2a7fa05`; run 25 |
 | Setup and hold in all modes, both corners, routed (top) | met | setup -116.9 ps (func, SS), hold -139.3 ps (func, FF), capture setup -290.3 ps; ECO off | top run 18 `signoff run --only timing,layout`, `70db582` |
 | Insertion delay and skew across the hierarchy | 595 ps, 100 ps | groups at 549.0 to 578.1 ps after top run 30's tree (estimate, views of run 25's routed database); 746.2 ps and 178.5 ps at SS flat and routed in top run 18 | top run 30, `9be78cc`; run 22 and top run 18 |
-| SLVT share, hold buffers | at most 25%, under 8% | partition 6.02% and 3.96%, top 7.60% and 0% | run 22 and top run 18 `make targets`, `c437a5f` |
+| SLVT share, hold buffers | at most 25%, under 8% | hold buffers and delay cells after the tree: partition 6.37% (run 30), top 4.00% (top run 36, after global route); SLVT share partition 6.02%, top 7.60% (run 22 and top run 18) | run 30, `1363904`; top run 36, `dcd777c`; run 22 and top run 18 `make targets`, `c437a5f` |
 | Static IR drop, fabric workload | 0.5% partition, 1.9% top | partition VDD 0.330% at a leaf clock buffer (13.2, 92.1 um) and VSS 0.354% at the port clock buffer (106.2, 249.5 um), 101.58 mW, with the memory clock buffers over strap pairs (run 26; run 25: 0.71% and 0.75% at the lane 3 low bank's memory clock buffer); top VDD 3.14%, VSS 41.2% (top run 18, before the mended rail) | run 26 `signoff run --only power,ir`, flow `2a7fa05`; top run 18 |
 | Static IR drop, scan shift workload | 0.5% partition, 1.9% top | partition 0.147% (33.92 mW); top VDD 0.98%, VSS 8.07% (top run 18) | run 25 `rx_port_shift --only power,ir`; top run 18 |
 | DRC, LVS | clean | partition: DRC clean and 2 shorts, with 29 router violations, after run 26's ECO; 6 markers in two judged rules (M4.S.1, M4.AUX.3) on 115 of 572 windows, 19 shorts, 194 router violations after four passes (run 25), against 27 shorts and 346 violations (run 22); top: 1,028 markers in 11 judged rules, 217 shorts (top run 18) | run 26 `signoff run --only lvs,drc`, flow `2a7fa05`; run 25 `signoff run --only drc,lvs`; top run 18 |
