@@ -152,8 +152,9 @@ arbiter's bits, cut at the median), and the builder made no clones. The
 chains' spread before balance widened (243.2 to 477.2 ps, against 281.5
 to 461.6 ps in top run 36), and balance took 133 buffers (79 in top run
 36) to reach 467.7 to 493.3 ps (452.0 to 477.7 ps). The groups came out
-as in top run 36 (top 630.8 ps, partitions 610.2 to 618.2 ps). Its hold
-repair and global route had not ended when the session did.
+as in top run 36 (top 630.8 ps, partitions 610.2 to 618.2 ps), and hold
+repair after the tree placed 3,364 buffers (4.00%, top run 36: 3,367). Its
+global route had not ended when the session did.
 
 Halving at the median cuts a tight cluster when the bits are spread
 unevenly, so the next version groups the bits by the gaps between them
