@@ -474,6 +474,14 @@ foreach name [lsort -unique $marked] {
 }
 report_line $report "route: $cleared nets at the route stage's violations lose their wires"
 
+# The ECO's router may run more passes than the route stage's. The route
+# stage stops after detailed_route_passes with violations left (171 in run
+# 30), and the ECO's reroute stopped at 194 after as many passes (run 26).
+# Passes after the fourth work only on the boxes that hold violations, so
+# they are short once few are left, and the router ends at the first pass
+# that leaves none.
+set eco_route_passes [expr {4 * $detailed_route_passes}]
+
 # Pin access runs on the stage's threads and the router on fewer, for its
 # memory, as in the route stage.
 set route_log $out/eco_route.log
@@ -481,7 +489,7 @@ for {set attempt 1} {1} {incr attempt} {
     set_thread_count $route_threads
     pin_access
     set_thread_count $detailed_route_threads
-    set command [list detailed_route -no_pin_access -output_drc $out/eco_drc.rpt -droute_end_iter [expr {$detailed_route_passes - 1}] -or_seed 1 -verbose 1]
+    set command [list detailed_route -no_pin_access -output_drc $out/eco_drc.rpt -droute_end_iter [expr {$eco_route_passes - 1}] -or_seed 1 -verbose 1]
     if {![catch {tee -file $route_log $command} message]} break
     set channel [open $route_log]
     set lines   [regexp -all -inline -line {^.*DRT-1231.*$} [read $channel]]
