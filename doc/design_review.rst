@@ -340,3 +340,398 @@ global routing on the new floorplan. The cases are entered below.
        bank against its side edge, with a bad case in ``tests/cases/``, and
        run 25 gets its record and its row in the runs table.
      - ``make ci`` (the floorplan check and its bad cases).
+
+
+4 Top North Strip
+=================
+
+In top runs 22 to 27 the north strip was laid out again along the path of a
+beat. Each port's two beat slots and its read-slot multiplexer stand in a
+region over that partition's dispatch pins, the channel registers, channel
+multiplexers and fabric output registers take a band under the fabric pins,
+which are spread over the middle half of the north edge, and the arbiter's
+registers and their fan-in take a zone at the centre sized for their signal
+pins. The change was reviewed against the specification and the figures of
+top runs 22 to 27, and of top runs 28 to 36, which kept the strip. The cases
+are entered below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 32 8 24 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Port stages
+     - Each port's 1,532 slot registers and, from top run 26, its read-slot
+       multiplexer stand in a region of 91.1 x 16.5 um over its own dispatch
+       pins, so the 780-bit dispatch buses end within a few microns and only
+       the selected beat crosses the strip. With the channel multiplexers in
+       the band (top run 27), placement RUDY over the strip is 90% at p99
+       against 98% in the reference layout of top run 22, and the global route
+       probe of the placed database ends without overflow after four extra
+       iterations on 1,528,285 um of wire (five and 1,668,498 um in the
+       reference). The bench passes with a latency of 14 cycles, a port rate of
+       99.82% and a drain of 108.37%.
+     - none
+     - None needed.
+     - The global route of every top run, ``+test=directed``, ``+test=rate``
+       and ``+test=workload``.
+   * - Arbiter bits left free
+     - The port stages step of ``flow/ozieri_tl/floorplan.tcl`` keeps each
+       slot's sop, eop, class and ten tag bits (``arbiter_bits``, 112 registers
+       in all) out of the stage, on the grounds that the placer then keeps them
+       by the arbiter. The ten header bits also feed the stage's read-slot
+       multiplexer. In top run 36 six of each of port 0's slots stood by the
+       arbiter and eight about 260 um west, near port 0's stage, so where these
+       registers go is decided by the placer per port and per bit. The clock
+       script has to follow them with gate copies and clusters (section 5).
+     - minor
+     - Fence the bits that the arbiter decides on in the arbiter's zone, or
+       leave the bits that stand beside their stage on the stage's own slot
+       gate and copy only the far ones. The comment then says where the bits
+       go.
+     - The clock stage's lines for slot bit clusters and for the builder's
+       copies in the next top run.
+   * - Arbitration from the dispatch pins
+     - The arbiter reads each port's dispatch pins in the cycle they arrive
+       (``accept`` and the third source of each port in ``fab_arb``), and its
+       zone is at the centre, so the outer ports' valid, sop and class cross
+       about 250 um of buffered wire to reach it (top run 28). In top run 30,
+       ``u_port3/disp_valid`` at 796.4 ps reaches ``consumed[3]`` at 1,558.5
+       ps, about 760 ps of wire and logic at the top, where section 12.2 gives
+       the top 570 ps of the 820 ps on a ``disp_`` path. The partition's view
+       gives ``disp_class[0]`` 516 ps after its clock pin (top run 28), about
+       248 ps after its mean insertion of 267.8 ps, so the partition uses its
+       whole 250 ps share and the flat path is about 190 ps over. After top run
+       36's tree the path still misses by 53.3 ps at ``u_fab_arb.consumed[3]``.
+       A denser arbiter zone, which the record of top runs 22 to 27 names as
+       the next trial, is unlikely to recover that much.
+     - major
+     - Take the arbitration from the slot registers alone, which costs one of
+       the two cycles that the latency budget leaves (14 of 16 used), once the
+       rate runs show no loss. Otherwise section 12.2 derives new shares for
+       these pins from the measured top path, and the partition is constrained
+       to them.
+     - ``make flat-timing`` on the next routed pair, with the top's share of
+       these paths read from the report, ``+test=rate`` and ``+test=directed``
+       (latency).
+   * - Tag lookup at the west end
+     - The tag banks stand in a row at the west end of the strip by the
+       ``tagw_`` pins, as section 10.1 places ``cpl_route``, while the lookup
+       address comes from the arbiter and the channel registers at the centre.
+       The lookup into tag bank 0 was the worst placed path in top runs 23 and
+       25 (-6.0 and -5.9 ps at ``addr_in[4]`` and ``addr_in[3]``) and is the
+       worst after top run 36's global route (-26.5 ps at ``addr_in[6]``, an
+       estimate on typical-only memory views). A tag write is registered twice
+       before it takes its bank (section 7.4), so the write side can carry the
+       distance instead.
+     - minor
+     - Move the bank row east to the west end of the channel band, with the two
+       write registers between the ``tagw_`` pins and the banks, and change
+       section 10.1 to match. Hold at the bank inputs is read again after the
+       move.
+     - Setup at global route of the next top run, sign-off timing at both
+       corners.
+   * - Fabric pins and band
+     - The 1,747 fabric pins stand at a pitch of 0.252 um from x 220.2 to 660.7
+       um, each bit's pin pair over its multiplexer in a band 12.7 um tall, and
+       each port's beat fans out along the band to all of its bits (port 0's
+       beat runs about 450 um to the east end). The clock pin sits in the
+       middle of this row with 1 um kept clear on each side, and its riser runs
+       down through the band and the arbiter's zone. The global routes of top
+       runs 27 and 36 end without overflow. No top run has been routed in
+       detail since top run 18, whose router left most of its 4,897 violations
+       in the arbiter's zone, so pin access at this pitch and the band's use of
+       M4 are not yet known.
+     - minor
+     - None in the floorplan until the next detailed route. Its violations are
+       then read by area (band, arbiter zone, stages), with the count of
+       ``fab_`` pins without an access point.
+     - The detailed route and sign-off's DRC of the next routed top run.
+   * - Register copies in ``fab_arb``
+     - ``consumed_q``, an inverted copy of each port's read pointer in its
+       stage and an inverted copy of the grant that steers the channel
+       multiplexers (``select_n_q``, in the arbiter's zone from top run 30)
+       were added to the RTL after the freeze for this strip. ``consumed_q`` is
+       checked against ``grant_q`` by the assertion ``consumed_is_granted``,
+       and the bench passes with the figures above.
+     - none
+     - None needed.
+     - Assertion ``consumed_is_granted``, the bench, sign-off's equivalence
+       check.
+   * - Specification and comments
+     - Section 10.1 still describes the strip as ``fab_arb`` in the middle
+       under the fabric pins, and says that the five group clocks reach the
+       partitions' pins with equal length. It does not mention the port stages,
+       the channel band, the spread fabric pins, the arbiter's zone, the APB
+       zone or the banks' orientation (pins east). The inner partitions' clock
+       pins lie about 110 um from the group gates and the outer ones 325 to 339
+       um, and the groups are equalized by buffers at the gates.
+       ``flow/ozieri_tl/outline.tcl`` still sizes the strip's height on the
+       premise that every north-edge pin runs to the middle, which the stages
+       have changed.
+     - minor
+     - Section 10.1 gives the strip's zones in a table (zone, members, rule,
+       size), the order of the fabric pins, and the rule that the group clocks
+       are equalized by balance and not by length. The outline comment says
+       what the height is now sized for.
+     - Reading of section 10.1 against ``flow/ozieri_tl/floorplan.tcl``.
+
+
+5 Top Clock Distribution
+========================
+
+In top runs 26 to 36 the top's clock distribution was rebuilt from the clock
+pin down. A buffer at the pin drives a riser to a trunk buffer among the group
+gates, the hand-built nets run on wires of twice the width and spacing except
+the nets to the partition clock pins, and the partition groups, the top
+group's regions, each port's slot gates and the APB clock mux's top group leg
+each get a repeater chain of their own. The slot bits that stand outside a
+port stage hang on copies of the slot gates, joined into clusters by their
+gaps (``gap_clusters``) with a chain per cluster.
+The change was reviewed against the specification and the records of top runs
+26 to 37, and the cases are entered below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 32 8 24 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Insertion from the clock port
+     - Section 12.3 gives the top at most 245 ps up to a partition clock pin,
+       so that a partition at its own 350 ps limit still meets 595 ps. The
+       outer pins were reached at 286 to 289 ps in top run 26. In top run 36
+       the groups were balanced at 610.2 to 618.2 ps on a partition mean of
+       326.3 ps, which puts the pins at about 284 to 292 ps. The group balance
+       step holds the top's registers within 10 ps of the latest partition plus
+       20 ps (638.2 ps), and they stand at 633.4 ps. The records and the table
+       of targets against measured results compare such means with 595 ps
+       (549.0 to 578.1 ps in top run 30, on the routed partition's 267.8 ps).
+       The limit as ``scripts/targets.tcl`` and ``scripts/flat_timing.tcl``
+       measure it is the latest arrival at any sink, which lies above the mean
+       by the trees below. The last such figure is 746.2 ps (top run 18). With
+       the pins near 290 ps the structure meets 595 ps only while the
+       partition's latest sink stays about 45 ps under its limit.
+     - major
+     - The clock stage prints each partition pin's arrival and the latest
+       arrival at the top's registers, and fails when they pass 245 ps and 595
+       ps. About 45 ps must come out of the path to the outer pins (fewer,
+       stronger repeater stages on the upper layers), and the top's registers
+       must no longer wait for the partitions' offset (see the next case). The
+       table of targets against measured results and section 2.2 of the
+       Integration Notes quote latest arrivals.
+     - ``make flat-timing`` and ``make targets`` (insertion from the top port)
+       on the next routed pair.
+   * - Skew across the hierarchy
+     - Section 12.3 leaves the top 20 ps of the 100 ps and balances the top's
+       registers to the partitions' registers within that 20 ps. The script
+       sets the partitions 20 ps ahead of the top's registers
+       (``partition_lead_ps``) within 10 ps (``balance_tolerance_ps``), clocks
+       the controller and the core reset synchronizer 50 ps ahead of the groups
+       (``trunk_lead_ps``), and leaves the top's regions and slot units between
+       452.0 and 477.7 ps after balance (top run 36). In top run 36 the
+       partitions' registers stand 15.2 to 23.2 ps ahead of the top's. Each
+       offset is spent from the same 20 ps, and section 12.3 does not mention
+       the partitions' offset at all. No flat spread has been measured since
+       top run 18 (178.5 ps).
+     - major
+     - Either the offsets go (partitions balanced to the top's registers, the
+       controller within 20 ps, units balanced to each other within the
+       tolerance), or section 12.3 shares the 100 ps out again with every
+       offset named and a smaller figure left to the partition, which the
+       partition then has to meet. Every offset that stays is given in section
+       12.3 with its reason.
+     - ``make flat-timing`` and ``make targets`` (skew across the hierarchy) on
+       the next routed pair.
+   * - Wide wires
+     - The clock stage balances groups, regions and slot units on placement
+       estimates with every clock wire at M5's default width (``set_wire_rc
+       -clock -layer M5``), while the riser, trunk and chains are routed at
+       twice the width and spacing. The record of top runs 26 and 27 notes that
+       the estimate does not see the wide rule, and its delay has not been read
+       on routed wires. In top run 32 the global router also took the rule off
+       11 hand-built nets (GRT-0273), and the record of top run 36 does not say
+       whether any net lost it there. The partition chains carry the most wide
+       wire, so after routing they can come earlier than balanced, which adds
+       to the offset of the case above.
+     - minor
+     - The route stage reads each group's pin arrival and each unit's mean
+       again with global-route parasitics, reports the change against the tree
+       stage and lists every net named in GRT-0273. A chain net that loses the
+       rule is routed again with it.
+     - The route stage of the next top run, flat timing after detailed routing.
+   * - Balance buffers on a partition chain
+     - The group balance step puts its buffers at a partition's gate and moves
+       the gate's loads to a new net (``clock_balance_u_port<k>_0``) after the
+       wide-wire step has run. The chain's first stage, up to 120 um, then runs
+       on default wires from a BUFx4. The partition groups that top runs 26, 27
+       and 30 print took no balance buffer, but ``u_port2`` took six in top run
+       20, and a change of the partition's views can bring them back.
+     - minor
+     - Apply the wide rule after the group balance to every net that drives a
+       chain's first repeater, or give the partition chains a buffer at the
+       gate as the top's chains have and put the balance buffers ahead of it.
+     - The clock stage's count of nets on wide wires against the nets that
+       carry chain stages.
+   * - Partition clock pins on default wires
+     - The last net of each partition chain, from a repeater 2 um above the pin
+       to the pin and to the reset register's delay chain, stays on default
+       wires. On the wide rule it left 32 global-route cells without capacity
+       at each pin and 143 of overflow after top run 33's tree, against 78
+       without it and none at the pins. Top run 36's global route converged
+       with these nets on default wires.
+     - none
+     - None needed.
+     - Clock slew at the partitions' clock pins in sign-off's clocks check.
+   * - Region and unit balance
+     - The region balance keeps its target at the latest unit before balance
+       and adds a BUFx4 to every unit more than 10 ps below it, so units
+       overshoot the target. Top run 36 went from 281.5 to 461.6 ps before
+       balance to 452.0 to 477.7 ps after it with 79 buffers, a spread of 25.7
+       ps, and the trial of top run 37 needed 133 buffers. The group balance
+       and the controller's delay chain loop without a bound, while the reset
+       registers' chains stop at 24 buffers and the region balance at 16
+       passes.
+     - minor
+     - Balance the units to within the tolerance of each other, with the target
+       taken again after each pass. Both open loops get a bound and stop the
+       stage with an error when they reach it.
+     - The clock stage's lines for units and groups after balance.
+   * - Slot gates on chains by port
+     - Each port's two slot gates get a chain from the top group gate and are
+       balanced as a unit. Before, the builder rooted port 3's slot trees
+       between the stage and the arbiter's bits, its slot registers saw the
+       clock 57 ps after port 0's at FF, hold repair put 1,418 buffers in its
+       stage, and global routing after the tree did not converge (8,556 of
+       overflow in two rounds, top run 30). With the chains and the copies
+       below, top run 36's global route converges after 9 extra iterations
+       without overflow, with 3,366 hold buffers (4.00%).
+     - none
+     - None needed.
+     - The global route after the tree in every top run.
+   * - Slot bit copies
+     - Each copy takes its slot gate's master in SLVT and every input net of
+       the gate except the clock (ENA and SE), so it opens on the same
+       condition as the gate in every mode. SE carries ``test_mode``, so the
+       copies are open in shift and capture, and their registers stay in the
+       top group on ``sclk_top``. Note that the enable (the port's ``accept``
+       with its write pointer, from ``disp_valid``) is now one net from the
+       stage to copies up to about 260 um away, without the buffer per cluster
+       of copies that section 12.3 gives the partition's gates, and no record
+       gives the copies' ENA slack. The top's equivalence and RTL checks were
+       made on a placed database, before any copy existed.
+     - none
+     - None needed.
+     - ENA slack of every ``slot_bits_gate_*`` at global route, sign-off's
+       equivalence and RTL checks on a top database after the tree, ``make
+       scan-shift``.
+   * - Clusters by gap
+     - ``gap_clusters`` joins bits by single linkage within
+       ``slot_bits_gap``, one repeater spacing (120 um), as the record of top
+       runs 33 to 37 plans. A first version used half the spacing. A gap
+       bounds the distance between neighbours, not the width, so a line of
+       bits less than 120 um apart forms one cluster of any width, its copy
+       again stands between the ends, and the builder can clone it as in top
+       run 36. The clock stage then only prints the clone, whose pins have no
+       tree. A single stray bit, on the other hand, gets a gate copy, a chain
+       from the top gate and its own balance buffers. The new net names and
+       both name patterns in the script agree, and no other file uses them.
+     - minor
+     - Record clusters, clones, balance buffers and the global route of the
+       first top run with the change against top runs 36 and 37. A copy that
+       the builder leaves without a tree stops the clock stage, and a cluster
+       wider than ``repeater_spacing`` is split.
+     - The clock stage's cluster and clone lines and the global route of that
+       run.
+   * - Partition offset and slot hold
+     - The partitions are clocked 20 ps ahead to gain hold at the flit inputs
+       at FF (-38.3 ps in top run 29) and setup on the arbitration paths. The
+       same offset takes 20 ps of hold from every path from a partition's
+       dispatch pins into the slot registers, about 6,100 endpoints a few
+       microns from their pins. Top run 36 misses hold by 16.0 ps at exactly
+       those inputs (port 3, slot 1, ``data_q[495]``). These are the stages
+       where, in top run 30, port 3's late tree drew 1,071 hold buffers onto
+       slot register D pins and each other stage took about 400.
+     - minor
+     - Clock the slot gates and their copies 20 ps ahead with the partitions,
+       since they capture only from the partitions, and keep the offset for the
+       flit inputs. Section 12.3 states the offset and its reason.
+     - Hold at FF at the slot registers' D pins after global routing.
+   * - APB clock mux in test mode
+     - In shift and capture the APB registers take the top group clock through
+       the mux's leg, which has a chain of its own (``clkbuf_top_apb``) but is
+       not one of the balanced units. Hold repair after the tree runs on the
+       functional constraints with ``test_mode`` held low, where the APB
+       registers run on ``pclk`` and hold is cut between ``pclk`` and ``clk``,
+       so the scan paths between APB registers and their core neighbours in the
+       top segments are neither balanced nor repaired. In top run 30 the APB
+       registers saw the top group clock at 558.6 to 609.7 ps in capture
+       against the group's 578.1 ps, and no record of top runs 28 to 36 gives
+       shift timing. The last figure, the flat timing of top run 18, misses
+       shift hold at FF by 146.0 ps, with the worst hold paths at the APB
+       registers. If the mux's B1 pin is not on the top group net, the step is
+       skipped without a message.
+     - major
+     - Make the mux leg a unit of the region balance, measured with
+       ``test_mode`` high, and repair hold on the APB registers' scan paths in
+       a session with the shift constraints at FF. The skip stops the stage
+       with an error.
+     - Shift timing at FF after the tree and after global routing of the next
+       top run, ``make flat-timing`` in shift, ``make scan-shift``.
+   * - Staggered shift clocks
+     - The five shift clocks are still generated on the group gates' outputs,
+       and the balance buffers stand after those pins, so the pins on which the
+       shift constraints create them are unchanged. The gates open in core
+       cycles 0 to 4 as before, and no copy, chain or region joins two groups.
+       With the partitions 20 ps ahead, the crossing from the top segment into
+       ``u_port3`` gains 20 ps of its 1 ns hold margin.
+     - none
+     - None needed.
+     - Shift hold at FF at each crossing in sign-off timing, ``make
+       scan-shift`` through every chain on the final netlist.
+   * - Hold buffer share
+     - Top run 36 ends at 3,366 hold buffers, 4.00% of the top's cell area,
+       within the specification's 8%. The tree stage's cap
+       (``hold_buffer_percent``, 15) counts instances, not area, and
+       ``report_hold_share`` in ``flow/hold.tcl`` prints "(under 8%)" beside
+       any share.
+     - minor
+     - The line compares the share with 8% and the stage fails above it.
+     - ``make targets`` (hold buffer area) on the final database.
+   * - Port skew and clock slew
+     - Sign-off's clocks check was last read on top run 18, with port skew of
+       82.9 ps against 50 ps at ``fab_c0_route[14]`` and clock slew of 218 ps
+       against 60 ps at TT at APB register clock pins. The fabric output
+       registers now stand along the 440 um band in several regions of at most
+       120 um, whose mean arrivals ended up to 25.7 ps apart in top run 36, and
+       the partitions' port registers stand 20 ps off the top's mean by design.
+       Neither figure has been read on the new structure.
+     - minor
+     - Read both on the next routed top run. If port skew misses at the fabric
+       pins again, the band's output registers are balanced as one unit.
+     - Sign-off's clocks check on the next routed top.
+   * - Specification and comments
+     - Section 12.3 describes the five gates, chains at most 130 um apart and
+       the controller's delay chain. It does not describe the buffers at the
+       pin and among the gates, the five-finger gates, the wide rule and its
+       exception at the partition pins, the regions, the slot chains, the slot
+       bit copies and their clusters, the APB leg, the reset registers' delay
+       chains or the partitions' offset. Section 8.1 names
+       ``ICGx1_ASAP7_75t_R`` for every functional gate, while the tree stage
+       makes the slot gates and their copies SLVT. In
+       ``flow/ozieri_tl/setup.tcl`` the comment on ``tree_hold_target`` says
+       that the top repairs no hold after the tree, while ``tree_repair`` holds
+       setup and hold.
+     - minor
+     - Section 12.3 gives the top's clock path from pin to register in a table,
+       with each stage's rule and figure, and the offsets with their reasons.
+       Section 8.1 names the flavour that the tree stage uses. The stale
+       comment is corrected.
+     - Reading of sections 8.1 and 12.3 against ``flow/ozieri_tl/clock.tcl``.

@@ -178,46 +178,93 @@ foreach region [split_regions $top_sinks $top_region_size $top_region_width] {
 # port 0's, hold repair put 1,418 buffers into port 3's stage (about 400
 # into each other stage), and global routing after the tree overflowed by
 # 8,450 of its 8,556 there (top run 30). The loads outside the stage move
-# to a copy of the gate at their centroid, with the gate's enables, and
-# each port's two copies get a repeater chain of their own from the top
-# group gate below, balanced with the slot gates like a region.
-set bit_gates {}
+# to copies of the gate with the gate's enables, and the copies get
+# repeater chains of their own from the top group gate below, balanced
+# with the slot gates like a region.
+#
+# A port's bits can lie in groups far apart: in top run 36 six of port 0's
+# stood by the arbiter and eight 260 um west, so one copy at their centroid
+# stood between the groups and the tree builder cloned it, leaving 6 pins
+# on each clone without a tree. Cutting the bits by halving at the median
+# until each part was at most 120 um across split groups that lie close
+# together (port 0 into five parts, 133 balance buffers against 79, top
+# run 37). The bits are therefore joined into clusters by their gaps: a bit
+# within one repeater spacing (Manhattan) of a cluster's bit joins it, so
+# only groups that stand further apart than a chain stage get copies and
+# chains of their own.
+set slot_bits_gap $repeater_spacing
+proc gap_clusters {sinks gap} {
+    global dbu
+    set limit [expr {$gap * $dbu}]
+    set count [llength $sinks]
+    set owner {}
+    for {set i 0} {$i < $count} {incr i} { lappend owner $i }
+    for {set i 0} {$i < $count} {incr i} {
+        for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+            set distance [expr {abs([lindex $sinks $i 1] - [lindex $sinks $j 1]) + abs([lindex $sinks $i 2] - [lindex $sinks $j 2])}]
+            if {$distance > $limit} continue
+            set from [lindex $owner $j]
+            set to   [lindex $owner $i]
+            if {$from == $to} continue
+            set owner [lmap o $owner { expr {$o == $from ? $to : $o} }]
+        }
+    }
+    set clusters {}
+    for {set i 0} {$i < $count} {incr i} { dict lappend clusters [lindex $owner $i] [lindex $sinks $i] }
+    return [dict values $clusters]
+}
+set bit_loads {}
 foreach iterm [$top_net getITerms] {
     set gate [$iterm getInst]
     if {![regexp {^u_fab_arb\.gen_port\[(\d)\]\.gen_slot\[(\d)\]\.u_gate\.u_icg$} \
             [string map {\\ {}} [$gate getName]] -> port_index slot_index]} continue
     if {[[$iterm getMTerm] getName] ne "CLK"} continue
     set stage_group [$block findGroup port_stage_$port_index]
-    set moved {}
     foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
         if {[$load isOutputSignal]} continue
-        if {[[$load getInst] getGroup] ne $stage_group} { lappend moved $load }
+        if {[[$load getInst] getGroup] ne $stage_group} {
+            dict lappend bit_loads $port_index [concat [list [list $load $gate $slot_index]] [inst_center [$load getInst]]]
+        }
     }
-    if {[llength $moved] == 0} continue
-    regsub {_ASAP7_75t_\w+$} [[$gate getMaster] getName] "_ASAP7_75t_$clock_vt" flavoured
-    set copy [odb::dbInst_create $block [[ord::get_db] findMaster $flavoured] slot_bits_gate_${port_index}_$slot_index]
-    foreach pin [$gate getITerms] {
-        set name [[$pin getMTerm] getName]
-        if {$name in {CLK GCLK} || [$pin getNet] eq "NULL" || ![$pin isInputSignal]} continue
-        [$copy findITerm $name] connect [$pin getNet]
+}
+set bit_gates {}
+dict for {port_index loads} $bit_loads {
+    set cluster_index 0
+    foreach cluster [gap_clusters $loads $slot_bits_gap] {
+        set by_slot {}
+        foreach entry $cluster { dict lappend by_slot [lindex $entry 0 2] $entry }
+        set copies {}
+        dict for {slot_index entries} $by_slot {
+            set gate [lindex $entries 0 0 1]
+            regsub {_ASAP7_75t_\w+$} [[$gate getMaster] getName] "_ASAP7_75t_$clock_vt" flavoured
+            set name slot_bits_gate_${port_index}_${slot_index}_$cluster_index
+            set copy [odb::dbInst_create $block [[ord::get_db] findMaster $flavoured] $name]
+            foreach pin [$gate getITerms] {
+                set pin_name [[$pin getMTerm] getName]
+                if {$pin_name in {CLK GCLK} || [$pin getNet] eq "NULL" || ![$pin isInputSignal]} continue
+                [$copy findITerm $pin_name] connect [$pin getNet]
+            }
+            set output [clock_net slot_bits_clk_${port_index}_${slot_index}_$cluster_index]
+            [$copy findITerm GCLK] connect $output
+            set x 0
+            set y 0
+            set registers {}
+            foreach entry $entries {
+                set load [lindex $entry 0 0]
+                incr x [expr {[lindex $entry 1] / [llength $entries]}]
+                incr y [expr {[lindex $entry 2] / [llength $entries]}]
+                $load disconnect
+                $load connect $output
+                lappend registers [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+            }
+            $copy setLocation $x $y
+            $copy setPlacementStatus PLACED
+            lappend copies [list $copy $registers]
+            puts "clock: slot $slot_index of port $port_index, cluster $cluster_index, [llength $entries] loads outside the stage on copy $name"
+        }
+        dict set bit_gates "$port_index $cluster_index" $copies
+        incr cluster_index
     }
-    set output [clock_net slot_bits_clk_${port_index}_$slot_index]
-    [$copy findITerm GCLK] connect $output
-    set x 0
-    set y 0
-    set registers {}
-    foreach load $moved {
-        lassign [inst_center [$load getInst]] load_x load_y
-        incr x [expr {$load_x / [llength $moved]}]
-        incr y [expr {$load_y / [llength $moved]}]
-        $load disconnect
-        $load connect $output
-        lappend registers [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
-    }
-    $copy setLocation $x $y
-    $copy setPlacementStatus PLACED
-    dict lappend bit_gates $port_index [list $copy $registers]
-    puts "clock: slot $slot_index of port $port_index, [llength $moved] loads outside the stage on a copy of its gate"
 }
 
 # ---- arbiter slot gates ---------------------------------------------------
@@ -258,7 +305,8 @@ foreach port_index {0 1 2 3} {
     lappend slot_units [list [$block findInst clkbuf_top_slots_${port_index}_$count] $registers]
     puts "clock: slot gates of port $port_index, [format %.0f $length] um in $count repeaters"
 }
-dict for {port_index copies} $bit_gates {
+dict for {key copies} $bit_gates {
+    lassign $key port_index cluster_index
     set end_x 0
     set end_y 0
     set registers {}
@@ -269,12 +317,13 @@ dict for {port_index copies} $bit_gates {
         lappend registers {*}[lindex $entry 1]
     }
     lassign [repeater_chain $top_net $start_x $start_y $end_x $end_y \
-        clkbuf_top_slotbits_$port_index clk_top_slotbits_$port_index clk_top_slotbits_$port_index 1] source count length
+        clkbuf_top_slotbits_${port_index}_$cluster_index clk_top_slotbits_${port_index}_$cluster_index \
+        clk_top_slotbits_${port_index}_$cluster_index 1] source count length
     foreach entry $copies {
         [[lindex $entry 0] findITerm CLK] connect $source
     }
-    lappend slot_units [list [$block findInst clkbuf_top_slotbits_${port_index}_$count] $registers]
-    puts "clock: slot bits of port $port_index, [format %.0f $length] um in $count repeaters"
+    lappend slot_units [list [$block findInst clkbuf_top_slotbits_${port_index}_${cluster_index}_$count] $registers]
+    puts "clock: slot bits of port $port_index, cluster $cluster_index, [format %.0f $length] um in $count repeaters"
 }
 
 # ---- APB clock mux, top group leg -----------------------------------------
@@ -333,7 +382,7 @@ create_ndr -name clock_trunk \
 set trunk_nets [list $port_net $riser_net $trunk_net]
 foreach gate $group_gates { lappend trunk_nets [[$gate findITerm GCLK] getNet] }
 foreach net [$block getNets] {
-    if {[regexp {^clk_(group_p\d_\d+|top_chain_\d+_\d+|top_region_\d+|top_slots_\d(_\d+)?|top_slotbits_\d(_\d+)?|top_apb(_\d+)?)$} [$net getName]]} {
+    if {[regexp {^clk_(group_p\d_\d+|top_chain_\d+_\d+|top_region_\d+|top_slots_\d(_\d+)?|top_slotbits_\d_\d+(_\d+)?|top_apb(_\d+)?)$} [$net getName]]} {
         lappend trunk_nets $net
     }
 }
@@ -388,7 +437,7 @@ foreach inst [$block getInsts] {
     if {![string match wire* $name] && ![string match max_length* $name]} continue
     set input  [[$inst findITerm A] getNet]
     set output [[$inst findITerm Y] getNet]
-    if {![regexp {^clk_(riser|trunk|group_p\d_\d+|top_slots_\d(_\d+)?|top_slotbits_\d(_\d+)?|top_chain_\d+_\d+|top_apb(_\d+)?)$} [$input getName]] && $input ne $top_net} continue
+    if {![regexp {^clk_(riser|trunk|group_p\d_\d+|top_slots_\d(_\d+)?|top_slotbits_\d_\d+(_\d+)?|top_chain_\d+_\d+|top_apb(_\d+)?)$} [$input getName]] && $input ne $top_net} continue
     foreach iterm [$output getITerms] {
         if {$iterm eq [$inst findITerm Y]} continue
         $iterm disconnect
