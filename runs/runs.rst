@@ -117,7 +117,11 @@ delay cells, 6.37%) and global route (-12.7 ps, TNS -76.5 ps, hold -1.5 ps)
 equal run 29's, and so do its router's four passes (171 violations, in the
 same classes). Extracted, its routed database reads -22.2 ps of setup and
 -5.1 ps of hold (``rx_port_30_rebuild.rst``); its ECO was running when the
-session ended.
+session ended. Run 31 ran the ECO stage of ``1b7a07a``, whose router may
+take up to 16 passes, on run 30's routed database: 2 router violations
+(sign-off's routing check reads none), setup -6.1 ps and hold +5.9 ps in
+the stage, and in sign-off setup -2.6 ps at six gate enables, output setup
+-1.6 ps, with routing, DRC and LVS passing (``rx_port_31_eco_passes.rst``).
 
 ===  ======  =========  ========  ==========  ======  ========  ======  ==================
 Run  Flops   Stage      WNS (ps)  TNS (ns)    Hold    Overflow  DRC     Area (um2), util.
@@ -152,6 +156,7 @@ Run  Flops   Stage      WNS (ps)  TNS (ns)    Hold    Overflow  DRC     Area (um
 28   31,354  tree       -0.8      -0.001      5.0                         28,527, 54%
 29   31,354  global     -12.7     -0.08       -1.5      0       171       28,552, 55%
 30   31,354  routed     -22.2     -0.51       -5.1      0       171       ECO running at landing
+31   31,354  ECO        -6.1      -0.04       +5.9      0       2         28,413, 54.7%
 ===  ======  =========  ========  ==========  ======  ========  ======  ==================
 
 
