@@ -235,6 +235,7 @@ Run  Commit    Partition views         WNS (ps)  TNS (ns)  Worst endpoint
 35   5f6d5ff   run 25, routed          tree                chain per port; machine replaced
 36   see text  run 30, after the tree  -26.5     -0.11     tag bank 0 ``addr_in[6]``
 37   none      run 30, after the tree  tree                trial, slot bit clusters, ended
+38   6928eba   run 31, final           -47.4     -0.19     tag bank 1 ``addr_in[4]``
 ===  ========  ======================  ========  ========  ===========================
 
 In run 1 synthesis had merged the four partition reset registers into one
@@ -645,6 +646,14 @@ at global route. Top run 37 tried copies per cluster of slot bits in a
 separate working tree, which removed the builder's clones of port 0's
 copies but cut the bits into too many clusters; it ended with its session
 before global routing and is not in the repository.
+Top run 38 (``6928eba``) joins the slot bits into clusters by their gaps
+and reads the views of run 31's final partition database from its
+floorplan on. Ports 0 and 3 get two clusters each, the builder makes no
+copy, and global routing after the tree converges after 9 extra
+iterations: setup -47.4 ps at tag bank 1's address, whose clock comes
+74.5 ps before the launching register's, hold -18.7 ps at slot registers
+from the dispatch pins, 3,130 hold buffers (3.74%)
+(``ozieri_tl_38_final_views.rst``).
 
 
 4. Flat timing and targets

@@ -74,8 +74,13 @@ buffers, where every path that they launch and every input keeps 10 ps
 this flow on a new machine and repeated run 29 exactly up to the routed
 database (171 router violations in the same classes); extracted, that
 database reads -22.2 ps of setup at the header ring's entries and -5.1 ps
-of hold. Its ECO was running when the session ended, so the partition's
-sign-off figures are still run 26's (`runs/rx_port_30_rebuild.rst`).
+of hold (`runs/rx_port_30_rebuild.rst`). Run 31 ran the ECO on that
+database with a router that may take up to 16 passes: it left 2
+violations (sign-off's routing check reads none), and sign-off's routing,
+DRC, LVS, IR drop (0.334% VDD, 0.360% VSS), electrical, placement, grid,
+power, parasitics and corners checks pass on the final database. Setup
+misses by 2.6 ps at six gate enables fed from `disp_ready` and by 1.6 ps
+at one output, and hold is met (`runs/rx_port_31_eco_passes.rst`).
 
 The top's north strip was rebuilt from the data flow (top runs 22 to 27):
 each port's slot registers stand over its partition's dispatch pins, the
@@ -101,8 +106,18 @@ slot gates with a repeater chain per port, and top run 36, on views of
 run 30's placement and tree, is the first top run since top run 18 whose
 global route after the tree converges: no overflow, setup -26.5 ps and
 hold -16.0 ps after repair, 4.00% hold buffers
-(`runs/ozieri_tl_33_slot_bits.rst`; estimates on the tree's views). No top
-run has been routed in detail since top run 18. The top's equivalence and RTL checks pass on a placed top
+(`runs/ozieri_tl_33_slot_bits.rst`; estimates on the tree's views). Top
+run 38 reads the views of run 31's final partition and joins the slot
+bits into clusters by their gaps, so the builder copies no gate: its
+global route after the tree converges, with setup -47.4 ps at a tag
+bank's address and hold -18.7 ps at slot registers, 3.74% hold buffers
+(`runs/ozieri_tl_38_final_views.rst`, estimates). No top run has been
+routed in detail since top run 18. A review of the north strip and the
+clock distribution against the specification (`doc/design_review.rst`,
+sections 4 and 5) lists four major cases that stay open: insertion judged
+at the latest sink, the offsets that spend the top's share of the skew,
+the APB clock mux leg in test mode, and the arbitration from the dispatch
+pins. The top's equivalence and RTL checks pass on a placed top
 (`runs/ozieri_tl_logic_checks.rst`). Every miss stands in
 `signoff/pending` with its figure.
 
@@ -124,8 +139,8 @@ run in `runs/runs.rst` and the commit whose RTL and flow gave the figure.
 | Partition outline | 54% +- 1 point, 1.2 aspect, die at most 56,800 um2 | core 208.7 x 250.3 um, die 210.8 x 252.5 um (53,221 um2), 54.56% routed | run 25, `0b5a312` |
 | Partition clock insertion, skew | at most 350 ps, 80 ps | 356.8 ps, 74.3 ps (SS, routed, extracted) | run 22, `make targets` at `c437a5f` |
 | Global route overflow (partition) | none | 0, with -12.7 ps of setup and -1.5 ps of hold after repair (run 25: -20.0 and -3.3 ps) | run 27, `557b63f` |
-| Global route overflow (top) | none | 0 after 9 extra iterations after the tree, 1,689,027 um, with the slot bits on copies of the slot gates (top run 36, views of run 30's tree); before: 0 after four extra iterations at placement, 1,528,285 um, with the rebuilt north strip (global route without repair); after the tree, not converged in 15 extra iterations (top run 30) nor in about 85 minutes of diagnostic rounds (top run 32), with the wide-wire rule taken off 11 clock nets | top run 36, `dcd777c`; top run 27, `ae199e0`; top runs 30 and 32, `9be78cc` and `b5aec55` |
-| Top setup and hold after its tree | met after routing | top run 36 at global route (views of run 30's tree): setup -26.5 ps (tag bank 0 `addr_in[6]`), hold -16.0 ps (port 3 slot registers from the dispatch pins), 3,366 hold buffers, 4.00%; before: -141.8 ps (`clk` group, a tag bit of port 3's slot to `chan_hdr[319]`; -90.1 ps in the arbiter), +149.8 ps (path-delay group), hold -10.1 ps at the flit inputs at FF, capture setup -100.3 ps (`u_tcc.phase_q[2]`); 3,914 hold buffers, 4.60% of the top's cell area (estimates) | top run 36, `dcd777c`; top run 30, `9be78cc` |
+| Global route overflow (top) | none | 0 after 9 extra iterations after the tree, 1,677,124 um, on the final partition's views with the slot bits clustered by gaps (top run 38); 0 after 9 extra iterations, 1,689,027 um (top run 36, views of run 30's tree); before: 0 after four extra iterations at placement, 1,528,285 um, with the rebuilt north strip; after the tree, not converged in 15 extra iterations (top run 30) nor in about 85 minutes of diagnostic rounds (top run 32) | top run 38, `6928eba`; top run 36, `dcd777c`; top run 27, `ae199e0`; top runs 30 and 32, `9be78cc` and `b5aec55` |
+| Top setup and hold after its tree | met after routing | top run 38 at global route (views of run 31's final database): setup -47.4 ps (tag bank 1 `addr_in[4]`, clock 74.5 ps early at the bank), TNS -0.19 ns, hold -18.7 ps (slot registers from the dispatch pins), 3,130 hold buffers, 3.74%; top run 36 (views of run 30's tree): -26.5 ps, hold -16.0 ps, 4.00% (estimates) | top run 38, `6928eba`; top run 36, `dcd777c` |
 | `signoff run --early` on the placed database | passes | passes at both levels (lock, placement taps, constrained, sdc, exceptions) | databases of run 15 and top run 4, checked at `1b7d497` |
 | Port rate, two ports at full rate | at least 99% | 99.82% at depth 16 and 32 | bench `+test=rate`, `f4da2cc` |
 | Drain, four ports, fabric saturated | at least 100% | 109.16% at `WINDOW_DEPTH` 16 (108.37% at 32) | bench `+test=workload`, `f4da2cc` |
@@ -135,13 +150,13 @@ run in `runs/runs.rst` and the commit whose RTL and flow gave the figure.
 | Mutants caught | 26 of 30, 14 of 20 in control logic | rx_port 29 of 30 and 17 of 20, ozieri_tl 28 of 30 and 18 of 20 | same run, `f4da2cc` |
 | Coverage, lines and branches | 90% (from RTL freeze) | rx_port 100% and 99.67%, ozieri_tl 100% and 99.73% | same run, `f4da2cc` |
 | Protocol models | no error, each under 5 minutes | both pass, 91 s and 262 s | `make model`, `fcb5e37` |
-| Setup and hold in all modes, both corners, routed (partition) | met | setup -14.4 ps (func and capture, SS, 109 endpoints), output setup -4.0 ps, hold -3.9 ps (FF, 2 endpoints), without ECO (run 25); after run 26's ECO: setup -12.0 ps (func and capture, SS, 12 endpoints at the dispatch gate enable), output setup -3.2 ps (1 endpoint), hold +0.6 ps; electrical passes | run 26 `signoff run --only slack,electrical`, flow `2a7fa05`; run 25 |
+| Setup and hold in all modes, both corners, routed (partition) | met | setup -2.6 ps (func and capture, SS, 6 endpoints at gate enables from `disp_ready`), output setup -1.6 ps (1 endpoint), hold met, electrical passes, after run 31's ECO; run 26: setup -12.0 ps, output -3.2 ps, hold +0.6 ps | run 31 `signoff run --only corners,parasitics,slack,clocks,electrical`, flow `1b7a07a`; run 26, flow `2a7fa05` |
 | Setup and hold in all modes, both corners, routed (top) | met | setup -116.9 ps (func, SS), hold -139.3 ps (func, FF), capture setup -290.3 ps; ECO off | top run 18 `signoff run --only timing,layout`, `70db582` |
-| Insertion delay and skew across the hierarchy | 595 ps, 100 ps | groups at 549.0 to 578.1 ps after top run 30's tree (estimate, views of run 25's routed database); 746.2 ps and 178.5 ps at SS flat and routed in top run 18 | top run 30, `9be78cc`; run 22 and top run 18 |
-| SLVT share, hold buffers | at most 25%, under 8% | hold buffers and delay cells after the tree: partition 6.37% (run 30), top 4.00% (top run 36, after global route); SLVT share partition 6.02%, top 7.60% (run 22 and top run 18) | run 30, `1363904`; top run 36, `dcd777c`; run 22 and top run 18 `make targets`, `c437a5f` |
-| Static IR drop, fabric workload | 0.5% partition, 1.9% top | partition VDD 0.330% at a leaf clock buffer (13.2, 92.1 um) and VSS 0.354% at the port clock buffer (106.2, 249.5 um), 101.58 mW, with the memory clock buffers over strap pairs (run 26; run 25: 0.71% and 0.75% at the lane 3 low bank's memory clock buffer); top VDD 3.14%, VSS 41.2% (top run 18, before the mended rail) | run 26 `signoff run --only power,ir`, flow `2a7fa05`; top run 18 |
+| Insertion delay and skew across the hierarchy | 595 ps, 100 ps | group means at 555.1 to 577.2 ps after top run 38's tree on the final partition's views (estimate; means, not the latest sink that the limit names); 746.2 ps and 178.5 ps at SS flat and routed in top run 18 | top run 38, `6928eba`; run 22 and top run 18 |
+| SLVT share, hold buffers | at most 25%, under 8% | hold buffers and delay cells after the tree: partition 6.37% (run 30), top 3.74% (top run 38, after global route); SLVT share partition 6.02%, top 7.60% (run 22 and top run 18) | run 30, `1363904`; top run 38, `6928eba`; run 22 and top run 18 `make targets`, `c437a5f` |
+| Static IR drop, fabric workload | 0.5% partition, 1.9% top | partition VDD 0.334% at a leaf clock buffer (13.23, 92.07 um) and VSS 0.360% at the port clock buffer (106.16, 249.48 um), 101.74 mW (run 31); run 26: 0.330% and 0.354%, 101.58 mW, with the memory clock buffers over strap pairs (run 26; run 25: 0.71% and 0.75% at the lane 3 low bank's memory clock buffer); top VDD 3.14%, VSS 41.2% (top run 18, before the mended rail) | run 31 `signoff run --only placement,macros,grid,routing,antenna,power,ir`, flow `1b7a07a`; run 26, flow `2a7fa05`; top run 18 |
 | Static IR drop, scan shift workload | 0.5% partition, 1.9% top | partition 0.147% (33.92 mW); top VDD 0.98%, VSS 8.07% (top run 18) | run 25 `rx_port_shift --only power,ir`; top run 18 |
-| DRC, LVS | clean | partition: DRC clean and 2 shorts, with 29 router violations, after run 26's ECO; 6 markers in two judged rules (M4.S.1, M4.AUX.3) on 115 of 572 windows, 19 shorts, 194 router violations after four passes (run 25), against 27 shorts and 346 violations (run 22); top: 1,028 markers in 11 judged rules, 217 shorts (top run 18) | run 26 `signoff run --only lvs,drc`, flow `2a7fa05`; run 25 `signoff run --only drc,lvs`; top run 18 |
+| DRC, LVS | clean | partition: DRC and LVS clean after run 31's ECO (router 2 violations, sign-off routing none); DRC clean and 2 shorts, with 29 router violations, after run 26's ECO; 6 markers in two judged rules (M4.S.1, M4.AUX.3) on 115 of 572 windows, 19 shorts, 194 router violations after four passes (run 25), against 27 shorts and 346 violations (run 22); top: 1,028 markers in 11 judged rules, 217 shorts (top run 18) | run 31 `signoff run --only drc,lvs`, flow `1b7a07a`; run 26, flow `2a7fa05`; run 25; top run 18 |
 | Scan shift through every chain | every chain passes | partition: all 16 chains pass on run 21's final netlist; top all 16 chains pass on the final netlists of both levels, 147,232 bits across every group boundary | `make scan-shift`, `70db582` |
 | Four-state reset check | no control output unknown | 0 findings in 783 samples of 20 outputs (synthesized netlists) | `make xcheck`, `70db582` |
 
