@@ -580,9 +580,15 @@ in ``func`` and ``capture`` and against ``sclk`` at 8 ns in ``shift``.
 
 Every functional clock gate is an ``ICGx1_ASAP7_75t_R`` behind the
 ``clock_gate`` wrapper, with its test enable driven by ``test_mode``, so every
-functional gate is open in ``shift`` and ``capture``. SRAM chip enables are held
-inactive while ``scan_en`` is asserted, so that shifting never accesses a
-macro.
+functional gate is open in ``shift`` and ``capture``. The clock tree stage
+swaps these cells. In a partition every gate becomes an ``ICGx5_ASAP7_75t_SL``.
+At the top the five group gates become ``ICGx5_ASAP7_75t_SL``, and the fabric
+arbiter's slot gates, together with the copies that clock the slot bits outside
+a port stage (section 12.3), take the SLVT flavour of the synthesized cell,
+``ICGx1_ASAP7_75t_SL``. A copy is connected to every input of its gate except
+the clock (``ENA`` and ``SE``), so it opens on the same enable and on
+``test_mode`` like the gate. SRAM chip enables are held inactive while
+``scan_en`` is asserted, so that shifting never accesses a macro.
 
 The modes are selected as follows.
 
@@ -739,24 +745,84 @@ domain is in reset.
 The four partitions sit in a row along the south edge, ``u_port0`` at the west,
 each under its link port, with channels of at most 12 um between them. A thin
 row between the south die edge and the partitions holds the top-level buffers
-of the ``flit_`` and ``fc_`` pins. The north strip holds ``fab_arb`` in the
-middle under the fabric pins, ``cpl_route`` with the four tag banks and
-``apb_csr`` at the west end next to the ``tagw_`` and ``apb_`` pins, and ``tcc``
-at the centre, so that the five group clocks reach the partitions' north-edge
-clock pins with equal length.
+of the ``flit_`` and ``fc_`` pins, and each of these pins lies straight under
+the partition pin that its net reaches. The die is 880.9 x 358.0 um (top runs
+22 to 27).
+
+The north strip fills the die above the partitions' halo, 94.7 um up to the
+core's north edge. Its height is set from the partition's count of north-edge
+signal pins, as if the nets of two partitions crossed the strip on half the M4
+and M6 tracks, and is never less than a tag bank with its halos. The strip is
+laid out along the path of a beat. Each port's dispatch bus ends in a stage
+over its own partition, the arbiter in the middle of the strip chooses the
+ports, and only the selected beat of each port crosses the strip to the
+channel multiplexers under the fabric pins.
+
+The zones of the strip are given in the following table, with the sizes of top
+runs 23 to 27. A zone is a fence for its members, and other cells may also be
+placed in it. Cells in no zone, such as the lookup and write registers of
+``cpl_route``, are placed freely.
+
+============  ===================================  ======================================  ===================
+Zone          Members                              Rule                                    Size (um)
+============  ===================================  ======================================  ===================
+Port stage k  Slot registers of port k in          Over partition k's ``disp_`` pins and   91.1 x 16.5 each
+              ``fab_arb`` (1,532), the inverted    5 um past them on either side, on the
+              read pointer ``read_slot_n_q`` and   strip's south edge, tall enough for
+              the read-slot multiplexer            the largest stage at 50% density
+Channel band  Channel registers and fabric         Under the fabric pins along the core's  440.5 x 12.7,
+              output registers (3,346), and the    north edge, over the pins' span, tall   x 220.2 to 660.7
+              channel multiplexers, the cone of    enough for its cells at 30% density
+              each channel register's D pin back
+              to the port beats (3,788 cells)
+Fabric pins   1,747 ``fab_`` pins on M5            Middle half of the north edge at an     Pitch 0.252,
+                                                   even pitch, by field (route, header,    x 220.2 to 660.7
+                                                   the other fields and credit returns,
+                                                   data) and then by bit, with the two
+                                                   channels' pins of a bit side by side
+Arbiter       Control registers of ``fab_arb``     Centred on the die's middle, halfway    75.0 x 21.6
+              and their logic fan-in, with the     between the stages and the band, 21.6
+              grant copy ``select_n_q``            um tall, with the area of its cells at
+                                                   50% density or of its signal pins at
+                                                   4 per um2, whichever is larger
+Controller    ``tcc`` and every cell on the        On the strip's south edge under the     20.0 x 5.4
+              ungated core clock, with the core    clock pin
+              reset synchronizer
+APB zone      The APB clock mux and every          West end of the strip, full height,     18.9 x 94.7
+              register on its output (324, top     from the core's west edge to the tag
+              run 28)                              banks' halo, beside the ``apb_`` pins
+Tag banks     Four ``fakeram_256x64`` of           In a row along the core's north edge    16.72 x 42.0 each,
+              ``cpl_route``, mirrored (MY) so      from 20 um east of its west edge, 10    x 21.1 to 118.0
+              that their pins face east            um apart, at a height on the M4 pitch
+Clock pin     ``clk`` on M5                        North edge centre, over the             x 440.5
+                                                   controller, with no fabric pin within
+                                                   1 um on either side
+============  ===================================  ======================================  ===================
+
+The bits of each slot that the arbiter decides on (``sop_q``, ``eop_q``,
+``class_q`` and ten tag bits of ``hdr_q``, 112 registers in all) are left out
+of the stages so that the placer can keep them near the arbiter. Where they go
+is decided per port and per bit. In top run 36 six bits of each of port 0's
+slots stood by the arbiter and eight about 260 um west, near port 0's stage,
+and the clock tree follows them with copies of the slot gates (section 12.3).
+
+Group clocks are equalized by balance buffers, not by equal wire length. The
+five group gates stand together in the controller's zone, about 110 um from the
+inner partitions' clock pins and 325 to 339 um from the outer ones, and buffers
+at the gates delay the earlier groups (section 12.3).
 
 The top-level pins are placed by edge as follows.
 
-==========================================  ========================
+==========================================  ==============================
 Pins                                        Edge
-==========================================  ========================
+==========================================  ==============================
 ``flit_p<k>_``, ``fc_p<k>_``                south, under partition k
-``fab_c<j>_``, ``fab_ready``                north
-``tagw_``, ``apb_``, ``pclk``, ``presetn``  west
-``scan_in``, ``scan_out``, ``scan_phase``   west
-``test_mode``, ``scan_en``, ``rst_n``       west
+``fab_c<j>_``, ``fab_ready``                north, middle half
+``tagw_``, ``apb_``, ``pclk``, ``presetn``  west, beside the north strip
+``scan_in``, ``scan_out``, ``scan_phase``   west, beside the north strip
+``test_mode``, ``scan_en``, ``rst_n``       west, beside the north strip
 ``clk``                                     north, centre
-==========================================  ========================
+==========================================  ==============================
 
 10.2 Partition
 --------------
@@ -906,24 +972,127 @@ four group clocks at the partition pins within 100 - 80 = 20 ps of each other.
 A partition's registers see the clock at its pin's arrival plus the
 partition's own mean insertion delay, so the top's own registers are
 balanced to that sum, within the same 20 ps, and not to the pin arrival.
-The top's clock script adds buffers at the root of each group net until
-every group meets the latest, reading the partition's mean insertion delay
-from the session that writes its slow timing view.
 
-The five group gates stand together in ``tcc``, under the clock pin. Each
-partition's group net runs to its pin through repeaters at most 130 um
-apart, so the gate drives only the first of them. The controller's own
-registers and the core reset synchronizer would otherwise see the clock
-before every group, and their outputs reach registers of every group, so
-they are clocked behind a chain of delay buffers that brings them to within
-50 ps of the groups. Inside a partition every clock gate with more than 16
-registers is copied by location, each copy driving one local group of
-registers, so gated and free registers see the clock at the same tree
-depth. A gate takes the clock ahead of its registers, which leaves its
-enable less time than their data, so the copies of a gate take the enable
-through one buffer for each cluster of copies, fed from a buffer beside the
-enable's driver. Each memory's clock buffer stands over a pair of VDD and
-VSS straps, whose vias carry its current.
+The top's clock is built by its clock script from the pin down to the roots of
+local trees, and the tree builder makes only the local trees below the top
+group's regions, the slot gates, their copies and the APB clock mux. Every
+clock buffer and clock gate at the top is SLVT. The stages are given in the
+following table, from the clock pin to the registers. Figures after the tree
+come from the clock stage, with placement parasitics, the partition's timing
+views and typical-only memory views, so they are estimates.
+
+=================  ========================  ============================================  ========================================
+Stage              Cells                     Rule                                          Figure
+=================  ========================  ============================================  ========================================
+Pin buffer         ``BUFx16f``, wide riser   Under the ``clk`` pin, 2 um inside the core,  Not recorded
+                                             driving about 90 um of wire down
+                                             through the channel band and the arbiter
+                                             zone, which the tree builder leaves alone
+Trunk buffer       ``BUFx16f``               At the mean position of the five group        38 ps earlier than without it (top
+                                             gates, driving them and the controller's      run 17)
+                                             delay chain
+Group gates        Five ``ICGx5``            Five-finger gates in place of synthesis'      Clock pins at 88.7 ps (top run 28)
+                                             one-finger ones, since they drive long nets
+Partition chains   ``BUFx16f`` repeaters     From each partition's group gate to a         Outer pins 325 to 339 um away in three
+                                             repeater 2 um above its clock pin, at most    repeaters, inner about 110 um in one.
+                                             ``repeater_spacing`` (120 um) apart. The      Pins at about 284 to 291 ps (top run
+                                             last drives the pin and the reset             38), against 245 ps
+                                             register's delay chain
+Top group regions  ``BUFx16f`` chain with a  The top group's registers cut into regions    15 regions, the farthest 437 um away in
+                   lead buffer at the gate,  of at most 600 registers                      four stages (top run 28)
+                   local tree of ``BUFx4``,  (``top_region_size``) and 120 um across
+                   ``BUFx8`` and             (``top_region_width``), each with a chain
+                   ``BUFx12f``               from the top group gate to its centre
+Slot gates         Two ``ICGx1`` a port,     One chain a port from the top group gate to   Not recorded
+                   chain with a lead buffer  its two slot gates in the port stage
+Slot bit copies    One ``ICGx1`` a slot and  Slot registers outside their port stage,      Ports 0 to 3 in 2, 1, 1 and 2 clusters,
+                   cluster, chain with a     joined into clusters by gaps of at most one   the far ones of ports 0 and 3 302 and
+                   lead buffer               repeater spacing (``slot_bits_gap``), a copy  297 um away in three repeaters, no copy
+                                             of each slot's gate at the centre of its      made by the tree builder (top run 38)
+                                             loads in the cluster, and a chain for each
+                                             cluster
+APB mux leg        Chain with a lead buffer  To the top group input (``B1``) of the        428 um in four repeaters. APB registers
+                   to the ``AO22`` mux       APB clock mux, used in ``shift`` and          at 558.6 to 609.7 ps in ``capture``
+                                             ``capture``, not balanced with the regions    against the group's 578.1 ps (top run
+                                                                                           30)
+Tag bank clocks    None                      Clock pins joined after the tree to the leaf  Tag bank 1 74.5 ps ahead of the
+                                             net of the nearest register, not balanced     register that launches its address
+                                                                                           (top run 38)
+Unit balance       ``BUFx4`` after a unit's  Regions, slot gate pairs and slot bit         273.0 to 472.2 ps before balance,
+                   last driver               clusters brought to the latest unit before    within 17.0 ps after it, 102 buffers
+                                             balance, within ``balance_tolerance_ps``,     (top run 38)
+                                             at most 16 passes
+Group balance      ``BUFx4`` at the group    The top's registers, and each partition's     Top 577.2 ps, partitions 555.1 to 561.7
+                   gate                      pin arrival plus its mean insertion, brought  ps on a partition mean of 271.1 ps (top
+                                             to the latest group within the tolerance,     run 38)
+                                             the partitions ``partition_lead_ps`` ahead,
+                                             with no bound on the buffers
+Reset registers    ``BUFx4`` delay chain     Each ``port_rst_n_q`` clocked at its          9 to 15 buffers (top run 16)
+                   beside the register       partition's register arrival within the
+                                             tolerance, at most 24 buffers
+Controller         ``BUFx4`` delay chain at  The controller's registers and the core       574 ps against groups at 616 to 632 ps
+                   the top group gate        reset synchronizer, moved off the trunk       (top run 17)
+                                             until they are at most ``trunk_lead_ps``
+                                             ahead of the group target, with no bound on
+                                             the buffers
+=================  ========================  ============================================  ========================================
+
+The partition's mean insertion delay is read from the session that writes its
+slow timing view. The riser, the trunk, the group gates' outputs and every
+repeater chain run on wires of twice the default width and spacing on M4 to M7,
+which halves their resistance. At the default width a 130 um stage took 55 to
+68 ps at FF, most of it wire, whose delay does not fall from SS to FF as a
+buffer's does (top run 18). The nets that reach a partition's clock pin stay on
+default wires. On the wide rule they left 32 global-route cells without
+capacity at each pin and 143 of overflow after the tree, against 78 of overflow
+and none at the pins on default wires (top run 33). The balance buffers are
+added after the rule is applied, so their nets run on default wires, and the
+first stage of a partition chain behind a balance buffer, up to 120 um, runs on
+them too. The clock stage estimates every clock wire at M5's default width and
+does not see the wide rule.
+
+The clock script takes three figures from the top's flow settings, which are
+given in the following table with their reasons.
+
+========================  =====  ==============================================================
+Setting                   Value  Reason
+========================  =====  ==============================================================
+``partition_lead_ps``     20 ps  The partitions' registers are balanced this far ahead of the
+                                 top's at SS. Their groups carry more wire than the top's,
+                                 whose buffers speed up more from SS to FF, so groups that
+                                 meet at SS part at FF and the flit inputs missed hold there
+                                 (-38.3 ps, top run 29). The lead also serves the arbitration
+                                 paths, which start in the partitions.
+``trunk_lead_ps``         50 ps  The controller's registers and the core reset synchronizer see
+                                 the clock this far ahead of the groups. On the ungated trunk
+                                 they were 700 ps ahead at SS, and hold repair needed about
+                                 ten buffers on each of 640 reset paths. Their paths to the
+                                 group gates' enables keep most of the period.
+``balance_tolerance_ps``  10 ps  Units, groups and reset registers are balanced to within this
+                                 figure of their target.
+========================  =====  ==============================================================
+
+The structure as built does not meet the budgets above. The partitions' clock
+pins are reached at about 284 to 291 ps in top run 38 (the group means less the
+partition's 271.1 ps), and the outer pins at 286 to 289 ps in top run 26,
+against the top's share of 245 ps. The group means of top run 38, 555.1 to
+577.2 ps, lie under 595 ps, but the limit applies to the latest arrival at any
+sink, which was last measured at 746.2 ps from the top clock port on sign-off's
+netlists (top run 18). With the pins near 290 ps, 595 ps is met only while the
+partition's latest sink stays within about 305 ps of its pin, 45 ps inside its
+own limit. The offsets and spreads together exceed the 20 ps of skew left to
+the top. The partitions' registers stand 15.5 to 22.1 ps ahead of the top's
+mean of 577.2 ps in top run 38, the top's units spread over 17.0 ps after
+balance, and the controller runs up to 50 ps ahead of the groups. Skew across
+the hierarchy was last measured flat at 178.5 ps (top run 18), against 100 ps.
+
+Inside a partition every clock gate with more than 16 registers is copied by
+location, each copy driving one local group of registers, so gated and free
+registers see the clock at the same tree depth. A gate takes the clock ahead of
+its registers, which leaves its enable less time than their data, so the copies
+of a gate take the enable through one buffer for each cluster of copies, fed
+from a buffer beside the enable's driver. Each memory's clock buffer stands
+over a pair of VDD and VSS straps, whose vias carry its current.
 
 
 13 Latency
