@@ -93,8 +93,24 @@ Hold misses by 18.7 ps at the slot registers of ports 3 and 0
 (``data_q[490]`` and ``data_q[495]``) from the partitions' dispatch pins,
 which the partitions' 20 ps lead on the top's groups makes short.
 
-4. Not yet run
-==============
+4. Detailed route
+=================
 
-The route stage started after global routing. Its figures and the
-ECO's follow in this record once they are read.
+The route stage started from the global-route database on eight threads
+beside other work (the partition's sign-off timing and a CI run). Its
+first pass took 58 minutes and peaked at 16.0 GB::
+
+   [INFO DRT-0199]   Number of violations = 25380.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    905      0    492      0     80      0     23      0
+   EOL                  0    677      0    323      0    314      0     36      0      9      0      2
+   Metal Spacing       31    492      0   1530      0   1808      0    189      0    123      0     15
+   Recheck             18   3164      0   2184      0   1137      0    344      0     97      0     16
+   Rect Only            0      0      0      0      0    495      0    118      0      0      0      0
+   Short                0   1389     79    688     24   1042     47    307     37    311      8     35
+   eolKeepOut           0   4086      0   1083      0   1419      0    164      0     30      0      9
+
+The later passes were still running when the session ended, and the router
+writes its marker file only at its end, so the violations have not been
+located yet. The next step is to read them by area (port stages, channel
+band, arbiter zone) once the four passes end, and the ECO's passes after.
