@@ -36,7 +36,8 @@ The sign-off figures come from three partial runs on the final database
 (``--only placement,macros,grid,routing,antenna,power,ir``, ``--only
 drc,lvs`` and ``--only corners,parasitics,slack,clocks,electrical``).
 Placement, macros, grid, power, IR drop, parasitics, corners and the
-electrical check pass. DRC ran on 115 of the die's 572 windows, as the
+electrical check pass, and the clocks check misses on clock slew at TT
+(section 6). DRC ran on 115 of the die's 572 windows, as the
 command draws them, and its unjudged markers lie in the 15 rules that
 stock blocks break too.
 
@@ -106,5 +107,15 @@ arenas hold the router's 47 GB is still not decided.
 5. Not run
 ==========
 
-The clocks check had not ended when this record was written. The whole
-sign-off run with ``--record`` was not made on this database.
+The whole sign-off run with ``--record`` was not made on this database.
+
+6. Clocks check
+===============
+
+The clocks check ended after the rest (12,081 s). Its insertion and skew
+items pass, and the clock slew at TT misses at the output registers::
+
+   fail slew/func/TT: 72.35 ps (at most 60), disp_data[64]$_DFF_P_/CLK; 47 of 31354 pins over
+
+The same 47 pins miss in shift and capture. They have not been traced to
+their leaf buffers yet, and the item stands in ``signoff/pending``.

@@ -80,7 +80,8 @@ violations (sign-off's routing check reads none), and sign-off's routing,
 DRC, LVS, IR drop (0.334% VDD, 0.360% VSS), electrical, placement, grid,
 power, parasitics and corners checks pass on the final database. Setup
 misses by 2.6 ps at six gate enables fed from `disp_ready` and by 1.6 ps
-at one output, and hold is met (`runs/rx_port_31_eco_passes.rst`).
+at one output, hold is met, and clock slew at TT reaches 72.35 ps at 47
+register clock pins against 60 ps (`runs/rx_port_31_eco_passes.rst`).
 
 The top's north strip was rebuilt from the data flow (top runs 22 to 27):
 each port's slot registers stand over its partition's dispatch pins, the
