@@ -938,7 +938,7 @@ Partition ports                Dir  Top share  Partition  Port delay
 ``flit_valid``, ``flit_data``  in   110 + 400  490        input 510
 ``fc_``                        out  110 + 400  490        output 510
 ``disp_`` outputs              out  570        250        output 750
-``disp_ready``                 in   450        370        input 630
+``disp_ready``                 in   300        520        input 480
 ``disp_crd_``                  in   300        520        input 480
 ``cfg_``, ``rst_n``            in   300        520        input 480
 ``sts_``                       out  420        400        output 600
@@ -949,9 +949,13 @@ Partition ports                Dir  Top share  Partition  Port delay
 For ``flit_`` and ``fc_`` the top share is the port buffer row and its wire
 (110 ps) plus the flit layer's 400 ps. The flit layer is balanced to the
 partition's mean clock arrival, so these paths carry no hierarchy skew. For the
-north ports the sum is at most 820 ps. ``disp_ready`` is a combinational grant
-of the fabric arbiter and is used in the dispatch loop, so it takes the larger
-top share. On the scan ports a chain runs from one partition's ``scan_out`` to
+north ports the sum is at most 820 ps. ``fab_arb`` drives ``disp_ready`` from
+its register ``ready_q`` in the north strip, as it drives the lent credits, so
+``disp_ready`` has the 300 ps top share of the other partition inputs. In the
+partition it reaches only the control of the dispatch output and skid registers
+(section 4.4), and its worst path ends at their clock gate enables. That path
+needed 373 ps in the routed partition of run 31, so the 520 ps share leaves it
+about 150 ps. On the scan ports a chain runs from one partition's ``scan_out`` to
 its neighbour's ``scan_in`` with 120 ps for the top's wire between them. The
 top share of 300 ps on the partition inputs covers a register in the north strip and up to about 300 um of
 buffered wire to the farthest partition pin. ``sts_`` crosses into the ``pclk``

@@ -94,7 +94,7 @@ reason = "scan flops replace the plain flops at the floorplan and are stitched i
 #   flit_ in         490         110   400          510
 #   fc_ out          490         110   400          510
 #   disp_ data out   250         570                750
-#   disp_ready in    370         450                630
+#   disp_ready in    520         300                480
 #   disp_crd_ in     520         300                480
 #   cfg_ in          520         300                480
 #   sts_ out         400         420                600
@@ -108,8 +108,9 @@ reason = "scan flops replace the plain flops at the floorplan and are stitched i
 # top's port buffer and wire in the south strip, and 490 ps the partition's,
 # which registers flit beats at once and drives credits from registers.
 # The disp_ outputs leave registers, and the top needs most of the period to
-# reach the fabric arbiter in the north strip. disp_ready is a combinational
-# grant of that arbiter, used in the dispatch loop. Status outputs only feed
+# reach the fabric arbiter in the north strip. The arbiter drives disp_ready
+# from its register ready_q, as it drives the lent credits, so both take the
+# top's 300 ps for a north strip register and its wire. Status outputs only feed
 # registers of the APB block, so the partition keeps more of their period
 # to reach its wide north edge. In functional and capture mode a chain runs
 # from one partition's scan_out to its neighbour's scan_in, 300 + 400 ps
@@ -127,7 +128,7 @@ output_ns = [0.0, 0.510]
 
 [[timing.port]]
 name      = ["disp_ready"]
-input_ns  = [0.0, 0.630]
+input_ns  = [0.0, 0.480]
 
 [[timing.port]]
 name      = ["disp_crd_*"]
