@@ -207,9 +207,10 @@ must keep the following rules.
 #. Posted TLPs are delivered in ``pseq`` order.
 #. Completions are delivered in ``cseq`` order.
 #. A non-posted TLP or a completion is held only until the posted TLP whose
-   ``pseq`` equals its ``plast`` has been delivered. With RO or IDO set, and
-   where the ordering table of the ozieri-tl Design Specification (section 4.1)
-   lets the TLP pass that posted TLP, it may be delivered sooner.
+   ``pseq`` equals its ``plast`` has been delivered. It may be delivered before
+   the posted TLPs up to the one that ``plast`` names only where the ordering
+   table of the ozieri-tl Design Specification (section 4.1) lets it pass each
+   of them.
 #. A posted TLP is never held for a non-posted TLP or a completion.
 
 Non-posted TLPs need no order among themselves. The block numbers posted TLPs
@@ -243,7 +244,9 @@ The transmit side writes the tag table entry of a request before the request
 goes out on the link, so the entry is in place before any completion for it can
 arrive. It writes through ``tagw_valid``, ``tagw_tag`` and ``tagw_data``, one
 write a cycle at most, and never while ``tagw_ready`` is low. A write is never
-refused otherwise.
+refused otherwise. Writes to one tag bank in consecutive cycles hold back the
+completions of that bank and the TLPs behind them (ozieri-tl Design
+Specification, section 7.1).
 
 
 7 Resets and Ready Outputs

@@ -43,7 +43,8 @@ Port                  Dir  Width  Clock   Description                           
 ``fab_c<j>_eop``      out  1      clk     last beat of a TLP                           not reset
 ``fab_c<j>_class``    out  2      clk     0 posted, 1 non-posted, 2 completion         not reset
 ``fab_c<j>_port``     out  2      clk     source port                                  not reset
-``fab_c<j>_hdr``      out  256    clk     header, DW0 in bits 31:0, zero past its end  not reset
+``fab_c<j>_hdr``      out  256    clk     header, byte b in bits 8b+7:8b (DW0 in       not reset
+                                          bits 31:0), zero past its end
 ``fab_c<j>_data``     out  512    clk     payload, 64 bytes a beat                     not reset
 ``fab_c<j>_dw_len``   out  7      clk     payload DW count, 0 to 64                    not reset
 ``fab_c<j>_pseq``     out  8      clk     posted sequence number                       not reset
@@ -99,7 +100,8 @@ Port               Dir  Width  Clock   Description                              
 ``disp_sop``       out  1      clk     first beat of a TLP
 ``disp_eop``       out  1      clk     last beat of a TLP
 ``disp_class``     out  2      clk     class of the TLP, on every beat
-``disp_hdr``       out  256    clk     header, valid with ``disp_sop``
+``disp_hdr``       out  256    clk     header, byte b in bits 8b+7:8b (DW0 in bits
+                                       31:0), valid with ``disp_sop``
 ``disp_data``      out  512    clk     payload bytes 64n to 64n+63 in beat n
 ``disp_dw_len``    out  7      clk     payload DW count, on every beat
 ``disp_crd_p``     in   1      clk     one posted fabric credit lent (pulse)
@@ -198,7 +200,9 @@ rises is counted. Credits held by the top appear in the FAB_CREDITS registers
 
 A tag write is taken at every rising edge at which ``tagw_valid`` and
 ``tagw_ready`` are both high. There is no back-pressure. A write presented while
-``tagw_ready`` is low is ignored. An entry written in cycle t is used by every
+``tagw_ready`` is low is ignored. A write taken up to the first edge after
+``rst_n`` falls may be lost with the rest of the core state (ozieri-tl
+Integration Notes, section 7). An entry written in cycle t is used by every
 completion whose first beat leaves on ``fab_c<j>_`` in cycle t + 5 or later.
 Completions that leave before that carry the entry as it was. The tag table is
 not written by any reset.

@@ -458,9 +458,9 @@ cell can arrive with no row. Section 15.3 gives the case.
 ----------------------------
 
 Two single-port ``fakeram7_64x256`` macros hold 128 slots of 32 bytes, one TLP
-header a slot, with the header DW0 in bits 31:0. Slot s is row s/2 of macro
-s mod 2. Each macro takes one access a cycle, and a write always takes priority
-over a dispatch read, which is then retried.
+header a slot, with header byte b in bits 8b+7:8b (DW0 in bits 31:0). Slot s is
+row s/2 of macro s mod 2. Each macro takes one access a cycle, and a write
+always takes priority over a dispatch read, which is then retried.
 
 ``tlp_extract`` passes each beat with a mask of the DWs that belong to headers
 of stored TLPs and the order of each among them. ``hdr_store`` writes those DWs
@@ -492,8 +492,10 @@ The two channels are arbitrated together with one round-robin pointer. The
 first port in round-robin order that can start takes a channel, and the second
 start is searched among the other ports, so one port is never granted both
 channels. The first port takes the channel that leaves room for a second start.
-A completion waits while its tag bank is about to be written, and a second
-completion of the same bank waits for the next cycle.
+A completion does not start while its tag bank is about to be written, and a
+second completion of the same bank waits for the next cycle. A completion waits
+as long as writes to its tag bank come in consecutive cycles, and the port's
+later TLPs wait behind it.
 
 7.2 Fabric credits
 ------------------
@@ -529,8 +531,9 @@ carries its source port and three 8-bit numbers, counted per source port:
 
 The ring stop must deliver each port's posted TLPs in ``pseq`` order and its
 completions in ``cseq`` order, and it may hold a non-posted TLP or a completion
-only until the posted TLP that ``plast`` names has been delivered. Where RO or
-IDO lets the TLP pass that posted TLP, it may be delivered sooner.
+only until the posted TLP that ``plast`` names has been delivered. It may be
+delivered before the posted TLPs up to the one that ``plast`` names only where
+the ordering table lets it pass each of them.
 
 The ordering table is then kept end to end. The rows that say "never" or that
 depend on RO and IDO against an earlier posted TLP are kept by ``pseq`` order
@@ -716,11 +719,13 @@ written by a reset.
 
 After release the ready outputs rise and the neighbours restart. The core holds
 ``cfg_enable`` low from the reset until the configuration arrives again from
-the APB registers, a few ``pclk`` cycles later, and the limits then rise to the
-initial grants. The flit layer restarts its consumed-credit counters and
-its flit alignment at ``fc_p<k>_ready``, and the first beat it sends is beat 0
-of a flit. The ring stop restarts its credits and expected sequence numbers at
-``fab_ready``. The transmit side resumes tag writes at ``tagw_ready``.
+the APB registers, at most 4 ``pclk`` cycles and 6 ``clk`` cycles after the core
+leaves reset (edge 2), as for a write (ozieri-tl Interface Specification,
+section 3.6). The limits then rise to the initial grants. The flit layer
+restarts its consumed-credit counters and its flit alignment at
+``fc_p<k>_ready``, and the first beat it sends is beat 0 of a flit. The ring
+stop restarts its credits and expected sequence numbers at ``fab_ready``. The
+transmit side resumes tag writes at ``tagw_ready``.
 
 The APB registers keep working through a core reset. Core status reads its reset
 value, and configuration written meanwhile is held in the APB domain and reaches
@@ -1139,8 +1144,10 @@ TLP bytes a cycle. The fabric has two channels of one 64-byte beat a cycle.
 The workload of the testbench's link partner is, by TLP count, 40% posted writes
 of 256 bytes (MWr64, 4-DW header), 20% non-posted reads without payload (MRd64),
 and 40% completions with 128 bytes of payload (CplD, 3-DW header). The partner
-sends only within the limits granted. The figures of this mix are derived
-below.
+sends only within the limits granted. The partner keeps a queue per class and
+sends the oldest TLP whose credits are available, as the PCIe ordering rules let
+posted TLPs and completions pass a non-posted TLP. The figures of this mix are
+derived below.
 
 ===========================  =======================================  ===========
 Figure                       Derivation                               Value
