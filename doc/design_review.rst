@@ -45,7 +45,8 @@ The findings of the review are listed below.
        its port holds one of its class, and the pick consumes it.
      - ``+test=np_block`` (read then write at one port), assertions
        ``picked_never_refused`` and ``first_beat_on_lent_credit`` in
-       ``fab_arb``.
+       ``fab_arb``, ``+test=ring`` (ends with one to three credits of a
+       class, idle and disabled ports), deadlock check of the lending model.
    * - DR-3
      - A read goes out on one channel and a later posted write on the other. A
        ring stop that delivers in strict sequence order holds the write behind

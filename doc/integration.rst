@@ -230,10 +230,12 @@ from each other.
 One fabric credit covers one TLP of its class on its channel, header and
 payload. The ring stop returns a credit with a one-cycle pulse on
 ``fab_c<j>_crd_p``, ``_crd_np`` or ``_crd_cpl``, and it may pulse in every
-cycle. The block counts up to 255 credits per channel and class. It lends
-credits to the ports and sends a TLP only on a channel that holds a credit of
-its class, so the fabric outputs have no back-pressure. The ring stop must take
-every beat.
+cycle. The block counts up to 255 credits per channel and class and needs no
+minimum. One credit of a class on either channel is enough for every TLP of
+that class to be sent in turn, whichever ports are enabled or idle, and fewer
+credits only lower the rate. The block sends a TLP only on a channel that holds
+a credit of its class, so the fabric outputs have no back-pressure. The ring
+stop must take every beat.
 
 
 6 Transmit Side

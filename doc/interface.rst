@@ -105,6 +105,9 @@ Port               Dir  Width  Clock   Description                              
 ``disp_crd_p``     in   1      clk     one posted fabric credit lent (pulse)
 ``disp_crd_np``    in   1      clk     one non-posted fabric credit lent (pulse)
 ``disp_crd_cpl``   in   1      clk     one completion fabric credit lent (pulse)
+``disp_need_p``    out  2      clk     posted TLPs in the window, up to 2             0
+``disp_need_np``   out  2      clk     non-posted TLPs in the window, up to 2         0
+``disp_need_cpl``  out  2      clk     completions in the window, up to 2             0
 ``cfg_enable``     in   1      clk     credits are granted only while set
 ``cfg_hdr_cap``    in   6      clk     cap on all outstanding header credits
 ``sts_malformed``  out  16     clk     malformed TLPs, saturating                     0
@@ -260,9 +263,12 @@ it in the same cycle. While ``disp_ready`` is low the partition holds its beat.
 ``disp_hdr`` is valid with ``disp_sop`` and ``disp_class`` and ``disp_dw_len``
 with every beat. A pulse on ``disp_crd_p``, ``disp_crd_np`` or ``disp_crd_cpl``
 lends one fabric credit of its class, and a port holds at most two of each
-class. ``cfg_enable`` and ``cfg_hdr_cap`` come from core-domain registers that
-change only when the APB configuration is reloaded. ``sts_`` outputs come from
-registers and are read through the status handshake.
+class. ``disp_need_p``, ``disp_need_np`` and ``disp_need_cpl`` come from
+registers and change two cycles after a pick or a window entry. The top lends
+against them (ozieri-tl Design Specification, section 7.2). ``cfg_enable`` and
+``cfg_hdr_cap`` come from core-domain registers that change only when the APB
+configuration is reloaded. ``sts_`` outputs come from registers and are read
+through the status handshake.
 
 3.9 Scan and test
 -----------------

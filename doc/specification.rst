@@ -500,11 +500,39 @@ completion of the same bank waits for the next cycle.
 
 The ring stop returns fabric credits per channel and class as pulses on
 ``fab_c<j>_crd_p``, ``_crd_np`` and ``_crd_cpl``, one credit for one TLP. The top
-counts them per channel and class and keeps, per class, the part of both
-channels' credits that is not lent. From that part it lends one credit a cycle
-per class, in round-robin order over the enabled ports, until each port holds
-two of the class. A lent credit reaches the port as a pulse on ``disp_crd_p``,
-``disp_crd_np`` or ``disp_crd_cpl``.
+counts them per channel and class and keeps, per class, the spare credits of
+both channels, those not lent to a port. Each port reports on ``disp_need_p``,
+``disp_need_np`` and ``disp_need_cpl`` how many TLPs of each class wait in its
+window, counted up to two. From the spare credits the top lends one credit a
+cycle per class, in round-robin order, to a port that meets either rule:
+
+* It holds fewer credits of the class than it has TLPs of the class waiting.
+* It is enabled and holds no credit of the class, and at least two credits of
+  the class are spare.
+
+A lent credit reaches the port as a pulse on ``disp_crd_p``, ``disp_crd_np`` or
+``disp_crd_cpl``. A port holds at most two credits of a class. The top counts a
+credit as held by the port until the first beat of the TLP that used it
+reaches ``fab_arb``. The top sees a pick in the report three cycles after it
+and in the first beat at least five cycles after it, so one waiting TLP is
+never lent two credits.
+
+The second rule lends a credit ahead of traffic, so that a TLP entering an
+empty window is picked at once (section 13). Such a credit stays at its port
+until a TLP of its class arrives there, but it is lent only while another
+credit of the class stays spare. At least one credit of every class is
+therefore never held by a port without a TLP for it, and it returns through
+the ring stop to a port that waits. Every TLP reaches the fabric with any
+number of credits from one to 255 per channel and class, on one channel or
+both, and with any set of enabled ports. Few credits lower the rate but
+never stop a port.
+
+The lending model run by ``make model`` checks these rules for two ports,
+posted and non-posted TLPs, one or two credits of each class, and both ports
+enabled or either one disabled. It finds no deadlock, and no port holds a second credit of a class
+without a second TLP of it waiting. Completions are left out, because they
+are lent credits by the same rules and wait only for older TLPs of their own
+port, and so are the two channels, whose credits the top pools per class.
 
 A port picks a TLP only while it holds a lent credit of its class, and the pick
 consumes it. The credits held on the channels always cover the lent credits and

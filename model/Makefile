@@ -10,7 +10,7 @@ THREADS  ?= 4
 TIME_OUT ?= 300
 BUILD    ?= ../build/model
 
-MODELS   := ordering window_pipe
+MODELS   := ordering window_pipe lending
 
 # ===========================================================================
 # Targets

@@ -3,7 +3,8 @@
 -- Order window pick and update pipeline, cycle by cycle
 -- ---------------------------------------------------------------------------
 
--- Left out at this size: the top lends at most one credit a cycle, posted
+-- Left out at this size: the top lends at most one credit a cycle, and it
+-- sees the window's entries at once rather than two cycles late. Posted
 -- writes carry no attribute and completions no IDO, and arrival stamps are
 -- exact ranks rather than a wrapping count. Free entries are taken lowest
 -- first rather than from the list of freed entries. An arrival joins its
@@ -149,6 +150,19 @@ begin
   endfor;
 
   return true;
+end;
+
+-- The top lends a credit for a waiting entry of the class, or one ahead of
+-- traffic to a port that holds none. Whether a credit is spare for the
+-- second rule is decided across ports, so here it may always be.
+function NeedsCredit(c: ClassT): boolean;
+begin
+  return credit[c] < EntryCount(c) & credit[c] < LEND_MAX;
+end;
+
+function MayLend(c: ClassT): boolean;
+begin
+  return credit[c] = 0 | NeedsCredit(c);
 end;
 
 -- oldest eligible entry, DEPTH when none
@@ -516,9 +530,9 @@ ruleset a0: KindT; a1: KindT; lend: 0..3; busy: boolean do
   rule "cycle"
     !drain
     & (a0 != NONE | a1 = NONE)
-    & (lend != 0 | credit[P] < LEND_MAX)
-    & (lend != 1 | credit[NP] < LEND_MAX)
-    & (lend != 2 | credit[CPL] < LEND_MAX)
+    & (lend != 0 | MayLend(P))
+    & (lend != 1 | MayLend(NP))
+    & (lend != 2 | MayLend(CPL))
     & ArrivalsFit(a0, a1)
     & (!busy | OldestEligible() < DEPTH)
   ==>
@@ -534,14 +548,13 @@ begin
   drain := true;
 end;
 
--- With no arrivals, dispatch never busy and every credit lent back at once,
--- the window must empty.
+-- With no arrivals, dispatch never busy and credits lent only for waiting
+-- entries, the window must empty.
 rule "drain cycle"
   drain & stored > 0
 ==>
 begin
-  Cycle(NONE, NONE, credit[P] < LEND_MAX, credit[NP] < LEND_MAX,
-        credit[CPL] < LEND_MAX, false);
+  Cycle(NONE, NONE, NeedsCredit(P), NeedsCredit(NP), NeedsCredit(CPL), false);
 end;
 
 rule "drained"

@@ -20,6 +20,9 @@ module fab_arb
   output logic [3:0]           disp_crd_p,
   output logic [3:0]           disp_crd_np,
   output logic [3:0]           disp_crd_cpl,
+  input  logic [3:0][1:0]      disp_need_p,
+  input  logic [3:0][1:0]      disp_need_np,
+  input  logic [3:0][1:0]      disp_need_cpl,
   input  logic [3:0]           cfg_enable,
 
   input  logic [1:0]           fab_crd_p,
@@ -47,12 +50,11 @@ module fab_arb
   // -------------------------------------------------------------------------
   // Sizes
   // -------------------------------------------------------------------------
-  localparam int         PORTS    = 4;
-  localparam int         CHANNELS = 2;
-  localparam int         CLASSES  = 3;
-  localparam int         SLOTS    = 2;
-  localparam int         SOURCES  = 3;
-  localparam logic [1:0] LEND_MAX = 2'd2;
+  localparam int PORTS    = 4;
+  localparam int CHANNELS = 2;
+  localparam int CLASSES  = 3;
+  localparam int SLOTS    = 2;
+  localparam int SOURCES  = 3;
 
   // Inputs that loops index are copied to arrays, because four-state
   // simulators reject variable indices into packed two-dimensional ports
@@ -213,6 +215,8 @@ module fab_arb
   logic [3:0]         credit_free   [CHANNELS];
   logic [8:0]         spare_q       [CLASSES];
   logic [CLASSES-1:0] spare_ok_q;
+  logic [CLASSES-1:0] spare_two_q;
+  logic [1:0]         need_q        [PORTS][CLASSES];
   logic [1:0]         lent_q        [PORTS][CLASSES];
   logic [1:0]         lend_rr_q     [CLASSES];
   logic [CLASSES-1:0] lend_go;
@@ -256,16 +260,40 @@ module fab_arb
     end
   end
 
-  // Lending, one port a class each cycle
+  // Waiting TLPs reported by the ports
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int port = 0; port < PORTS; port++) begin
+        for (int class_index = 0; class_index < CLASSES; class_index++) begin
+          need_q[port][class_index] <= '0;
+        end
+      end
+    end else begin
+      for (int port = 0; port < PORTS; port++) begin
+        need_q[port][CLASS_P]   <= disp_need_p[port];
+        need_q[port][CLASS_NP]  <= disp_need_np[port];
+        need_q[port][CLASS_CPL] <= disp_need_cpl[port];
+      end
+    end
+  end
+
+  // Lending, one port a class each cycle. A port is lent a credit for each
+  // TLP of the class waiting in its window, up to two. An enabled port that
+  // holds none is also lent one ahead of its traffic while two are spare. A
+  // credit lent ahead can sit for good at a port that never receives its
+  // class, so the last spare credit is kept for ports that wait.
   always_comb begin
     for (int class_index = 0; class_index < CLASSES; class_index++) begin
       lend_go[class_index]   = 1'b0;
       lend_port[class_index] = '0;
       for (int offset = 0; offset < PORTS; offset++) begin
         logic [1:0] port;
-        port = lend_rr_q[class_index] + 2'(offset);
-        if (!lend_go[class_index] && spare_ok_q[class_index] && cfg_enable[port]
-            && lent_q[port][class_index] != LEND_MAX) begin
+        logic       wanted;
+        logic       ahead_of_traffic;
+        port             = lend_rr_q[class_index] + 2'(offset);
+        wanted           = lent_q[port][class_index] < need_q[port][class_index];
+        ahead_of_traffic = spare_two_q[class_index] && cfg_enable[port] && lent_q[port][class_index] == 2'd0;
+        if (!lend_go[class_index] && spare_ok_q[class_index] && (wanted || ahead_of_traffic)) begin
           lend_go[class_index]   = 1'b1;
           lend_port[class_index] = port;
         end
@@ -276,9 +304,10 @@ module fab_arb
   for (genvar class_index = 0; class_index < CLASSES; class_index++) begin : gen_lend
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        spare_q[class_index]    <= '0;
-        spare_ok_q[class_index] <= 1'b0;
-        lend_rr_q[class_index]  <= '0;
+        spare_q[class_index]     <= '0;
+        spare_ok_q[class_index]  <= 1'b0;
+        spare_two_q[class_index] <= 1'b0;
+        lend_rr_q[class_index]   <= '0;
         for (int port = 0; port < PORTS; port++) begin
           lend_q[port][class_index] <= 1'b0;
           lent_q[port][class_index] <= '0;
@@ -287,8 +316,9 @@ module fab_arb
         logic [8:0] next_spare;
         next_spare = spare_q[class_index] + 9'(credit_in_q[0][class_index])
                    + 9'(credit_in_q[1][class_index]) - 9'(lend_go[class_index]);
-        spare_q[class_index]    <= next_spare;
-        spare_ok_q[class_index] <= next_spare != 9'd0;
+        spare_q[class_index]     <= next_spare;
+        spare_ok_q[class_index]  <= next_spare != 9'd0;
+        spare_two_q[class_index] <= next_spare > 9'd1;
         if (lend_go[class_index]) begin
           lend_rr_q[class_index] <= lend_port[class_index] + 2'd1;
         end

@@ -38,6 +38,11 @@ module order_window
   output logic [6:0]                   pick_dw_len,
   output logic [4:0]                   pick_cells,
 
+  // Waiting TLPs by class, for the top's lending
+  output logic [1:0]                   need_p,
+  output logic [1:0]                   need_np,
+  output logic [1:0]                   need_cpl,
+
   output logic                         window_empty
 );
 
@@ -570,7 +575,10 @@ module order_window
     .pick_lane      (pick_lane),
     .pick_row       (pick_row),
     .pick_dw_len    (pick_dw_len),
-    .pick_cells     (pick_cells)
+    .pick_cells     (pick_cells),
+    .need_p         (need_p),
+    .need_np        (need_np),
+    .need_cpl       (need_cpl)
   );
 
   always_ff @(posedge clk) begin

@@ -53,7 +53,12 @@ module ow_entries
   output logic [1:0]                    pick_lane,
   output logic [LANES-1:0][6:0]         pick_row,
   output logic [6:0]                    pick_dw_len,
-  output logic [4:0]                    pick_cells
+  output logic [4:0]                    pick_cells,
+
+  // Entries of each class, counted up to two
+  output logic [1:0]                    need_p,
+  output logic [1:0]                    need_np,
+  output logic [1:0]                    need_cpl
 );
 
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
@@ -343,6 +348,42 @@ module ow_entries
       credit_ok_p      <= pick_p   ? credit_lent_p   > 2'd1 : credit_lent_p   != 2'd0;
       credit_ok_np     <= pick_np  ? credit_lent_np  > 2'd1 : credit_lent_np  != 2'd0;
       credit_ok_cpl    <= pick_cpl ? credit_lent_cpl > 2'd1 : credit_lent_cpl != 2'd0;
+    end
+  end
+
+  // ===========================================================================
+  // Entries by class
+  // ===========================================================================
+  // The top lends fabric credits against these counts. They are taken from
+  // the valid bits, so they change two cycles after a pick or an entry.
+  logic [2:0][DEPTH-1:0] class_valid;
+  logic [2:0]            class_one;
+  logic [2:0]            class_two;
+
+  assign class_valid[0] = valid & is_p;
+  assign class_valid[1] = valid & is_np;
+  assign class_valid[2] = valid & is_cpl;
+
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      class_one[c] = 1'b0;
+      class_two[c] = 1'b0;
+      for (int i = 0; i < DEPTH; i++) begin
+        class_two[c] = class_two[c] | (class_one[c] & class_valid[c][i]);
+        class_one[c] = class_one[c] | class_valid[c][i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      need_p   <= 2'd0;
+      need_np  <= 2'd0;
+      need_cpl <= 2'd0;
+    end else begin
+      need_p   <= {class_two[0], class_one[0] & ~class_two[0]};
+      need_np  <= {class_two[1], class_one[1] & ~class_two[1]};
+      need_cpl <= {class_two[2], class_one[2] & ~class_two[2]};
     end
   end
 

@@ -186,6 +186,9 @@ module ozieri_tl (
   logic [3:0]            disp_crd_p;
   logic [3:0]            disp_crd_np;
   logic [3:0]            disp_crd_cpl;
+  logic [3:0][1:0]       disp_need_p;
+  logic [3:0][1:0]       disp_need_np;
+  logic [3:0][1:0]       disp_need_cpl;
   logic [3:0]            cfg_enable;
   logic [3:0][5:0]       cfg_hdr_cap;
   logic [3:0][15:0]      sts_malformed;
@@ -224,6 +227,9 @@ module ozieri_tl (
     .disp_crd_p    (disp_crd_p[3]),
     .disp_crd_np   (disp_crd_np[3]),
     .disp_crd_cpl  (disp_crd_cpl[3]),
+    .disp_need_p   (disp_need_p[3]),
+    .disp_need_np  (disp_need_np[3]),
+    .disp_need_cpl (disp_need_cpl[3]),
     .cfg_enable    (cfg_enable[3]),
     .cfg_hdr_cap   (cfg_hdr_cap[3]),
     .sts_malformed (sts_malformed[3]),
@@ -260,6 +266,9 @@ module ozieri_tl (
     .disp_crd_p    (disp_crd_p[2]),
     .disp_crd_np   (disp_crd_np[2]),
     .disp_crd_cpl  (disp_crd_cpl[2]),
+    .disp_need_p   (disp_need_p[2]),
+    .disp_need_np  (disp_need_np[2]),
+    .disp_need_cpl (disp_need_cpl[2]),
     .cfg_enable    (cfg_enable[2]),
     .cfg_hdr_cap   (cfg_hdr_cap[2]),
     .sts_malformed (sts_malformed[2]),
@@ -296,6 +305,9 @@ module ozieri_tl (
     .disp_crd_p    (disp_crd_p[1]),
     .disp_crd_np   (disp_crd_np[1]),
     .disp_crd_cpl  (disp_crd_cpl[1]),
+    .disp_need_p   (disp_need_p[1]),
+    .disp_need_np  (disp_need_np[1]),
+    .disp_need_cpl (disp_need_cpl[1]),
     .cfg_enable    (cfg_enable[1]),
     .cfg_hdr_cap   (cfg_hdr_cap[1]),
     .sts_malformed (sts_malformed[1]),
@@ -332,6 +344,9 @@ module ozieri_tl (
     .disp_crd_p    (disp_crd_p[0]),
     .disp_crd_np   (disp_crd_np[0]),
     .disp_crd_cpl  (disp_crd_cpl[0]),
+    .disp_need_p   (disp_need_p[0]),
+    .disp_need_np  (disp_need_np[0]),
+    .disp_need_cpl (disp_need_cpl[0]),
     .cfg_enable    (cfg_enable[0]),
     .cfg_hdr_cap   (cfg_hdr_cap[0]),
     .sts_malformed (sts_malformed[0]),
@@ -377,6 +392,9 @@ module ozieri_tl (
     .disp_crd_p    (disp_crd_p),
     .disp_crd_np   (disp_crd_np),
     .disp_crd_cpl  (disp_crd_cpl),
+    .disp_need_p   (disp_need_p),
+    .disp_need_np  (disp_need_np),
+    .disp_need_cpl (disp_need_cpl),
     .cfg_enable    (cfg_enable),
     .fab_crd_p     ({fab_c1_crd_p, fab_c0_crd_p}),
     .fab_crd_np    ({fab_c1_crd_np, fab_c0_crd_np}),

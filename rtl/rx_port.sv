@@ -37,6 +37,9 @@ module rx_port
   input  logic          disp_crd_p,
   input  logic          disp_crd_np,
   input  logic          disp_crd_cpl,
+  output logic [1:0]    disp_need_p,
+  output logic [1:0]    disp_need_np,
+  output logic [1:0]    disp_need_cpl,
 
   // Configuration and status
   input  logic          cfg_enable,
@@ -312,6 +315,9 @@ module rx_port
     .pick_row     (pick_row),
     .pick_dw_len  (pick_dw_len),
     .pick_cells   (pick_cells),
+    .need_p       (disp_need_p),
+    .need_np      (disp_need_np),
+    .need_cpl     (disp_need_cpl),
     .window_empty (window_empty)
   );
 

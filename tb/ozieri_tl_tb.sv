@@ -1219,9 +1219,9 @@ module ozieri_tl_tb;
       withhold(c, withheld);
   endfunction
 
-  // Use up the fabric credits of a withheld class, those the top lends to
-  // every port included, so that no TLP of the class can leave. A spared
-  // port keeps the two credits lent to it.
+  // Use up the fabric credits of a withheld class, those lent to the ports
+  // included, so that no TLP of the class can leave. A spared port keeps any
+  // credit lent to it ahead of its traffic.
   task automatic soak(int cls, int spared = -1);
     for (int k = 0; k < NUM_PORTS; k++) begin
       if (k == spared)
@@ -1262,7 +1262,7 @@ module ozieri_tl_tb;
 
   // TLPs of a withheld class go one at a time until one stays inside. The
   // port then holds no lent credit of the class and the top has none spare,
-  // while the other ports keep the two they hold.
+  // while the other ports keep any credit lent to them ahead of traffic.
   task automatic use_up(int port, int cls, int dw, output tlp_item held);
     tlp_item x;
     int      waited;
@@ -2109,7 +2109,7 @@ module ozieri_tl_tb;
   endtask
 
   task automatic run_ring();
-    watchdog_cycles = 8000;
+    watchdog_cycles = 16000;
     load_tags(128);
     read_behind_stalled_write(2);
     for (int k = 0; k < NUM_PORTS; k++)
@@ -2124,6 +2124,88 @@ module ozieri_tl_tb;
       ring.grant_enable[0][n] = 1;
     end
     check_idle("ring");
+    scarce_credits();
+  endtask
+
+  // =========================================================================
+  // Test: scarce fabric credits
+  // =========================================================================
+  // The ring stop restarts with fewer credits of one class than the ports
+  // could hold between them, and the rest plentiful. Every TLP must still
+  // reach the fabric, wherever the idle and disabled ports are.
+  task automatic restart_credits(int cls, int first, int second);
+    for (int j = 0; j < NUM_CHANNELS; j++)
+      for (int c = 0; c < 3; c++)
+        ring.initial_credits[j][c] = FABRIC_CREDITS;
+    ring.initial_credits[0][cls] = first;
+    ring.initial_credits[1][cls] = second;
+    pulse_core_reset(10);
+    wait_cycles(100);
+  endtask
+
+  task automatic wait_all_emitted(tlp_item group[$], int timeout, string what);
+    foreach (group[i])
+      wait_emitted(group[i], timeout, what);
+  endtask
+
+  task automatic scarce_credits();
+    tlp_item group[$];
+    tlp_item others[$];
+
+    // Tag writes are registered twice before their bank, so the last ones
+    // get a few cycles to land before the core reset of the restart.
+    load_tags(64);
+    wait_cycles(8);
+
+    // one read credit, six reads at port 1
+    restart_credits(CLASS_NP, 1, 0);
+    for (int i = 0; i < 6; i++)
+      group.push_back(send(1, factory.build(T_MRD64, 8)));
+    wait_all_emitted(group, 600, "read on the only read credit");
+    drain(600, "one read credit");
+
+    // the same while port 0 is busy with writes
+    group.delete();
+    for (int i = 0; i < 6; i++) begin
+      others.push_back(send(0, factory.build(T_MWR32, 16)));
+      group.push_back(send(2, factory.build(T_MRD32, 1)));
+    end
+    wait_all_emitted(others, 600, "write beside reads on one credit");
+    wait_all_emitted(group, 600, "read on one credit beside writes");
+    drain(600, "one read credit beside writes");
+
+    // three posted credits, six writes at port 0
+    restart_credits(CLASS_P, 2, 1);
+    group.delete();
+    for (int i = 0; i < 6; i++)
+      group.push_back(send(0, factory.build(T_MWR64, 16)));
+    wait_all_emitted(group, 600, "write on three posted credits");
+    drain(600, "three posted credits");
+
+    // one completion credit on channel 1, ports 0 and 3 disabled
+    enable_port(0, 0);
+    enable_port(3, 0);
+    restart_credits(CLASS_CPL, 0, 1);
+    group.delete();
+    for (int i = 0; i < 6; i++)
+      group.push_back(send(2, factory.completion(T_CPLD, 4)));
+    wait_all_emitted(group, 600, "completion on the only completion credit");
+    drain(600, "one completion credit");
+    enable_port(0, 1);
+    enable_port(3, 1);
+
+    // plentiful again
+    restart_credits(CLASS_P, FABRIC_CREDITS, FABRIC_CREDITS);
+    for (int k = 0; k < NUM_PORTS; k++)
+      start_traffic(k, PROFILE_MIXED, 60);
+    while (generating())
+      wait_cycles(16);
+    check_idle("scarce credits");
+  endtask
+
+  task automatic run_lend();
+    watchdog_cycles = 12000;
+    scarce_credits();
   endtask
 
   // =========================================================================
@@ -2575,6 +2657,7 @@ module ozieri_tl_tb;
       "lanes":      run_lanes();
       "burst":      run_burst();
       "ring":       run_ring();
+      "lend":       run_lend();
       "core_reset": run_core_reset();
       "apb_reset":  run_apb_reset();
       "rate":       run_rate();

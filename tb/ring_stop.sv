@@ -19,7 +19,9 @@ package ring_stop_pkg;
 
   class ring_stop;
     ref_model  model;
-    int        initial_credits;
+
+    // credits granted at fab_ready, per channel and class
+    int        initial_credits [NUM_CHANNELS][3];
 
     // controls: credits not returned, or delivery held, per channel and class,
     // and withheld credits let through one at a time per class
@@ -46,13 +48,13 @@ package ring_stop_pkg;
     int        want_cseq    [NUM_PORTS];
 
     function new(ref_model scoreboard, int credits);
-      model           = scoreboard;
-      initial_credits = credits;
-      running         = 0;
+      model   = scoreboard;
+      running = 0;
       for (int j = 0; j < NUM_CHANNELS; j++)
         for (int c = 0; c < 3; c++) begin
-          grant_enable[j][c] = 1;
-          hold[j][c]         = 0;
+          initial_credits[j][c] = credits;
+          grant_enable[j][c]    = 1;
+          hold[j][c]            = 0;
         end
       stop();
     endfunction
@@ -91,7 +93,7 @@ package ring_stop_pkg;
       stop();
       for (int j = 0; j < NUM_CHANNELS; j++)
         for (int c = 0; c < 3; c++)
-          to_return[j][c] = initial_credits;
+          to_return[j][c] = initial_credits[j][c];
       model.restart();
     endfunction
 

@@ -54,8 +54,8 @@ set_output_delay {*}$outside -max 510 [get_ports fc_*]
 set_output_delay {*}$outside -min 0   [get_ports fc_*]
 
 # ---- dispatch to the fabric arbiter ---------------------------------------
-set_output_delay {*}$outside -max 750 [get_ports {disp_valid disp_sop disp_eop disp_class[*] disp_hdr[*] disp_data[*] disp_dw_len[*]}]
-set_output_delay {*}$outside -min 0   [get_ports {disp_valid disp_sop disp_eop disp_class[*] disp_hdr[*] disp_data[*] disp_dw_len[*]}]
+set_output_delay {*}$outside -max 750 [get_ports {disp_valid disp_sop disp_eop disp_class[*] disp_hdr[*] disp_data[*] disp_dw_len[*] disp_need_*}]
+set_output_delay {*}$outside -min 0   [get_ports {disp_valid disp_sop disp_eop disp_class[*] disp_hdr[*] disp_data[*] disp_dw_len[*] disp_need_*}]
 set_input_delay  {*}$outside -max 630 [get_ports disp_ready]
 set_input_delay  {*}$outside -min 0   [get_ports disp_ready]
 set_input_delay  {*}$outside -max 480 [get_ports {disp_crd_p disp_crd_np disp_crd_cpl}]
