@@ -92,6 +92,12 @@ proc report_hold_share {} {
             incr delay_count
         }
     }
-    puts [format "hold: %d buffers (%.1f um2) and %d delay cells (%.1f um2) in %.1f um2 of cells, %.2f%% (under 8%%)" \
-        $hold_count $hold_area $delay_count $delay_area $cell_area [expr {100.0 * ($hold_area + $delay_area) / $cell_area}]]
+    set share [expr {100.0 * ($hold_area + $delay_area) / $cell_area}]
+    puts [format "hold: %d buffers (%.1f um2) and %d delay cells (%.1f um2) in %.1f um2 of cells, %.2f%% (limit 8%%)" \
+        $hold_count $hold_area $delay_count $delay_area $cell_area $share]
+
+    # The database is already written, so a failed stage can still be read.
+    if {$share >= 8.0} {
+        error [format "hold: buffers and delay cells take %.2f%% of the cell area, over the specification's 8%%" $share]
+    }
 }

@@ -183,8 +183,8 @@ set hold_cells         {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75
 # pins, so legalization after the tree may move them this far (um across
 # and up). At 1,000 by 400 um, legalization had not ended after 50 minutes.
 set tree_max_displacement {200 40}
-# The top repairs no hold after the tree (tree_repair), so it places no
-# delay cells there either (flow/hold.tcl).
+# The top's hold repair after the tree (tree_repair) uses buffers alone and
+# places no delay cells (flow/hold.tcl).
 set tree_hold_target   0
 # Slew margin (%) of the electrical repair after global routing
 set route_slew_margin  10

@@ -97,6 +97,11 @@ foreach {bus width} {flit_data 512 disp_data 512 disp_hdr 256} {
 # table and the spacing to the pins on the next tracks, and any part outside
 # the die stretches the abstract's obstructions over every north pin.
 set die_top [expr {double([[$block getDieArea] yMax]) / $dbu}]
+set clock_x [snap [expr {($left + $right) / 2}] 0.012 0.048]
 place_pin -pin_name clk -layer $pin_layer_ns -pin_size {0.024 0.5} -force_to_die_boundary \
-    -location [list [snap [expr {($left + $right) / 2}] 0.012 0.048] $die_top]
-place_pins -hor_layers $pin_layer_ew -ver_layers $pin_layer_ns -corner_avoidance 2
+    -location [list $clock_x $die_top]
+
+# Signal pins keep 1 um clear of the clock pin. On the next tracks, the
+# router left M5 spacing faults between the clock and disp_data (run 31).
+set clock_keepout [format "top:%.3f-%.3f" [expr {$clock_x - 1.0}] [expr {$clock_x + 1.0}]]
+place_pins -hor_layers $pin_layer_ew -ver_layers $pin_layer_ns -corner_avoidance 2 -exclude $clock_keepout
