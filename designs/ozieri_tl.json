@@ -80,7 +80,7 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=directed",
+      "+test=directed,hdr_cap",
       "+test=malformed",
       "+test=random",
       "+test=np_block",

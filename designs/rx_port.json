@@ -69,7 +69,7 @@
     "seconds": 40,
     "instance": "dut.u_port0",
     "plusargs": [
-      "+test=directed",
+      "+test=directed,hdr_cap",
       "+test=malformed",
       "+test=random",
       "+test=np_block",

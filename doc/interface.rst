@@ -106,7 +106,7 @@ Port               Dir  Width  Clock   Description                              
 ``disp_crd_np``    in   1      clk     one non-posted fabric credit lent (pulse)
 ``disp_crd_cpl``   in   1      clk     one completion fabric credit lent (pulse)
 ``cfg_enable``     in   1      clk     credits are granted only while set
-``cfg_hdr_cap``    in   6      clk     cap on all outstanding header credits
+``cfg_hdr_cap``    in   6      clk     header credit cap, shared out by class
 ``sts_malformed``  out  16     clk     malformed TLPs, saturating                     0
 ``sts_overflow``   out  1      clk     sticky, the partner exceeded its credits       0
 ``sts_hdr_used``   out  8      clk     header slots in use                            0
@@ -133,9 +133,10 @@ bytes it carries is in the ozieri-tl Design Specification, section 3.
 
 The six limits of a port come straight from registers. Each only rises, modulo
 its width, except that a core reset returns it to 0. After ``fc_p<k>_ready``
-rises and the port is enabled, the header limits rise to 12, 6 and 12 (posted,
-non-posted, completion) and the data limits to 192, 32 and 192, and from then on
-they rise as credits return. At most one header limit rises a cycle, by one,
+rises and the port is enabled, the header limits rise to the class caps, which
+are 12, 6 and 12 (posted, non-posted, completion) with ``cfg_hdr_cap`` at 30,
+and the data limits to 192, 32 and 192. From then on they rise as credits
+return. At most one header limit rises a cycle, by one,
 and each data limit rises by at most 4 a cycle, so the initial grants take 30
 and 48 cycles.
 
@@ -319,7 +320,9 @@ Address     Register     Acc  Bits   Field                                      
 The status registers (PORT_STS, MALFORMED and FAB_CREDITS) read their reset
 values while the core is in reset. The configuration registers keep their values
 through a core reset, and the core takes them up again after the release.
-``cfg_hdr_cap`` takes values 0 to 30. A value of 0 stops header grants.
+``cfg_hdr_cap`` takes values 0 to 30. It sets the header credits that each class
+may hold outstanding (ozieri-tl Design Specification, section 5.2), and a value
+of 0 stops header grants.
 
 
 5 Requests That Meet

@@ -337,25 +337,28 @@ is U_c, the headers of that class stored plus its outstanding credits (granted
 and not yet consumed by an arriving TLP). A header credit of class c is granted
 when all of the following hold:
 
-* The outstanding credits of the class are below its cap.
-* The outstanding credits of all classes together are below ``cfg_hdr_cap``.
+* The outstanding credits of the class are below its cap H_c.
 * U_c is below the class maximum M_c.
 * U_c is below the class reserve R_c, or the shared part is not used up, that
   is, the sum over all classes of max(0, U_c - R_c) is below 128 - 20 = 108.
 
 The class values are given in the following table.
 
-=====  ===========  ===============  ===========
-Class  Reserve R_c  Outstanding cap  Maximum M_c
-=====  ===========  ===============  ===========
-P      8            12               56
-NP     4            6                24
-CPL    8            12               48
-Total  20           30               128
-=====  ===========  ===============  ===========
+=====  ===========  ======================  ===========
+Class  Reserve R_c  Outstanding cap H_c     Maximum M_c
+=====  ===========  ======================  ===========
+P      8            max(1, floor(2n / 5))   56
+NP     4            max(1, floor(n / 5))    24
+CPL    8            max(1, floor(2n / 5))   48
+Total  20           30 at n = 30            128
+=====  ===========  ======================  ===========
 
-``cfg_hdr_cap`` resets to 30. The class caps add up to 30, so a larger value acts
-as 30 and a smaller one limits the classes together.
+Here n is ``cfg_hdr_cap``, which resets to 30. A value above 30 acts as 30, and
+0 sets every H_c to 0, which stops header grants. The caps are 12, 6 and 12 at
+30, 6, 3 and 6 at 16, and 1 each below 5. They add up to at most n, or to 3 for
+n below 3. Each class is held to its own cap alone, because a credit advertised
+to a class cannot be taken back. A cap on the sum of the classes would let a
+class without traffic keep its credits and stop the others for good.
 
 Because the maxima add up to the 128 slots, every class can always reach its
 maximum, and the shared test cannot fail while the maxima hold. The header pool

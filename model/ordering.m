@@ -20,7 +20,7 @@ const
   SLOTS        : 6;
   HDR_RESERVE  : 1;    -- every class
   HDR_MAX      : 2;    -- every class, sums to SLOTS
-  HDR_OUT      : 1;    -- outstanding cap, every class
+  HDR_OUT      : 1;    -- outstanding cap, every class, as cfg_hdr_cap below 5 sets it
 
   -- data credits, lanes and rows
   LANES        : 2;

@@ -37,7 +37,6 @@ module credit_pool
 );
 
   localparam logic [5:0] HDR_MAX [3] = '{6'(HDR_MAX_P), 6'(HDR_MAX_NP), 6'(HDR_MAX_CPL)};
-  localparam logic [3:0] HDR_CAP [3] = '{4'(HDR_OUT_CAP_P), 4'(HDR_OUT_CAP_NP), 4'(HDR_OUT_CAP_CPL)};
   localparam logic [7:0] DATA_CAP [3] = '{8'(DATA_OUT_CAP_P), 8'(DATA_OUT_CAP_NP), 8'(DATA_OUT_CAP_CPL)};
 
   // ===========================================================================
@@ -91,18 +90,37 @@ module credit_pool
   // already keeps the shared part within its 108 slots.
   logic [2:0][5:0] hdr_usage;
   logic [2:0][3:0] hdr_out;
-  logic [5:0]      hdr_out_total;
+  logic [2:0][3:0] hdr_class_cap;
   logic [2:0][7:0] hdr_limit;
   logic [2:0]      hdr_want;
   logic [2:0]      hdr_grant;
   logic [1:0]      hdr_turn;
   logic [2:0]      hdr_overflow;
-  logic [5:0]      hdr_taken_total;
+
+  // cfg_hdr_cap is shared out as fixed class caps of 2n/5, n/5 and 2n/5,
+  // at least one each. Credits advertised to an idle class cannot be taken
+  // back, so a cap on the sum would let idle classes hold it for good.
+  logic [4:0] cap_clipped;
+  logic [2:0] cap_fifths;
+  logic [2:0] cap_rest;
+
+  always_comb begin
+    cap_clipped = (cfg_hdr_cap > 6'd30) ? 5'd30 : 5'(cfg_hdr_cap);
+    cap_fifths  = 3'(cap_clipped / 5'd5);
+    cap_rest    = 3'(cap_clipped - 5'(cap_fifths) * 5'd5);
+
+    hdr_class_cap[1] = (cap_fifths == '0) ? 4'd1 : 4'(cap_fifths);
+    hdr_class_cap[0] = 4'(cap_fifths) * 4'd2 + 4'(cap_rest >= 3'd3);
+    if (hdr_class_cap[0] == '0)
+      hdr_class_cap[0] = 4'd1;
+    hdr_class_cap[2] = hdr_class_cap[0];
+    if (cap_clipped == '0)
+      hdr_class_cap = '0;
+  end
 
   always_comb begin
     for (int c = 0; c < 3; c++)
-      hdr_want[c] = granting && hdr_usage[c] < HDR_MAX[c] && hdr_out[c] < HDR_CAP[c] &&
-                    hdr_out_total < cfg_hdr_cap;
+      hdr_want[c] = granting && hdr_usage[c] < HDR_MAX[c] && hdr_out[c] < hdr_class_cap[c];
 
     hdr_grant = '0;
     case (hdr_turn)
@@ -111,25 +129,22 @@ module credit_pool
       default: hdr_grant = hdr_want[0] ? 3'b001 : hdr_want[1] ? 3'b010 : hdr_want[2] ? 3'b100 : 3'b000;
     endcase
 
-    hdr_taken_total = 6'(hdr_taken[0]) + 6'(hdr_taken[1]) + 6'(hdr_taken[2]);
     for (int c = 0; c < 3; c++)
       hdr_overflow[c] = 4'(hdr_taken[c]) > hdr_out[c];
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      hdr_usage     <= '0;
-      hdr_out       <= '0;
-      hdr_out_total <= '0;
-      hdr_limit     <= '0;
-      hdr_turn      <= 2'd0;
+      hdr_usage <= '0;
+      hdr_out   <= '0;
+      hdr_limit <= '0;
+      hdr_turn  <= 2'd0;
     end else begin
       for (int c = 0; c < 3; c++) begin
         hdr_usage[c] <= hdr_usage[c] + 6'(hdr_grant[c]) - 6'(hdr_freed[c]);
         hdr_out[c]   <= hdr_out[c] + 4'(hdr_grant[c]) - 4'(hdr_taken[c]);
         hdr_limit[c] <= hdr_limit[c] + 8'(hdr_grant[c]);
       end
-      hdr_out_total <= hdr_out_total + 6'(|hdr_grant) - hdr_taken_total;
       if (hdr_grant[0])
         hdr_turn <= 2'd1;
       else if (hdr_grant[1])

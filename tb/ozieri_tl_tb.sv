@@ -232,6 +232,7 @@ module ozieri_tl_tb;
   bit          finished;
   longint      clock_count;
   longint      watchdog_cycles;
+  longint      watchdog_base;
   bit          core_reset_pin;
   bit          reset_fault_seen;
   int          generate_left   [NUM_PORTS];
@@ -290,7 +291,7 @@ module ozieri_tl_tb;
   // watchdog on raw clock edges, so it also covers the scan run
   always @(posedge clk) begin
     clock_count++;
-    if (clock_count > watchdog_cycles && !finished) begin
+    if (clock_count - watchdog_base > watchdog_cycles && !finished) begin
       model.fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
       finish_run();
     end
@@ -867,16 +868,13 @@ module ozieri_tl_tb;
       void'(send(i % 2, factory.random_tlp(PROFILE_MIXED)));
     drain(2000, "back to back");
 
-    // A lower header cap limits the classes together once credits return.
-    // Exactly the credits held are used, because a class that keeps unused
-    // credits would hold the others below the cap.
+    // A lower header cap takes effect in each class once its credits return
     apb_write(port_reg(REG_PORT_CFG, 3), port_cfg(1, 10));
     repeat (6)
       @(posedge pclk);
     wait_cycles(8);
     begin
       int held [3];
-      int total;
       held[CLASS_P]   = partner[3].room_hdr(CLASS_P, fc_ph[3]);
       held[CLASS_NP]  = partner[3].room_hdr(CLASS_NP, fc_nph[3]);
       held[CLASS_CPL] = partner[3].room_hdr(CLASS_CPL, fc_cplh[3]);
@@ -888,10 +886,10 @@ module ozieri_tl_tb;
         void'(send(3, factory.completion(T_CPL, 0)));
       drain(2000, "header cap 10");
       wait_cycles(FC_LOOP_CYCLES + 64);
-      total = partner[3].room_hdr(CLASS_P, fc_ph[3]) + partner[3].room_hdr(CLASS_NP, fc_nph[3])
-            + partner[3].room_hdr(CLASS_CPL, fc_cplh[3]);
-      if (total != 10)
-        model.fail($sformatf("port 3 holds %0d header credits with cfg_hdr_cap 10", total));
+      for (int c = 0; c < 3; c++)
+        if (header_room(3, c) != hdr_class_cap(c, 10))
+          model.fail($sformatf("port 3 holds %0d %s header credits with cfg_hdr_cap 10, expected %0d",
+                               header_room(3, c), class_name(c), hdr_class_cap(c, 10)));
     end
     apb_write(port_reg(REG_PORT_CFG, 3), port_cfg(1, HDR_CAP_RESET));
     check_idle("directed");
@@ -2285,6 +2283,52 @@ module ozieri_tl_tb;
   endtask
 
   // =========================================================================
+  // Test: header cap below the sum of the class caps
+  // =========================================================================
+  // The cap is lowered while every class holds credits, and the classes then
+  // send one at a time, so each stream runs while the idle classes keep what
+  // they hold. Each must drain and end with its own share of the cap.
+  task automatic run_hdr_cap();
+    int caps [2] = '{16, 1};
+    int cap;
+    int count;
+    int held;
+    int total;
+
+    watchdog_cycles = 6000;
+    if (model.tag_pool.size() == 0)
+      load_tags(64);
+    foreach (caps[i]) begin
+      cap = caps[i];
+      apb_write(port_reg(REG_PORT_CFG, 1), port_cfg(1, cap));
+      repeat (6)
+        @(posedge pclk);
+      wait_cycles(8);
+
+      for (int c = 0; c < 3; c++) begin
+        count = header_room(1, c) + 3 * hdr_class_cap(c, cap);
+        for (int n = 0; n < count; n++)
+          void'(send(1, class_tlp(c, (c == CLASS_CPL) ? 0 : 1)));
+        drain(1500, $sformatf("%0d %s TLPs alone with cfg_hdr_cap %0d", count, class_name(c), cap));
+        wait_cycles(64);
+        held = header_room(1, c);
+        if (held != hdr_class_cap(c, cap))
+          model.fail($sformatf("cfg_hdr_cap %0d: port 1 holds %0d %s header credits after its stream, expected %0d",
+                               cap, held, class_name(c), hdr_class_cap(c, cap)));
+      end
+
+      total = 0;
+      for (int c = 0; c < 3; c++)
+        total += header_room(1, c);
+      if (total > ((cap < 3) ? 3 : cap))
+        model.fail($sformatf("cfg_hdr_cap %0d: port 1 holds %0d header credits", cap, total));
+    end
+
+    apb_write(port_reg(REG_PORT_CFG, 1), port_cfg(1, HDR_CAP_RESET));
+    check_idle("hdr_cap");
+  endtask
+
+  // =========================================================================
   // Test: two ports at full rate
   // =========================================================================
   task automatic run_rate();
@@ -2525,6 +2569,7 @@ module ozieri_tl_tb;
     finished        = 0;
     clock_count     = 0;
     watchdog_cycles = 20000;
+    watchdog_base   = 0;
     core_reset_pin  = 1;
     reset_fault_seen   = 0;
     hold_mode       = HOLD_NONE;
@@ -2567,7 +2612,27 @@ module ozieri_tl_tb;
 
     reset_all();
     configure();
-    case (test_name)
+
+    // +test=a,b runs the tests one after the other in one run
+    begin
+      string part;
+      part = "";
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i < test_name.len() && test_name[i] != ",") begin
+          part = {part, string'(test_name[i])};
+          continue;
+        end
+        run_test(part);
+        part = "";
+      end
+    end
+    finish_run();
+  end
+
+  // Each test sets its watchdog from its own start
+  task automatic run_test(string name);
+    watchdog_base = clock_count;
+    case (name)
       "directed":   run_directed();
       "malformed":  run_malformed();
       "random":     run_random();
@@ -2577,13 +2642,13 @@ module ozieri_tl_tb;
       "ring":       run_ring();
       "core_reset": run_core_reset();
       "apb_reset":  run_apb_reset();
+      "hdr_cap":    run_hdr_cap();
       "rate":       run_rate();
       "workload":   run_workload();
       "shift":      run_shift();
       "shift_load": run_shift_load();
-      default:      model.fail($sformatf("unknown test %s", test_name));
+      default:      model.fail($sformatf("unknown test %s", name));
     endcase
-    finish_run();
-  end
+  endtask
 
 endmodule

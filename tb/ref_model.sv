@@ -39,6 +39,17 @@ package ref_model_pkg;
   localparam int HDR_MAX  [3] = '{56, 24, 48};
   localparam int HDR_SLOTS    = 128;
 
+  // Header credits a class may hold outstanding under cfg_hdr_cap
+  function automatic int hdr_class_cap(int cls, int cap);
+    int clipped;
+    int share;
+    clipped = (cap > 30) ? 30 : cap;
+    if (clipped == 0)
+      return 0;
+    share = (cls == CLASS_NP) ? clipped / 5 : 2 * clipped / 5;
+    return (share < 1) ? 1 : share;
+  endfunction
+
   // TLP life cycle
   typedef enum int {
     TLP_PENDING,
