@@ -73,7 +73,7 @@
       "+test=malformed",
       "+test=random",
       "+test=np_block",
-      "+test=lanes",
+      "+test=lanes,credit_cycles",
       "+test=burst",
       "+test=ring",
       "+test=core_reset",

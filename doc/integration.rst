@@ -186,8 +186,8 @@ payload. A NOP needs no credit.
 
 The block's credit caps are sized for a link partner that uses a new limit
 within 48 cycles of its change at ``fc_p<k>_``, counted to the first beat that
-uses it. The workload rate holds for a loop of up to about 77 cycles, and a
-slower partner loses port rate but nothing else. A TLP that exceeds its
+uses it. The workload rate holds for a loop of up to 56 cycles, and a slower
+partner loses port rate but nothing else. A TLP that exceeds its
 credits is a protocol error, which the block flags in its status, and the
 port must then be reset.
 

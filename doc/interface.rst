@@ -136,15 +136,15 @@ its width, except that a core reset returns it to 0. After ``fc_p<k>_ready``
 rises and the port is enabled, the header limits rise to the class caps, which
 are 12, 6 and 12 (posted, non-posted, completion) with ``cfg_hdr_cap`` at 30,
 and the data limits to 192, 32 and 192. From then on they rise as credits
-return. At most one header limit rises a cycle, by one,
-and each data limit rises by at most 4 a cycle, so the initial grants take 30
-and 48 cycles.
+return. At most one header limit rises a cycle, by one, and each data limit
+rises by at most 4 a cycle, so the initial grants take 30 and 48 cycles.
 
 The link partner may send a TLP of class c when, for its header limit H with
 8-bit counters and its data limit D with 12-bit counters,
 (H - (consumed headers + 1)) mod 256 < 128 and
 (D - (consumed data + needed)) mod 4096 < 2048, where "needed" is the TLP's data
-credits (payload bytes / 16, rounded up). A TLP sent beyond this sets
+credits (payload bytes / 16, rounded up). A TLP that needs more credits than
+the pool has granted, a grant not yet shown at ``fc_`` included, sets
 ``sts_overflow``.
 
 Every TLP returns its credits, a malformed one at once. The data credits of a
@@ -262,8 +262,13 @@ it in the same cycle. While ``disp_ready`` is low the partition holds its beat.
 with every beat. A pulse on ``disp_crd_p``, ``disp_crd_np`` or ``disp_crd_cpl``
 lends one fabric credit of its class, and a port holds at most two of each
 class. ``cfg_enable`` and ``cfg_hdr_cap`` come from core-domain registers that
-change only when the APB configuration is reloaded. ``sts_`` outputs come from
-registers and are read through the status handshake.
+change only when the APB configuration is reloaded. A grant can still be made in
+the cycle after the edge that samples ``cfg_enable`` low, and the limits show
+it at the next edge. ``cfg_hdr_cap`` applies from the second cycle after the
+edge that samples it. ``sts_`` outputs come from registers and are read through
+the status handshake. ``sts_hdr_used`` counts header slots from the write to the
+read of the header, and ``sts_data_used`` data cells from their arrival to the
+read of their row, both up to 3 cycles late.
 
 3.9 Scan and test
 -----------------
@@ -345,7 +350,8 @@ Credit release and grant, same class and lane  Both take effect. The grant is de
                                                that does not yet count the release, so it errs on the safe
                                                side. A row freed by a TLP whose last beat is taken in cycle
                                                t is granted again from cycle t + 3 within the reserve and
-                                               t + 4 in the shared rows.
+                                               t + 4 in the shared rows, and the limit shows it in the next
+                                               cycle.
 Arrival and release, same class                Both take effect in the same cycle.
 APB access during a core reset                 The APB registers work. Status reads its reset value.
                                                Configuration written meanwhile reaches the core after the

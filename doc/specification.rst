@@ -371,8 +371,9 @@ never wait for slots held by other classes.
 The pool has 512 data credits, one for each 16-byte cell of the data store,
 which is four lanes of 128 rows. Each class c has its own lane rotation pointer
 q_c. The next data credit granted to class c belongs to lane q_c, and q_c then
-advances by one lane. The data store uses the same rotation for the class on
-arrival (section 6.1), so both sides agree on the lane of every cell.
+advances by one lane. Every q_c is lane 0 after reset. The data store uses the
+same rotation for the class on arrival (section 6.1), so both sides agree on the
+lane of every cell.
 
 The usage U_c[L] of class c in lane L is the rows it holds there plus the
 credits granted for that lane and not yet arrived. A data credit of class c in
@@ -391,7 +392,11 @@ CPL    8                      32               192
 
 Up to four data credits of each class are granted a cycle, in four consecutive
 lanes of its rotation. A grant waits when lane q_c has no room for the class,
-even if another lane has, because the credit must land in lane q_c.
+even if another lane has, because the credit must land in lane q_c. Grants of
+one cycle are checked together: a shared row of lane L is granted only while
+the free shared rows of L cover every class that is above its reserve in L and
+whose outstanding room reaches L from its pointer, so up to two shared rows of a
+lane can stay free.
 
 The rule keeps the usage of every lane within its 128 rows, since the reserves
 add up to 18 rows and the shared part to at most 110. Every credit granted is
@@ -1169,10 +1174,12 @@ bytes a cycle. ``drain_pct`` is the TLP bytes on the fabric as a percentage of
 118 bytes a cycle.
 
 A stream of 256-byte posted writes alone needs 0.217 TLP and 3.47 data credits
-a cycle, which over the credit loop of section 15.1 is just above the posted
-caps of 12 header and 192 data credits. Such a stream runs at about 97% of the link
-rate (12 / (0.217 x 57)), under the 99% port-rate target, so the port-rate run
-uses the workload mix, which runs at the full rate.
+a cycle. Over the 60-cycle loop of a posted write (section 15.1) that is 13.0
+header credits, above the posted cap of 12, so such a stream runs at about
+12 / (0.217 x 60) = 92% of the link rate. The testbench measures 92.2% for one
+port on such writes with the 48-cycle partner loop. This is under the 99%
+port-rate target, so the port-rate run uses the workload mix, which runs at the
+full rate.
 
 
 15 Main Sizes and Area
@@ -1186,24 +1193,43 @@ The link partner is assumed to use a limit 48 cycles after it changes at
 outstanding credit then returns for its next grant after about 57 cycles: 48
 cycles of loop, 1 cycle from the grant to the ``fc_`` register, 3 cycles through
 the input register and ``tlp_extract``, 1 cycle in the pool's intake register,
-and up to 4 further beats until the record of a 272-byte TLP is complete.
+and up to 4 further beats until the record of a 272-byte TLP is complete. Data
+credits are granted four a cycle, so the 16 credits of a 256-byte write are all
+granted 3 cycles after the first and the 8 of a 128-byte completion 1 cycle
+after. A TLP is sent only once the partner holds all its credits, so its loop
+is 60 cycles for a posted write, 58 for a completion and 57 for a read.
 
-The credits a class needs outstanding are its TLP rate times that loop. At the
-workload rates of section 14 the caps hold as follows.
+The credits a class needs outstanding are its TLP rate times its loop. At the
+workload rates of section 14 the caps hold as follows, where the longest
+partner loop is the cap over the rate, less the cycles of the loop beyond the
+48 of the partner.
 
-=====  ==============  ==============  ===  ======================
-Class  Rate per cycle  Needed over 57  Cap  Longest loop sustained
-=====  ==============  ==============  ===  ======================
-P      0.140           8.0             12   85 cycles
-NP     0.070           4.0             6    85 cycles
-CPL    0.140           8.0             12   85 cycles
-=====  ==============  ==============  ===  ======================
+=====  ==============  ====  ======  ===  ====================
+Class  Rate per cycle  Loop  Needed  Cap  Longest partner loop
+=====  ==============  ====  ======  ===  ====================
+P      0.140           60    8.4     12   73 cycles
+NP     0.070           57    4.0     6    76 cycles
+CPL    0.140           58    8.1     12   75 cycles
+=====  ==============  ====  ======  ===  ====================
 
-The caps therefore sustain 0.35 TLP a cycle with the 48-cycle loop and allow a
-partner loop up to about 76 cycles before the port rate drops. The data caps
-need 0.140 x 16 x 57 = 128 posted and 0.140 x 8 x 57 = 64 completion data
-credits, well within 192. Header credits are granted one a cycle, which is
-well above the 0.35 a cycle needed.
+These loops hold for traffic at its mean rate. The workload of the testbench is
+drawn at random, and runs of posted writes above their share use up the posted
+header cap sooner, so the port rate falls below 99% at a shorter loop. The
+testbench's port-rate run, with the partner's loop set to each value, gives the
+following figures for seeds 1 to 3.
+
+============  =========================
+Partner loop  ``port_rate_pct``
+============  =========================
+48 cycles     100.00, 100.00 and 99.86
+56 cycles     99.72, 99.69 and 99.29
+58 cycles     98.89, 98.82 and 98.95
+============  =========================
+
+The design therefore sustains the workload at 99% of the link rate for a
+partner loop of up to 56 cycles. The data caps need 0.140 x 16 x 60 = 134
+posted and 0.140 x 8 x 58 = 65 completion data credits, within 192. Header
+credits are granted one a cycle, well above the 0.35 a cycle needed.
 
 15.2 Staging depth
 ------------------

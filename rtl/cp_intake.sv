@@ -20,8 +20,11 @@ module cp_intake
   input  logic [4:0]                    rel_cells,
   input  logic [1:0]                    rel_lane,
 
-  // Registered counts for the accounting stage
+  // Consumption by this cycle's records
   output logic [2:0][2:0]               hdr_taken,
+  output logic [2:0][4:1]               data_arriving,
+
+  // Consumption by last cycle's records, and returns
   output logic [2:0][8:0]               data_taken,
   output logic [2:0][2:0]               hdr_freed,
   output logic [2:0][LANES-1:0][6:0]    data_freed,
@@ -79,6 +82,34 @@ module cp_intake
     end
   end
 
+  assign hdr_taken = hdr_count;
+
+  // The next cycle's grants reach four lanes at most beyond the room that
+  // data_out leaves, so no more than four credits of this cycle's records
+  // count there. They are kept as thermometers saturating at 4 (bit i set
+  // for at least i), and a sum of two is an AND-OR, which keeps the full
+  // count of data_count off the path into the pool's grant state.
+  function automatic logic [4:1] reach_sum(input logic [4:1] a, input logic [4:1] b);
+    for (int m = 1; m <= 4; m++) begin
+      reach_sum[m] = a[m] | b[m];
+      for (int i = 1; i < m; i++)
+        reach_sum[m] = reach_sum[m] | (a[i] & b[m - i]);
+    end
+  endfunction
+
+  always_comb begin
+    logic [5:0][4:1] reach;
+    logic [2:0][4:1] pairs;
+    for (int c = 0; c < 3; c++) begin
+      for (int k = 0; k < 6; k++)
+        for (int i = 1; i <= 4; i++)
+          reach[k][i] = rec_is[k][c] && rec_cells[k] >= 9'(i);
+      for (int p = 0; p < 3; p++)
+        pairs[p] = reach_sum(reach[2 * p], reach[2 * p + 1]);
+      data_arriving[c] = reach_sum(reach_sum(pairs[0], pairs[1]), pairs[2]);
+    end
+  end
+
   // ===========================================================================
   // First stage register
   // ===========================================================================
@@ -91,13 +122,11 @@ module cp_intake
     if (!rst_n) begin
       mirror     <= '0;
       drop_valid <= '0;
-      hdr_taken  <= '0;
       data_taken <= '0;
     end else begin
       for (int c = 0; c < 3; c++)
         mirror[c] <= mirror[c] + data_count[c][1:0];
       drop_valid <= rec_valid & rec_malformed;
-      hdr_taken  <= hdr_count;
       data_taken <= data_count;
     end
   end
@@ -121,54 +150,51 @@ module cp_intake
     rows_in_lane = cells[8:2] + 7'(offset < cells[1:0]);
   endfunction
 
-  // Rows per lane of each dropped record and of the dispatch return, in a
-  // register of their own ahead of the sums
-  logic [5:0]                 drop_counted;
-  logic [5:0][1:0]            drop_counted_class;
+  // Rows per lane of each dropped record, in a register of their own ahead
+  // of the sums
+  logic [5:0][2:0]            drop_hit;
   logic [5:0][LANES-1:0][6:0] drop_rows;
   logic                       sent_counted;
-  logic [1:0]                 sent_class;
   logic [4:0]                 sent_cells;
-  logic [LANES-1:0][2:0]      sent_rows;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      drop_counted <= '0;
+      drop_hit     <= '0;
       sent_counted <= 1'b0;
     end else begin
-      drop_counted <= drop_valid;
+      for (int k = 0; k < 6; k++)
+        for (int c = 0; c < 3; c++)
+          drop_hit[k][c] <= drop_valid[k] && drop_class[k] == 2'(c);
       sent_counted <= rel_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    drop_counted_class <= drop_class;
-    sent_class         <= rel_class;
-    sent_cells         <= rel_cells;
-    for (int l = 0; l < LANES; l++) begin
+    sent_cells <= rel_cells;
+    for (int l = 0; l < LANES; l++)
       for (int k = 0; k < 6; k++)
         drop_rows[k][l] <= rows_in_lane(drop_cells[k], drop_start[k], 2'(l));
-      sent_rows[l] <= 3'(rows_in_lane(9'(rel_cells), rel_lane, 2'(l)));
-    end
   end
 
   logic [2:0][2:0]            hdr_count_freed;
   logic [2:0][LANES-1:0][6:0] data_count_freed;
 
-  // Seven terms a class and lane, added as a tree
+  // Seven terms a class and lane, added as a tree. The dispatch return
+  // enters straight from the dispatch register, so data_freed carries it in
+  // the cycle after rel_valid.
   always_comb begin
     for (int c = 0; c < 3; c++) begin
       logic [6:0]      hits;
       logic [6:0][6:0] rows;
-      hits[6] = sent_counted && sent_class == 2'(c);
+      hits[6] = rel_valid && rel_class == 2'(c);
       for (int k = 0; k < 6; k++)
-        hits[k] = drop_counted[k] && drop_counted_class[k] == 2'(c);
+        hits[k] = drop_hit[k][c];
       hdr_count_freed[c] = 3'(hits[0]) + 3'(hits[1]) + 3'(hits[2]) + 3'(hits[3]) +
                            3'(hits[4]) + 3'(hits[5]) + 3'(hits[6]);
       for (int l = 0; l < LANES; l++) begin
         for (int k = 0; k < 6; k++)
           rows[k] = hits[k] ? drop_rows[k][l] : 7'd0;
-        rows[6] = hits[6] ? 7'(sent_rows[l]) : 7'd0;
+        rows[6] = hits[6] ? rows_in_lane(9'(rel_cells), rel_lane, 2'(l)) : 7'd0;
         data_count_freed[c][l] = ((rows[0] + rows[1]) + (rows[2] + rows[3])) +
                                  ((rows[4] + rows[5]) + rows[6]);
       end

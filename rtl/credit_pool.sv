@@ -60,6 +60,7 @@ module credit_pool
   // Consumption and returns
   // ===========================================================================
   logic [2:0][2:0]            hdr_taken;
+  logic [2:0][4:1]            data_arriving;
   logic [2:0][8:0]            data_taken;
   logic [2:0][2:0]            hdr_freed;
   logic [2:0][LANES-1:0][6:0] data_freed;
@@ -76,6 +77,7 @@ module credit_pool
     .rel_cells     (rel_cells),
     .rel_lane      (rel_lane),
     .hdr_taken     (hdr_taken),
+    .data_arriving (data_arriving),
     .data_taken    (data_taken),
     .hdr_freed     (hdr_freed),
     .data_freed    (data_freed),
@@ -99,23 +101,32 @@ module credit_pool
 
   // cfg_hdr_cap is shared out as fixed class caps of 2n/5, n/5 and 2n/5,
   // at least one each. Credits advertised to an idle class cannot be taken
-  // back, so a cap on the sum would let idle classes hold it for good.
-  logic [4:0] cap_clipped;
-  logic [2:0] cap_fifths;
-  logic [2:0] cap_rest;
+  // back, so a cap on the sum would let idle classes hold it for good. The
+  // caps are registered to keep the division off the grant path.
+  logic [4:0]      cap_clipped;
+  logic [2:0]      cap_fifths;
+  logic [2:0]      cap_rest;
+  logic [2:0][3:0] class_cap_next;
 
   always_comb begin
     cap_clipped = (cfg_hdr_cap > 6'd30) ? 5'd30 : 5'(cfg_hdr_cap);
     cap_fifths  = 3'(cap_clipped / 5'd5);
     cap_rest    = 3'(cap_clipped - 5'(cap_fifths) * 5'd5);
 
-    hdr_class_cap[1] = (cap_fifths == '0) ? 4'd1 : 4'(cap_fifths);
-    hdr_class_cap[0] = 4'(cap_fifths) * 4'd2 + 4'(cap_rest >= 3'd3);
-    if (hdr_class_cap[0] == '0)
-      hdr_class_cap[0] = 4'd1;
-    hdr_class_cap[2] = hdr_class_cap[0];
+    class_cap_next[1] = (cap_fifths == '0) ? 4'd1 : 4'(cap_fifths);
+    class_cap_next[0] = 4'(cap_fifths) * 4'd2 + 4'(cap_rest >= 3'd3);
+    if (class_cap_next[0] == '0)
+      class_cap_next[0] = 4'd1;
+    class_cap_next[2] = class_cap_next[0];
     if (cap_clipped == '0)
-      hdr_class_cap = '0;
+      class_cap_next = '0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      hdr_class_cap <= '0;
+    else
+      hdr_class_cap <= class_cap_next;
   end
 
   always_comb begin
@@ -240,15 +251,17 @@ module credit_pool
   end
 
   // Next state: every quantity is prepared for each grant count from the
-  // registers, and the count only selects. The grant count is also kept in
-  // a register (last_grants), and the outstanding count and the limit take
-  // it a cycle later, which keeps their adders off the grant path. The room
-  // check adds it back. This cycle's consumption counts a cycle later, which
-  // can only make the check stricter.
-  logic [2:0][8:1]             out_fits;
+  // registers, and the count only selects. data_out takes the records of a
+  // cycle one cycle late, from data_taken. The lanes asked for next take
+  // them at once, from data_arriving, so that credits consumed in one cycle
+  // are granted again in the next.
+  logic [2:0][8:0]             out_fits;
+  logic [2:0][4:0]             arriving;
+  logic [2:0][8:1]             room_reaches;
   logic [2:0][4:0][1:0]        rotation_next;
-  logic [2:0][2:0]             last_grants;
   logic [2:0][4:0][LANES-1:0]  ask_lane_next;
+  logic [2:0][4:0][7:0]        data_out_next;
+  logic [2:0][4:0][11:0]       data_limit_next;
   logic                        granting_next;
 
   assign granting_next = cfg_enable;
@@ -256,39 +269,66 @@ module credit_pool
   always_comb begin
     logic [1:0] distance;
     for (int c = 0; c < 3; c++) begin
+      // j more credits fit beside the outstanding ones, counted without this
+      // cycle's records
+      out_fits[c][0] = 1'b1;
       for (int j = 1; j <= 8; j++)
-        out_fits[c][j] = {1'b0, data_out[c]} + 9'(last_grants[c]) + 9'(j) <= 9'(DATA_CAP[c]);
+        out_fits[c][j] = 10'(data_out[c]) + 10'(j) <= 10'(DATA_CAP[c]) + 10'(data_taken[c]);
+
+      // m more fit once this cycle's records are counted
+      arriving[c] = {data_arriving[c], 1'b1};
+      for (int m = 1; m <= 8; m++) begin
+        room_reaches[c][m] = 1'b0;
+        for (int i = 0; i <= 4 && i <= m; i++)
+          room_reaches[c][m] = room_reaches[c][m] | (out_fits[c][m - i] & arriving[c][i]);
+      end
+
       for (int k = 0; k <= 4; k++) begin
-        rotation_next[c][k] = rotation[c] + 2'(k);
+        rotation_next[c][k]   = rotation[c] + 2'(k);
+        data_out_next[c][k]   = data_out[c] - 8'(data_taken[c]) + 8'(k);
+        data_limit_next[c][k] = data_limit[c] + 12'(k);
         // The lane at distance d from the new pointer is asked for when the
         // room left covers d+1 more credits
         for (int l = 0; l < LANES; l++) begin
-          distance              = 2'(l) - rotation_next[c][k];
-          ask_lane_next[c][k][l] = granting_next && out_fits[c][k + 1 + int'(distance)];
+          distance               = 2'(l) - rotation_next[c][k];
+          ask_lane_next[c][k][l] = granting_next && room_reaches[c][k + 1 + int'(distance)];
         end
+      end
+    end
+  end
+
+  // grant_count is one-hot, so the selects are plain AND-OR
+  logic [2:0][1:0]       rotation_chosen;
+  logic [2:0][LANES-1:0] ask_lane_chosen;
+  logic [2:0][7:0]       data_out_chosen;
+  logic [2:0][11:0]      data_limit_chosen;
+
+  always_comb begin
+    rotation_chosen   = '0;
+    ask_lane_chosen   = '0;
+    data_out_chosen   = '0;
+    data_limit_chosen = '0;
+    for (int c = 0; c < 3; c++) begin
+      for (int k = 0; k <= 4; k++) begin
+        rotation_chosen[c]   = rotation_chosen[c]   | (rotation_next[c][k]   & {2{grant_count[c][k]}});
+        ask_lane_chosen[c]   = ask_lane_chosen[c]   | (ask_lane_next[c][k]   & {LANES{grant_count[c][k]}});
+        data_out_chosen[c]   = data_out_chosen[c]   | (data_out_next[c][k]   & {8{grant_count[c][k]}});
+        data_limit_chosen[c] = data_limit_chosen[c] | (data_limit_next[c][k] & {12{grant_count[c][k]}});
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rotation    <= '0;
-      data_out    <= '0;
-      data_limit  <= '0;
-      last_grants <= '0;
-      ask_lane    <= '0;
+      rotation   <= '0;
+      data_out   <= '0;
+      data_limit <= '0;
+      ask_lane   <= '0;
     end else begin
-      for (int c = 0; c < 3; c++) begin
-        for (int k = 0; k <= 4; k++) begin
-          if (grant_count[c][k]) begin
-            rotation[c]    <= rotation_next[c][k];
-            ask_lane[c]    <= ask_lane_next[c][k];
-            last_grants[c] <= 3'(k);
-          end
-        end
-        data_out[c]   <= data_out[c] + 8'(last_grants[c]) - 8'(data_taken[c]);
-        data_limit[c] <= data_limit[c] + 12'(last_grants[c]);
-      end
+      rotation   <= rotation_chosen;
+      ask_lane   <= ask_lane_chosen;
+      data_out   <= data_out_chosen;
+      data_limit <= data_limit_chosen;
     end
   end
 

@@ -8,6 +8,9 @@ package link_partner_pkg;
   // cycles without a TLP of the port on the fabric before its usage is counted
   localparam int QUIET_CYCLES = 40;
 
+  // longest flow-control loop that +fc_loop may set
+  localparam int LOOP_MAX = 128;
+
   class link_partner;
     ref_model     model;
     rng           random;
@@ -19,6 +22,7 @@ package link_partner_pkg;
     bit           junk_while_down;
     bit           check_caps;
     int           lookahead;
+    int           loop_cycles;
 
     // TLP bytes committed to the stream, and the TLPs they belong to
     byte unsigned stream[$];
@@ -39,8 +43,8 @@ package link_partner_pkg;
     // credits consumed, and the limits as seen one loop latency late
     bit [7:0]     used_hdr      [3];
     bit [11:0]    used_data     [3];
-    bit [7:0]     seen_hdr      [FC_LOOP_CYCLES][3];
-    bit [11:0]    seen_data     [FC_LOOP_CYCLES][3];
+    bit [7:0]     seen_hdr      [LOOP_MAX][3];
+    bit [11:0]    seen_data     [LOOP_MAX][3];
     bit [7:0]     last_hdr      [3];
     bit [11:0]    last_data     [3];
     longint       limits_moved;
@@ -55,6 +59,7 @@ package link_partner_pkg;
       junk_while_down  = 0;
       check_caps       = 1;
       lookahead        = 64;
+      loop_cycles      = FC_LOOP_CYCLES;
       in_flit          = 0;
       beat             = 0;
       down             = 1;
@@ -83,7 +88,7 @@ package link_partner_pkg;
         used_data[c] = 0;
         last_hdr[c]  = 0;
         last_data[c] = 0;
-        for (int d = 0; d < FC_LOOP_CYCLES; d++) begin
+        for (int d = 0; d < LOOP_MAX; d++) begin
           seen_hdr[d][c]  = 0;
           seen_data[d][c] = 0;
         end
@@ -302,7 +307,7 @@ package link_partner_pkg;
       end
       check_limits(limit_hdr, limit_data);
 
-      // late view: this slot was written FC_LOOP_CYCLES cycles ago
+      // late view: this slot was written loop_cycles cycles ago
       slot = history_index;
 
       // start a flit only with something to send
@@ -366,7 +371,7 @@ package link_partner_pkg;
         seen_hdr[history_index][c]  = limit_hdr[c];
         seen_data[history_index][c] = limit_data[c];
       end
-      history_index = (history_index + 1) % FC_LOOP_CYCLES;
+      history_index = (history_index + 1) % loop_cycles;
     endfunction
   endclass
 

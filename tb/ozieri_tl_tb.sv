@@ -24,6 +24,7 @@ module ozieri_tl_tb;
   localparam int     WINDOW_DEPTH     = 16;
   localparam int     WINDOW_NP_CAP    = 12;
   localparam int     CREDIT_TO_FABRIC = 20;   // fabric credit pulse to the first beat of a TLP waiting for it
+  localparam int     TAKEN_TO_FABRIC  = 3;    // last beat taken from an idle port to the same beat on an idle channel
 
   // APB register map
   localparam bit [11:0] REG_ID          = 12'h000;
@@ -233,6 +234,7 @@ module ozieri_tl_tb;
   longint      clock_count;
   longint      watchdog_cycles;
   longint      watchdog_base;
+  int          loop_cycles;
   bit          core_reset_pin;
   bit          reset_fault_seen;
   int          generate_left   [NUM_PORTS];
@@ -249,6 +251,9 @@ module ozieri_tl_tb;
   longint      train_first;
   longint      train_last;
   int          train_beats;
+  int          trace_port;
+  int          trace_class;
+  bit [11:0]   trace_limit     [longint];
 
   // =========================================================================
   // Clocks
@@ -350,6 +355,8 @@ module ozieri_tl_tb;
         train_last = model.cycle;
         train_beats++;
       end
+    if (trace_port >= 0)
+      trace_limit[model.cycle] = data_limit(trace_port, trace_class);
     schedule_holds();
     ring.step(fab_ready && !model.link_down, beats, credit);
     for (int j = 0; j < NUM_CHANNELS; j++) begin
@@ -2329,23 +2336,110 @@ module ozieri_tl_tb;
   endtask
 
   // =========================================================================
+  // Test: credit return cycles
+  // =========================================================================
+  // One fabric credit lets the oldest blocked 256-byte TLP of the class
+  // leave, and the bench finds the cycle t in which the top took its last
+  // beat from the fabric output. Its 16 data credits must come back as four
+  // rises of 4, the first at t + offset.
+  task automatic check_return_cycles(int port, int cls, tlp_item leaving, int offset, string what);
+    longint taken;
+    longint rise;
+    int     rises;
+    int     step_size;
+
+    trace_port  = port;
+    trace_class = cls;
+    trace_limit.delete();
+    train_port  = port;
+    train_beats = 0;
+    ring.return_one(cls);
+    wait_emitted(leaving, 200, what);
+    wait_cycles(40);
+    train_port = -1;
+    trace_port = -1;
+    if (train_beats != 4) begin
+      model.fail($sformatf("%s: %0d beats of port %0d on the fabric, expected 4", what, train_beats, port));
+      return;
+    end
+    taken = train_last - TAKEN_TO_FABRIC;
+
+    rises = 0;
+    foreach (trace_limit[cycle]) begin
+      if (!trace_limit.exists(cycle - 1) || trace_limit[cycle] == trace_limit[cycle - 1])
+        continue;
+      step_size = int'(12'(trace_limit[cycle] - trace_limit[cycle - 1]));
+      rise      = taken + offset + rises;
+      if (cycle != rise || step_size != 4)
+        model.fail($sformatf("%s: %s data limit of port %0d rose by %0d at t + %0d, expected 4 at t + %0d",
+                             what, class_name(cls), port, step_size, cycle - taken, rise - taken));
+      rises++;
+    end
+    if (rises != 4)
+      model.fail($sformatf("%s: %s data limit of port %0d rose %0d times, expected 4", what, class_name(cls),
+                           port, rises));
+  endtask
+
+  task automatic run_credit_cycles();
+    tlp_item held;
+    tlp_item writes[$];
+
+    watchdog_cycles = 9000;
+    if (model.tag_pool.size() == 0)
+      load_tags(64);
+
+    // Reserve rows: completions hold the shared rows of port 2, and two
+    // blocked writes hold the posted reserve with no credit outstanding.
+    withhold(CLASS_CPL, 1);
+    shared_rows_taken(2);
+    withhold(CLASS_P, 1);
+    use_up(2, CLASS_P, 64, held);
+    writes.push_back(send(2, factory.build(T_MWR64, 64)));
+    wait_data_limit_still(2, CLASS_P, 2000, "writes on the posted reserve");
+    if (partner[2].room_data(CLASS_P, fc_pd[2]) != 0)
+      model.fail($sformatf("bench: port 2 holds %0d posted data credits on a full reserve",
+                           partner[2].room_data(CLASS_P, fc_pd[2])));
+    check_return_cycles(2, CLASS_P, held, 4, "reserve rows");
+    withhold(CLASS_P, 0);
+    wait_emitted(writes[0], 400, "second write on the posted reserve");
+    withhold(CLASS_P, 1);
+    writes.delete();
+
+    // Shared rows: blocked writes of port 0 hold every shared row
+    use_up(0, CLASS_P, 64, held);
+    writes.push_back(held);
+    for (int i = 0; i < 28; i++)
+      writes.push_back(send(0, factory.build(T_MWR64, 64)));
+    wait_data_limit_still(0, CLASS_P, 4000, "blocked writes");
+    check_shared_rows_used(0, writes, "blocked writes");
+    check_return_cycles(0, CLASS_P, held, 5, "shared rows");
+
+    withhold_all(0);
+    check_idle("credit_cycles");
+  endtask
+
+  // =========================================================================
   // Test: two ports at full rate
   // =========================================================================
+  // +posted_stream measures port 0 alone on 256-byte posted writes instead
   task automatic run_rate();
     real rate;
     real worst;
+    bit  posted;
 
     watchdog_cycles = 10000;
     load_tags(64);
-    start_traffic(0, PROFILE_WORKLOAD, 100000);
-    start_traffic(2, PROFILE_WORKLOAD, 100000);
+    posted = $test$plusargs("posted_stream");
+    start_traffic(0, posted ? PROFILE_POSTED : PROFILE_WORKLOAD, 100000);
+    if (!posted)
+      start_traffic(2, PROFILE_WORKLOAD, 100000);
     wait_cycles(800);
     model.open_window();
     wait_cycles(2500);
     model.close_window();
     worst = 1000.0;
     foreach (model.port_bytes[k]) begin
-      if (k != 0 && k != 2)
+      if (k != 0 && (k != 2 || posted))
         continue;
       rate = 100.0 * real'(model.port_bytes[k]) / (59.0 * real'(model.window_cycles));
       model.note($sformatf("port %0d: %0d TLP bytes in %0d cycles, %.2f%%", k, model.port_bytes[k],
@@ -2574,6 +2668,8 @@ module ozieri_tl_tb;
     reset_fault_seen   = 0;
     hold_mode       = HOLD_NONE;
     train_port      = -1;
+    trace_port      = -1;
+    trace_class     = CLASS_P;
     train_beats     = 0;
     rst_n           = 0;
     presetn         = 0;
@@ -2607,6 +2703,9 @@ module ozieri_tl_tb;
     tags    = new(model, random);
     for (int k = 0; k < NUM_PORTS; k++)
       partner[k] = new(model, random, k);
+    if ($value$plusargs("fc_loop=%d", loop_cycles))
+      for (int k = 0; k < NUM_PORTS; k++)
+        partner[k].loop_cycles = loop_cycles;
     model.quiet_from = SETTLE_CYCLES + RESET_GRACE;
     stepping = 1;
 
@@ -2643,6 +2742,7 @@ module ozieri_tl_tb;
       "core_reset": run_core_reset();
       "apb_reset":  run_apb_reset();
       "hdr_cap":    run_hdr_cap();
+      "credit_cycles": run_credit_cycles();
       "rate":       run_rate();
       "workload":   run_workload();
       "shift":      run_shift();

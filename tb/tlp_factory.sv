@@ -48,7 +48,8 @@ package tlp_factory_pkg;
     PROFILE_MIXED,
     PROFILE_SHORT,
     PROFILE_MINIMUM,
-    PROFILE_ONE_DW
+    PROFILE_ONE_DW,
+    PROFILE_POSTED
   } profile_e;
 
   class tlp_factory;
@@ -206,6 +207,9 @@ package tlp_factory_pkg;
             return build(T_MRD64, 32, 0, 0, 0, 0, pick_requester(), random.below(1024));
           return completion(T_CPLD, 32);
         end
+
+        PROFILE_POSTED:
+          return build(T_MWR64, 64, 0, 0, 0, 0, pick_requester());
 
         PROFILE_ONE_DW: begin
           pick = random.below(3);
