@@ -80,11 +80,11 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=directed",
+      "+test=directed,hdr_cap",
       "+test=malformed",
       "+test=random",
       "+test=np_block",
-      "+test=lanes",
+      "+test=lanes,credit_cycles",
       "+test=burst",
       "+test=ring",
       "+test=core_reset",

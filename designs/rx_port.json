@@ -69,11 +69,11 @@
     "seconds": 40,
     "instance": "dut.u_port0",
     "plusargs": [
-      "+test=directed",
+      "+test=directed,hdr_cap",
       "+test=malformed",
       "+test=random",
       "+test=np_block",
-      "+test=lanes",
+      "+test=lanes,credit_cycles",
       "+test=burst",
       "+test=ring",
       "+test=core_reset",

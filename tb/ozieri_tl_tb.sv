@@ -24,6 +24,7 @@ module ozieri_tl_tb;
   localparam int     WINDOW_DEPTH     = 16;
   localparam int     WINDOW_NP_CAP    = 12;
   localparam int     CREDIT_TO_FABRIC = 20;   // fabric credit pulse to the first beat of a TLP waiting for it
+  localparam int     TAKEN_TO_FABRIC  = 3;    // last beat taken from an idle port to the same beat on an idle channel
 
   // APB register map
   localparam bit [11:0] REG_ID          = 12'h000;
@@ -232,6 +233,8 @@ module ozieri_tl_tb;
   bit          finished;
   longint      clock_count;
   longint      watchdog_cycles;
+  longint      watchdog_base;
+  int          loop_cycles;
   bit          core_reset_pin;
   bit          reset_fault_seen;
   int          generate_left   [NUM_PORTS];
@@ -248,6 +251,9 @@ module ozieri_tl_tb;
   longint      train_first;
   longint      train_last;
   int          train_beats;
+  int          trace_port;
+  int          trace_class;
+  bit [11:0]   trace_limit     [longint];
 
   // =========================================================================
   // Clocks
@@ -290,7 +296,7 @@ module ozieri_tl_tb;
   // watchdog on raw clock edges, so it also covers the scan run
   always @(posedge clk) begin
     clock_count++;
-    if (clock_count > watchdog_cycles && !finished) begin
+    if (clock_count - watchdog_base > watchdog_cycles && !finished) begin
       model.fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
       finish_run();
     end
@@ -349,6 +355,8 @@ module ozieri_tl_tb;
         train_last = model.cycle;
         train_beats++;
       end
+    if (trace_port >= 0)
+      trace_limit[model.cycle] = data_limit(trace_port, trace_class);
     schedule_holds();
     ring.step(fab_ready && !model.link_down, beats, credit);
     for (int j = 0; j < NUM_CHANNELS; j++) begin
@@ -867,16 +875,13 @@ module ozieri_tl_tb;
       void'(send(i % 2, factory.random_tlp(PROFILE_MIXED)));
     drain(2000, "back to back");
 
-    // A lower header cap limits the classes together once credits return.
-    // Exactly the credits held are used, because a class that keeps unused
-    // credits would hold the others below the cap.
+    // A lower header cap takes effect in each class once its credits return
     apb_write(port_reg(REG_PORT_CFG, 3), port_cfg(1, 10));
     repeat (6)
       @(posedge pclk);
     wait_cycles(8);
     begin
       int held [3];
-      int total;
       held[CLASS_P]   = partner[3].room_hdr(CLASS_P, fc_ph[3]);
       held[CLASS_NP]  = partner[3].room_hdr(CLASS_NP, fc_nph[3]);
       held[CLASS_CPL] = partner[3].room_hdr(CLASS_CPL, fc_cplh[3]);
@@ -888,10 +893,10 @@ module ozieri_tl_tb;
         void'(send(3, factory.completion(T_CPL, 0)));
       drain(2000, "header cap 10");
       wait_cycles(FC_LOOP_CYCLES + 64);
-      total = partner[3].room_hdr(CLASS_P, fc_ph[3]) + partner[3].room_hdr(CLASS_NP, fc_nph[3])
-            + partner[3].room_hdr(CLASS_CPL, fc_cplh[3]);
-      if (total != 10)
-        model.fail($sformatf("port 3 holds %0d header credits with cfg_hdr_cap 10", total));
+      for (int c = 0; c < 3; c++)
+        if (header_room(3, c) != hdr_class_cap(c, 10))
+          model.fail($sformatf("port 3 holds %0d %s header credits with cfg_hdr_cap 10, expected %0d",
+                               header_room(3, c), class_name(c), hdr_class_cap(c, 10)));
     end
     apb_write(port_reg(REG_PORT_CFG, 3), port_cfg(1, HDR_CAP_RESET));
     check_idle("directed");
@@ -2367,23 +2372,156 @@ module ozieri_tl_tb;
   endtask
 
   // =========================================================================
+  // Test: header cap below the sum of the class caps
+  // =========================================================================
+  // The cap is lowered while every class holds credits, and the classes then
+  // send one at a time, so each stream runs while the idle classes keep what
+  // they hold. Each must drain and end with its own share of the cap.
+  task automatic run_hdr_cap();
+    int caps [2] = '{16, 1};
+    int cap;
+    int count;
+    int held;
+    int total;
+
+    watchdog_cycles = 6000;
+    if (model.tag_pool.size() == 0)
+      load_tags(64);
+    foreach (caps[i]) begin
+      cap = caps[i];
+      apb_write(port_reg(REG_PORT_CFG, 1), port_cfg(1, cap));
+      repeat (6)
+        @(posedge pclk);
+      wait_cycles(8);
+
+      for (int c = 0; c < 3; c++) begin
+        count = header_room(1, c) + 3 * hdr_class_cap(c, cap);
+        for (int n = 0; n < count; n++)
+          void'(send(1, class_tlp(c, (c == CLASS_CPL) ? 0 : 1)));
+        drain(1500, $sformatf("%0d %s TLPs alone with cfg_hdr_cap %0d", count, class_name(c), cap));
+        wait_cycles(64);
+        held = header_room(1, c);
+        if (held != hdr_class_cap(c, cap))
+          model.fail($sformatf("cfg_hdr_cap %0d: port 1 holds %0d %s header credits after its stream, expected %0d",
+                               cap, held, class_name(c), hdr_class_cap(c, cap)));
+      end
+
+      total = 0;
+      for (int c = 0; c < 3; c++)
+        total += header_room(1, c);
+      if (total > ((cap < 3) ? 3 : cap))
+        model.fail($sformatf("cfg_hdr_cap %0d: port 1 holds %0d header credits", cap, total));
+    end
+
+    apb_write(port_reg(REG_PORT_CFG, 1), port_cfg(1, HDR_CAP_RESET));
+    check_idle("hdr_cap");
+  endtask
+
+  // =========================================================================
+  // Test: credit return cycles
+  // =========================================================================
+  // One fabric credit lets the oldest blocked 256-byte TLP of the class
+  // leave, and the bench finds the cycle t in which the top took its last
+  // beat from the fabric output. Its 16 data credits must come back as four
+  // rises of 4, the first at t + offset.
+  task automatic check_return_cycles(int port, int cls, tlp_item leaving, int offset, string what);
+    longint taken;
+    longint rise;
+    int     rises;
+    int     step_size;
+
+    trace_port  = port;
+    trace_class = cls;
+    trace_limit.delete();
+    train_port  = port;
+    train_beats = 0;
+    ring.return_one(cls);
+    wait_emitted(leaving, 200, what);
+    wait_cycles(40);
+    train_port = -1;
+    trace_port = -1;
+    if (train_beats != 4) begin
+      model.fail($sformatf("%s: %0d beats of port %0d on the fabric, expected 4", what, train_beats, port));
+      return;
+    end
+    taken = train_last - TAKEN_TO_FABRIC;
+
+    rises = 0;
+    foreach (trace_limit[cycle]) begin
+      if (!trace_limit.exists(cycle - 1) || trace_limit[cycle] == trace_limit[cycle - 1])
+        continue;
+      step_size = int'(12'(trace_limit[cycle] - trace_limit[cycle - 1]));
+      rise      = taken + offset + rises;
+      if (cycle != rise || step_size != 4)
+        model.fail($sformatf("%s: %s data limit of port %0d rose by %0d at t + %0d, expected 4 at t + %0d",
+                             what, class_name(cls), port, step_size, cycle - taken, rise - taken));
+      rises++;
+    end
+    if (rises != 4)
+      model.fail($sformatf("%s: %s data limit of port %0d rose %0d times, expected 4", what, class_name(cls),
+                           port, rises));
+  endtask
+
+  task automatic run_credit_cycles();
+    tlp_item held;
+    tlp_item writes[$];
+
+    watchdog_cycles = 9000;
+    if (model.tag_pool.size() == 0)
+      load_tags(64);
+
+    // Reserve rows: completions hold the shared rows of port 2, and two
+    // blocked writes hold the posted reserve with no credit outstanding.
+    withhold(CLASS_CPL, 1);
+    shared_rows_taken(2);
+    withhold(CLASS_P, 1);
+    use_up(2, CLASS_P, 64, held);
+    writes.push_back(send(2, factory.build(T_MWR64, 64)));
+    wait_data_limit_still(2, CLASS_P, 2000, "writes on the posted reserve");
+    if (partner[2].room_data(CLASS_P, fc_pd[2]) != 0)
+      model.fail($sformatf("bench: port 2 holds %0d posted data credits on a full reserve",
+                           partner[2].room_data(CLASS_P, fc_pd[2])));
+    check_return_cycles(2, CLASS_P, held, 4, "reserve rows");
+    withhold(CLASS_P, 0);
+    wait_emitted(writes[0], 400, "second write on the posted reserve");
+    withhold(CLASS_P, 1);
+    writes.delete();
+
+    // Shared rows: blocked writes of port 0 hold every shared row
+    use_up(0, CLASS_P, 64, held);
+    writes.push_back(held);
+    for (int i = 0; i < 28; i++)
+      writes.push_back(send(0, factory.build(T_MWR64, 64)));
+    wait_data_limit_still(0, CLASS_P, 4000, "blocked writes");
+    check_shared_rows_used(0, writes, "blocked writes");
+    check_return_cycles(0, CLASS_P, held, 5, "shared rows");
+
+    withhold_all(0);
+    check_idle("credit_cycles");
+  endtask
+
+  // =========================================================================
   // Test: two ports at full rate
   // =========================================================================
+  // +posted_stream measures port 0 alone on 256-byte posted writes instead
   task automatic run_rate();
     real rate;
     real worst;
+    bit  posted;
 
     watchdog_cycles = 10000;
     load_tags(64);
-    start_traffic(0, PROFILE_WORKLOAD, 100000);
-    start_traffic(2, PROFILE_WORKLOAD, 100000);
+    posted = $test$plusargs("posted_stream");
+    start_traffic(0, posted ? PROFILE_POSTED : PROFILE_WORKLOAD, 100000);
+    if (!posted)
+      start_traffic(2, PROFILE_WORKLOAD, 100000);
     wait_cycles(800);
     model.open_window();
     wait_cycles(2500);
     model.close_window();
     worst = 1000.0;
     foreach (model.port_bytes[k]) begin
-      if (k != 0 && k != 2)
+      if (k != 0 && (k != 2 || posted))
         continue;
       rate = 100.0 * real'(model.port_bytes[k]) / (59.0 * real'(model.window_cycles));
       model.note($sformatf("port %0d: %0d TLP bytes in %0d cycles, %.2f%%", k, model.port_bytes[k],
@@ -2607,10 +2745,13 @@ module ozieri_tl_tb;
     finished        = 0;
     clock_count     = 0;
     watchdog_cycles = 20000;
+    watchdog_base   = 0;
     core_reset_pin  = 1;
     reset_fault_seen   = 0;
     hold_mode       = HOLD_NONE;
     train_port      = -1;
+    trace_port      = -1;
+    trace_class     = CLASS_P;
     train_beats     = 0;
     rst_n           = 0;
     presetn         = 0;
@@ -2644,12 +2785,35 @@ module ozieri_tl_tb;
     tags    = new(model, random);
     for (int k = 0; k < NUM_PORTS; k++)
       partner[k] = new(model, random, k);
+    if ($value$plusargs("fc_loop=%d", loop_cycles))
+      for (int k = 0; k < NUM_PORTS; k++)
+        partner[k].loop_cycles = loop_cycles;
     model.quiet_from = SETTLE_CYCLES + RESET_GRACE;
     stepping = 1;
 
     reset_all();
     configure();
-    case (test_name)
+
+    // +test=a,b runs the tests one after the other in one run
+    begin
+      string part;
+      part = "";
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i < test_name.len() && test_name[i] != ",") begin
+          part = {part, string'(test_name[i])};
+          continue;
+        end
+        run_test(part);
+        part = "";
+      end
+    end
+    finish_run();
+  end
+
+  // Each test sets its watchdog from its own start
+  task automatic run_test(string name);
+    watchdog_base = clock_count;
+    case (name)
       "directed":   run_directed();
       "malformed":  run_malformed();
       "random":     run_random();
@@ -2660,13 +2824,14 @@ module ozieri_tl_tb;
       "lend":       run_lend();
       "core_reset": run_core_reset();
       "apb_reset":  run_apb_reset();
+      "hdr_cap":    run_hdr_cap();
+      "credit_cycles": run_credit_cycles();
       "rate":       run_rate();
       "workload":   run_workload();
       "shift":      run_shift();
       "shift_load": run_shift_load();
-      default:      model.fail($sformatf("unknown test %s", test_name));
+      default:      model.fail($sformatf("unknown test %s", name));
     endcase
-    finish_run();
-  end
+  endtask
 
 endmodule
