@@ -61,6 +61,28 @@ proc report_line {report line} {
     puts "eco: $line"
 }
 
+# Register clock pins with the slowest clock edges at SS, each with the cell
+# that drives its net and the net's loads. Sign-off holds clock slew to 60 ps
+# at TT, which no stage of the flow times.
+proc report_clock_slews {report count} {
+    set rows {}
+    foreach pin [all_registers -clock_pins] {
+        lappend rows [list [get_property $pin slew_max] $pin]
+    }
+    foreach row [lrange [lsort -real -decreasing -index 0 $rows] 0 [expr {$count - 1}]] {
+        lassign $row slew pin
+        set net    [get_nets -of_objects $pin]
+        set driver [get_pins -of_objects $net -filter "direction == output"]
+        set loads  [llength [get_pins -of_objects $net -filter "direction == input"]]
+        set source "a port"
+        if {[llength $driver] == 1} {
+            set source "[get_full_name $driver] ([get_property [get_cells -of_objects $driver] ref_name])"
+        }
+        report_line $report [format "clock slew: %.1f ps at %s, driven by %s, %d loads" $slew \
+            [get_full_name $pin] $source $loads]
+    }
+}
+
 # Scan controls are freed for hold (repair_free_ports), so that shift paths
 # are mended too, and then held at their constraint values again. Reading
 # the constraints again would set the port loads after the SPEF, which
@@ -98,6 +120,7 @@ proc router_violations {file} {
 }
 set route_violations [router_violations $out/route_drc.rpt]
 report_line $report "before: $route_violations violations left by the route stage"
+report_clock_slews $report 10
 
 # ---- memory clock buffers -------------------------------------------------
 # A memory clock buffer draws about 30 uW at the end of a row beside its
@@ -521,5 +544,6 @@ hold_scan_controls
 report_line $report [format "after: %d hold endpoints fail with the scan controls free, worst setup %.1f ps" \
     $hold_failing [sta::worst_slack -max]]
 report_line $report "after: $slew_failing pins over their slew limit with the scan controls free"
+report_clock_slews $report 10
 report_line $report "after: [llength [memory_buffer_moves $macro_halo]] memory clock buffers cover no strap pair"
 report_design_area
