@@ -7,6 +7,7 @@ module cpl_route
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 check_en,
   input  logic                 scan_en,
 
   input  logic                 tagw_ready,
@@ -127,7 +128,7 @@ module cpl_route
     // The arbiter keeps a lookup off a bank that is written, and the two
     // picks off one bank
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && check_en) begin
         one_access_per_bank : assert (!(bank_write[bank] && bank_read[bank] != 2'b00)
                                       && bank_read[bank] != 2'b11);
       end

@@ -7,6 +7,7 @@ module credit_pool
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  check_en,
 
   input  logic                  cfg_enable,
   input  logic [5:0]            cfg_hdr_cap,
@@ -163,7 +164,7 @@ module credit_pool
       .rst_n         (rst_n),
       .grant         (lane_grant[l]),
       .release_rows  (lane_freed),
-      .check_en      (!sts_overflow),
+      .check_en      (check_en && !sts_overflow),
       .below_reserve (below_reserve[l]),
       .shared_room   (shared_room[l])
     );
@@ -296,7 +297,7 @@ module credit_pool
   // ===========================================================================
   // Off once the link partner has overrun its credits
   always_ff @(posedge clk) begin
-    if (rst_n && !sts_overflow) begin
+    if (rst_n && check_en && !sts_overflow) begin
       assert (8'(hdr_usage[0]) + 8'(hdr_usage[1]) + 8'(hdr_usage[2]) <= 8'(HDR_SLOTS));
       for (int c = 0; c < 3; c++)
         assert (hdr_usage[c] >= 6'(hdr_freed[c]));

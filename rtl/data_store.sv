@@ -7,6 +7,7 @@ module data_store
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         check_en,
   input  logic                         test_mode,
   input  logic                         sram_hold,
 
@@ -82,6 +83,7 @@ module data_store
   ds_lane_assign u_assign (
     .clk           (clk),
     .rst_n         (rst_n),
+    .check_en      (check_en),
     .cell_valid    (cell_valid),
     .cell_class    (cell_class),
     .cell_drop     (cell_drop),
@@ -244,6 +246,7 @@ module data_store
     ds_lane u_lane (
       .clk       (clk),
       .rst_n     (rst_n),
+      .check_en  (check_en),
       .test_mode (test_mode),
       .sram_hold (sram_hold),
       .take      (lane_take[l]),
@@ -287,7 +290,7 @@ module data_store
 
   // An aged cell that is not written now would be lost.
   always_ff @(posedge clk) begin
-    if (rst_n)
+    if (rst_n && check_en)
       assert ((aged_wait & ~written_aged) == '0);
   end
 

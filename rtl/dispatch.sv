@@ -7,6 +7,7 @@ module dispatch
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          check_en,
   input  logic                          test_mode,
 
   // Picks from order_window
@@ -438,7 +439,7 @@ module dispatch
   // Checks
   // ===========================================================================
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && check_en) begin
       assert (!(pick_valid && tlp_count == 3'(TLP_SLOTS)));
       assert (!(hdr_rd_valid && hdr_count == 2'd2));
       assert (!(land_valid && out_valid && skid_count == 2'd2));

@@ -7,6 +7,7 @@ module ds_free_rows
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 check_en,
 
   input  logic                 free_en,
   input  logic [LANE_ROWS-1:0] free_hot,
@@ -82,7 +83,7 @@ module ds_free_rows
 
   // Freeing a row that is not held means a row was read twice.
   always_ff @(posedge clk) begin
-    if (rst_n && free_en)
+    if (rst_n && check_en && free_en)
       assert ((free & free_hot) == '0);
   end
 

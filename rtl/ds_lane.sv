@@ -7,6 +7,7 @@ module ds_lane
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 check_en,
   input  logic                 test_mode,
   input  logic                 sram_hold,
 
@@ -88,6 +89,7 @@ module ds_lane
   ds_free_rows u_free (
     .clk       (clk),
     .rst_n     (rst_n),
+    .check_en  (check_en),
     .free_en   (rd_en),
     .free_hot  (rd_hot),
     .take      (refill),
@@ -150,7 +152,7 @@ module ds_lane
   // Checks
   // ===========================================================================
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && check_en) begin
       assert (spare >= {1'b0, take});
       assert (waiting_next <= 3'd2);
       assert (!(waiting != 2'd0 && !wr_en));

@@ -7,6 +7,7 @@ module ds_lane_assign
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       check_en,
 
   input  logic [4:0]                 cell_valid,
   input  logic [4:0][1:0]            cell_class,
@@ -110,7 +111,7 @@ module ds_lane_assign
 
   // Arrival bound checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && check_en) begin
       for (int j = 0; j < 5; j++) begin
         if (cell_valid[j])
           assert (cell_class[j] != 2'd3);

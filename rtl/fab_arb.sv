@@ -7,6 +7,7 @@ module fab_arb
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 check_en,
   input  logic                 test_mode,
 
   input  logic [3:0]           disp_valid,
@@ -754,7 +755,7 @@ module fab_arb
   // Checks
   // -------------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && check_en) begin
       consumed_is_granted : assert (consumed_q == (grant_q[0] | grant_q[1]));
       read_slot_is_head   : assert (read_slot_n_q == ~rd_ptr_q);
       select_is_grant     : assert (select_n_q[0] == ~grant_q[0] && select_n_q[1] == ~grant_q[1]);
@@ -762,7 +763,7 @@ module fab_arb
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && check_en) begin
       one_port_one_channel : assert ((grant_q[0] & grant_q[1]) == '0
                                      && (!busy_q[0] || !busy_q[1] || owner_q[0] != owner_q[1]));
     end
@@ -771,7 +772,7 @@ module fab_arb
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : gen_channel_check
     // A started packet carries on with the owner's beats, never a new first beat
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && check_en) begin
         packet_continues : assert (!grant_valid[channel] || start_q[channel] == granted_sop[channel]);
       end
     end
@@ -782,7 +783,7 @@ module fab_arb
     // class on some channel, so it waits for a free channel at most, never
     // for credit. A beat moving now has taken its credit already.
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && check_en) begin
         picked_never_refused : assert (
           !(count_q[port] != 2'd0 && slot_sop[port][rd_ptr_q[port]] && !consumed[port])
           || credit_free[0][slot_class[port][rd_ptr_q[port]]]

@@ -7,6 +7,7 @@ module hdr_store
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         check_en,
   input  logic                         test_mode,
   input  logic                         sram_hold,
 
@@ -156,6 +157,7 @@ module hdr_store
   ) u_queue (
     .clk         (clk),
     .rst_n       (rst_n),
+    .check_en    (check_en),
     .test_mode   (test_mode),
     .push_valid  (push_valid),
     .push_data   (rec_hdr_dw),
@@ -174,6 +176,7 @@ module hdr_store
   ) u_ring (
     .clk       (clk),
     .rst_n     (rst_n),
+    .check_en  (check_en),
     .test_mode (test_mode),
     .wr_data   (hdr_data),
     .wr_mask   (hdr_mask),
@@ -218,6 +221,7 @@ module hdr_store
     hs_slot_list u_slots (
       .clk        (clk),
       .rst_n      (rst_n),
+      .check_en   (check_en),
       .alloc      (slot_take[m]),
       .free_en    (macro_read[m]),
       .free_row   (hdr_rd_slot[6:1]),
@@ -352,7 +356,7 @@ module hdr_store
 
   // Every record with cells has a descriptor two cycles later
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && check_en) begin
       for (int k = 0; k < 6; k++) begin
         if (has_cells_delay[1][k])
           assert (desc_valid[last_cell_delay[1][k]]);

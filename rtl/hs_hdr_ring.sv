@@ -7,6 +7,7 @@ module hs_hdr_ring #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  check_en,
   input  logic                  test_mode,
 
   // Header DWs of one beat, each with its order among them
@@ -182,7 +183,7 @@ module hs_hdr_ring #(
 
   // The DWs read in a cycle are free for the write at its end
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && check_en) begin
       assert ({4'd0, advance} <= used);
       assert (used - {4'd0, advance} + {4'd0, wr_count} <= 9'(CAPACITY));
     end

@@ -5,6 +5,7 @@
 module hs_slot_list (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       check_en,
 
   input  logic       alloc,
   input  logic       free_en,
@@ -87,7 +88,7 @@ module hs_slot_list (
 
   // A slot freed twice, or taken while none is prefetched
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && check_en) begin
       if (free_en)
         assert (!bitmap[free_row] && !(avail && row == free_row));
       if (alloc)

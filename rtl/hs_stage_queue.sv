@@ -11,6 +11,7 @@ module hs_stage_queue
 ) (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           check_en,
   input  logic                           test_mode,
 
   input  logic [5:0]                     push_valid,
@@ -258,7 +259,7 @@ module hs_stage_queue
 
   // An overflow loses headers whose credits the partner used legally
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && check_en) begin
       assert (occupancy_next <= COUNT_BITS'(CAPACITY));
       assert (pop_count <= ready_count);
     end

@@ -9,6 +9,7 @@ module order_window
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         check_en,
   input  logic                         test_mode,
 
   // Arrivals from hdr_store, index 0 older
@@ -284,6 +285,7 @@ module order_window
   ) u_queue_p (
     .clk              (clk),
     .rst_n            (rst_n),
+    .check_en         (check_en),
     .test_mode        (test_mode),
     .arrivals         (arrivals_p),
     .enter            (enter_p),
@@ -306,6 +308,7 @@ module order_window
   ) u_queue_np (
     .clk              (clk),
     .rst_n            (rst_n),
+    .check_en         (check_en),
     .test_mode        (test_mode),
     .arrivals         (arrivals_np),
     .enter            (enter_np),
@@ -328,6 +331,7 @@ module order_window
   ) u_queue_cpl (
     .clk              (clk),
     .rst_n            (rst_n),
+    .check_en         (check_en),
     .test_mode        (test_mode),
     .arrivals         (arrivals_cpl),
     .enter            (enter_cpl),
@@ -536,6 +540,7 @@ module order_window
   ) u_entries (
     .clk            (clk),
     .rst_n          (rst_n),
+    .check_en       (check_en),
     .test_mode      (test_mode),
     .enter_p        (enter_p),
     .enter_np       (enter_np),
@@ -586,7 +591,7 @@ module order_window
   // ===========================================================================
   // Cells are kept as the payload DW count rounded up to whole cells
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && check_en) begin
       for (int k = 0; k < 2; k++) begin
         if (arr_valid[k]) begin
           assert (arr_class[k] != 2'd3);

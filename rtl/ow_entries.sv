@@ -9,6 +9,7 @@ module ow_entries
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          check_en,
   input  logic                          test_mode,
 
   // Entry decision, at most one class a cycle
@@ -446,7 +447,7 @@ module ow_entries
   // ===========================================================================
   // A lent credit count never exceeds the two the top may lend
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && check_en) begin
       assert ((pick & (pick - 1'b1)) == '0);
       assert ((place & valid) == '0);
       assert (!enter_valid || space);

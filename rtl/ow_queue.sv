@@ -11,6 +11,7 @@ module ow_queue #(
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          check_en,
   input  logic                          test_mode,
 
   // Arrivals of this class this cycle, and whether the class enters the
@@ -154,7 +155,7 @@ module ow_queue #(
   // Checks
   // ===========================================================================
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && check_en) begin
       assert (!enter || head_valid || arrivals != 2'd0);
     end
   end

@@ -157,6 +157,20 @@ module ozieri_tl (
     end
   end
 
+  // Functional checks, off in test mode until the next functional reset
+  logic check_armed_q;
+  logic check_en;
+
+  always_ff @(posedge clk_top) begin
+    if (test_mode) begin
+      check_armed_q <= 1'b0;
+    end else if (!core_rst_n) begin
+      check_armed_q <= 1'b1;
+    end
+  end
+
+  assign check_en = check_armed_q && !test_mode;
+
   always_ff @(posedge clk_top) begin
     if (!core_rst_n) begin
       ready_pipe_q <= 1'b0;
@@ -365,6 +379,7 @@ module ozieri_tl (
   fab_arb u_fab_arb (
     .clk           (clk_top),
     .rst_n         (core_rst_n),
+    .check_en      (check_en),
     .test_mode     (test_mode),
     .disp_valid    (disp_valid),
     .disp_ready    (disp_ready),
@@ -417,6 +432,7 @@ module ozieri_tl (
   cpl_route u_cpl_route (
     .clk           (clk_top),
     .rst_n         (core_rst_n),
+    .check_en      (check_en),
     .scan_en       (scan_en_q),
     .tagw_ready    (tagw_ready_q),
     .tagw_valid    (tagw_valid),

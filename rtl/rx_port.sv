@@ -86,6 +86,25 @@ module rx_port
   assign disp_valid = dispatch_valid && pin_rst_n_q;
 
   // ===========================================================================
+  // Check arming
+  // ===========================================================================
+  // Scan data leaves every invariant open, so the functional checks stay off
+  // in test mode and come back with the first functional reset after it.
+  // The flag rises on the edge at which the unit resets fall.
+  logic check_armed_q;
+  logic check_en;
+
+  always_ff @(posedge clk) begin
+    if (test_mode) begin
+      check_armed_q <= 1'b0;
+    end else if (!pin_rst_n_q) begin
+      check_armed_q <= 1'b1;
+    end
+  end
+
+  assign check_en = check_armed_q && !test_mode;
+
+  // ===========================================================================
   // Beats and TLP boundaries
   // ===========================================================================
   logic                       beat_valid;
@@ -125,6 +144,7 @@ module rx_port
   tlp_extract u_tlp_extract (
     .clk           (clk),
     .rst_n         (unit_rst_n[UNIT_EXTRACT]),
+    .check_en      (check_en),
     .beat_valid    (beat_valid),
     .beat_num      (beat_num),
     .beat_data     (beat_data),
@@ -182,6 +202,7 @@ module rx_port
   data_store u_data_store (
     .clk           (clk),
     .rst_n         (unit_rst_n[UNIT_DATA]),
+    .check_en      (check_en),
     .test_mode     (test_mode),
     .sram_hold     (scan_en),
     .cell_valid    (cell_valid),
@@ -203,6 +224,7 @@ module rx_port
   hdr_store u_hdr_store (
     .clk           (clk),
     .rst_n         (unit_rst_n[UNIT_HDR]),
+    .check_en      (check_en),
     .test_mode     (test_mode),
     .sram_hold     (scan_en),
     .rec_valid     (rec_valid),
@@ -250,6 +272,7 @@ module rx_port
   credit_pool u_credit_pool (
     .clk           (clk),
     .rst_n         (unit_rst_n[UNIT_CREDIT]),
+    .check_en      (check_en),
     .cfg_enable    (cfg_enable_q),
     .cfg_hdr_cap   (cfg_hdr_cap_q),
     .rec_valid     (rec_valid),
@@ -290,6 +313,7 @@ module rx_port
   ) u_order_window (
     .clk          (clk),
     .rst_n        (unit_rst_n[UNIT_WINDOW]),
+    .check_en     (check_en),
     .test_mode    (test_mode),
     .arr_valid    (arr_valid),
     .arr_slot     (arr_slot),
@@ -318,6 +342,7 @@ module rx_port
   dispatch u_dispatch (
     .clk          (clk),
     .rst_n        (unit_rst_n[UNIT_DISPATCH]),
+    .check_en     (check_en),
     .test_mode    (test_mode),
     .pick_valid   (pick_valid),
     .pick_slot    (pick_slot),

@@ -5,6 +5,7 @@
 module tlp_extract (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                check_en,
 
   input  logic                beat_valid,
   input  logic [1:0]          beat_num,
@@ -103,6 +104,7 @@ module tlp_extract (
   tlp_walk u_walk (
     .clk                   (clk),
     .rst_n                 (rst_n),
+    .check_en              (check_en),
     .scan_valid            (scan_valid),
     .scan_short            (scan_short),
     .scan_next_short       (scan_next_short),

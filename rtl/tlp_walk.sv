@@ -5,6 +5,7 @@
 module tlp_walk (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                check_en,
 
   input  logic                scan_valid,
   input  logic                scan_short,
@@ -364,7 +365,7 @@ module tlp_walk (
 
   // The chain from the first start always leaves the beat exactly once.
   always_ff @(posedge clk) begin
-    if (rst_n && scan_valid && start_here)
+    if (rst_n && check_en && scan_valid && start_here)
       assert (exit_start != '0 && (exit_start & (exit_start - 16'd1)) == '0);
   end
 

@@ -229,6 +229,7 @@ module ozieri_tl_tb;
   tag_writer   tags;
 
   bit          stepping;
+  bit          clocks_running;
   bit          finished;
   longint      clock_count;
   longint      watchdog_cycles;
@@ -266,13 +267,21 @@ module ozieri_tl_tb;
     else
       prologue_ns = 0.0;
     drive_delay = period_ns / 10.0;
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(period_ns / 2.0);
+      if (clocks_running || clk)
+        clk = ~clk;
+    end
   end
 
   initial begin
     pclk = 0;
     #(PCLK_PERIOD_NS / 4.0);
-    forever #(PCLK_PERIOD_NS / 2.0) pclk = ~pclk;
+    forever begin
+      #(PCLK_PERIOD_NS / 2.0);
+      if (clocks_running || pclk)
+        pclk = ~pclk;
+    end
   end
 
   // =========================================================================
@@ -2419,9 +2428,6 @@ module ozieri_tl_tb;
       fab_crd_np[j]  = 0;
       fab_crd_cpl[j] = 0;
     end
-    // Scan data reaches the partitions' outputs from here, so the design's
-    // functional assertions are off for the rest of the run.
-    $assertoff(0, dut);
     test_mode = 1;
     // With a prologue period, the core clock takes its own period once the
     // group gates have closed (the enable register, then the gate's latch).
@@ -2433,6 +2439,46 @@ module ozieri_tl_tb;
     wait_cycles(16);
     #(drive_delay);
     group_outputs(last_port_bits, last_top_bits);
+  endtask
+
+  // Test mode from power-up with the resets from the pins. The design's own
+  // checks stay on, so its functional ones must quiet themselves. Test mode
+  // ends with the clocks stopped and rst_n high, and nothing may fire until
+  // the functional reset that follows.
+  task automatic shift_from_power_up();
+    bit [4:0] seen;
+    int       shifts;
+
+    $asserton(0, dut);
+    wait_cycles(20);
+    #(drive_delay);
+    group_outputs(last_port_bits, last_top_bits);
+    rst_n   = 1;
+    presetn = 1;
+    seen    = 0;
+    for (int n = 0; n < 8; n++)
+      test_cycle(5'b0, 0, seen);
+
+    // shift, then one capture
+    scan_en = 1;
+    shifts  = 0;
+    shift_frames(20, shifts, seen);
+    for (int n = 0; n < 5; n++)
+      test_cycle((n <= 4) ? 5'(1 << n) : 5'b0, n == 0, seen);
+    scan_en = 0;
+    for (int n = 1; n <= 16; n++)
+      test_cycle((n == 10 || n == 11) ? 5'b11111 : 5'b0, 0, seen);
+
+    // leave test mode and run on scan data
+    clocks_running = 0;
+    #(4 * PCLK_PERIOD_NS);
+    test_mode = 0;
+    #(PCLK_PERIOD_NS);
+    clocks_running = 1;
+    wait_cycles(200);
+
+    // the functional part of the run counts its cycles from here
+    model.cycle = 0;
   endtask
 
   task automatic run_shift();
@@ -2563,6 +2609,11 @@ module ozieri_tl_tb;
     for (int k = 0; k < NUM_PORTS; k++)
       partner[k] = new(model, random, k);
     model.quiet_from = SETTLE_CYCLES + RESET_GRACE;
+    clocks_running   = 1;
+    if (test_name == "shift") begin
+      test_mode = 1;
+      shift_from_power_up();
+    end
     stepping = 1;
 
     reset_all();
