@@ -640,7 +640,7 @@ which the groups shift, and low otherwise. The shift ports are timed against it
 ``scan_en`` reaches the flops from a ``tcc`` register (``scan_en_q``). The
 capture sequence is as follows.
 
-#. ``scan_en_q`` falls, and no group fires on the next 7 edges.
+#. ``scan_en_q`` falls, and no group fires on that edge or the next 7.
 #. On the 8th edge after the fall every group receives a launch pulse, and on
    the 9th a capture pulse.
 #. No group fires until ``scan_en_q`` rises.
@@ -648,12 +648,16 @@ capture sequence is as follows.
    shift pulse goes to ``u_port0`` on the 8th, which is cycle 0 of the first
    frame.
 
-The settling interval after either edge of ``scan_en_q`` lets the enable reach
-every flop before a pulse uses it. Without it after the rising edge, a flop that
-still saw the enable low would take functional data on the first shift pulse and
-corrupt the captured response. ``scan_en_q`` to every flop is timed as a
-multicycle path of 8 cycles in ``capture``, and a testbench assertion checks that
-no group pulse of either kind follows an edge of ``scan_en_q`` sooner.
+A shift pulse that ``tcc`` has already decided when ``scan_en`` falls is
+cancelled at its group gate, so the last shift pulse is the one on the edge
+that samples the fall. The settling interval after either edge of
+``scan_en_q`` lets the enable reach every flop before a pulse uses it. Without
+it after the rising edge, a flop that still saw the enable low would take
+functional data on the first shift pulse and corrupt the captured response.
+``scan_en_q`` to every flop is timed as a multicycle path of 8 cycles in
+``capture``. Assertions in ``tcc`` check that no group pulse of either kind
+follows an edge of ``scan_en_q`` sooner, and that no shift pulse follows the
+edge that samples the fall of ``scan_en``.
 
 The two pulses follow a quiet interval, which is the case in which
 launch-off-capture draws its sharpest current step ("Capture Power Reduction

@@ -34,6 +34,8 @@ module tcc (
   logic [GROUPS-1:0]     pulse;
   logic [GROUPS-1:0]     gate_enable_q;
   logic [GROUPS-1:0]     gate_enable;
+  logic                  shift_enable_q;
+  logic                  shift_cut;
   logic                  scan_phase_q;
 
   // -------------------------------------------------------------------------
@@ -88,7 +90,7 @@ module tcc (
     if (!rst_n) begin
       scan_phase_q <= 1'b0;
     end else begin
-      scan_phase_q <= test_mode && scan_en_q && gate_enable_q[0];
+      scan_phase_q <= test_mode && scan_en_q && gate_enable[0];
     end
   end
 
@@ -121,10 +123,24 @@ module tcc (
     end
   end
 
+  // Marks enables decided by the shift window
+  always_ff @(posedge clk) begin
+    if (!test_mode || !rst_n) begin
+      shift_enable_q <= 1'b0;
+    end else begin
+      shift_enable_q <= shift_window;
+    end
+  end
+
+  // A shift enable decided before the edge that samples the fall of scan_en
+  // would still pulse one group on the edge after it. The early copy has
+  // fallen by then, so it cuts that pulse.
+  assign shift_cut = shift_enable_q && !scan_en_early_q;
+
   // In test mode rst_n also closes the gates at once. The enable register
   // alone would pass the pulse that it decided before the reset, and that
   // pulse shifts the chains while the tester holds the design in reset.
-  assign gate_enable = gate_enable_q & {GROUPS{rst_n || !test_mode}};
+  assign gate_enable = gate_enable_q & {GROUPS{(rst_n || !test_mode) && !shift_cut}};
 
   // -------------------------------------------------------------------------
   // Group clock gates
@@ -176,13 +192,19 @@ module tcc (
   for (genvar back = 1; back < SETTLE; back++) begin : gen_settle_check
     launch_after_settle : assert property (
       @(posedge clk) disable iff (!rst_n || !test_mode)
-      gate_enable_q == '0 || scan_en_q || !$past(scan_en_q, back)
+      gate_enable == '0 || scan_en_q || !$past(scan_en_q, back)
     );
 
     shift_after_settle : assert property (
       @(posedge clk) disable iff (!rst_n || !test_mode)
-      gate_enable_q == '0 || !scan_en_q || $past(scan_en_q, back)
+      gate_enable == '0 || !scan_en_q || $past(scan_en_q, back)
     );
   end
+
+  // Shift pulses end with the edge that samples the fall of scan_en
+  shift_ends_on_fall : assert property (
+    @(posedge clk) disable iff (!rst_n || !test_mode)
+    gate_enable == '0 || !scan_en_q || scan_en_early_q
+  );
 
 endmodule

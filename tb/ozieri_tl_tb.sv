@@ -2441,6 +2441,32 @@ module ozieri_tl_tb;
     group_outputs(last_port_bits, last_top_bits);
   endtask
 
+  // Test mode ends while the clocks are stopped
+  task automatic leave_test_mode();
+    clocks_running = 0;
+    #(4 * PCLK_PERIOD_NS);
+    test_mode = 0;
+    scan_en   = 0;
+    #(PCLK_PERIOD_NS);
+    clocks_running = 1;
+  endtask
+
+  // Core reset, so the credit limits are still rising when shifting starts
+  task automatic start_credits_rising();
+    int waited;
+
+    pulse_core_reset(8);
+    waited = 0;
+    while (fc_pd[0] < 8 || fc_pd[1] < 8 || fc_pd[2] < 8 || fc_pd[3] < 8) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 300) begin
+        model.fail("credit limits did not start rising after the core reset");
+        break;
+      end
+    end
+  endtask
+
   // Test mode from power-up with the resets from the pins. The design's own
   // checks stay on, so its functional ones must quiet themselves. Test mode
   // ends with the clocks stopped and rst_n high, and nothing may fire until
@@ -2470,41 +2496,42 @@ module ozieri_tl_tb;
       test_cycle((n == 10 || n == 11) ? 5'b11111 : 5'b0, 0, seen);
 
     // leave test mode and run on scan data
-    clocks_running = 0;
-    #(4 * PCLK_PERIOD_NS);
-    test_mode = 0;
-    #(PCLK_PERIOD_NS);
-    clocks_running = 1;
+    leave_test_mode();
     wait_cycles(200);
 
     // the functional part of the run counts its cycles from here
     model.cycle = 0;
   endtask
 
+  // scan_en falls so that each frame edge in turn samples it first, as edge
+  // 0. Edge 0 keeps the pulse of its own slot, and then nothing fires before
+  // the launch and capture pulses at edges 9 and 10. Shifting resumes after
+  // each capture, and every call starts and ends at a frame boundary.
+  task automatic falls_in_every_slot(ref int shifts, ref bit [4:0] seen);
+    for (int position = 0; position < 8; position++) begin
+      for (int n = 0; n < position; n++)
+        test_cycle((n <= 4) ? 5'(1 << n) : 5'b0, n == 0, seen);
+      scan_en = 0;
+      test_cycle((position <= 4) ? 5'(1 << position) : 5'b0, position == 0, seen);
+      for (int n = 1; n <= 10; n++)
+        test_cycle((n == 9 || n == 10) ? 5'b11111 : 5'b0, 0, seen);
+      scan_en = 1;
+      shift_frames(1, shifts, seen);
+    end
+  endtask
+
   task automatic run_shift();
     bit [4:0] seen;
     int       shifts;
-    int       waited;
 
-    watchdog_cycles = 3000;
+    watchdog_cycles = 5000;
     for (int n = 0; n < 40; n++) begin
       @(posedge clk);
       if (scan_phase)
         model.fail("scan_phase high in functional mode");
     end
 
-    // core reset, so the credit limits are still rising when shifting starts
-    pulse_core_reset(8);
-    waited = 0;
-    while (fc_pd[0] < 8 || fc_pd[1] < 8 || fc_pd[2] < 8 || fc_pd[3] < 8) begin
-      @(posedge clk);
-      waited++;
-      if (waited > 300) begin
-        model.fail("credit limits did not start rising after the core reset");
-        break;
-      end
-    end
-
+    start_credits_rising();
     enter_test_mode();
 
     // shift, the group of port k on edge k of each frame and the top on edge 4
@@ -2534,6 +2561,17 @@ module ozieri_tl_tb;
     rst_n = 0;
     for (int n = 0; n < 24; n++)
       test_cycle(5'b0, 0, seen);
+
+    // once more from function, with falls in every slot while the partitions'
+    // outputs still move
+    leave_test_mode();
+    wait_cycles(8);
+    stepping = 1;
+    start_credits_rising();
+    enter_test_mode();
+    scan_en = 1;
+    shift_frames(1, shifts, seen);
+    falls_in_every_slot(shifts, seen);
   endtask
 
   // Shift alone, the workload of shift power. Its activity window opens at
