@@ -317,8 +317,10 @@ Address     Register     Acc  Bits   Field                                      
 ==========  ===========  ===  =====  ============================================  ==========
 
 The status registers (PORT_STS, MALFORMED and FAB_CREDITS) read their reset
-values while the core is in reset. The configuration registers keep their values
-through a core reset, and the core takes them up again after the release.
+values while the core is in reset. After an APB reset they read their reset
+values until 4 ``pclk`` cycles after ``apb_pready`` rises. The configuration
+registers keep their values through a core reset, and the core takes them up
+again after the release.
 ``cfg_hdr_cap`` takes values 0 to 30. A value of 0 stops header grants.
 
 

@@ -561,7 +561,10 @@ channel, in different banks.
 The APB registers live in the ``pclk`` domain. The whole configuration is sent
 to the core again and again by a toggle handshake through two-flop
 synchronizers, and the core returns a snapshot of all status the same way. No
-multi-bit value crosses except while the handshake holds it still. The APB
+multi-bit value crosses except while the handshake holds it still. The core
+loads the status snapshot only when a request arrives, and the APB side takes
+it only at the end of a round that began after its own reset, so the snapshot
+never changes while it is sampled. The APB
 registers stay usable while the core is in reset (section 9.2). The register
 map is in the ozieri-tl Interface Specification, section 4.
 

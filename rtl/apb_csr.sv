@@ -16,6 +16,7 @@ module apb_csr (
 
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 check_en,
   output logic [3:0]           cfg_enable,
   output logic [3:0][5:0]      cfg_hdr_cap,
   input  logic [3:0][15:0]     sts_malformed,
@@ -184,20 +185,25 @@ module apb_csr (
   // -------------------------------------------------------------------------
   // Status transfer, APB side
   // -------------------------------------------------------------------------
-  // The core holds a snapshot from one request to the next, so sts_hold_q is
-  // stable when the answer arrives. While the core is in reset the registers
-  // read their reset values.
+  // The core loads sts_hold_q only when a request arrives, so it is still
+  // whenever the answer is sampled. The first match after an APB reset ends
+  // no round and may find a snapshot that was never loaded, so it only sends
+  // the request. While the core is in reset the registers read their reset
+  // values.
   logic                sts_req_q;
   logic                sts_ack;
+  logic                sts_round_q;
   logic [STS_BITS-1:0] sts_hold_q;
 
   always_ff @(posedge pclk) begin
     if (!presetn) begin
-      sts_req_q <= 1'b0;
-      sts_q     <= STS_RESET;
+      sts_req_q   <= 1'b0;
+      sts_round_q <= 1'b0;
+      sts_q       <= STS_RESET;
     end else if (sts_req_q == sts_ack) begin
-      sts_req_q <= !sts_req_q;
-      sts_q     <= core_in_reset ? STS_RESET : sts_hold_q;
+      sts_req_q   <= !sts_req_q;
+      sts_round_q <= 1'b1;
+      sts_q       <= (core_in_reset || !sts_round_q) ? STS_RESET : sts_hold_q;
     end
   end
 
@@ -274,7 +280,7 @@ module apb_csr (
   assign cfg_enable  = core_enable_q;
   assign cfg_hdr_cap = core_hdr_cap_q;
 
-  // Status snapshot, also taken every cycle in reset
+  // Status snapshot
   logic [STS_BITS-1:0] sts_core;
 
   always_comb begin
@@ -286,9 +292,18 @@ module apb_csr (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || sts_load) begin
+    if (sts_load) begin
       sts_hold_q <= sts_core;
     end
   end
+
+  // =========================================================================
+  // Checks
+  // =========================================================================
+  // The snapshot has held still for a whole pclk cycle when it is taken
+  snapshot_still : assert property (
+    @(posedge pclk) disable iff (!presetn || !check_en)
+    sts_req_q == sts_ack && sts_round_q && !core_in_reset |-> $stable(sts_hold_q)
+  );
 
 endmodule

@@ -508,6 +508,7 @@ module ozieri_tl (
     .apb_pslverr   (apb_pslverr),
     .clk           (clk_top),
     .rst_n         (core_rst_n),
+    .check_en      (check_en),
     .cfg_enable    (cfg_enable),
     .cfg_hdr_cap   (cfg_hdr_cap),
     .sts_malformed (sts_malformed),

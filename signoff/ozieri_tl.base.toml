@@ -96,7 +96,7 @@ scheme = "qualified"
 from   = ["u_apb_csr.sts_hold_q"]
 to     = ["u_apb_csr.sts_apb_credits", "u_apb_csr.sts_apb_data_used", "u_apb_csr.sts_apb_hdr_used",
           "u_apb_csr.sts_apb_idle", "u_apb_csr.sts_apb_malformed", "u_apb_csr.sts_apb_overflow"]
-reason = "status snapshot held in the core domain from one request to the next, sampled on the synchronized acknowledge"
+reason = "status snapshot loaded in the core domain only when a request arrives and held until the next, sampled on the synchronized acknowledge of a round that began after the APB reset"
 
 [[crossing]]
 scheme = "reset"

@@ -2144,7 +2144,7 @@ module ozieri_tl_tb;
     bit [63:0] first;
     tlp_item   x;
 
-    watchdog_cycles = 9000;
+    watchdog_cycles = 14000;
     load_tags(64);
     kept = {random.next()};
     tags.write(spare_tag(0), kept);
@@ -2224,6 +2224,31 @@ module ozieri_tl_tb;
     wait_cycles(1200);
     check_idle("core_reset");
     check_fabric_credits("core_reset");
+    resets_across_status_rounds();
+  endtask
+
+  // Core resets that begin at many points of the status handshake, each
+  // with status reads from 8 pclk cycles after rst_n falls. The design's
+  // own crossing check watches the snapshot as the APB side takes it.
+  task automatic resets_across_status_rounds();
+    for (int n = 0; n < 24; n++) begin
+      wait_cycles(7 + 3 * n);
+      #(period_ns * 0.3);
+      rst_n            = 0;
+      core_reset_pin   = 1;
+      reset_fault_seen = 0;
+      model.core_reset_begin(RESET_GRACE);
+      repeat (8)
+        @(posedge pclk);
+      check_register(port_reg(REG_FAB_CREDITS, n % 2), 0, 32'hFFFF_FFFF, "FAB_CREDITS 8 pclk cycles into a core reset");
+      check_register(port_reg(REG_PORT_STS, n % 4), 32'h1, 32'hFFFF_FFFF, "PORT_STS 8 pclk cycles into a core reset");
+      #(period_ns * 0.3);
+      rst_n           = 1;
+      core_reset_pin  = 0;
+      model.link_down = 0;
+      release_cycle   = model.cycle;
+      wait_ready(READY_TIMEOUT);
+    end
   endtask
 
   // =========================================================================
