@@ -155,14 +155,15 @@ Ports                                 Direction  func, capture   shift          
 ``scan_in``                           in         0 to 500 ps     0 to 2 ns       ``sclk_top``
 ``scan_out``                          out        0 to 500 ps     0 to 2 ns       ``sclk_p0``
 ``scan_phase``                        out        0 to 500 ps     0 to 500 ps     ``clk``
+``scan_en``                           in         100 to 500 ps   100 to 500 ps   ``clk``
 ====================================  =========  ==============  ==============  =============================
 
 Outside shift every budget counts from ``clk``, and ``apb_`` from ``pclk``.
 ``rst_n`` and ``presetn`` are asynchronous. They are bounded to one core
 period up to their synchronizers in function and to one shift period in test
 mode, where they reach the flops directly. ``test_mode`` is static, and
-``scan_en`` is held constant in function and shift and is registered inside
-the block before it is used.
+``scan_en`` is ignored in function, where its window does not apply. In shift
+and capture it is sampled by a register on ``clk`` inside the block.
 
 The hand-off writes the flit layer's and the ring stop's rows of this table,
 with the measured clock arrival, to a file of its own (section 10), and fails

@@ -178,8 +178,10 @@ reason = "the APB registers capture on the top group in test mode, and the teste
 # In shift the interfaces keep their functional budgets, counted from the
 # group clock that each one meets. Outside shift the scan ports reach only
 # scan inputs and chain ends, and take half a core cycle, as does scan_phase,
-# which the tester samples on the core clock. tagw_ready leaves a register
-# and shares the tag-write budget.
+# which the tester samples on the core clock. scan_en meets one controller
+# register on the core clock in shift and capture, behind a single gate, so
+# the tester holds it for 100 ps after the edge to keep that register's hold
+# check. tagw_ready leaves a register and shares the tag-write budget.
 
 [[timing.port]]
 name      = ["flit_*"]
@@ -220,6 +222,11 @@ output_ns = [0.0, 0.500]
 name      = ["scan_phase"]
 modes     = ["shift"]
 output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name      = ["scan_en"]
+modes     = ["shift", "capture"]
+input_ns  = [0.100, 0.500]
 
 # ===========================================================================
 # Supply bumps

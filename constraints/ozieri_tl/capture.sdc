@@ -21,7 +21,6 @@ set_clock_uncertainty -hold  8  [get_clocks {clk pclk}]
 # Every functional clock gate is open, the scan flops take functional data
 # and the APB clock mux passes the top group clock, so pclk stops there.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
 
 # The clock network is traced past the mux select's constant, so the mux's
 # pclk leg, which test_mode closes, is cut, or the APB registers would count
@@ -81,6 +80,12 @@ set_input_delay  {*}$core -max 500 [get_ports scan_in*]
 set_input_delay  {*}$core -min 0   [get_ports scan_in*]
 set_output_delay {*}$core -max 500 [get_ports {scan_out* scan_phase}]
 set_output_delay {*}$core -min 0   [get_ports {scan_out* scan_phase}]
+
+# The tester moves scan_en between the pulses, and the controller's first
+# register samples it on the core clock behind a single gate, so the tester
+# holds it for 100 ps after the edge to keep that register's hold check.
+set_input_delay  {*}$core -max 500 [get_ports scan_en]
+set_input_delay  {*}$core -min 100 [get_ports scan_en]
 
 # ===========================================================================
 # APB clock interface, west edge

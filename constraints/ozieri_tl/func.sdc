@@ -19,10 +19,9 @@ set_clock_uncertainty -hold  8  [get_clocks {clk pclk}]
 # Every group gate is open, scan is off and the APB clock mux passes pclk,
 # so the top group leg of the mux carries no clock.
 set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
 
-# The controller register behind the scan_en_q net samples scan_en and
-# test_mode, both held low here, and resets low, so it holds the scan
+# The controller register behind the scan_en_q net samples scan_en gated by
+# test_mode, which is held low here, and resets low, so it holds the scan
 # enable of every group low, as the partitions' own constraints hold their
 # scan_en pin. The views' scan_en arcs serve shift and capture only.
 set_case_analysis 0 [get_pins -of_objects [get_nets scan_en_q] -filter "direction == output"]

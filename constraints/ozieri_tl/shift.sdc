@@ -30,11 +30,10 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # Every functional clock gate is open, every scan flop takes its scan input
 # and the APB clock mux passes the top group clock, so pclk stops there.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
-# The controller register behind the scan_en_q net samples scan_en and
-# test_mode, both held high here, so it holds the scan enable of every
-# group high, as the partitions' own constraints hold their scan_en pin.
+# The controller register behind the scan_en_q net holds the scan enable of
+# every group high through shift, as the partitions' own constraints hold
+# their scan_en pin. The pin itself is timed into the controller below.
 set_case_analysis 1 [get_pins -of_objects [get_nets scan_en_q] -filter "direction == output"]
 
 # The clock network is traced past the mux select's constant, so the mux's
@@ -80,6 +79,12 @@ set_output_delay {*}$port0 -max 2000 [get_ports scan_out*]
 set_output_delay {*}$port0 -min 0    [get_ports scan_out*]
 set_output_delay {*}$core  -max 500  [get_ports scan_phase]
 set_output_delay {*}$core  -min 0    [get_ports scan_phase]
+
+# scan_en meets the controller's first register on the core clock behind a
+# single gate, so the tester holds it for 100 ps after the edge to keep that
+# register's hold check.
+set_input_delay  {*}$core  -max 500  [get_ports scan_en]
+set_input_delay  {*}$core  -min 100  [get_ports scan_en]
 
 # ===========================================================================
 # Functional interfaces, each on the group that it meets
