@@ -294,12 +294,15 @@ core is in reset is lost.
 8.1 Setup
 ---------
 
-``test_mode`` is a static pin. It is set before the first shift and held for
-the whole session, and it changes only while ``clk`` and ``pclk`` are stopped,
-because the APB clock select is not a glitch-free switch. In test mode
-``rst_n`` and ``presetn`` reach the flops directly from the pins and must be
-high during shift and capture, and ``rst_n`` low closes every group clock.
-``pclk`` is blocked inside the block in test mode and may run or stop.
+``test_mode`` is a static pin. It is set before the first shift and held for the
+whole session, and it changes only while ``clk`` and ``pclk`` are stopped,
+because the APB clock select is not a glitch-free switch. ``test_mode`` rises
+while ``clk`` is stopped and ``rst_n`` is low, and ``rst_n`` rises once ``clk``
+runs. In test mode ``rst_n`` and ``presetn`` reach the flops directly from the
+pins and must be high during shift and capture, and ``rst_n`` low closes every
+group clock. ``pclk`` is blocked inside the block in test mode and may run or
+stop. The block's functional assertions are off in test mode and stay off until
+the first functional reset after it.
 
 The block has 16 chains. Chain i runs from ``scan_in[i]`` through the top's own
 segment and then ``u_port3``, ``u_port2``, ``u_port1`` and ``u_port0`` to
@@ -346,6 +349,9 @@ fall                                    a launch pulse to every group at edge 9 
 rise                                    none before edge 9, which is edge 0 of the first
                                         shift frame
 ======================================  ================================================
+
+So that every frame is whole, the tester lowers ``scan_en`` so that frame edge
+4, 5, 6 or 7 samples it first.
 
 The length of each chain on the final netlists is open.
 

@@ -288,6 +288,8 @@ of ``scan_en`` as edge 0:
 * After a rise, no group fires before edge 9, which is edge 0 of the first shift
   frame and the first edge at which ``scan_phase`` rises.
 
+Edge 0 still carries the pulse of its own frame slot.
+
 With ``test_mode`` high and ``rst_n`` low, no group fires.
 
 
@@ -317,10 +319,11 @@ Address     Register     Acc  Bits   Field                                      
 ==========  ===========  ===  =====  ============================================  ==========
 
 The status registers (PORT_STS, MALFORMED and FAB_CREDITS) read their reset
-values while the core is in reset. After an APB reset they read their reset
-values until 4 ``pclk`` cycles after ``apb_pready`` rises. The configuration
-registers keep their values through a core reset, and the core takes them up
-again after the release.
+values from 8 ``pclk`` cycles after ``rst_n`` falls until the core is released.
+Earlier reads may return the last snapshot. After an APB reset they read their
+reset values until 4 ``pclk`` cycles after ``apb_pready`` rises. The
+configuration registers keep their values through a core reset, and the core
+takes them up again after the release.
 ``cfg_hdr_cap`` takes values 0 to 30. A value of 0 stops header grants.
 
 
@@ -346,12 +349,13 @@ Credit release and grant, same class and lane  Both take effect. The grant is de
                                                t is granted again from cycle t + 3 within the reserve and
                                                t + 4 in the shared rows.
 Arrival and release, same class                Both take effect in the same cycle.
-APB access during a core reset                 The APB registers work. Status reads its reset value.
+APB access during a core reset                 The APB registers work. Status reads as section 4 gives.
                                                Configuration written meanwhile reaches the core after the
                                                release.
 APB access just after an APB reset             Waits with ``apb_pready`` low and completes in the first
-                                               access cycle after ``apb_pready`` rises.
-Core reset during an APB transfer              The transfer completes. Status reads its reset value.
+                                               access cycle after ``apb_pready`` rises. A read returns the
+                                               register's value when ``apb_pready`` rises.
+Core reset during an APB transfer              The transfer completes. Status reads as section 4 gives.
 Two channels free in one cycle                 The first port in round-robin order that has a TLP ready and
                                                a credit on a free channel takes one channel, and the next
                                                such port the other. One port never gets both.

@@ -640,8 +640,9 @@ which the groups shift, and low otherwise. The shift ports are timed against it
 8.3 Capture
 -----------
 
-``scan_en`` reaches the flops from a ``tcc`` register (``scan_en_q``). The
-capture sequence is as follows.
+``scan_en`` is registered twice in ``tcc``, and the second register,
+``scan_en_q``, reaches the flops, so it changes one edge after the edge that
+samples the pin. The capture sequence is as follows.
 
 #. ``scan_en_q`` falls, and no group fires on that edge or the next 7.
 #. On the 8th edge after the fall every group receives a launch pulse, and on
