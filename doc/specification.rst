@@ -600,7 +600,10 @@ channel, in different banks.
 The APB registers live in the ``pclk`` domain. The whole configuration is sent
 to the core again and again by a toggle handshake through two-flop
 synchronizers, and the core returns a snapshot of all status the same way. No
-multi-bit value crosses except while the handshake holds it still. The APB
+multi-bit value crosses except while the handshake holds it still. The core
+loads the status snapshot only when a request arrives, and the APB side takes
+it only at the end of a round that began after its own reset, so the snapshot
+never changes while it is sampled. The APB
 registers stay usable while the core is in reset (section 9.2). The register
 map is in the ozieri-tl Interface Specification, section 4.
 
@@ -676,10 +679,11 @@ which the groups shift, and low otherwise. The shift ports are timed against it
 8.3 Capture
 -----------
 
-``scan_en`` reaches the flops from a ``tcc`` register (``scan_en_q``). The
-capture sequence is as follows.
+``scan_en`` is registered twice in ``tcc``, and the second register,
+``scan_en_q``, reaches the flops, so it changes one edge after the edge that
+samples the pin. The capture sequence is as follows.
 
-#. ``scan_en_q`` falls, and no group fires on the next 7 edges.
+#. ``scan_en_q`` falls, and no group fires on that edge or the next 7.
 #. On the 8th edge after the fall every group receives a launch pulse, and on
    the 9th a capture pulse.
 #. No group fires until ``scan_en_q`` rises.
@@ -687,12 +691,16 @@ capture sequence is as follows.
    shift pulse goes to ``u_port0`` on the 8th, which is cycle 0 of the first
    frame.
 
-The settling interval after either edge of ``scan_en_q`` lets the enable reach
-every flop before a pulse uses it. Without it after the rising edge, a flop that
-still saw the enable low would take functional data on the first shift pulse and
-corrupt the captured response. ``scan_en_q`` to every flop is timed as a
-multicycle path of 8 cycles in ``capture``, and a testbench assertion checks that
-no group pulse of either kind follows an edge of ``scan_en_q`` sooner.
+A shift pulse that ``tcc`` has already decided when ``scan_en`` falls is
+cancelled at its group gate, so the last shift pulse is the one on the edge
+that samples the fall. The settling interval after either edge of
+``scan_en_q`` lets the enable reach every flop before a pulse uses it. Without
+it after the rising edge, a flop that still saw the enable low would take
+functional data on the first shift pulse and corrupt the captured response.
+``scan_en_q`` to every flop is timed as a multicycle path of 8 cycles in
+``capture``. Assertions in ``tcc`` check that no group pulse of either kind
+follows an edge of ``scan_en_q`` sooner, and that no shift pulse follows the
+edge that samples the fall of ``scan_en``.
 
 The two pulses follow a quiet interval, which is the case in which
 launch-off-capture draws its sharpest current step ("Capture Power Reduction

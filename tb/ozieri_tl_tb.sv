@@ -230,6 +230,7 @@ module ozieri_tl_tb;
   tag_writer   tags;
 
   bit          stepping;
+  bit          clocks_running;
   bit          finished;
   longint      clock_count;
   longint      watchdog_cycles;
@@ -272,13 +273,21 @@ module ozieri_tl_tb;
     else
       prologue_ns = 0.0;
     drive_delay = period_ns / 10.0;
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(period_ns / 2.0);
+      if (clocks_running || clk)
+        clk = ~clk;
+    end
   end
 
   initial begin
     pclk = 0;
     #(PCLK_PERIOD_NS / 4.0);
-    forever #(PCLK_PERIOD_NS / 2.0) pclk = ~pclk;
+    forever begin
+      #(PCLK_PERIOD_NS / 2.0);
+      if (clocks_running || pclk)
+        pclk = ~pclk;
+    end
   end
 
   // =========================================================================
@@ -2222,7 +2231,7 @@ module ozieri_tl_tb;
     bit [63:0] first;
     tlp_item   x;
 
-    watchdog_cycles = 9000;
+    watchdog_cycles = 14000;
     load_tags(64);
     kept = {random.next()};
     tags.write(spare_tag(0), kept);
@@ -2302,6 +2311,31 @@ module ozieri_tl_tb;
     wait_cycles(1200);
     check_idle("core_reset");
     check_fabric_credits("core_reset");
+    resets_across_status_rounds();
+  endtask
+
+  // Core resets that begin at many points of the status handshake, each
+  // with status reads from 8 pclk cycles after rst_n falls. The design's
+  // own crossing check watches the snapshot as the APB side takes it.
+  task automatic resets_across_status_rounds();
+    for (int n = 0; n < 24; n++) begin
+      wait_cycles(7 + 3 * n);
+      #(period_ns * 0.3);
+      rst_n            = 0;
+      core_reset_pin   = 1;
+      reset_fault_seen = 0;
+      model.core_reset_begin(RESET_GRACE);
+      repeat (8)
+        @(posedge pclk);
+      check_register(port_reg(REG_FAB_CREDITS, n % 2), 0, 32'hFFFF_FFFF, "FAB_CREDITS 8 pclk cycles into a core reset");
+      check_register(port_reg(REG_PORT_STS, n % 4), 32'h1, 32'hFFFF_FFFF, "PORT_STS 8 pclk cycles into a core reset");
+      #(period_ns * 0.3);
+      rst_n           = 1;
+      core_reset_pin  = 0;
+      model.link_down = 0;
+      release_cycle   = model.cycle;
+      wait_ready(READY_TIMEOUT);
+    end
   endtask
 
   // =========================================================================
@@ -2639,9 +2673,6 @@ module ozieri_tl_tb;
       fab_crd_np[j]  = 0;
       fab_crd_cpl[j] = 0;
     end
-    // Scan data reaches the partitions' outputs from here, so the design's
-    // functional assertions are off for the rest of the run.
-    $assertoff(0, dut);
     test_mode = 1;
     // With a prologue period, the core clock takes its own period once the
     // group gates have closed (the enable register, then the gate's latch).
@@ -2655,19 +2686,20 @@ module ozieri_tl_tb;
     group_outputs(last_port_bits, last_top_bits);
   endtask
 
-  task automatic run_shift();
-    bit [4:0] seen;
-    int       shifts;
-    int       waited;
+  // Test mode ends while the clocks are stopped
+  task automatic leave_test_mode();
+    clocks_running = 0;
+    #(4 * PCLK_PERIOD_NS);
+    test_mode = 0;
+    scan_en   = 0;
+    #(PCLK_PERIOD_NS);
+    clocks_running = 1;
+  endtask
 
-    watchdog_cycles = 3000;
-    for (int n = 0; n < 40; n++) begin
-      @(posedge clk);
-      if (scan_phase)
-        model.fail("scan_phase high in functional mode");
-    end
+  // Core reset, so the credit limits are still rising when shifting starts
+  task automatic start_credits_rising();
+    int waited;
 
-    // core reset, so the credit limits are still rising when shifting starts
     pulse_core_reset(8);
     waited = 0;
     while (fc_pd[0] < 8 || fc_pd[1] < 8 || fc_pd[2] < 8 || fc_pd[3] < 8) begin
@@ -2678,7 +2710,73 @@ module ozieri_tl_tb;
         break;
       end
     end
+  endtask
 
+  // Test mode from power-up with the resets from the pins. The design's own
+  // checks stay on, so its functional ones must quiet themselves. Test mode
+  // ends with the clocks stopped and rst_n high, and nothing may fire until
+  // the functional reset that follows.
+  task automatic shift_from_power_up();
+    bit [4:0] seen;
+    int       shifts;
+
+    $asserton(0, dut);
+    wait_cycles(20);
+    #(drive_delay);
+    group_outputs(last_port_bits, last_top_bits);
+    rst_n   = 1;
+    presetn = 1;
+    seen    = 0;
+    for (int n = 0; n < 8; n++)
+      test_cycle(5'b0, 0, seen);
+
+    // shift, then one capture
+    scan_en = 1;
+    shifts  = 0;
+    shift_frames(20, shifts, seen);
+    for (int n = 0; n < 5; n++)
+      test_cycle((n <= 4) ? 5'(1 << n) : 5'b0, n == 0, seen);
+    scan_en = 0;
+    for (int n = 1; n <= 16; n++)
+      test_cycle((n == 10 || n == 11) ? 5'b11111 : 5'b0, 0, seen);
+
+    // leave test mode and run on scan data
+    leave_test_mode();
+    wait_cycles(200);
+
+    // the functional part of the run counts its cycles from here
+    model.cycle = 0;
+  endtask
+
+  // scan_en falls so that each frame edge in turn samples it first, as edge
+  // 0. Edge 0 keeps the pulse of its own slot, and then nothing fires before
+  // the launch and capture pulses at edges 9 and 10. Shifting resumes after
+  // each capture, and every call starts and ends at a frame boundary.
+  task automatic falls_in_every_slot(ref int shifts, ref bit [4:0] seen);
+    for (int position = 0; position < 8; position++) begin
+      for (int n = 0; n < position; n++)
+        test_cycle((n <= 4) ? 5'(1 << n) : 5'b0, n == 0, seen);
+      scan_en = 0;
+      test_cycle((position <= 4) ? 5'(1 << position) : 5'b0, position == 0, seen);
+      for (int n = 1; n <= 10; n++)
+        test_cycle((n == 9 || n == 10) ? 5'b11111 : 5'b0, 0, seen);
+      scan_en = 1;
+      shift_frames(1, shifts, seen);
+    end
+  endtask
+
+  task automatic run_shift();
+    bit [4:0] seen;
+    int       shifts;
+
+    watchdog_cycles = 5000;
+    for (int n = 0; n < 40; n++) begin
+      @(posedge clk);
+      if (scan_phase)
+        model.fail("scan_phase high in functional mode");
+    end
+
+    start_credits_rising();
     enter_test_mode();
 
     // shift, the group of port k on edge k of each frame and the top on edge 4
@@ -2708,6 +2806,17 @@ module ozieri_tl_tb;
     rst_n = 0;
     for (int n = 0; n < 24; n++)
       test_cycle(5'b0, 0, seen);
+
+    // once more from function, with falls in every slot while the partitions'
+    // outputs still move
+    leave_test_mode();
+    wait_cycles(8);
+    stepping = 1;
+    start_credits_rising();
+    enter_test_mode();
+    scan_en = 1;
+    shift_frames(1, shifts, seen);
+    falls_in_every_slot(shifts, seen);
   endtask
 
   // Shift alone, the workload of shift power. Its activity window opens at
@@ -2789,6 +2898,11 @@ module ozieri_tl_tb;
       for (int k = 0; k < NUM_PORTS; k++)
         partner[k].loop_cycles = loop_cycles;
     model.quiet_from = SETTLE_CYCLES + RESET_GRACE;
+    clocks_running   = 1;
+    if (test_name == "shift") begin
+      test_mode = 1;
+      shift_from_power_up();
+    end
     stepping = 1;
 
     reset_all();
