@@ -736,3 +736,92 @@ The change was reviewed against the specification and the records of top runs
        Section 8.1 names the flavour that the tree stage uses. The stale
        comment is corrected.
      - Reading of sections 8.1 and 12.3 against ``flow/ozieri_tl/clock.tcl``.
+
+
+6 Credit Changes
+================
+
+Three later changes to the credits were reviewed in the same way as the
+architecture: fabric credits lent against the waiting TLPs that each port
+reports on ``disp_need_*``, fixed class header caps from ``cfg_hdr_cap``, and
+the credit return path with fewer register stages. They were reviewed against
+the specification and the RTL that implements them, and the faults found are
+entered below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 8 24 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Ahead credit after a pick
+     - Port 0 holds its ahead credit for non-posted TLPs, and plenty of fabric
+       credits are spare. A read A is picked with that credit. The top counts
+       the credit as held until A's first beat reaches ``fab_arb``, four edges
+       after the pick, and lends the next ahead credit only after that, so it
+       reaches the window seven cycles after the pick. A read B in the next
+       flit enters the window after A has left it. The window is empty, but
+       the port holds no credit, and the first rule lends none because the top
+       sees one TLP waiting and one credit held. B is picked three cycles late.
+       In a testbench run A takes 12 cycles and B 15, and a second read in the
+       same beat as A takes 19 against 12. The same holds for every class and
+       port. This contradicts section 7.2 of the Design Specification, which
+       says that a TLP entering an empty window is picked at once, and it
+       leaves one cycle of the 16-cycle target on the bench's measure.
+     - minor
+     - Section 7.2 of the Design Specification gives the seven cycles from a
+       pick to the next credit, and says that a TLP entering an empty window
+       is picked at once only while its port holds a credit. Section 13 gives
+       the latency of a second TLP of the class, seven cycles behind the first
+       at the fabric output. With the first read late in its flit this is 22
+       cycles in the same flit and 18 in the next. No RTL change was made, and
+       whether a read in the next flit must meet the 16 cycles is left open.
+     - ``+test=directed`` (two reads at port 0 in one flit and in the next,
+       the first early and late in its flit, the second header seven cycles
+       after the first).
+   * - Loops in the flow-control figures
+     - Section 15.1 of the Design Specification counts up to four further
+       beats until the record of a 272-byte TLP is complete. Beats carry 16,
+       16, 16 and 11 TLP DW, so four beats carry 59 DW and a 68-DW write with
+       fewer than 9 DW in its first beat spans six beats. A write that starts
+       at DW 8 of beat 0 ends in beat 1 of the next flit, five beats later.
+       Its loop is 61 cycles, not 60, and the longest posted partner loop is
+       72 cycles, not 73. The same 57-cycle header loop is applied to reads and
+       completions, which span at most two and four beats, so their loops are
+       at most 54 and 57 cycles and their longest partner loops 79 and 76
+       cycles, not 76 and 75. At the mean start position a 272-byte write
+       spans 4.54 further beats, so the posted stream runs at about 91.4% of
+       the link rate. The measured 92.2% and the 56-cycle statement stand.
+     - minor
+     - Section 15.1 derives the loop of each class from the beats that its
+       TLPs can span (61, 54 and 57 cycles) and corrects the table (longest
+       partner loops 72, 79 and 76 cycles) and the data credits needed (137
+       posted and 64 completion). Section 14 gives the posted stream at about
+       91.4% from the mean loop of 60.5 cycles. The measured figures are
+       unchanged.
+     - Design Specification, sections 14 and 15.1. The measured 92.2% comes
+       from ``+test=rate`` with ``+posted_stream``.
+   * - Shortest partner loop
+     - The staging bound of section 15.2 of the Design Specification holds
+       because a new burst cannot follow sooner than the 48-cycle loop, but
+       section 4.1 of the Integration Notes asks only for a partner that uses a
+       limit within 48 cycles and gives no lower bound. One macro holds 64
+       stored TLPs that wait for withheld fabric credits, so one header is
+       written a cycle. A burst of 30 short TLPs leaves about 25 records
+       waiting. Header grants resume one a cycle, and a partner with a loop of
+       a few cycles returns each as an 8-DW header, so the queue stays near 25
+       records while every 3-DW header that leaves is replaced by an 8-DW one.
+       After about 18 such cycles the waiting header DWs exceed the 160 DW of
+       the ring, and ``hs_hdr_ring`` loses headers whose credits were used
+       legally.
+     - minor
+     - Section 15.2 of the Design Specification derives the bound with the
+       records that freed credits bring back while a burst waits. The record
+       queue holds for a partner loop of at least 1 cycle and the ring for at
+       least 6 cycles (160 DW, against 168 DW at 5 cycles). Section 4.1 of the
+       Integration Notes states the 6 cycles as a rule for the link partner.
+     - Design Specification, section 15.2, and Integration Notes, section 4.1.
+       No bench run uses a partner loop below 48 cycles.

@@ -188,9 +188,13 @@ payload. A NOP needs no credit.
 The block's credit caps are sized for a link partner that uses a new limit
 within 48 cycles of its change at ``fc_p<k>_``, counted to the first beat that
 uses it. The workload rate holds for a loop of up to 56 cycles, and a slower
-partner loses port rate but nothing else. A TLP that exceeds its
-credits is a protocol error, which the block flags in its status, and the
-port must then be reset.
+partner loses port rate but nothing else. The partner must not use a new limit
+sooner than 6 cycles after its change, counted the same way, because the header
+staging of each partition is sized for that loop (ozieri-tl Design
+Specification, section 15.2). With a shorter loop, TLPs within their credits
+can overflow the staging and be lost. A TLP that exceeds its credits is a
+protocol error, which the block flags in its status, and the port must then be
+reset.
 
 
 5 Ring Stop

@@ -152,11 +152,11 @@ credits (payload bytes / 16, rounded up). A TLP that needs more credits than
 the pool has granted, a grant not yet shown at ``fc_`` included, sets
 ``sts_overflow``.
 
-Every TLP returns its credits, a malformed one at once. The data credits of a
-malformed TLP are counted from its Length field even where the payload exceeds
-64 DW, and a TLP of a reserved type is counted as posted (ozieri-tl Design
-Specification, section 3.3). Once an enabled port holds no TLP, each limit is
-therefore its initial grant above the credits consumed.
+Every TLP returns its credits, a malformed one without being stored. The data
+credits of a malformed TLP are counted from its Length field even where the
+payload exceeds 64 DW, and a TLP of a reserved type is counted as posted
+(ozieri-tl Design Specification, section 3.3). Once an enabled port holds no
+TLP, each limit is therefore its initial grant above the credits consumed.
 
 3.3 Fabric channels
 -------------------
@@ -185,8 +185,13 @@ posted TLP of the same port sent before, or 255 if there was none since reset.
 All three wrap at 256 and are zero where they do not apply. ``route`` is the tag
 table entry at bits 9:0 of a completion's tag and zero for other TLPs.
 
-A beat leaves a partition on ``disp_`` and appears at ``fab_c<j>_`` four cycles
-after the cycle in which the top took it, when its channel is free.
+A beat that the top takes from a partition on ``disp_`` appears at
+``fab_c<j>_`` three or four cycles after the cycle in which it was taken, at the
+earliest. A beat that continues on a channel held by its port takes three
+cycles. These are the later beats of a TLP, and a first beat that follows the
+previous TLP of its port on the same channel without an idle cycle. A first
+beat that waits for a free channel with a credit of its class takes four cycles
+at the earliest. Any beat can also wait behind earlier beats of its port.
 
 3.4 Fabric credits
 ------------------

@@ -199,10 +199,10 @@ follows from that length, so a malformed TLP is skipped exactly as far as a
 good one of the same fields.
 
 A malformed TLP is dropped. It takes no header slot and no data row, never
-reaches the window, and its credits are returned at once (section 5.4). Each one
-is counted in ``sts_malformed``, which saturates at 65,535. A TLP of a reserved
-type is charged as posted, because the class of a type that the partner should
-never send cannot be known.
+reaches the window, and its credits are returned without waiting for dispatch
+(section 5.4). Each one is counted in ``sts_malformed``, which saturates at
+65,535. A TLP of a reserved type is charged as posted, because the class of a
+type that the partner should never send cannot be known.
 
 A malformed TLP returns every credit charged for it on arrival, which is one
 header credit and one data credit for each 16 bytes of the payload that Length
@@ -417,9 +417,11 @@ U_c and U_c[L] do not change.
 Credits return to the pool in two ways. When the last beat of a TLP is taken by
 the top, ``dispatch`` returns its header credit and its data credits, cell i of
 the TLP to lane (L0 + i) mod 4, where L0 is the lane of its first cell. A
-malformed TLP returns its header and data credits in the cycle its record
-arrives, in the lanes of its dropped cells. Returned credits are granted again
-by raising the limits.
+malformed TLP returns its header and data credits through three register
+stages, in the lanes of its dropped cells. When its record reaches the pool in
+cycle t, they can be granted again from cycle t + 4, and data credits in the
+shared rows from t + 5. Returned credits are granted again by raising the
+limits.
 
 A record that needs more credits than its class has outstanding sets the sticky
 ``sts_overflow``. This is a protocol error of the link partner. The port must be
@@ -527,15 +529,25 @@ reaches ``fab_arb``. The top sees a pick in the report three cycles after it
 and in the first beat at least five cycles after it, so one waiting TLP is
 never lent two credits.
 
-The second rule lends a credit ahead of traffic, so that a TLP entering an
-empty window is picked at once (section 13). Such a credit stays at its port
-until a TLP of its class arrives there, but it is lent only while another
-credit of the class stays spare. At least one credit of every class is
-therefore never held by a port without a TLP for it, and it returns through
-the ring stop to a port that waits. Every TLP reaches the fabric with any
-number of credits from one to 255 per channel and class, on one channel or
-both, and with any set of enabled ports. Few credits lower the rate but
-never stop a port.
+The second rule lends a credit ahead of traffic, so that a TLP entering an empty
+window is picked at once while its port holds that credit (section 13). Such a
+credit stays at its port until a TLP of its class arrives there, but it is lent
+only while another credit of the class stays spare. At least one credit of every
+class is therefore never held by a port without a TLP for it, and it returns
+through the ring stop to a port that waits. Every TLP reaches the fabric with
+any number of credits from one to 255 per channel and class, on one channel or
+both, and with any set of enabled ports. Few credits lower the rate but never
+stop a port.
+
+The credit that a pick uses is counted as held until the first beat of the
+TLP reaches ``fab_arb``, so the next credit of the class reaches the window
+seven cycles after the pick at the earliest. With the pick in cycle t, the top
+takes the first beat in cycle t + 4 at the earliest, lends the next credit in
+t + 5 and pulses it in t + 6, and the port can pick again in t + 7. A port
+that holds one credit of a class therefore picks at most one TLP of that class
+in seven cycles, and a TLP that enters in that time waits even in an empty
+window. The first rule lends a second credit sooner only when the report shows
+two TLPs of the class waiting together.
 
 The lending model run by ``make model`` checks these rules for two ports,
 posted and non-posted TLPs, one or two credits of each class, and both ports
@@ -1178,6 +1190,19 @@ The budget leaves 1 cycle of margin. A row can be read three cycles after its
 cell arrived (section 6.1), and the row read in step 9 comes six cycles after
 the cells leave ``tlp_extract``, so payload never delays the first beat.
 
+The pick of step 7 needs a fabric credit of the TLP's class at its port. A pick
+that uses the port's only credit of the class leaves it without one until the
+next credit arrives seven cycles later (section 7.2). A second TLP of the same
+class at the same port therefore reaches the fabric output seven cycles after
+the first at the earliest. Its latency is the larger of its own and L1 + 7 - d,
+where L1 is the latency of the first TLP and d the cycles between the last
+beats of their flits. With the first TLP at the 15 cycles of the budget, this
+is 22 cycles when both end in one flit and 18 when the second ends in the next
+flit. The directed run places two reads at one port, with the first early and
+late in its flit, and measures 12 and 15 cycles for the first read, 19 and 22
+for a second read in the same flit, and 15 and 18 for one in the next flit.
+Note that the 16-cycle target is measured on single TLPs (section 14).
+
 
 14 Throughput and Workload
 ==========================
@@ -1220,11 +1245,14 @@ Figure                   Run                                          Target
 bytes a cycle. ``drain_pct`` is the TLP bytes on the fabric as a percentage of
 118 bytes a cycle.
 
-A stream of 256-byte posted writes alone needs 0.217 TLP and 3.47 data credits
-a cycle. Over the 60-cycle loop of a posted write (section 15.1) that is 13.0
-header credits, above the posted cap of 12, so such a stream runs at about
-12 / (0.217 x 60) = 92% of the link rate. The testbench measures 92.2% for one
-port on such writes with the 48-cycle partner loop. This is under the 99%
+A stream of 256-byte posted writes alone needs 0.217 TLP and 3.47 data credits a
+cycle. Each write is 68 DW, and 68 and the 59 DW of a flit have no common
+factor, so in such a stream the writes start at every DW of a flit equally
+often. A write then spans 4.54 further beats on average, and its mean loop is
+60.5 cycles (section 15.1). That is 13.1 header credits, above the posted cap of
+12, so such a stream runs at about 12 / (0.217 x 60.5) = 91.4% of the link rate.
+The testbench measures 92.2% for one port on such writes with the 48-cycle
+partner loop (``+test=rate`` with ``+posted_stream``). This is under the 99%
 port-rate target, so the port-rate run uses the workload mix, which runs at the
 full rate.
 
@@ -1237,14 +1265,27 @@ full rate.
 
 The link partner is assumed to use a limit 48 cycles after it changes at
 ``fc_``, counted to the first flit beat that uses it at ``flit_``. An
-outstanding credit then returns for its next grant after about 57 cycles: 48
-cycles of loop, 1 cycle from the grant to the ``fc_`` register, 3 cycles through
-the input register and ``tlp_extract``, 1 cycle in the pool's intake register,
-and up to 4 further beats until the record of a 272-byte TLP is complete. Data
-credits are granted four a cycle, so the 16 credits of a 256-byte write are all
-granted 3 cycles after the first and the 8 of a 128-byte completion 1 cycle
-after. A TLP is sent only once the partner holds all its credits, so its loop
-is 60 cycles for a posted write, 58 for a completion and 57 for a read.
+outstanding header credit then returns for its next grant after 53 cycles plus
+the further beats that its TLP spans: 48 cycles of loop, 1 cycle from the grant
+to the ``fc_`` register, 3 cycles through the input register and
+``tlp_extract``, and 1 cycle in the pool's intake register. A record is
+complete with the last DW of its TLP. Beats carry 16, 16, 16 and 11 TLP DW, so
+any four consecutive beats carry 59 DW and any two at least 27. A 68-DW write
+(256 bytes of payload) spans five further beats when fewer than 9 of its DW
+fall in its first beat, and a write that starts at DW 8 of beat 0 ends in beat
+1 of the next flit. A 35-DW completion (128 bytes) spans at most three further
+beats and a 4-DW read one. Data credits are granted four a cycle, so the 16
+credits of a 256-byte write are all granted 3 cycles after the first and the 8
+of a 128-byte completion 1 cycle after. A TLP is sent only once the partner
+holds all its credits, so the loop of each class is as follows.
+
+=====  ========================  =============  =================  ==========
+Class  TLP                       Further beats  Data grant cycles  Loop
+=====  ========================  =============  =================  ==========
+P      MWr64, 256 bytes (68 DW)  5              3                  61 cycles
+NP     MRd64 (4 DW)              1              0                  54 cycles
+CPL    CplD, 128 bytes (35 DW)   3              1                  57 cycles
+=====  ========================  =============  =================  ==========
 
 The credits a class needs outstanding are its TLP rate times its loop. At the
 workload rates of section 14 the caps hold as follows, where the longest
@@ -1254,9 +1295,9 @@ partner loop is the cap over the rate, less the cycles of the loop beyond the
 =====  ==============  ====  ======  ===  ====================
 Class  Rate per cycle  Loop  Needed  Cap  Longest partner loop
 =====  ==============  ====  ======  ===  ====================
-P      0.140           60    8.4     12   73 cycles
-NP     0.070           57    4.0     6    76 cycles
-CPL    0.140           58    8.1     12   75 cycles
+P      0.140           61    8.6     12   72 cycles
+NP     0.070           54    3.8     6    79 cycles
+CPL    0.140           57    8.0     12   76 cycles
 =====  ==============  ====  ======  ===  ====================
 
 These loops hold for traffic at its mean rate. The workload of the testbench is
@@ -1274,8 +1315,8 @@ Partner loop  ``port_rate_pct``
 ============  =========================
 
 The design therefore sustains the workload at 99% of the link rate for a
-partner loop of up to 56 cycles. The data caps need 0.140 x 16 x 60 = 134
-posted and 0.140 x 8 x 58 = 65 completion data credits, within 192. Header
+partner loop of up to 56 cycles. The data caps need 0.140 x 16 x 61 = 137
+posted and 0.140 x 8 x 57 = 64 completion data credits, within 192. Header
 credits are granted one a cycle, well above the 0.35 a cycle needed.
 
 15.2 Staging depth
@@ -1288,7 +1329,7 @@ after it enters at the earliest. The 30 headers arrive in 6.1 cycles, and the
 queue peaks at 30 - 2 x (6.1 - 1) = 19.8 entries. Counted in whole beats, six
 beats carry at most 91 TLP DW (one of them is a beat 3), so 30 records arrive in
 6 cycles while 10 leave, and 20 places would be exactly enough with both
-macros writable. A new burst cannot follow sooner than the 48-cycle loop.
+macros writable.
 
 The two writes a cycle need a free slot in both macros. When all free slots lie
 in one macro, the drain falls to one a cycle, which release order can bring
@@ -1298,6 +1339,22 @@ the ring, with w headers written, the waiting DWs are at most
 min(8 (30 - w), 8 + 16 (w + 1) - 5 floor((w + 1) / 4) - 3 w), which peaks at
 152 DW for w = 11, so the ring is built with 160 DW (ten rows of 16). A search
 over bursts reached 146 DW, so nine rows would overflow.
+
+These bounds also hold while the records of a burst wait and the credits they
+freed come back as new records, as long as the partner's loop L is at least 6
+cycles. A record frees its header credit on arrival, the pool grants one header
+credit a cycle, and a record that uses the credit again arrives L + 5 cycles
+after the one that freed it (1 cycle to the grant, 1 to the ``fc_`` register
+and 3 through the input register and ``tlp_extract``). With one macro
+writable, such records enter one a cycle while one header is written a cycle,
+and each can bring 8 DW where the header written had 3. With w headers
+written, at most 30 - w + max(0, w - L - 4) records then wait, and the first
+term of the ring bound becomes 8 times that. The record queue stays within 25
+places for any L of at least 1 cycle. The ring bound stays at 152 DW for L of
+at least 7 cycles, reaches exactly 160 DW from w = 12 on for L = 6, and 168 DW
+for L = 5, where the ring would lose headers whose credits were used
+legally. The staging is therefore sized for a partner loop of at least 6
+cycles (ozieri-tl Integration Notes, section 4.1).
 
 15.3 Data reserves per lane
 ---------------------------

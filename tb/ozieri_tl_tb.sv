@@ -833,6 +833,35 @@ module ozieri_tl_tb;
       wait_cycles(8);
     end
 
+    // Two reads at one port, in one flit and in the next, the first early and
+    // late in its flit. The second waits for the credit that the first one
+    // used, and its header leaves exactly seven cycles after the first one's.
+    partner[0].strict_order = 1;
+    begin
+      int      padding [4][2] = '{'{0, 0}, '{45, 0}, '{0, 55}, '{45, 7}};
+      int      flit_gap [4]   = '{0, 0, 4, 4};
+      tlp_item first;
+      tlp_item second;
+      for (int i = 0; i < 4; i++) begin
+        if (padding[i][0] > 0)
+          void'(send(0, factory.nop(padding[i][0])));
+        first = send(0, factory.build(T_MRD64, 1));
+        if (padding[i][1] > 0)
+          void'(send(0, factory.nop(padding[i][1])));
+        second = send(0, factory.build(T_MRD64, 1));
+        wait_emitted(second, 400, "second of two reads");
+        drain(400, "two reads");
+        wait_cycles(8);
+        if (second.last_beat_cycle - first.last_beat_cycle != flit_gap[i])
+          model.fail($sformatf("bench: two reads %0d cycles apart, expected %0d",
+                               second.last_beat_cycle - first.last_beat_cycle, flit_gap[i]));
+        if (second.emit_cycle - first.emit_cycle != 7)
+          model.fail($sformatf("port 0: second read %0d cycles after the first on the fabric, expected 7",
+                               second.emit_cycle - first.emit_cycle));
+      end
+    end
+    partner[0].strict_order = 0;
+
     // one beat completes five cells, two of them in one lane
     for (port = 0; port < NUM_PORTS; port++) begin
       partner[port].strict_order = 1;
