@@ -353,6 +353,7 @@ package link_partner_pkg;
         if (model.window_open)
           model.port_bytes[port] += count;
         while (stream_ends.size() > 0 && stream_ends[0] <= bytes_driven) begin
+          stream_tlps[0].end_beat_cycle = model.cycle;
           flit_tlps.push_back(stream_tlps.pop_front());
           void'(stream_ends.pop_front());
         end

@@ -25,6 +25,7 @@ module ozieri_tl_tb;
   localparam int     WINDOW_NP_CAP    = 12;
   localparam int     CREDIT_TO_FABRIC = 20;   // fabric credit pulse to the first beat of a TLP waiting for it
   localparam int     TAKEN_TO_FABRIC  = 3;    // last beat taken from an idle port to the same beat on an idle channel
+  localparam int     ARRIVAL_TO_LIMIT = 5;    // TLP's last beat at flit_ to the first rise of its data limit at the cap
 
   // APB register map
   localparam bit [11:0] REG_ID          = 12'h000;
@@ -2496,6 +2497,79 @@ module ozieri_tl_tb;
                            port, rises));
   endtask
 
+  // A class that holds every data credit of its cap is granted the credits
+  // of arriving TLPs again, up to four a cycle, from ARRIVAL_TO_LIMIT
+  // cycles after the beat that ends the last of them. The lanes are empty,
+  // so the cap alone decides each grant.
+  task automatic check_arrival_cycles(int port, int cls, tlp_item group[$], string what);
+    longint arrived;
+    longint rise;
+    int     cells;
+    int     left;
+    int     rises;
+    int     step_size;
+    int     expected;
+
+    wait_data_limit_still(port, cls, 2000, what);
+    if (data_room(port, cls) != DATA_CAP[cls]) begin
+      model.fail($sformatf("bench: %s: port %0d holds %0d %s data credits, expected its cap of %0d", what, port,
+                           data_room(port, cls), class_name(cls), DATA_CAP[cls]));
+      return;
+    end
+
+    trace_port  = port;
+    trace_class = cls;
+    trace_limit.delete();
+    cells = 0;
+    foreach (group[i]) begin
+      void'(send(port, group[i]));
+      cells += group[i].data_cells;
+    end
+    foreach (group[i])
+      wait_sent(group[i], 200, what);
+    wait_cycles(40);
+    trace_port = -1;
+
+    arrived = 0;
+    foreach (group[i])
+      if (group[i].end_beat_cycle > arrived)
+        arrived = group[i].end_beat_cycle;
+
+    left  = cells;
+    rises = 0;
+    foreach (trace_limit[cycle]) begin
+      if (!trace_limit.exists(cycle - 1) || trace_limit[cycle] == trace_limit[cycle - 1])
+        continue;
+      step_size = int'(12'(trace_limit[cycle] - trace_limit[cycle - 1]));
+      expected  = (left < 4) ? left : 4;
+      rise      = arrived + ARRIVAL_TO_LIMIT + rises;
+      if (cycle != rise || step_size != expected)
+        model.fail($sformatf("%s: %s data limit of port %0d rose by %0d at t + %0d, expected %0d at t + %0d",
+                             what, class_name(cls), port, step_size, cycle - arrived, expected, rise - arrived));
+      left -= step_size;
+      rises++;
+    end
+    if (left != 0)
+      model.fail($sformatf("%s: %s data limit of port %0d rose by %0d in all, expected %0d", what,
+                           class_name(cls), port, cells - left, cells));
+  endtask
+
+  task automatic arrivals_at_cap(int port);
+    tlp_item group[$];
+
+    group.push_back(factory.build(T_MWR32, 64));
+    check_arrival_cycles(port, CLASS_P, group, "256-byte write at the posted cap");
+    group.delete();
+
+    group.push_back(factory.completion(T_CPLD, 20));
+    check_arrival_cycles(port, CLASS_CPL, group, "80-byte completion at the completion cap");
+    group.delete();
+
+    repeat (3)
+      group.push_back(factory.build(T_CFGWR0, 1));
+    check_arrival_cycles(port, CLASS_NP, group, "three configuration writes in one beat at the non-posted cap");
+  endtask
+
   task automatic run_credit_cycles();
     tlp_item held;
     tlp_item writes[$];
@@ -2503,6 +2577,9 @@ module ozieri_tl_tb;
     watchdog_cycles = 9000;
     if (model.tag_pool.size() == 0)
       load_tags(64);
+
+    // Arrivals: port 1 holds the data cap of every class
+    arrivals_at_cap(1);
 
     // Reserve rows: completions hold the shared rows of port 2, and two
     // blocked writes hold the posted reserve with no credit outstanding.
