@@ -6,6 +6,17 @@
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+# ---- read slot selects ----------------------------------------------------
+# Untouched through global placement only (flow/ozieri_tl/floorplan.tcl)
+set untouched 0
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+        incr untouched
+    }
+}
+puts "eco: $untouched read slot select nets released for repair"
+
 # ---- scan segments --------------------------------------------------------
 # Top chain i runs from scan_in[i] through a segment of top flops to the
 # partition pin that scan_in[i] drove, at the east end of the row. The

@@ -360,3 +360,15 @@ foreach iterm [[[$apb_mux findITerm Y] getNet] getITerms] {
     if {$inst ne $apb_mux && [$inst getGroup] eq "NULL"} { lappend apb_cells $inst }
 }
 fence apb_zone $apb_cells $core_x $north_y [expr {$core_x + $bank_west_zone - $macro_halo}] $core_top
+
+# ---- read slot selects ----------------------------------------------------
+# Timing-driven placement's rebuffering stopped on port 3's read slot select
+# (RSZ-2008, "wire step options empty", top run 39). The select registers'
+# nets are kept untouched through global placement and are repaired with the
+# rest after it (flow/ozieri_tl/eco.tcl).
+foreach inst [$block getInsts] {
+    if {![regexp {^u_fab_arb\.read_slot_n_q\[\d\]} [plain_name $inst]]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 1 }
+    }
+}
