@@ -221,14 +221,16 @@ proc place_at {inst x y} {
     $inst setPlacementStatus PLACED
 }
 
-# Every clock gate takes gate_master. A gate with more than max_sinks sinks
-# is copied, with the same CLK, ENA and SE nets, until each copy drives one
-# local group of at most max_sinks of them, placed at the group's centre.
+# Every clock gate takes gate_master. A gate with more than max_sinks sinks,
+# or with sinks more than diameter um apart, is copied, with the same CLK,
+# ENA and SE nets, until each copy drives one local group of at most
+# max_sinks of them within diameter, placed at the group's centre.
 # With the tree built on the root net alone (-clk_nets), each copy then
 # drives its group directly. Returns the name of each gate split and the
 # ENA pins of its copies as {iterm x y}.
-proc split_clock_gates {max_sinks gate_master} {
+proc split_clock_gates {max_sinks diameter gate_master} {
     set block  [ord::get_db_block]
+    set reach  [expr {round($diameter * [$block getDbUnitsPerMicron])}]
     set master [[ord::get_db] findMaster $gate_master]
     set split  {}
     set copies 0
@@ -242,12 +244,13 @@ proc split_clock_gates {max_sinks gate_master} {
             if {[$iterm getInst] eq $gate} continue
             lappend sinks [concat [list $iterm] [inst_center [$iterm getInst]]]
         }
-        set count [expr {([llength $sinks] + $max_sinks - 1) / $max_sinks}]
-        if {$count <= 1} continue
+        if {[llength $sinks] == 0} continue
+        set groups [cluster_sinks $sinks $max_sinks $reach]
+        if {[llength $groups] <= 1} continue
 
         set enable_pins {}
         set index 0
-        foreach group [split_sinks $sinks $count] {
+        foreach group $groups {
             lassign [centre $group] x y
             if {$index == 0} {
                 set copy $gate

@@ -19,10 +19,12 @@ set memory_pins [detach_memory_clocks]
 # The gated nets (up to 608 registers behind one ICGx1) took two or three
 # buffer levels below their gate, and the tree builder padded the other
 # branches to them, which put the whole tree at 354 to 469 ps. Each gate
-# is copied for every 16 of its registers and drives them directly as an
-# ICGx5, whose clock input loads no more than an ICGx1's. An ICGx4 left a
-# 40 um group of stragglers at 64 ps of clock slew at TT.
-set split_gates [split_clock_gates 16 ICGx5_ASAP7_75t_$clock_vt]
+# is copied for every 16 of its registers within 30 um and drives them
+# directly as an ICGx5, whose clock input loads no more than an ICGx1's.
+# Groups cut by count alone spread up to 67 um on a placed partition, and on
+# run 32's routed database the window entry groups of 14 registers reached
+# 102 ps of clock slew at SS, against sign-off's 60 ps at TT.
+set split_gates [split_clock_gates 16 30 ICGx5_ASAP7_75t_$clock_vt]
 
 # ---- gate enables ---------------------------------------------------------
 # Clusters of up to 16 copies within 40 um, a BUFx6f each. A BUFx6f drives
