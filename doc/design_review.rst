@@ -772,16 +772,18 @@ entered below.
        says that a TLP entering an empty window is picked at once, and it
        leaves one cycle of the 16-cycle target on the bench's measure.
      - minor
-     - Section 7.2 of the Design Specification gives the seven cycles from a
-       pick to the next credit, and says that a TLP entering an empty window
-       is picked at once only while its port holds a credit. Section 13 gives
-       the latency of a second TLP of the class, seven cycles behind the first
-       at the fabric output. With the first read late in its flit this is 22
-       cycles in the same flit and 18 in the next. No RTL change was made, and
-       whether a read in the next flit must meet the 16 cycles is left open.
+     - The second rule of section 7.2 of the Design Specification lends an
+       enabled port up to two credits of a class ahead of its traffic, but
+       only while at least two are spare, so the last spare credit stays for
+       ports that wait. The second read is picked with the port's second
+       credit. Section 13 gives the latencies measured, 13 and 16 cycles for a
+       second read in the same flit and 12 for one in the next. The lending
+       model checks that a credit of each class is always spare, returning or
+       held for a TLP, and finds no deadlock.
      - ``+test=directed`` (two reads at port 0 in one flit and in the next,
-       the first early and late in its flit, the second header seven cycles
-       after the first).
+       the first early and late in its flit, each within 16 cycles),
+       ``+test=ring`` (scarce fabric credits with idle and disabled ports),
+       and the lending model of ``make model``.
    * - Loops in the flow-control figures
      - Section 15.1 of the Design Specification counts up to four further
        beats until the record of a 272-byte TLP is complete. Beats carry 16,

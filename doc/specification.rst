@@ -519,42 +519,45 @@ window, counted up to two. From the spare credits the top lends one credit a
 cycle per class, in round-robin order, to a port that meets either rule:
 
 * It holds fewer credits of the class than it has TLPs of the class waiting.
-* It is enabled and holds no credit of the class, and at least two credits of
-  the class are spare.
+* It is enabled and holds fewer than two credits of the class, and at least two
+  credits of the class are spare.
 
 A lent credit reaches the port as a pulse on ``disp_crd_p``, ``disp_crd_np`` or
 ``disp_crd_cpl``. A port holds at most two credits of a class. The top counts a
 credit as held by the port until the first beat of the TLP that used it
 reaches ``fab_arb``. The top sees a pick in the report three cycles after it
-and in the first beat at least five cycles after it, so one waiting TLP is
-never lent two credits.
+and in the first beat at least five cycles after it, so the first rule never
+lends two credits for one waiting TLP.
 
-The second rule lends a credit ahead of traffic, so that a TLP entering an empty
-window is picked at once while its port holds that credit (section 13). Such a
-credit stays at its port until a TLP of its class arrives there, but it is lent
-only while another credit of the class stays spare. At least one credit of every
-class is therefore never held by a port without a TLP for it, and it returns
-through the ring stop to a port that waits. Every TLP reaches the fabric with
-any number of credits from one to 255 per channel and class, on one channel or
-both, and with any set of enabled ports. Few credits lower the rate but never
-stop a port.
+The second rule lends credits ahead of traffic, so that TLPs entering an empty
+window are picked at once (section 13). Such a credit stays at its port until a
+TLP of its class arrives there, but it is lent only while another credit of the
+class stays spare. At least one credit of every class is therefore never held
+by a port without a TLP for it, and it returns through the ring stop to a port
+that waits. Every TLP reaches the fabric with any number of credits from one to
+255 per channel and class, on one channel or both, and with any set of enabled
+ports. Few credits lower the rate but never stop a port. Every idle enabled
+port holds two credits of a class once the ring stop has granted at least two
+of the class for each enabled port and one more.
 
 The credit that a pick uses is counted as held until the first beat of the
-TLP reaches ``fab_arb``, so the next credit of the class reaches the window
-seven cycles after the pick at the earliest. With the pick in cycle t, the top
-takes the first beat in cycle t + 4 at the earliest, lends the next credit in
-t + 5 and pulses it in t + 6, and the port can pick again in t + 7. A port
-that holds one credit of a class therefore picks at most one TLP of that class
-in seven cycles, and a TLP that enters in that time waits even in an empty
-window. The first rule lends a second credit sooner only when the report shows
-two TLPs of the class waiting together.
+TLP reaches ``fab_arb``, so the credit that replaces it reaches the window seven
+cycles after the pick at the earliest. With the pick in cycle t, the top takes
+the first beat in cycle t + 4 at the earliest, lends the next credit in t + 5
+and pulses it in t + 6, and the port can pick with it in t + 7. A port that
+holds two credits of a class picks two TLPs of the class in consecutive cycles,
+and a third waits for the credit that replaces the first. A port therefore
+picks at most two TLPs of a class in any seven cycles.
 
 The lending model run by ``make model`` checks these rules for two ports,
-posted and non-posted TLPs, one or two credits of each class, and both ports
-enabled or either one disabled. It finds no deadlock, and no port holds a second credit of a class
-without a second TLP of it waiting. Completions are left out, because they
-are lent credits by the same rules and wait only for older TLPs of their own
-port, and so are the two channels, whose credits the top pools per class.
+posted and non-posted TLPs, one to three credits of one class with one or two
+of the other, and both ports enabled or either one disabled. It finds no
+deadlock, and in every state at least one credit of each class is spare,
+returning from the ring stop, used by a picked TLP or held for a waiting one.
+Completions are left out, because they are lent credits by the same rules and
+wait only for older TLPs of their own port, and so are the two channels, whose
+credits the top pools per class. Three credits of both classes at once are
+also left out, which halves the run.
 
 A port picks a TLP only while it holds a lent credit of its class, and the pick
 consumes it. The credits held on the channels always cover the lent credits and
@@ -1190,18 +1193,19 @@ The budget leaves 1 cycle of margin. A row can be read three cycles after its
 cell arrived (section 6.1), and the row read in step 9 comes six cycles after
 the cells leave ``tlp_extract``, so payload never delays the first beat.
 
-The pick of step 7 needs a fabric credit of the TLP's class at its port. A pick
-that uses the port's only credit of the class leaves it without one until the
-next credit arrives seven cycles later (section 7.2). A second TLP of the same
-class at the same port therefore reaches the fabric output seven cycles after
-the first at the earliest. Its latency is the larger of its own and L1 + 7 - d,
-where L1 is the latency of the first TLP and d the cycles between the last
-beats of their flits. With the first TLP at the 15 cycles of the budget, this
-is 22 cycles when both end in one flit and 18 when the second ends in the next
-flit. The directed run places two reads at one port, with the first early and
-late in its flit, and measures 12 and 15 cycles for the first read, 19 and 22
-for a second read in the same flit, and 15 and 18 for one in the next flit.
-Note that the 16-cycle target is measured on single TLPs (section 14).
+The pick of step 7 needs a fabric credit of the TLP's class at its port. An
+idle port holds two credits of each class (section 7.2), so two TLPs of one
+class that enter its empty window are picked in consecutive cycles. When both
+end in one flit, the second reaches the fabric output one cycle after the
+first, and its latency is one cycle more. With the first at the 15 cycles of
+the budget, the second takes the cycle of margin. The directed run places two
+reads at one port, in one flit and in the next, with the first early and late
+in its flit. It measures 12 and 15 cycles for the first read, 13 and 16 for a
+second read in the same flit, and 12 for one in the next flit. A third TLP of
+the class in the same flit waits for the credit that replaces the first one's
+(section 7.2), so it reaches the fabric output seven cycles after the first,
+at 19 cycles or more. The 16-cycle target therefore holds for up to two TLPs
+of a class that one port receives in one flit.
 
 
 14 Throughput and Workload

@@ -19,7 +19,7 @@ const
   PORTS    : 2;
   WINDOW   : 2;    -- entries per port
   LEND_MAX : 2;    -- credits a port holds per class
-  CREDITS  : 2;    -- most credits per class granted by the ring stop
+  CREDITS  : 3;    -- most credits per class granted by the ring stop
 
 -- ===========================================================================
 -- Types
@@ -111,6 +111,20 @@ begin
   return n;
 end;
 
+-- Credits held by ports beyond their waiting TLPs
+function Unused(c: ClassT): 0..PORTS * LEND_MAX;
+var
+  n : 0..PORTS * LEND_MAX;
+begin
+  n := 0;
+  for p: PortT do
+    if credit[p][c] > Waiting(p, c) then
+      n := n + credit[p][c] - Waiting(p, c);
+    endif;
+  endfor;
+  return n;
+end;
+
 function Stored(): boolean;
 begin
   for p: PortT do
@@ -133,7 +147,7 @@ begin
     return false;
   endif;
   return lent[p][c] < reported[p][c]
-       | (enabled[p] & lent[p][c] = 0 & spare[c] >= 2);
+       | (enabled[p] & spare[c] >= 2);
 end;
 
 -- ===========================================================================
@@ -225,7 +239,9 @@ end;
 -- Start states
 -- ===========================================================================
 
-ruleset posted: 1..CREDITS; requests: 1..CREDITS; off: 0..PORTS do
+-- One class may have every credit count, and the other one fewer than
+-- CREDITS, which keeps the run within its time
+ruleset many: ClassT; most: 1..CREDITS; fewer: 1..CREDITS-1; off: 0..PORTS do
   startstate "reset"
   begin
     undefine window;
@@ -239,12 +255,14 @@ ruleset posted: 1..CREDITS; requests: 1..CREDITS; off: 0..PORTS do
         reported[p][c] := 0;
       endfor;
     endfor;
-    spare[P]    := posted;
-    spare[NP]   := requests;
-    granted[P]  := posted;
-    granted[NP] := requests;
     for c: ClassT do
-      ring[c] := 0;
+      if c = many then
+        granted[c] := most;
+      else
+        granted[c] := fewer;
+      endif;
+      spare[c] := granted[c];
+      ring[c]  := 0;
     endfor;
     drain := false;
   end;
@@ -264,7 +282,7 @@ invariant "the top counts every credit a port holds or has used"
     lent[p][c] = credit[p][c] + flight[p][c]
   endforall endforall;
 
-invariant "a port holds a second credit only for a waiting TLP"
-  forall p: PortT do forall c: ClassT do
-    credit[p][c] <= 1 | credit[p][c] <= Waiting(p, c)
-  endforall endforall;
+invariant "a credit of each class is spare, returning or held for a TLP"
+  forall c: ClassT do
+    Unused(c) < granted[c]
+  endforall;

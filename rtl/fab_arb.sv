@@ -279,8 +279,9 @@ module fab_arb
   end
 
   // Lending, one port a class each cycle. A port is lent a credit for each
-  // TLP of the class waiting in its window, up to two. An enabled port that
-  // holds none is also lent one ahead of its traffic while two are spare. A
+  // TLP of the class waiting in its window, up to two. An enabled port is
+  // also lent up to two ahead of its traffic while two are spare, so a
+  // second TLP finds a credit while the first one's is still counted. A
   // credit lent ahead can sit for good at a port that never receives its
   // class, so the last spare credit is kept for ports that wait.
   always_comb begin
@@ -293,7 +294,7 @@ module fab_arb
         logic       ahead_of_traffic;
         port             = lend_rr_q[class_index] + 2'(offset);
         wanted           = lent_q[port][class_index] < need_q[port][class_index];
-        ahead_of_traffic = spare_two_q[class_index] && cfg_enable[port] && lent_q[port][class_index] == 2'd0;
+        ahead_of_traffic = spare_two_q[class_index] && cfg_enable[port] && lent_q[port][class_index] < 2'd2;
         if (!lend_go[class_index] && spare_ok_q[class_index] && (wanted || ahead_of_traffic)) begin
           lend_go[class_index]   = 1'b1;
           lend_port[class_index] = port;

@@ -25,6 +25,7 @@ module ozieri_tl_tb;
   localparam int     WINDOW_NP_CAP    = 12;
   localparam int     CREDIT_TO_FABRIC = 20;   // fabric credit pulse to the first beat of a TLP waiting for it
   localparam int     TAKEN_TO_FABRIC  = 3;    // last beat taken from an idle port to the same beat on an idle channel
+  localparam int     IDLE_LATENCY     = 16;   // last flit beat at the top input to the header at the fabric output
 
   // APB register map
   localparam bit [11:0] REG_ID          = 12'h000;
@@ -834,14 +835,15 @@ module ozieri_tl_tb;
     end
 
     // Two reads at one port, in one flit and in the next, the first early and
-    // late in its flit. The second waits for the credit that the first one
-    // used, and its header leaves exactly seven cycles after the first one's.
+    // late in its flit. The second finds the port's second ahead credit, so
+    // both keep the empty-queue latency.
     partner[0].strict_order = 1;
     begin
       int      padding [4][2] = '{'{0, 0}, '{45, 0}, '{0, 55}, '{45, 7}};
       int      flit_gap [4]   = '{0, 0, 4, 4};
       tlp_item first;
       tlp_item second;
+      tlp_item pair [2];
       for (int i = 0; i < 4; i++) begin
         if (padding[i][0] > 0)
           void'(send(0, factory.nop(padding[i][0])));
@@ -849,15 +851,22 @@ module ozieri_tl_tb;
         if (padding[i][1] > 0)
           void'(send(0, factory.nop(padding[i][1])));
         second = send(0, factory.build(T_MRD64, 1));
+        pair = '{first, second};
         wait_emitted(second, 400, "second of two reads");
         drain(400, "two reads");
         wait_cycles(8);
         if (second.last_beat_cycle - first.last_beat_cycle != flit_gap[i])
           model.fail($sformatf("bench: two reads %0d cycles apart, expected %0d",
                                second.last_beat_cycle - first.last_beat_cycle, flit_gap[i]));
-        if (second.emit_cycle - first.emit_cycle != 7)
-          model.fail($sformatf("port 0: second read %0d cycles after the first on the fabric, expected 7",
-                               second.emit_cycle - first.emit_cycle));
+        foreach (pair[j]) begin
+          int latency;
+          latency = int'(pair[j].emit_cycle - pair[j].last_beat_cycle);
+          model.note($sformatf("port 0: read %0d of two, flit gap %0d, latency %0d cycles", j + 1, flit_gap[i],
+                               latency));
+          if (latency > IDLE_LATENCY)
+            model.fail($sformatf("port 0: read %0d of two, flit gap %0d, latency %0d cycles, expected at most %0d",
+                                 j + 1, flit_gap[i], latency, IDLE_LATENCY));
+        end
       end
     end
     partner[0].strict_order = 0;
