@@ -121,7 +121,11 @@ session ended. Run 31 ran the ECO stage of ``1b7a07a``, whose router may
 take up to 16 passes, on run 30's routed database: 2 router violations
 (sign-off's routing check reads none), setup -6.1 ps and hold +5.9 ps in
 the stage, and in sign-off setup -2.6 ps at six gate enables, output setup
--1.6 ps, with routing, DRC and LVS passing (``rx_port_31_eco_passes.rst``).
+-1.6 ps, with routing, DRC and LVS passing (``rx_port_31_eco_passes.rst``). Run 32
+rebuilt the partition on the mended credit RTL of ``475e43a`` on a new
+machine: global route setup -0.5 ps, 154 router violations after four
+passes, and after the ECO no router violation, setup -5.3 ps and hold
++2.7 ps in the stage, with no sign-off run (``rx_port_32_credit_fixes.rst``).
 
 ===  ======  =========  ========  ==========  ======  ========  ======  ==================
 Run  Flops   Stage      WNS (ps)  TNS (ns)    Hold    Overflow  DRC     Area (um2), util.
@@ -157,6 +161,7 @@ Run  Flops   Stage      WNS (ps)  TNS (ns)    Hold    Overflow  DRC     Area (um
 29   31,354  global     -12.7     -0.08       -1.5      0       171       28,552, 55%
 30   31,354  routed     -22.2     -0.51       -5.1      0       171       ECO running at landing
 31   31,354  ECO        -6.1      -0.04       +5.9      0       2         28,413, 54.7%
+32   31,329  ECO        -5.3      -0.007      +2.7      0       0         28,641, 54%
 ===  ======  =========  ========  ==========  ======  ========  ======  ==================
 
 
@@ -236,6 +241,7 @@ Run  Commit    Partition views         WNS (ps)  TNS (ns)  Worst endpoint
 36   see text  run 30, after the tree  -26.5     -0.11     tag bank 0 ``addr_in[6]``
 37   none      run 30, after the tree  tree                trial, slot bit clusters, ended
 38   6928eba   run 31, final           -47.4     -0.19     tag bank 1 ``addr_in[4]``
+39   28568d9   run 32, after the tree  -115.5    -31.0     ``chan_data[927]``
 ===  ========  ======================  ========  ========  ===========================
 
 In run 1 synthesis had merged the four partition reset registers into one
@@ -654,6 +660,12 @@ iterations: setup -47.4 ps at tag bank 1's address, whose clock comes
 74.5 ps before the launching register's, hold -18.7 ps at slot registers
 from the dispatch pins, 3,130 hold buffers (3.74%)
 (``ozieri_tl_38_final_views.rst``).
+Top run 39 (``28568d9``) rebuilt the top on the mended credit and test
+RTL, on views of run 32's tree. Global placement stopped once with
+RSZ-2008 in its rebuffering, which the read slot select nets now avoid.
+Placed setup is -201.6 ps at the new lending path from ``cfg_enable``, and
+global routing after the tree had not converged after 32 extra iterations,
+when it was stopped (``ozieri_tl_39_credit_fixes.rst``).
 
 
 4. Flat timing and targets
