@@ -36,8 +36,9 @@ if {$unmatched > 0} { error "constraints: $unmatched queries in $flow_sdc match 
 # The mapper's buffers are taken out first: timing-driven placement buffers
 # again from the placed wires, and keeping them slows its repair passes.
 remove_buffers
+if {![info exists place_options]} { set place_options {} }
 if {$stage eq "place"} {
-    global_placement -timing_driven -density $place_density
+    global_placement -timing_driven -density $place_density {*}$place_options
 } else {
     global_placement -density $place_density
 }

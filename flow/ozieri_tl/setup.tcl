@@ -97,6 +97,11 @@ set scan_tail          16
 
 # ---- placement ------------------------------------------------------------
 set place_density      0.60
+# With the stock density step, the placer stopped with GPL-0307 (divergence)
+# while the arbiter fence was still 70% overflowed and the wire grew 8% in
+# ten iterations (top run 40), and top run 39 came close to the same stop.
+# The step is smaller, as the message advises.
+set place_options      {-max_phi_coef 1.03}
 set flow_sdc           constraints/ozieri_tl/func.sdc
 set port_buffer        BUFx2_ASAP7_75t_R
 set named_paths        {}
