@@ -540,6 +540,12 @@ ports. Few credits lower the rate but never stop a port. Every idle enabled
 port holds two credits of a class once the ring stop has granted at least two
 of the class for each enabled port and one more.
 
+The second rule reads ``cfg_enable`` through a register in ``fab_arb``, so
+ahead lending follows a change of ``cfg_enable`` one cycle late. A credit lent
+while the port holds as many credits of the class as it reports waiting TLPs is
+therefore pulsed only if its ``cfg_enable`` was set two cycles before the pulse.
+The first rule does not read ``cfg_enable``.
+
 The credit that a pick uses is counted as held until the first beat of the
 TLP reaches ``fab_arb``, so the credit that replaces it reaches the window seven
 cycles after the pick at the earliest. With the pick in cycle t, the top takes

@@ -223,6 +223,7 @@ module fab_arb
   logic [CLASSES-1:0] lend_go;
   logic [1:0]         lend_port     [CLASSES];
   logic [CLASSES-1:0] lend_q        [PORTS];
+  logic [PORTS-1:0]   enable_q;
 
   // A packet takes its credit when it is picked, a cycle before it moves,
   // so the flag seen by the next pick is already up to date. The count
@@ -284,6 +285,19 @@ module fab_arb
   // second TLP finds a credit while the first one's is still counted. A
   // credit lent ahead can sit for good at a port that never receives its
   // class, so the last spare credit is kept for ports that wait.
+  //
+  // Ahead lending reads cfg_enable through a local register, so it follows
+  // a change one cycle late. The source register is placed beside the APB
+  // block, and its wire to the spare flags missed setup by 202 ps at
+  // placement (top run 39).
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enable_q <= '0;
+    end else begin
+      enable_q <= cfg_enable;
+    end
+  end
+
   always_comb begin
     for (int class_index = 0; class_index < CLASSES; class_index++) begin
       lend_go[class_index]   = 1'b0;
@@ -294,7 +308,7 @@ module fab_arb
         logic       ahead_of_traffic;
         port             = lend_rr_q[class_index] + 2'(offset);
         wanted           = lent_q[port][class_index] < need_q[port][class_index];
-        ahead_of_traffic = spare_two_q[class_index] && cfg_enable[port] && lent_q[port][class_index] < 2'd2;
+        ahead_of_traffic = spare_two_q[class_index] && enable_q[port] && lent_q[port][class_index] < 2'd2;
         if (!lend_go[class_index] && spare_ok_q[class_index] && (wanted || ahead_of_traffic)) begin
           lend_go[class_index]   = 1'b1;
           lend_port[class_index] = port;
@@ -824,6 +838,16 @@ module fab_arb
           !(accept[port] && disp_sop[port])
           || (in_class[port] != 2'd3 && lent_q[port][in_class[port]] != 2'd0));
       end
+    end
+
+    // A credit pulse that no waiting TLP asked for was lent ahead, which
+    // needs the port enabled two cycles before the pulse
+    for (genvar class_index = 0; class_index < CLASSES; class_index++) begin : gen_class_check
+      ahead_lend_follows_enable : assert property (
+        @(posedge clk) disable iff (!rst_n || !check_en)
+        lend_q[port][class_index] && $past(lent_q[port][class_index]) >= $past(need_q[port][class_index])
+        |-> $past(cfg_enable[port], 2)
+      );
     end
   end
 
