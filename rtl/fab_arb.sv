@@ -329,12 +329,19 @@ module fab_arb
           lent_q[port][class_index] <= '0;
         end
       end else begin
-        logic [8:0] next_spare;
-        next_spare = spare_q[class_index] + 9'(credit_in_q[0][class_index])
-                   + 9'(credit_in_q[1][class_index]) - 9'(lend_go[class_index]);
-        spare_q[class_index]     <= next_spare;
-        spare_ok_q[class_index]  <= next_spare != 9'd0;
-        spare_two_q[class_index] <= next_spare > 9'd1;
+        logic [8:0] keep;
+        keep = spare_q[class_index] + 9'(credit_in_q[0][class_index]) + 9'(credit_in_q[1][class_index]);
+        spare_q[class_index] <= keep - 9'(lend_go[class_index]);
+
+        // The late lend only selects between flags prepared from registers
+        if (lend_go[class_index]) begin
+          spare_ok_q[class_index]  <= keep > 9'd1;
+          spare_two_q[class_index] <= keep > 9'd2;
+        end else begin
+          spare_ok_q[class_index]  <= keep != 9'd0;
+          spare_two_q[class_index] <= keep > 9'd1;
+        end
+
         if (lend_go[class_index]) begin
           lend_rr_q[class_index] <= lend_port[class_index] + 2'd1;
         end
