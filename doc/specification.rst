@@ -607,9 +607,10 @@ be on their way between the block and delivery.
 The tag table has 1,024 entries of 64 bits in four ``fakeram_256x64`` banks.
 Bank b holds the tags whose bits 1:0 equal b, at row tag[9:2]. The transmit side
 writes entries through ``tagw_``, which has no back-pressure. A write is
-registered twice and then takes its bank. The first register tells the arbiter
-which bank will be written in the next cycle, so no lookup meets a write. Every
-completion is looked up with bits 9:0 of its tag, and the entry leaves on
+registered twice and then takes its bank. Beside the first register, a one-hot
+register loaded with the bank of the write tells the arbiter which bank will be
+written in the next cycle, so no lookup meets a write. Every completion is
+looked up with bits 9:0 of its tag, and the entry leaves on
 ``fab_c<j>_route`` with the completion's first beat. Every beat of every class
 passes the lookup stage, so the channels keep their order, and TLPs other than
 completions carry a zero route. At most two lookups are made a cycle, one per

@@ -51,22 +51,32 @@ module cpl_route
   // Tag writes
   // -------------------------------------------------------------------------
   // Writes reach the bank two cycles after the pins. The arbiter decides a
-  // cycle ahead, so the first register tells it which bank is taken in the
-  // cycle that it is deciding for.
+  // cycle ahead, so the first stage tells it which bank is taken in the
+  // cycle that it is deciding for. That bank is decoded before the register
+  // and held one-hot, because the decode behind write_tag_q added about
+  // 385 ps of wire to the arbitration at placement (top run 39).
   logic        write_valid_q;
   logic [9:0]  write_tag_q;
   logic [63:0] write_data_q;
   logic        bank_write_valid_q;
   logic [9:0]  bank_write_tag_q;
   logic [63:0] bank_write_data_q;
+  logic [3:0]  busy_bank_q;
+  logic        write_accept;
+
+  assign write_accept = tagw_valid & tagw_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_valid_q      <= 1'b0;
       bank_write_valid_q <= 1'b0;
+      busy_bank_q        <= '0;
     end else begin
-      write_valid_q      <= tagw_valid & tagw_ready;
+      write_valid_q      <= write_accept;
       bank_write_valid_q <= write_valid_q;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        busy_bank_q[bank] <= write_accept && tagw_tag[1:0] == 2'(bank);
+      end
     end
   end
 
@@ -77,9 +87,12 @@ module cpl_route
     bank_write_data_q <= write_data_q;
   end
 
-  always_comb begin
-    for (int bank = 0; bank < BANKS; bank++) begin
-      tag_bank_busy[bank] = write_valid_q && write_tag_q[1:0] == 2'(bank);
+  assign tag_bank_busy = busy_bank_q;
+
+  // The busy bank is the one that write_valid_q and write_tag_q name
+  always_ff @(posedge clk) begin
+    if (rst_n && check_en) begin
+      busy_is_write_bank : assert (busy_bank_q == (write_valid_q ? 4'(1) << write_tag_q[1:0] : 4'd0));
     end
   end
 
