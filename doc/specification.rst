@@ -540,6 +540,12 @@ ports. Few credits lower the rate but never stop a port. Every idle enabled
 port holds two credits of a class once the ring stop has granted at least two
 of the class for each enabled port and one more.
 
+The second rule reads ``cfg_enable`` through a register in ``fab_arb``, so
+ahead lending follows a change of ``cfg_enable`` one cycle late. A credit lent
+while the port holds as many credits of the class as it reports waiting TLPs is
+therefore pulsed only if its ``cfg_enable`` was set two cycles before the pulse.
+The first rule does not read ``cfg_enable``.
+
 The credit that a pick uses is counted as held until the first beat of the
 TLP reaches ``fab_arb``, so the credit that replaces it reaches the window seven
 cycles after the pick at the earliest. With the pick in cycle t, the top takes
@@ -601,9 +607,10 @@ be on their way between the block and delivery.
 The tag table has 1,024 entries of 64 bits in four ``fakeram_256x64`` banks.
 Bank b holds the tags whose bits 1:0 equal b, at row tag[9:2]. The transmit side
 writes entries through ``tagw_``, which has no back-pressure. A write is
-registered twice and then takes its bank. The first register tells the arbiter
-which bank will be written in the next cycle, so no lookup meets a write. Every
-completion is looked up with bits 9:0 of its tag, and the entry leaves on
+registered twice and then takes its bank. Beside the first register, a one-hot
+register loaded with the bank of the write tells the arbiter which bank will be
+written in the next cycle, so no lookup meets a write. Every completion is
+looked up with bits 9:0 of its tag, and the entry leaves on
 ``fab_c<j>_route`` with the completion's first beat. Every beat of every class
 passes the lookup stage, so the channels keep their order, and TLPs other than
 completions carry a zero route. At most two lookups are made a cycle, one per
