@@ -87,12 +87,35 @@ after run 32's tree, so run 32 does not show its effect, and it has not yet
 been routed. A trial of it on the previous RTL gave 1,919 gate copies against
 1,358 and a hold share of 6.00% after the tree.
 
-4. Not run
-==========
+4. Sign-off
+===========
 
-Sign-off was not run on run 32's database, so its routing, DRC, LVS, IR
-drop, timing and clocks figures are not known. The RTL at ``d49c31e`` and
-later adds the check-arming flag of the functional assertions in the
-partition, which synthesis removes, but the synthesized netlist is then
-mapped differently (115,671 against 115,714 cells on the earlier RTL), so a
+Sign-off ran on run 32's final database and GDS in three partial runs
+(``--only drc,lvs``; ``--only placement,macros,grid,routing,antenna,power,ir``;
+``--only slack,electrical,corners,parasitics,sdc,constrained,exceptions``)
+at ``4541522``. The following table gives their results.
+
+=====================================  ==========================================================
+Check                                  Run 32
+=====================================  ==========================================================
+DRC                                    pass, 115 of 572 windows, 46,319 markers in 14 stock rules
+LVS                                    pass, 0 shorts, 0 of 138,419 nets open
+Placement, macros, grid, routing       pass
+Power, fabric workload                 102.1 mW
+IR drop, VDD and VSS                   0.345% and 0.362% (pass, 0.5%)
+Electrical, corners, parasitics        pass
+SDC, constrained, exceptions           pass
+Setup, func and capture at SS          -5.3 ps, 7 data bank inputs (``wdata_in``)
+Output setup, func and capture at SS   -7.7 ps, 5 ``disp_data`` outputs
+Hold                                   +0.6 ps (met)
+=====================================  ==========================================================
+
+The worst output path leaves ``disp_data[291]``, whose clock comes through the
+dispatch output gate at 88 ps of slew with 16 loads, the gate that the
+bounded groups of ``22cf6f7`` split further. The bank inputs miss through
+the lane select of ``u_data_store`` at the typical-only macro view. The
+clocks check was not run. The RTL at ``d49c31e`` and later
+adds the check-arming flag of the functional assertions in the partition,
+which synthesis removes, but the synthesized netlist is then mapped
+differently (115,671 against 115,714 cells on the earlier RTL), so a
 rebuild of the committed RTL does not repeat run 32 exactly.

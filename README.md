@@ -44,10 +44,11 @@ Run 32 rebuilt the partition on the mended RTL of ``475e43a``: global
 route setup -0.5 ps without overflow, 154 router violations after four
 passes, and after the ECO no router violation, setup -5.3 ps at a data bank
 input (typical-only view) and hold +2.7 ps, extracted in the stage
-(`runs/rx_port_32_credit_fixes.rst`). Sign-off has not been run on it. The
-last signed-off partition figures are run 31's (`runs/rx_port_31_eco_passes.rst`):
-routing, DRC, LVS, IR drop and electrical pass, setup -2.6 ps and clock
-slew 72.35 ps at TT against 60. Run 32's ECO report traces the clock slew to
+(`runs/rx_port_32_credit_fixes.rst`). Partial sign-off runs on its final
+database pass DRC, LVS, placement, macros, grid, routing, power, IR drop,
+electrical, corners, parasitics, sdc, constrained and exceptions, and miss setup by 5.3 ps at data bank
+inputs and output setup by 7.7 ps at `disp_data`. Its clocks were not
+checked; run 31 missed clock slew with 72.35 ps at TT against 60. Run 32's ECO report traces the clock slew to
 gate copies of up to 16 registers spread up to 67 um, and the tree now
 bounds each group to 30 um (``22cf6f7``, not yet routed).
 
@@ -89,13 +90,13 @@ run in `runs/runs.rst` and the commit whose RTL and flow gave the figure.
 | Mutants caught | 26 of 30, 14 of 20 in control logic | rx_port 29 of 30 and 17 of 20, ozieri_tl 28 of 30 and 18 of 20 | `signoff run --only mutants`, `4a6b5fd` and `806bc6f` |
 | Coverage, lines and branches | 90% (from RTL freeze) | rx_port 100% and 99.52%, ozieri_tl 100% and 99.61% | `signoff run --only coverage`, `d49c31e` |
 | Protocol models | no error, each under 5 minutes | ordering, window_pipe and lending pass in 95, 74 and 130 s (3 threads) | `make model`, `806bc6f` |
-| Setup and hold in all modes, both corners, routed (partition) | met | run 32's ECO stage (extracted, not sign-off): setup -5.3 ps at a data bank input, hold +2.7 ps; sign-off on run 31: setup -2.6 ps (6 gate enables from `disp_ready`, whose budget has since changed), output setup -1.6 ps, hold met | run 32, `475e43a`; run 31 `signoff run --only corners,parasitics,slack,clocks,electrical`, flow `1b7a07a` |
+| Setup and hold in all modes, both corners, routed (partition) | met | setup -5.3 ps (7 data bank inputs, typical-only view), output setup -7.7 ps (5 `disp_data` outputs), hold +0.6 ps | run 32 `signoff run --only slack,electrical,corners,parasitics,sdc,constrained,exceptions`, flow `475e43a`, at `4541522` |
 | Setup and hold in all modes, both corners, routed (top) | met | setup -116.9 ps (func, SS), hold -139.3 ps (func, FF), capture setup -290.3 ps; ECO off | top run 18 `signoff run --only timing,layout`, `70db582` |
 | Insertion delay and skew across the hierarchy | 595 ps, 100 ps | group means 611.0 to 651.0 ps after top run 39's tree on the views of run 32's tree (325.4 ps of partition insertion); group means at 555.1 to 577.2 ps after top run 38's tree on the final partition's views (estimate; means, not the latest sink that the limit names); 746.2 ps and 178.5 ps at SS flat and routed in top run 18 | top run 39, `28568d9`; top run 38, `6928eba`; run 22 and top run 18 |
 | SLVT share, hold buffers | at most 25%, under 8% | hold buffers and delay cells after the tree: partition 6.05% (run 32), top 4.75% (top run 39); SLVT share partition 6.02%, top 7.60% (run 22 and top run 18) | run 32, `475e43a`; top run 39, `28568d9`; run 22 and top run 18 `make targets`, `c437a5f` |
-| Static IR drop, fabric workload | 0.5% partition, 1.9% top | partition VDD 0.334% at a leaf clock buffer (13.23, 92.07 um) and VSS 0.360% at the port clock buffer (106.16, 249.48 um), 101.74 mW (run 31); run 26: 0.330% and 0.354%, 101.58 mW, with the memory clock buffers over strap pairs (run 26; run 25: 0.71% and 0.75% at the lane 3 low bank's memory clock buffer); top VDD 3.14%, VSS 41.2% (top run 18, before the mended rail) | run 31 `signoff run --only placement,macros,grid,routing,antenna,power,ir`, flow `1b7a07a`; run 26, flow `2a7fa05`; top run 18 |
+| Static IR drop, fabric workload | 0.5% partition, 1.9% top | partition VDD 0.345% at the port clock buffer and VSS 0.362% at a leaf clock buffer, 102.1 mW (run 32); top VDD 3.14%, VSS 41.2% (top run 18, before the mended rail) | run 32 `signoff run --only placement,macros,grid,routing,antenna,power,ir` at `4541522`; top run 18 |
 | Static IR drop, scan shift workload | 0.5% partition, 1.9% top | partition 0.147% (33.92 mW); top VDD 0.98%, VSS 8.07% (top run 18) | run 25 `rx_port_shift --only power,ir`; top run 18 |
-| DRC, LVS | clean | partition: run 32's ECO router leaves no violation (sign-off not run); DRC and LVS clean after run 31's ECO; top: 1,028 markers in 11 judged rules, 217 shorts (top run 18) | run 32, `475e43a`; run 31 `signoff run --only drc,lvs`, flow `1b7a07a`; top run 18 |
+| DRC, LVS | clean | partition: DRC and LVS pass on run 32 (115 of 572 windows, 46,319 markers in 14 stock rules, not judged; 0 shorts, 0 opens); top: 1,028 markers in 11 judged rules, 217 shorts (top run 18) | run 32 `signoff run --only drc,lvs` at `4541522`; top run 18 |
 | Scan shift through every chain | every chain passes | partition: all 16 chains pass on run 21's final netlist; top all 16 chains pass on the final netlists of both levels, 147,232 bits across every group boundary | `make scan-shift`, `70db582` |
 | Four-state reset check | no control output unknown | 0 findings in 783 samples of 20 outputs (synthesized netlists) | `make xcheck`, `70db582` |
 
