@@ -463,6 +463,8 @@ if {"hold" in $tree_repair} {
 if {[info exists hold_repair_skip]} { unset_path_exceptions -hold -to [get_pins $hold_repair_skip] }
 # A level may let legalization move the hold buffers farther than by
 # default (tree_max_displacement, in um across and up).
+source flow/fence.tcl
+puts "fence: [join_load_fences] cells joined the fence of their loads"
 if {[info exists tree_max_displacement]} {
     detailed_placement -max_displacement $tree_max_displacement
 } else {

@@ -56,6 +56,8 @@ if {$stage eq "place"} {
 # Port buffers start at their pins. The partition's scan_in pins stand over
 # the header store's east memory, 34 um from its west edge, beyond the
 # default reach of 500 sites (DPL-0036). The reach is given in um.
+source flow/fence.tcl
+puts "fence: [join_load_fences] cells joined the fence of their loads"
 detailed_placement -max_displacement {1000 400}
 optimize_mirroring
 check_placement -verbose

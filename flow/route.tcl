@@ -86,6 +86,8 @@ if {$stage eq "grt"} {
         read_budget_sdc
     }
     global_route -start_incremental
+    source flow/fence.tcl
+    puts "fence: [join_load_fences] cells joined the fence of their loads"
     detailed_placement
     # With overflow left after the repair, the stage still fails, but only
     # after it has written a database to read. The incremental route writes
