@@ -242,6 +242,9 @@ Run  Commit    Partition views         WNS (ps)  TNS (ns)  Worst endpoint
 37   none      run 30, after the tree  tree                trial, slot bit clusters, ended
 38   6928eba   run 31, final           -47.4     -0.19     tag bank 1 ``addr_in[4]``
 39   28568d9   run 32, after the tree  -115.5    -31.0     ``chan_data[927]``
+40   c3070b0   run 32, final           place               diverged (GPL-0307)
+41   c3070b0   run 32, final           -173.5    -0.41     global route stopped, 22 iter.
+42   2b425fe   run 32, final           -40.8     -0.17     tag bank 0 ``addr_in[4]``
 ===  ========  ======================  ========  ========  ===========================
 
 In run 1 synthesis had merged the four partition reset registers into one
@@ -666,6 +669,16 @@ RSZ-2008 in its rebuffering, which the read slot select nets now avoid.
 Placed setup is -201.6 ps at the new lending path from ``cfg_enable``, and
 global routing after the tree had not converged after 32 extra iterations,
 when it was stopped (``ozieri_tl_39_credit_fixes.rst``).
+Top runs 40 to 42 (record ``ozieri_tl_42_fence_joins.rst``) rebuilt the
+top on the RTL that registers ``cfg_enable`` in the arbiter and the tag
+bank busy flags, with views of run 32's final database (268.3 ps). Top run
+40 stopped in global placement with GPL-0307 (divergence), and the top now
+places with a maximum density step of 1.03. Top run 41 placed at -15.4 ps,
+and its global route did not converge: the overflow lay along the north
+edges of the port stages, where the tree's hold buffers stood in a line
+outside the fences. Top run 42 (``2b425fe``) lets new cells inside a fence
+join its group and converges after 4 extra iterations, with setup -40.8 ps
+and hold -21.0 ps after global routing.
 
 
 4. Flat timing and targets

@@ -35,9 +35,11 @@ fixes that followed a fault report on ``74b3c8b``:
 | Status snapshot held still while the APB side samples it | ``3f43682`` | `+test=core_reset` (`snapshot_still`) |
 | `disp_ready` budget from its register: 300 ps top, 520 ps partition | ``9ea9dc6`` | constraints |
 | `scan_en` pin timed in shift and capture (window 100 to 500 ps) | ``c5d35fd`` | constraints |
+| Ahead lending from a registered `cfg_enable`, spare flags prepared without the lend, tag bank busy from a one-hot register | ``a81d96e``, ``12c8c10``, ``2f93dc1`` | placement timing (top run 39, -201.6 ps); assertions `ahead_lend_follows_enable` and `busy_is_write_bank` |
 
 The bench's twelve runs, coverage and mutants pass at both levels on the
-mended RTL (CI dry run of ``fb03c31``, 1,305 s). The new credit rules were
+mended RTL (CI dry run of ``2f93dc1`` on four cores, 2,342 s; of
+``fb03c31``, 1,305 s). The new credit rules were
 reviewed against the specification in `doc/design_review.rst`, section 6.
 
 Run 32 rebuilt the partition on the mended RTL of ``475e43a``: global
@@ -52,11 +54,13 @@ checked; run 31 missed clock slew with 72.35 ps at TT against 60. Run 32's ECO r
 gate copies of up to 16 registers spread up to 67 um, and the tree now
 bounds each group to 30 um (``22cf6f7``, not yet routed).
 
-Top run 39 rebuilt the top on the mended RTL and views of run 32's tree.
-Its placement misses setup by 201.6 ps on the new lending path from the
-`cfg_enable` register, its groups stand at 611.0 to 651.0 ps after the
-tree, and its global route had not converged after 32 extra iterations
-(`runs/ozieri_tl_39_credit_fixes.rst`). No top run has been routed in
+Top runs 40 to 42 rebuilt the top on RTL that registers `cfg_enable` in
+the fabric arbiter and the tag bank busy flags (``c3070b0``), with views of
+run 32's final partition. Top run 42 (``2b425fe``) places at -15.4 ps
+(was -201.6 ps in top run 39), balances its groups at 554.4 to 574.8 ps
+and converges in global routing after 4 extra iterations, with setup
+-40.8 ps and hold -21.0 ps there, once new cells inside a fence join its
+group (`runs/ozieri_tl_42_fence_joins.rst`). No top run has been routed in
 detail since top run 18, and the design review's open cases on the top's
 clock distribution (sections 4 and 5) stand. Every miss stands in
 `signoff/pending` with its figure, and every run in `runs/runs.rst`.
@@ -71,7 +75,7 @@ run in `runs/runs.rst` and the commit whose RTL and flow gave the figure.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Partition placed worst setup slack (func, SS) | slack >= -50 ps at placement | -22.8 ps, TNS -0.18 ns | run 32, `475e43a` |
-| Top placed worst setup slack (func, SS) | slack >= -50 ps at placement | -201.6 ps, TNS -53.7 ns (lending path from `cfg_enable`, views of run 32's tree); -24.2 ps in top run 4 | top run 39, `28568d9`; top run 4, `fe24f30` |
+| Top placed worst setup slack (func, SS) | slack >= -50 ps at placement | -15.4 ps, TNS -0.03 ns (`fab_ready` output, views of run 32's final database) | top run 42, `2b425fe` |
 | Named loops: window pick, pool check, bank read | met in one cycle | +82.8, +79.2, +216.8 ps at placement (bank read an estimate) | run 32, `475e43a` |
 | Cells per partition | about 26,000 planned, corrected to 130,000 at RTL freeze | 117,283 (31,329 flops) at synthesis of the mended RTL; 115,714 before | run 32, `475e43a` |
 | Top's own cells | about 15,000 (ceiling 30,000) | 32,424 at synthesis, 28,055 without buffers and ties (sign-off's size check passes) | top run 39, `28568d9` |
@@ -87,9 +91,9 @@ run in `runs/runs.rst` and the commit whose RTL and flow gave the figure.
 | Empty-queue latency | at most 16 cycles | 14 cycles for a single TLP; a second TLP of a class at an idle port 12 to 16 | bench `+test=directed`, `fb03c31` |
 | Bench runs passing | 12 of 12 | 12 of 12 at both levels | CI dry run of `fb03c31` |
 | Gate-level bench runs | every run from every start | rx_port 24 of 24 on run 21's netlists with the `tcc` change; top 24 of 24 on top run 18's | `signoff run --only design,bench,gatesim`, `8c540b5`; top run 18 |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | rx_port 29 of 30 and 17 of 20, ozieri_tl 28 of 30 and 18 of 20 | `signoff run --only mutants`, `4a6b5fd` and `806bc6f` |
-| Coverage, lines and branches | 90% (from RTL freeze) | rx_port 100% and 99.52%, ozieri_tl 100% and 99.61% | `signoff run --only coverage`, `d49c31e` |
-| Protocol models | no error, each under 5 minutes | ordering, window_pipe and lending pass in 95, 74 and 130 s (3 threads) | `make model`, `806bc6f` |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | rx_port 29 of 30 and 17 of 20, ozieri_tl 28 of 30 and 18 of 20 | `signoff run --only mutants`, `4a6b5fd` and `2f93dc1` |
+| Coverage, lines and branches | 90% (from RTL freeze) | rx_port 100% and 99.52%, ozieri_tl 100% and 99.62% | `signoff run --only coverage`, `d49c31e` and `2f93dc1` |
+| Protocol models | no error, each under 5 minutes | ordering, window_pipe and lending pass in 106, 89 and 163 s (3 threads) | `make model`, `2f93dc1` |
 | Setup and hold in all modes, both corners, routed (partition) | met | setup -5.3 ps (7 data bank inputs, typical-only view), output setup -7.7 ps (5 `disp_data` outputs), hold +0.6 ps | run 32 `signoff run --only slack,electrical,corners,parasitics,sdc,constrained,exceptions`, flow `475e43a`, at `4541522` |
 | Setup and hold in all modes, both corners, routed (top) | met | setup -116.9 ps (func, SS), hold -139.3 ps (func, FF), capture setup -290.3 ps; ECO off | top run 18 `signoff run --only timing,layout`, `70db582` |
 | Insertion delay and skew across the hierarchy | 595 ps, 100 ps | group means 611.0 to 651.0 ps after top run 39's tree on the views of run 32's tree (325.4 ps of partition insertion); group means at 555.1 to 577.2 ps after top run 38's tree on the final partition's views (estimate; means, not the latest sink that the limit names); 746.2 ps and 178.5 ps at SS flat and routed in top run 18 | top run 39, `28568d9`; top run 38, `6928eba`; run 22 and top run 18 |
