@@ -125,7 +125,12 @@ the stage, and in sign-off setup -2.6 ps at six gate enables, output setup
 rebuilt the partition on the mended credit RTL of ``475e43a`` on a new
 machine: global route setup -0.5 ps, 154 router violations after four
 passes, and after the ECO no router violation, setup -5.3 ps and hold
-+2.7 ps in the stage, with no sign-off run (``rx_port_32_credit_fixes.rst``).
++2.7 ps in the stage; in sign-off DRC, LVS and the layout checks pass, setup
+misses by 5.3 ps and output setup by 7.7 ps (``rx_port_32_credit_fixes.rst``).
+Run 33 rebuilt it on the committed RTL of ``4541522`` with the gate copy
+groups bounded to 30 um: after the ECO no router violation, setup -0.7 ps
+and hold +3.9 ps, the slowest register clock pin at 65.9 ps against 101.8
+ps, and DRC, LVS and the layout checks pass (``rx_port_33_bounded_gates.rst``).
 
 ===  ======  =========  ========  ==========  ======  ========  ======  ==================
 Run  Flops   Stage      WNS (ps)  TNS (ns)    Hold    Overflow  DRC     Area (um2), util.
@@ -162,6 +167,7 @@ Run  Flops   Stage      WNS (ps)  TNS (ns)    Hold    Overflow  DRC     Area (um
 30   31,354  routed     -22.2     -0.51       -5.1      0       171       ECO running at landing
 31   31,354  ECO        -6.1      -0.04       +5.9      0       2         28,413, 54.7%
 32   31,329  ECO        -5.3      -0.007      +2.7      0       0         28,641, 54%
+33   31,329  ECO        -0.7      -0.001      +3.9      0       0         28,789, 55%
 ===  ======  =========  ========  ==========  ======  ========  ======  ==================
 
 

@@ -11,7 +11,7 @@ ports onto two 64-byte fabric channels, routes completions through a
 1,024-entry tag table, and holds the APB registers and the test clock
 controller with five staggered scan shift clocks.
 
-![rx_port routed, after the ECO of run 32](runs/rx_port_final.png)
+![rx_port routed, after the ECO of run 33](runs/rx_port_final.png)
 
 The design is specified in `doc/specification.rst`, its ports and registers in
 `doc/interface.rst`, the integration rules in `doc/integration.rst`, and the
@@ -42,17 +42,17 @@ mended RTL (CI dry run of ``2f93dc1`` on four cores, 2,342 s; of
 ``fb03c31``, 1,305 s). The new credit rules were
 reviewed against the specification in `doc/design_review.rst`, section 6.
 
-Run 32 rebuilt the partition on the mended RTL of ``475e43a``: global
-route setup -0.5 ps without overflow, 154 router violations after four
-passes, and after the ECO no router violation, setup -5.3 ps at a data bank
-input (typical-only view) and hold +2.7 ps, extracted in the stage
-(`runs/rx_port_32_credit_fixes.rst`). Partial sign-off runs on its final
-database pass DRC, LVS, placement, macros, grid, routing, power, IR drop,
-electrical, corners, parasitics, sdc, constrained and exceptions, and miss setup by 5.3 ps at data bank
-inputs and output setup by 7.7 ps at `disp_data`. Its clocks were not
-checked; run 31 missed clock slew with 72.35 ps at TT against 60. Run 32's ECO report traces the clock slew to
-gate copies of up to 16 registers spread up to 67 um, and the tree now
-bounds each group to 30 um (``22cf6f7``, not yet routed).
+Run 33 rebuilt the partition on the committed RTL and flow of
+``4541522``, with each clock gate copy's group bounded to 30 um. After its
+ECO the router leaves no violation, and the slowest register clock pin at
+SS is 65.9 ps, against 101.8 ps in run 32 (`runs/rx_port_33_bounded_gates.rst`).
+Partial sign-off runs on its final database pass DRC, LVS, placement,
+macros, grid, routing, power and IR drop. Sign-off's timing reports read
+setup -0.7 ps at one window register and hold +3.9 ps, but the slack and
+clocks verdicts had not been given when the session ended. Run 32, the
+previous build, passes the same layout checks and electrical, corners,
+parasitics, sdc, constrained and exceptions, and misses setup by 5.3 ps
+and output setup by 7.7 ps (`runs/rx_port_32_credit_fixes.rst`).
 
 Top runs 40 to 42 rebuilt the top on RTL that registers `cfg_enable` in
 the fabric arbiter and the tag bank busy flags (``c3070b0``), with views of
@@ -74,10 +74,10 @@ run in `runs/runs.rst` and the commit whose RTL and flow gave the figure.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Partition placed worst setup slack (func, SS) | slack >= -50 ps at placement | -22.8 ps, TNS -0.18 ns | run 32, `475e43a` |
+| Partition placed worst setup slack (func, SS) | slack >= -50 ps at placement | -23.5 ps, TNS -1.78 ns | run 33, `4541522` |
 | Top placed worst setup slack (func, SS) | slack >= -50 ps at placement | -15.4 ps, TNS -0.03 ns (`fab_ready` output, views of run 32's final database) | top run 42, `2b425fe` |
-| Named loops: window pick, pool check, bank read | met in one cycle | +82.8, +79.2, +216.8 ps at placement (bank read an estimate) | run 32, `475e43a` |
-| Cells per partition | about 26,000 planned, corrected to 130,000 at RTL freeze | 117,283 (31,329 flops) at synthesis of the mended RTL; 115,714 before | run 32, `475e43a` |
+| Named loops: window pick, pool check, bank read | met in one cycle | +65.1, +35.8, +232.3 ps at placement (bank read an estimate) | run 33, `4541522` |
+| Cells per partition | about 26,000 planned, corrected to 130,000 at RTL freeze | 117,110 (31,329 flops) at synthesis of the committed RTL; 115,714 before the credit fixes | run 33, `4541522` |
 | Top's own cells | about 15,000 (ceiling 30,000) | 32,424 at synthesis, 28,055 without buffers and ties (sign-off's size check passes) | top run 39, `28568d9` |
 | Die | about 570 x 220 um | 919.0 x 366.4 um, partitions 220.4 x 264.1 um with 11.6 um channels | top run 4, `fe24f30` |
 | Partition outline | 54% +- 1 point, 1.2 aspect, die at most 56,800 um2 | core 208.7 x 250.3 um, die 210.8 x 252.5 um (53,221 um2), 54.56% routed | run 25, `0b5a312` |
@@ -94,13 +94,13 @@ run in `runs/runs.rst` and the commit whose RTL and flow gave the figure.
 | Mutants caught | 26 of 30, 14 of 20 in control logic | rx_port 29 of 30 and 17 of 20, ozieri_tl 28 of 30 and 18 of 20 | `signoff run --only mutants`, `4a6b5fd` and `2f93dc1` |
 | Coverage, lines and branches | 90% (from RTL freeze) | rx_port 100% and 99.52%, ozieri_tl 100% and 99.62% | `signoff run --only coverage`, `d49c31e` and `2f93dc1` |
 | Protocol models | no error, each under 5 minutes | ordering, window_pipe and lending pass in 106, 89 and 163 s (3 threads) | `make model`, `2f93dc1` |
-| Setup and hold in all modes, both corners, routed (partition) | met | setup -5.3 ps (7 data bank inputs, typical-only view), output setup -7.7 ps (5 `disp_data` outputs), hold +0.6 ps | run 32 `signoff run --only slack,electrical,corners,parasitics,sdc,constrained,exceptions`, flow `475e43a`, at `4541522` |
+| Setup and hold in all modes, both corners, routed (partition) | met | setup -0.7 ps (one window register, func and capture at SS), hold +3.9 ps, from sign-off's timing reports before its verdict (run 33); run 32: setup -5.3 ps, output setup -7.7 ps, hold +0.6 ps | run 33 `signoff run --only slack,electrical,corners,parasitics` at `36d8a53`, not ended; run 32 at `4541522` |
 | Setup and hold in all modes, both corners, routed (top) | met | setup -116.9 ps (func, SS), hold -139.3 ps (func, FF), capture setup -290.3 ps; ECO off | top run 18 `signoff run --only timing,layout`, `70db582` |
 | Insertion delay and skew across the hierarchy | 595 ps, 100 ps | group means 611.0 to 651.0 ps after top run 39's tree on the views of run 32's tree (325.4 ps of partition insertion); group means at 555.1 to 577.2 ps after top run 38's tree on the final partition's views (estimate; means, not the latest sink that the limit names); 746.2 ps and 178.5 ps at SS flat and routed in top run 18 | top run 39, `28568d9`; top run 38, `6928eba`; run 22 and top run 18 |
-| SLVT share, hold buffers | at most 25%, under 8% | hold buffers and delay cells after the tree: partition 6.05% (run 32), top 4.75% (top run 39); SLVT share partition 6.02%, top 7.60% (run 22 and top run 18) | run 32, `475e43a`; top run 39, `28568d9`; run 22 and top run 18 `make targets`, `c437a5f` |
-| Static IR drop, fabric workload | 0.5% partition, 1.9% top | partition VDD 0.345% at the port clock buffer and VSS 0.362% at a leaf clock buffer, 102.1 mW (run 32); top VDD 3.14%, VSS 41.2% (top run 18, before the mended rail) | run 32 `signoff run --only placement,macros,grid,routing,antenna,power,ir` at `4541522`; top run 18 |
+| SLVT share, hold buffers | at most 25%, under 8% | hold buffers and delay cells after the tree: partition 6.03% (run 33), top 4.85% (top run 42); SLVT share partition 6.02%, top 7.60% (run 22 and top run 18) | run 33, `4541522`; top run 42, `2b425fe`; run 22 and top run 18 `make targets`, `c437a5f` |
+| Static IR drop, fabric workload | 0.5% partition, 1.9% top | partition VDD 0.341% at a register clock buffer and VSS 0.323% at a clock buffer, 103.1 mW (run 33); top VDD 3.14%, VSS 41.2% (top run 18, before the mended rail) | run 33 `signoff run --only placement,macros,grid,routing,power,ir` at `36d8a53`; top run 18 |
 | Static IR drop, scan shift workload | 0.5% partition, 1.9% top | partition 0.147% (33.92 mW); top VDD 0.98%, VSS 8.07% (top run 18) | run 25 `rx_port_shift --only power,ir`; top run 18 |
-| DRC, LVS | clean | partition: DRC and LVS pass on run 32 (115 of 572 windows, 46,319 markers in 14 stock rules, not judged; 0 shorts, 0 opens); top: 1,028 markers in 11 judged rules, 217 shorts (top run 18) | run 32 `signoff run --only drc,lvs` at `4541522`; top run 18 |
+| DRC, LVS | clean | partition: DRC and LVS pass on run 33 (115 of 572 windows, 45,786 markers in 14 stock rules, not judged; 0 shorts, 0 opens), and on run 32; top: 1,028 markers in 11 judged rules, 217 shorts (top run 18) | run 33 `signoff run --only drc,lvs` at `36d8a53`; top run 18 |
 | Scan shift through every chain | every chain passes | partition: all 16 chains pass on run 21's final netlist; top all 16 chains pass on the final netlists of both levels, 147,232 bits across every group boundary | `make scan-shift`, `70db582` |
 | Four-state reset check | no control output unknown | 0 findings in 783 samples of 20 outputs (synthesized netlists) | `make xcheck`, `70db582` |
 
