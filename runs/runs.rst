@@ -130,7 +130,8 @@ misses by 5.3 ps and output setup by 7.7 ps (``rx_port_32_credit_fixes.rst``).
 Run 33 rebuilt it on the committed RTL of ``4541522`` with the gate copy
 groups bounded to 30 um: after the ECO no router violation, setup -0.7 ps
 and hold +3.9 ps, the slowest register clock pin at 65.9 ps against 101.8
-ps, and DRC, LVS and the layout checks pass (``rx_port_33_bounded_gates.rst``).
+ps, DRC, LVS, the layout checks and electrical pass, and sign-off's setup
+misses by 0.7 ps at one register (``rx_port_33_bounded_gates.rst``).
 
 ===  ======  =========  ========  ==========  ======  ========  ======  ==================
 Run  Flops   Stage      WNS (ps)  TNS (ns)    Hold    Overflow  DRC     Area (um2), util.

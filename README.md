@@ -47,9 +47,10 @@ Run 33 rebuilt the partition on the committed RTL and flow of
 ECO the router leaves no violation, and the slowest register clock pin at
 SS is 65.9 ps, against 101.8 ps in run 32 (`runs/rx_port_33_bounded_gates.rst`).
 Partial sign-off runs on its final database pass DRC, LVS, placement,
-macros, grid, routing, power and IR drop. Sign-off's timing reports read
-setup -0.7 ps at one window register and hold +3.9 ps, but the slack and
-clocks verdicts had not been given when the session ended. Run 32, the
+macros, grid, routing, power, IR drop, electrical, corners and
+parasitics. Slack misses setup by 0.7 ps at one window register and meets
+hold by 3.9 ps and output setup. The clocks run had not ended when the
+session ended. Run 32, the
 previous build, passes the same layout checks and electrical, corners,
 parasitics, sdc, constrained and exceptions, and misses setup by 5.3 ps
 and output setup by 7.7 ps (`runs/rx_port_32_credit_fixes.rst`).
@@ -94,7 +95,7 @@ run in `runs/runs.rst` and the commit whose RTL and flow gave the figure.
 | Mutants caught | 26 of 30, 14 of 20 in control logic | rx_port 29 of 30 and 17 of 20, ozieri_tl 28 of 30 and 18 of 20 | `signoff run --only mutants`, `4a6b5fd` and `2f93dc1` |
 | Coverage, lines and branches | 90% (from RTL freeze) | rx_port 100% and 99.52%, ozieri_tl 100% and 99.62% | `signoff run --only coverage`, `d49c31e` and `2f93dc1` |
 | Protocol models | no error, each under 5 minutes | ordering, window_pipe and lending pass in 106, 89 and 163 s (3 threads) | `make model`, `2f93dc1` |
-| Setup and hold in all modes, both corners, routed (partition) | met | setup -0.7 ps (one window register, func and capture at SS), hold +3.9 ps, from sign-off's timing reports before its verdict (run 33); run 32: setup -5.3 ps, output setup -7.7 ps, hold +0.6 ps | run 33 `signoff run --only slack,electrical,corners,parasitics` at `36d8a53`, not ended; run 32 at `4541522` |
+| Setup and hold in all modes, both corners, routed (partition) | met | setup -0.7 ps (one window register, func and capture at SS), output setup met, hold +3.9 ps (run 33); run 32: setup -5.3 ps, output setup -7.7 ps, hold +0.6 ps | run 33 `signoff run --only slack,electrical,corners,parasitics` at `36d8a53`; run 32 at `4541522` |
 | Setup and hold in all modes, both corners, routed (top) | met | setup -116.9 ps (func, SS), hold -139.3 ps (func, FF), capture setup -290.3 ps; ECO off | top run 18 `signoff run --only timing,layout`, `70db582` |
 | Insertion delay and skew across the hierarchy | 595 ps, 100 ps | group means 611.0 to 651.0 ps after top run 39's tree on the views of run 32's tree (325.4 ps of partition insertion); group means at 555.1 to 577.2 ps after top run 38's tree on the final partition's views (estimate; means, not the latest sink that the limit names); 746.2 ps and 178.5 ps at SS flat and routed in top run 18 | top run 39, `28568d9`; top run 38, `6928eba`; run 22 and top run 18 |
 | SLVT share, hold buffers | at most 25%, under 8% | hold buffers and delay cells after the tree: partition 6.03% (run 33), top 4.85% (top run 42); SLVT share partition 6.02%, top 7.60% (run 22 and top run 18) | run 33, `4541522`; top run 42, `2b425fe`; run 22 and top run 18 `make targets`, `c437a5f` |
