@@ -145,7 +145,8 @@ return. At most one header limit rises a cycle, by one, and each data limit
 rises by at most 4 a cycle, so the initial grants take 30 and 48 cycles. While
 a class holds its whole data cap and its lanes have room, the data credits of
 an arriving TLP are granted again at 4 a cycle, and the limit shows the first
-of them 5 cycles after the cycle of the beat that ends the TLP.
+of them 5 cycles after the cycle of the beat that carries the TLP's last DW
+before its trailer.
 
 The link partner may send a TLP of class c when, for its header limit H with
 8-bit counters and its data limit D with 12-bit counters,

@@ -394,9 +394,9 @@ Up to four data credits of each class are granted a cycle, in four consecutive
 lanes of its rotation. A grant waits when lane q_c has no room for the class,
 even if another lane has, because the credit must land in lane q_c. Grants of
 one cycle are checked together: a shared row of lane L is granted only while
-the free shared rows of L cover every class that is above its reserve in L and
-whose outstanding room reaches L from its pointer, so up to two shared rows of a
-lane can stay free.
+the free shared rows of L cover every class that is at or above its reserve in
+L and whose outstanding room reaches L from its pointer, so up to two shared
+rows of a lane can stay free.
 
 The rule keeps the usage of every lane within its 128 rows, since the reserves
 add up to 18 rows and the shared part to at most 110. Every credit granted is
@@ -1280,11 +1280,11 @@ outstanding header credit then returns for its next grant after 53 cycles plus
 the further beats that its TLP spans: 48 cycles of loop, 1 cycle from the grant
 to the ``fc_`` register, 3 cycles through the input register and
 ``tlp_extract``, and 1 cycle in the pool's intake register. A record is
-complete with the last DW of its TLP. Beats carry 16, 16, 16 and 11 TLP DW, so
-any four consecutive beats carry 59 DW and any two at least 27. A 68-DW write
-(256 bytes of payload) spans five further beats when fewer than 9 of its DW
-fall in its first beat, and a write that starts at DW 8 of beat 0 ends in beat
-1 of the next flit. A 35-DW completion (128 bytes) spans at most three further
+complete with the last DW of its TLP before the trailer. Beats carry 16, 16, 16
+and 11 TLP DW, so any four consecutive beats carry 59 DW and any two at least
+27. A 68-DW write (256 bytes of payload) spans five further beats when fewer
+than 9 of its DW fall in its first beat, and a write that starts at DW 8 of
+beat 0 ends in beat 1 of the next flit. A 35-DW completion (128 bytes) spans at most three further
 beats and a 4-DW read one. Data credits are granted four a cycle, so the 16
 credits of a 256-byte write are all granted 3 cycles after the first and the 8
 of a 128-byte completion 1 cycle after. A TLP is sent only once the partner
