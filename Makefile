@@ -111,8 +111,8 @@ build/$(1)/cts.stamp: build/$(1)/place.odb $$($(1)_BLOCK_TIMING) $$($(1)_CLOCK_I
 build/$(1)/cts.odb: build/$(1)/cts.stamp
 	LEVEL=$(1) $(OPENROAD) -exit -no_init -threads 4 -log build/$(1)/cts.log <(echo 'source flow/cts.tcl')
 
-build/$(1)/grt.stamp: build/$(1)/cts.odb $$($(1)_BLOCK_TIMING) FORCE
-	$$(call stamp,$$($(1)_SETUP) $$< flow/route.tcl flow/fence.tcl $$($(1)_BLOCK_TIMING) $$(wildcard constraints/$(1)/*.sdc),$(OPENROAD) -version)
+build/$(1)/grt.stamp: build/$(1)/cts.odb $$($(1)_BLOCK_TIMING) $$($(1)_CLOCK_INPUTS) FORCE
+	$$(call stamp,$$($(1)_SETUP) $$< flow/route.tcl flow/fence.tcl $$(wildcard flow/$(1)/grt.tcl) $$($(1)_BLOCK_TIMING) $$($(1)_CLOCK_INPUTS) $$(wildcard constraints/$(1)/*.sdc),$(OPENROAD) -version)
 
 build/$(1)/grt.odb: build/$(1)/grt.stamp
 	LEVEL=$(1) STAGE=grt $(OPENROAD) -exit -no_init -threads 8 -log build/$(1)/grt.log <(echo 'source flow/route.tcl')
@@ -132,7 +132,15 @@ build/$(1)/eco.odb: build/$(1)/eco.stamp
 	LEVEL=$(1) STAGE=extract $(OPENROAD) -exit -no_init -threads 4 -log build/$(1)/eco_extract.log <(echo 'source flow/route_eco.tcl')
 	LEVEL=$(1) $(OPENROAD) -exit -no_init -threads 8 -log build/$(1)/eco.log <(echo 'source flow/route_eco.tcl')
 
-build/$(1)/final.stamp: build/$(1)/eco.odb $$($(1)_BLOCK_TIMING) FORCE
+# The trim swaps flavours on the extracted ECO database, whose wires it
+# keeps, so it reads the ECO's SPEF.
+build/$(1)/trim.stamp: build/$(1)/eco.odb $$($(1)_BLOCK_TIMING) FORCE
+	$$(call stamp,$$($(1)_SETUP) $$< build/$(1)/eco.spef flow/trim.tcl flow/$(1)/trim.tcl $$($(1)_BLOCK_TIMING) $$(wildcard constraints/$(1)/*.sdc),$(OPENROAD) -version)
+
+build/$(1)/trim.odb: build/$(1)/trim.stamp
+	LEVEL=$(1) $(OPENROAD) -exit -no_init -threads 4 -log build/$(1)/trim.log <(echo 'source flow/trim.tcl')
+
+build/$(1)/final.stamp: build/$(1)/trim.odb $$($(1)_BLOCK_TIMING) FORCE
 	$$(call stamp,$$($(1)_SETUP) $$< flow/final.tcl $$($(1)_BLOCK_TIMING) $$(wildcard constraints/$(1)/*.sdc),$(OPENROAD) -version)
 
 build/$(1)/final.odb: build/$(1)/final.stamp
@@ -156,6 +164,7 @@ $(1)-cts: build/$(1)/cts.odb
 $(1)-grt: build/$(1)/grt.odb
 $(1)-route: build/$(1)/route.odb
 $(1)-eco: build/$(1)/eco.odb
+$(1)-trim: build/$(1)/trim.odb
 $(1)-final: build/$(1)/final.odb
 $(1)-gds: build/$(1)/final.gds
 

@@ -8,7 +8,7 @@ set_thread_count $thread_count
 
 # ---- views ----------------------------------------------------------------
 read_views {slow fast}
-read_db $out/eco.odb
+read_db $out/trim.odb
 
 # ---- fill -----------------------------------------------------------------
 # Fillers only: decap cells placed after routing can break the spacing to
