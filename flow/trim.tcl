@@ -153,8 +153,12 @@ foreach endpoint $endpoints {
 
 # ---- after ----------------------------------------------------------------
 foreach swap $swapped { report_line "swap: [join $swap { }]" }
-set setup_after [sta::worst_slack -max]
+# Hold is read first: the scan controls' round trip times the whole design
+# again. Read straight after the last swap, the worst setup slack of run
+# 34's trim came out at -406.1 ps, against +3.3 ps after the round trip and
+# in a new session on the written database.
 set hold_after  [worst_hold_free]
+set setup_after [sta::worst_slack -max]
 report_line [format "after: %d cells swapped, worst setup %.1f ps, worst hold %.1f ps with the scan controls free" \
     [llength $swapped] $setup_after $hold_after]
 if {$hold_after < $hold_before && $hold_after < $trim_hold_margin} {
