@@ -106,13 +106,13 @@ build/$(1)/gpl.odb: build/$(1)/gpl.stamp
 	LEVEL=$(1) STAGE=gpl $(OPENROAD) -exit -no_init -threads 4 -log build/$(1)/gpl.log <(echo 'source flow/place.tcl')
 
 build/$(1)/cts.stamp: build/$(1)/place.odb $$($(1)_BLOCK_TIMING) $$($(1)_CLOCK_INPUTS) FORCE
-	$$(call stamp,$$($(1)_SETUP) $$< flow/cts.tcl flow/fence.tcl flow/hold.tcl flow/power.tcl flow/$(1)/clock.tcl $$($(1)_BLOCK_TIMING) $$($(1)_CLOCK_INPUTS) $$(wildcard constraints/$(1)/*.sdc),$(OPENROAD) -version)
+	$$(call stamp,$$($(1)_SETUP) $$< flow/cts.tcl flow/fence.tcl flow/hold.tcl flow/power.tcl flow/$(1)/clock.tcl $$(wildcard flow/$(1)/groups.tcl) $$($(1)_BLOCK_TIMING) $$($(1)_CLOCK_INPUTS) $$(wildcard constraints/$(1)/*.sdc),$(OPENROAD) -version)
 
 build/$(1)/cts.odb: build/$(1)/cts.stamp
 	LEVEL=$(1) $(OPENROAD) -exit -no_init -threads 4 -log build/$(1)/cts.log <(echo 'source flow/cts.tcl')
 
 build/$(1)/grt.stamp: build/$(1)/cts.odb $$($(1)_BLOCK_TIMING) $$($(1)_CLOCK_INPUTS) FORCE
-	$$(call stamp,$$($(1)_SETUP) $$< flow/route.tcl flow/fence.tcl $$(wildcard flow/$(1)/grt.tcl) $$($(1)_BLOCK_TIMING) $$($(1)_CLOCK_INPUTS) $$(wildcard constraints/$(1)/*.sdc),$(OPENROAD) -version)
+	$$(call stamp,$$($(1)_SETUP) $$< flow/route.tcl flow/fence.tcl $$(wildcard flow/$(1)/grt.tcl flow/$(1)/groups.tcl) $$($(1)_BLOCK_TIMING) $$($(1)_CLOCK_INPUTS) $$(wildcard constraints/$(1)/*.sdc),$(OPENROAD) -version)
 
 build/$(1)/grt.odb: build/$(1)/grt.stamp
 	LEVEL=$(1) STAGE=grt $(OPENROAD) -exit -no_init -threads 8 -log build/$(1)/grt.log <(echo 'source flow/route.tcl')

@@ -42,6 +42,8 @@ if {$stage eq "grt"} {
     }
     if {$pin_access_before_route} { pin_access }
     global_route -congestion_report_file $out/grt_congestion.rpt -verbose
+    # A level's own step on the global routes, ahead of the repair
+    if {[file exists flow/$level/grt.tcl]} { source flow/$level/grt.tcl }
 
     # ---- repair -----------------------------------------------------------
     # Hold is repaired at the fast corner with the level's scan controls free

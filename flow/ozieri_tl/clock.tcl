@@ -515,17 +515,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -max
 
-proc mean_arrival {pins} {
-    set total 0.0
-    foreach pin $pins { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
-    return [expr {$total / [llength $pins]}]
-}
-
-set top_pins {}
-foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
-    if {![regexp {^(u_tcc\.|u_port\d/)} [get_full_name $pin]]} { lappend top_pins $pin }
-}
-set groups [list top $top_pins 0.0]
+source flow/ozieri_tl/groups.tcl
+set groups [list top [top_group_pins] 0.0]
 foreach port_index {0 1 2 3} {
     lappend groups u_port$port_index [get_pins u_port$port_index/clk] $partition_insertion_ps
 }

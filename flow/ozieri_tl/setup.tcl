@@ -207,12 +207,11 @@ set route_adjustments {
 # Steps of the ECO on the routed database, as for the partition: setup by
 # cell changes alone, hold repair, then delay cells at the endpoints that
 # repair leaves. Its hold buffers share the limit of the tree stage's hold
-# repair, beyond which the north strip could not be legalized.
-# The first full pass skips the ECO, whose own detailed routing would take
-# as long as the route stage. Delay cells would not serve either: about
-# 2,000 flit inputs of the partitions miss hold by up to 110 ps at FF (top
-# run 18), which would take up to six cells each.
-set eco_repair         {}
+# repair, beyond which the north strip could not be legalized. Hold after
+# global routing misses by 21 ps at most, at about 850 slot registers fed
+# from the partitions' dispatch pins (top run 42), which the router's own
+# passes leave as they are.
+set eco_repair         {setup hold delay}
 set eco_setup_moves    "vt_swap,sizeup"
 set eco_hold_margin    10
 set eco_hold_buffer_percent 10
