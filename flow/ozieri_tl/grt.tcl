@@ -21,10 +21,8 @@
 # (partition_lead_ps) that the tree stage gives the partitions, and the
 # top's slot registers missed hold from its dispatch pins by up to 38 ps
 # at SS. Here each group that is early on the global routes gets balance
-# buffers at its gate, as in the tree stage, until it is within
-# balance_tolerance_ps of the target. The new buffers stand at their gate,
-# drive nets of a few microns, and are routed incrementally after
-# legalization. A group that is late keeps its buffers.
+# buffers until it is within balance_tolerance_ps of the target. A group
+# that is late keeps its buffers.
 source build/rx_port/views/rx_port_insertion.tcl
 source flow/ozieri_tl/groups.tcl
 set block  [ord::get_db_block]
@@ -37,22 +35,50 @@ foreach port_index {0 1 2 3} {
                         $partition_insertion_ps $partition_lead_ps]
 }
 
+# The groups are read on the global routes, and each group's shortfall is
+# made up with buffers whose delay is read on placement estimates, since
+# the estimator stops (EST-0104, inconsistent parasitics state) once it has
+# read global routes inside an incremental route. With any buffer added,
+# the design is routed again.
 estimate_parasitics -global_routing
 set target 0.0
 foreach group $groups {
     lassign $group name gate pins offset lead
     set target [expr {max($target, [mean_arrival $pins] + $offset + $lead)}]
 }
-
-global_route -start_incremental
-set added_total 0
+set shortfalls {}
 foreach group $groups {
     lassign $group name gate pins offset lead
     set before [expr {[mean_arrival $pins] + $offset}]
-    set root   [[[$block findInst u_tcc.u_gate_$gate.u_icg] findITerm GCLK] getNet]
-    set location [[$block findInst u_tcc.u_gate_$gate.u_icg] getLocation]
-    set added  0
-    while {[mean_arrival $pins] + $offset < $target - $lead - $balance_tolerance_ps && $added < 8} {
+    lappend shortfalls [list $before [expr {$target - $lead - $before}]]
+}
+
+estimate_parasitics -placement
+set added_total 0
+foreach group $groups shortfall $shortfalls {
+    lassign $group name gate pins offset lead
+    lassign $shortfall before short
+    # A partition's buffers go ahead of the net that reaches its clock pin
+    # and its reset register's chain, which is short and on default wires,
+    # so that no new buffer drives a group net's long wide wire. Placement
+    # estimates give such a wire twice its routed resistance: a buffer at
+    # port 0's gate added 24 ps there, against 16 ps on the global routes.
+    # The top's group has no such net, and its buffers go at its gate.
+    if {$name eq "top"} {
+        set driver [$block findInst u_tcc.u_gate_$gate.u_icg]
+        set root   [[$driver findITerm GCLK] getNet]
+    } else {
+        set root   [[[$block findInst $name] findITerm clk] getNet]
+        set driver ""
+        foreach iterm [$root getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { error "clock: no driver on the clock net of $name" }
+    }
+    set location [$driver getLocation]
+    set start    [mean_arrival $pins]
+    set added    0
+    while {$short - ([mean_arrival $pins] - $start) > $balance_tolerance_ps && $added < 8} {
         set index 0
         while {[$block findInst clock_balance_${name}_$index] ne "NULL"} { incr index }
         set delayed [odb::dbNet_create $block clock_balance_${name}_$index]
@@ -68,13 +94,21 @@ foreach group $groups {
         [$buffer findITerm A] connect $root
         [$buffer findITerm Y] connect $delayed
         incr added
-        estimate_parasitics -global_routing
+        estimate_parasitics -placement
     }
     incr added_total $added
-    puts [format "clock: group %s at %.1f ps on the global routes, %.1f ps with %d more balance buffers (target %.1f)" \
-        $name $before [expr {[mean_arrival $pins] + $offset}] $added [expr {$target - $lead}]]
+    puts [format "clock: group %s at %.1f ps on the global routes, %.1f ps short of the target, %d more balance buffers adding %.1f ps" \
+        $name $before $short $added [expr {[mean_arrival $pins] - $start}]]
 }
-detailed_placement
-global_route -end_incremental
+if {$added_total > 0} {
+    detailed_placement
+    if {$pin_access_before_route} { pin_access }
+    global_route -congestion_report_file $out/grt_congestion.rpt -verbose
+}
 estimate_parasitics -global_routing
+foreach group $groups {
+    lassign $group name gate pins offset lead
+    puts [format "clock: group %s at %.1f ps on the global routes after balance (target %.1f)" \
+        $name [expr {[mean_arrival $pins] + $offset}] [expr {$target - $lead}]]
+}
 puts "clock: $added_total balance buffers added on the global routes"
