@@ -132,6 +132,9 @@ groups bounded to 30 um: after the ECO no router violation, setup -0.7 ps
 and hold +3.9 ps, the slowest register clock pin at 65.9 ps against 101.8
 ps, DRC, LVS, the layout checks and electrical pass, and sign-off's setup
 misses by 0.7 ps at one register (``rx_port_33_bounded_gates.rst``).
+Run 34 is run 33 with the trim stage: twelve cells on the worst paths swapped
+to a faster flavour on the extracted ECO database, setup +3.3 ps and hold
++3.9 ps in the stage (``rx_port_34_trim.rst``).
 
 ===  ======  =========  ========  ==========  ======  ========  ======  ==================
 Run  Flops   Stage      WNS (ps)  TNS (ns)    Hold    Overflow  DRC     Area (um2), util.
@@ -169,6 +172,7 @@ Run  Flops   Stage      WNS (ps)  TNS (ns)    Hold    Overflow  DRC     Area (um
 31   31,354  ECO        -6.1      -0.04       +5.9      0       2         28,413, 54.7%
 32   31,329  ECO        -5.3      -0.007      +2.7      0       0         28,641, 54%
 33   31,329  ECO        -0.7      -0.001      +3.9      0       0         28,789, 55%
+34   31,329  trim       +3.3      0           +3.9      0       0         28,789, 55%
 ===  ======  =========  ========  ==========  ======  ========  ======  ==================
 
 
@@ -191,7 +195,8 @@ router passes (run 22), the flow's hold budgets (run 23), and the window
 depth of 16 with the bank columns and even placement (run 25, two records),
 the ECO on the routed database and its router stops (run 26), and the
 tree stage's gate enables and memory clock buffers (runs 27 and
-28).
+28), the runs on the committed RTL of the credit fixes (runs 30 to 33),
+and the flavour trim on the ECO database (run 34).
 Run 15 repeats run 12's placement on the merged RTL and has no record of
 its own.
 The top's equivalence and RTL checks with the stitched scan have a record
@@ -252,6 +257,7 @@ Run  Commit    Partition views         WNS (ps)  TNS (ns)  Worst endpoint
 40   c3070b0   run 32, final           place               diverged (GPL-0307)
 41   c3070b0   run 32, final           -173.5    -0.41     global route stopped, 22 iter.
 42   2b425fe   run 32, final           -40.8     -0.17     tag bank 0 ``addr_in[4]``
+43   68d281d   run 34, final           -105.2    --        port 3 slot bit gate copy
 ===  ========  ======================  ========  ========  ===========================
 
 In run 1 synthesis had merged the four partition reset registers into one
@@ -686,6 +692,12 @@ edges of the port stages, where the tree's hold buffers stood in a line
 outside the fences. Top run 42 (``2b425fe``) lets new cells inside a fence
 join its group and converges after 4 extra iterations, with setup -40.8 ps
 and hold -21.0 ps after global routing.
+Top run 43 (``68d281d``, record ``ozieri_tl_43_group_balance.rst``) read
+the views of run 34's final database (261.2 ps) and balances the clock
+groups again on the global routes, where port 0's group had come out 72 ps
+ahead of the top's registers: hold after global routing went to -1.3 ps,
+and setup missed by 105.2 ps at the enables of port 3's far slot bit gate
+copies. Its detailed route was running when its machine was shut down.
 
 
 4. Flat timing and targets

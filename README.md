@@ -54,6 +54,12 @@ session ended. Run 32, the
 previous build, passes the same layout checks and electrical, corners,
 parasitics, sdc, constrained and exceptions, and misses setup by 5.3 ps
 and output setup by 7.7 ps (`runs/rx_port_32_credit_fixes.rst`).
+Run 34 is run 33 with the trim stage after the ECO, which swaps twelve
+cells on the worst paths to a faster flavour on the extracted ECO
+database: setup +3.3 ps and hold +3.9 ps at SS in the stage, and every
+slack item passed in a whole sign-off run that was stopped after its slack
+check (`runs/rx_port_34_trim.rst`). That build went with its machine; the
+partition is built again from the committed files.
 
 Top runs 40 to 42 rebuilt the top on RTL that registers `cfg_enable` in
 the fabric arbiter and the tag bank busy flags (``c3070b0``), with views of
@@ -61,7 +67,12 @@ run 32's final partition. Top run 42 (``2b425fe``) places at -15.4 ps
 (was -201.6 ps in top run 39), balances its groups at 554.4 to 574.8 ps
 and converges in global routing after 4 extra iterations, with setup
 -40.8 ps and hold -21.0 ps there, once new cells inside a fence join its
-group (`runs/ozieri_tl_42_fence_joins.rst`). No top run has been routed in
+group (`runs/ozieri_tl_42_fence_joins.rst`). Top run 43 (``68d281d``,
+views of run 34) balances the clock groups again on the global routes,
+which takes hold there to -1.3 ps; setup misses by 105.2 ps at the
+enables of port 3's far slot bit gate copies, whose clock comes 136 ps
+ahead of the top's registers (`runs/ozieri_tl_43_group_balance.rst`). Its
+detailed route ended with its machine. No top run has been routed in
 detail since top run 18, and the design review's open cases on the top's
 clock distribution (sections 4 and 5) stand. Every miss stands in
 `signoff/pending` with its figure, and every run in `runs/runs.rst`.
@@ -76,7 +87,7 @@ run in `runs/runs.rst` and the commit whose RTL and flow gave the figure.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Partition placed worst setup slack (func, SS) | slack >= -50 ps at placement | -23.5 ps, TNS -1.78 ns | run 33, `4541522` |
-| Top placed worst setup slack (func, SS) | slack >= -50 ps at placement | -15.4 ps, TNS -0.03 ns (`fab_ready` output, views of run 32's final database) | top run 42, `2b425fe` |
+| Top placed worst setup slack (func, SS) | slack >= -50 ps at placement | -92.2 ps, TNS -5.28 ns (`u_port3/disp_valid` to the fabric arbiter, views of run 34's final database); top run 42: -15.4 ps, TNS -0.03 ns (views of run 32's) | top run 43, `68d281d`; top run 42, `2b425fe` |
 | Named loops: window pick, pool check, bank read | met in one cycle | +65.1, +35.8, +232.3 ps at placement (bank read an estimate) | run 33, `4541522` |
 | Cells per partition | about 26,000 planned, corrected to 130,000 at RTL freeze | 117,110 (31,329 flops) at synthesis of the committed RTL; 115,714 before the credit fixes | run 33, `4541522` |
 | Top's own cells | about 15,000 (ceiling 30,000) | 32,424 at synthesis, 28,055 without buffers and ties (sign-off's size check passes) | top run 39, `28568d9` |
@@ -84,8 +95,8 @@ run in `runs/runs.rst` and the commit whose RTL and flow gave the figure.
 | Partition outline | 54% +- 1 point, 1.2 aspect, die at most 56,800 um2 | core 208.7 x 250.3 um, die 210.8 x 252.5 um (53,221 um2), 54.56% routed | run 25, `0b5a312` |
 | Partition clock insertion, skew | at most 350 ps, 80 ps | 356.8 ps, 74.3 ps (SS, routed, extracted) | run 22, `make targets` at `c437a5f` |
 | Global route overflow (partition) | none | 0 after 3 extra iterations, setup -0.5 ps and hold -21.7 ps before the ECO; run 27: -12.7 ps, -1.5 ps | run 32, `475e43a`; run 27, `557b63f` |
-| Global route overflow (top) | none | 0 after 9 extra iterations after the tree, 1,677,124 um, on the final partition's views with the slot bits clustered by gaps (top run 38); 0 after 9 extra iterations, 1,689,027 um (top run 36, views of run 30's tree); before: 0 after four extra iterations at placement, 1,528,285 um, with the rebuilt north strip; after the tree, not converged in 15 extra iterations (top run 30) nor in about 85 minutes of diagnostic rounds (top run 32) | top run 38, `6928eba`; top run 36, `dcd777c`; top run 27, `ae199e0`; top runs 30 and 32, `9be78cc` and `b5aec55` |
-| Top setup and hold after its tree | met after routing | top run 39 after the tree (views of run 32's tree): setup -115.5 ps (`chan_data[927]`), hold -10.3 ps (port 3 flit inputs), global route not converged; top run 38 at global route (views of run 31's final database): setup -47.4 ps, hold -18.7 ps, 3.74% hold buffers (estimates) | top run 39, `28568d9`; top run 38, `6928eba` |
+| Global route overflow (top) | none | 0 after 3 extra iterations after the tree and again after the group balance, 1,576,978 um (top run 43, views of run 34's final database); 0 after 9 extra iterations after the tree, 1,677,124 um, on the final partition's views with the slot bits clustered by gaps (top run 38); 0 after 9 extra iterations, 1,689,027 um (top run 36, views of run 30's tree); before: 0 after four extra iterations at placement, 1,528,285 um, with the rebuilt north strip; after the tree, not converged in 15 extra iterations (top run 30) nor in about 85 minutes of diagnostic rounds (top run 32) | top run 43, `68d281d`; top run 38, `6928eba`; top run 36, `dcd777c`; top run 27, `ae199e0`; top runs 30 and 32, `9be78cc` and `b5aec55` |
+| Top setup and hold after its tree | met after routing | top run 43 at global route (views of run 34's final database): setup -105.2 ps (enables of port 3's far slot bit gate copies; 34 endpoints fail), hold -1.3 ps (estimates); top run 39 after the tree (views of run 32's tree): setup -115.5 ps (`chan_data[927]`), hold -10.3 ps (port 3 flit inputs), global route not converged; top run 38 at global route (views of run 31's final database): setup -47.4 ps, hold -18.7 ps, 3.74% hold buffers (estimates) | top run 43, `68d281d`; top run 39, `28568d9`; top run 38, `6928eba` |
 | `signoff run --early` on the placed database | passes | passes at both levels (lock, placement taps, constrained, sdc, exceptions) | databases of run 15 and top run 4, checked at `1b7d497` |
 | Port rate, two ports at full rate | at least 99% | 100% | bench `+test=rate`, `fb03c31` |
 | Drain, four ports, fabric saturated | at least 100% | 109.05% | bench `+test=workload`, `fb03c31` |
@@ -95,10 +106,10 @@ run in `runs/runs.rst` and the commit whose RTL and flow gave the figure.
 | Mutants caught | 26 of 30, 14 of 20 in control logic | rx_port 29 of 30 and 17 of 20, ozieri_tl 28 of 30 and 18 of 20 | `signoff run --only mutants`, `4a6b5fd` and `2f93dc1` |
 | Coverage, lines and branches | 90% (from RTL freeze) | rx_port 100% and 99.52%, ozieri_tl 100% and 99.62% | `signoff run --only coverage`, `d49c31e` and `2f93dc1` |
 | Protocol models | no error, each under 5 minutes | ordering, window_pipe and lending pass in 106, 89 and 163 s (3 threads) | `make model`, `2f93dc1` |
-| Setup and hold in all modes, both corners, routed (partition) | met | setup -0.7 ps (one window register, func and capture at SS), output setup met, hold +3.9 ps (run 33); run 32: setup -5.3 ps, output setup -7.7 ps, hold +0.6 ps | run 33 `signoff run --only slack,electrical,corners,parasitics` at `36d8a53`; run 32 at `4541522` |
+| Setup and hold in all modes, both corners, routed (partition) | met | run 34 in the flow's trim stage: setup +3.3 ps, hold +3.9 ps at SS; in sign-off (whole run at `e5f60b8`, stopped after the slack check had ended) every slack item passed; run 33: setup -0.7 ps (one window register, func and capture at SS), output setup met, hold +3.9 ps; run 32: setup -5.3 ps, output setup -7.7 ps, hold +0.6 ps | run 34, `e5f60b8`; run 33 `signoff run --only slack,electrical,corners,parasitics` at `36d8a53`; run 32 at `4541522` |
 | Setup and hold in all modes, both corners, routed (top) | met | setup -116.9 ps (func, SS), hold -139.3 ps (func, FF), capture setup -290.3 ps; ECO off | top run 18 `signoff run --only timing,layout`, `70db582` |
-| Insertion delay and skew across the hierarchy | 595 ps, 100 ps | group means 611.0 to 651.0 ps after top run 39's tree on the views of run 32's tree (325.4 ps of partition insertion); group means at 555.1 to 577.2 ps after top run 38's tree on the final partition's views (estimate; means, not the latest sink that the limit names); 746.2 ps and 178.5 ps at SS flat and routed in top run 18 | top run 39, `28568d9`; top run 38, `6928eba`; run 22 and top run 18 |
-| SLVT share, hold buffers | at most 25%, under 8% | hold buffers and delay cells after the tree: partition 6.03% (run 33), top 4.85% (top run 42); SLVT share partition 6.02%, top 7.60% (run 22 and top run 18) | run 33, `4541522`; top run 42, `2b425fe`; run 22 and top run 18 `make targets`, `c437a5f` |
+| Insertion delay and skew across the hierarchy | 595 ps, 100 ps | group means 561.8 to 585.3 ps on top run 43's global routes after the group balance (518.3 to 585.7 ps before it; estimates); group means 611.0 to 651.0 ps after top run 39's tree on the views of run 32's tree (325.4 ps of partition insertion); group means at 555.1 to 577.2 ps after top run 38's tree on the final partition's views (estimate; means, not the latest sink that the limit names); 746.2 ps and 178.5 ps at SS flat and routed in top run 18 | top run 43, `68d281d`; top run 39, `28568d9`; top run 38, `6928eba`; run 22 and top run 18 |
+| SLVT share, hold buffers | at most 25%, under 8% | hold buffers and delay cells after the tree: partition 6.03% (run 33), top 4.89% (top run 43), 4.85% (top run 42); SLVT share partition 6.02%, top 7.60% (run 22 and top run 18) | run 33, `4541522`; top run 43, `68d281d`; top run 42, `2b425fe`; run 22 and top run 18 `make targets`, `c437a5f` |
 | Static IR drop, fabric workload | 0.5% partition, 1.9% top | partition VDD 0.341% at a register clock buffer and VSS 0.323% at a clock buffer, 103.1 mW (run 33); top VDD 3.14%, VSS 41.2% (top run 18, before the mended rail) | run 33 `signoff run --only placement,macros,grid,routing,power,ir` at `36d8a53`; top run 18 |
 | Static IR drop, scan shift workload | 0.5% partition, 1.9% top | partition 0.147% (33.92 mW); top VDD 0.98%, VSS 8.07% (top run 18) | run 25 `rx_port_shift --only power,ir`; top run 18 |
 | DRC, LVS | clean | partition: DRC and LVS pass on run 33 (115 of 572 windows, 45,786 markers in 14 stock rules, not judged; 0 shorts, 0 opens), and on run 32; top: 1,028 markers in 11 judged rules, 217 shorts (top run 18) | run 33 `signoff run --only drc,lvs` at `36d8a53`; top run 18 |
@@ -121,7 +132,7 @@ target check (`scripts/check_floorplan.tcl`) with its bad cases in
 |---|---|
 | `make synth` | synthesis of both levels |
 | `make place` | `rx_port` to placement with repair |
-| `make LEVEL-cts`, `LEVEL-grt`, `LEVEL-route`, `LEVEL-eco`, `LEVEL-final`, `LEVEL-gds` | one level through the clock tree, global routing, detailed routing, the hold and setup ECO on the routed database, fill and the GDS; each stage saves its database in `build/LEVEL/` |
+| `make LEVEL-cts`, `LEVEL-grt`, `LEVEL-route`, `LEVEL-eco`, `LEVEL-trim`, `LEVEL-final`, `LEVEL-gds` | one level through the clock tree, global routing, detailed routing, the hold and setup ECO on the routed database, the flavour trim of the worst paths, fill and the GDS; each stage saves its database in `build/LEVEL/` |
 | `make rx_port-views` | the partition's abstract and timing views for the top, from its final database or the one that `RX_PORT_VIEW_DB` names |
 | `make signoff` | both levels from their sources to GDS, then `signoff run` on each level's fabric configuration, the power and drop checks of each shift configuration, flat timing, scan shift, the four-state check and the target check; every step runs even when an earlier one fails, and make fails if any did |
 | `make signoff-LEVEL`, `signoff-LEVEL_shift` | one of those sign-off runs, into `build/signoff/` |
