@@ -93,11 +93,11 @@ build/$(1)/pdn.stamp: build/$(1)/floorplan.odb FORCE
 build/$(1)/pdn.odb: build/$(1)/pdn.stamp
 	LEVEL=$(1) $(OPENROAD) -exit -no_init -threads 4 -log build/$(1)/pdn.log <(echo 'source flow/pdn.tcl')
 
-build/$(1)/place.stamp: build/$(1)/pdn.odb FORCE
-	$$(call stamp,$$($(1)_SETUP) $$< flow/place.tcl flow/fence.tcl flow/scan.tcl flow/$(1)/eco.tcl $$(wildcard constraints/$(1)/*.sdc),$(OPENROAD) -version)
+build/$(1)/place.stamp: build/$(1)/pdn.odb $$($(1)_PLACE_TIMING) FORCE
+	$$(call stamp,$$($(1)_SETUP) $$< flow/place.tcl flow/fence.tcl flow/scan.tcl flow/$(1)/eco.tcl $$($(1)_PLACE_TIMING) $$(wildcard constraints/$(1)/*.sdc),$(OPENROAD) -version)
 
 build/$(1)/place.odb: build/$(1)/place.stamp
-	LEVEL=$(1) $(OPENROAD) -exit -no_init -threads 4 -log build/$(1)/place.log <(echo 'source flow/place.tcl')
+	LEVEL=$(1) $$(if $$($(1)_PLACE_TIMING),BLOCK_VIEWS=$$($(1)_PLACE_VIEWS)) $(OPENROAD) -exit -no_init -threads 4 -log build/$(1)/place.log <(echo 'source flow/place.tcl')
 
 build/$(1)/gpl.stamp: build/$(1)/pdn.odb FORCE
 	$$(call stamp,$$($(1)_SETUP) $$< flow/place.tcl flow/scan.tcl $$(wildcard constraints/$(1)/*.sdc),$(OPENROAD) -version)
@@ -200,6 +200,16 @@ build/rx_port/views/rx_port.lef: $(VIEW_INPUTS)
 build/rx_port/views/rx_port_%.lib: $(VIEW_INPUTS) constraints/ozieri_tl/rx_port_views.sdc
 	@mkdir -p $(@D)
 	VIEW=$* VIEW_DB=$(RX_PORT_VIEW_DB) $(OPENROAD) -exit -no_init -threads 4 -log build/rx_port/views/$*.log <(echo 'source flow/ozieri_tl/rx_port_views.tcl')
+
+# The top places with ideal clocks, and reads the slow view of the placed
+# partition, whose clocks are ideal too (flow/ozieri_tl/setup.tcl).
+ozieri_tl_PLACE_VIEWS  := build/rx_port/views_place/rx_port_%s.lib
+ozieri_tl_PLACE_TIMING := build/rx_port/views_place/rx_port_slow.lib
+
+build/rx_port/views_place/rx_port_slow.lib: build/rx_port/place.odb flow/kit.tcl flow/rx_port/setup.tcl \
+                                           flow/ozieri_tl/rx_port_views.tcl constraints/ozieri_tl/rx_port_views.sdc
+	@mkdir -p $(@D)
+	VIEW=slow VIEW_DB=$< VIEW_OUT=$(@D) $(OPENROAD) -exit -no_init -threads 4 -log $(@D)/slow.log <(echo 'source flow/ozieri_tl/rx_port_views.tcl')
 
 # The slow view's session also writes the partition's mean insertion delay.
 ozieri_tl_CLOCK_INPUTS := build/rx_port/views/rx_port_insertion.tcl

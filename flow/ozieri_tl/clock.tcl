@@ -193,6 +193,20 @@ foreach region [split_regions $top_sinks $top_region_size $top_region_width] {
 # only groups that stand further apart than a chain stage get copies and
 # chains of their own.
 set slot_bits_gap $repeater_spacing
+# A copy's own clock comes ahead of its registers by the gate's delay and
+# the tree below it, and its enable, which leaves a partition's dispatch
+# pins, must settle that much earlier. On a one-finger copy of port 3's
+# far cluster, 273 um from the port's stage, the clock reached the gate at
+# 449.4 ps, 136 ps ahead of the top's registers, and the enable missed
+# setup there by 105.2 ps after global routing (top run 43). Each cluster
+# holds 6 to 14 registers, so a copy with at most slot_bits_direct
+# registers within slot_bits_direct_span um (width plus height) takes a
+# four-finger gate, drives them without a tree, and sees the clock only
+# the gate's delay ahead of them.
+set slot_bits_direct 16
+set slot_bits_direct_span 80.0
+set slot_bits_direct_master ICGx4_ASAP7_75t_$clock_vt
+set direct_nets {}
 proc gap_clusters {sinks gap} {
     global dbu
     set limit [expr {$gap * $dbu}]
@@ -237,6 +251,9 @@ dict for {port_index loads} $bit_loads {
         dict for {slot_index entries} $by_slot {
             set gate [lindex $entries 0 0 1]
             regsub {_ASAP7_75t_\w+$} [[$gate getMaster] getName] "_ASAP7_75t_$clock_vt" flavoured
+            set direct [expr {[llength $entries] <= $slot_bits_direct
+                && [tcl::mathop::+ {*}[spread $entries]] <= $slot_bits_direct_span * $dbu}]
+            if {$direct} { set flavoured $slot_bits_direct_master }
             set name slot_bits_gate_${port_index}_${slot_index}_$cluster_index
             set copy [odb::dbInst_create $block [[ord::get_db] findMaster $flavoured] $name]
             foreach pin [$gate getITerms] {
@@ -246,6 +263,7 @@ dict for {port_index loads} $bit_loads {
             }
             set output [clock_net slot_bits_clk_${port_index}_${slot_index}_$cluster_index]
             [$copy findITerm GCLK] connect $output
+            if {$direct} { lappend direct_nets $output }
             set x 0
             set y 0
             set registers {}
@@ -260,7 +278,7 @@ dict for {port_index loads} $bit_loads {
             $copy setLocation $x $y
             $copy setPlacementStatus PLACED
             lappend copies [list $copy $registers]
-            puts "clock: slot $slot_index of port $port_index, cluster $cluster_index, [llength $entries] loads outside the stage on copy $name"
+            puts "clock: slot $slot_index of port $port_index, cluster $cluster_index, [llength $entries] loads outside the stage on copy $name ([[$copy getMaster] getName])"
         }
         dict set bit_gates "$port_index $cluster_index" $copies
         incr cluster_index
@@ -407,9 +425,9 @@ puts "clock: [expr {[llength $trunk_nets] - $pin_nets}] hand-built nets on wide 
 
 set tree_names {}
 foreach net [concat $tree_nets $region_nets] {
-    if {$net ne $top_net} { lappend tree_names [$net getName] }
+    if {$net ne $top_net && $net ni $direct_nets} { lappend tree_names [$net getName] }
 }
-puts "clock: trees on [llength $tree_names] nets"
+puts "clock: trees on [llength $tree_names] nets, [llength $direct_nets] slot bit copies drive their registers without one"
 build_clock_tree $clock_vt -no_insertion_delay -clk_nets [join $tree_names " "]
 
 # ---- copies made by the tree builder --------------------------------------
@@ -437,7 +455,8 @@ foreach inst [$block getInsts] {
     if {![string match wire* $name] && ![string match max_length* $name]} continue
     set input  [[$inst findITerm A] getNet]
     set output [[$inst findITerm Y] getNet]
-    if {![regexp {^clk_(riser|trunk|group_p\d_\d+|top_slots_\d(_\d+)?|top_slotbits_\d_\d+(_\d+)?|top_chain_\d+_\d+|top_apb(_\d+)?)$} [$input getName]] && $input ne $top_net} continue
+    if {![regexp {^clk_(riser|trunk|group_p\d_\d+|top_slots_\d(_\d+)?|top_slotbits_\d_\d+(_\d+)?|top_chain_\d+_\d+|top_apb(_\d+)?)$} [$input getName]]
+        && $input ne $top_net && $input ni $direct_nets} continue
     foreach iterm [$output getITerms] {
         if {$iterm eq [$inst findITerm Y]} continue
         $iterm disconnect

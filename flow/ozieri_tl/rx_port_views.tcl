@@ -9,7 +9,9 @@ set_thread_count $thread_count
 
 set view   $::env(VIEW)
 set source $::env(VIEW_DB)
-set out    build/rx_port/views
+# The views of the placed partition, for the top's placement, go to a
+# folder of their own (VIEW_OUT).
+set out    [expr {[info exists ::env(VIEW_OUT)] ? $::env(VIEW_OUT) : "build/rx_port/views"}]
 file mkdir $out
 
 # ---- abstract -------------------------------------------------------------

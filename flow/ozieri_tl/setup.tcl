@@ -15,6 +15,13 @@ set thread_count       4
 set hardened_blocks    {rx_port}
 set block_lefs         {build/rx_port/views/rx_port.lef}
 set block_views        {build/rx_port/views/rx_port_%s.lib}
+# Placement times the top with ideal clocks. The routed partition's views
+# carry its insertion delay in every arc, 261.2 ps in run 34, which the
+# top's ideal registers do not have yet, so placement read each partition
+# output that much late: top run 43 placed at -92.2 ps from
+# u_port3/disp_valid. Placement reads the views of the placed partition
+# instead, whose clocks are ideal as well (BLOCK_VIEWS, set by make).
+if {[info exists ::env(BLOCK_VIEWS)]} { set block_views [list $::env(BLOCK_VIEWS)] }
 # Synthesis elaborates the partition's RTL before it stands as a black box,
 # so it needs the views of the memories inside it.
 set block_memories     {fakeregfile_128x64 fakeram7_64x256}

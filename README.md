@@ -148,6 +148,12 @@ target check (`scripts/check_floorplan.tcl`) with its bad cases in
 
 Build results go to `build/`, which is never committed.
 
+The partition's detailed route needs more memory than any other step: its
+first pass on eight threads grew past 49 GB, where the out-of-memory killer
+stopped it on a machine of 48 GB with no swap, and it went on past 52 GB
+once a 32 GB swap file was added. Run it alone, on a machine with swap or
+more memory than that.
+
 ## Tools
 
 The build needs the installed tools of this machine: Yosys with `read_slang`,
