@@ -258,6 +258,7 @@ Run  Commit    Partition views         WNS (ps)  TNS (ns)  Worst endpoint
 41   c3070b0   run 32, final           -173.5    -0.41     global route stopped, 22 iter.
 42   2b425fe   run 32, final           -40.8     -0.17     tag bank 0 ``addr_in[4]``
 43   68d281d   run 34, final           -105.2    --        port 3 slot bit gate copy
+44   c67a831   run 34 again, placed    -7.1      -0.02     ``chan_hdr[453]``
 ===  ========  ======================  ========  ========  ===========================
 
 In run 1 synthesis had merged the four partition reset registers into one
@@ -698,6 +699,10 @@ groups again on the global routes, where port 0's group had come out 72 ps
 ahead of the top's registers: hold after global routing went to -1.3 ps,
 and setup missed by 105.2 ps at the enables of port 3's far slot bit gate
 copies. Its detailed route was running when its machine was shut down.
+Top run 44 (record ``ozieri_tl_44_placed_views.rst``) placed the top on a
+new machine with the slow view of the placed partition, whose clocks are
+ideal like the top's at placement, at -7.1 ps and TNS -0.02 ns; its tree
+stage on those views was stopped for the partition route's memory.
 
 
 4. Flat timing and targets

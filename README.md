@@ -87,7 +87,7 @@ run in `runs/runs.rst` and the commit whose RTL and flow gave the figure.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Partition placed worst setup slack (func, SS) | slack >= -50 ps at placement | -23.5 ps, TNS -1.78 ns | run 33, `4541522` |
-| Top placed worst setup slack (func, SS) | slack >= -50 ps at placement | -92.2 ps, TNS -5.28 ns (`u_port3/disp_valid` to the fabric arbiter, views of run 34's final database); top run 42: -15.4 ps, TNS -0.03 ns (views of run 32's) | top run 43, `68d281d`; top run 42, `2b425fe` |
+| Top placed worst setup slack (func, SS) | slack >= -50 ps at placement | -7.1 ps, TNS -0.02 ns (`chan_hdr[453]`, slow view of the placed partition, whose clocks are ideal like the top's); top run 43: -92.2 ps, TNS -5.28 ns (`u_port3/disp_valid`, views of run 34's final database, whose arcs carry the partition's 261 ps of insertion) | top run 44, `c67a831` with the view written by hand (the flow of `906b3c8` reads it itself); top run 43, `68d281d` |
 | Named loops: window pick, pool check, bank read | met in one cycle | +65.1, +35.8, +232.3 ps at placement (bank read an estimate) | run 33, `4541522` |
 | Cells per partition | about 26,000 planned, corrected to 130,000 at RTL freeze | 117,110 (31,329 flops) at synthesis of the committed RTL; 115,714 before the credit fixes | run 33, `4541522` |
 | Top's own cells | about 15,000 (ceiling 30,000) | 32,424 at synthesis, 28,055 without buffers and ties (sign-off's size check passes) | top run 39, `28568d9` |
