@@ -134,7 +134,12 @@ ps, DRC, LVS, the layout checks and electrical pass, and sign-off's setup
 misses by 0.7 ps at one register (``rx_port_33_bounded_gates.rst``).
 Run 34 is run 33 with the trim stage: twelve cells on the worst paths swapped
 to a faster flavour on the extracted ECO database, setup +3.3 ps and hold
-+3.9 ps in the stage (``rx_port_34_trim.rst``).
++3.9 ps in the stage (``rx_port_34_trim.rst``). On a new machine the
+partition was built again from the committed files of ``c67a831`` through
+its detailed route, which gave run 33's global route (-2.9 ps, -5.2 ps)
+and router passes (50,520, 9,429, 6,668 and 219 violations) again; its
+first try was stopped by the out-of-memory killer at 49 GB, and the second
+ran with a 32 GB swap file.
 
 ===  ======  =========  ========  ==========  ======  ========  ======  ==================
 Run  Flops   Stage      WNS (ps)  TNS (ns)    Hold    Overflow  DRC     Area (um2), util.

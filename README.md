@@ -58,8 +58,12 @@ Run 34 is run 33 with the trim stage after the ECO, which swaps twelve
 cells on the worst paths to a faster flavour on the extracted ECO
 database: setup +3.3 ps and hold +3.9 ps at SS in the stage, and every
 slack item passed in a whole sign-off run that was stopped after its slack
-check (`runs/rx_port_34_trim.rst`). That build went with its machine; the
-partition is built again from the committed files.
+check (`runs/rx_port_34_trim.rst`). That build went with its machine. On a
+new machine the partition was built again from the committed files of
+``c67a831`` through its detailed route, which gave run 33's figures again:
+global route setup -2.9 ps and hold -5.2 ps, and 50,520, 9,429, 6,668 and
+219 violations after the router's four passes. Its ECO, trim and sign-off
+have not been run on the rebuilt database yet.
 
 Top runs 40 to 42 rebuilt the top on RTL that registers `cfg_enable` in
 the fabric arbiter and the tag bank busy flags (``c3070b0``), with views of
