@@ -20,6 +20,13 @@ set_clock_uncertainty -hold  8  [get_clocks {clk pclk}]
 # so the top group leg of the mux carries no clock.
 set_case_analysis 0 [get_ports test_mode]
 
+# scan_en is low too, as the partitions' own constraints hold theirs. The
+# pin reaches only the controller's first register, which test_mode holds
+# low already. The flow's repairs free it and then set it back to this
+# value (repair_free_ports in flow/ozieri_tl/setup.tcl); with no value here
+# the ECO stage stopped at its first step (STA-0451, top run 45).
+set_case_analysis 0 [get_ports scan_en]
+
 # The controller register behind the scan_en_q net samples scan_en gated by
 # test_mode, which is held low here, and resets low, so it holds the scan
 # enable of every group low, as the partitions' own constraints hold their

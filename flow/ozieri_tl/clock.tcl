@@ -504,7 +504,7 @@ for {set pass 0} {$pass < 16} {incr pass} {
     if {[llength $early] == 0} break
     foreach driver $early {
         set output  [$driver findITerm Y]
-        set between [clock_net clock_region_$added]
+        set between [clock_net clock_region_net_$added]
         set buffer  [odb::dbInst_create $block $balance_buffer clock_region_$added]
         set loads   [$output getNet]
         $output disconnect
@@ -555,7 +555,7 @@ foreach {name pins offset} $groups {
     set added 0
     set goal  [expr {$target - ($name eq "top" ? 0.0 : $partition_lead_ps)}]
     while {[mean_arrival $pins] + $offset < $goal - $balance_tolerance_ps} {
-        set delayed [clock_net clock_balance_${name}_$added]
+        set delayed [clock_net clock_balance_${name}_net_$added]
         foreach iterm [$root getITerms] {
             if {[$iterm isOutputSignal]} continue
             $iterm disconnect
@@ -692,3 +692,6 @@ foreach inst [$block getInsts] {
         $inst setDoNotTouch 1
     }
 }
+
+# No added clock net may share its name with an instance (groups.tcl).
+check_net_names

@@ -19,3 +19,20 @@ proc top_group_pins {} {
     }
     return $pins
 }
+
+# SPEF names a net's inner nodes net:N, and the reader takes net:N for pin
+# N of an instance that has the net's name. In top run 45, 108 balance
+# nets named after their buffers (clock_region_K, clock_balance_GROUP_K)
+# lost their parasitics that way in the ECO's extracted timing (STA-1652).
+# The scripts that add clock buffers call this when they are done.
+proc check_net_names {} {
+    set block [ord::get_db_block]
+    set shared {}
+    foreach net [$block getNets] {
+        if {[$block findInst [$net getName]] ne "NULL"} { lappend shared [$net getName] }
+    }
+    if {[llength $shared] > 0} {
+        error "clock: [llength $shared] nets share their name with an instance: [lrange $shared 0 9]"
+    }
+    puts "clock: no net shares its name with an instance"
+}

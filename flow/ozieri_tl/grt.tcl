@@ -81,7 +81,7 @@ foreach group $groups shortfall $shortfalls {
     while {$short - ([mean_arrival $pins] - $start) > $balance_tolerance_ps && $added < 8} {
         set index 0
         while {[$block findInst clock_balance_${name}_$index] ne "NULL"} { incr index }
-        set delayed [odb::dbNet_create $block clock_balance_${name}_$index]
+        set delayed [odb::dbNet_create $block clock_balance_${name}_net_$index]
         $delayed setSigType CLOCK
         foreach iterm [$root getITerms] {
             if {[$iterm isOutputSignal]} continue
@@ -112,3 +112,4 @@ foreach group $groups {
         $name [expr {[mean_arrival $pins] + $offset}] [expr {$target - $lead}]]
 }
 puts "clock: $added_total balance buffers added on the global routes"
+check_net_names
