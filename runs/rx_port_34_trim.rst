@@ -74,3 +74,45 @@ The partition's views were written again from the trimmed database. The
 abstract is unchanged; the timing views differ at the ``disp_data``
 outputs whose buffers were swapped, and the mean insertion is still
 261.2 ps.
+
+3. Built again on a new machine
+===============================
+
+Run 34's databases went with their machine. The partition was built again
+from the committed files of ``c67a831`` and ``72d1291``, whose partition
+inputs are run 34's, with the same thread counts. Every stage gave run
+34's figures again:
+
+=====================================  ======================================
+Stage                                  Figure on the rebuilt database
+=====================================  ======================================
+Global route                           setup -2.9 ps, hold -5.2 ps
+Detailed route, four passes            50,520, 9,429, 6,668, 219 violations
+ECO before, after (extracted)          setup -24.4 ps, -0.7 ps; hold +3.9 ps
+ECO router                             DRT-1231 on one net in the first try,
+                                       whose wires were then taken off; the
+                                       second try's eight passes: 3,149, 334,
+                                       189, 16, 3, 2, 2, 0 violations in
+                                       1 h 15 min, peak 47.6 GB
+Trim                                   the same 12 swaps in the same order;
+                                       setup +3.3 ps, hold +3.9 ps
+Final (fill, SPEF)                     setup +3.3 ps, hold +3.9 ps
+=====================================  ======================================
+
+The detailed route needed more than the machine's 48 GB of memory (it was
+stopped by the out-of-memory killer once, at 49 GB) and ran with a swap
+file; the ECO's router peaked at 47.6 GB beside the top's tree stage and
+used the swap file too.
+
+4. Sign-off run on the rebuilt database
+=======================================
+
+``signoff run signoff/rx_port.toml -j 7 --record`` started on the final
+database at 10:24 and, 3 h 17 min later, had passed every group that had
+ended: lock, size, design (14 items), structure, bench (15), coverage,
+equiv, placement, grid, LVS, gatesim (24), DRC (3 items; 115 of 572
+windows drawn, 45,786 markers in 14 stock rules not judged), mutants,
+RTL, macros (11), crossings, power, electrical (19), parasitics, slack
+(54 of 54) and corners (14). Routing, IR drop, clocks, sdc, constrained,
+exceptions, levels and record had not ended; the timing audit of the
+shift mode at SS was still running on one thread.
