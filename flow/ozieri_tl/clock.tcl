@@ -470,6 +470,79 @@ puts "clock: $removed repair buffers taken off the hand-built nets"
 
 attach_memory_clocks $memory_pins
 
+# ---- long leaf nets ---------------------------------------------------------
+# The builder drives some sinks from leaf nets 100 um and more across (the
+# fab_c0_route and fab_c1_route registers along the north edge, port 0's
+# slot bit registers), and each memory clock pin (about 25 fF) joins a
+# register's leaf wherever that leaf's buffer stands. On top run 45's tree,
+# 22 clock pins read over 60 ps of slew at TT on the placement estimate, up
+# to 250.9 ps at u_cpl_route.bank_write_valid_q and 234.2 ps at bank 3's
+# memory, where the drivers' own slew was 10 to 17 ps: the wire made it.
+# Every clock net whose worst sink exceeds leaf_slew_limit at SS is cut
+# into groups at most leaf_split_diameter across, each driven by a buffer
+# at its centre, so that the net's driver sees only buffer pins.
+proc split_long_leaves {master limit diameter} {
+    set block  [ord::get_db_block]
+    set dbu    [$block getDbUnitsPerMicron]
+    set buffer_master [[ord::get_db] findMaster $master]
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set worst [dict create]
+    foreach pin [all_registers -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL"} continue
+        if {[[[$iterm getInst] getMaster] getName] eq "rx_port"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set slew [get_property $pin slew_max]
+        if {$slew <= $limit} continue
+        if {![dict exists $worst $net] || [dict get $worst $net] < $slew} { dict set worst $net $slew }
+    }
+    set added 0
+    set split 0
+    foreach net [dict keys $worst] {
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lassign [inst_center [$iterm getInst]] x y
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                set pin [$iterm getBBox]
+                set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+                set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+            }
+            lappend sinks [list $iterm $x $y]
+        }
+        set groups [cluster_sinks $sinks 16 [expr {round($diameter * $dbu)}]]
+        if {[llength $groups] < 2} {
+            puts [format "clock: %s reads %.1f ps at SS within one group of %d sinks, left as it is" \
+                      [$net getName] [dict get $worst $net] [llength $sinks]]
+            continue
+        }
+        foreach group $groups {
+            set index  [incr ::leaf_split_count]
+            set output [clock_net clknet_leaf_split_$index]
+            set buffer [odb::dbInst_create $block $buffer_master clkbuf_leaf_split_$index]
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $output
+            foreach sink $group {
+                set iterm [lindex $sink 0]
+                $iterm disconnect
+                $iterm connect $output
+            }
+            place_at $buffer {*}[centre $group]
+            incr added
+        }
+        incr split
+        puts [format "clock: %s read %.1f ps at SS; its %d sinks now hang on %d buffers" \
+                  [$net getName] [dict get $worst $net] [llength $sinks] [llength $groups]]
+    }
+    puts "clock: $split long leaf nets split by $added buffers"
+}
+set leaf_slew_limit     45.0
+set leaf_split_diameter 30.0
+set ::leaf_split_count  0
+split_long_leaves BUFx8_ASAP7_75t_$clock_vt $leaf_slew_limit $leaf_split_diameter
+
 # ---- region balance -------------------------------------------------------
 # The regions and the slot gates' trees are balanced to the latest of them
 # before balance. A unit that is early gets buffers right after its last
