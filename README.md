@@ -21,8 +21,11 @@ review findings with the test that covers each in `doc/design_review.rst`.
 
 ## Status
 
-Not signed off. The RTL is frozen at ``8a6393e`` (specification section
-16), and coverage is measured in CI from then on. Changes since then:
+The partition `rx_port` is signed off: a whole `signoff run
+signoff/rx_port.toml --record` on run 34's final database, at ``057fa1b``,
+ended in SIGNOFF PASS (28 groups passed; `runs/rx_port_34_signoff.txt`,
+figures in `runs/signoff.csv`). The top `ozieri_tl` is not signed off.
+The RTL is frozen at ``8a6393e`` (specification section 16), and coverage is measured in CI from then on. Changes since then:
 ``8c540b5`` (test clock controller), ``a5010a5`` (`WINDOW_DEPTH` 16),
 ``e03b71c`` (fabric arbiter copies for the north strip), and a set of
 fixes that followed a fault report on ``74b3c8b``:
@@ -68,13 +71,13 @@ global route setup -2.9 ps and hold -5.2 ps, and 50,520, 9,429, 6,668 and
 then gave run 34's figures again as well (ECO setup -0.7 ps, the same 12
 trim swaps, setup +3.3 ps and hold +3.9 ps on the final database;
 `runs/rx_port_34_trim.rst`, section 3). A whole sign-off run with `--record` on
-that final database had passed every group that it had ended when this
-status was written, 3 h 17 min in: lock, size, design, structure, bench,
-coverage, equivalence, placement, grid, LVS, gate-level simulation, DRC,
-mutants, RTL, macros, crossings, power, electrical, parasitics, slack (54
-of 54 items) and corners; routing, IR drop, clocks, sdc, constrained,
-exceptions, levels and record had not ended, so the partition is not
-signed off.
+that final database, at ``057fa1b``, passed every group in 4 h 22 min on
+seven jobs: slack 54 of 54 items (setup +3.3 ps, hold +3.9 ps), clocks 15
+of 15 (register clock slew at most 53.95 ps at TT against 60, port skew
+18.9 ps at SS against 50), IR drop 0.341% VDD and 0.323% VSS against
+0.5%, DRC, LVS, routing, gate-level simulation, mutants and the rest
+(`runs/rx_port_34_signoff.txt`). An earlier run of the same configuration had passed 23 groups when it was
+stopped with its session, before the rest had ended.
 
 Top runs 40 to 42 rebuilt the top on RTL that registers `cfg_enable` in
 the fabric arbiter and the tag bank busy flags (``c3070b0``), with views of
@@ -112,6 +115,7 @@ run in `runs/runs.rst` and the commit whose RTL and flow gave the figure.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 28 groups passed, none pending; top: no final database yet, no run | run 34 whole `signoff run --record` at `057fa1b` |
 | Partition placed worst setup slack (func, SS) | slack >= -50 ps at placement | -23.5 ps, TNS -1.78 ns | run 33, `4541522` |
 | Top placed worst setup slack (func, SS) | slack >= -50 ps at placement | -7.1 ps, TNS -0.02 ns (`chan_hdr[453]`, slow view of the placed partition, whose clocks are ideal like the top's; top run 45 with the flow writing the view, top run 44 with it written by hand); top run 43: -92.2 ps, TNS -5.28 ns (`u_port3/disp_valid`, views of run 34's final database, whose arcs carry the partition's 261 ps of insertion) | top run 45, `72d1291`; top run 44, `c67a831`; top run 43, `68d281d` |
 | Named loops: window pick, pool check, bank read | met in one cycle | +65.1, +35.8, +232.3 ps at placement (bank read an estimate) | run 33, `4541522` |
@@ -132,13 +136,13 @@ run in `runs/runs.rst` and the commit whose RTL and flow gave the figure.
 | Mutants caught | 26 of 30, 14 of 20 in control logic | rx_port 29 of 30 and 17 of 20, ozieri_tl 28 of 30 and 18 of 20 | `signoff run --only mutants`, `4a6b5fd` and `2f93dc1` |
 | Coverage, lines and branches | 90% (from RTL freeze) | rx_port 100% and 99.52%, ozieri_tl 100% and 99.62% | `signoff run --only coverage`, `d49c31e` and `2f93dc1` |
 | Protocol models | no error, each under 5 minutes | ordering, window_pipe and lending pass in 106, 89 and 163 s (3 threads) | `make model`, `2f93dc1` |
-| Setup and hold in all modes, both corners, routed (partition) | met | run 34 in the flow's trim stage: setup +3.3 ps, hold +3.9 ps at SS; in sign-off (whole run at `e5f60b8`, stopped after the slack check had ended) every slack item passed; run 33: setup -0.7 ps (one window register, func and capture at SS), output setup met, hold +3.9 ps; run 32: setup -5.3 ps, output setup -7.7 ps, hold +0.6 ps | run 34, `e5f60b8`; run 33 `signoff run --only slack,electrical,corners,parasitics` at `36d8a53`; run 32 at `4541522` |
+| Setup and hold in all modes, both corners, routed (partition) | met | setup +3.3 ps, hold +3.9 ps; slack 54 of 54 items pass in a whole sign-off run (SIGNOFF PASS); run 33: setup -0.7 ps (one window register), hold +3.9 ps; run 32: setup -5.3 ps, output setup -7.7 ps, hold +0.6 ps | run 34 whole `signoff run --record` at `057fa1b`; run 33 at `36d8a53`; run 32 at `4541522` |
 | Setup and hold in all modes, both corners, routed (top) | met | setup -116.9 ps (func, SS), hold -139.3 ps (func, FF), capture setup -290.3 ps; ECO off | top run 18 `signoff run --only timing,layout`, `70db582` |
 | Insertion delay and skew across the hierarchy | 595 ps, 100 ps | group means 562.2 to 591.9 ps on top run 45's global routes after the group balance (512.6 to 591.4 ps before it; estimates); group means 561.8 to 585.3 ps on top run 43's global routes after the group balance (518.3 to 585.7 ps before it; estimates); group means 611.0 to 651.0 ps after top run 39's tree on the views of run 32's tree (325.4 ps of partition insertion); group means at 555.1 to 577.2 ps after top run 38's tree on the final partition's views (estimate; means, not the latest sink that the limit names); 746.2 ps and 178.5 ps at SS flat and routed in top run 18 | top run 45, `72d1291`; top run 43, `68d281d`; top run 39, `28568d9`; top run 38, `6928eba`; run 22 and top run 18 |
 | SLVT share, hold buffers | at most 25%, under 8% | hold buffers and delay cells after the tree: partition 6.03% (run 33), top 4.92% (top run 45), 4.89% (top run 43), 4.85% (top run 42); SLVT share partition 6.02%, top 7.60% (run 22 and top run 18) | run 33, `4541522`; top run 45, `72d1291`; top run 43, `68d281d`; top run 42, `2b425fe`; run 22 and top run 18 `make targets`, `c437a5f` |
-| Static IR drop, fabric workload | 0.5% partition, 1.9% top | partition VDD 0.341% at a register clock buffer and VSS 0.323% at a clock buffer, 103.1 mW (run 33); top VDD 3.14%, VSS 41.2% (top run 18, before the mended rail) | run 33 `signoff run --only placement,macros,grid,routing,power,ir` at `36d8a53`; top run 18 |
+| Static IR drop, fabric workload | 0.5% partition, 1.9% top | partition VDD 0.341% at a register clock buffer and VSS 0.323% at a clock buffer, 103.1 mW (run 34); top VDD 3.14%, VSS 41.2% (top run 18, before the mended rail) | run 34 whole `signoff run --record` at `057fa1b`; top run 18 |
 | Static IR drop, scan shift workload | 0.5% partition, 1.9% top | partition 0.147% (33.92 mW); top VDD 0.98%, VSS 8.07% (top run 18) | run 25 `rx_port_shift --only power,ir`; top run 18 |
-| DRC, LVS | clean | partition: DRC and LVS pass on run 33 (115 of 572 windows, 45,786 markers in 14 stock rules, not judged; 0 shorts, 0 opens), and on run 32; top: 1,028 markers in 11 judged rules, 217 shorts (top run 18) | run 33 `signoff run --only drc,lvs` at `36d8a53`; top run 18 |
+| DRC, LVS | clean | partition: DRC and LVS pass on run 34 (whole sign-off run), and on runs 33 and 32; top: 1,028 markers in 11 judged rules, 217 shorts (top run 18) | run 34 whole `signoff run --record` at `057fa1b`; top run 18 |
 | Scan shift through every chain | every chain passes | partition: all 16 chains pass on run 21's final netlist; top all 16 chains pass on the final netlists of both levels, 147,232 bits across every group boundary | `make scan-shift`, `70db582` |
 | Four-state reset check | no control output unknown | 0 findings in 783 samples of 20 outputs (synthesized netlists) | `make xcheck`, `70db582` |
 
