@@ -13,7 +13,7 @@ controller with five staggered scan shift clocks.
 
 ![rx_port routed, after the ECO of run 33](runs/rx_port_final.png)
 
-![ozieri_tl routed in detail, top run 45, before its ECO](runs/ozieri_tl_45_routed.png)
+![ozieri_tl routed in detail, top run 46, before its ECO](runs/ozieri_tl_46_routed.png)
 
 The design is specified in `doc/specification.rst`, its ports and registers in
 `doc/interface.rst`, the integration rules in `doc/integration.rst`, and the
@@ -102,7 +102,17 @@ hold by 20.7 ps. Its ECO stopped at its first step, for a scan control
 that the top's constraints left without a value, and its extraction lost
 the wires of 108 balance nets named after their buffers; ``b547e53``
 mends both, and the next top run starts from placement
-(`runs/ozieri_tl_45_direct_slot_bits.rst`). The design review's open
+(`runs/ozieri_tl_45_direct_slot_bits.rst`). Top run 46 (``67c0a30``,
+views of run 34's final database) starts from placement with those
+mends and splits the tree's long clock leaves (``67c0a30``): extracted
+after its detailed route (220 violations left), no net lost its
+parasitics, the slowest register clock pin reads 57.9 ps at SS (216.8 ps
+in top run 45), setup misses by 56.7 ps and hold by 20.9 ps, and the
+ECO's repairs reach +0.2 ps and +5.5 ps unrouted. Its groups come out 40
+to 50 ps later than top run 45's (602.2 to 642.2 ps on the global routes,
+estimates), over the 595 ps insertion limit. The ECO's reroute had not
+ended at this writing, so the top has no final database
+(`runs/ozieri_tl_46_leaf_split.rst`). The design review's open
 cases on the top's clock distribution (sections 4 and 5) stand. Every miss stands in
 `signoff/pending` with its figure, and every run in `runs/runs.rst`.
 
@@ -125,8 +135,8 @@ run in `runs/runs.rst` and the commit whose RTL and flow gave the figure.
 | Partition outline | 54% +- 1 point, 1.2 aspect, die at most 56,800 um2 | core 208.7 x 250.3 um, die 210.8 x 252.5 um (53,221 um2), 54.56% routed | run 25, `0b5a312` |
 | Partition clock insertion, skew | at most 350 ps, 80 ps | 356.8 ps, 74.3 ps (SS, routed, extracted) | run 22, `make targets` at `c437a5f` |
 | Global route overflow (partition) | none | 0 after 3 extra iterations, setup -0.5 ps and hold -21.7 ps before the ECO; run 27: -12.7 ps, -1.5 ps | run 32, `475e43a`; run 27, `557b63f` |
-| Global route overflow (top) | none | 0 after 3 extra iterations after the tree and again after the group balance, 1,574,271 um (top run 45, views of the rebuilt run 34's ECO-stage route database); 0 after 3 extra iterations after the tree and again after the group balance, 1,576,978 um (top run 43, views of run 34's final database); 0 after 9 extra iterations after the tree, 1,677,124 um, on the final partition's views with the slot bits clustered by gaps (top run 38); 0 after 9 extra iterations, 1,689,027 um (top run 36, views of run 30's tree); before: 0 after four extra iterations at placement, 1,528,285 um, with the rebuilt north strip; after the tree, not converged in 15 extra iterations (top run 30) nor in about 85 minutes of diagnostic rounds (top run 32) | top run 45, `72d1291`; top run 43, `68d281d`; top run 38, `6928eba`; top run 36, `dcd777c`; top run 27, `ae199e0`; top runs 30 and 32, `9be78cc` and `b5aec55` |
-| Top setup and hold after its tree | met after routing | top run 45 at global route (views of the rebuilt run 34's ECO-stage route database): setup -23.3 ps (`chan_hdr[485]`; port 3's far slot bit copy's enable -0.65 ps), hold -17.1 ps (a slot register's scan input), TNS -0.12 ns and -0.075 ns (estimates); its detailed route left 232 violations, and its ECO had not ended; top run 43 at global route (views of run 34's final database): setup -105.2 ps (enables of port 3's far slot bit gate copies; 34 endpoints fail), hold -1.3 ps (estimates); top run 39 after the tree (views of run 32's tree): setup -115.5 ps (`chan_data[927]`), hold -10.3 ps (port 3 flit inputs), global route not converged; top run 38 at global route (views of run 31's final database): setup -47.4 ps, hold -18.7 ps, 3.74% hold buffers (estimates) | top run 45, `72d1291`; top run 43, `68d281d`; top run 39, `28568d9`; top run 38, `6928eba` |
+| Global route overflow (top) | none | 0 after 4 and then 3 extra iterations, 1,573,954 um (top run 46, views of run 34's final database); 0 after 3 extra iterations after the tree and again after the group balance, 1,574,271 um (top run 45, views of the rebuilt run 34's ECO-stage route database); 0 after 3 extra iterations after the tree and again after the group balance, 1,576,978 um (top run 43, views of run 34's final database); 0 after 9 extra iterations after the tree, 1,677,124 um, on the final partition's views with the slot bits clustered by gaps (top run 38); 0 after 9 extra iterations, 1,689,027 um (top run 36, views of run 30's tree); before: 0 after four extra iterations at placement, 1,528,285 um, with the rebuilt north strip; after the tree, not converged in 15 extra iterations (top run 30) nor in about 85 minutes of diagnostic rounds (top run 32) | top run 46, `67c0a30`; top run 45, `72d1291`; top run 43, `68d281d`; top run 38, `6928eba`; top run 36, `dcd777c`; top run 27, `ae199e0`; top runs 30 and 32, `9be78cc` and `b5aec55` |
+| Top setup and hold after its tree | met after routing | top run 46: at global route setup -56.4 ps (`chan_hdr[312]`), hold -3.0 ps (estimates); routed and extracted before the ECO setup -56.7 ps (TNS -0.13 ns), hold -20.9 ps (TNS -1.90 ns); ECO repairs +0.2 ps and +5.5 ps unrouted, reroute not ended; top run 45 at global route (views of the rebuilt run 34's ECO-stage route database): setup -23.3 ps (`chan_hdr[485]`; port 3's far slot bit copy's enable -0.65 ps), hold -17.1 ps (a slot register's scan input), TNS -0.12 ns and -0.075 ns (estimates); its detailed route left 232 violations, and its ECO had not ended; top run 43 at global route (views of run 34's final database): setup -105.2 ps (enables of port 3's far slot bit gate copies; 34 endpoints fail), hold -1.3 ps (estimates); top run 39 after the tree (views of run 32's tree): setup -115.5 ps (`chan_data[927]`), hold -10.3 ps (port 3 flit inputs), global route not converged; top run 38 at global route (views of run 31's final database): setup -47.4 ps, hold -18.7 ps, 3.74% hold buffers (estimates) | top run 46, `67c0a30`; top run 45, `72d1291`; top run 43, `68d281d`; top run 39, `28568d9`; top run 38, `6928eba` |
 | `signoff run --early` on the placed database | passes | passes at both levels (lock, placement taps, constrained, sdc, exceptions) | databases of run 15 and top run 4, checked at `1b7d497` |
 | Port rate, two ports at full rate | at least 99% | 100% | bench `+test=rate`, `fb03c31` |
 | Drain, four ports, fabric saturated | at least 100% | 109.05% | bench `+test=workload`, `fb03c31` |
@@ -138,8 +148,8 @@ run in `runs/runs.rst` and the commit whose RTL and flow gave the figure.
 | Protocol models | no error, each under 5 minutes | ordering, window_pipe and lending pass in 106, 89 and 163 s (3 threads) | `make model`, `2f93dc1` |
 | Setup and hold in all modes, both corners, routed (partition) | met | setup +3.3 ps, hold +3.9 ps; slack 54 of 54 items pass in a whole sign-off run (SIGNOFF PASS); run 33: setup -0.7 ps (one window register), hold +3.9 ps; run 32: setup -5.3 ps, output setup -7.7 ps, hold +0.6 ps | run 34 whole `signoff run --record` at `057fa1b`; run 33 at `36d8a53`; run 32 at `4541522` |
 | Setup and hold in all modes, both corners, routed (top) | met | setup -116.9 ps (func, SS), hold -139.3 ps (func, FF), capture setup -290.3 ps; ECO off | top run 18 `signoff run --only timing,layout`, `70db582` |
-| Insertion delay and skew across the hierarchy | 595 ps, 100 ps | group means 562.2 to 591.9 ps on top run 45's global routes after the group balance (512.6 to 591.4 ps before it; estimates); group means 561.8 to 585.3 ps on top run 43's global routes after the group balance (518.3 to 585.7 ps before it; estimates); group means 611.0 to 651.0 ps after top run 39's tree on the views of run 32's tree (325.4 ps of partition insertion); group means at 555.1 to 577.2 ps after top run 38's tree on the final partition's views (estimate; means, not the latest sink that the limit names); 746.2 ps and 178.5 ps at SS flat and routed in top run 18 | top run 45, `72d1291`; top run 43, `68d281d`; top run 39, `28568d9`; top run 38, `6928eba`; run 22 and top run 18 |
-| SLVT share, hold buffers | at most 25%, under 8% | hold buffers and delay cells after the tree: partition 6.03% (run 33), top 4.92% (top run 45), 4.89% (top run 43), 4.85% (top run 42); SLVT share partition 6.02%, top 7.60% (run 22 and top run 18) | run 33, `4541522`; top run 45, `72d1291`; top run 43, `68d281d`; top run 42, `2b425fe`; run 22 and top run 18 `make targets`, `c437a5f` |
+| Insertion delay and skew across the hierarchy | 595 ps, 100 ps | group means 602.2 to 642.2 ps on top run 46's global routes after the group balance (548.7 to 618.4 ps before it; estimates; over the limit); group means 562.2 to 591.9 ps on top run 45's global routes after the group balance (512.6 to 591.4 ps before it; estimates); group means 561.8 to 585.3 ps on top run 43's global routes after the group balance (518.3 to 585.7 ps before it; estimates); group means 611.0 to 651.0 ps after top run 39's tree on the views of run 32's tree (325.4 ps of partition insertion); group means at 555.1 to 577.2 ps after top run 38's tree on the final partition's views (estimate; means, not the latest sink that the limit names); 746.2 ps and 178.5 ps at SS flat and routed in top run 18 | top run 46, `67c0a30`; top run 45, `72d1291`; top run 43, `68d281d`; top run 39, `28568d9`; top run 38, `6928eba`; run 22 and top run 18 |
+| SLVT share, hold buffers | at most 25%, under 8% | hold buffers and delay cells after the tree: partition 6.03% (run 33), top 5.00% (top run 46), 4.92% (top run 45), 4.89% (top run 43), 4.85% (top run 42); SLVT share partition 6.02%, top 7.60% (run 22 and top run 18) | run 33, `4541522`; top run 46, `67c0a30`; top run 45, `72d1291`; top run 43, `68d281d`; top run 42, `2b425fe`; run 22 and top run 18 `make targets`, `c437a5f` |
 | Static IR drop, fabric workload | 0.5% partition, 1.9% top | partition VDD 0.341% at a register clock buffer and VSS 0.323% at a clock buffer, 103.1 mW (run 34); top VDD 3.14%, VSS 41.2% (top run 18, before the mended rail) | run 34 whole `signoff run --record` at `057fa1b`; top run 18 |
 | Static IR drop, scan shift workload | 0.5% partition, 1.9% top | partition 0.147% (33.92 mW); top VDD 0.98%, VSS 8.07% (top run 18) | run 25 `rx_port_shift --only power,ir`; top run 18 |
 | DRC, LVS | clean | partition: DRC and LVS pass on run 34 (whole sign-off run), and on runs 33 and 32; top: 1,028 markers in 11 judged rules, 217 shorts (top run 18) | run 34 whole `signoff run --record` at `057fa1b`; top run 18 |
