@@ -482,6 +482,7 @@ attach_memory_clocks $memory_pins
 # into groups at most leaf_split_diameter across, each driven by a buffer
 # at its centre, so that the net's driver sees only buffer pins.
 proc split_long_leaves {master limit diameter} {
+    global hardened_blocks
     set block  [ord::get_db_block]
     set dbu    [$block getDbUnitsPerMicron]
     set buffer_master [[ord::get_db] findMaster $master]
@@ -491,7 +492,7 @@ proc split_long_leaves {master limit diameter} {
     foreach pin [all_registers -clock_pins] {
         set iterm [sta::sta_to_db_pin $pin]
         if {$iterm eq "NULL"} continue
-        if {[[[$iterm getInst] getMaster] getName] eq "rx_port"} continue
+        if {[[[$iterm getInst] getMaster] getName] in $hardened_blocks} continue
         set net [$iterm getNet]
         if {$net eq "NULL"} continue
         set slew [get_property $pin slew_max]
@@ -501,6 +502,18 @@ proc split_long_leaves {master limit diameter} {
     set added 0
     set split 0
     foreach net [dict keys $worst] {
+        # A net that reaches a partition's clock pin is a group chain built
+        # by hand above, balanced as a whole: in top run 46 the step put
+        # port 3's chain net (clk_group_p3_3) and the pin behind two buffers.
+        set to_partition 0
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] getName] in $hardened_blocks} { set to_partition 1 }
+        }
+        if {$to_partition} {
+            puts [format "clock: %s reads %.1f ps at SS but reaches a partition clock pin, left as it is" \
+                      [$net getName] [dict get $worst $net]]
+            continue
+        }
         set sinks {}
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
