@@ -31,8 +31,8 @@ and 220 violations in 1 h 40 min (peak 15.9 GB). Extracted before the
 ECO, setup misses by 56.7 ps (TNS -0.13 ns) and hold by 20.9 ps (TNS
 -1.90 ns) with the scan controls free, and no net lost its parasitics
 (no STA-1652). The ECO's repairs took setup to +0.2 ps and hold to
-+5.5 ps unrouted; its reroute was in its second pass when this record was
-written (section 4).
++5.5 ps unrouted; its reroute met DRT-1231 in its third pass and was
+routing again from the start when this record was written (section 4).
 
 =====================================  ===================  ===================
 Figure                                 Top run 45           Top run 46
@@ -98,7 +98,17 @@ with a spread of 40.0 ps against 29.7 ps. The region balance pads every
 top region and slot gate unit to the latest unit's mean; a unit whose
 leaves took a split buffer arrives one buffer later, so a likely cause is
 that the latest unit rose by about a buffer and the rest followed. This
-was not established: top run 45's unit arrivals were not kept. The
+was not established: top run 45's unit arrivals were not kept. Read on
+this run's tree database (placement estimate, slow corner alone, one
+session), each split buffer's sinks see the edge 24 to 51 ps after the
+buffer's input, and the sinks of the top's split leaves arrive at 607 to
+695 ps, where the top group's register clock pins spread from 580.6 to
+700.8 ps with a median of 626.2 ps: the split leaves are among the
+latest. The same reading shows that the step also split
+``clk_group_p3_3``, the last net of port 3's hand-built group chain,
+whose sinks include port 3's partition clock pin: two buffers now stand
+between that net and its loads. ``c0de05d`` leaves every net that reaches
+a partition clock pin whole; it has not yet run in a tree stage. The
 insertion limit of 595 ps from the top's port (Design Specification,
 section 12.3) is exceeded on these estimates.
 
@@ -138,8 +148,12 @@ sizing, 64 cells) took setup to +0.2 ps and hold repair to +5.5 ps,
 unrouted; the stage added 1,585 cells (115.5 um2), sized 69, and sent
 3,143 nets, with 84 nets at the route stage's violations, back to the
 router. Its first pass left 8,768 violations after 28 minutes, at 18.9
-GB; the second was running when this record was written, so the top has
-no final database and no sign-off run.
+GB, and its second 1,044. The third stopped at 40% with DRT-1231 (no
+access point at ``u_fab_arb.gen_port[2].gen_slot[1].hdr_q[70]``'s scan
+input); the stage took that net's wires off (``net46196``) and started
+the router again from pin access, as the partition's ECO had done in run
+34. That second try was in its first pass when this record was written,
+so the top has no final database and no sign-off run.
 
 The picture of the routed top (``runs/ozieri_tl_46_routed.png``) was
 drawn from the route stage's database with ``flow/ozieri_tl/picture.tcl``

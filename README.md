@@ -110,8 +110,9 @@ parasitics, the slowest register clock pin reads 57.9 ps at SS (216.8 ps
 in top run 45), setup misses by 56.7 ps and hold by 20.9 ps, and the
 ECO's repairs reach +0.2 ps and +5.5 ps unrouted. Its groups come out 40
 to 50 ps later than top run 45's (602.2 to 642.2 ps on the global routes,
-estimates), over the 595 ps insertion limit. The ECO's reroute had not
-ended at this writing, so the top has no final database
+estimates), over the 595 ps insertion limit. The ECO's reroute met DRT-1231
+in its third pass (8,768 and 1,044 violations after the first two) and
+started again, and had not ended at this writing, so the top has no final database
 (`runs/ozieri_tl_46_leaf_split.rst`). The design review's open
 cases on the top's clock distribution (sections 4 and 5) stand. Every miss stands in
 `signoff/pending` with its figure, and every run in `runs/runs.rst`.
