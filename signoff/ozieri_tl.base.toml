@@ -35,7 +35,7 @@ sdc  = ["constraints/ozieri_tl/capture.sdc"]
 # ===========================================================================
 
 # The partition's abstract and timing views are written by make
-# (rx_port-views) from its placed database, one corner a session.
+# (rx_port-views) from its final database, one corner a session.
 [[macro]]
 name = "rx_port"
 lef  = "build/rx_port/views/rx_port.lef"
