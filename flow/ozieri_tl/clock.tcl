@@ -479,13 +479,17 @@ attach_memory_clocks $memory_pins
 # to 250.9 ps at u_cpl_route.bank_write_valid_q and 234.2 ps at bank 3's
 # memory, where the drivers' own slew was 10 to 17 ps: the wire made it.
 # Every clock net whose worst sink exceeds leaf_slew_limit at SS is cut
-# into groups at most leaf_split_diameter across, each driven by a buffer
-# at its centre, so that the net's driver sees only buffer pins.
-proc split_long_leaves {master limit diameter} {
+# into groups at most leaf_split_diameter across. The net's driver, a leaf
+# buffer or a slot bit gate copy, moves to the first group's centre, and a
+# copy of it, with the same input nets, stands at each other group's
+# centre and drives that group, so that no sink sees one stage more. A
+# buffer between the driver and each group (top run 46) cured the slew but
+# made those sinks 24 to 51 ps later than the rest of their leaf, and
+# among the top group's latest.
+proc split_long_leaves {limit diameter} {
     global hardened_blocks
     set block  [ord::get_db_block]
     set dbu    [$block getDbUnitsPerMicron]
-    set buffer_master [[ord::get_db] findMaster $master]
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
     set worst [dict create]
@@ -514,6 +518,9 @@ proc split_long_leaves {master limit diameter} {
                       [$net getName] [dict get $worst $net]]
             continue
         }
+        set output_pin [net_driver $net]
+        if {$output_pin eq ""} { error "clock: [$net getName] has no driver" }
+        set driver [$output_pin getInst]
         set sinks {}
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
@@ -531,30 +538,36 @@ proc split_long_leaves {master limit diameter} {
                       [$net getName] [dict get $worst $net] [llength $sinks]]
             continue
         }
-        foreach group $groups {
+        place_at $driver {*}[centre [lindex $groups 0]]
+        foreach group [lrange $groups 1 end] {
             set index  [incr ::leaf_split_count]
             set output [clock_net clknet_leaf_split_$index]
-            set buffer [odb::dbInst_create $block $buffer_master clkbuf_leaf_split_$index]
-            [$buffer findITerm A] connect $net
-            [$buffer findITerm Y] connect $output
+            set prefix [expr {[string match ICG* [[$driver getMaster] getName]] ? "clkgate" : "clkbuf"}]
+            set copy   [odb::dbInst_create $block [$driver getMaster] ${prefix}_leaf_split_$index]
+            foreach pin [$driver getITerms] {
+                if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} continue
+                [$copy findITerm [[$pin getMTerm] getName]] connect [$pin getNet]
+            }
+            [$copy findITerm [[$output_pin getMTerm] getName]] connect $output
             foreach sink $group {
                 set iterm [lindex $sink 0]
                 $iterm disconnect
                 $iterm connect $output
             }
-            place_at $buffer {*}[centre $group]
+            place_at $copy {*}[centre $group]
             incr added
         }
         incr split
-        puts [format "clock: %s read %.1f ps at SS; its %d sinks now hang on %d buffers" \
-                  [$net getName] [dict get $worst $net] [llength $sinks] [llength $groups]]
+        puts [format "clock: %s read %.1f ps at SS; its %d sinks now hang on %s and %d copies of it (%s)" \
+                  [$net getName] [dict get $worst $net] [llength $sinks] [$driver getName] \
+                  [expr {[llength $groups] - 1}] [[$driver getMaster] getName]]
     }
-    puts "clock: $split long leaf nets split by $added buffers"
+    puts "clock: $split long leaf nets split by $added driver copies"
 }
 set leaf_slew_limit     45.0
 set leaf_split_diameter 30.0
 set ::leaf_split_count  0
-split_long_leaves BUFx8_ASAP7_75t_$clock_vt $leaf_slew_limit $leaf_split_diameter
+split_long_leaves $leaf_slew_limit $leaf_split_diameter
 
 # ---- region balance -------------------------------------------------------
 # The regions and the slot gates' trees are balanced to the latest of them

@@ -145,11 +145,14 @@ set top_region_size    600
 set top_region_width   120.0
 
 # ---- routing --------------------------------------------------------------
-# The detailed router runs on more threads than the other stages.
-set route_threads      8
+# Global routing, pin access and the detailed router run on more threads
+# than the other stages. The top's router peaked at 15.9 GB on eight
+# threads and took 1 h 40 min for its four passes (top run 46), with seven
+# of the machine's 15 cores idle; the ECO's reroute of 3,143 nets took 28
+# minutes for its first pass. Both run alone, so they take twelve.
+set route_threads      12
 set pin_access_before_route 1
-# Threads of the detailed router, whose first pass nearly fills the memory
-set detailed_route_threads 8
+set detailed_route_threads 12
 # Detailed routing passes. Top run 18 stopped after two (26 and 32
 # minutes), with 27,406 violations after the first and 4,897 after the
 # second.
