@@ -1082,10 +1082,12 @@ Slot gates         Two ``ICGx1`` a port,     One chain a port from the top group
                    chain with a lead buffer  its two slot gates in the port stage
 Slot bit copies    One ``ICGx1`` a slot and  Slot registers outside their port stage,      Ports 0 to 3 in 2, 1, 1 and 2 clusters,
                    cluster, chain with a     joined into clusters by gaps of at most one   the far ones of ports 0 and 3 302 and
-                   lead buffer               repeater spacing (``slot_bits_gap``), a copy  297 um away in three repeaters, no copy
-                                             of each slot's gate at the centre of its      made by the tree builder (top run 38)
-                                             loads in the cluster, and a chain for each
-                                             cluster
+                   lead buffer; ``ICGx4``    repeater spacing (``slot_bits_gap``), a copy  297 um away in three repeaters, no copy
+                   without a tree for a      of each slot's gate at the centre of its      made by the tree builder (top run 38);
+                   small copy                loads in the cluster, and a chain for each    six copies without a tree, port 3's far
+                                             cluster. A copy of at most 16 registers       copy's enable -0.65 ps after global
+                                             within 80 um (width plus height) drives them  routing, against -105.2 ps with a tree
+                                             directly                                      (top run 45)
 APB mux leg        Chain with a lead buffer  To the top group input (``B1``) of the        428 um in four repeaters. APB registers
                    to the ``AO22`` mux       APB clock mux, used in ``shift`` and          at 558.6 to 609.7 ps in ``capture``
                                              ``capture``, not balanced with the regions    against the group's 578.1 ps (top run
@@ -1093,6 +1095,13 @@ APB mux leg        Chain with a lead buffer  To the top group input (``B1``) of 
 Tag bank clocks    None                      Clock pins joined after the tree to the leaf  Tag bank 1 74.5 ps ahead of the
                                              net of the nearest register, not balanced     register that launches its address
                                                                                            (top run 38)
+Long leaves        Copies of the leaf's      A clock net whose worst sink reads over 45    10 nets split by 21 copies; slowest
+                   driver                    ps of slew at SS (``leaf_slew_limit``) is     clock pin 40.0 ps at TT (trial on the
+                                             cut into groups at most 30 um across          placed top of top run 47, views of the
+                                             (``leaf_split_diameter``); the driver moves   partition's tree)
+                                             to the first group and a copy with the same
+                                             inputs drives each other group. Nets that
+                                             reach a partition pin are left whole
 Unit balance       ``BUFx4`` after a unit's  Regions, slot gate pairs and slot bit         273.0 to 472.2 ps before balance,
                    last driver               clusters brought to the latest unit before    within 17.0 ps after it, 102 buffers
                                              balance, within ``balance_tolerance_ps``,     (top run 38)
