@@ -18,9 +18,62 @@ first with the flow of ``d3d2654`` and then, after the router's threads
 changed in ``66255b9``, again with that flow: both placements read -7.1 ps
 of setup, TNS -0.016 ns, at ``chan_hdr[453]``, as top runs 44 to 46.
 
-Top run 47 is that placement (flow of ``66255b9``). Its tree and later
-stages read the views of the partition's final database, which did not
-exist yet when placement ended; they are the next stages to run.
+Top run 47 is that placement (flow of ``66255b9``), followed by the tree
+and global routing on the views that make wrote from the rebuilt
+partition's final database, a corner a session (mean insertion 261.2 ps,
+as run 34's), detailed routing on twelve threads (``66255b9``) and the
+ECO. The router's four passes left 288 violations in 40 minutes, against
+1 h 40 min on eight threads in top run 46. Extracted before the ECO,
+setup misses by 53.9 ps and hold by 11.9 ps. The ECO's edits took setup
+to +0.5 ps unrouted; its reroute met DRT-1231 in its third pass, as top
+run 46's had, started again, and had not ended when the session stopped
+(section 4), so top run 47 has no final database.
+
+=====================================  ===================  ===================
+Figure                                 Top run 46           Top run 47
+=====================================  ===================  ===================
+Placement setup, TNS                   -7.1 ps, -0.016 ns   -7.1 ps, -0.016 ns
+Long leaf nets split                   11, 33 buffers       10, 21 driver copies
+Groups after the tree (means, ps)      580.7 to 609.3       547.8 to 565.9
+Tree setup (estimate)                  -91.7 ps             -90.0 ps
+Hold buffers after the tree            5.00%                4.38%
+Tree stage time                        36 minutes           11 minutes
+Global route                           4, then 3 extra      overflow 0 after
+                                       iterations           extra iterations,
+                                                            twice
+Groups on the global routes (ps)       548.7 to 618.4       513.9 to 573.3
+Groups after balance there (ps)        602.2 to 642.2       563.3 to 596.4
+Global route setup, hold               -56.4 ps, -3.0 ps    -25.4 ps, -0.3 ps
+Global route TNS setup, hold           -0.11 ns, -0.006 ns  -0.067 ns, -0.0006 ns
+Wire after global routing              1,573,954 um         1,569,842 um
+Global route stage time                33 minutes           9 minutes
+Detailed route passes                  20,500 3,543 2,527   20,974 3,755 2,475
+                                       220                  288
+Detailed route time, peak memory       1 h 40 min, 15.9 GB  40 min, 17.1 GB
+                                       (8 threads)          (12 threads)
+Extracted setup (TNS), before ECO      -56.7 ps (-0.13 ns)  -53.9 ps (-1.06 ns)
+Extracted hold (TNS), before ECO       -20.9 ps (-1.90 ns)  -11.9 ps (-0.043 ns)
+ECO setup repair, unrouted             +0.2 ps              +0.5 ps
+ECO cells added, nets routed again     1,585, 3,143         399, 904
+ECO router passes before DRT-1231      8,768 1,044          5,078 757
+=====================================  ===================  ===================
+
+Figures up to global routing rest on the partition's timing views, the
+placement or global-route parasitic estimates and typical-only memory
+views, so they are estimates. The tree's setup miss lies, as in top run
+46, at the enable of port 3's far slot bit gate copy
+(``slot_bits_gate_3_1_0/ENA``); global routing's repair takes it off the
+worst list. After global routing setup misses by 25.4 ps at
+``chan_data[870]``, 17.0 ps at ``chan_data[891]`` and under 6 ps at six
+more fabric channel registers, and hold by 0.3 ps at two slot registers
+of port 1 (``u_fab_arb.gen_port[1]``).
+
+The groups come out 39 to 46 ps earlier than in top run 46 on the global
+routes. The top group, at 596.4 ps after the balance, is 12.3 ps past its
+target of 584.1 ps, since the one balance buffer it took adds 21.9 ps;
+these are group means, and the insertion limit of 595 ps (Design
+Specification, section 12.3) applies to the latest sink, which the flow
+does not report.
 
 Before the final views existed, two tree stages ran on a copy of the
 placed top in a scratch folder, on timing views written from the
@@ -94,11 +147,43 @@ share of the insertion up to a partition pin is 245 ps
 (Design Specification, section 12.3), so the outer partitions' chains
 exceed it on this estimate.
 
-4. Not run
+4. Detailed routing and the ECO
+================================
+
+The route stage ran pin access and the router's four passes on twelve
+threads: 20,974, 3,755, 2,475 and 288 violations (passes of 12, 17, 7 and
+4 minutes, peak 17.1 GB). The 288 are 147 rect-only (99 on M4, 45 on
+M5), 54 end-of-line keep-out, 33 metal spacing, 23 shorts, 16 rechecks,
+12 end-of-line spacing and 3 cut spacing.
+
+The ECO stage extracted the routed top and read, before any edit, setup
+-53.9 ps at ``chan_data[434]`` (TNS -1.06 ns; ``chan_hdr[0]`` to ``[7]``
+at about -40 ps), hold -11.9 ps at the scan input of
+``u_fab_arb.gen_port[0].gen_slot[0].class_q[0]`` (TNS -0.043 ns; 9 hold
+endpoints failing with the scan controls free) and 11 pins over their
+slew limit with the scan controls free, five of them on drivers that have
+no larger size. Setup repair (35 flavour swaps and a skew buffer ahead of
+``u_fab_arb.consumed[2]``'s clock pin) took setup to +0.5 ps unrouted;
+hold repair found 456 endpoints under its 10 ps margin and inserted 19
+buffers. The stage added 399 cells (29.1 um2), resized 36, and sent 904
+nets, with the 107 nets at the route stage's violations, back to the
+router. Its first two passes left 5,078 and 757 violations (12 and 14
+minutes); the third stopped with DRT-1231 (no access point at
+``u_fab_arb.gen_port[0].gen_slot[0].data_q[311]``'s data input, net
+``disp_data[311]``), as top run 46's had at a slot register of port 2.
+The stage took that net's wires off and started the router again, whose
+first pass left 5,074 violations; it was in its second pass when the
+session stopped.
+
+The picture of the routed top (``runs/ozieri_tl_47_routed.png``) was
+drawn from the route stage's database with ``flow/ozieri_tl/picture.tcl``
+(``DATABASE=build/ozieri_tl/route.odb ROUTED=1 MICRONS_PER_PIXEL=2``).
+
+5. Not run
 ==========
 
-No tree, routing or later stage of top run 47 ran on the final views in
-this session. The trials' slack (setup -171.5 ps at a slot bit gate
-copy's enable after the tree's repair) rests on views whose arcs carry
-331.2 ps of partition insertion where the balance used 261.2 ps, and is
-not read as a figure of the design.
+The ECO's end, the trim, fill, GDS and sign-off of top run 47 did not
+run. The trials' slack (setup -171.5 ps at a slot bit gate copy's enable
+after the tree's repair) rests on views whose arcs carry 331.2 ps of
+partition insertion where the balance used 261.2 ps, and is not read as a
+figure of the design.

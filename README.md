@@ -13,7 +13,7 @@ controller with five staggered scan shift clocks.
 
 ![rx_port routed, after the ECO of run 33](runs/rx_port_final.png)
 
-![ozieri_tl routed in detail, top run 46, before its ECO](runs/ozieri_tl_46_routed.png)
+![ozieri_tl routed in detail, top run 47, before its ECO](runs/ozieri_tl_47_routed.png)
 
 The design is specified in `doc/specification.rst`, its ports and registers in
 `doc/interface.rst`, the integration rules in `doc/integration.rst`, and the
@@ -31,11 +31,14 @@ The top `ozieri_tl` is not signed off. No top layout of the current RTL
 has reached a final database. The last top layout that did is top run 18,
 whose sign-off run is recorded at ``0509d95``; its RTL is older than every
 mend in the table below, and it carries none of them. The newest top run,
-46 (``67c0a30``), was routed in detail and extracted (setup -56.7 ps, hold
--20.9 ps before its ECO); its ECO had not ended when its session
-stopped, so it has no final database (`runs/ozieri_tl_46_leaf_split.rst`).
-Every miss stands in `signoff/pending` with its figure, and every run in
-`runs/runs.rst`.
+47 (``66255b9``, views of the rebuilt run 34's final database), converged
+in global routing with no overflow and its groups at 563.3 to 596.4 ps,
+left 288 violations after the router's four passes, and read setup -53.9
+ps and hold -11.9 ps extracted before its ECO. The ECO's edits took setup
+to +0.5 ps unrouted; its reroute met DRT-1231 in its third pass, started
+again, and had not ended when the session stopped, so top run 47 has no
+final database (`runs/ozieri_tl_47_driver_copies.rst`). Every miss stands
+in `signoff/pending` with its figure, and every run in `runs/runs.rst`.
 
 The RTL is frozen at ``8a6393e`` (specification section 16), and coverage
 is measured in CI from then on. Changes since then: ``8c540b5`` (test clock
@@ -83,7 +86,7 @@ run in `runs/runs.rst` and the commit whose RTL and flow gave the figure.
 |---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 28 groups passed, none pending; top: no final database of the current RTL, no run (top run 18's, of older RTL, failed) | run 34 whole `signoff run --record` at `057fa1b`; top run 18 at `0509d95` |
 | Partition placed worst setup slack (func, SS) | slack >= -50 ps at placement | -23.5 ps, TNS -1.78 ns | run 33, `4541522` |
-| Top placed worst setup slack (func, SS) | slack >= -50 ps at placement | -7.1 ps, TNS -0.016 ns (`chan_hdr[453]`, on the slow view of the placed partition, whose clocks are ideal like the top's) | top run 46, `67c0a30` |
+| Top placed worst setup slack (func, SS) | slack >= -50 ps at placement | -7.1 ps, TNS -0.016 ns (`chan_hdr[453]`, on the slow view of the placed partition, whose clocks are ideal like the top's) | top run 47, `66255b9` |
 | Named loops: window pick, pool check, bank read | met in one cycle | +65.1, +35.8, +232.3 ps at placement (bank read an estimate) | run 33, `4541522` |
 | Cells per partition | about 26,000 planned, corrected to 130,000 at RTL freeze | 117,110 (31,329 flops) at synthesis | run 33, `4541522` |
 | Top's own cells | about 15,000 (ceiling 30,000) | 32,424 at synthesis, 28,055 without buffers and ties (sign-off's size check passes) | top run 39, `28568d9` |
@@ -91,10 +94,10 @@ run in `runs/runs.rst` and the commit whose RTL and flow gave the figure.
 | Partition outline | 54% +- 1 point, 1.2 aspect, die at most 56,800 um2 | core 208.7 x 250.3 um, die 210.8 x 252.5 um (53,221 um2), 54.56% routed | run 25, `0b5a312` |
 | Partition clock insertion, skew | at most 350 ps, 80 ps | 356.8 ps, 74.3 ps (SS, routed, extracted; latest sink); mean insertion 261.2 ps in run 34's slow view | run 22, `make targets` at `c437a5f`; run 34, `057fa1b` |
 | Global route overflow (partition) | none | 0 after 3 extra iterations; setup -2.9 ps, hold -5.2 ps before the ECO | run 33, `4541522` |
-| Global route overflow (top) | none | 0 after 4 and then 3 extra iterations, 1,573,954 um | top run 46, `67c0a30` |
+| Global route overflow (top) | none | 0 after extra iterations, after the tree and again after the group balance, 1,569,842 um | top run 47, `66255b9` |
 | Setup and hold in all modes, both corners, routed (partition) | met | setup +3.3 ps, hold +3.9 ps; slack 54 of 54 items pass in a whole sign-off run | run 34 whole `signoff run --record` at `057fa1b` |
-| Setup and hold in all modes, both corners, routed (top) | met | not met: top run 46 routed and extracted before its ECO, setup -56.7 ps (TNS -0.13 ns), hold -20.9 ps (TNS -1.90 ns), func at SS and FF in the flow; its ECO's repairs reached +0.2 ps and +5.5 ps unrouted and its reroute did not end. Sign-off figures only from top run 18 (older RTL, no ECO): setup -116.9 ps, hold -139.3 ps, capture setup -290.3 ps | top run 46, `67c0a30`; top run 18 `signoff run --only timing,layout`, `70db582` |
-| Insertion delay and skew across the hierarchy | 595 ps, 100 ps (latest sink, SS) | not met: group means 602.2 to 642.2 ps on top run 46's global routes after the group balance (estimates; means, not the latest sink); 746.2 ps and 178.5 ps at SS, flat and routed, in top run 18 | top run 46, `67c0a30`; run 22 and top run 18 |
+| Setup and hold in all modes, both corners, routed (top) | met | not met: top run 47 after global routing setup -25.4 ps, hold -0.3 ps (estimates); routed and extracted before its ECO setup -53.9 ps (TNS -1.06 ns), hold -11.9 ps (TNS -0.043 ns), func at SS and FF in the flow; the ECO's edits reached +0.5 ps setup unrouted and its reroute did not end. Sign-off figures only from top run 18 (older RTL, no ECO): setup -116.9 ps, hold -139.3 ps, capture setup -290.3 ps | top run 47, `66255b9`; top run 18 `signoff run --only timing,layout`, `70db582` |
+| Insertion delay and skew across the hierarchy | 595 ps, 100 ps (latest sink, SS) | group means 563.3 to 596.4 ps on top run 47's global routes after the group balance (estimates; means, not the latest sink, which the flow does not report); 746.2 ps and 178.5 ps at SS, flat and routed, in top run 18 | top run 47, `66255b9`; run 22 and top run 18 |
 | `signoff run --early` on the placed database | passes | passes at both levels (lock, placement taps, constrained, sdc, exceptions) | `make ci` |
 | Port rate, two ports at full rate | at least 99% | 100% | bench `+test=rate`, `fb03c31` |
 | Drain, four ports, fabric saturated | at least 100% | 109.05% | bench `+test=workload`, `fb03c31` |
@@ -104,7 +107,7 @@ run in `runs/runs.rst` and the commit whose RTL and flow gave the figure.
 | Mutants caught | 26 of 30, 14 of 20 in control logic | rx_port 29 of 30 and 17 of 20, ozieri_tl 28 of 30 and 18 of 20 | `signoff run --only mutants`, `4a6b5fd` and `2f93dc1` |
 | Coverage, lines and branches | 90% (from RTL freeze) | rx_port 100% and 99.52%, ozieri_tl 100% and 99.62% | `signoff run --only coverage`, `d49c31e` and `2f93dc1` |
 | Protocol models | no error, each under 5 minutes | ordering, window_pipe and lending pass in 106, 89 and 163 s (3 threads) | `make model`, `2f93dc1` |
-| SLVT share, hold buffers | at most 25%, under 8% | hold buffers and delay cells after the tree: partition 6.03%, top 5.00%; SLVT share partition 6.02%, top 7.60% | run 33, `4541522`; top run 46, `67c0a30`; SLVT share run 22 and top run 18, `make targets` at `c437a5f` |
+| SLVT share, hold buffers | at most 25%, under 8% | hold buffers and delay cells after the tree: partition 6.03%, top 4.38%; SLVT share partition 6.02%, top 7.60% | run 33 and its rebuild, `4541522`; top run 47, `66255b9`; SLVT share run 22 and top run 18, `make targets` at `c437a5f` |
 | Static IR drop, fabric workload | 0.5% partition, 1.9% top | partition VDD 0.341%, VSS 0.323% (103.1 mW); top not met: VDD 3.14%, VSS 41.2% in top run 18, whose row rail reached the grid only between the partitions (the grid since top run 19 joins it; no drop run on it) | run 34 whole `signoff run --record` at `057fa1b`; top run 18 |
 | Static IR drop, scan shift workload | 0.5% partition, 1.9% top | partition 0.147% (33.92 mW); top VDD 0.98%, VSS 8.07% (top run 18, same rail) | run 25 `rx_port_shift --only power,ir`; top run 18 |
 | DRC, LVS | clean | partition: DRC and LVS pass; top: 1,028 markers in 11 judged rules and 217 shorts in top run 18, whose router stopped after two passes | run 34 whole `signoff run --record` at `057fa1b`; top run 18 |
