@@ -171,9 +171,10 @@ router. Its first two passes left 5,078 and 757 violations (12 and 14
 minutes); the third stopped with DRT-1231 (no access point at
 ``u_fab_arb.gen_port[0].gen_slot[0].data_q[311]``'s data input, net
 ``disp_data[311]``), as top run 46's had at a slot register of port 2.
-The stage took that net's wires off and started the router again, whose
-first pass left 5,074 violations; it was in its second pass when the
-session stopped.
+The stage took that net's wires off and started the router again: 5,074
+and 756 violations after its first two passes, no DRT-1231 after them,
+and 51 violations after 14 of its 16 passes, the last two at 51, when
+the session stopped. The stage had not written its database.
 
 The picture of the routed top (``runs/ozieri_tl_47_routed.png``) was
 drawn from the route stage's database with ``flow/ozieri_tl/picture.tcl``
